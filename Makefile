@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : sqm flow from RTL through placement
+# Makefile : sqm flow from RTL to GDS and sign-off
 # ============================================================================
 
 SHELL       := /bin/bash
@@ -118,12 +118,76 @@ $(BUILD)/7_route.odb: $(BUILD)/route.inputs
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log \
 	  | { grep -E "FAIL|ERROR|^port diodes|overflow|^router violations|^[a-z_]+ +(slow|fast) +(setup|hold)|^wns|^tns" || true; }
 
-check-clock: $(BUILD)/7_route.odb
+check-clock: $(BUILD)/final.odb
 	for corner in slow fast; do \
 	  SQM_ODB=$< SQM_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl 2>&1 \
 	    | tee $(LOGS)/clock_$$corner.log | grep -E "^(PASS|FAIL)" || exit 1; \
 	done
 	SQM_ODB=$< $(OPENROAD) scripts/hold_share.tcl 2>&1 | tee $(LOGS)/hold_share.log | grep -E "^(PASS|FAIL)"
+
+# ============================================================================
+# ECO, final database and hand-off views
+# ============================================================================
+
+.PHONY: eco final gds views
+
+SRAM_MASTERS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+eco:   $(BUILD)/8_eco.odb
+final: $(BUILD)/final.odb
+gds:   $(BUILD)/final.gds
+views: $(BUILD)/final.gds $(BUILD)/views/sqm_slow.lib $(BUILD)/views/sqm_fast.lib $(BUILD)/views/sdc.stamp
+
+$(BUILD)/eco.inputs: $(BUILD)/7_route.odb FORCE
+	$(call stamp,$(BUILD)/7_route.odb $(BUILD)/7_route.spef flow/eco.tcl $(FLOW_COMMON))
+
+$(BUILD)/final.inputs: $(BUILD)/8_eco.odb FORCE
+	$(call stamp,$(BUILD)/8_eco.odb flow/final.tcl $(FLOW_COMMON))
+
+$(BUILD)/8_eco.odb: $(BUILD)/eco.inputs
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log \
+	  | { grep -E "FAIL|ERROR|^eco cells|^router violations|^(before|after) the ECO|^[a-z_]+ +(slow|fast) +(setup|hold)|^wns|^tns" || true; }
+
+# The netlist, abstract and parasitics are written with the final database
+$(BUILD)/final.odb: $(BUILD)/final.inputs
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/9_final.log | { grep -E "FAIL|ERROR|^wns|^tns|^Design area" || true; }
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/stream.py
+	$(PYTHON_EXE) flow/stream.py $(BUILD)/final.def $@ $(SRAM_MASTERS) 2>&1 | tee $(LOGS)/10_stream.log | grep -E "^(FAIL|gds)"
+
+# One session for each corner, so that no corner's delays leak into another's model
+$(BUILD)/views/sqm_%.lib: $(BUILD)/final.odb flow/views.tcl
+	SQM_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/11_liberty_$*.log | grep -E "^(FAIL|liberty)"
+
+$(BUILD)/views/sdc.stamp: constraints/sqm_func.sdc constraints/sqm_shift.sdc
+	mkdir -p $(@D)
+	cp constraints/sqm_func.sdc constraints/sqm_shift.sdc $(@D)/
+	touch $@
+
+# ============================================================================
+# Sign-off from a clean build
+# ============================================================================
+
+.PHONY: signoff own-checks
+
+# Every step runs, and the summary lists each one that failed
+own-checks:
+	failed=""; \
+	$(MAKE) check-clock       || failed="$$failed check-clock"; \
+	python3 scripts/scan_shift.py $(BUILD) --netlist $(BUILD)/views/sqm.v 2>&1 | tee $(LOGS)/scan_shift.log \
+	  || failed="$$failed scan-shift"; \
+	scripts/four_state.sh     || failed="$$failed four-state"; \
+	if [ -n "$$failed" ]; then echo "own checks FAILED:$$failed"; exit 1; fi; \
+	echo "own checks PASSED"
+
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) views
+	failed=""; \
+	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff FAILED:$$failed"; exit 1; fi; \
+	echo "make signoff PASSED"
 
 # ============================================================================
 # Own checks

@@ -40,7 +40,11 @@ set_timing_derate -late  -net_delay  1.05
 # Port drivers and loads
 # ============================================================================
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off timing model is written without the driver, because the
+# model would otherwise carry the driver's delay in every input arc.
+if {![info exists ::sqm_model_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # ============================================================================

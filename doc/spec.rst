@@ -907,8 +907,13 @@ the east beside the host pins. The butterfly is placed between ``u_work0`` and
 
 The north row leaves at least 100 um for the host pins only while the strip is
 3,113 um or wider, which at 52% needs at least 0.54 mm2 of standard cells.
-Below that width the macros need a new arrangement. Moving ``u_context`` to
-the south row does not help, because that row would then be 3,551 um long.
+Moving ``u_context`` to the south row does not help below that width,
+because that row would then be 3,551 um long. Below 3,113 um ``u_context``
+therefore stays at the east end of the north row and is lowered into the
+central band by 40 um, which leaves a channel above it for the host pins and
+their wires. The pins then use the whole east end of the north edge, and the
+band under ``u_context`` is 40 um lower there. This arrangement is not used at
+the frozen outline, which is wider.
 At the trial outline the north row leaves 642 um at its east end.
 
 Pins

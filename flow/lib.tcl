@@ -234,6 +234,42 @@ proc rebuffer_chains {min_length} {
 # Stage output
 # ============================================================================
 
+# Worst slack, total and failing count by group, corner and check
+proc report_corners {} {
+  puts [format "%-14s %-6s %-5s %10s %12s %9s" group corner check "wns (ns)" "tns (ns)" failing]
+  set setup_wns 0.0
+  foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+      set worst {}
+      set total {}
+      set failing {}
+      foreach path_end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+        set group [path_group $path_end]
+        set slack [expr {[$path_end slack] * 1e9}]
+        if {![dict exists $worst $group] || $slack < [dict get $worst $group]} {
+          dict set worst $group $slack
+          dict set total $group 0.0
+          dict set failing $group 0
+        }
+        if {$check eq "setup"} {
+          set setup_wns [expr {min($setup_wns, $slack)}]
+        }
+      }
+      foreach path_end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1000000 \
+                          -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0.0] {
+        set group [path_group $path_end]
+        dict incr failing $group
+        dict set total $group [expr {[dict get $total $group] + [$path_end slack] * 1e9}]
+      }
+      foreach group [lsort [dict keys $worst]] {
+        puts [format "%-14s %-6s %-5s %10.3f %12.3f %9d" $group $corner $check [dict get $worst $group] \
+          [dict get $total $group] [dict get $failing $group]]
+      }
+    }
+  }
+  return $setup_wns
+}
+
 proc report_stage {stage} {
   global build_dir
   set report $build_dir/reports/$stage.rpt

@@ -28,41 +28,6 @@ set_dont_use $synth_dont_use
 set_routing_layers -signal [join $signal_layers -] -clock $clock_layers
 set block [ord::get_db_block]
 
-proc report_corners {} {
-  puts [format "%-14s %-6s %-5s %10s %12s %9s" group corner check "wns (ns)" "tns (ns)" failing]
-  set setup_wns 0.0
-  foreach corner {slow fast} {
-    foreach {check delay} {setup max hold min} {
-      set worst {}
-      set total {}
-      set failing {}
-      foreach path_end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -endpoint_path_count 1] {
-        set group [path_group $path_end]
-        set slack [expr {[$path_end slack] * 1e9}]
-        if {![dict exists $worst $group] || $slack < [dict get $worst $group]} {
-          dict set worst $group $slack
-          dict set total $group 0.0
-          dict set failing $group 0
-        }
-        if {$check eq "setup"} {
-          set setup_wns [expr {min($setup_wns, $slack)}]
-        }
-      }
-      foreach path_end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1000000 \
-                          -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0.0] {
-        set group [path_group $path_end]
-        dict incr failing $group
-        dict set total $group [expr {[dict get $total $group] + [$path_end slack] * 1e9}]
-      }
-      foreach group [lsort [dict keys $worst]] {
-        puts [format "%-14s %-6s %-5s %10.3f %12.3f %9d" $group $corner $check [dict get $worst $group] \
-          [dict get $total $group] [dict get $failing $group]]
-      }
-    }
-  }
-  return $setup_wns
-}
-
 # ============================================================================
 # Port diodes
 # ============================================================================
@@ -121,6 +86,18 @@ if {$groute_wns < $groute_wns_floor} {
   write_db $build_dir/7_groute_failed.odb
   fail [format "setup %.3f ns at global route, below %.2f ns" $groute_wns $groute_wns_floor]
 }
+
+# Some guides run far longer than the placed estimate (a nand3_1 reached
+# 0.17 pF and 2.3 ns of slew after routing), so slew and setup are
+# repaired again on the guides before the wires are drawn.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_util
+detailed_placement
+global_route -end_incremental
+global_connect
+estimate_parasitics -global_routing
+report_corners
 
 # ============================================================================
 # Fill and detailed route

@@ -1,0 +1,149 @@
+# ============================================================================
+# eco.tcl : post-route timing and slew repair on the routed database
+# ============================================================================
+
+source flow/settings.tcl
+source flow/lib.tcl
+
+# ============================================================================
+# ECO settings
+# ============================================================================
+
+set setup_margin_eco   0.05
+set hold_margin_eco    0.03
+set antenna_diode      sg13g2_antennanp
+set antenna_margin     40
+set antenna_fixes      2
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations   64
+
+set ::clock_tree_built 1
+load_stage $build_dir/7_route.odb
+set_dont_use $synth_dont_use
+set block [ord::get_db_block]
+
+# Extraction in this session would drop the router's patches and leave
+# stubs that the router rejects (DRT-1010), so the routing stage's
+# parasitics are read and extraction comes only after the database is written.
+proc extract_routed {} {
+  global platform_dir build_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  write_spef $build_dir/8_eco.spef
+  read_spef $build_dir/8_eco.spef
+}
+
+# ============================================================================
+# Timing from the routed wires
+# ============================================================================
+
+read_spef $build_dir/7_route.spef
+puts "before the ECO"
+report_corners
+report_check_types -max_slew -max_capacitance -violators
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Cells that exist before the repair stay where they are, so only new and
+# resized cells move and the router redoes only their nets.
+set names_before [dict create]
+foreach inst [$block getInsts] {
+  dict set names_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Slew, capacitance and fanout are repaired on placement estimates, since
+# nets that the repair creates have no extracted parasitics and would be
+# judged by wire-load models (a new buf_1 was left driving 0.49 pF).
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
+repair_design
+read_spef $build_dir/7_route.spef
+repair_timing -setup -setup_margin $setup_margin_eco -max_utilization $repair_max_util
+repair_timing -hold -hold_margin $hold_margin_eco -max_utilization $repair_max_util
+
+set locked {}
+dict for {name master} $names_before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+    lappend locked $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach {inst status} $locked {
+  $inst setPlacementStatus $status
+}
+# The old wires of every net on a new or resized cell are removed, since
+# their ends no longer meet the pins and the router rejects such stubs.
+set changed 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $names_before $name] || [dict get $names_before $name] ne [[$inst getMaster] getName]} {
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco cells: $changed new or resized, [dict size $touched] nets rerouted"
+global_route -end_incremental
+global_connect
+
+# ============================================================================
+# Fill and detailed route
+# ============================================================================
+
+filler_placement $fill_cells
+global_connect
+set drc_report $build_dir/reports/8_eco_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
+
+for {set round 0} {$round <= $antenna_fixes} {incr round} {
+  utl::teeStringBegin
+  check_antennas
+  set antenna_log [utl::teeStringEnd]
+  if {[regexp {Found 0 net violations} $antenna_log] || $round == $antenna_fixes} break
+  remove_fillers
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
+}
+set violations 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+}
+puts "router violations: $violations"
+
+# ============================================================================
+# Output
+# ============================================================================
+
+write_db $build_dir/8_eco.odb
+extract_routed
+puts "after the ECO"
+report_corners
+report_check_types -max_slew -max_capacitance -violators
+report_stage 8_eco
+
+if {$violations} {
+  fail "$violations router violations, see $drc_report"
+}
+if {![regexp {Found 0 net violations} $antenna_log]} {
+  fail "antenna violations after the ECO"
+}

@@ -1,0 +1,57 @@
+# ============================================================================
+# final.tcl : final database, netlist, parasitics and abstract
+# ============================================================================
+
+source flow/settings.tcl
+source flow/lib.tcl
+
+set ::clock_tree_built 1
+load_stage $build_dir/8_eco.odb
+
+# ============================================================================
+# Checks before hand-off
+# ============================================================================
+
+set block [ord::get_db_block]
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+if {$unplaced} {
+  fail "$unplaced instances are not placed"
+}
+utl::teeStringBegin
+check_antennas
+set antenna_log [utl::teeStringEnd]
+if {![regexp {Found 0 net violations} $antenna_log]} {
+  fail "antenna violations in the final database"
+}
+
+# ============================================================================
+# Database, DEF and netlist
+# ============================================================================
+
+# Written ahead of extraction, which drops the router's patches
+file mkdir $build_dir/views
+write_db      $build_dir/final.odb
+write_def     $build_dir/final.def
+write_verilog $build_dir/views/sqm.v
+write_verilog -include_pwr_gnd $build_dir/views/sqm_pg.v
+
+# ============================================================================
+# Abstract
+# ============================================================================
+
+write_abstract_lef -bloat_occupied_layers $build_dir/views/sqm.lef
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build_dir/views/sqm.spef
+read_spef $build_dir/views/sqm.spef
+report_stage 9_final
