@@ -152,12 +152,14 @@ module sqm_config #(
     end
   end
 
+  // A PRN write to an enabled channel is dropped, because the running code
+  // generator and the dump in progress were set up with the old PRN.
   always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       prn <= '0;
     end else begin
       for (int channel = 0; channel < 12; channel++) begin
-        if (write_prn && prn_channel == 4'(channel)) begin
+        if (write_prn && prn_channel == 4'(channel) && !chan_enable[channel]) begin
           prn[channel*5 +: 5] <= write_data[4:0];
         end
       end
