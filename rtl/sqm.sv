@@ -613,6 +613,7 @@ module sqm #(
   logic                dump_valid;
   logic [3:0]          dump_channel;
   logic [4:0]          dump_prn;
+  logic [31:0]         dump_energy;
   logic [TAPS*64-1:0]  dump_data;
   logic                tx_done;
   logic                metric_done;
@@ -625,6 +626,7 @@ module sqm #(
     .scan_en               (scan_en),
     .hop_ready             (hop_ready),
     .hop_half              (hop_half),
+    .notch_energy          (notch_energy),
     .chan_enable           (chan_enable),
     .prn                   (prn),
     .output_a_men          (output_a_men),
@@ -649,6 +651,7 @@ module sqm #(
     .dump_valid            (dump_valid),
     .dump_channel          (dump_channel),
     .dump_prn              (dump_prn),
+    .dump_energy           (dump_energy),
     .dump_data             (dump_data),
     .tx_done               (tx_done),
     .metric_done           (metric_done),
@@ -701,12 +704,12 @@ module sqm #(
     .scan_en                    (scan_en),
     .dump_valid                 (dump_valid),
     .dump_prn                   (dump_prn),
+    .dump_energy                (dump_energy),
     .dump_data                  (dump_data),
     .metric_done                (metric_done),
     .metric_shift               (metric_shift),
     .metric_persistence         (metric_persistence),
     .energy_limit               (energy_limit),
-    .notch_energy               (notch_energy),
     .threshold_a_men            (threshold_men),
     .threshold_a_wen            (threshold_wen),
     .threshold_a_ren            (threshold_ren),

@@ -12,6 +12,7 @@ module sqm_correlator #(
   // Hop start
   input  logic                 hop_ready,
   input  logic                 hop_half,
+  input  logic [31:0]          notch_energy,
 
   // Channel configuration
   input  logic [11:0]          chan_enable,
@@ -48,6 +49,7 @@ module sqm_correlator #(
   output logic                 dump_valid,
   output logic [3:0]           dump_channel,
   output logic [4:0]           dump_prn,
+  output logic [31:0]          dump_energy,
   output logic [TAPS*64-1:0]   dump_data,
   input  logic                 tx_done,
   input  logic                 metric_done,
@@ -72,6 +74,7 @@ module sqm_correlator #(
 
   logic        start_pending;
   logic        start_direct;
+  logic        pending_take;
   logic        hop_start;
   logic        first_found;
   logic [3:0]  first_channel;
@@ -115,6 +118,7 @@ module sqm_correlator #(
   assign start_pending = !hop_busy && hop_pending;
   assign start_direct  = !hop_busy && !hop_pending && hop_ready;
   assign hop_start     = start_pending || start_direct;
+  assign pending_take  = hop_ready && !start_direct && (!hop_pending || start_pending);
   assign last_sample   = loop_active && sample_index == 7'd127;
   assign swap_start    = (hop_start && first_found) || last_sample;
 
@@ -166,7 +170,7 @@ module sqm_correlator #(
       if (start_pending) begin
         hop_pending <= 1'b0;
       end
-      if (hop_ready && !start_direct && (!hop_pending || start_pending)) begin
+      if (pending_take) begin
         hop_pending    <= 1'b1;
         pending_half   <= hop_half;
         pending_cycles <= 16'd1;
@@ -177,6 +181,43 @@ module sqm_correlator #(
   end
 
   assign max_correlator_cycles = {16'd0, max_cycles};
+
+  // Block energy. NOTCH_ENERGY can hold the next frame's value by the time a
+  // waiting hop starts, so the value is taken with hop_ready and waits with it.
+  logic [31:0] pending_energy;
+  logic [31:0] block_energy;
+  logic        pending_energy_clk;
+  logic        block_energy_clk;
+
+  sqm_clock_gate u_pending_energy_gate (
+    .clk         (clk),
+    .enable      (pending_take),
+    .test_enable (scan_en),
+    .gated_clk   (pending_energy_clk)
+  );
+
+  sqm_clock_gate u_block_energy_gate (
+    .clk         (clk),
+    .enable      (hop_start),
+    .test_enable (scan_en),
+    .gated_clk   (block_energy_clk)
+  );
+
+  always_ff @(posedge pending_energy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_energy <= '0;
+    end else begin
+      pending_energy <= notch_energy;
+    end
+  end
+
+  always_ff @(posedge block_energy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_energy <= '0;
+    end else begin
+      block_energy <= start_pending ? pending_energy : notch_energy;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Sample loop
@@ -231,6 +272,24 @@ module sqm_correlator #(
   end
 
   assign channel_prn = prn[5 * channel +: 5];
+
+  // PRN of the pass, as the code generator took it, and of the pass being stored
+  logic [4:0] pass_prn;
+  logic [4:0] store_prn;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_prn  <= '0;
+      store_prn <= '0;
+    end else begin
+      if (select_load) begin
+        pass_prn <= channel_prn;
+      end
+      if (last_sample) begin
+        store_prn <= pass_prn;
+      end
+    end
+  end
 
   sqm_carrier_nco u_carrier_nco (
     .clk           (clk),
@@ -609,6 +668,90 @@ module sqm_correlator #(
   end
 
   // --------------------------------------------------------------------------
+  // Dump energy and PRN
+  // --------------------------------------------------------------------------
+
+  // pass_energy is loaded with the channel's maximum as its samples start and
+  // takes the block energy a cycle later. It holds until the next channel
+  // starts, after the store and the dump slot decision of this one.
+  logic [31:0] energy_max  [12];
+  logic [31:0] slot_energy [12];
+  logic [4:0]  slot_prn    [12];
+  logic [31:0] pass_energy;
+  logic        energy_compare;
+  logic        pass_energy_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_compare <= 1'b0;
+    end else begin
+      energy_compare <= samples_start;
+    end
+  end
+
+  sqm_clock_gate u_pass_energy_gate (
+    .clk         (clk),
+    .enable      (samples_start || energy_compare),
+    .test_enable (scan_en),
+    .gated_clk   (pass_energy_clk)
+  );
+
+  always_ff @(posedge pass_energy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_energy <= '0;
+    end else if (energy_compare) begin
+      pass_energy <= (block_energy > pass_energy) ? block_energy : pass_energy;
+    end else begin
+      pass_energy <= restart ? 32'd0 : energy_max[channel];
+    end
+  end
+
+  // The maximum restarts after every epoch end, whether the dump is kept or lost
+  for (genvar ch = 0; ch < 12; ch++) begin : g_channel_energy
+    logic        max_clk;
+    logic        slot_clk;
+    logic [31:0] running;
+    logic [31:0] kept;
+    logic [4:0]  kept_prn;
+
+    sqm_clock_gate u_max_gate (
+      .clk         (clk),
+      .enable      (dump_check && slot_channel == 4'(ch)),
+      .test_enable (scan_en),
+      .gated_clk   (max_clk)
+    );
+
+    sqm_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (dump_stored && slot_channel == 4'(ch)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge max_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        running <= '0;
+      end else begin
+        running <= epoch_pending ? 32'd0 : pass_energy;
+      end
+    end
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        kept     <= '0;
+        kept_prn <= '0;
+      end else begin
+        kept     <= pass_energy;
+        kept_prn <= store_prn;
+      end
+    end
+
+    assign energy_max[ch]  = running;
+    assign slot_energy[ch] = kept;
+    assign slot_prn[ch]    = kept_prn;
+  end
+
+  // --------------------------------------------------------------------------
   // Dump reader
   // --------------------------------------------------------------------------
 
@@ -660,6 +803,7 @@ module sqm_correlator #(
       dump_valid      <= 1'b0;
       dump_channel    <= '0;
       dump_prn        <= '0;
+      dump_energy     <= '0;
       tx_released     <= 1'b0;
       metric_released <= 1'b0;
     end else begin
@@ -677,13 +821,14 @@ module sqm_correlator #(
 
       if (reader_last) begin
         last_served <= reader_channel;
+        dump_prn    <= slot_prn[reader_channel];
+        dump_energy <= slot_energy[reader_channel];
       end
 
       if (landing_last[2]) begin
         reader_active <= 1'b0;
         dump_valid    <= 1'b1;
         dump_channel  <= reader_channel;
-        dump_prn      <= prn[5 * reader_channel +: 5];
       end
 
       // Release

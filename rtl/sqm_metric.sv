@@ -12,6 +12,7 @@ module sqm_metric #(
   // Dump buffer
   input  logic                     dump_valid,
   input  logic [4:0]               dump_prn,
+  input  logic [31:0]              dump_energy,
   input  logic [TAPS*64-1:0]       dump_data,
   output logic                     metric_done,
 
@@ -19,7 +20,6 @@ module sqm_metric #(
   input  logic [3:0]               metric_shift,
   input  logic [2:0]               metric_persistence,
   input  logic [31:0]              energy_limit,
-  input  logic [31:0]              notch_energy,
 
   // Threshold bank port
   output logic                     threshold_a_men,
@@ -351,7 +351,7 @@ module sqm_metric #(
             prn_q         <= dump_prn;
             shift_q       <= metric_shift;
             persistence_q <= metric_persistence;
-            efail_q       <= (notch_energy > energy_limit);
+            efail_q       <= (dump_energy > energy_limit);
             state         <= MAGNITUDE;
           end
         end
