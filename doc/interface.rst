@@ -123,8 +123,9 @@ Code    Name         Length          Info [15:0]                          Payloa
 ======  ===========  ==============  ===================================  ======================================
 
 In a DUMP packet ``ch`` is the channel (0 to 11) and ``prn`` the PRN index
-(PRN number minus 1) held for that channel when the dump reader took the
-slot. I_t and Q_t belong to the tap with code offset D_t, as defined in the
+(PRN number minus 1) with which the channel ran the pass where its epoch
+ended. It is kept with the dump, so a later PRN write does not change it.
+I_t and Q_t belong to the tap with code offset D_t, as defined in the
 Stitchwort-SQM specification, section 6.3. K is (TAPS - 1) / 2. At the
 default TAPS = 5 a DUMP packet has 10 payload words and a FLAG packet 3, with
 K = 2. The FLAG payload is given in the following table, with the values
@@ -283,8 +284,8 @@ Register                                 Sampled
 BLANK_CONFIG                             When each sample is processed by the blanker
 NOTCH_CONFIG, NOTCH_THRESH, FLOOR_STEP   At the start of each frame
 CHAN_ENABLE, PRN                         When the correlator reaches the channel in a hop
-PRN                                      Also when the dump reader takes a slot (DUMP info, metric area)
-METRIC_CONFIG, ENERGY_LIMIT              At the start of each metric evaluation, with the NOTCH_ENERGY value
+PRN                                      Kept with each dump from the pass in which its epoch ended
+METRIC_CONFIG, ENERGY_LIMIT              At the start of each metric evaluation
 Context word 21*ch                       At the load of channel ch
 =======================================  ========================================================================
 
@@ -292,10 +293,13 @@ A change of a CHAN_ENABLE bit from 0 to 1 restarts the channel at its next
 pass (Stitchwort-SQM specification, section 6.1), even when the bit was
 cleared and set again between two passes. Writing 1 to an enabled channel
 changes nothing. A channel disabled mid-hop finishes a pass that has already
-started, and a dump already stored in its slot is still sent. A PRN change
-of an enabled channel keeps the code generator state. The PRN should
-therefore be changed while the channel is disabled, and the channel then
-enabled.
+started, and a dump already stored in its slot is still sent.
+
+The PRN of a channel is written only while its CHAN_ENABLE bit is 0. A write
+while the bit is 1 is ignored, and the register keeps its value, which a read
+returns. To change the PRN, the host disables the channel, writes the PRN and
+enables the channel again, which restarts it. CHAN_ENABLE and PRN writes in
+one packet take effect in word order.
 
 Context bank
 ------------

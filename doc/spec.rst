@@ -71,7 +71,8 @@ frames into the output bank. During the next hop the correlator reads those
 128 output samples once for each enabled channel. A channel whose C/A code
 epoch ends leaves a dump in its context area. The dump reader sends each dump
 to the host and to the metric unit, which updates the smoothed metrics of
-that satellite, tests them with the frame notch energy and sends a flag.
+that satellite, tests them and the notch energy kept with the dump, and sends
+a flag.
 
 Sizing
 ------
@@ -606,14 +607,21 @@ bank word h*128 + s (port A), and stores the correlator-owned words. If an
 epoch ended in the pass, it also stores the dump. A swap, the store of one
 channel and the load of the next, takes at most 28 cycles, and a dump store
 takes ``TAPS`` cycles more (5 at TAPS = 5). The enable bit and PRN of a
-channel are read when the correlator reaches that channel.
+channel are read when the correlator reaches that channel, and the PRN read
+then is the PRN of the pass.
+
+The block of hop k has the block energy E_k, which is the frame notch energy
+of frame k (section 5.7). The correlator takes it from NOTCH_ENERGY on the
+``hop_ready`` of the block, also for a hop that has to wait, because the
+register changes during the next frame.
 
 Each channel has a ``fresh`` bit, set when the host changes its enable bit
 from 0 to 1. A fresh channel starts from the restart state instead of the
 loaded owned words, and the bit is cleared. The restart state is
 ``carrier_phase`` = 0, ``code_frac`` = 0, ``chip_index`` = 0, accumulators 0,
-and g1 = g2 = 10'h3FF advanced twice, so that ``cur`` holds chip 0, ``next``
-chip 1, ``prev`` is 0, and g1 and g2 hold the state that outputs chip 2.
+energy maximum 0 (section 6.5), and g1 = g2 = 10'h3FF advanced twice, so
+that ``cur`` holds chip 0, ``next`` chip 1, ``prev`` is 0, and g1 and g2 hold
+the state that outputs chip 2.
 
 CORRELATOR_CYCLES counts the cycles from ``hop_ready`` to the end of the last
 store, and MAX_CORRELATOR_CYCLES keeps the largest value since reset. A
@@ -722,6 +730,20 @@ channel has a ``dump_full`` flip-flop, which the store sets. If ``dump_full``
 is already set when an epoch ends, the dump is not stored and LOST_DUMPS is
 incremented. The accumulators are cleared in either case.
 
+Each channel also keeps an energy maximum M (32 bits u, reset 0), which is
+the largest block energy over the passes since its last epoch end. M is
+updated before the samples of a pass, so the block in which an epoch ends
+counts toward that dump. A dump keeps M and the PRN of its pass in
+flip-flops beside its slot, and M then restarts from 0, whether the dump is
+stored or lost. For channel ch in the pass over block k, this is
+
+::
+
+    if fresh: M = 0
+    M = max(M, E_k)
+    (samples 0 to 127)
+    if an epoch ended: dump energy = M ; dump PRN = PRN of the pass ; M = 0
+
 Dumps do not arrive at their average spacing of about 11,700 cycles. Two
 channels whose epochs end at samples 127 and 0 of one block dump about 25
 cycles apart, and all 12 channels can dump in one hop.
@@ -733,9 +755,10 @@ The dump reader works while the context bank is free, which is when the
 correlator is idle or in a sample phase with at least TAPS+3 cycles left. It
 takes the lowest-numbered full slot after the last one served, in round-robin
 order, reads its TAPS words into the dump buffer (flip-flops) and clears
-``dump_full``. It hands the buffer, with the channel number and the channel's
-PRN at that time, to the packet builder (DUMP packet) and to the metric unit,
-and takes the next slot only when both have released the buffer.
+``dump_full``. It hands the buffer, with the channel number and the PRN and
+energy maximum kept with the dump, to the packet builder (DUMP packet) and to
+the metric unit, and takes the next slot only when both have released the
+buffer. The PRN register at that time is not used.
 
 A slot can therefore wait while the host holds the output stream back. A
 dump is lost only when its slot is still full one epoch later, which takes
@@ -754,10 +777,10 @@ Metric unit
 Metrics
 -------
 
-The metric unit takes the dump buffer (TAPS pairs of I and Q) and the PRN of
-the channel at read time. METRIC_CONFIG and ENERGY_LIMIT are read at the start
-of each evaluation, and NOTCH_ENERGY is the register value at that time. The
-sequential divider of ``sqm_divider`` computes the ratios.
+The metric unit takes the dump buffer (TAPS pairs of I and Q) with the PRN
+and the energy maximum M kept with the dump (section 6.5). METRIC_CONFIG and
+ENERGY_LIMIT are read at the start of each evaluation. The sequential divider
+of ``sqm_divider`` computes the ratios.
 
 ::
 
@@ -791,7 +814,7 @@ The tests use the thresholds and the flag history in the PRN's area of
 ::
 
     fail     = any k: r_k < RMIN_k or r_k > RMAX_k or |d_k| > DMAX_k
-    efail    = NOTCH_ENERGY > ENERGY_LIMIT
+    efail    = M > ENERGY_LIMIT                 # energy maximum kept with the dump
     test     = fail or efail
     history  = wrap32((history << 1) | test)
     N        = METRIC_CONFIG[6:4], 0 means 1
@@ -799,7 +822,8 @@ The tests use the thresholds and the flag history in the PRN's area of
     FLAGS[prn] = flag
 
 A FLAG packet is then queued. One evaluation holds the threshold bank from its
-first read to the history write.
+first read to the history write. Because M is kept with the dump, efail does
+not depend on how long the dump waits for the host.
 
 
 Throughput
