@@ -821,14 +821,16 @@ module sqm_correlator #(
 
       if (reader_last) begin
         last_served <= reader_channel;
-        dump_prn    <= slot_prn[reader_channel];
-        dump_energy <= slot_energy[reader_channel];
       end
 
+      // The slot's PRN and energy still hold here, because a new dump of the
+      // channel needs a slot decision and a TAPS-cycle store after the clear.
       if (landing_last[2]) begin
         reader_active <= 1'b0;
         dump_valid    <= 1'b1;
         dump_channel  <= reader_channel;
+        dump_prn      <= slot_prn[reader_channel];
+        dump_energy   <= slot_energy[reader_channel];
       end
 
       // Release
