@@ -27,10 +27,12 @@ module sqm #(
   input  logic        fe_valid,
 
   input  logic [31:0] host_in_data,
+  input  logic        host_in_first,
   input  logic        host_in_valid,
   output logic        host_in_ready,
 
   output logic [31:0] host_out_data,
+  output logic        host_out_first,
   output logic        host_out_valid,
   input  logic        host_out_ready
 );
@@ -81,8 +83,8 @@ module sqm #(
   logic core_rst_sync_n;
   logic fe_rst_sync_n;
   logic host_rst_sync_n;
-  logic core_fe_fifo_rst_n;
-  logic core_host_fifo_rst_n;
+  logic fe_fifo_rst_n;
+  logic host_fifo_rst_n;
   // verilator lint_on SYNCASYNCNET
 
   sqm_reset_sync u_core_rst_sync (
@@ -111,88 +113,192 @@ module sqm #(
     .rst_n     (host_rst_sync_n)
   );
 
-  // Core sides of the FIFOs are also cleared by the far domain's reset pin
-  sqm_reset_sync u_core_fe_fifo_rst_sync (
-    .clk       (core_clk_root),
-    .clear_n   (core_rst_n & fe_rst_n),
-    .d         (1'b1),
+  // FIFO ends on the interface clocks see the core reset only. An interface
+  // reset empties its FIFOs by a flush, so no Gray pointer is cleared.
+  sqm_reset_sync u_fe_fifo_rst_sync (
+    .clk       (fe_clk_root),
+    .clear_n   (core_rst_n),
+    .d         (core_rst_sync_n),
     .scan_mode (scan_mode),
-    .rst_n     (core_fe_fifo_rst_n)
+    .rst_n     (fe_fifo_rst_n)
   );
 
-  sqm_reset_sync u_core_host_fifo_rst_sync (
-    .clk       (core_clk_root),
-    .clear_n   (core_rst_n & host_rst_n),
-    .d         (1'b1),
+  sqm_reset_sync u_host_fifo_rst_sync (
+    .clk       (host_clk_root),
+    .clear_n   (core_rst_n),
+    .d         (core_rst_sync_n),
     .scan_mode (scan_mode),
-    .rst_n     (core_host_fifo_rst_n)
+    .rst_n     (host_fifo_rst_n)
   );
 
   // ==========================================================================
-  // Reset-state synchronizers
+  // Flush handshakes
   // ==========================================================================
 
-  logic fe_core_side_ready;
-  logic core_fe_side_ready;
-  logic host_core_side_ready;
-  logic core_host_side_ready;
+  // fe request and acknowledge
+  logic fe_flush_request;
+  logic fe_flush_ack;
+  logic fe_flush_ack_previous;
+  logic fe_open;
+  logic core_fe_flush;
+  logic core_fe_flush_ack;
+
+  // The request is set asynchronously, so a reset pulse of any length is
+  // kept until the core has flushed.
+  always_ff @(posedge fe_clk_root or negedge fe_rst_sync_n) begin
+    if (!fe_rst_sync_n) begin
+      fe_flush_request      <= 1'b1;
+      fe_flush_ack_previous <= 1'b0;
+    end else begin
+      fe_flush_ack_previous <= fe_flush_ack;
+      if (fe_flush_ack && fe_flush_ack_previous) begin
+        fe_flush_request <= 1'b0;
+      end
+    end
+  end
 
   sqm_sync #(
     .WIDTH (1)
-  ) u_fe_core_state_sync (
+  ) u_fe_flush_ack_sync (
     .clk   (fe_clk_root),
     .rst_n (fe_rst_sync_n),
-    .d     (core_fe_fifo_rst_n),
-    .q     (fe_core_side_ready)
+    .d     (core_fe_flush_ack),
+    .q     (fe_flush_ack)
+  );
+
+  // The FIFO write side sees the reset state only through this synchronizer,
+  // because its pointers are not cleared by the fe reset.
+  sqm_sync #(
+    .WIDTH (1)
+  ) u_fe_open_sync (
+    .clk   (fe_clk_root),
+    .rst_n (fe_fifo_rst_n),
+    .d     (fe_rst_sync_n & ~fe_flush_request & ~fe_flush_ack),
+    .q     (fe_open)
   );
 
   sqm_sync #(
     .WIDTH (1)
-  ) u_core_fe_state_sync (
+  ) u_core_fe_flush_sync (
     .clk   (core_clk_root),
-    .rst_n (core_fe_fifo_rst_n),
-    .d     (fe_rst_sync_n),
-    .q     (core_fe_side_ready)
+    .rst_n (core_rst_sync_n),
+    .d     (fe_flush_request),
+    .q     (core_fe_flush)
   );
+
+  always_ff @(posedge core_clk_root or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      core_fe_flush_ack <= 1'b0;
+    end else begin
+      core_fe_flush_ack <= core_fe_flush;
+    end
+  end
+
+  // Host request and acknowledge
+  logic host_flush_request;
+  logic host_flush_ack;
+  logic host_flush_ack_previous;
+  logic host_open;
+  logic core_host_flush;
+  logic core_host_flush_ack;
+
+  always_ff @(posedge host_clk_root or negedge host_rst_sync_n) begin
+    if (!host_rst_sync_n) begin
+      host_flush_request      <= 1'b1;
+      host_flush_ack_previous <= 1'b0;
+    end else begin
+      host_flush_ack_previous <= host_flush_ack;
+      if (host_flush_ack && host_flush_ack_previous) begin
+        host_flush_request <= 1'b0;
+      end
+    end
+  end
 
   sqm_sync #(
     .WIDTH (1)
-  ) u_host_core_state_sync (
+  ) u_host_flush_ack_sync (
     .clk   (host_clk_root),
     .rst_n (host_rst_sync_n),
-    .d     (core_host_fifo_rst_n),
-    .q     (host_core_side_ready)
+    .d     (core_host_flush_ack),
+    .q     (host_flush_ack)
   );
 
   sqm_sync #(
     .WIDTH (1)
-  ) u_core_host_state_sync (
-    .clk   (core_clk_root),
-    .rst_n (core_host_fifo_rst_n),
-    .d     (host_rst_sync_n),
-    .q     (core_host_side_ready)
+  ) u_host_open_sync (
+    .clk   (host_clk_root),
+    .rst_n (host_fifo_rst_n),
+    .d     (host_rst_sync_n & ~host_flush_request & ~host_flush_ack),
+    .q     (host_open)
   );
+
+  sqm_sync #(
+    .WIDTH (1)
+  ) u_core_host_flush_sync (
+    .clk   (core_clk_root),
+    .rst_n (core_rst_sync_n),
+    .d     (host_flush_request),
+    .q     (core_host_flush)
+  );
+
+  always_ff @(posedge core_clk_root or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      core_host_flush_ack <= 1'b0;
+    end else begin
+      core_host_flush_ack <= core_host_flush;
+    end
+  end
+
+  // Flush timing check
+  logic [63:0] core_edge_time;
+  logic        core_clear_on_edge;
+
+  // Simulation only. The edge time is kept in a pass action because the
+  // synthesis reader drops action blocks and takes no time functions.
+  // verilator lint_off BLKSEQ
+  always @(posedge core_clk_root) begin
+    assert (core_clk_root) core_edge_time = $realtobits($realtime);
+  end
+  // verilator lint_on BLKSEQ
+
+  always @(core_rst_sync_n or core_fe_flush or core_host_flush) begin
+    assert (core_rst_n) core_clear_on_edge = ($realtobits($realtime) == core_edge_time);
+      else core_clear_on_edge = 1'b1;
+    assert (core_clear_on_edge)
+      else $error("core-side clear changed between core_clk edges");
+  end
 
   // ==========================================================================
   // Host to core stream
   // ==========================================================================
 
+  logic        host_in_accepting;
   logic        host_in_word_valid;
-  logic [31:0] host_in_word;
+  logic [32:0] host_in_word;
   logic        host_in_fifo_almost_full;
   logic        host_in_fifo_empty;
   logic        host_in_fifo_read;
-  logic [31:0] host_in_fifo_data;
+  logic [32:0] host_in_fifo_data;
 
   // Ready follows almost full rather than full, because a word accepted at
-  // the port reaches the FIFO one cycle later.
+  // the port reaches the FIFO one cycle later. The port copy of ready falls
+  // at once on a host reset. The FIFO side keeps its own copy, which falls
+  // only through host_open, and words taken on that copy are flushed.
   always_ff @(posedge host_clk_root or negedge host_rst_sync_n) begin
     if (!host_rst_sync_n) begin
-      host_in_word_valid <= 1'b0;
-      host_in_ready      <= 1'b0;
+      host_in_ready <= 1'b0;
     end else begin
-      host_in_word_valid <= host_in_valid & host_in_ready;
-      host_in_ready      <= host_core_side_ready & ~host_in_fifo_almost_full;
+      host_in_ready <= host_open & ~host_in_fifo_almost_full;
+    end
+  end
+
+  always_ff @(posedge host_clk_root or negedge host_fifo_rst_n) begin
+    if (!host_fifo_rst_n) begin
+      host_in_accepting  <= 1'b0;
+      host_in_word_valid <= 1'b0;
+    end else begin
+      host_in_accepting  <= host_open & ~host_in_fifo_almost_full;
+      host_in_word_valid <= host_in_valid & host_in_accepting;
     end
   end
 
@@ -201,33 +307,34 @@ module sqm #(
 
   sqm_clock_gate u_host_in_word_gate (
     .clk         (host_clk_root),
-    .enable      (host_in_valid & host_in_ready),
+    .enable      (host_in_valid & host_in_accepting),
     .test_enable (scan_en),
     .gated_clk   (host_in_word_clk)
   );
 
-  always_ff @(posedge host_in_word_clk or negedge host_rst_sync_n) begin
-    if (!host_rst_sync_n) begin
+  always_ff @(posedge host_in_word_clk or negedge host_fifo_rst_n) begin
+    if (!host_fifo_rst_n) begin
       host_in_word <= '0;
     end else begin
-      host_in_word <= host_in_data;
+      host_in_word <= {host_in_first, host_in_data};
     end
   end
 
   sqm_async_fifo #(
-    .WIDTH (32),
+    .WIDTH (33),
     .DEPTH (16)
   ) u_host_in_fifo (
     .scan_en      (scan_en),
     .write_clk    (host_clk_root),
-    .write_rst_n  (host_rst_sync_n),
-    .write_enable (host_in_word_valid),
+    .write_rst_n  (host_fifo_rst_n),
+    .write_enable (host_in_word_valid & host_open),
     .write_data   (host_in_word),
     .full         (),
     .almost_full  (host_in_fifo_almost_full),
     .read_clk     (core_clk_root),
-    .read_rst_n   (core_host_fifo_rst_n),
+    .read_rst_n   (core_rst_sync_n),
     .read_enable  (host_in_fifo_read),
+    .read_flush   (core_host_flush),
     .read_data    (host_in_fifo_data),
     .empty        (host_in_fifo_empty)
   );
@@ -238,39 +345,57 @@ module sqm #(
 
   logic        host_out_fifo_full;
   logic        host_out_fifo_write;
-  logic [31:0] host_out_fifo_wdata;
+  logic [32:0] host_out_fifo_wdata;
   logic        host_out_fifo_empty;
-  logic [31:0] host_out_fifo_data;
+  logic [32:0] host_out_fifo_data;
+  logic        host_out_flush;
   logic        host_out_load;
+  logic        host_out_pending;
+  logic        host_out_pending_next;
+
+  // The host side empties the FIFO once the core has stopped writing. The
+  // reset net leads the gate so that the asynchronous set of the request
+  // cannot open it for a moment.
+  assign host_out_flush = host_rst_sync_n & host_flush_request & host_flush_ack;
 
   sqm_async_fifo #(
-    .WIDTH (32),
+    .WIDTH (33),
     .DEPTH (16)
   ) u_host_out_fifo (
     .scan_en      (scan_en),
     .write_clk    (core_clk_root),
-    .write_rst_n  (core_host_fifo_rst_n),
+    .write_rst_n  (core_rst_sync_n),
     .write_enable (host_out_fifo_write),
     .write_data   (host_out_fifo_wdata),
     .full         (host_out_fifo_full),
     .almost_full  (),
     .read_clk     (host_clk_root),
-    .read_rst_n   (host_rst_sync_n),
+    .read_rst_n   (host_fifo_rst_n),
     .read_enable  (host_out_load),
+    .read_flush   (host_out_flush),
     .read_data    (host_out_fifo_data),
     .empty        (host_out_fifo_empty)
   );
 
   // Output register
-  assign host_out_load = host_core_side_ready & ~host_out_fifo_empty & (~host_out_valid | host_out_ready);
+  assign host_out_load         = host_open & ~host_out_fifo_empty & (~host_out_pending | host_out_ready);
+  assign host_out_pending_next = host_open & (host_out_load | (host_out_pending & ~host_out_ready));
+
+  // host_out_valid is the port copy of host_out_pending, cleared at once by
+  // a host reset.
+  always_ff @(posedge host_clk_root or negedge host_fifo_rst_n) begin
+    if (!host_fifo_rst_n) begin
+      host_out_pending <= 1'b0;
+    end else begin
+      host_out_pending <= host_out_pending_next;
+    end
+  end
 
   always_ff @(posedge host_clk_root or negedge host_rst_sync_n) begin
     if (!host_rst_sync_n) begin
       host_out_valid <= 1'b0;
-    end else if (host_out_load) begin
-      host_out_valid <= 1'b1;
-    end else if (host_out_ready) begin
-      host_out_valid <= 1'b0;
+    end else begin
+      host_out_valid <= host_out_pending_next;
     end
   end
 
@@ -283,11 +408,13 @@ module sqm #(
     .gated_clk   (host_out_data_clk)
   );
 
-  always_ff @(posedge host_out_data_clk or negedge host_rst_sync_n) begin
-    if (!host_rst_sync_n) begin
-      host_out_data <= '0;
+  always_ff @(posedge host_out_data_clk or negedge host_fifo_rst_n) begin
+    if (!host_fifo_rst_n) begin
+      host_out_first <= 1'b0;
+      host_out_data  <= '0;
     end else begin
-      host_out_data <= host_out_fifo_data;
+      host_out_first <= host_out_fifo_data[32];
+      host_out_data  <= host_out_fifo_data[31:0];
     end
   end
 
@@ -395,15 +522,14 @@ module sqm #(
   sqm_intake u_intake (
     .scan_en               (scan_en),
     .fe_clk                (fe_clk_root),
-    .fe_rst_n              (fe_rst_sync_n),
-    .fe_read_side_ready    (fe_core_side_ready),
+    .fe_rst_n              (fe_fifo_rst_n),
+    .fe_open               (fe_open),
     .fe_i                  (fe_i),
     .fe_q                  (fe_q),
     .fe_valid              (fe_valid),
     .core_clk              (core_clk_root),
     .core_rst_n            (core_rst_sync_n),
-    .core_fifo_rst_n       (core_fe_fifo_rst_n),
-    .core_write_side_ready (core_fe_side_ready),
+    .core_flush            (core_fe_flush),
     .sample_valid          (sample_valid),
     .sample_i              (sample_i),
     .sample_q              (sample_q),
@@ -749,8 +875,8 @@ module sqm #(
 
   sqm_host_rx u_host_rx (
     .clk                   (core_clk_root),
-    .rst_n                 (core_host_fifo_rst_n),
-    .host_side_ready       (core_host_side_ready),
+    .rst_n                 (core_rst_sync_n),
+    .flush                 (core_host_flush),
     .sweep_busy            (sweep_busy),
     .fifo_empty            (host_in_fifo_empty),
     .fifo_rdata            (host_in_fifo_data),
@@ -789,9 +915,9 @@ module sqm #(
     .TAPS (TAPS)
   ) u_host_tx (
     .clk             (core_clk_root),
-    .rst_n           (core_host_fifo_rst_n),
+    .rst_n           (core_rst_sync_n),
     .scan_en         (scan_en),
-    .host_side_ready (core_host_side_ready),
+    .flush           (core_host_flush),
     .fifo_full       (host_out_fifo_full),
     .fifo_wdata      (host_out_fifo_wdata),
     .fifo_write      (host_out_fifo_write),

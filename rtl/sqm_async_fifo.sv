@@ -18,6 +18,7 @@ module sqm_async_fifo #(
   input  logic             read_clk,
   input  logic             read_rst_n,
   input  logic             read_enable,
+  input  logic             read_flush,
   output logic [WIDTH-1:0] read_data,
   output logic             empty
 );
@@ -120,6 +121,7 @@ module sqm_async_fifo #(
   // ==========================================================================
 
   logic [PTR_BITS-1:0] write_gray_sync;
+  logic [PTR_BITS-1:0] write_bin_sync;
   logic [PTR_BITS-1:0] read_bin_next;
   logic [PTR_BITS-1:0] read_gray_next;
   logic                empty_next;
@@ -133,14 +135,29 @@ module sqm_async_fifo #(
     .q     (write_gray_sync)
   );
 
+  // Write pointer back to binary
+  always_comb begin
+    for (int k = 0; k < PTR_BITS; k++) begin
+      write_bin_sync[k] = ^(write_gray_sync >> k);
+    end
+  end
+
   assign read_bin_next  = read_bin + PTR_BITS'(read_accept);
   assign read_gray_next = (read_bin_next >> 1) ^ read_bin_next;
   assign empty_next     = (read_gray_next == write_gray_sync);
 
+  // A flush moves the read pointer onto the synchronized write pointer,
+  // which can change several Gray bits at once. It is used only while the
+  // write side is stopped, and the write side's full flag has settled again
+  // before that side restarts.
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_bin  <= '0;
       read_gray <= '0;
+      empty     <= 1'b1;
+    end else if (read_flush) begin
+      read_bin  <= write_bin_sync;
+      read_gray <= write_gray_sync;
       empty     <= 1'b1;
     end else begin
       read_bin  <= read_bin_next;

@@ -5,12 +5,12 @@
 module sqm_host_rx (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        host_side_ready,
+  input  logic        flush,
   input  logic        sweep_busy,
 
-  // Host-to-core FIFO read side
+  // Host-to-core FIFO read side, bit 32 marks a header
   input  logic        fifo_empty,
-  input  logic [31:0] fifo_rdata,
+  input  logic [32:0] fifo_rdata,
   output logic        fifo_read,
 
   // Register bus to sqm_config
@@ -96,10 +96,16 @@ module sqm_host_rx (
 
   logic word_wanted;
   logic word_available;
+  logic word_first;
+  logic packet_cut;
 
   assign word_wanted    = (state == HEADER) || (state == WRITE_FETCH) || (state == DISCARD && words_left != 8'd0);
-  assign word_available = !fifo_empty && host_side_ready && !sweep_busy;
-  assign fifo_read      = word_wanted && word_available;
+  assign word_available = !fifo_empty && !flush && !sweep_busy;
+  assign word_first     = fifo_rdata[32];
+
+  // A header inside a packet stays in the FIFO and is read in HEADER
+  assign packet_cut     = word_wanted && word_available && word_first && (state != HEADER);
+  assign fifo_read      = word_wanted && word_available && !packet_cut;
 
   // ==========================================================================
   // Region checks on the first and last address
@@ -193,6 +199,8 @@ module sqm_host_rx (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       register_read_ready <= 1'b0;
+    end else if (flush) begin
+      register_read_ready <= 1'b0;
     end else begin
       register_read_ready <= (state == READ_WAIT) && !register_read_ready;
     end
@@ -253,16 +261,26 @@ module sqm_host_rx (
       resp_valid   <= 1'b0;
       resp_last    <= 1'b0;
       resp_data    <= '0;
+    end else if (flush) begin
+      state      <= HEADER;
+      malformed  <= 1'b0;
+      resp_valid <= 1'b0;
+      resp_last  <= 1'b0;
+    end else if (packet_cut) begin
+      state     <= HEADER;
+      malformed <= 1'b1;
     end else begin
       malformed <= 1'b0;
 
       case (state)
         HEADER: begin
-          if (word_available) begin
+          if (word_available && word_first) begin
             code    <= fifo_rdata[31:24];
             length  <= fifo_rdata[23:16];
             address <= fifo_rdata[15:0];
             state   <= RANGE;
+          end else if (word_available) begin
+            malformed <= 1'b1;
           end
         end
 
@@ -292,7 +310,7 @@ module sqm_host_rx (
 
         WRITE_FETCH: begin
           if (word_available) begin
-            data  <= fifo_rdata;
+            data  <= fifo_rdata[31:0];
             state <= WRITE_ISSUE;
           end
         end

@@ -8,11 +8,11 @@ module sqm_host_tx #(
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
-  input  logic                     host_side_ready,
+  input  logic                     flush,
 
-  // Core-to-host FIFO write side
+  // Core-to-host FIFO write side, bit 32 marks a header
   input  logic                     fifo_full,
-  output logic [31:0]              fifo_wdata,
+  output logic [32:0]              fifo_wdata,
   output logic                     fifo_write,
 
   // Read response from the packet parser
@@ -66,7 +66,7 @@ module sqm_host_tx #(
   source_t out_source;
   logic    out_free;
 
-  assign fifo_write = out_valid && !fifo_full;
+  assign fifo_write = out_valid && !fifo_full && !flush;
   assign out_free   = !out_valid || !fifo_full;
 
   // ==========================================================================
@@ -124,7 +124,7 @@ module sqm_host_tx #(
   // ==========================================================================
 
   // A source is released only when its last word enters the FIFO. A packet cut
-  // by a host reset is then sent again whole once both sides are out of reset.
+  // by a host flush is then sent again whole once the flush ends.
   // tx_done is a level that stays high until the correlator drops dump_valid.
   logic dump_sent;
   logic last_written;
@@ -153,7 +153,7 @@ module sqm_host_tx #(
   source_t winner;
   logic    boundary;
 
-  assign boundary = !sending && !out_valid && host_side_ready;
+  assign boundary = !sending && !out_valid && !flush;
 
   always_comb begin
     if (resp_valid) begin
@@ -223,6 +223,13 @@ module sqm_host_tx #(
       out_last   <= 1'b0;
       out_source <= SOURCE_NONE;
       fifo_wdata <= '0;
+    end else if (flush) begin
+      sending    <= 1'b0;
+      source     <= SOURCE_NONE;
+      word_index <= '0;
+      out_valid  <= 1'b0;
+      out_last   <= 1'b0;
+      out_source <= SOURCE_NONE;
     end else begin
       if (fifo_write) begin
         out_valid <= 1'b0;
@@ -236,7 +243,7 @@ module sqm_host_tx #(
         out_valid  <= 1'b1;
         out_last   <= 1'b0;
         out_source <= winner;
-        fifo_wdata <= (winner == SOURCE_READ_DATA) ? resp_data : header_word;
+        fifo_wdata <= {1'b1, (winner == SOURCE_READ_DATA) ? resp_data : header_word};
       end else if (sending && out_free) begin
         // Payload
         case (source)
@@ -244,28 +251,28 @@ module sqm_host_tx #(
             if (resp_valid) begin
               out_valid  <= 1'b1;
               out_last   <= resp_last;
-              fifo_wdata <= resp_data;
+              fifo_wdata <= {1'b0, resp_data};
               sending    <= !resp_last;
             end
           end
           SOURCE_DUMP: begin
             out_valid  <= 1'b1;
             out_last   <= source_last;
-            fifo_wdata <= dump_word;
+            fifo_wdata <= {1'b0, dump_word};
             word_index <= word_index + 5'd1;
             sending    <= !source_last;
           end
           SOURCE_FLAG: begin
             out_valid  <= 1'b1;
             out_last   <= source_last;
-            fifo_wdata <= flag_word;
+            fifo_wdata <= {1'b0, flag_word};
             word_index <= word_index + 5'd1;
             sending    <= !source_last;
           end
           default: begin
             out_valid  <= 1'b1;
             out_last   <= source_last;
-            fifo_wdata <= status_word;
+            fifo_wdata <= {1'b0, status_word};
             word_index <= word_index + 5'd1;
             sending    <= !source_last;
           end

@@ -8,7 +8,7 @@ module sqm_intake (
   // fe side
   input  logic        fe_clk,
   input  logic        fe_rst_n,
-  input  logic        fe_read_side_ready,
+  input  logic        fe_open,
   input  logic [11:0] fe_i,
   input  logic [11:0] fe_q,
   input  logic        fe_valid,
@@ -16,8 +16,7 @@ module sqm_intake (
   // core side
   input  logic        core_clk,
   input  logic        core_rst_n,
-  input  logic        core_fifo_rst_n,
-  input  logic        core_write_side_ready,
+  input  logic        core_flush,
   output logic        sample_valid,
   output logic [11:0] sample_i,
   output logic [11:0] sample_q,
@@ -59,9 +58,9 @@ module sqm_intake (
   logic                 marker_write;
   logic                 sample_drop;
 
-  assign sample_write = fe_read_side_ready & port_valid & ~fifo_full;
-  assign sample_drop  = fe_read_side_ready & port_valid & fifo_full;
-  assign marker_write = fe_read_side_ready & ~port_valid & ~fifo_full & (pending_drops != '0);
+  assign sample_write = fe_open & port_valid & ~fifo_full;
+  assign sample_drop  = fe_open & port_valid & fifo_full;
+  assign marker_write = fe_open & ~port_valid & ~fifo_full & (pending_drops != '0);
 
   assign fifo_write      = sample_write | marker_write;
   assign fifo_write_data = marker_write ? {1'b1, pending_drops} : {1'b0, port_q, port_i};
@@ -70,7 +69,7 @@ module sqm_intake (
   always_ff @(posedge fe_clk or negedge fe_rst_n) begin
     if (!fe_rst_n) begin
       pending_drops <= '0;
-    end else if (marker_write) begin
+    end else if (!fe_open || marker_write) begin
       pending_drops <= '0;
     end else if (sample_drop && pending_drops != '1) begin
       pending_drops <= pending_drops + 24'd1;
@@ -99,8 +98,9 @@ module sqm_intake (
     .full         (fifo_full),
     .almost_full  (),
     .read_clk     (core_clk),
-    .read_rst_n   (core_fifo_rst_n),
+    .read_rst_n   (core_rst_n),
     .read_enable  (fifo_read),
+    .read_flush   (core_flush),
     .read_data    (fifo_read_data),
     .empty        (fifo_empty)
   );
@@ -113,7 +113,7 @@ module sqm_intake (
   logic head_valid;
   logic head_marker;
 
-  assign head_valid  = core_write_side_ready & ~fifo_empty;
+  assign head_valid  = ~core_flush & ~fifo_empty;
   assign head_marker = fifo_read_data[WORD_BITS-1];
 
   // Markers leave at once, samples when the blanker takes them
