@@ -136,9 +136,11 @@ module sqm_tb;
   logic [11:0] fe_q           = 12'h000;
   logic        fe_valid       = 1'b0;
   logic [31:0] host_in_data   = 32'h0;
+  logic        host_in_first  = 1'b0;
   logic        host_in_valid  = 1'b0;
   logic        host_in_ready;
   logic [31:0] host_out_data;
+  logic        host_out_first;
   logic        host_out_valid;
   logic        host_out_ready = 1'b0;
 
@@ -158,9 +160,11 @@ module sqm_tb;
     .fe_q           (fe_q),
     .fe_valid       (fe_valid),
     .host_in_data   (host_in_data),
+    .host_in_first  (host_in_first),
     .host_in_valid  (host_in_valid),
     .host_in_ready  (host_in_ready),
     .host_out_data  (host_out_data),
+    .host_out_first (host_out_first),
     .host_out_valid (host_out_valid),
     .host_out_ready (host_out_ready)
   );
@@ -523,10 +527,20 @@ module sqm_tb;
   bit          host_in_taken        = 1'b0;
   int          host_in_count        = 0;
   int          host_in_count_at_cut = 0;
+  int          host_in_words_left   = 0;
 
+  // A word is a header when the packet before it has ended
   function automatic void host_in_present();
     host_in_valid = host_in_queue.size() != 0;
     host_in_data  = host_in_valid ? host_in_queue[0] : 32'h0;
+    host_in_first = host_in_valid && host_in_words_left == 0;
+  endfunction
+
+  function automatic void host_in_frame(logic [31:0] word);
+    if (host_in_words_left != 0)
+      host_in_words_left--;
+    else if (word[31:24] == CODE_WRITE)
+      host_in_words_left = word[23:16];
   endfunction
 
   // Inputs change shortly after each rising edge
@@ -535,7 +549,7 @@ module sqm_tb;
       @(posedge host_clk);
       #(DRIVE_DELAY);
       if (host_in_taken)
-        void'(host_in_queue.pop_front());
+        host_in_frame(host_in_queue.pop_front());
       host_in_taken = 1'b0;
       host_in_present();
       host_out_ready = next_out_ready();
@@ -934,7 +948,8 @@ module sqm_tb;
   function automatic void host_streams_cut();
     host_in_count_at_cut = host_in_count;
     host_in_queue.delete();
-    host_in_taken = 1'b0;
+    host_in_taken      = 1'b0;
+    host_in_words_left = 0;
     host_in_present();
     collector_reset();
     while (reply_ticket.size() != 0)
