@@ -38,9 +38,11 @@ Port                Dir   Width  Clock       Edge   Function
 ``fe_q``            in    12     fe_clk      South  Sample, quadrature, two's complement
 ``fe_valid``        in    1      fe_clk      South  Sample strobe
 ``host_in_data``    in    32     host_clk    North  Host to block word
+``host_in_first``   in    1      host_clk    North  Host to block word is a header
 ``host_in_valid``   in    1      host_clk    North  Host to block word valid
 ``host_in_ready``   out   1      host_clk    North  Block can take a word, registered
 ``host_out_data``   out   32     host_clk    North  Block to host word, registered
+``host_out_first``  out   1      host_clk    North  Block to host word is a header, registered
 ``host_out_valid``  out   1      host_clk    North  Block to host word valid, registered
 ``host_out_ready``  in    1      host_clk    North  Host can take a word
 ==================  ====  =====  ==========  =====  ==================================================
@@ -66,9 +68,10 @@ Host streams
 ------------
 
 A word moves on a rising edge of ``host_clk`` where valid and ready are both
-1. Either side may assert its signal first. Once the block asserts
-``host_out_valid`` it holds the signal and ``host_out_data`` until the word
-is taken, except at a core or host reset. ``host_in_ready`` can fall on any
+1. Either side may assert its signal first. ``host_in_first`` and
+``host_out_first`` belong to the word and move with it. Once the block
+asserts ``host_out_valid`` it holds the signal, ``host_out_data`` and
+``host_out_first`` until the word is taken, except at a core or host reset. ``host_in_ready`` can fall on any
 edge, for example when the input FIFO is full.
 
 The parser handles one packet at a time and in order. While a READ_DATA
@@ -83,7 +86,9 @@ Header
 ------
 
 A packet in either direction starts with a header word, followed by its
-payload. The header fields are given in the following table.
+payload. The header word is sent with ``host_in_first`` or ``host_out_first``
+at 1 and every payload word with it at 0. The host frames the output stream
+on ``host_out_first``. The header fields are given in the following table.
 
 =======  =========  ======================================================
 Bits     Field      Content
@@ -158,7 +163,19 @@ keeps a packet inside one region. A malformed packet is discarded whole and
 MALFORMED_COUNT is incremented once. Nothing is written and no response is
 sent. A WRITE always consumes its length field in payload words (0 to 255),
 even when malformed. A READ and a packet with an unknown code consist of the
-header alone, so the word after them is taken as the next header.
+header alone.
+
+The parser also follows ``host_in_first``:
+
+- A word with ``host_in_first`` at 1 is always taken as a header. When it
+  arrives before the packet in progress has all its payload words, that
+  packet is cut and MALFORMED_COUNT is incremented once. This also applies
+  to a malformed WRITE whose payload is being discarded, which is then
+  counted a second time. Words of the cut packet that were already
+  processed stay processed, as at a host reset.
+- A word with ``host_in_first`` at 0 where a header is expected is discarded
+  and MALFORMED_COUNT is incremented once for each such word.
+- After any reset, and after a host flush, the parser expects a header.
 
 Packet arbiter
 --------------
@@ -238,9 +255,9 @@ Counters
 --------
 
 The counters are 32 bits. All of them are cleared by a core reset only. A
-reset of fe or host alone empties the FIFOs of that interface and resets the
-parser and builder with them, but leaves every counter unchanged, including
-OVERFLOW_COUNT, SAMPLES_IN and MALFORMED_COUNT. The counting rules are given
+reset of fe or host alone empties the FIFOs of that interface by a flush and
+holds the parser and builder idle during it, but leaves every counter
+unchanged, including OVERFLOW_COUNT, SAMPLES_IN and MALFORMED_COUNT. The counting rules are given
 in the following table.
 
 =========================  ==========================================================================  ===========
@@ -248,7 +265,7 @@ Counter                    Incremented                                          
 =========================  ==========================================================================  ===========
 OVERFLOW_COUNT             By the count of each drop marker that the core side reads                   wraps
 LOST_DUMPS                 For each epoch end that finds the channel's dump slot full                  wraps
-MALFORMED_COUNT            For each malformed packet                                                   wraps
+MALFORMED_COUNT            For each malformed or cut packet and each headerless word (section 3.4)     wraps
 HOP_COUNT                  At each frame start                                                         wraps
 SAMPLES_IN                 For each sample taken from the sample FIFO                                  wraps
 BLANKED_COUNT              For each blanker output replaced by zeros                                   wraps
@@ -371,9 +388,11 @@ The block has three reset pins, each asynchronous and active low. The
 synchronizers and the logic on each reset net are specified in the
 Stitchwort-SQM specification, section 2.2. No port takes a transfer while the
 logic behind it is in reset. ``host_in_ready`` and ``host_out_valid`` go low
-at once when either side of the host FIFOs enters reset and stay low until
-both sides are out. The fe side of the sample FIFO writes nothing until both
-of its sides are out.
+at once on a core or host reset and stay low until the core has flushed the
+host FIFOs and left the flush. The fe side of the sample FIFO writes nothing
+from two ``fe_clk`` edges after a core or fe reset until the core has
+flushed the sample FIFO and left the flush. Samples written in those two
+edges are flushed.
 
 Each reset alone
 ----------------
@@ -388,18 +407,24 @@ core       Ready and valid low. Packet in flight cut,       Samples ignored. Sam
            both FIFOs emptied.                              to reset values, the clear sweep runs, and frames restart
                                                             from parity 0 with the older half reading zeros.
 host       Ready and valid low. Packet in flight cut,       Unaffected. Configuration and counters keep their values.
-           both FIFOs emptied, parser and builder reset.
+           both FIFOs flushed, parser and builder idle.
 fe         Unaffected                                       Samples ignored. Samples in the FIFO and the pending drop
                                                             count are lost, not counted. Blanker and frames run on.
                                                             Configuration and counters keep their values.
 =========  ===============================================  ==========================================================
 
-At a host reset a READ_DATA or STATUS packet not yet sent is lost, and a
-packet in flight in either direction is cut. Of a WRITE cut by the reset, the
-words processed before the reset stay written and the rest are lost. The
-host must send the whole packet again. Dumps and flags not yet started wait
-in the correlator and the metric unit and are sent once both sides are out of
-reset. A DUMP or FLAG packet in flight is lost.
+At a host reset a READ_DATA packet not yet sent whole is lost, and a packet
+in flight in either direction is cut. Of a WRITE cut by the reset, the words
+processed before the reset stay written and the rest are lost. The host must
+send the whole packet again, starting with a header word. A DUMP, FLAG or
+STATUS packet cut by the reset is sent again whole after the flush, and
+dumps, flags and status not yet started wait and are sent then. The host
+drops a partial packet on the output stream when ``host_out_first`` marks
+the next header.
+
+After a core reset alone the host may be in the middle of a packet. Its next
+packet must start with a header word (``host_in_first`` at 1), and the
+parser discards and counts the rest of the cut packet.
 
 A core reset pulse of any length, even one shorter than an ``fe_clk``
 period, reaches all domains at once.
@@ -410,8 +435,18 @@ First access after a reset
 A reset ends when its pin rises while the other reset pins are high. Each
 side then leaves reset on its own clock, and the ports wait for both.
 
-- Host input. ``host_in_ready`` rises at the latest on the 10th rising edge
-  of ``host_clk`` after the reset ends. A word that the host offers from the
+- Bound. The ports open after the core has acknowledged the flush and left
+  it, so the bound depends on both clocks. The port
+  opens at the latest on rising edge 12 + ceil(10 x T_core / T_port) of its
+  own clock after the reset ends, where T_core is the core_clk period and
+  T_port the ``host_clk`` or ``fe_clk`` period. At the nominal clocks this is
+  edge 20 of ``host_clk`` and edge 14 of ``fe_clk``. Measured in simulation
+  over 60 release phases and pulse lengths at the nominal clocks, the latest
+  edges were 13 (host reset) and 15 (core reset) of ``host_clk``, and 10 (fe
+  reset) and 11 (core reset) of ``fe_clk``. With core_clk at 80 ns they were
+  52 and 69 of ``host_clk`` and 14 and 18 of ``fe_clk``.
+- Host input. ``host_in_ready`` rises at the latest on the bound edge of
+  ``host_clk`` after the reset ends. A word that the host offers from the
   first cycle after the reset and holds until ``host_in_ready`` is 1 is taken
   exactly once, as the header of a packet. After a core reset the parser
   takes no word during the clear sweep, so the input FIFO can fill, and
@@ -419,8 +454,8 @@ side then leaves reset on its own clock, and the ports wait for both.
 - Host output. The first word sent after a reset is a header. With
   ``host_out_ready`` at 1 from the first cycle, no word leaves until a packet
   is ready.
-- Sample port. The fe side starts writing at the latest on the 10th rising
-  edge of ``fe_clk`` after the reset ends. Samples offered before that are
+- Sample port. The fe side starts writing at the latest on the bound edge
+  of ``fe_clk`` after the reset ends. Samples offered before that are
   ignored and counted nowhere. From that edge on each sample is written or
   counted as dropped. After a core reset the samples wait in the sample FIFO
   during the clear sweep and are not dropped at the nominal rate.

@@ -133,8 +133,8 @@ Released net               Clock         Asynchronous clear           D input
 ``core_rst_sync_n``        core_clk      ``core_rst_n``               1
 ``fe_rst_sync_n``          fe_clk        ``fe_rst_n & core_rst_n``    ``core_rst_sync_n``
 ``host_rst_sync_n``        host_clk      ``host_rst_n & core_rst_n``  ``core_rst_sync_n``
-``core_fe_fifo_rst_n``     core_clk      ``core_rst_n & fe_rst_n``    1
-``core_host_fifo_rst_n``   core_clk      ``core_rst_n & host_rst_n``  1
+``fe_fifo_rst_n``          fe_clk        ``core_rst_n``               ``core_rst_sync_n``
+``host_fifo_rst_n``        host_clk      ``core_rst_n``               ``core_rst_sync_n``
 =========================  ============  ===========================  =========================
 
 A core reset clears the fe and host synchronizers directly and reaches all
@@ -143,35 +143,76 @@ Their D input is the released core reset, which makes core leave reset first.
 The AND of two reset pins drives only the asynchronous clears of synchronizer
 flops. Recovery and removal are timed on all synchronized reset nets.
 
-Each side of an asynchronous FIFO must know that the other side is out of
-reset before it raises ready or valid. Four ``sqm_sync`` instances carry that
-state, as listed in the following table.
+The interface ends of the FIFOs are on ``fe_fifo_rst_n`` and
+``host_fifo_rst_n``, which only a core reset clears. A reset of fe or host
+alone never clears a core_clk flop or a FIFO pointer. It empties the FIFOs of
+its interface by a flush instead, so every core_clk flop changes only on a
+core_clk edge while ``core_rst_n`` is high, and no Gray pointer is cleared
+while the other side reads it.
 
-=========================  =============  ===========================  ==================================================
-Source                     Into           Cleared by                   Use
-=========================  =============  ===========================  ==================================================
-``core_host_fifo_rst_n``   host_clk       ``host_rst_sync_n``          Host side raises ready and valid only when it is 1
-``host_rst_sync_n``        core_clk       ``core_host_fifo_rst_n``     Parser and builder run only when it is 1
-``core_fe_fifo_rst_n``     fe_clk         ``fe_rst_sync_n``            fe side writes the sample FIFO only when it is 1
-``fe_rst_sync_n``          core_clk       ``core_fe_fifo_rst_n``       Intake core side reads only when it is 1
-=========================  =============  ===========================  ==================================================
+Flush handshake
+~~~~~~~~~~~~~~~
+
+Each interface (fe and host) has a flush request flop on its own clock. Its
+interface reset (``fe_rst_sync_n`` or ``host_rst_sync_n``) sets it
+asynchronously, so a reset pulse of any length is kept. The core sees the
+request through a two-flop synchronizer and flushes while it is 1. During a
+flush the core side of each input FIFO moves its read pointer onto the
+synchronized write pointer on every cycle, the packet builder stops writing
+the output FIFO, and the packet parser, the packet builder and the core side
+of the intake are held idle by a synchronous clear. The acknowledge is a
+core_clk flop that follows the synchronized request one cycle later.
+
+The interface clears its request on its own clock once its reset is released
+and the synchronized acknowledge has been 1 on two consecutive cycles. While
+its request and the acknowledge are both 1, the host side of the output FIFO
+moves its read pointer onto the synchronized write pointer, because the core
+has stopped writing by then. A pointer that jumps by several words in a flush
+can change several Gray bits at once. This is safe because the other side is
+not writing then, and its full flag settles before it writes again.
+
+The interface opens, that is raises ready and valid or writes samples, only
+when its reset is released, its request is 0 and the synchronized
+acknowledge is back at 0, so the core has left the flush. The FIFO ends on
+the interface clock see this state only through a two-flop synchronizer,
+because their pointers are not cleared by the interface reset. Only the port
+flops ``host_in_ready`` and ``host_out_valid`` are cleared at once by
+``host_rst_sync_n``. The synchronizers of the handshake are listed in the
+following table.
+
+===========================  ===================================================  ==========  ====================  ========================================
+Instance                     Source                                               Into        Cleared by            Output and use
+===========================  ===================================================  ==========  ====================  ========================================
+``u_core_fe_flush_sync``     ``fe_flush_request``                                 core_clk    ``core_rst_sync_n``   ``core_fe_flush``, intake flush
+``u_fe_flush_ack_sync``      ``core_fe_flush_ack``                                fe_clk      ``fe_rst_sync_n``     ``fe_flush_ack``, clears the request
+``u_fe_open_sync``           ``fe_rst_sync_n``, ``fe_flush_request``, ack         fe_clk      ``fe_fifo_rst_n``     ``fe_open``, fe side writes samples
+``u_core_host_flush_sync``   ``host_flush_request``                               core_clk    ``core_rst_sync_n``   ``core_host_flush``, parser and builder
+``u_host_flush_ack_sync``    ``core_host_flush_ack``                              host_clk    ``host_rst_sync_n``   ``host_flush_ack``, clears the request
+``u_host_open_sync``         ``host_rst_sync_n``, ``host_flush_request``, ack     host_clk    ``host_fifo_rst_n``   ``host_open``, ready, valid and writes
+===========================  ===================================================  ==========  ====================  ========================================
+
+Every core_clk reset or clear net of the parser, the builder and the core
+side of the intake (``core_rst_sync_n``, ``core_fe_flush``,
+``core_host_flush``) is checked in simulation by an immediate assertion in
+``sqm``. It fails when such a net changes between two rising core_clk edges
+while ``core_rst_n`` is high.
 
 The reset net of each group of logic is given in the following table.
 
-=======================================================  ==========================
-Logic                                                    Reset net
-=======================================================  ==========================
-Packet parser, packet builder, core side of host FIFOs   ``core_host_fifo_rst_n``
-Core side of the intake and the sample FIFO              ``core_fe_fifo_rst_n``
-Configuration registers, counters, all other core logic  ``core_rst_sync_n``
-fe side of the intake and the sample FIFO                ``fe_rst_sync_n``
-Host side of both host FIFOs                             ``host_rst_sync_n``
-=======================================================  ==========================
+=======================================================  ==========================  ==========================
+Logic                                                    Reset net                   Synchronous clear
+=======================================================  ==========================  ==========================
+Packet parser, packet builder, core side of host FIFOs   ``core_rst_sync_n``         ``core_host_flush``
+Core side of the intake and the sample FIFO              ``core_rst_sync_n``         ``core_fe_flush``
+Configuration registers, counters, all other core logic  ``core_rst_sync_n``         none
+fe side of the intake and the sample FIFO                ``fe_fifo_rst_n``           ``fe_open`` low
+Host side of both host FIFOs                             ``host_fifo_rst_n``         ``host_open`` low
+Flush requests, ``host_in_ready``, ``host_out_valid``    ``fe_rst_sync_n`` or        none
+                                                         ``host_rst_sync_n``
+=======================================================  ==========================  ==========================
 
-OVERFLOW_COUNT and SAMPLES_IN in the core side of the intake, and
-MALFORMED_COUNT, which the parser drives, are also on ``core_rst_sync_n``.
-All counters and configuration registers therefore keep their values over a
-reset of fe or host alone.
+All counters and configuration registers keep their values over a reset of
+fe or host alone.
 
 Each reset alone
 ----------------
@@ -184,9 +225,10 @@ Reset      Cleared                                                         Kept
 =========  ==============================================================  ==========================================================
 core       All core logic, configuration and counters, all three FIFOs,    Nothing. The clear sweep runs, and frames restart with
            both sides of all crossings, then all SRAMs by the sweep        frame parity 0 and the older half reading zeros
-fe         Sample FIFO on both sides, the fe-side drop count               Configuration, counters, and the blanker, fill bank and
+fe         Sample FIFO emptied by a flush, the fe-side drop count          Configuration, counters, and the blanker, fill bank and
                                                                            frame state, which keep running
-host       Both host FIFOs, packet parser, packet builder                  Configuration, counters, dumps and flags not yet started
+host       Both host FIFOs emptied by a flush, packet parser and packet    Configuration, counters, and dumps, flags and STATUS
+           builder held idle during the flush                              packets not yet sent whole
 =========  ==============================================================  ==========================================================
 
 Modes
@@ -216,14 +258,14 @@ the core domain.
 FIFO                   Direction      Size       Pointers
 =====================  =============  =========  ==============================================
 Sample FIFO            fe to core     16 x 25    5-bit Gray, two-flop synchronizers
-Host input FIFO        host to core   16 x 32    5-bit Gray, two-flop synchronizers
-Host output FIFO       core to host   16 x 32    5-bit Gray, two-flop synchronizers
+Host input FIFO        host to core   16 x 33    5-bit Gray, two-flop synchronizers
+Host output FIFO       core to host   16 x 33    5-bit Gray, two-flop synchronizers
 =====================  =============  =========  ==============================================
 
-The host FIFOs are 32 bits wide rather than the 33 bits first sized. A
-packet-start bit is not needed, because the parser frames packets by the
-length field of the header and is reset together with both FIFOs. It does not
-have to find a header in mid-stream.
+Bit 32 of each host FIFO word is the packet-start bit (``host_in_first`` and
+``host_out_first``), 1 on a header word. A core reset alone can cut a packet
+on the host side of the input stream, and a flush can leave the host
+mid-packet, so the parser must find the next header without counting words.
 
 
 Transform schedule
@@ -439,8 +481,8 @@ When the registered valid is 1 and the FIFO is not full, the fe side writes
 cycle without a valid sample, with the FIFO not full and ``pending_drops``
 nonzero, the fe side writes the marker {1'b1, pending_drops[23:0]} and clears
 the count. Samples come on every second edge at most, which leaves free edges
-for the markers. The fe side writes only when ``fe_rst_sync_n`` is 1 and the
-synchronized core-side FIFO reset is released.
+for the markers. The fe side writes only while ``fe_open`` is 1, and its
+drop count is cleared while ``fe_open`` is 0.
 
 The core side takes a word when the blanker can accept one and
 ``sweep_busy`` is 0. A marker adds its count to OVERFLOW_COUNT. A sample goes
