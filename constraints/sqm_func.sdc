@@ -61,8 +61,8 @@ set_input_delay -clock fe_clk -min  2.000 $fe_inputs
 # host_clk : host stream, north edge
 # ============================================================================
 
-set host_inputs  [get_ports {host_in_data[*] host_in_valid host_out_ready}]
-set host_outputs [get_ports {host_in_ready host_out_data[*] host_out_valid}]
+set host_inputs  [get_ports {host_in_data[*] host_in_first host_in_valid host_out_ready}]
+set host_outputs [get_ports {host_in_ready host_out_data[*] host_out_first host_out_valid}]
 set_input_delay  -clock host_clk -max 4.000 $host_inputs
 set_input_delay  -clock host_clk -min 0.000 $host_inputs
 set_output_delay -clock host_clk -max 4.000 $host_outputs
@@ -99,22 +99,22 @@ set_false_path -hold -from $reset_ports
 # Crossings
 # ============================================================================
 
-# Sample FIFO: Gray pointers, FIFO words and reset state between fe_clk and
+# Sample FIFO: Gray pointers, FIFO words and the flush request between fe_clk and
 # core_clk pass two-flop synchronizers, so their skew is bounded to one
 # core_clk period instead of being timed.
 set_max_delay 7.142 -ignore_clock_latency -from [get_clocks fe_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fe_clk] -to [get_clocks core_clk]
-# Sample FIFO read pointer, released core reset and FIFO reset state into
+# Sample FIFO read pointer, released core reset and flush acknowledge into
 # fe_clk pass two-flop synchronizers, so they are bounded the same way.
 set_max_delay 7.142 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fe_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fe_clk]
 
-# Host FIFOs: pointers, FIFO words and reset state between host_clk and
+# Host FIFOs: pointers, FIFO words and the flush request between host_clk and
 # core_clk pass two-flop synchronizers, so they are bounded to one core_clk
 # period instead of being timed.
 set_max_delay 7.142 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
-# Host FIFO pointers, released core reset and FIFO reset state into host_clk
+# Host FIFO pointers, released core reset and flush acknowledge into host_clk
 # pass two-flop synchronizers, so they are bounded the same way.
 set_max_delay 7.142 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]

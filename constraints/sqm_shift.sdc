@@ -44,8 +44,8 @@ set_load 0.020 [all_outputs]
 # scan_clk : every data port
 # ============================================================================
 
-set shift_inputs  [get_ports {scan_in[*] fe_i[*] fe_q[*] fe_valid host_in_data[*] host_in_valid host_out_ready}]
-set shift_outputs [get_ports {scan_out[*] host_in_ready host_out_data[*] host_out_valid}]
+set shift_inputs  [get_ports {scan_in[*] fe_i[*] fe_q[*] fe_valid host_in_data[*] host_in_first host_in_valid host_out_ready}]
+set shift_outputs [get_ports {scan_out[*] host_in_ready host_out_data[*] host_out_first host_out_valid}]
 set_input_delay  -clock scan_clk -max 10.000 $shift_inputs
 set_input_delay  -clock scan_clk -min  0.000 $shift_inputs
 set_output_delay -clock scan_clk -max 10.000 $shift_outputs

@@ -64,14 +64,15 @@ set synth_dont_use     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
 set site_name          CoreSite
 set core_margin_x      11.52
 set core_margin_y      11.34
-# Trial outline from the synthesized scan netlist at TAPS = 5, with the
-# cells and macros at 52% of the core in a 4:1 strip of whole rows and sites:
-#   standard cells   1,015,016 um2   893,250 mapped, 8,389 flops +14.5 um2 for scan
-#   macros             716,598 um2
-#   core at 52%      3,330,121 um2
-#   height             910.98 um     241 rows of 3.78 um, from sqrt(core / 4)
-#   width             3655.68 um     7,616 sites of 0.48 um, from core / height
-set core_size          {3655.68 910.98}
+# Frozen outline from the synthesized scan netlist at RTL freeze (TAPS = 5),
+# with the cells and macros at 52% of the core in a 4:1 strip of whole rows
+# and sites:
+#   standard cells   1,092,932 um2   956,562 mapped, 9,395 flops +14.515 um2 for scan
+#   macros             717,183 um2
+#   core at 52%      3,480,990 um2
+#   height             933.66 um     247 rows of 3.78 um, from sqrt(core / 4)
+#   width             3728.16 um     7,767 sites of 0.48 um, from core / height
+set core_size          {3728.16 933.66}
 set macro_spacing      40.0
 set macro_keepout      10.0
 set north_row          {u_fill u_work0 u_bin_power u_context}
