@@ -105,11 +105,11 @@ proc add_clock_buffer {name master net loads x y} {
     set ::parasitics_stale 0
   }
   set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -net [$net getName] -load_pins $pins \
-    -location [list $x $y] -buffer_name $name -net_name $name]]
+    -location [list $x $y] -buffer_name $name -net_name ${name}_net]]
   set output [output_net $inst]
   $inst rename $name
   $inst setSourceType NETLIST
-  $output rename $name
+  $output rename ${name}_net
   $output setSigType CLOCK
   return $inst
 }
@@ -531,7 +531,7 @@ detailed_placement
 read_checked_sdc $func_sdc
 estimate_parasitics -placement
 
-repair_design
+repair_design -slew_margin $slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin \
   -max_buffer_percent $repair_buffer_pct -max_utilization $repair_max_util
 
@@ -540,7 +540,7 @@ set chain_cells [concat {*}$chains]
 puts "rebuffer chains: [llength $chains] of $rebuffer_limit or more, [llength $chain_cells] cells"
 if {[llength $chain_cells]} {
   remove_buffers {*}$chain_cells
-  repair_design
+  repair_design -slew_margin $slew_margin_pct
   repair_timing -setup -setup_margin $setup_margin -skip_buffering -max_utilization $repair_max_util
 }
 

@@ -9,7 +9,9 @@ source flow/lib.tcl
 # ECO settings
 # ============================================================================
 
-set setup_margin_eco   0.05
+# Sign-off extracts the slow corner with 12% more capacitance than the
+# nominal rules used here
+set setup_margin_eco   0.10
 set hold_margin_eco    0.03
 set antenna_diode      sg13g2_antennanp
 set antenna_margin     40
@@ -59,9 +61,15 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin_pct
 read_spef $build_dir/7_route.spef
 repair_timing -setup -setup_margin $setup_margin_eco -max_utilization $repair_max_util
+repair_timing -hold -hold_margin $hold_margin_eco -max_utilization $repair_max_util
+
+# Shift mode times the sample inputs with no external delay against
+# scan_clk, which reaches their port registers through the fe_clk tree, so
+# hold is repaired once more with that minimum delay.
+set_input_delay -clock fe_clk -min 0.000 [get_ports {fe_i[*] fe_q[*] fe_valid}]
 repair_timing -hold -hold_margin $hold_margin_eco -max_utilization $repair_max_util
 
 set locked {}

@@ -65,26 +65,35 @@ dict for {clock count} $scan_chains {
 }
 
 # ============================================================================
-# Synchronizer first stages
+# Chain ends
 # ============================================================================
 
 # The crossing check takes a first stage that drives a port for a second
-# load on a metastable net, so no chain ends on one. The last flop is
-# swapped with the nearest earlier flop that is not a first stage.
+# load on a metastable net, and the flops behind scan_in and scan_out are
+# port registers, whose clocks must lie near the mean arrival, while the
+# reset synchronizers sit by the west pins on an early branch. So neither
+# end of a chain is a synchronizer stage: each end is swapped with the
+# nearest flop inside the chain that is not one.
+proc is_sync_stage {inst} {
+  return [string match $::sync_stage [$inst getName]]
+}
+
 set fixed {}
 foreach {clock order} $chains {
   set last [expr {[llength $order] - 1}]
-  set position $last
-  while {$position >= 0 && [string match $sync_first_stage [[lindex $order $position] getName]]} {
-    incr position -1
-  }
-  if {$position < 0} {
-    fail "a $clock chain holds only synchronizer first stages"
-  }
-  if {$position != $last} {
-    set tail [lindex $order $last]
-    lset order $last [lindex $order $position]
-    lset order $position $tail
+  foreach {end step} [list $last -1 0 1] {
+    set position $end
+    while {$position >= 0 && $position <= $last && [is_sync_stage [lindex $order $position]]} {
+      incr position $step
+    }
+    if {$position < 0 || $position > $last} {
+      fail "a $clock chain holds only synchronizer stages"
+    }
+    if {$position != $end} {
+      set flop [lindex $order $end]
+      lset order $end [lindex $order $position]
+      lset order $position $flop
+    }
   }
   lappend fixed $clock $order
 }

@@ -112,6 +112,10 @@ set layer_adjust       0.30
 set port_buffer        sg13g2_buf_2
 set setup_margin       0.10
 set repair_buffer_pct  10
+# The SRAM inputs allow 0.595 ns of slew at the slow corner but 0.476 ns at
+# the typical one, which no repair corner covers, so every slew limit is
+# taken 20% lower.
+set slew_margin_pct    20
 set repair_max_util    70
 set rebuffer_limit     6
 
@@ -121,3 +125,4 @@ set rebuffer_limit     6
 set scan_chains        {core_clk 6 host_clk 1 fe_clk 1}
 set scan_lane_pitch    25.0
 set sync_first_stage   {*_sync.stage1*}
+set sync_stage         {*_sync.stage*}
