@@ -108,8 +108,8 @@ fi
 # ============================================================================
 
 checks=$(grep -cE "^(PASS|FAIL)  " "$work/sim.log" || true)
-if [ "$checks" -ne 7 ]; then
-  result FAIL "bench checks" "$checks of 7 reported"
+if [ "$checks" -ne 8 ]; then
+  result FAIL "bench checks" "$checks of 8 reported"
 fi
 grep -E "^(PASS|FAIL)  " "$work/sim.log"
 bench_failed=$(grep -c "^FAIL  " "$work/sim.log" || true)

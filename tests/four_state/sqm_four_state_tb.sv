@@ -49,9 +49,11 @@ module sqm_four_state_tb;
   logic        fe_valid = 1'b0;
 
   logic [31:0] host_in_data   = 32'd0;
+  logic        host_in_first  = 1'b0;
   logic        host_in_valid  = 1'b0;
   logic        host_in_ready;
   logic [31:0] host_out_data;
+  logic        host_out_first;
   logic        host_out_valid;
   logic        host_out_ready = 1'b1;
 
@@ -73,9 +75,11 @@ module sqm_four_state_tb;
     .fe_q           (fe_q),
     .fe_valid       (fe_valid),
     .host_in_data   (host_in_data),
+    .host_in_first  (host_in_first),
     .host_in_valid  (host_in_valid),
     .host_in_ready  (host_in_ready),
     .host_out_data  (host_out_data),
+    .host_out_first (host_out_first),
     .host_out_valid (host_out_valid),
     .host_out_ready (host_out_ready)
   );
@@ -135,6 +139,7 @@ module sqm_four_state_tb;
   int host_in_ready_unknown  = 0;
   int host_out_valid_unknown = 0;
   int host_out_data_unknown  = 0;
+  int host_out_first_unknown = 0;
   int scan_out_unknown       = 0;
   int host_edges             = 0;
   int scan_edges             = 0;
@@ -142,6 +147,7 @@ module sqm_four_state_tb;
   real host_in_ready_first  = 0.0;
   real host_out_valid_first = 0.0;
   real host_out_data_first  = 0.0;
+  real host_out_first_first = 0.0;
   real scan_out_first       = 0.0;
 
   logic checking = 1'b0;
@@ -158,6 +164,11 @@ module sqm_four_state_tb;
       if ($isunknown(host_out_valid)) begin
         if (host_out_valid_unknown == 0) host_out_valid_first = $realtime;
         host_out_valid_unknown++;
+      end
+
+      if (host_out_valid !== 1'b0 && $isunknown(host_out_first)) begin
+        if (host_out_first_unknown == 0) host_out_first_first = $realtime;
+        host_out_first_unknown++;
       end
 
       if (host_out_valid !== 1'b0 && $isunknown(host_out_data)) begin
@@ -190,10 +201,12 @@ module sqm_four_state_tb;
 
     do @(posedge host_clk); while (host_in_ready !== 1'b1);
     host_in_data  <= READ_ID_HEADER;
+    host_in_first <= 1'b1;
     host_in_valid <= 1'b1;
 
     do @(posedge host_clk); while (host_in_ready !== 1'b1);
     host_in_data  <= 32'd0;
+    host_in_first <= 1'b0;
     host_in_valid <= 1'b0;
     request_taken = 1'b1;
     request_time  = $realtime;
@@ -261,8 +274,9 @@ module sqm_four_state_tb;
     report_unknown("host_in_ready known", host_in_ready_unknown, host_in_ready_first, host_edges);
     report_unknown("host_out_valid known", host_out_valid_unknown, host_out_valid_first, host_edges);
     report_unknown("host_out_data known while valid", host_out_data_unknown, host_out_data_first, host_edges);
+    report_unknown("host_out_first known while valid", host_out_first_unknown, host_out_first_first, host_edges);
     report_unknown("scan_out known", scan_out_unknown, scan_out_first, scan_edges);
-    failures = host_in_ready_unknown + host_out_valid_unknown + host_out_data_unknown + scan_out_unknown;
+    failures = host_in_ready_unknown + host_out_valid_unknown + host_out_data_unknown + host_out_first_unknown + scan_out_unknown;
 
     if (request_taken) begin
       $display("PASS  %-36s taken at %0.3f ns", "READ of ID accepted", request_time);
