@@ -31,7 +31,8 @@
       "+test=host_reset_in",
       "+test=host_reset_out",
       "+test=fe_reset",
-      "+test=malformed"
+      "+test=malformed",
+      "+test=held_dump"
     ]
   },
   "spec": "doc/spec.rst",

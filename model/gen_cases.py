@@ -101,6 +101,10 @@ class Case:
         self.satellites = []
         self.interferers = []
         self.pulses = []
+        self.bursts = []
+        self.extra_setup = []
+        self.events = {}
+        self.schedule = []
 
     def add_channel(self, channel, prn, code_rate, carrier_rate, amplitude=0.0, code_offset=0.0):
         self.channels.append((channel, prn, code_rate, carrier_rate))
@@ -128,7 +132,7 @@ class Case:
         for channel, _, _, _ in self.channels:
             enable |= 1 << channel
         words += model.write_packet(model.CHAN_ENABLE, [enable])
-        return words
+        return words + self.extra_setup
 
 
 # ------------------------------------------------------------------------------
@@ -162,6 +166,11 @@ def synthesize(case):
 
     sigma = NOISE_RMS / math.sqrt(2.0)
     signal += sigma * (generator.standard_normal(count) + 1j * generator.standard_normal(count))
+
+    for start, end, amplitude, frequency in case.bursts:
+        phase = generator.random()
+        span = np.arange(start, end)
+        signal[start:end] += amplitude * np.exp(2j * np.pi * (frequency / SAMPLE_RATE * span + phase))
 
     for start, length, amplitude in case.pulses:
         phase = generator.random()
@@ -298,7 +307,83 @@ def all12_case():
     return case
 
 
-CASES = [workload_case, below_case, dump25_case, all12_case]
+# ------------------------------------------------------------------------------
+# Held dump case
+# ------------------------------------------------------------------------------
+
+# Hops of the held case. The host output is held from HELD_FROM until HELD_UNTIL,
+# the sample feed pauses before HELD_PAUSE, and the events of that hop disable
+# channel HELD_CHANNEL, change its PRN and enable it again.
+HELD_HOPS     = 58
+HELD_FROM     = 20
+HELD_PAUSE    = 28
+HELD_UNTIL    = 33
+HELD_CHANNEL  = 2
+HELD_NEW_PRN  = 30
+HELD_IGNORED  = 31
+HELD_LIMIT    = 0x00010000
+HELD_TONES    = [(200, 700), (HELD_PAUSE * model.HOP, HELD_UNTIL * model.HOP)]
+
+
+def held_case():
+    """Four channels whose second epochs end in hops 23 to 26, while the output
+    is held, so that channel 2 has a full slot that is not read before its PRN
+    changes. A tone raises the notch energy above the limit in frames 2 to 5,
+    early in the first epochs, and again while the second epochs' dumps are held.
+    """
+    case = Case("held", HELD_HOPS * model.HOP, seed=2105)
+    case.registers.update({
+        model.BLANK_CONFIG:  blank_config(ratio=0, shift=4, guard=0),
+        model.NOTCH_CONFIG:  notch_config(alpha=0, hold=0, enable=1),
+        model.NOTCH_THRESH:  0x0400,
+        model.FLOOR_STEP:    floor_step(up=16, down=16),
+        model.METRIC_CONFIG: metric_config(shift=1, persistence=1),
+        model.ENERGY_LIMIT:  HELD_LIMIT,
+    })
+    channels = [(0, 6, 23 * model.HOP + 64, 80.0), (1, 13, 24 * model.HOP + 64, 80.0),
+                (2, 17, 26 * model.HOP + 64, 0.0), (3, 24, 25 * model.HOP + 64, 0.0)]
+    for channel, prn, second_end, amplitude in channels:
+        rate = rate_for_first_epoch(second_end // 2)
+        case.add_channel(channel, prn, rate, carrier_rate_word(700.0 * (channel - 1.5)), amplitude)
+    for start, end in HELD_TONES:
+        case.bursts.append((start, end, 600.0, 1.6e6))
+
+    # A PRN written while its channel runs is ignored
+    case.extra_setup = model.write_packet(model.PRN_BASE, [HELD_IGNORED - 1])
+
+    enable = sum(1 << channel for channel, _, _, _ in channels)
+    prns = [prn - 1 for _, prn, _, _ in sorted(channels)]
+    events = model.write_packet(model.PRN_BASE + HELD_CHANNEL, [HELD_IGNORED - 1])
+    events += model.write_packet(model.CHAN_ENABLE, [enable & ~(1 << HELD_CHANNEL)] + prns[:HELD_CHANNEL] +
+                                 [HELD_NEW_PRN - 1])
+    events += model.write_packet(model.CHAN_ENABLE, [enable])
+    case.events = {HELD_PAUSE: events}
+    case.schedule = [HELD_PAUSE, HELD_FROM, HELD_UNTIL]
+    return case
+
+
+def check_held(case, result):
+    energies = result["energies"]
+    first = [frame for frame in range(HELD_FROM) if energies[frame] > HELD_LIMIT]
+    quiet = [frame for frame in range(first[-1] + 1 if first else 0, HELD_PAUSE) if energies[frame] > HELD_LIMIT]
+    loud = [frame for frame in range(HELD_PAUSE + 1, HELD_UNTIL + 1) if energies[frame] <= HELD_LIMIT]
+    if not first or first[-1] > 8 or quiet or loud:
+        raise model.ModelError(f"held: notch energy pattern is not as planned: {[hex(e) for e in energies]}")
+
+    # Second epochs end in the hold, before the pause, and the held channel's last
+    # dump before the pause keeps its old PRN
+    channels = [(packet[0] >> 8) & 0xF for packet in result["dumps"]]
+    held = [n for n, hop in enumerate(result["dump_hops"]) if HELD_FROM <= hop < HELD_PAUSE]
+    if sorted(channels[n] for n in held) != [0, 1, 2, 3] or result["LOST_DUMPS"]:
+        raise model.ModelError(f"held: dumps in the hold {held}, hops {result['dump_hops']}")
+    efail = [(packet[1] >> 29) & 1 for packet in result["flags"]]
+    if [efail[n] for n in held] != [0] * 4 or efail[:held[0]] != [1] * held[0]:
+        raise model.ModelError(f"held: efail {efail}")
+    prns = [result["dumps"][n][0] & 0x1F for n in range(len(channels)) if channels[n] == HELD_CHANNEL]
+    if prns[:2] != [prns[0]] * 2 or HELD_NEW_PRN - 1 not in prns[2:] or prns[2:] != [HELD_NEW_PRN - 1] * (len(prns) - 2):
+        raise model.ModelError(f"held: PRN indices of channel {HELD_CHANNEL}: {prns}")
+
+CASES = [workload_case, below_case, dump25_case, all12_case, held_case]
 
 
 # ------------------------------------------------------------------------------
@@ -319,7 +404,9 @@ def generate(case, directory):
     block.host_packets(setup)
     if block.malformed_count:
         raise model.ModelError(f"{case.name}: setup holds a malformed packet")
-    result = block.run(samples)
+    result = block.run(samples, {hop: words for hop, words in case.events.items()})
+    if case.name == "held":
+        check_held(case, result)
 
     folder = os.path.join(directory, case.name)
     os.makedirs(folder, exist_ok=True)
@@ -330,6 +417,9 @@ def generate(case, directory):
     counts = [result["HOP_COUNT"], result["BLANKED_COUNT"], result["SAMPLES_IN"], len(result["dumps"]),
               len(result["flags"]), result["NOTCHED_BINS"], result["NOTCH_ENERGY"]]
     write_hex(os.path.join(folder, "counts.hex"), counts, 8)
+    if case.events:
+        events = case.schedule + [word for hop in sorted(case.events) for word in case.events[hop]]
+        write_hex(os.path.join(folder, "events.hex"), events, 8)
     return result
 
 

@@ -145,6 +145,19 @@ def packet_header(code, length, info):
     return (code << 24) | (length << 16) | info
 
 
+# First markers of a stream framed by its length fields
+def packet_firsts(words):
+    firsts = []
+    remaining = 0
+    for word in words:
+        firsts.append(remaining == 0)
+        if remaining:
+            remaining -= 1
+        elif word >> 24 == PACKET_WRITE:
+            remaining = (word >> 16) & 0xFF
+    return firsts
+
+
 def write_packet(address, values):
     return [packet_header(PACKET_WRITE, len(values), address)] + [wrap32(v) for v in values]
 
@@ -454,6 +467,8 @@ class Channel:
         self.dump_slot = None
         self.restart(1)
 
+    # Block energy is tracked from the restart, like the accumulators
+
     def restart(self, prn):
         self.carrier_phase = 0
         self.code_frac = 0
@@ -465,6 +480,7 @@ class Channel:
         self.next = self.generator.output()
         self.generator.shift()
         self.accumulators = [[0, 0] for _ in range(self.taps)]
+        self.energy_max = 0
 
     def advance_chip(self):
         self.prev = self.cur
@@ -584,7 +600,7 @@ class MetricUnit:
         asymmetry_max = (asymmetry_word >> (16 * ((k - 1) & 1))) & 0xFFFF
         return ratio_min, ratio_max, asymmetry_max
 
-    def evaluate(self, prn, dump, notch_energy, metric_config, energy_limit):
+    def evaluate(self, prn, dump, dump_energy, metric_config, energy_limit):
         ratios, asymmetries = tap_metrics(dump, 2 * self.half + 1)
         shift = metric_config & 0xF
         persistence = (metric_config >> 4) & 0x7 or 1
@@ -612,7 +628,7 @@ class MetricUnit:
             ratio_min, ratio_max, asymmetry_max = self.limits(prn, k)
             if ratio < ratio_min or ratio > ratio_max or abs(asymmetry) > asymmetry_max:
                 fail = True
-        efail = notch_energy > energy_limit
+        efail = dump_energy > energy_limit
         test = fail or efail
 
         # History and persistence
@@ -669,7 +685,8 @@ class Sqm:
                     self.channels[ch].fresh = True
             self.registers[address] = value & 0xFFF
         elif PRN_BASE <= address < PRN_BASE + CHANNELS:
-            self.registers[address] = value & 0x1F
+            if not self.registers[CHAN_ENABLE] >> (address - PRN_BASE) & 1:
+                self.registers[address] = value & 0x1F
         elif address < 0x30:
             self.registers[address] = value
         elif address < THRESHOLD_BASE:
@@ -683,33 +700,45 @@ class Sqm:
         else:
             self.metric.threshold_bank[address - THRESHOLD_BASE] = value
 
-    def host_packets(self, words):
-        index = 0
-        while index < len(words):
-            header = words[index]
-            code = header >> 24
-            length = (header >> 16) & 0xFF
-            address = header & 0xFFFF
-            index += 1
-            if code == PACKET_READ:
-                raise ModelError("READ packets are not modelled in the setup stream")
-            if code != PACKET_WRITE:
+    # Words with first = 1 are headers. A header inside a packet cuts it, and a
+    # payload word where a header is expected is dropped, each counted once.
+    def host_packets(self, words, firsts=None):
+        if firsts is None:
+            firsts = packet_firsts(words)
+        remaining = 0
+        address = 0
+        good = False
+        for word, first in zip(words, firsts):
+            if first:
+                if remaining:
+                    self.malformed_count += 1
+                code = word >> 24
+                length = (word >> 16) & 0xFF
+                address = word & 0xFFFF
+                remaining = 0
+                if code == PACKET_READ:
+                    raise ModelError("READ packets are not modelled in the setup stream")
+                if code != PACKET_WRITE:
+                    self.malformed_count += 1
+                    continue
+                regions = {writable_region(address + offset) for offset in range(length)}
+                good = 1 <= length <= 16 and len(regions) == 1 and None not in regions
+                if not good:
+                    self.malformed_count += 1
+                remaining = length
+            elif not remaining:
                 self.malformed_count += 1
-                continue
-            payload = words[index:index + length]
-            index += length
-            regions = {writable_region(address + offset) for offset in range(length)}
-            if not 1 <= length <= 16 or len(regions) != 1 or None in regions:
-                self.malformed_count += 1
-                continue
-            for offset, value in enumerate(payload):
-                self.host_write(address + offset, value)
+            else:
+                if good:
+                    self.host_write(address, word)
+                address += 1
+                remaining -= 1
 
     def prn(self, ch):
         return self.registers[PRN_BASE + ch]
 
     # Correlator hop and dump reader
-    def correlate_hop(self, hop_samples):
+    def correlate_hop(self, hop_samples, energy):
         dumps = []
         enable = self.registers[CHAN_ENABLE]
         for ch, channel in enumerate(self.channels):
@@ -721,55 +750,66 @@ class Sqm:
 
             # The phase selector follows the PRN register at every pass
             channel.generator.select = CA_TAPS[self.prn(ch) + 1]
+            channel.energy_max = max(channel.energy_max, energy)
             dump = correlate_pass(channel, hop_samples, self.offsets, self.carrier_cos, self.carrier_sin)
             if dump is None:
                 continue
+
+            # The block maximum restarts at every epoch end, stored or lost
+            dump_energy = channel.energy_max
+            channel.energy_max = 0
             if channel.dump_full:
                 self.lost_dumps += 1
             else:
-                channel.dump_slot = dump
+                channel.dump_slot = (dump, self.prn(ch), dump_energy)
                 channel.dump_full = True
                 dumps.append(ch)
 
         # Every slot is taken before the channel's next epoch, in channel order
         taken = []
         for ch in dumps:
-            taken.append((ch, self.prn(ch), self.channels[ch].dump_slot))
+            dump, prn, dump_energy = self.channels[ch].dump_slot
+            taken.append((ch, prn, dump, dump_energy))
             self.channels[ch].dump_full = False
         return taken
 
-    def run(self, samples):
-        blanked, blanked_count = blanker(samples, self.registers[BLANK_CONFIG])
+    # Events are host packets applied between the hops, keyed by the hop that follows
+    def run(self, samples, events=None):
+        events = events or {}
+        blank_config = self.registers[BLANK_CONFIG]
+        blanked, blanked_count = blanker(samples, blank_config)
         hops = len(samples) // HOP
         dump_packets = []
         flag_packets = []
+        dump_energies = []
+        dump_hops = []
         energies = []
         notched = []
-        efail_seen = set()
-        energy_limit = self.registers[ENERGY_LIMIT]
 
         for k in range(hops):
+            if k in events:
+                self.host_packets(events[k])
+                if self.registers[BLANK_CONFIG] != blank_config:
+                    raise ModelError("BLANK_CONFIG is sampled per sample and can not change in an event")
             frame = frame_input(blanked, k)
             output, energy, count = self.engine.run_frame(frame, self.registers[NOTCH_CONFIG],
                                                           self.registers[NOTCH_THRESH],
                                                           self.registers[FLOOR_STEP])
             energies.append(energy)
             notched.append(count)
-            efail_seen.add(energy > energy_limit)
 
-            for ch, prn, dump in self.correlate_hop(output):
+            for ch, prn, dump, dump_energy in self.correlate_hop(output, energy):
                 dump_packets.append(dump_packet(ch, prn, dump, self.taps))
-                flag_packets.append(self.metric.evaluate(prn, dump, energy, self.registers[METRIC_CONFIG],
-                                                         energy_limit))
-
-        # The metric unit reads NOTCH_ENERGY at a time that depends on the
-        # schedule, so a case is only exact when every frame gives one efail.
-        if len(efail_seen) > 1:
-            raise ModelError("efail differs between frames, so the flags depend on timing")
+                dump_energies.append(dump_energy)
+                dump_hops.append(k)
+                flag_packets.append(self.metric.evaluate(prn, dump, dump_energy, self.registers[METRIC_CONFIG],
+                                                         self.registers[ENERGY_LIMIT]))
 
         return {
             "dumps":           dump_packets,
             "flags":           flag_packets,
+            "dump_energies":   dump_energies,
+            "dump_hops":       dump_hops,
             "energies":        energies,
             "notched":         notched,
             "HOP_COUNT":       hops,
@@ -890,8 +930,82 @@ def selftest_taps():
     return errors
 
 
+def selftest_parser():
+    errors = []
+    write = write_packet(BLANK_CONFIG, [0x11, 0x22, 0x33])
+
+    # Cut after one payload word, rest sent with first = 0, then a whole packet
+    block = Sqm()
+    words = write[:2] + write[2:] + write_packet(NOTCH_THRESH, [0x44])
+    firsts = [True, False] + [False, False] + [True, False]
+    block.host_packets(words[:2], firsts[:2])
+    block.malformed_count = 0
+    block.host_packets(words[2:], firsts[2:])
+    if block.malformed_count != 2 or block.registers[NOTCH_CONFIG] != 0 or block.registers[NOTCH_THRESH] != 0x44:
+        errors.append(f"payload words at a header: MALFORMED_COUNT {block.malformed_count}")
+
+    # A header inside a packet cuts it, words already taken stay written
+    block = Sqm()
+    block.host_packets(write[:2] + write_packet(FLOOR_STEP, [0x55]), [True, False, True, False])
+    if block.malformed_count != 1 or block.registers[BLANK_CONFIG] != 0x11 or block.registers[NOTCH_CONFIG] != 0:
+        errors.append(f"header inside a packet: MALFORMED_COUNT {block.malformed_count}")
+    if block.registers[FLOOR_STEP] != 0x55:
+        errors.append("packet after a cut not applied")
+
+    # A cut malformed WRITE counts for itself and for the cut
+    block = Sqm()
+    block.host_packets([packet_header(PACKET_WRITE, 20, BLANK_CONFIG), 1, 2] + write_packet(FLOOR_STEP, [7]),
+                       [True, False, False, True, False])
+    if block.malformed_count != 2 or block.registers[FLOOR_STEP] != 7:
+        errors.append(f"cut malformed WRITE: MALFORMED_COUNT {block.malformed_count}")
+
+    # Framing by length gives the same result as explicit markers
+    if packet_firsts(write + write) != [True, False, False, False] * 2:
+        errors.append("first markers by length are wrong")
+    return errors
+
+
+def selftest_prn():
+    errors = []
+    block = Sqm()
+    block.host_packets(write_packet(PRN_BASE, [4, 5]) + write_packet(CHAN_ENABLE, [1]))
+    block.host_packets(write_packet(PRN_BASE, [9, 10]))
+    if block.prn(0) != 4 or block.prn(1) != 10:
+        errors.append(f"PRN written while enabled: channel 0 holds {block.prn(0)}, channel 1 {block.prn(1)}")
+
+    # Disable, PRN and enable in one packet act in word order
+    block.host_packets(write_packet(CHAN_ENABLE, [0, 12]) + write_packet(CHAN_ENABLE, [1]))
+    if block.prn(0) != 12 or not block.channels[0].fresh:
+        errors.append("PRN after a disable in the same packet not taken")
+    return errors
+
+
+def selftest_energy():
+    # Channel at 0.9375 chip a sample dumps after 1092 samples, in hop 8
+    errors = []
+    block = Sqm()
+    block.host_packets(write_packet(CONTEXT_BASE, [0, 0xF0000000]) + write_packet(CHAN_ENABLE, [1]))
+    silent = [(0, 0)] * HOP
+    energies = [5, 900, 40, 7, 3, 2, 1, 1, 1, 600, 2, 3]
+    found = []
+    for energy in energies:
+        found += [taken[3] for taken in block.correlate_hop(silent, energy)]
+    if found != [900]:
+        errors.append(f"dump energies {found}, expected [900]")
+
+    # A fresh channel starts its maximum from 0
+    block.host_packets(write_packet(CHAN_ENABLE, [0]) + write_packet(CHAN_ENABLE, [1]))
+    found = []
+    for energy in [1] * 7 + [2, 3]:
+        found += [taken[3] for taken in block.correlate_hop(silent, energy)]
+    if found != [3]:
+        errors.append(f"dump energies after a restart {found}, expected [3]")
+    return errors
+
+
 def selftest():
     errors = selftest_ca_code() + selftest_window() + selftest_taps()
+    errors += selftest_parser() + selftest_prn() + selftest_energy()
     transform_errors, snr, worst = selftest_transform()
     errors += transform_errors
     for error in errors:
@@ -902,6 +1016,9 @@ def selftest():
     print("C/A code, PRN 1 to 32: first 10 chips match")
     print("window pairs sum to 32767 +/- 1")
     print("TAPS 5, 7 and 9: packet lengths, prompt peak and shared taps agree")
+    print("parser: first markers cut packets and drop stray payload words")
+    print("PRN written only while the channel is disabled")
+    print("dump energy is the largest block energy of the epoch")
     print(f"transform round trip: {snr:.1f} dB signal to error, largest error {worst} LSB")
     print("SELFTEST PASS")
     return 0

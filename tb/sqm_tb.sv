@@ -91,6 +91,8 @@ module sqm_tb;
   localparam real         FE_DRIVE_DELAY  = 2.0;
   localparam real         STROBE_LEAD     = 0.25;
   localparam real         EDGE_MARGIN     = 0.5;
+  localparam real         CORE_PHASE      = 2.3;
+  localparam real         REWRITE_PERIOD  = 400.0;
   localparam real         REPLY_TIMEOUT   = 100000.0;
   localparam real         DRAIN_TIMEOUT   = 300000.0;
   localparam real         LOSS_TIMEOUT    = 80000.0;
@@ -136,9 +138,11 @@ module sqm_tb;
   logic [11:0] fe_q           = 12'h000;
   logic        fe_valid       = 1'b0;
   logic [31:0] host_in_data   = 32'h0;
+  logic        host_in_first  = 1'b0;
   logic        host_in_valid  = 1'b0;
   logic        host_in_ready;
   logic [31:0] host_out_data;
+  logic        host_out_first;
   logic        host_out_valid;
   logic        host_out_ready = 1'b0;
 
@@ -158,9 +162,11 @@ module sqm_tb;
     .fe_q           (fe_q),
     .fe_valid       (fe_valid),
     .host_in_data   (host_in_data),
+    .host_in_first  (host_in_first),
     .host_in_valid  (host_in_valid),
     .host_in_ready  (host_in_ready),
     .host_out_data  (host_out_data),
+    .host_out_first (host_out_first),
     .host_out_valid (host_out_valid),
     .host_out_ready (host_out_ready)
   );
@@ -211,6 +217,15 @@ module sqm_tb;
     while (near_edge(core_edge, core_period) || near_edge(host_edge, HOST_PERIOD) ||
            near_edge(fe_edge, fe_period))
       #0.1;
+  endtask
+
+  // Interface resets fall inside a core_clk cycle, where an asynchronous clear of core_clk logic
+  // would change its nets between edges
+  task automatic wait_core_phase();
+    do begin
+      @(posedge core_clk);
+      #(CORE_PHASE);
+    end while (near_edge(host_edge, HOST_PERIOD) || near_edge(fe_edge, fe_period));
   endtask
 
   // ==========================================================================
@@ -265,6 +280,7 @@ module sqm_tb;
   logic [32:0] dump_file   [0:PACKET_MAX-1];
   logic [32:0] flag_file   [0:PACKET_MAX-1];
   logic [32:0] count_file  [0:15];
+  logic [32:0] event_file  [0:255];
 
   int          sample_total     = 0;
   int          expected_dumps   = 0;
@@ -447,7 +463,10 @@ module sqm_tb;
 
   function automatic void shadow_write(input int address, input logic [31:0] value);
     int half;
-    if (address < REGISTER_END) begin
+    if (address >= REG_PRN && address < REG_PRN + CHANNELS &&
+        register_shadow[REG_CHAN_ENABLE][address - REG_PRN]) begin
+      // PRN of a running channel: the write is ignored
+    end else if (address < REGISTER_END) begin
       register_shadow[address] = value & register_mask(address);
     end else if (address >= CONTEXT_BASE && address < CONTEXT_END) begin
       half = address - CONTEXT_BASE;
@@ -519,14 +538,16 @@ module sqm_tb;
   // Host input stream
   // ==========================================================================
 
-  logic [31:0] host_in_queue [$];
+  // Each entry is {first, word}
+  logic [32:0] host_in_queue [$];
   bit          host_in_taken        = 1'b0;
   int          host_in_count        = 0;
   int          host_in_count_at_cut = 0;
 
   function automatic void host_in_present();
     host_in_valid = host_in_queue.size() != 0;
-    host_in_data  = host_in_valid ? host_in_queue[0] : 32'h0;
+    host_in_first = host_in_valid ? host_in_queue[0][32] : 1'b0;
+    host_in_data  = host_in_valid ? host_in_queue[0][31:0] : 32'h0;
   endfunction
 
   // Inputs change shortly after each rising edge
@@ -557,7 +578,7 @@ module sqm_tb;
   int          reads_checked = 0;
 
   function automatic int read_request(input logic [15:0] address, input logic [7:0] length);
-    host_in_queue.push_back({CODE_READ, length, address});
+    host_in_queue.push_back({1'b1, CODE_READ, length, address});
     reply_address.push_back(address);
     reply_length.push_back(length);
     reply_ticket.push_back(read_issued);
@@ -574,10 +595,10 @@ module sqm_tb;
       void'(read_request(address, length));
       return;
     end
-    host_in_queue.push_back({code, length, address});
+    host_in_queue.push_back({1'b1, code, length, address});
     if (code == CODE_WRITE)
       foreach (words[w])
-        host_in_queue.push_back(words[w]);
+        host_in_queue.push_back({1'b0, words[w]});
     if (!good)
       malformed_expected++;
     else
@@ -659,6 +680,7 @@ module sqm_tb;
   int          packet_fill     = 0;
   int          packet_total    = 0;
   bit          framing_lost    = 1'b0;
+  bit          cut_pending     = 1'b0;
   int          packets_cut     = 0;
 
   int          dump_check      = CHECK_EXACT;
@@ -666,6 +688,7 @@ module sqm_tb;
   int          dumps_received  = 0;
   int          flags_received  = 0;
   int          status_received = 0;
+  int          status_expected = 0;
   int          replies_received = 0;
   int          dump_next  [0:15];
   int          flag_next  [0:PRNS-1];
@@ -804,12 +827,31 @@ module sqm_tb;
     status_received++;
   endfunction
 
-  function automatic void collect_word(input logic [31:0] word);
+  // The host frames packets by host_out_first alone. After a core reset it has not seen, the
+  // marker of the next header ends the packet that the reset cut.
+  function automatic void collect_word(input logic [31:0] word, input logic first);
     logic [7:0] code;
     logic [7:0] length;
     bit         framed;
+
+    // Packet start marker
+    if (first && packet_fill != 0) begin
+      if (!cut_pending)
+        error($sformatf("host_out_first is 1 on word %0d of a %0d-word packet", packet_fill, packet_total));
+      packets_cut++;
+      packet_fill = 0;
+    end
+    if (first) begin
+      framing_lost = 1'b0;
+      cut_pending  = 1'b0;
+    end
     if (framing_lost)
       return;
+    if (!first && packet_fill == 0) begin
+      error($sformatf("output word 0x%08h has host_out_first 0 where a header is due", word));
+      framing_lost = 1'b1;
+      return;
+    end
 
     // Header
     if (packet_fill == 0) begin
@@ -860,7 +902,7 @@ module sqm_tb;
 
   bit          checks_armed         = 1'b0;
   bit          first_access_pending = 1'b0;
-  logic [31:0] first_access_word    = 32'h0;
+  logic [32:0] first_access_word    = 33'h0;
   int          release_edges        = 0;
   int          release_limit        = RELEASE_EDGES;
   int          core_release_edges   = 0;
@@ -911,8 +953,8 @@ module sqm_tb;
     if (first_access_pending && !in_reset) begin
       if (host_in_ready) begin
         first_access_pending = 1'b0;
-        if (!host_in_valid || host_in_data !== first_access_word)
-          error("the waiting header was not offered when host_in_ready rose");
+        if (!host_in_valid || {host_in_first, host_in_data} !== first_access_word)
+          error("the waiting word was not offered when host_in_ready rose");
         $display("[%0.3f ns] host_in_ready rose after %0d host_clk edges, header 0x%08h taken", $realtime,
                  release_edges, host_in_data);
       end else if (release_edges >= release_limit) begin
@@ -927,7 +969,7 @@ module sqm_tb;
       host_in_count++;
     end
     if (checks_armed && host_out_valid && host_out_ready)
-      collect_word(host_out_data);
+      collect_word(host_out_data, host_out_first);
   endfunction
 
   // Drop what the host side held when a reset cuts the streams
@@ -947,7 +989,7 @@ module sqm_tb;
 
   // A READ header waits on the input while the reset lasts, to be taken when ready returns
   function automatic int queue_first_access(input int address, input int length);
-    first_access_word    = {CODE_READ, 8'(length), 16'(address)};
+    first_access_word    = {1'b1, CODE_READ, 8'(length), 16'(address)};
     first_access_pending = 1'b1;
     return read_request(16'(address), 8'(length));
   endfunction
@@ -1014,17 +1056,19 @@ module sqm_tb;
     expect_equal("TAPS", reply[1], TAPS);
   endtask
 
-  // Core reset pulse with a READ waiting on the input; the caller waits for its reply
-  task automatic core_reset_pulse(input real width, input int address, input int length,
-                                  output int ticket);
+  // Core reset pulse. The host does not see it, so it keeps its input queue and its framing,
+  // and no READ may be outstanding.
+  task automatic core_reset_pulse(input real width);
     wait_off_edges();
-    core_rst_n = 1'b0;
-    feed_stop  = 1'b1;
-    fe_valid   = 1'b0;
-    host_streams_cut();
+    if (reply_ticket.size() != 0)
+      abort("a READ is outstanding at the core reset");
+    core_rst_n         = 1'b0;
+    feed_stop          = 1'b1;
+    fe_valid           = 1'b0;
+    cut_pending        = 1'b1;
+    reset_since_strobe = 1'b1;
     shadow_reset();
     packet_order_reset();
-    ticket = queue_first_access(address, length);
     #0.2;
     if (host_in_ready || host_out_valid)
       error("host_in_ready or host_out_valid still 1 after core_rst_n fell");
@@ -1038,7 +1082,7 @@ module sqm_tb;
 
   task automatic host_reset_pulse(input real width, input int address, input int length,
                                   output int ticket);
-    wait_off_edges();
+    wait_core_phase();
     host_rst_n = 1'b0;
     host_streams_cut();
     ticket = queue_first_access(address, length);
@@ -1241,7 +1285,7 @@ module sqm_tb;
 
     expect_equal("DUMP packets", dumps_received, expected_dumps);
     expect_equal("FLAG packets", flags_received, expected_flags);
-    expect_equal("STATUS packets", status_received, 0);
+    expect_equal("STATUS packets", status_received, status_expected);
     check_case_counters();
     expect_equal("LOST_DUMPS", counters[C_LOST], 0);
     expect_equal("NOTCHED_BINS", counters[C_NOTCHED_BINS], expected_notched);
@@ -1391,11 +1435,79 @@ module sqm_tb;
     finish_run($sformatf("%s lost=%0d", case_summary(), counters[C_LOST]));
   endtask
 
-  // Short core pulse in mid-traffic, then the case again from its start
+  // Held dump: output held over four epoch ends, so that channel HELD_CHANNEL has a full slot
+  // while it is disabled, given a new PRN and enabled again at a paused hop boundary. A tone
+  // puts the notch energy above ENERGY_LIMIT early in the first epochs and again while the
+  // second epochs' dumps are held, so each flag must follow its own dump's blocks.
+  task automatic run_held_dump();
+    logic [31:0] header;
+    logic [31:0] words [$];
+    int          pause_hop;
+    int          held_from;
+    int          held_until;
+    int          index;
+    int          sent_before;
+    load_case("held");
+    $readmemh("tests/cases/held/events.hex", event_file);
+    if (event_file[3][32] || event_file[0][32] || event_file[1][32] || event_file[2][32])
+      abort("tests/cases/held/events.hex holds no events");
+    pause_hop  = int'(event_file[0][31:0]);
+    held_from  = int'(event_file[1][31:0]);
+    held_until = int'(event_file[2][31:0]);
+    start_up();
+
+    // Order within each channel and each PRN is fixed, across them it is free
+    dump_check = CHECK_ORDERED;
+    flag_check = CHECK_ORDERED;
+    send_setup();
+    start_feed(0, pause_hop * HOP);
+    wait (samples_sent >= (held_from + 1) * HOP);
+    out_ready_mode = READY_HELD;
+    sent_before = dumps_received;
+    wait (!feed_busy);
+
+    // Hops up to the pause are done, and the next one waits for samples
+    #(3.0 * HOP * 2.0 * fe_period);
+    if (dumps_received != sent_before)
+      error($sformatf("%0d DUMP packets left while host_out_ready was 0", dumps_received - sent_before));
+    index = 3;
+    while (index < 256 && !event_file[index][32]) begin
+      header = event_file[index][31:0];
+      words.delete();
+      for (int w = 1; w <= int'(header[23:16]); w++)
+        words.push_back(event_file[index + w][31:0]);
+      send_packet(header[31:24], header[23:16], header[15:0], words);
+      index += 1 + int'(header[23:16]);
+    end
+    $display("[%0.3f ns] channel enables and PRN written at hop %0d, output held since hop %0d", $realtime,
+             pause_hop, held_from);
+    #(5000.0);
+
+    // Output released once the loud frames after the pause are done
+    start_feed(pause_hop * HOP, sample_total - pause_hop * HOP);
+    wait (samples_sent >= held_until * HOP + 40);
+    out_ready_mode = READY_ALWAYS;
+    wait (!feed_busy);
+    wait_hops(expected_hops);
+    wait_packets(expected_dumps, expected_flags, DRAIN_TIMEOUT);
+
+    expect_equal("DUMP packets", dumps_received, expected_dumps);
+    expect_equal("FLAG packets", flags_received, expected_flags);
+    expect_equal("STATUS packets", status_received, 0);
+    check_case_counters();
+    expect_equal("LOST_DUMPS", counters[C_LOST], 0);
+    check_metric_state();
+    check_configuration();
+    finish_run(case_summary());
+  endtask
+
+  // Short core pulse in mid-traffic, with a WRITE arriving and a DUMP leaving, then the case
+  // again from its start
   task automatic run_core_reset();
     logic [31:0] words [$];
     int          ticket;
-    int          taken;
+    int          start;
+    int          remnant;
     int          prn;
     load_case("below");
     start_up();
@@ -1405,29 +1517,50 @@ module sqm_tb;
     start_feed(0, sample_total);
     wait (samples_sent >= 20 * HOP);
 
-    // Host packets in flight
+    // DUMP held on its fifth word
+    wait (packet_fill >= 5 && packet[0][31:24] == CODE_DUMP);
+    out_ready_mode = READY_HELD;
+
+    // WRITE cut after five payload words. The payload reads as WRITE headers to NOTCH_THRESH,
+    // so that a parser that took it for headers would change a register.
     prn = unused_prn_pair();
     for (int w = 0; w < 12; w++)
-      words.push_back(32'hC0DE_0000 + w);
-    taken = host_in_count;
-    send_write(THRESHOLD_BASE + 8 * prn, words);
-    void'(read_request(16'(THRESHOLD_BASE), 8'd16));
-    wait (host_in_count >= taken + 4);
+      words.push_back(w % 2 == 0 ? {CODE_WRITE, 8'd1, 16'(REG_NOTCH_THRESH)} : 32'hBAD0_0000 + w);
+    start = host_in_count;
+    host_in_queue.push_back({1'b1, CODE_WRITE, 8'd12, 16'(THRESHOLD_BASE + 8 * prn)});
+    for (int w = 0; w < 5; w++)
+      host_in_queue.push_back({1'b0, words[w]});
+    wait (host_in_count >= start + 6);
+    #200.0;
 
-    $display("before the reset: %0d samples, %0d DUMP and %0d FLAG packets", samples_sent, dumps_received,
-             flags_received);
-    core_reset_pulse(40.0, REG_ID, 16, ticket);
+    $display("before the reset: %0d samples, %0d DUMP and %0d FLAG packets, DUMP cut at word %0d",
+             samples_sent, dumps_received, flags_received, packet_fill);
+    core_reset_pulse(40.0);
+
+    // The host sends the rest of the WRITE with first = 0, then a READ. Each of the rest is
+    // dropped by the parser and counted as malformed.
+    for (int w = 5; w < 12; w++)
+      host_in_queue.push_back({1'b0, words[w]});
+    remnant              = 7;
+    malformed_expected   = remnant;
+    first_access_word    = {1'b0, words[5]};
+    first_access_pending = 1'b1;
+    ticket               = read_request(16'(REG_ID), 8'd16);
+    out_ready_mode       = READY_ALWAYS;
     wait (!feed_busy);
 
-    // Reset values
+    // Reset values, the cut words applied nowhere, and the host framed again on the marker
     wait_reply(ticket);
     check_reply(REG_ID, 16);
+    expect_equal("packets cut by the core reset", packets_cut, 1);
     read_check(REG_BLANK_CONFIG, 16);
     read_check(REG_OVERFLOW_COUNT, 16);
     read_check(THRESHOLD_BASE + 8 * prn, 16);
     read_check(CONTEXT_BASE, 16);
 
-    samples_sent = 0;
+    // The malformed count changed, so the first frame queues one STATUS packet
+    samples_sent    = 0;
+    status_expected = 1;
     run_exact_case();
     finish_run(case_summary());
   endtask
@@ -1462,13 +1595,13 @@ module sqm_tb;
 
     // Cut WRITE, queued without touching the model, with a pause after 6 words
     start = host_in_count;
-    host_in_queue.push_back({CODE_WRITE, 8'd12, 16'(base)});
+    host_in_queue.push_back({1'b1, CODE_WRITE, 8'd12, 16'(base)});
     for (int w = 0; w < 6; w++)
-      host_in_queue.push_back(new_words[w]);
+      host_in_queue.push_back({1'b0, new_words[w]});
     wait (host_in_count >= start + 7);
     #2000.0;
     for (int w = 6; w < 9; w++)
-      host_in_queue.push_back(new_words[w]);
+      host_in_queue.push_back({1'b0, new_words[w]});
     wait (host_in_count >= start + 9);
     host_reset_pulse(35.0, REG_BLANK_CONFIG, 6, ticket);
     taken = host_in_count_at_cut - start - 1;
@@ -1549,7 +1682,30 @@ module sqm_tb;
     finish_run($sformatf("%s cut=%0d", case_summary(), packets_cut));
   endtask
 
-  // fe reset alone; the fe side writes again from the 10th fe_clk edge after the pin rises
+  // Configuration and rate words written again with their own values, so that a reset may cut
+  // them anywhere and every word must still read back unchanged
+  bit rewrite_on = 1'b0;
+
+  task automatic rewrite_stream();
+    logic [31:0] words [$];
+    int          half;
+    int          n;
+    n = 0;
+    while (rewrite_on) begin
+      half  = 2 * CONTEXT_AREA * (n % CHANNELS);
+      words = '{context_shadow[half], context_shadow[half + 1]};
+      send_write(CONTEXT_BASE + half, words);
+      words.delete();
+      for (int a = REG_BLANK_CONFIG; a <= REG_ENERGY_LIMIT; a++)
+        words.push_back(register_shadow[a]);
+      send_write(REG_BLANK_CONFIG, words);
+      n++;
+      #(REWRITE_PERIOD);
+    end
+  endtask
+
+  // fe reset alone, then host reset alone, each falling inside a core_clk cycle while
+  // configuration writes run; the fe side writes again from the 10th fe_clk edge
   task automatic run_fe_reset();
     logic [31:0] hops_before;
     logic [31:0] held_first;
@@ -1558,6 +1714,7 @@ module sqm_tb;
     int          offered;
     int          next_sample;
     int          after;
+    int          ticket;
     real         waited;
     load_case("below");
     start_up();
@@ -1568,8 +1725,13 @@ module sqm_tb;
     wait (samples_sent >= 10 * HOP);
     read_register(REG_HOP_COUNT, hops_before);
 
-    // Reset in mid-traffic, samples still offered
-    wait_off_edges();
+    // Reset in mid-traffic, samples still offered and configuration written
+    rewrite_on = 1'b1;
+    fork
+      rewrite_stream();
+    join_none
+    #(3.0 * REWRITE_PERIOD);
+    wait_core_phase();
     fe_rst_n = 1'b0;
     repeat (4) @(posedge fe_clk);
     read_register(REG_SAMPLES_IN, held_first);
@@ -1593,7 +1755,14 @@ module sqm_tb;
     repeat (RELEASE_EDGES - 2) @(posedge fe_clk);
     after = 12 * HOP + 40;
     start_feed(next_sample, after);
+
+    // Host reset alone with the same writes in flight
+    wait (samples_sent >= next_sample + 4 * HOP);
+    host_reset_pulse(35.0, REG_BLANK_CONFIG, 6, ticket);
+    wait_reply(ticket);
+    check_reply(REG_BLANK_CONFIG, 6);
     wait (!feed_busy);
+    rewrite_on = 1'b0;
 
     waited = 0.0;
     read_counters();
@@ -1989,6 +2158,7 @@ module sqm_tb;
       "host_reset_out": run_host_reset_out();
       "fe_reset":       run_fe_reset();
       "malformed":      run_malformed();
+      "held_dump":      run_held_dump();
       default:          abort($sformatf("unknown test %s", test_name));
     endcase
   end
