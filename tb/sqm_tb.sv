@@ -220,12 +220,11 @@ module sqm_tb;
   endtask
 
   // Interface resets fall inside a core_clk cycle, where an asynchronous clear of core_clk logic
-  // would change its nets between edges
+  // would change its nets between edges. The step on keeps the pin clear of host and fe edges.
   task automatic wait_core_phase();
-    do begin
-      @(posedge core_clk);
-      #(CORE_PHASE);
-    end while (near_edge(host_edge, HOST_PERIOD) || near_edge(fe_edge, fe_period));
+    @(posedge core_clk);
+    #(CORE_PHASE);
+    wait_off_edges();
   endtask
 
   // ==========================================================================
@@ -810,6 +809,7 @@ module sqm_tb;
   endfunction
 
   function automatic void take_status();
+    $display("[%0.3f ns] STATUS overflow %0d lost %0d malformed %0d", $realtime, packet[1], packet[2], packet[3]);
     if (packet[0][15:0] != 16'h0)
       error($sformatf("STATUS header 0x%08h has info", packet[0]));
     if (status_overflow_zero && packet[1] != 0)
@@ -1448,6 +1448,9 @@ module sqm_tb;
     int          index;
     int          sent_before;
     load_case("held");
+    for (int n = 0; n < 256; n++)
+      event_file[n] = 33'h1_0000_0000;
+    require_file("tests/cases/held/events.hex");
     $readmemh("tests/cases/held/events.hex", event_file);
     if (event_file[3][32] || event_file[0][32] || event_file[1][32] || event_file[2][32])
       abort("tests/cases/held/events.hex holds no events");
