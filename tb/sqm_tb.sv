@@ -97,7 +97,6 @@ module sqm_tb;
   localparam real         DRAIN_TIMEOUT   = 300000.0;
   localparam real         LOSS_TIMEOUT    = 80000.0;
   localparam real         SETTLE_TIME     = 20000.0;
-  localparam int          RELEASE_EDGES   = 10;
   localparam real         CORE_SLOW       = 80.0;
   localparam real         REWRITE_GAP     = 1370.0;
   localparam int          REWRITE_ROUNDS  = 300;
@@ -904,7 +903,7 @@ module sqm_tb;
   bit          first_access_pending = 1'b0;
   logic [32:0] first_access_word    = 33'h0;
   int          release_edges        = 0;
-  int          release_limit        = RELEASE_EDGES;
+  int          release_limit        = 20;
   int          core_release_edges   = 0;
   logic        last_out_valid       = 1'b0;
   logic        last_out_ready       = 1'b0;
@@ -913,6 +912,11 @@ module sqm_tb;
 
   always @(posedge host_clk)
     release_edges++;
+
+  // Latest edge of a port clock on which the port opens after a reset ends
+  function automatic int port_bound(input real port_period);
+    return 12 + int'($ceil(10.0 * core_period / port_period));
+  endfunction
 
   always @(posedge core_clk)
     core_release_edges++;
@@ -955,7 +959,7 @@ module sqm_tb;
         first_access_pending = 1'b0;
         if (!host_in_valid || {host_in_first, host_in_data} !== first_access_word)
           error("the waiting word was not offered when host_in_ready rose");
-        $display("[%0.3f ns] host_in_ready rose after %0d host_clk edges, header 0x%08h taken", $realtime,
+        $display("[%0.3f ns] host_in_ready rose after %0d host_clk edges, word 0x%08h taken", $realtime,
                  release_edges, host_in_data);
       end else if (release_edges >= release_limit) begin
         first_access_pending = 1'b0;
@@ -1708,7 +1712,7 @@ module sqm_tb;
   endtask
 
   // fe reset alone, then host reset alone, each falling inside a core_clk cycle while
-  // configuration writes run; the fe side writes again from the 10th fe_clk edge
+  // configuration writes run; the fe side writes again from its bound edge
   task automatic run_fe_reset();
     logic [31:0] hops_before;
     logic [31:0] held_first;
@@ -1751,11 +1755,11 @@ module sqm_tb;
     stop_feed();
     next_sample = samples_sent;
 
-    // Release, first sample on the 10th edge, then every second edge
+    // Release, first sample on the bound edge, then every second edge
     wait_off_edges();
     fe_rst_n = 1'b1;
     $display("[%0.3f ns] fe reset released, %0d samples offered while in reset", $realtime, offered);
-    repeat (RELEASE_EDGES - 2) @(posedge fe_clk);
+    repeat (port_bound(fe_period) - 2) @(posedge fe_clk);
     after = 12 * HOP + 40;
     start_feed(next_sample, after);
 
@@ -2000,13 +2004,13 @@ module sqm_tb;
     // Host reset alone with core_clk slowed, so that the host side is out of reset first
     saved_period  = core_period;
     core_period   = CORE_SLOW;
-    release_limit = RELEASE_EDGES + 3 * int'($ceil(CORE_SLOW / HOST_PERIOD));
+    release_limit = port_bound(HOST_PERIOD);
     #(2.0 * CORE_SLOW);
     host_reset_pulse(35.0, REG_NOTCH_THRESH, 4, ticket);
     wait_reply(ticket);
     check_reply(REG_NOTCH_THRESH, 4);
     core_period   = saved_period;
-    release_limit = RELEASE_EDGES;
+    release_limit = port_bound(HOST_PERIOD);
     read_check(REG_OVERFLOW_COUNT, 16);
 
     // STATUS is queued only at a frame start, and no frame has started yet
@@ -2146,6 +2150,7 @@ module sqm_tb;
       "above": fe_period = FE_ABOVE;
       default: fe_period = FE_NOMINAL;
     endcase
+    release_limit = port_bound(HOST_PERIOD);
     $display("test %s: core_clk %0.3f ns, host_clk %0.3f ns, fe_clk %0.3f ns", test_name, core_period,
              HOST_PERIOD, fe_period);
 
