@@ -362,7 +362,7 @@ def held_case():
     return case
 
 
-def check_held(case, result):
+def check_held(result):
     energies = result["energies"]
     first = [frame for frame in range(HELD_FROM) if energies[frame] > HELD_LIMIT]
     quiet = [frame for frame in range(first[-1] + 1 if first else 0, HELD_PAUSE) if energies[frame] > HELD_LIMIT]
@@ -380,8 +380,9 @@ def check_held(case, result):
     if [efail[n] for n in held] != [0] * 4 or efail[:held[0]] != [1] * held[0]:
         raise model.ModelError(f"held: efail {efail}")
     prns = [result["dumps"][n][0] & 0x1F for n in range(len(channels)) if channels[n] == HELD_CHANNEL]
-    if prns[:2] != [prns[0]] * 2 or HELD_NEW_PRN - 1 not in prns[2:] or prns[2:] != [HELD_NEW_PRN - 1] * (len(prns) - 2):
+    if len(prns) < 3 or prns[1] != prns[0] or set(prns[2:]) != {HELD_NEW_PRN - 1}:
         raise model.ModelError(f"held: PRN indices of channel {HELD_CHANNEL}: {prns}")
+
 
 CASES = [workload_case, below_case, dump25_case, all12_case, held_case]
 
@@ -406,7 +407,7 @@ def generate(case, directory):
         raise model.ModelError(f"{case.name}: setup holds a malformed packet")
     result = block.run(samples, {hop: words for hop, words in case.events.items()})
     if case.name == "held":
-        check_held(case, result)
+        check_held(result)
 
     folder = os.path.join(directory, case.name)
     os.makedirs(folder, exist_ok=True)
