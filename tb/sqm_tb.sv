@@ -604,6 +604,21 @@ module sqm_tb;
         shadow_write(int'(address) + w, words[w]);
   endfunction
 
+  // WRITE that stops short of its length, so that the next header cuts it. The words sent
+  // stay written, and the cut counts once more.
+  function automatic void send_cut_write(input logic [7:0] length, input logic [15:0] address,
+                                         input logic [31:0] words [$]);
+    bit good;
+    good = packet_good(CODE_WRITE, length, address);
+    host_in_queue.push_back({1'b1, CODE_WRITE, length, address});
+    foreach (words[w])
+      host_in_queue.push_back({1'b0, words[w]});
+    malformed_expected += good ? 1 : 2;
+    if (good)
+      foreach (words[w])
+        shadow_write(int'(address) + w, words[w]);
+  endfunction
+
   function automatic void send_write(input int address, input logic [31:0] words [$]);
     send_packet(CODE_WRITE, 8'(words.size()), 16'(address), words);
   endfunction
@@ -1880,6 +1895,16 @@ module sqm_tb;
     malformed_step(CODE_READ_DATA, 2, REG_ID);
     malformed_step(8'hFF, 16, 'hFFFF);
     read_check(REG_NOTCH_THRESH, 1);
+
+    // WRITEs cut by the next header, one good and one too long
+    words = '{32'h0000_0042, 32'h0000_0055};
+    send_cut_write(8'd4, 16'(REG_NOTCH_THRESH), words);
+    words = '{32'h0000_0001, 32'h0000_0002, 32'h0000_0003};
+    send_cut_write(8'd20, 16'(REG_BLANK_CONFIG), words);
+    words = '{32'h0000_0007};
+    send_cut_write(8'd2, 16'(REG_METRIC_CONFIG), words);
+    read_check(REG_BLANK_CONFIG, 6);
+    read_check(REG_MALFORMED_COUNT, 1);
 
     // Lengths
     malformed_step(CODE_WRITE, 0, REG_BLANK_CONFIG);
