@@ -177,6 +177,7 @@ own-checks:
 	python3 scripts/scan_shift.py $(BUILD) --netlist $(BUILD)/views/sqm.v 2>&1 | tee $(LOGS)/scan_shift.log \
 	  || failed="$$failed scan-shift"; \
 	scripts/four_state.sh     || failed="$$failed four-state"; \
+	scripts/reset_assert.sh   || failed="$$failed reset-assert"; \
 	if [ -n "$$failed" ]; then echo "own checks FAILED:$$failed"; exit 1; fi; \
 	echo "own checks PASSED"
 
@@ -193,10 +194,13 @@ signoff:
 # Own checks
 # ============================================================================
 
-.PHONY: four-state ci
+.PHONY: four-state reset-assert ci
 
 four-state:
 	scripts/four_state.sh
+
+reset-assert:
+	scripts/reset_assert.sh
 
 ci:
 	scripts/ci.sh

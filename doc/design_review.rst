@@ -71,7 +71,7 @@ the first routed run, recorded in the runs folder.
        frame that reads the cleared half as zeros.
      - Four-state reset simulation, and test=core_reset comparing the first
        frames and dumps after release with the model.
-     - planned (simulation), passed (test=core_reset)
+     - passed (``scripts/four_state.sh`` and test=core_reset)
    * - R4
      - A core reset that drives only the D input of the fe and host reset
        synchronizers reaches host one ``host_clk`` edge late, so
@@ -151,3 +151,88 @@ the first routed run, recorded in the runs folder.
        and count exactly the excess.
      - test=below and test=above.
      - passed
+
+
+Second review
+=============
+
+The plan and the requirements were read again after the RTL was complete,
+by a reader who ran nothing. The cases that held are listed in the following
+table, with the fix that the specification now carries. The status names the
+bench runs on the RTL of the commit given in the project's README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 19 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R11
+     - ``host_rst_n`` falls just before a ``core_clk`` edge while the parser
+       writes a rate to ``u_context``. The core-side FIFO and the parser
+       were cleared asynchronously by the host reset, so the SRAM address,
+       data and write enable, or a configuration register's enable, could
+       change inside the setup window. ``fe_rst_n`` did the same to the
+       intake. Zero-delay simulation shows nothing.
+     - critical
+     - An interface reset is latched as a flush request and synchronized to
+       ``core_clk``, the core side is flushed and held idle by a synchronous
+       clear, and the interface reopens only after the core's acknowledge.
+       No interface reset clears a ``core_clk`` flop or a FIFO pointer.
+     - An assertion in the RTL that the core-side clears change only at a
+       ``core_clk`` edge. test=fe_reset, test=host_reset_in and
+       test=host_reset_out assert the resets 2.3 ns after a ``core_clk`` edge
+       with configuration and rate writes in progress, and
+       ``scripts/reset_assert.sh`` runs them with assertions enabled, which
+       the sign-off bench does not. The script fails on the old asynchronous
+       clear, planted as a fault of the sign-off configuration.
+     - passed
+   * - R12
+     - ``core_rst_n`` alone pulses while the host has sent 2 words of a
+       4-word packet and received 5 words of a dump. The host, not reset,
+       sends word 3, which the restarted parser takes as a header, and takes
+       the block's next header as dump word 6.
+     - critical
+     - Packet-start ports ``host_in_first`` and ``host_out_first``, carried
+       in a 33rd FIFO bit. The parser takes a header only from a marked word
+       and discards unmarked words where a header is due.
+     - test=core_reset, which cuts a 12-word WRITE and an outgoing DUMP and
+       keeps the host's own framing, and test=malformed.
+     - passed
+   * - R13
+     - Channel 3 is moved from PRN 5 to PRN 9. The fresh start already
+       cleared its sums, but an unread PRN 5 dump was filed under PRN 9,
+       because the reader took the PRN from the host-owned register, and a
+       PRN write to an enabled channel took effect mid-epoch.
+     - major
+     - The PRN of the pass is kept with each dump, and PRN writes to an
+       enabled channel are ignored.
+     - test=held_dump and test=malformed.
+     - passed
+   * - R14
+     - A dump covers about 64 frames, and the metric test used the last
+       frame's notch energy at evaluation time, so interference notched in
+       frames 10 to 20 could go unflagged, and host back-pressure changed the
+       result.
+     - major
+     - Each block carries its frame's notch energy, each channel keeps the
+       largest since its previous dump, and the dump keeps that maximum for
+       the ``efail`` test.
+     - test=held_dump, with energy above the limit early in an epoch and a
+       dump held by back-pressure over several hops.
+     - passed
+   * - R15
+     - At 0.50 mm2 of cells the strip is about 3,060 um wide, the north row
+       leaves 47 um for the host pins, and the stated fallback of moving
+       ``u_context`` south makes that row 3,551 um long.
+     - major
+     - Below 3,113 um ``u_context`` stays at the north row's east end,
+       lowered 40 um into the band to leave a channel for the host pins.
+     - The outline frozen at RTL freeze (3,728.16 um) is above 3,113 um, so
+       the CI floorplan check covers the arrangement in use.
+     - not applicable at the frozen outline
+

@@ -41,6 +41,9 @@ step cases_reproduce python3 model/gen_cases.py --check
 # Four-state reset simulation
 step four_state scripts/four_state.sh
 
+# Reset runs with the RTL assertions enabled
+step reset_assert scripts/reset_assert.sh
+
 # Function
 step signoff_function signoff_step build/ci-function.log --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
 
