@@ -159,10 +159,15 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream.py
 $(BUILD)/views/sqm_%.lib: $(BUILD)/final.odb flow/views.tcl
 	SQM_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/11_liberty_$*.log | grep -E "^(FAIL|liberty)"
 
-$(BUILD)/views/sdc.stamp: constraints/sqm_func.sdc constraints/sqm_shift.sdc
+$(BUILD)/views/sdc.stamp: $(wildcard constraints/*.sdc)
 	mkdir -p $(@D)
-	cp constraints/sqm_func.sdc constraints/sqm_shift.sdc $(@D)/
+	cp constraints/*.sdc $(@D)/
 	touch $@
+
+# The offset table is a generated, committed file, written after a run
+.PHONY: offset-table
+offset-table:
+	python3 scripts/offset_table.py $(LOGS)/clock_slow.log $(LOGS)/clock_fast.log --run "$(RUN)" > constraints/sqm_offsets.sdc
 
 # ============================================================================
 # Sign-off from a clean build

@@ -123,5 +123,6 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
 # Scheduled offsets
 # ============================================================================
 
-# The early SRAM clock branch is entered here once the clock tree is built,
-# one line per macro with its path, its reason and its slack at both corners.
+# The SRAM clocks are taken early by the tree itself, which needs no command
+# here. Their offsets, paths, reason and slack at both corners are listed in
+# sqm_offsets.sdc, generated from the final database.

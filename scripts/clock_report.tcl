@@ -91,12 +91,12 @@ puts "core_clk at the $corner corner, $source, [file tail $odb]"
 # ============================================================================
 
 # Every clock net is held to the kit's fanout limit, so an unbuffered clock
-# is found before any arrival is read.
+# is found before any arrival is read. Antenna diodes are not counted.
 set wide {}
 foreach net [sta::find_all_clk_nets] {
   set loads 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
       incr loads
     }
   }
@@ -190,6 +190,39 @@ foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [ge
   } else {
     puts [format "     %-26s %s" "offset [get_full_name $pin]" $line]
   }
+}
+
+# ============================================================================
+# Slack of the offset paths
+# ============================================================================
+
+# For the offset table of the constraints: the worst hold slack into each
+# macro, and the worst setup slack into it and out of it (its read path).
+proc worst_slack {delay args} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args] {
+    set slack [$path_end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    return none
+  }
+  return [format "%+.3f" [expr {$worst * 1e9}]]
+}
+
+foreach {inst master} $macro_master {
+  set inputs  [get_pins -of_objects [get_cells $inst.u_macro] -filter "direction == input"]
+  set clocks  [get_pins -quiet [list $inst.u_macro/A_CLK $inst.u_macro/B_CLK]]
+  set outputs [get_pins -of_objects [get_cells $inst.u_macro] -filter "direction == output"]
+  set offsets {}
+  foreach pin $clocks {
+    lappend offsets [format "%.3f" [expr {$mean - [get_property $pin arrival_max_rise]}]]
+  }
+  puts [format "SLACK %-15s %s offset %s hold_in %s setup_in %s setup_out %s" $inst $corner \
+    [join $offsets /] [worst_slack min -to $inputs] [worst_slack max -to $inputs] \
+    [worst_slack max -through $outputs]]
 }
 
 finish
