@@ -19,8 +19,24 @@ set antenna_fixes      2
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations   64
 
+# The ECO runs twice: in func mode on the routed database, then in shift
+# mode for hold alone, because shift times every domain on scan_clk and
+# the crossings between the trees then get hold checks of their own.
+set eco_mode [expr {[info exists ::env(SQM_ECO_MODE)] ? $::env(SQM_ECO_MODE) : "func"}]
+set eco_steps {
+  func  {7_route     8_eco_func constraints/sqm_func.sdc}
+  shift {8_eco_func  8_eco      constraints/sqm_shift.sdc}
+}
+if {![dict exists $eco_steps $eco_mode]} {
+  fail "unknown ECO mode $eco_mode"
+}
+lassign [dict get $eco_steps $eco_mode] eco_input eco_output eco_sdc
+
 set ::clock_tree_built 1
-load_stage $build_dir/7_route.odb
+read_kit 0
+read_db $build_dir/$eco_input.odb
+read_checked_sdc $eco_sdc
+source $rc_script
 set_dont_use $synth_dont_use
 set block [ord::get_db_block]
 
@@ -31,15 +47,27 @@ proc extract_routed {} {
   global platform_dir build_dir
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-  write_spef $build_dir/8_eco.spef
-  read_spef $build_dir/8_eco.spef
+  write_spef $build_dir/$::eco_output.spef
+  read_spef $build_dir/$::eco_output.spef
 }
+
+# A bus-bit name inside an instance name (fe_i[0]_diode) is read back from
+# the SPEF as a bus member, which leaves the port net partly annotated.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match {*\]_diode} $name]} {
+    $inst rename [string map {[ _ ] _} $name]
+    incr renamed
+  }
+}
+puts "port diodes renamed: $renamed"
 
 # ============================================================================
 # Timing from the routed wires
 # ============================================================================
 
-read_spef $build_dir/7_route.spef
+read_spef $build_dir/$eco_input.spef
 puts "before the ECO"
 report_corners
 report_check_types -max_slew -max_capacitance -violators
@@ -58,18 +86,46 @@ foreach inst [$block getInsts] {
 # Slew, capacitance and fanout are repaired on placement estimates, since
 # nets that the repair creates have no extracted parasitics and would be
 # judged by wire-load models (a new buf_1 was left driving 0.49 pF).
+# The clock network is kept as built: a resized clock buffer moved the
+# fast-corner arrivals by up to 0.4 ns and left 183 hold misses (R07).
+set clock_nets [sta::find_all_clk_nets]
+foreach net $clock_nets {
+  set_dont_touch [get_nets [$net getName]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+  }
+}
+puts "clock nets kept: [llength $clock_nets]"
+
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -placement
-repair_design -slew_margin $slew_margin_pct
-read_spef $build_dir/7_route.spef
-repair_timing -setup -setup_margin $setup_margin_eco -max_utilization $repair_max_util
-repair_timing -hold -hold_margin $hold_margin_eco -max_utilization $repair_max_util
 
-# Shift mode times the sample inputs with no external delay against
-# scan_clk, which reaches their port registers through the fe_clk tree, so
-# hold is repaired once more with that minimum delay.
-set_input_delay -clock fe_clk -min 0.000 [get_ports {fe_i[*] fe_q[*] fe_valid}]
+# Sign-off found opens and minimum-area markers on wide-rule clock trunk
+# nets (R07), so those nets are routed again with the default rule. A
+# reconnection marks each one for the incremental global route.
+set wide_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    $net setDoNotTouch 0
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set iterm [lindex [$net getITerms] end]
+    $iterm disconnect
+    $iterm connect $net
+    incr wide_nets
+  }
+}
+puts "wide-rule nets routed again: $wide_nets"
+if {$eco_mode eq "func"} {
+  estimate_parasitics -placement
+  repair_design -slew_margin $slew_margin_pct
+  read_spef $build_dir/$eco_input.spef
+  repair_timing -setup -setup_margin $setup_margin_eco -max_utilization $repair_max_util
+}
 repair_timing -hold -hold_margin $hold_margin_eco -max_utilization $repair_max_util
 
 set locked {}
@@ -116,7 +172,7 @@ global_connect
 
 filler_placement $fill_cells
 global_connect
-set drc_report $build_dir/reports/8_eco_drc.rpt
+set drc_report $build_dir/reports/${eco_output}_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
 
 for {set round 0} {$round <= $antenna_fixes} {incr round} {
@@ -142,12 +198,12 @@ puts "router violations: $violations"
 # Output
 # ============================================================================
 
-write_db $build_dir/8_eco.odb
+write_db $build_dir/$eco_output.odb
 extract_routed
 puts "after the ECO"
 report_corners
 report_check_types -max_slew -max_capacitance -violators
-report_stage 8_eco
+report_stage $eco_output
 
 if {$violations} {
   fail "$violations router violations, see $drc_report"

@@ -42,7 +42,7 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set load [lindex [$net getITerms] 0]
   if {$load eq ""} continue
-  set diode [odb::dbInst_create $block $diode_master [$bterm getName]_diode]
+  set diode [odb::dbInst_create $block $diode_master [string map {[ _ ] _} [$bterm getName]]_diode]
   [$diode findITerm A] connect $net
   $diode setLocation {*}[[$load getInst] getLocation]
   $diode setPlacementStatus PLACED
