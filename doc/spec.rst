@@ -924,10 +924,9 @@ Outline
 -------
 
 The outline is derived from the synthesized scan netlist and the macro area at
-52% utilization, counting standard cells and macros over the core area. The
-trial outline below was derived from the netlist at TAPS = 5 (section 1.1),
-and is derived again at RTL freeze and then frozen. The figures are given in
-the following table.
+52% utilization, counting standard cells and macros over the core area. It
+was frozen at RTL freeze from the netlist at TAPS = 5 (section 1.1), with
+the figures given in the following table.
 
 ==========================================================  ================
 Item                                                        Value
@@ -935,14 +934,18 @@ Item                                                        Value
 Five 2P 256x32 macros, 702.83 x 136.97 um                   0.481 mm2
 Two 1P 256x64 macros, 784.48 x 118.78 um                    0.186 mm2
 One 1P 256x32 macro, 416.64 x 118.78 um                     0.049 mm2
-Standard cells of the scan netlist, TAPS = 5                1.015 mm2
-Core area at 52%                                            3.330 mm2
-4:1 strip, 241 rows of 3.78 um, 7,616 sites of 0.48 um      3,655.68 x 910.98 um
+Standard cells of the scan netlist, TAPS = 5                1.093 mm2
+Core area at 52%                                            3.481 mm2
+4:1 strip, 247 rows of 3.78 um, 7,767 sites of 0.48 um      3,728.16 x 933.66 um
 ==========================================================  ================
+
+The standard-cell area is the mapped area of 0.957 mm2 plus 14.515 um2 for
+each of the 9,395 flip-flops, which become scan flip-flops. The trial outline
+before the freeze was 3,655.68 x 910.98 um, from 1.015 mm2 of cells.
 
 The plan's estimate was 0.72 mm2 of standard cells (about 32,000 cells of
 about 20 um2), which gave a core of 3,320 x 832 um. The netlist is about
-40% larger in area, mostly in the butterfly's multipliers, so the strip is
+50% larger in area, mostly in the butterfly's multipliers, so the strip is
 longer and higher than planned. The die adds 11.52 um at each side and
 11.34 um at the top and bottom, which keeps the core on the site grid. There
 is no core power ring.
@@ -953,7 +956,7 @@ Macro rows
 The macros stand in two rows along the long edges, with their pin edges facing
 the central band of logic. The north row is placed in R0 and the south row in
 MX, because the kit macros have their signal pins on one long edge. The band
-is about 637 um high (910.98 um less two rows of 136.97 um). The order of the
+is about 660 um high (933.66 um less two rows of 136.97 um). The order of the
 macros is given in the following table.
 
 =======  ===========================================================================  ========
@@ -980,7 +983,7 @@ central band by 40 um, which leaves a channel above it for the host pins and
 their wires. The pins then use the whole east end of the north edge, and the
 band under ``u_context`` is 40 um lower there. This arrangement is not used at
 the frozen outline, which is wider.
-At the trial outline the north row leaves 642 um at its east end.
+At the frozen outline the north row leaves 715 um at its east end.
 
 Pins
 ----

@@ -83,22 +83,6 @@ foreach inst [$block getInsts] {
   dict set names_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Slew, capacitance and fanout are repaired on placement estimates, since
-# nets that the repair creates have no extracted parasitics and would be
-# judged by wire-load models (a new buf_1 was left driving 0.49 pF).
-# The clock network is kept as built: a resized clock buffer moved the
-# fast-corner arrivals by up to 0.4 ns and left 183 hold misses (R07).
-set clock_nets [sta::find_all_clk_nets]
-foreach net $clock_nets {
-  set_dont_touch [get_nets [$net getName]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set_dont_touch [get_cells [[$iterm getInst] getName]]
-    }
-  }
-}
-puts "clock nets kept: [llength $clock_nets]"
-
 remove_fillers
 global_route -start_incremental
 
@@ -114,12 +98,33 @@ foreach net [$block getNets] {
       odb::dbWire_destroy [$net getWire]
     }
     set iterm [lindex [$net getITerms] end]
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
+    $inst setDoNotTouch $kept
     incr wide_nets
   }
 }
 puts "wide-rule nets routed again: $wide_nets"
+
+# The clock network is kept as built, so that the repairs change no clock
+# arrival.
+set clock_nets [sta::find_all_clk_nets]
+foreach net $clock_nets {
+  set_dont_touch [get_nets [$net getName]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+  }
+}
+puts "clock nets kept: [llength $clock_nets]"
+
+# Slew, capacitance and fanout are repaired on placement estimates, since
+# nets that the repair creates have no extracted parasitics and would be
+# judged by wire-load models (a new buf_1 was left driving 0.49 pF).
 if {$eco_mode eq "func"} {
   estimate_parasitics -placement
   repair_design -slew_margin $slew_margin_pct

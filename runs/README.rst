@@ -19,3 +19,5 @@ placed database. A dash means the stage was not reached.
    "R03", "fa01d97", "detailed placement", "+0.053", "0", "-0.291", "-", "-", "74,370", "1,099,305", "r03_placed.rst"
    "R04", "b783d27", "detailed placement, scan stitched", "+0.083", "0", "-0.275", "-", "-", "76,020", "1,111,681", "r04_scan_chains.rst"
    "R05", "placement of 16:12", "detailed route (no GDS)", "+0.104", "0", "+0.012 (fast), -0.011 (slow)", "0", "0 (router)", "77,499", "1,157,745", "r05_clock_and_route.rst"
+   "R06", "8bf3662, 9b5b8a7", "GDS, sign-off groups logic, layout, timing, decks", "-0.723 (sign-off)", "-", "-1.015 (shift, slow)", "0", "2 (main rules)", "-", "1,170,100", "r06_first_signoff_pass.rst"
+   "R07", "f316391", "make signoff, full sign-off run", "-0.721 (sign-off)", "-1.416", "-0.136 (func, fast), -1.010 (shift, slow)", "0", "2", "84,267 placed", "1,280,770", "r07_make_signoff.rst"
