@@ -8,63 +8,94 @@ five code offsets, and sends 1 ms dumps and one quality flag per satellite to
 the host processor. It is one flat block, `sqm`, in IHP SG13G2 at a 140 MHz
 core clock, with eight kit SRAMs.
 
-![Placed design](runs/r03_placed.png)
+![Final layout](runs/r07_final.png)
 
-The picture shows the placed design of run R03: the north macro row
+The picture shows the final layout of run R07: the north macro row
 (u_fill, u_work0, u_bin_power, u_context), the south row (u_work1,
-u_output, u_threshold, u_metric_store) and the standard cells between them.
+u_output, u_threshold, u_metric_store) and the standard-cell rows between
+them, filled to the core edge.
 
 ## Targets and results
 
-The design is **not signed off**. The flow runs through detailed placement
-in CI, and the clock tree and routing stages have run once (R05) on an
-earlier placement; GDS, the hand-off views and the full sign-off run have not
-been made yet.
-The table gives each target of the specification with the latest measured
-figure, the run that measured it, and the commit of that run.
+The design is **not signed off**. `make signoff` has run once end to end
+(R07, commit f316391, RTL of badff4a) and gave `SIGNOFF FAIL`: 21 checks
+passed, and rtl, routing, power, ir, drc, lvs, parasitics, slack and
+electrical failed. Every miss is listed in signoff/pending with its figure
+and cause. The table gives each target with the figure of the latest run
+that measured it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk setup at slow corner, 5% OCV, after placement | slack >= 0 | +0.053 ns, ideal clocks | R03, fa01d97 |
-| Throughput, cycles per hop (bench_hop_cycles) | <= 2,048 | 2,048 | signoff bench, fa01d97 |
-| Testbench runs on RTL | all pass | 11 of 11 | signoff bench, fa01d97 |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | signoff mutants, 75647f5 |
-| Coverage of lines, branches | 90%, 90% | 99.4%, 99.2% | signoff coverage, 75647f5 |
-| Scan shift through 8 chains (8,387 flops) | every chain | all 8 pass | scripts/scan_shift.py, R04, b783d27 |
-| Control outputs known after reset (four-state) | none unknown | none unknown | scripts/four_state.sh, ad85440 |
-| Utilization at the trial outline (3,655.68 x 910.98 um core) | 52% | 52% global placement, 54.5% placed | R03, fa01d97 |
-| core_clk setup after routing, nominal extraction | slack >= 0 | +0.104 ns | R05, earlier placement |
-| Hold after routing, fast and slow corner | slack >= 0 | +0.012 ns fast, -0.011 ns slow (2 endpoints) | R05, earlier placement |
-| core_clk insertion delay, offsets included | <= 2.7 ns | 2.004 ns | R05, scripts/clock_report.tcl |
-| Unscheduled skew, slow and fast | <= 0.6 ns | 0.475 ns, 0.222 ns | R05, scripts/clock_report.tcl |
-| SRAM clock offset (plan) | 0.9 to 1.0 ns early | 0.862 to 0.978 ns, three macros short | R05, scripts/clock_report.tcl |
-| Hold buffers | <= 8% of cell area | 0.16% | R05, scripts/hold_share.tcl |
-| Static IR drop per rail | <= 3% | not measured | |
-| Router violations, antennas | none | 0, 0 | R05 |
-| DRC, LVS | clean | not run (no GDS yet) | |
+| core_clk setup, slow corner, 5% OCV, sign-off extraction | slack >= 0 | -0.721 ns (11 endpoints, configuration read mux) | R07, f316391 |
+| Hold, func mode, fast / typical / slow corner | slack >= 0 | -0.136 / -0.080 / -0.006 ns | R07, f316391 |
+| Hold, shift mode, slow corner | slack >= 0 | -1.010 ns (55 endpoints between clock trees) | R07, f316391 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 193 slew and 6 capacitance misses at slow | R07, f316391 |
+| Throughput, cycles per hop (bench_hop_cycles) | <= 2,048 | 2,048 | R07 sign-off bench |
+| Testbench runs on RTL and both netlists | all pass | 12 of 12 RTL runs, gatesim 24 of 24 | R07 |
+| Coverage of lines, branches | 90%, 90% | 99.3%, 99.1% | R07 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | R07 |
+| Clock-domain crossings, structure, netlist equivalence | pass | pass | R07 |
+| Final netlist against the RTL (check `rtl`) | pass | 1,132 of 9,125 registers differ, not diagnosed | R07 |
+| core_clk insertion delay, offsets included (own script) | <= 2.7 ns | 2.735 ns | R07, scripts/clock_report.tcl |
+| Unscheduled skew, slow / fast (own script) | <= 0.6 ns | 0.973 / 0.517 ns | R07, scripts/clock_report.tcl |
+| SRAM clock offset, slow corner (plan) | 0.9 to 1.0 ns early | 0.863 to 1.268 ns | R07, scripts/clock_report.tcl |
+| Hold buffers (own script) | <= 8% of cell area | 0.65% | R07, scripts/hold_share.tcl |
+| Utilization at the frozen outline | 52% | 52% floorplan, 55% placed, 57.4% final | R07 |
+| Static IR drop per rail | <= 3% | not measured (power and ir stopped on the diode names) | R07 |
+| Router violations, antennas | none | 15 sign-off markers on 5 open clock nets; antennas pass | R07 |
+| DRC (main rules), LVS | clean | 2 NW.b1 markers; 5 opens | R07 |
+| Scan shift through 8 chains, 9,395 flops (own script) | every chain | pass | R07, scripts/scan_shift.py |
+| Control outputs known after reset, four-state (own script) | none unknown | pass | R07, scripts/four_state.sh |
+| Reset runs with assertions enabled (own script) | no clear between core_clk edges | pass | R07, scripts/reset_assert.sh |
+
+## RTL freeze
+
+The RTL is frozen at commit badff4a. Its synthesized scan netlist at
+TAPS = 5 has 65,936 cells and 1.093 mm2 of standard cells (0.957 mm2 mapped
+plus 14.515 um2 for each of 9,395 scan flip-flops). With the 0.717 mm2 of
+macros at 52% this gives the frozen outline of 3,728.16 x 933.66 um (247
+rows, 7,767 sites), in a die of 3,751.20 x 956.34 um. From here on an RTL
+change needs a reason from a report, a review or a failing test. R07 gives
+one: the configuration read mux (``u_config.read_addr`` to ``reg_rdata``)
+misses setup by 0.72 ns across the strip, and a second register stage in
+the read is the planned change; it is not made yet.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and design-review documents; the
-bit-exact reference model and its four test cases; the complete RTL at
-TAPS = 5; the self-checking testbench (11 runs, all passing on the RTL), with
-coverage and mutants above their bars; the four-state reset simulation; the
-constraints for the `func` and `shift` modes; the flow from synthesis through
-detailed placement with the floorplan, power grid, scan stitching and placement
-scripts; the floorplan and scan check; the scan shift simulation; placement
-timing at the slow corner.
+Closed: the specification, interface and design-review documents (both
+reviews); the bit-exact reference model and its five test cases; the RTL,
+frozen; the 12-run self-checking testbench with coverage and mutants above
+their bars, in CI; the four-state reset simulation and the reset runs with
+assertions enabled; the constraints for the `func` and `shift` modes; the
+make-driven flow from synthesis through GDS, the Liberty views per corner,
+LEF, netlist and SPEF; scan insertion with 8 chains and the shift
+simulation; the clock, hold-share and offset-table scripts; one full
+`make signoff` run, recorded in runs/ (R07).
 
-Open: the clock tree and routing stages on the current placement (R05 ran
-them once on an earlier one), the three SRAM clock offsets that fall 36 to
-38 ps short of the planned window, the two slow-corner hold endpoints after
-routing, GDS (the stream step failed) and the hand-off views; the full
-`signoff run`, which has not been run; the
-scheduled SRAM clock offsets in the SDC; static IR drop; RTL freeze and the
-frozen outline. One mutant of the default draw survives: it moves the
-correlator's start by one cycle, which changes only packet timing, and the
-interface leaves that timing free. The grid has no Metal5 straps over the
-standard cells, unlike the plan, because they blocked the rail vias; the
-specification's floorplan section gives the reason.
+Open, each in signoff/pending: setup at the slow corner (configuration read
+mux); hold in func mode after the ECO and in shift mode between the clock
+trees; slew on long routed nets and the u_bin_power SRAM output load; five
+wide-rule clock nets left open by the ECO's incremental routing (routing,
+lvs, parasitics); the port diodes' bus-like names, which stop power and IR
+(so static IR drop is not measured); two NW.b1 markers at the lower corners
+of u_context; the `rtl` check, not yet diagnosed; core_clk insertion delay
+and slow-corner skew over their limits on the R07 database; the SRAM
+offsets outside the planned window. The flow changes made for these after
+R07 (a shift-mode hold step in the ECO, diode names, the wide-rule nets
+routed again) are described in runs/ and are not yet proved by a full run
+unless a later run record says so.
+
+Known weaknesses: two mutants survive, one that moves the correlator's start
+by one cycle (packet timing only, which the interface leaves free) and one
+that removes the reset of `u_fe_open_sync`, whose input is held low
+throughout any reset, so no port-level test sees it. The RTL's reset-phase
+assertion is active only under Verilator's `--assert`, which the sign-off
+bench does not use; scripts/reset_assert.sh runs it. The kit's extra DRC
+rules are left out of the full run, as at a release of over 10,000 cells.
+The grid has no Metal5 straps over the standard cells, unlike the plan,
+because they blocked the rail vias; the specification's floorplan section
+gives the reason. The IR feed points assume chip TopMetal2 straps every
+180 um per net (scripts/power_sources.py).
 
 ## Tools
 
@@ -82,35 +113,43 @@ The test command, which CI runs through `.ci/run`, is:
     scripts/ci.sh
 
 It checks the model and the test cases, runs the four-state reset
-simulation, runs `signoff run signoff/sqm.toml --only
-lock,design,bench,coverage,mutants`, and runs `make ci-place` (synthesis
-through global placement, the floorplan check and `signoff run --early`). It
-takes about 10 minutes on 8 cores.
+simulation and the reset runs with assertions enabled, runs `signoff run
+signoff/sqm.toml --only lock,design,bench,coverage,mutants`, and runs `make
+ci-place` (synthesis through global placement, the floorplan check and
+`signoff run --early`). It takes about 15 minutes on 8 cores.
 
-Other targets:
+`make signoff` empties build/sqm, rebuilds from synthesis to GDS and the
+hand-off views, runs `signoff run signoff/sqm.toml` and then the project's
+own checks. It takes about 2 hours on 4 threads for the flow and 8 cores
+for sign-off. Other targets:
 
 | Command | Result |
 |---|---|
-| `make synth` | build/sqm/synth.v |
-| `make place` | build/sqm/5_place.odb and its reports |
+| `make synth`, `make place` | build/sqm/synth.v, build/sqm/5_place.odb |
+| `make cts`, `make route`, `make eco` | build/sqm/6_cts.odb, 7_route.odb, 8_eco.odb |
+| `make views` | final.odb, final.gds, views/ (netlist, LEF, SPEF, Liberty slow and fast, SDC) |
+| `make check-clock` | insertion, skew, SRAM offsets and hold-buffer share on the final database |
+| `make offset-table RUN=...` | constraints/sqm_offsets.sdc from the clock reports |
+| `make four-state`, `make reset-assert`, `make scan-shift` | the project's own simulations |
 | `make picture` | build/sqm/place.png |
-| `make four-state` | the four-state reset simulation |
-| `make scan-shift` | the scan shift simulation on the placed netlist |
-| `make cts`, `make route` | build/sqm/6_cts.odb, build/sqm/7_route.odb |
-| `make check-clock` | insertion, skew, SRAM offsets and hold-buffer share on the routed database |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
+
+Note that the stages rebuild when the content of their inputs changes, so
+editing a flow script or the SDC while a build runs makes the next target
+rebuild from the stage that reads it.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | Testbench and its pending list |
+| tb/ | Testbench |
 | model/ | Bit-exact reference model and case generator |
 | tests/cases/ | Generated test cases |
 | constraints/ | SDC by mode |
 | flow/ | Yosys and OpenROAD scripts, settings by stage |
-| scripts/ | Floorplan check, CI steps, layout picture, ROM generator |
+| scripts/ | Floorplan check, CI steps, clock and hold-share reports, own simulations, layout picture, generators |
+| tests/faults/ | Deliberate faults that the sign-off configuration plants |
 | signoff/ | Sign-off configuration and the specification's limits |
 | doc/ | Specification, interface, design review |
 | runs/ | Runs table and run records |
