@@ -208,7 +208,10 @@ extract_routed
 puts "after the ECO"
 report_corners
 report_check_types -max_slew -max_capacitance -violators
-report_stage $eco_output
+# The stage report groups paths by the functional clocks
+if {$eco_mode eq "func"} {
+  report_stage $eco_output
+}
 
 if {$violations} {
   fail "$violations router violations, see $drc_report"
