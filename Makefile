@@ -141,19 +141,13 @@ views: $(BUILD)/final.gds $(BUILD)/views/sqm_slow.lib $(BUILD)/views/sqm_fast.li
 $(BUILD)/eco.inputs: $(BUILD)/7_route.odb FORCE
 	$(call stamp,$(BUILD)/7_route.odb $(BUILD)/7_route.spef flow/eco.tcl $(FLOW_COMMON))
 
-$(BUILD)/eco_shift.inputs: $(BUILD)/8_eco_func.odb FORCE
-	$(call stamp,$(BUILD)/8_eco_func.odb $(BUILD)/8_eco_func.spef flow/eco.tcl constraints/sqm_shift.sdc $(FLOW_COMMON))
-
 $(BUILD)/final.inputs: $(BUILD)/8_eco.odb FORCE
 	$(call stamp,$(BUILD)/8_eco.odb flow/final.tcl $(FLOW_COMMON))
 
 ECO_LINES := FAIL|ERROR|^eco cells|^router violations|^(before|after) the ECO|^[a-z_]+ +(slow|fast) +(setup|hold)|^wns|^tns
 
-$(BUILD)/8_eco_func.odb: $(BUILD)/eco.inputs
-	SQM_ECO_MODE=func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco_func.log | { grep -E "$(ECO_LINES)" || true; }
-
-$(BUILD)/8_eco.odb: $(BUILD)/eco_shift.inputs
-	SQM_ECO_MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco_shift.log | { grep -E "$(ECO_LINES)" || true; }
+$(BUILD)/8_eco.odb: $(BUILD)/eco.inputs
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log | { grep -E "$(ECO_LINES)" || true; }
 
 # The netlist, abstract and parasitics are written with the final database
 $(BUILD)/final.odb: $(BUILD)/final.inputs

@@ -19,23 +19,13 @@ set antenna_fixes      2
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations   64
 
-# The ECO runs twice: in func mode on the routed database, then in shift
-# mode for hold alone, because shift times every domain on scan_clk and
-# the crossings between the trees then get hold checks of their own.
-set eco_mode [expr {[info exists ::env(SQM_ECO_MODE)] ? $::env(SQM_ECO_MODE) : "func"}]
-set eco_steps {
-  func  {7_route     8_eco_func constraints/sqm_func.sdc}
-  shift {8_eco_func  8_eco      constraints/sqm_shift.sdc}
-}
-if {![dict exists $eco_steps $eco_mode]} {
-  fail "unknown ECO mode $eco_mode"
-}
-lassign [dict get $eco_steps $eco_mode] eco_input eco_output eco_sdc
+set eco_input  7_route
+set eco_output 8_eco
 
 set ::clock_tree_built 1
 read_kit 0
 read_db $build_dir/$eco_input.odb
-read_checked_sdc $eco_sdc
+read_checked_sdc $func_sdc
 source $rc_script
 set_dont_use $synth_dont_use
 set block [ord::get_db_block]
@@ -125,12 +115,10 @@ puts "clock nets kept: [llength $clock_nets]"
 # Slew, capacitance and fanout are repaired on placement estimates, since
 # nets that the repair creates have no extracted parasitics and would be
 # judged by wire-load models (a new buf_1 was left driving 0.49 pF).
-if {$eco_mode eq "func"} {
-  estimate_parasitics -placement
-  repair_design -slew_margin $slew_margin_pct
-  read_spef $build_dir/$eco_input.spef
-  repair_timing -setup -setup_margin $setup_margin_eco -max_utilization $repair_max_util
-}
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin_pct
+read_spef $build_dir/$eco_input.spef
+repair_timing -setup -setup_margin $setup_margin_eco -max_utilization $repair_max_util
 repair_timing -hold -hold_margin $hold_margin_eco -max_utilization $repair_max_util
 
 set locked {}
@@ -208,10 +196,7 @@ extract_routed
 puts "after the ECO"
 report_corners
 report_check_types -max_slew -max_capacitance -violators
-# The stage report groups paths by the functional clocks
-if {$eco_mode eq "func"} {
-  report_stage $eco_output
-}
+report_stage $eco_output
 
 if {$violations} {
   fail "$violations router violations, see $drc_report"
