@@ -26,7 +26,7 @@ stays open until a run shows the fix, and planned means that the covering
 script or simulation is not yet written. A status of passed names the
 sign-off run of the testbench (``signoff run --only bench``) on the RTL of the
 commit given in the project's README, or, for R6 and R7, the clock report of
-the first routed run, recorded in the runs folder.
+the final database of the run named, recorded in the runs folder.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +108,7 @@ the first routed run, recorded in the runs folder.
        east and a west half with balanced taps.
      - Clock skew and insertion scripts after clock tree synthesis and on the
        final database, at every corner.
-     - passed on the first routed run (0.475 ns slow, 0.222 ns fast)
+     - open: 0.757 ns slow and 0.319 ns fast on the final database of R08, after the ECO routed the trunk nets again without their wide rule
    * - R7
      - SRAM clocks taken ahead of the leaf levels get only about 0.55 ns of
        offset, which leaves write data hold at about -0.2 ns at the slow
@@ -119,7 +119,7 @@ the first routed run, recorded in the runs folder.
        hold-buffer share for any shortfall.
      - SRAM input hold at both corners after clock tree synthesis, the
        offset table in the SDC, and the hold-buffer share script.
-     - open: three macros 36 to 38 ps short of 0.9 ns after routing; hold-buffer share 0.16%
+     - partly: input hold into every macro met at both corners and hold-buffer share 0.59% (R08), with offsets of 1.06 to 1.17 ns, above the window
    * - R8
      - At 0.52 mm2 of standard cells (TAPS = 5) the strip is 3,085 um wide,
        shorter than a south row of 3,095 um, and moving a 784 um bank north

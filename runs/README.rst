@@ -21,3 +21,4 @@ placed database. A dash means the stage was not reached.
    "R05", "placement of 16:12", "detailed route (no GDS)", "+0.104", "0", "+0.012 (fast), -0.011 (slow)", "0", "0 (router)", "77,499", "1,157,745", "r05_clock_and_route.rst"
    "R06", "8bf3662, 9b5b8a7", "GDS, sign-off groups logic, layout, timing, decks", "-0.723 (sign-off)", "-", "-1.015 (shift, slow)", "0", "2 (main rules)", "-", "1,170,100", "r06_first_signoff_pass.rst"
    "R07", "f316391", "make signoff, full sign-off run", "-0.721 (sign-off)", "-1.416", "-0.136 (func, fast), -1.010 (shift, slow)", "0", "2", "84,267 placed", "1,280,770", "r07_make_signoff.rst"
+   "R08", "efacce1 (ECO on R07's routing)", "ECO, GDS, full sign-off run", "-0.679 (sign-off)", "-1.064", "met (func), -1.284 (shift, slow)", "0", "2", "84,217 placed", "1,279,954", "r08_eco_on_r07.rst"

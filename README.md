@@ -8,9 +8,9 @@ five code offsets, and sends 1 ms dumps and one quality flag per satellite to
 the host processor. It is one flat block, `sqm`, in IHP SG13G2 at a 140 MHz
 core clock, with eight kit SRAMs.
 
-![Final layout](runs/r07_final.png)
+![Final layout](runs/r08_final.png)
 
-The picture shows the final layout of run R07: the north macro row
+The picture shows the final layout of run R08: the north macro row
 (u_fill, u_work0, u_bin_power, u_context), the south row (u_work1,
 u_output, u_threshold, u_metric_store) and the standard-cell rows between
 them, filled to the core edge.
@@ -18,35 +18,40 @@ them, filled to the core edge.
 ## Targets and results
 
 The design is **not signed off**. `make signoff` has run once end to end
-(R07, commit f316391, RTL of badff4a) and gave `SIGNOFF FAIL`: 21 checks
-passed, and rtl, routing, power, ir, drc, lvs, parasitics, slack and
-electrical failed. Every miss is listed in signoff/pending with its figure
-and cause. The table gives each target with the figure of the latest run
-that measured it.
+(R07, commit f316391, RTL of badff4a, `SIGNOFF FAIL`). R08 then repeated
+the ECO on R07's routed database with the ECO script of commit efacce1 and
+ran the full sign-off on it: `SIGNOFF OPEN`, with 25 checks passed and rtl,
+drc, slack, clocks and electrical open. Every open item is listed in
+signoff/pending with its figure and cause. The table gives each target with
+the figure of R08, the latest run that measured it.
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| core_clk setup, slow corner, 5% OCV, sign-off extraction | slack >= 0 | -0.721 ns (11 endpoints, configuration read mux) | R07, f316391 |
-| Hold, func mode, fast / typical / slow corner | slack >= 0 | -0.136 / -0.080 / -0.006 ns | R07, f316391 |
-| Hold, shift mode, slow corner | slack >= 0 | -1.010 ns (55 endpoints between clock trees) | R07, f316391 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 193 slew and 6 capacitance misses at slow | R07, f316391 |
-| Throughput, cycles per hop (bench_hop_cycles) | <= 2,048 | 2,048 | R07 sign-off bench |
-| Testbench runs on RTL and both netlists | all pass | 12 of 12 RTL runs, gatesim 24 of 24 | R07 |
-| Coverage of lines, branches | 90%, 90% | 99.3%, 99.1% | R07 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | R07 |
-| Clock-domain crossings, structure, netlist equivalence | pass | pass | R07 |
-| Final netlist against the RTL (check `rtl`) | pass | 1,132 of 9,125 registers differ, not diagnosed | R07 |
-| core_clk insertion delay, offsets included (own script) | <= 2.7 ns | 2.735 ns | R07, scripts/clock_report.tcl |
-| Unscheduled skew, slow / fast (own script) | <= 0.6 ns | 0.973 / 0.517 ns | R07, scripts/clock_report.tcl |
-| SRAM clock offset, slow corner (plan) | 0.9 to 1.0 ns early | 0.863 to 1.268 ns | R07, scripts/clock_report.tcl |
-| Hold buffers (own script) | <= 8% of cell area | 0.65% | R07, scripts/hold_share.tcl |
-| Utilization at the frozen outline | 52% | 52% floorplan, 55% placed, 57.4% final | R07 |
-| Static IR drop per rail | <= 3% | not measured (power and ir stopped on the diode names) | R07 |
-| Router violations, antennas | none | 15 sign-off markers on 5 open clock nets; antennas pass | R07 |
-| DRC (main rules), LVS | clean | 2 NW.b1 markers; 5 opens | R07 |
-| Scan shift through 8 chains, 9,395 flops (own script) | every chain | pass | R07, scripts/scan_shift.py |
-| Control outputs known after reset, four-state (own script) | none unknown | pass | R07, scripts/four_state.sh |
-| Reset runs with assertions enabled (own script) | no clear between core_clk edges | pass | R07, scripts/reset_assert.sh |
+| Target | Limit | Measured (R08) |
+|---|---|---|
+| core_clk setup, slow corner, 5% OCV, sign-off extraction | slack >= 0 | -0.679 ns (6 endpoints, configuration read mux) |
+| Hold, func mode, fast / typical / slow corner | slack >= 0 | +0.023 / +0.076 / +0.150 ns |
+| Hold, shift mode, slow corner | slack >= 0 | -1.284 ns (69 endpoints between clock trees) |
+| Port skew, shift mode, slow corner | <= 1.2 ns | 1.390 ns |
+| Slew, capacitance, fanout | Liberty and SDC limits | 193 slew and 6 capacitance misses at slow |
+| Static IR drop per rail | <= 3% | 0.088% (1.05 mV), 91.6 mW on the workload |
+| Throughput, cycles per hop (bench_hop_cycles) | <= 2,048 | 2,048 |
+| Testbench runs on RTL and both netlists | all pass | 12 of 12 RTL runs, gatesim 24 of 24 |
+| Coverage of lines, branches | 90%, 90% | 99.3%, 99.1% |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 |
+| Crossings, structure, netlist equivalence, parasitics, antennas | pass | pass |
+| Routing, LVS | clean | clean |
+| DRC (main rules) | clean | 2 NW.b1 markers at the corners of u_context |
+| Final netlist against the RTL (check `rtl`) | pass | 1,132 of 9,125 registers differ, not diagnosed |
+| core_clk insertion delay, offsets included (own script) | <= 2.7 ns | 2.968 ns |
+| Unscheduled skew, slow / fast (own script) | <= 0.6 ns | 0.757 / 0.319 ns |
+| SRAM clock offset, slow corner (plan) | 0.9 to 1.0 ns early | 1.06 to 1.17 ns, macro input hold met |
+| Hold buffers (own script) | <= 8% of cell area | 0.59% |
+| Utilization at the frozen outline | 52% | 52% floorplan, 55% placed, 57.4% final |
+| Scan shift through 8 chains, 9,395 flops (own script) | every chain | pass |
+| Control outputs known after reset, four-state (own script) | none unknown | pass (R07, same RTL) |
+| Reset runs with assertions enabled (own script) | no clear between core_clk edges | pass (R07, same RTL) |
+
+The R08 figures rest on the kit's SRAM Liberty views, which give slow,
+typical and fast corners. runs/signoff.csv holds R08's recorded figures.
 
 ## RTL freeze
 
@@ -70,20 +75,22 @@ assertions enabled; the constraints for the `func` and `shift` modes; the
 make-driven flow from synthesis through GDS, the Liberty views per corner,
 LEF, netlist and SPEF; scan insertion with 8 chains and the shift
 simulation; the clock, hold-share and offset-table scripts; one full
-`make signoff` run, recorded in runs/ (R07).
+`make signoff` run (R07) and one full sign-off run after a second ECO (R08),
+recorded in runs/; static IR drop, power, routing, LVS, parasitics and
+functional hold.
 
-Open, each in signoff/pending: setup at the slow corner (configuration read
-mux); hold in func mode after the ECO and in shift mode between the clock
-trees; slew on long routed nets and the u_bin_power SRAM output load; five
-wide-rule clock nets left open by the ECO's incremental routing (routing,
-lvs, parasitics); the port diodes' bus-like names, which stop power and IR
-(so static IR drop is not measured); two NW.b1 markers at the lower corners
-of u_context; the `rtl` check, not yet diagnosed; core_clk insertion delay
-and slow-corner skew over their limits on the R07 database; the SRAM
-offsets outside the planned window. The flow changes made for these after
-R07 (a shift-mode hold step in the ECO, diode names, the wide-rule nets
-routed again) are described in runs/ and are not yet proved by a full run
-unless a later run record says so.
+Open, each in signoff/pending: setup at the slow corner in the
+configuration read mux; hold in shift mode between the fe and host trees
+and the core tree, and the shift-mode port skew, both from the trees'
+imbalance on scan_clk; slew on long routed nets and the u_bin_power SRAM
+output load; two NW.b1 markers at the lower corners of u_context; the `rtl`
+check, not yet diagnosed; core_clk insertion delay and slow-corner skew
+over their limits, after the ECO routed the clock trunk again without its
+wide rule; the SRAM offsets above the planned window. The fixes planned for
+them are given in signoff/pending and runs/. R08 was built by the ECO on
+R07's routed database, so `make signoff` from a clean checkout rebuilds R07's
+placement and routing with the current ECO script and has not been run
+again; its result should match R08 but is not proved.
 
 Known weaknesses: two mutants survive, one that moves the correlator's start
 by one cycle (packet timing only, which the interface leaves free) and one
