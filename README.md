@@ -111,7 +111,8 @@ The project needs the installed `signoff` command, which is its sign-off: only
 also needs Yosys (with `read_slang`), OpenROAD, Verilator, KLayout with its
 Python module, Python 3 with NumPy, GNU make and the IHP SG13G2 PDK under
 `$PDK_ROOT`. The block is one flat level, so no separate flat-timing script
-is needed.
+is needed. No open item is a fault of the command, so signoff/pending has no
+'tool:' row.
 
 ## Use
 
@@ -123,7 +124,8 @@ It checks the model and the test cases, runs the four-state reset
 simulation and the reset runs with assertions enabled, runs `signoff run
 signoff/sqm.toml --only lock,design,bench,coverage,mutants`, and runs `make
 ci-place` (synthesis through global placement, the floorplan check and
-`signoff run --early`). It takes about 15 minutes on 8 cores.
+`signoff run --early`). It took about 11 minutes on 8 cores in a clean
+clone at commit 61e10e4.
 
 `make signoff` empties build/sqm, rebuilds from synthesis to GDS and the
 hand-off views, runs `signoff run signoff/sqm.toml` and then the project's
