@@ -73,3 +73,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_hop_cycles"
 max = 2048
+
+# Frozen outline: 52% utilization of the RTL-freeze scan netlist, die 3,751.20 x 956.34 um
+[[goal]]
+figure = "die_area_um2"
+max = 3587423
