@@ -95,8 +95,15 @@ TAPS = 5 comes nearest to the estimate and is the default of ``sqm``. It
 gives K = 2 metric pairs. The hardware accepts any odd ``TAPS`` from 5 to 9.
 The context area of 21 words and the metric and threshold areas of 8 words
 are sized for TAPS = 9, so no address of the host windows depends on
-``TAPS``. The outline of section 9.1 still rests on the estimate and is
-derived again at RTL freeze from the synthesized scan netlist.
+``TAPS``.
+
+The planned size of the block is corrected from the estimate of about
+32,000 cells to about 66,000 cells at TAPS = 5. The estimate did not hold
+the radix-2 butterfly with its 32-bit complex multiplier, which alone came
+to about 15,300 cells in the trial synthesis. The synthesized scan netlist
+at RTL freeze has 65,936 cells, and the outline of section 9.1 is derived
+from it. Nothing is added to or taken out of the design to move the count,
+and the cell-count setting of the sign-off limits is left as it stands.
 
 
 Clocks, resets and modes

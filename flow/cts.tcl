@@ -29,8 +29,10 @@ set sram_delay_cells   {
 set sram_offset        {0.90 1.00}
 set sram_rounds        8
 set hold_margin        0.05
-# A gated group that comes this much later than the mean register moves up
-set gate_lateness      0.15
+# A gated group this far from the mean register moves by one level a round
+set gate_band          0.10
+set gate_rounds        6
+set gate_delay_buffer  sg13g2_buf_4
 
 load_stage $build_dir/5_place.odb
 set_dont_use $synth_dont_use
@@ -248,15 +250,19 @@ for {set k 0} {$k < $tap_count} {incr k} {
   puts [format "core_clk tap %d at x %7.1f um: %5d sinks" $k $x [llength $region($k)]]
 }
 
+# The splits stand halfway between the middle and their hubs, so that no
+# trunk wire is longer than an eighth of the strip. With both splits in the
+# middle, the 930 um wire to each hub cost 0.36 to 0.45 ns at the slow
+# corner after routing (R08).
 set middle [expr {$core_x0 + $core_width / 2.0}]
 set hub(west) [add_clock_buffer core_clk_hub_west $trunk_buffer $root(core_clk) \
   [list [input_iterm [lindex $taps 0]] [input_iterm [lindex $taps 1]]] [expr {$core_x0 + $quarter}] $trunk_y]
 set hub(east) [add_clock_buffer core_clk_hub_east $trunk_buffer $root(core_clk) \
   [list [input_iterm [lindex $taps 2]] [input_iterm [lindex $taps 3]]] [expr {$core_x0 + 3 * $quarter}] $trunk_y]
-foreach side {west east} {
-  set split($side) [add_clock_buffer core_clk_split_$side $trunk_buffer $root(core_clk) \
-    [list [input_iterm $hub($side)]] $middle $trunk_y]
-}
+set split(west) [add_clock_buffer core_clk_split_west $trunk_buffer $root(core_clk) \
+  [list [input_iterm $hub(west)]] [expr {$middle - $quarter / 2.0}] $trunk_y]
+set split(east) [add_clock_buffer core_clk_split_east $trunk_buffer $root(core_clk) \
+  [list [input_iterm $hub(east)]] [expr {$middle + $quarter / 2.0}] $trunk_y]
 
 # Trunk from the root mux to the split
 set mux_x [um [lindex [$mux(core_clk) getLocation] 0]]
@@ -387,6 +393,21 @@ foreach net [$block getNets] {
 }
 puts "clock nets split for fanout: $split_count buffers"
 
+# The builder puts a buffer with a single load between each tap and its
+# register tree, which only adds a stage, so it is taken out.
+set removed 0
+foreach net $tap_nets {
+  foreach iterm [clock_sinks $net] {
+    set inst [$iterm getInst]
+    if {![string match clkbuf_regs_* [$inst getName]]} continue
+    set loads [clock_sinks [output_net $inst]]
+    if {[llength [clock_sinks $net]] - 1 + [llength $loads] > $leaf_cluster} continue
+    remove_clock_buffer $inst
+    incr removed
+  }
+}
+puts "single-load tree buffers removed: $removed"
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
@@ -402,40 +423,68 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
 }
 
 # ============================================================================
-# Late clock gates
+# Clock gate balance
 # ============================================================================
 
 # The builder does not balance gated trees against the tap trees. A gate
-# whose registers come late is taken off the leaf levels and hung straight
-# on its tap, which is about three buffer stages earlier.
-estimate_parasitics -placement
-set mean [mean_arrival $register_pins]
+# whose registers come late moves one level up its tap tree in each round,
+# and one whose registers come early gets a buffer ahead of its clock pin.
+# Hanging late gates straight on their tap overshot by up to 0.37 ns (R08).
+set trunk_names {}
+foreach net $trunk_nets {
+  lappend trunk_names [$net getName]
+}
+set gate_delays 0
+set gate_way {}
 foreach net $gated_nets {
-  set gate [lindex [$net getITerms] 0]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set gate [$iterm getInst]
+  dict set gate_way [[[net_driver $net] getInst] getName] 0
+}
+for {set round 1} {$round <= $gate_rounds} {incr round} {
+  estimate_parasitics -placement
+  set ::parasitics_stale 0
+  set mean [mean_arrival $register_pins]
+  set late {}
+  set early {}
+  foreach net $gated_nets {
+    set pins {}
+    foreach iterm [tree_sinks $net] {
+      lappend pins [get_pins [pin_name $iterm]]
+    }
+    set lateness [expr {[mean_arrival $pins] - $mean}]
+    set gate [[net_driver $net] getInst]
+    set clock_pin [$gate findITerm CLK]
+    set name [$gate getName]
+    # A gate moves one way only, so that no gate swings about the mean
+    if {$lateness > $gate_band && [dict get $gate_way $name] in {0 late}} {
+      lappend late $clock_pin
+      dict set gate_way $name late
+    } elseif {$lateness < -$gate_band && [dict get $gate_way $name] in {0 early}} {
+      lappend early $clock_pin
+      dict set gate_way $name early
     }
   }
-  set clock_pin [$gate findITerm CLK]
-  set tap_net ""
-  foreach tap $taps {
-    if {[iterm_x $clock_pin] >= [iterm_x [input_iterm $tap]] - $quarter / 2.0} {
-      set tap_net [output_net $tap]
-    }
+
+  # Buffers go in before any pin is reconnected, while the parasitics hold
+  set moved 0
+  foreach clock_pin $early {
+    add_clock_buffer clock_gate_delay_$gate_delays $gate_delay_buffer [$clock_pin getNet] [list $clock_pin] \
+      [iterm_x $clock_pin] [iterm_y $clock_pin]
+    incr gate_delays
+    incr moved
   }
-  if {$tap_net eq "" || [llength [clock_sinks $tap_net]] >= $leaf_cluster} continue
-  set pins {}
-  foreach iterm [tree_sinks $net] {
-    lappend pins [get_pins [pin_name $iterm]]
+  foreach clock_pin $late {
+    set driver [[net_driver [$clock_pin getNet]] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    set parent [[input_iterm $driver] getNet]
+    if {[$parent getName] in $trunk_names || [llength [clock_sinks $parent]] >= $leaf_cluster} continue
+    set pin [get_pins [pin_name $clock_pin]]
+    disconnect_pin [[$clock_pin getNet] getName] $pin
+    connect_pin [$parent getName] $pin
+    set ::parasitics_stale 1
+    incr moved
   }
-  set lateness [expr {[mean_arrival $pins] - $mean}]
-  if {$lateness <= $gate_lateness} continue
-  set pin [get_pins [pin_name $clock_pin]]
-  disconnect_pin [[$clock_pin getNet] getName] $pin
-  connect_pin [$tap_net getName] $pin
-  set ::parasitics_stale 1
-  puts [format "gate %s %.3f ns late, moved to %s" [$gate getName] $lateness [$tap_net getName]]
+  puts [format "gate round %d: mean register arrival %.3f ns, %d gates moved or delayed" $round $mean $moved]
+  if {!$moved} break
 }
 
 # ============================================================================
@@ -531,7 +580,7 @@ detailed_placement
 read_checked_sdc $func_sdc
 estimate_parasitics -placement
 
-repair_design -slew_margin $slew_margin_pct
+repair_design_free_scan
 repair_timing -setup -setup_margin $setup_margin \
   -max_buffer_percent $repair_buffer_pct -max_utilization $repair_max_util
 
@@ -540,7 +589,7 @@ set chain_cells [concat {*}$chains]
 puts "rebuffer chains: [llength $chains] of $rebuffer_limit or more, [llength $chain_cells] cells"
 if {[llength $chain_cells]} {
   remove_buffers {*}$chain_cells
-  repair_design -slew_margin $slew_margin_pct
+  repair_design_free_scan
   repair_timing -setup -setup_margin $setup_margin -skip_buffering -max_utilization $repair_max_util
 }
 
@@ -594,6 +643,15 @@ foreach corner {slow fast} {
   }
 }
 
+# Register clock arrivals at the slow corner, on placement estimates
+set arrivals {}
+foreach pin $register_pins {
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set arrivals [lsort -real $arrivals]
+puts [format "register arrival (slow): min %.3f, mean %.3f, max %.3f ns over %d registers" \
+  [lindex $arrivals 0] [mean_arrival $register_pins] [lindex $arrivals end] [llength $arrivals]]
+
 # Hold repair names every buffer that it adds hold<N>
 set hold_count 0
 set hold_area 0.0
@@ -612,4 +670,4 @@ puts [format "hold buffers: %d, %.0f um2, %.2f%% of %.0f um2 standard-cell area"
   $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
 
 report_stage 6_cts
-write_stage 6_cts
+write_stage 6_1_cts

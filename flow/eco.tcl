@@ -76,32 +76,16 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Sign-off found opens and minimum-area markers on wide-rule clock trunk
-# nets (R07), so those nets are routed again with the default rule. A
-# reconnection marks each one for the incremental global route.
-set wide_nets 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    $net setDoNotTouch 0
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    set iterm [lindex [$net getITerms] end]
-    set inst [$iterm getInst]
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $inst setDoNotTouch $kept
-    incr wide_nets
+# The clock network is kept as built, wires included, so that the repairs
+# change no clock arrival. R07's ECO resized trunk buffers and routed their
+# wide-rule nets again, which left five of them open. The scan_clk delay
+# cells of the shift balance count as clock network here.
+set clock_nets [sta::find_all_clk_nets]
+foreach inst [$block getInsts] {
+  if {[string match shift_clock_delay_* [$inst getName]]} {
+    lappend clock_nets [[$inst findITerm X] getNet]
   }
 }
-puts "wide-rule nets routed again: $wide_nets"
-
-# The clock network is kept as built, so that the repairs change no clock
-# arrival.
-set clock_nets [sta::find_all_clk_nets]
 foreach net $clock_nets {
   set_dont_touch [get_nets [$net getName]]
   foreach iterm [$net getITerms] {
@@ -112,12 +96,15 @@ foreach net $clock_nets {
 }
 puts "clock nets kept: [llength $clock_nets]"
 
-# Slew, capacitance and fanout are repaired on placement estimates, since
-# nets that the repair creates have no extracted parasitics and would be
-# judged by wire-load models (a new buf_1 was left driving 0.49 pF).
+# Existing nets are judged on the extracted parasitics and the nets that
+# the repair creates on placement estimates, since without the estimate a
+# new net falls back to wire-load models (a new buf_1 was left driving
+# 0.49 pF). The scan controls are freed while repair_design runs, because
+# it passes over a net held by case analysis (scan_mode reached 4.65 ns of
+# slew through 3.7 mm of wire and 190 diodes in R08).
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin_pct
 read_spef $build_dir/$eco_input.spef
+repair_design_free_scan
 repair_timing -setup -setup_margin $setup_margin_eco -max_utilization $repair_max_util
 repair_timing -hold -hold_margin $hold_margin_eco -max_utilization $repair_max_util
 

@@ -41,6 +41,17 @@ proc read_checked_sdc {file} {
   }
 }
 
+# repair_design passes over a net held by case analysis, so the scan
+# controls are freed while it runs and their long nets get buffer trees.
+# Every stage that calls it holds them at 0 (func).
+proc repair_design_free_scan {} {
+  global slew_margin_pct
+  set ports [get_ports {scan_mode scan_en}]
+  unset_case_analysis $ports
+  repair_design -slew_margin $slew_margin_pct
+  set_case_analysis 0 $ports
+}
+
 proc load_stage {odb} {
   global func_sdc rc_script
   read_kit 0

@@ -91,7 +91,7 @@ if {$groute_wns < $groute_wns_floor} {
 # 0.17 pF and 2.3 ns of slew after routing), so slew and setup are
 # repaired again on the guides before the wires are drawn.
 global_route -start_incremental
-repair_design -slew_margin $slew_margin_pct
+repair_design_free_scan
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_util
 detailed_placement
 global_route -end_incremental

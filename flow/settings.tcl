@@ -39,6 +39,7 @@ foreach master $sram_masters {
 }
 
 set func_sdc           constraints/sqm_func.sdc
+set shift_sdc          constraints/sqm_shift.sdc
 set rc_script          $platform_dir/setRC.tcl
 
 # ============================================================================
@@ -126,3 +127,21 @@ set scan_chains        {core_clk 6 host_clk 1 fe_clk 1}
 set scan_lane_pitch    25.0
 set sync_first_stage   {*_sync.stage1*}
 set sync_stage         {*_sync.stage*}
+
+# ============================================================================
+# Shift mode
+# ============================================================================
+
+set scan_port_buffer   sg13g2_buf_8
+# Delay cells with their delay at the slow corner under a light load. The
+# fast corner's delays of these cells are 0.44 to 0.48 of the slow ones.
+set shift_delay_cells  {
+  sg13g2_dlygate4sd3_1  0.62
+  sg13g2_dlygate4sd2_1  0.33
+  sg13g2_dlygate4sd1_1  0.25
+  sg13g2_buf_2          0.11
+}
+set shift_band         0.08
+set shift_rounds       8
+set port_hold_margin   0.15
+set fast_to_slow       2.2

@@ -1,0 +1,247 @@
+# ============================================================================
+# shift.tcl : shift-mode clock balance and port hold
+# ============================================================================
+
+source flow/settings.tcl
+source flow/lib.tcl
+
+set ::clock_tree_built 1
+read_kit 0
+read_db $build_dir/6_1_cts.odb
+read_checked_sdc $shift_sdc
+source $rc_script
+# Clock nets as in the tree stage
+set_wire_rc -clock -layer Metal5
+set_dont_use $synth_dont_use
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDefUnits])}]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  fail "[$inst getName] has no output net"
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Delay cells are kept from later repairs, which judge only the func mode
+# and would take them out as slowing a path.
+proc add_delay {name master net loads} {
+  set pins {}
+  set x 0.0
+  set y 0.0
+  foreach iterm $loads {
+    lappend pins [get_pins [pin_name $iterm]]
+    lassign [$iterm getAvgXY] ok load_x load_y
+    set x [expr {$x + [um $load_x]}]
+    set y [expr {$y + [um $load_y]}]
+  }
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
+  set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -net [$net getName] -load_pins $pins \
+    -location [list $x $y] -buffer_name $name -net_name ${name}_net]]
+  $inst setSourceType NETLIST
+  $inst setDoNotTouch 1
+  return $inst
+}
+
+# ============================================================================
+# scan_clk port buffer
+# ============================================================================
+
+# The port buffer from placement is a buf_2 driving the three clock muxes
+# across the west edge, which gave 0.35 ns of slew at the muxes and 0.45 ns
+# of mux delay in shift (R08).
+set scan_net [[$block findBTerm scan_clk] getNet]
+set scan_buffer ""
+foreach iterm [$scan_net getITerms] {
+  if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    set scan_buffer [$iterm getInst]
+  }
+}
+if {$scan_buffer eq ""} {
+  fail "scan_clk has no port buffer"
+}
+replace_cell [$scan_buffer getName] $scan_port_buffer
+set scan_clock_net [output_net $scan_buffer]
+puts "scan_clk port buffer [$scan_buffer getName] is now $scan_port_buffer"
+
+# ============================================================================
+# Registers by clock root
+# ============================================================================
+
+set roots {core_clk host_clk fe_clk}
+foreach root $roots {
+  set registers($root) {}
+}
+foreach pin [all_registers -clock scan_clk -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  set root [clock_root $iterm]
+  if {$root ni $roots} {
+    fail "[get_full_name $pin] reaches no clock port"
+  }
+  lappend registers($root) $pin
+}
+
+# The scan input of each clock mux
+foreach root $roots {
+  set mux_pin($root) ""
+}
+foreach iterm [$scan_clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || [$inst findITerm A0] eq "NULL"} continue
+  set mux_pin([clock_root [$inst findITerm X]]) $iterm
+}
+foreach root $roots {
+  if {$mux_pin($root) eq ""} {
+    fail "no clock mux of $root on scan_clk"
+  }
+}
+
+# ============================================================================
+# Tree balance in shift
+# ============================================================================
+
+# In shift every register runs on scan_clk, and the host and fe trees are
+# about 1.4 ns shorter than the core trunk. Delay cells ahead of the scan
+# input of their muxes bring them level with the core tree; the functional
+# trees behind the other mux input are not touched.
+set delay_index 0
+for {set round 1} {$round <= $shift_rounds} {incr round} {
+  estimate_parasitics -placement
+  set core_mean [mean_arrival $registers(core_clk)]
+  set changed 0
+  foreach root {host_clk fe_clk} {
+    set mean [mean_arrival $registers($root)]
+    set gap [expr {$core_mean - $mean}]
+    puts [format "round %d %-8s mean %6.3f ns, core %6.3f ns, gap %6.3f ns" $round $root $mean $core_mean $gap]
+    if {abs($gap) <= $shift_band} continue
+    if {$gap < 0} {
+      fail "$root is later than the core tree in shift by [format %.3f [expr {-$gap}]] ns"
+    }
+    set cell ""
+    foreach {candidate delay} $shift_delay_cells {
+      if {$delay <= $gap} {
+        set cell $candidate
+        break
+      }
+    }
+    if {$cell eq ""} continue
+    add_delay shift_clock_delay_$delay_index $cell [$mux_pin($root) getNet] [list $mux_pin($root)]
+    incr delay_index
+    incr changed
+  }
+  if {!$changed} break
+}
+puts "shift clock delay cells: $delay_index"
+
+# ============================================================================
+# Port hold in shift
+# ============================================================================
+
+# The inputs have no external delay against scan_clk, so each one needs a
+# delay as long as the tree of the registers that it reaches. The cells go
+# behind the port buffer, ahead of every load, and never on a path between
+# registers. The fast corner's need is scaled to the slow delay of the cells.
+proc port_hold_slack {port corner} {
+  set worst 1e9
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -from [get_ports $port] \
+                      -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [$path_end slack] * 1e9)}]
+  }
+  return $worst
+}
+
+set hold_ports {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+  if {[regexp {_clk$|_rst_n$|^scan_mode$|^scan_en$} $name]} continue
+  lappend hold_ports $name
+}
+
+set port_delays 0
+for {set round 1} {$round <= $shift_rounds} {incr round} {
+  estimate_parasitics -placement
+  set changed 0
+  foreach port $hold_ports {
+    set slow [port_hold_slack $port slow]
+    set fast [port_hold_slack $port fast]
+    set need [expr {max($port_hold_margin - $slow, ($port_hold_margin - $fast) * $fast_to_slow)}]
+    if {$need <= 0} continue
+    if {$round == 1} {
+      puts [format "port %-18s hold slack %7.3f slow %7.3f fast" $port $slow $fast]
+    }
+
+    # The chain starts behind the port buffer
+    set net [[$block findBTerm $port] getNet]
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer ne ""} {
+      set net [output_net $buffer]
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    while {$need > 0} {
+      lassign [lrange $shift_delay_cells end-1 end] cell delay
+      foreach {candidate candidate_delay} $shift_delay_cells {
+        if {$candidate_delay <= $need} {
+          set cell $candidate
+          set delay $candidate_delay
+          break
+        }
+      }
+      set need [expr {$need - $delay}]
+      set inst [add_delay port_hold_delay_$port_delays $cell $net $loads]
+      set loads [list [$inst findITerm A]]
+      incr port_delays
+    }
+    incr changed
+  }
+  if {!$changed} break
+}
+puts "port hold delay cells: $port_delays"
+
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} result]} {
+  fail "illegal placement: $result"
+}
+global_connect
+
+# ============================================================================
+# Report
+# ============================================================================
+
+estimate_parasitics -placement
+foreach root $roots {
+  puts [format "shift mean arrival %-8s %.3f ns (slow)" $root [mean_arrival $registers($root)]]
+}
+report_corners
+write_db $build_dir/6_cts.odb
