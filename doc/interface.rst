@@ -385,6 +385,24 @@ about 1 ms of host back-pressure on the output stream or a host reset of
 similar length.
 
 
+Register read and write
+-----------------------
+
+The parser handles one packet at a time, so a READ and a WRITE of the same
+register never overlap, however closely the host sends them. A READ that
+follows a WRITE returns the written value, and a READ that comes before a
+WRITE returns the value before it. The last word of a WRITE is in its
+register at least five ``core_clk`` cycles before a READ that follows takes
+its first value.
+
+Each word of a register READ holds the value of its register at one
+``core_clk`` edge, and the parser hands it to the packet builder three
+cycles after that edge (Stitchwort-SQM specification, section 10.7). The
+words of one READ are taken at least five cycles apart, so a READ of several
+counters is not a snapshot of one cycle. A counter that changes after its
+word was taken shows the change in the next READ.
+
+
 Resets
 ======
 

@@ -1133,6 +1133,48 @@ Static IR drop must stay at 3% or less on each rail, which is 36 mV at the
 this limit is the share of the block and is measured from the feed points on
 the TopMetal1 pins. The chip grid above them has a separate budget.
 
+Configuration read path
+-----------------------
+
+The sources of a register read lie along the whole strip, from the intake
+counters at the west end to ``u_config`` and the parser in the north-east
+corner. A read done in one cycle from a registered address to ``reg_rdata``
+crosses the strip twice, once with the select and once with the data, and
+does not meet setup at the slow corner. The read is therefore split into
+three registered stages, and only an OR of four group registers is left on
+the last crossing. The stages of one register word are given in the
+following table, counted from the cycle in which the parser is in
+READ_FETCH with the word address on ``reg_addr``.
+
+=====  ============  ================================================================
+Cycle  Parser state  Register loaded at the end of the cycle
+=====  ============  ================================================================
+0      READ_FETCH    ``read_select``, the address decoded to one bit per register
+1      READ_WAIT     Each group register, with its selected source (the value read)
+2      READ_WAIT     ``reg_rdata``, with the OR of the four group registers
+3      READ_WAIT     ``resp_data``, with ``reg_rdata``
+4      READ_SEND     None, the word is offered to the packet builder until taken
+=====  ============  ================================================================
+
+A register word thus takes at least five cycles, and the value returned is
+that of the register at the end of cycle 1. The groups follow the floorplan
+and are given in the following table. A group register is 0 unless one of
+its sources is selected, and it is fed only from its own sources, so that
+placement can put it beside them.
+
+===================  ===================================================================================
+Group register       Sources
+===================  ===================================================================================
+``intake_read``      OVERFLOW_COUNT, SAMPLES_IN, BLANKED_COUNT, BLANK_CONFIG
+``transform_read``   HOP_COUNT, MAX_TRANSFORM_CYCLES, NOTCH_ENERGY, NOTCHED_BINS, NOTCH_CONFIG,
+                     NOTCH_THRESH, FLOOR_STEP
+``correlator_read``  CHAN_ENABLE, PRN of channels 0 to 11, LOST_DUMPS, MAX_CORRELATOR_CYCLES
+``host_read``        ID, TAPS, METRIC_CONFIG, ENERGY_LIMIT, FLAGS, MALFORMED_COUNT
+===================  ===================================================================================
+
+Reads of the bank windows do not use this path. They wait in READ_WAIT for
+the data valid of their bank.
+
 Figures measured by the project
 -------------------------------
 

@@ -231,59 +231,71 @@ module sqm_config #(
   // Read mux
   // ==========================================================================
 
-  // The address is registered here and the read data again after the mux,
-  // so a register read takes two cycles. The parser waits for them while the
-  // address holds.
-  logic [5:0]  read_addr;
-  logic [3:0]  read_channel;
-  logic [31:0] read_value;
+  // The read runs in three registered stages so that no path crosses the
+  // strip with more than an OR behind it: decoded selects, one register per
+  // group of sources, fed only from those sources and 0 when none is
+  // selected, and reg_rdata. The parser holds the address three cycles.
+  logic [47:0] read_select;
+  logic [31:0] intake_read;
+  logic [31:0] transform_read;
+  logic [31:0] correlator_read;
+  logic [31:0] host_read;
+  logic [31:0] correlator_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_addr <= '0;
+      read_select <= '0;
     end else begin
-      read_addr <= reg_addr;
+      read_select <= 48'd1 << reg_addr;
     end
   end
 
-  assign read_channel = 4'(read_addr - ADDR_PRN_FIRST);
-
+  // Channel registers and correlator counts
   always_comb begin
-    read_value = '0;
-    if (read_addr >= ADDR_PRN_FIRST && read_addr <= ADDR_PRN_LAST) begin
-      read_value[4:0] = prn[read_channel*5 +: 5];
+    correlator_value = ({32{read_select[ADDR_CHAN_ENABLE]}}           & {20'd0, chan_enable})  |
+                       ({32{read_select[ADDR_LOST_DUMPS]}}            & lost_dumps)            |
+                       ({32{read_select[ADDR_MAX_CORRELATOR_CYCLES]}} & max_correlator_cycles);
+    for (int channel = 0; channel < 12; channel++) begin
+      correlator_value[4:0] = correlator_value[4:0] |
+                              ({5{read_select[int'(ADDR_PRN_FIRST) + channel]}} & prn[channel*5 +: 5]);
     end
-    case (read_addr)
-      ADDR_ID:                    read_value = ID_VALUE;
-      ADDR_TAPS:                  read_value = TAPS_VALUE;
-      ADDR_CHAN_ENABLE:           read_value = {20'd0, chan_enable};
-      ADDR_BLANK_CONFIG:          read_value = {16'd0, blank_config};
-      ADDR_NOTCH_CONFIG:          read_value = {23'd0, notch_config};
-      ADDR_NOTCH_THRESH:          read_value = {16'd0, notch_thresh};
-      ADDR_FLOOR_STEP:            read_value = {floor_down, floor_up};
-      ADDR_METRIC_CONFIG:         read_value = {25'd0, metric_config};
-      ADDR_ENERGY_LIMIT:          read_value = energy_limit;
-      ADDR_OVERFLOW_COUNT:        read_value = overflow_count;
-      ADDR_LOST_DUMPS:            read_value = lost_dumps;
-      ADDR_MALFORMED_COUNT:       read_value = malformed_count;
-      ADDR_HOP_COUNT:             read_value = hop_count;
-      ADDR_MAX_TRANSFORM_CYCLES:  read_value = max_transform_cycles;
-      ADDR_MAX_CORRELATOR_CYCLES: read_value = max_correlator_cycles;
-      ADDR_NOTCH_ENERGY:          read_value = notch_energy;
-      ADDR_NOTCHED_BINS:          read_value = notched_bins;
-      ADDR_FLAGS:                 read_value = flags;
-      ADDR_BLANKED_COUNT:         read_value = blanked_count;
-      ADDR_SAMPLES_IN:            read_value = samples_in;
-      default: begin
-      end
-    endcase
   end
 
+  // Group registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      intake_read     <= '0;
+      transform_read  <= '0;
+      correlator_read <= '0;
+      host_read       <= '0;
+    end else begin
+      intake_read     <= ({32{read_select[ADDR_OVERFLOW_COUNT]}}        & overflow_count)          |
+                         ({32{read_select[ADDR_SAMPLES_IN]}}            & samples_in)              |
+                         ({32{read_select[ADDR_BLANKED_COUNT]}}         & blanked_count)           |
+                         ({32{read_select[ADDR_BLANK_CONFIG]}}          & {16'd0, blank_config});
+      transform_read  <= ({32{read_select[ADDR_HOP_COUNT]}}             & hop_count)               |
+                         ({32{read_select[ADDR_MAX_TRANSFORM_CYCLES]}}  & max_transform_cycles)    |
+                         ({32{read_select[ADDR_NOTCH_ENERGY]}}          & notch_energy)            |
+                         ({32{read_select[ADDR_NOTCHED_BINS]}}          & notched_bins)            |
+                         ({32{read_select[ADDR_NOTCH_CONFIG]}}          & {23'd0, notch_config})   |
+                         ({32{read_select[ADDR_NOTCH_THRESH]}}          & {16'd0, notch_thresh})   |
+                         ({32{read_select[ADDR_FLOOR_STEP]}}            & {floor_down, floor_up});
+      correlator_read <= correlator_value;
+      host_read       <= ({32{read_select[ADDR_ID]}}                    & ID_VALUE)                |
+                         ({32{read_select[ADDR_TAPS]}}                  & TAPS_VALUE)              |
+                         ({32{read_select[ADDR_METRIC_CONFIG]}}         & {25'd0, metric_config})  |
+                         ({32{read_select[ADDR_ENERGY_LIMIT]}}          & energy_limit)            |
+                         ({32{read_select[ADDR_FLAGS]}}                 & flags)                   |
+                         ({32{read_select[ADDR_MALFORMED_COUNT]}}       & malformed_count);
+    end
+  end
+
+  // Read data
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_rdata <= '0;
     end else begin
-      reg_rdata <= read_value;
+      reg_rdata <= intake_read | transform_read | correlator_read | host_read;
     end
   end
 

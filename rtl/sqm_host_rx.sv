@@ -189,22 +189,25 @@ module sqm_host_rx (
   assign metric_req      = (state == READ_FETCH) && (target == TARGET_METRIC);
   assign metric_addr     = address[8:1];
 
-  logic write_accepted;
-  logic read_accepted;
-  logic read_returned;
-  logic register_read_ready;
+  logic       write_accepted;
+  logic       read_accepted;
+  logic       read_returned;
+  logic [1:0] register_wait;
+  logic       register_read_ready;
 
-  // Register read data comes two cycles after the address, so the wait state
-  // lasts two cycles for the register region
+  // Register read data is in reg_rdata three edges after the address, so
+  // the wait state lasts three cycles for the register region
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      register_read_ready <= 1'b0;
-    end else if (flush) begin
-      register_read_ready <= 1'b0;
-    end else begin
-      register_read_ready <= (state == READ_WAIT) && !register_read_ready;
+      register_wait <= '0;
+    end else if (flush || state != READ_WAIT) begin
+      register_wait <= '0;
+    end else if (!register_read_ready) begin
+      register_wait <= register_wait + 2'd1;
     end
   end
+
+  assign register_read_ready = (register_wait == 2'd2);
 
   always_comb begin
     case (target)

@@ -663,6 +663,25 @@ module sqm_tb;
       counters[n] = reply[n];
   endtask
 
+  // WRITE, READ and WRITE of one register queued back to back. The READ must
+  // return the first value and the READ after them the second.
+  task automatic read_between_writes(input int address, input logic [31:0] first,
+                                     input logic [31:0] second);
+    logic [31:0] words [$];
+    logic [31:0] value;
+    int          ticket;
+    words = '{first};
+    send_write(address, words);
+    void'(expected_word(address, value));
+    ticket = read_request(16'(address), 8'd1);
+    words = '{second};
+    send_write(address, words);
+    read_check(address, 1);
+    if (reply_store[ticket % REPLY_SLOTS][0] !== value)
+      error($sformatf("READ 0x%04h between WRITEs returned 0x%08h, expected 0x%08h", address,
+                      reply_store[ticket % REPLY_SLOTS][0], value));
+  endtask
+
   // Configuration, context host words and the thresholds of the channels
   task automatic check_configuration();
     read_check(REG_ID, 16);
@@ -1886,6 +1905,12 @@ module sqm_tb;
     read_check(CONTEXT_BASE + 2 * CONTEXT_AREA * 11, 2);
     read_check(THRESHOLD_BASE + 16, 16);
     read_check(THRESHOLD_END - 2, 2);
+
+    // READ between WRITEs of the same register, ending on the value it had
+    for (int address = REG_PRN; address < REG_PRN + CHANNELS; address++)
+      read_between_writes(address, 32'h0000_001F - address, register_shadow[address]);
+    for (int address = REG_BLANK_CONFIG; address <= REG_ENERGY_LIMIT; address++)
+      read_between_writes(address, 32'h5A5A_5A5A ^ (address << 8), register_shadow[address]);
 
     // Unknown codes, header alone
     malformed_step(8'h00, 0, 'h0000);
