@@ -85,6 +85,24 @@ foreach bank [array names macro] {
   }
 }
 
+# Corner keep-outs
+set core   [$block getCoreArea]
+set corner [expr {round($corner_keepout * $dbu)}]
+foreach bank [array names macro] {
+  set box [$macro($bank) getBBox]
+  foreach x [list [$box xMin] [$box xMax]] {
+    foreach y [list [$box yMin] [$box yMax]] {
+      set llx [expr {max($x - $corner, [$core xMin])}]
+      set lly [expr {max($y - $corner, [$core yMin])}]
+      set urx [expr {min($x + $corner, [$core xMax])}]
+      set ury [expr {min($y + $corner, [$core yMax])}]
+      if {$llx < $urx && $lly < $ury} {
+        odb::dbBlockage_create $block $llx $lly $urx $ury
+      }
+    }
+  }
+}
+
 # No rows between neighbouring macros, where the rails could reach no strap
 cut_rows -halo_width_x [expr {$macro_spacing / 2}] -halo_width_y 0
 

@@ -75,6 +75,11 @@ set core_margin_y      11.34
 set core_size          {3728.16 933.66}
 set macro_spacing      40.0
 set macro_keepout      10.0
+# NW.b1 asks 1.80 um of PWell between the SRAM's NWell, which fills its
+# corners and reaches 0.23 um past its edge, and a cell's, which reaches
+# 0.39 um past the cell, so no cell may come within 2.42 um of a macro
+# corner. The keep-out squares reach 4 um, for margin.
+set corner_keepout     4.0
 set north_row          {u_fill u_work0 u_bin_power u_context}
 set south_row          {u_work1 u_output u_threshold u_metric_store}
 set north_orient       R0
@@ -107,6 +112,7 @@ set strap_tm1_offset   13.6
 # ============================================================================
 
 set place_density      0.60
+set capture_rows       4
 set layer_adjust       0.30
 
 set port_buffer        sg13g2_buf_2

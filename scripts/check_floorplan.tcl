@@ -14,6 +14,8 @@ set plan_south   {u_work1 u_output u_threshold u_metric_store}
 set plan_orient  {north R0 south MX}
 set plan_spacing 40.0
 set plan_keepout 10.0
+# NW.b1 spacing between the SRAM and cell NWells, taken to their boxes
+set plan_corner  2.42
 set plan_util    52.0
 set plan_aspect  4.0
 set row_height   3.78
@@ -209,6 +211,53 @@ foreach bank $names {
 }
 result keepouts [expr {![llength $bad]}] \
   "$plan_keepout um placement blockage on every pin edge, missing on: [expr {[llength $bad] ? $bad : "none"}]"
+
+# ============================================================================
+# Macro corners
+# ============================================================================
+
+set reach   [expr {round($plan_corner * $dbu)}]
+set corners {}
+set bad {}
+foreach bank $names {
+  set box [$macro($bank) getBBox]
+  foreach x [list [$box xMin] [$box xMax]] {
+    foreach y [list [$box yMin] [$box yMax]] {
+      lappend corners $bank $x $y
+      set want [list [expr {max($x - $reach, [$core xMin])}] [expr {max($y - $reach, [$core yMin])}] \
+                     [expr {min($x + $reach, [$core xMax])}] [expr {min($y + $reach, [$core yMax])}]]
+      set found 0
+      foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[$blockage isSoft]} continue
+        if {[$area xMin] <= [lindex $want 0] && [$area yMin] <= [lindex $want 1] &&
+            [$area xMax] >= [lindex $want 2] && [$area yMax] >= [lindex $want 3]} {
+          set found 1
+        }
+      }
+      if {!$found} {
+        lappend bad "$bank ([um $x], [um $y])"
+      }
+    }
+  }
+}
+result corner_keepouts [expr {![llength $bad]}] \
+  "blockage within $plan_corner um of every macro corner, missing at [llength $bad][expr {[llength $bad] ? ": [lrange $bad 0 3]" : ""}]"
+
+set near {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach {bank x y} $corners {
+    set dx [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
+    set dy [expr {max([$box yMin] - $y, $y - [$box yMax], 0)}]
+    if {$dx * $dx + $dy * $dy < $reach * $reach} {
+      lappend near "[$inst getName] at $bank ([um $x], [um $y])"
+    }
+  }
+}
+result corner_cells [expr {![llength $near]}] \
+  "standard cells within $plan_corner um of a macro corner: [llength $near][expr {[llength $near] ? ", [lrange $near 0 3]" : ""}]"
 
 # ============================================================================
 # Pin sides
