@@ -1034,6 +1034,27 @@ separate branch from the root side, sized per macro, so that they are clocked
 early by a scheduled offset (section 10.3). ``host_clk`` has a trunk to
 the north-east corner and ``fe_clk`` a small tree in the south-west.
 
+The trunk buffers stand at most an eighth of the strip apart, about 466 um,
+because a 930 um segment on Metal4 and Metal5 took 0.36 to 0.45 ns at the
+slow corner after routing. The split buffers therefore stand halfway between
+the middle of the strip and the two hubs. Each clock gate starts on a leaf
+level of its tap tree. A gate whose registers arrive more than 0.06 ns
+after the mean register moves one level up its tree, and one whose registers
+arrive more than 0.06 ns before it gets a buffer ahead of its clock pin.
+The clock network is final after the tree stage, and the post-route ECO
+changes no clock cell or clock wire.
+
+In shift mode every register runs on ``scan_clk`` through the three clock
+muxes, whose ``scan_clk`` inputs share one port buffer (sg13g2_buf_8). The
+``host_clk`` and ``fe_clk`` trees are shorter than the ``core_clk`` trunk,
+so delay cells ahead of the ``scan_clk`` input of their muxes bring their
+mean arrival within 0.08 ns of the core tree's at the slow corner. The
+functional trees behind the other mux input are not changed. The data
+inputs have no external delay against ``scan_clk`` in shift, so each input
+that misses hold gets delay cells behind its port buffer, enough for 0.15 ns
+of hold slack at both corners. No delay cell of the shift mode sits on a
+path between registers.
+
 
 Timing budgets
 ==============

@@ -30,8 +30,8 @@ set sram_offset        {0.90 1.00}
 set sram_rounds        8
 set hold_margin        0.05
 # A gated group this far from the mean register moves by one level a round
-set gate_band          0.10
-set gate_rounds        6
+set gate_band          0.06
+set gate_rounds        10
 set gate_delay_buffer  sg13g2_buf_4
 
 load_stage $build_dir/5_place.odb

@@ -162,11 +162,9 @@ if {$step eq "detail"} {
 
   # Electrical and setup repair
   estimate_parasitics -placement
-  # repair_design passes over a net held by case analysis, so scan_en is
-  # freed while it runs and its 8,400 scan enable pins get a buffer tree.
-  unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin $slew_margin_pct
-  set_case_analysis 0 [get_ports scan_en]
+  # The 8,400 scan enable pins and the scan_mode net across the strip get
+  # their buffer trees here
+  repair_design_free_scan
   repair_timing -setup -setup_margin $setup_margin \
     -max_buffer_percent $repair_buffer_pct -max_utilization $repair_max_util
 
@@ -177,7 +175,7 @@ if {$step eq "detail"} {
   puts "rebuffer chains: [llength $chains] of $rebuffer_limit or more, [llength $chain_cells] cells"
   if {[llength $chain_cells]} {
     remove_buffers {*}$chain_cells
-    repair_design -slew_margin $slew_margin_pct
+    repair_design_free_scan
     repair_timing -setup -setup_margin $setup_margin -skip_buffering -max_utilization $repair_max_util
   }
 

@@ -148,6 +148,7 @@ set shift_delay_cells  {
   sg13g2_buf_2          0.11
 }
 set shift_band         0.08
+set shift_hold_target  0.30
 set shift_rounds       8
 set port_hold_margin   0.15
 set fast_to_slow       2.2

@@ -58,7 +58,6 @@ proc add_delay {name master net loads} {
   set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -net [$net getName] -load_pins $pins \
     -location [list $x $y] -buffer_name $name -net_name ${name}_net]]
   $inst setSourceType NETLIST
-  $inst setDoNotTouch 1
   return $inst
 }
 
@@ -121,22 +120,37 @@ foreach root $roots {
 # ============================================================================
 
 # In shift every register runs on scan_clk, and the host and fe trees are
-# about 1.4 ns shorter than the core trunk. Delay cells ahead of the scan
-# input of their muxes bring them level with the core tree; the functional
-# trees behind the other mux input are not touched.
+# shorter than the core trunk. Delay cells ahead of the scan input of their
+# muxes move each tree so that the paths between it and the core tree have
+# the same hold slack in both directions; the functional trees behind the
+# other mux input are not touched. Means alone do not serve, because the
+# fe tree's gated FIFO words arrive about 1 ns after its ungated registers,
+# which launch the pointers to the core.
+proc hold_between {from to} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay min -corner slow -from $from -to $to \
+                      -group_path_count 1 -endpoint_path_count 1] {
+    set worst [$path_end slack]
+  }
+  return [expr {$worst eq "" ? "" : $worst * 1e9}]
+}
+
 set delay_index 0
 for {set round 1} {$round <= $shift_rounds} {incr round} {
   estimate_parasitics -placement
-  set core_mean [mean_arrival $registers(core_clk)]
   set changed 0
   foreach root {host_clk fe_clk} {
-    set mean [mean_arrival $registers($root)]
-    set gap [expr {$core_mean - $mean}]
-    puts [format "round %d %-8s mean %6.3f ns, core %6.3f ns, gap %6.3f ns" $round $root $mean $core_mean $gap]
-    if {abs($gap) <= $shift_band} continue
-    if {$gap < 0} {
-      fail "$root is later than the core tree in shift by [format %.3f [expr {-$gap}]] ns"
+    set into_core [hold_between $registers($root) $registers(core_clk)]
+    set from_core [hold_between $registers(core_clk) $registers($root)]
+    if {$into_core eq ""} continue
+    if {$from_core eq ""} {
+      set gap [expr {$shift_hold_target - $into_core}]
+    } else {
+      set gap [expr {($from_core - $into_core) / 2.0}]
     }
+    puts [format "round %d %-8s hold into core %7.3f, from core %7s ns, delay wanted %6.3f ns" $round $root \
+      $into_core [expr {$from_core eq "" ? "-" : [format %.3f $from_core]}] $gap]
+    if {$gap <= $shift_band} continue
     set cell ""
     foreach {candidate delay} $shift_delay_cells {
       if {$delay <= $gap} {
@@ -181,15 +195,21 @@ foreach bterm [$block getBTerms] {
 set port_delays 0
 for {set round 1} {$round <= $shift_rounds} {incr round} {
   estimate_parasitics -placement
-  set changed 0
+  # Every port is timed before any cell goes in, so that the timer updates
+  # once a round and not once a port.
+  set needs {}
   foreach port $hold_ports {
     set slow [port_hold_slack $port slow]
     set fast [port_hold_slack $port fast]
     set need [expr {max($port_hold_margin - $slow, ($port_hold_margin - $fast) * $fast_to_slow)}]
-    if {$need <= 0} continue
-    if {$round == 1} {
-      puts [format "port %-18s hold slack %7.3f slow %7.3f fast" $port $slow $fast]
+    if {$need > $shift_band} {
+      lappend needs $port $need
+      puts [format "round %d port %-18s hold slack %7.3f slow %7.3f fast" $round $port $slow $fast]
     }
+  }
+
+  set changed 0
+  foreach {port need} $needs {
 
     # The chain starts behind the port buffer
     set net [[$block findBTerm $port] getNet]
@@ -227,6 +247,14 @@ for {set round 1} {$round <= $shift_rounds} {incr round} {
   if {!$changed} break
 }
 puts "port hold delay cells: $port_delays"
+
+# The delay cells are kept only now, since insert_buffer refuses to put a
+# cell ahead of a kept one
+foreach inst [$block getInsts] {
+  if {[regexp {^(shift_clock|port_hold)_delay_} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 detailed_placement
 optimize_mirroring
