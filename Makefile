@@ -79,6 +79,22 @@ $(BUILD)/place.png: $(BUILD)/5_place.odb scripts/layout_png.py
 	python3 scripts/layout_png.py $(BUILD)/5_place.def $@ > $(LOGS)/picture.log 2>&1 || { tail -5 $(LOGS)/picture.log; exit 1; }
 	tail -1 $(LOGS)/picture.log
 
+# Both pictures read the final DEF as it stands and never rebuild it
+.PHONY: density-picture clock-picture
+
+density-picture: $(BUILD)/density.png
+clock-picture:   $(BUILD)/clock.png
+
+$(BUILD)/density.png: $(BUILD)/final.def scripts/density_png.py scripts/def_picture.py
+	mkdir -p $(LOGS)
+	python3 scripts/density_png.py $< $@ > $(LOGS)/density_picture.log 2>&1 || { tail -5 $(LOGS)/density_picture.log; exit 1; }
+	tail -5 $(LOGS)/density_picture.log
+
+$(BUILD)/clock.png: $(BUILD)/final.def scripts/clock_png.py scripts/def_picture.py
+	mkdir -p $(LOGS)
+	python3 scripts/clock_png.py $< $@ > $(LOGS)/clock_picture.log 2>&1 || { tail -5 $(LOGS)/clock_picture.log; exit 1; }
+	cat $(LOGS)/clock_picture.log
+
 # ============================================================================
 # Scan shift simulation
 # ============================================================================

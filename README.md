@@ -141,6 +141,7 @@ for sign-off. Other targets:
 | `make offset-table RUN=...` | constraints/sqm_offsets.sdc from the clock reports |
 | `make four-state`, `make reset-assert`, `make scan-shift` | the project's own simulations |
 | `make picture` | build/sqm/place.png |
+| `make density-picture`, `make clock-picture` | build/sqm/density.png, clock.png from an existing final.def |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
 
 Note that the stages rebuild when the content of their inputs changes, so
@@ -157,7 +158,7 @@ rebuild from the stage that reads it.
 | tests/cases/ | Generated test cases |
 | constraints/ | SDC by mode |
 | flow/ | Yosys and OpenROAD scripts, settings by stage |
-| scripts/ | Floorplan check, CI steps, clock and hold-share reports, own simulations, layout picture, generators |
+| scripts/ | Floorplan check, CI steps, clock and hold-share reports, own simulations, layout, density and clock pictures, generators |
 | tests/faults/ | Deliberate faults that the sign-off configuration plants |
 | signoff/ | Sign-off configuration and the specification's limits |
 | doc/ | Specification, interface, design review |
