@@ -28,7 +28,17 @@ hierarchy -check -top $design_name
 # Generic synthesis
 # ============================================================================
 
-synth -top $design_name -flatten -run :fine
+# Register arrays become flops word by word before the memory passes, which
+# would widen them and pull an address register into a ROM. The RTL check
+# pairs flops by name, and a widened array gives a name to another bit
+# (stage_pass[0][4] held stage_pass[1][0]). State machines keep their
+# encoding for the same reason.
+yosys proc
+flatten
+memory_collect
+memory_map
+opt_clean
+synth -top $design_name -flatten -nofsm -nordff -run :fine
 chformal -remove
 opt -purge
 
