@@ -135,13 +135,18 @@ proc hold_between {from to} {
   return [expr {$worst eq "" ? "" : $worst * 1e9}]
 }
 
+# Paths end on data pins, so the ends are given as register instances
+foreach root $roots {
+  set register_cells($root) [get_cells -of_objects $registers($root)]
+}
+
 set delay_index 0
 for {set round 1} {$round <= $shift_rounds} {incr round} {
   estimate_parasitics -placement
   set changed 0
   foreach root {host_clk fe_clk} {
-    set into_core [hold_between $registers($root) $registers(core_clk)]
-    set from_core [hold_between $registers(core_clk) $registers($root)]
+    set into_core [hold_between $register_cells($root) $register_cells(core_clk)]
+    set from_core [hold_between $register_cells(core_clk) $register_cells($root)]
     if {$into_core eq ""} continue
     if {$from_core eq ""} {
       set gap [expr {$shift_hold_target - $into_core}]
