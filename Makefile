@@ -136,7 +136,7 @@ SRAM_MASTERS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist 
 eco:   $(BUILD)/8_eco.odb
 final: $(BUILD)/final.odb
 gds:   $(BUILD)/final.gds
-views: $(BUILD)/final.gds $(BUILD)/views/sqm_slow.lib $(BUILD)/views/sqm_fast.lib $(BUILD)/views/sdc.stamp
+views: $(BUILD)/final.gds $(addprefix $(BUILD)/views/sqm_,slow.lib typ.lib fast.lib) $(BUILD)/views/sdc.stamp
 
 $(BUILD)/eco.inputs: $(BUILD)/7_route.odb FORCE
 	$(call stamp,$(BUILD)/7_route.odb $(BUILD)/7_route.spef flow/eco.tcl $(FLOW_COMMON))
@@ -156,14 +156,31 @@ $(BUILD)/final.odb: $(BUILD)/final.inputs
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream.py
 	$(PYTHON_EXE) flow/stream.py $(BUILD)/final.def $@ $(SRAM_MASTERS) 2>&1 | tee $(LOGS)/10_stream.log | grep -E "^(FAIL|gds)"
 
-# One session for each corner, so that no corner's delays leak into another's model
-$(BUILD)/views/sqm_%.lib: $(BUILD)/final.odb flow/views.tcl
-	SQM_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/11_liberty_$*.log | grep -E "^(FAIL|liberty)"
+$(BUILD)/views/sqm.lef $(BUILD)/views/sqm.v $(BUILD)/views/sqm.spef: $(BUILD)/final.odb ;
+
+# One session for each corner, so that no corner's delays leak into another's
+# model. Each writes its corner's parasitics too.
+$(BUILD)/views/sqm_%.lib: $(BUILD)/final.odb $(BUILD)/views/sqm.spef flow/views.tcl
+	SQM_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/11_liberty_$*.log | grep -E "^(FAIL|liberty|spef)"
 
 $(BUILD)/views/sdc.stamp: $(wildcard constraints/*.sdc)
 	mkdir -p $(@D)
 	cp constraints/*.sdc $(@D)/
 	touch $@
+
+# The abstract and the models are committed under views/, and sign-off holds
+# them to the ones rebuilt ([[rebuilt]] in signoff/sqm.toml). Each carries
+# the banner of the script that wrote it.
+RELEASED_VIEWS := sqm.lef sqm_slow.lib sqm_typ.lib sqm_fast.lib
+
+.PHONY: release-views
+release-views: $(addprefix $(BUILD)/views/,$(RELEASED_VIEWS))
+	mkdir -p views
+	for view in $(RELEASED_VIEWS); do \
+	  head -3 $(BUILD)/views/$$view | grep -q "written by flow/" || { echo "FAIL: $$view has no generator banner"; exit 1; }; \
+	  cp $(BUILD)/views/$$view views/$$view; \
+	done
+	ls -l $(addprefix views/,$(RELEASED_VIEWS))
 
 # The offset table is a generated, committed file, written after a run
 .PHONY: offset-table

@@ -44,7 +44,23 @@ write_verilog -include_pwr_gnd $build_dir/views/sqm_pg.v
 # Abstract
 # ============================================================================
 
-write_abstract_lef -bloat_occupied_layers $build_dir/views/sqm.lef
+set abstract $build_dir/views/sqm.lef
+write_abstract_lef -bloat_occupied_layers $abstract
+
+# Banner naming the generator. The sign-off command compares a committed LEF
+# with the rebuilt one word for word, so the banner is written here and not
+# added when the abstract is released.
+set input [open $abstract r]
+set text [read $input]
+close $input
+set rule [string repeat = 76]
+set output [open $abstract w]
+puts $output "# $rule"
+puts $output "# sqm.lef : sqm abstract, written by flow/final.tcl"
+puts $output "# $rule"
+puts $output ""
+puts -nonewline $output $text
+close $output
 
 # ============================================================================
 # Parasitics
