@@ -125,6 +125,18 @@ check-clock: $(BUILD)/final.odb
 	done
 	SQM_ODB=$< $(OPENROAD) scripts/hold_share.tcl 2>&1 | tee $(LOGS)/hold_share.log | grep -E "^(PASS|FAIL)"
 
+# The flat session writes the table that the model session compares with
+.PHONY: check-liberty
+check-liberty: $(BUILD)/views/sqm_slow.lib $(BUILD)/views/sqm_fast.lib
+	failed=""; \
+	for corner in slow fast; do \
+	  SQM_CORNER=$$corner SQM_SIDE=flat $(OPENROAD) scripts/liberty_check.tcl > $(LOGS)/liberty_flat_$$corner.log 2>&1 \
+	    && SQM_CORNER=$$corner SQM_SIDE=model $(OPENROAD) scripts/liberty_check.tcl 2>&1 \
+	      | tee $(LOGS)/liberty_$$corner.log | grep -E "^(PASS|FAIL)" \
+	    || { grep -h "^FAIL" $(LOGS)/liberty_flat_$$corner.log || true; failed="$$failed $$corner"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL liberty check at:$$failed"; exit 1; fi
+
 # ============================================================================
 # ECO, final database and hand-off views
 # ============================================================================
@@ -197,6 +209,7 @@ offset-table:
 own-checks:
 	failed=""; \
 	$(MAKE) check-clock       || failed="$$failed check-clock"; \
+	$(MAKE) check-liberty     || failed="$$failed check-liberty"; \
 	python3 scripts/scan_shift.py $(BUILD) --netlist $(BUILD)/views/sqm.v 2>&1 | tee $(LOGS)/scan_shift.log \
 	  || failed="$$failed scan-shift"; \
 	scripts/four_state.sh     || failed="$$failed four-state"; \
