@@ -197,7 +197,9 @@ release-views: $(addprefix $(BUILD)/views/,$(RELEASED_VIEWS))
 # The offset table is a generated, committed file, written after a run
 .PHONY: offset-table
 offset-table:
-	python3 scripts/offset_table.py $(LOGS)/clock_slow.log $(LOGS)/clock_fast.log --run "$(RUN)" > constraints/sqm_offsets.sdc
+	python3 scripts/offset_table.py $(LOGS)/clock_slow.log $(LOGS)/clock_fast.log \
+	  $(BUILD)/final_offset_paths_slow.txt $(BUILD)/final_offset_paths_fast.txt --run "$(RUN)" > constraints/sqm_offsets.new
+	mv constraints/sqm_offsets.new constraints/sqm_offsets.sdc
 
 # ============================================================================
 # Sign-off from a clean build

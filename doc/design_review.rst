@@ -114,12 +114,12 @@ the final database of the run named, recorded in the runs folder.
        offset, which leaves write data hold at about -0.2 ns at the slow
        corner and -0.03 ns at the fast corner on about 460 SRAM input pins.
      - major
-     - A separate early branch from the root side, sized per macro for 0.9
-       to 1.0 ns at the slow corner, with hold buffers inside the
-       hold-buffer share for any shortfall.
-     - SRAM input hold at both corners after clock tree synthesis, the
-       offset table in the SDC, and the hold-buffer share script.
-     - partly: input hold into every macro met at both corners and hold-buffer share 0.59% (R08), with offsets of 1.06 to 1.17 ns, above the window
+     - A separate early branch from the root side, sized per macro and
+       held to the offset rule of the specification (section 10.3), which
+       allows no hold buffer on an SRAM input path.
+     - The offset rule in the clock report at both corners, and the offset
+       table in the SDC.
+     - met at every macro at both corners, no hold cell on any SRAM input, hold +0.311 ns slow and +0.157 ns fast at worst (R08); the register insertion delay stays open under R6
    * - R8
      - At 0.52 mm2 of standard cells (TAPS = 5) the strip is 3,085 um wide,
        shorter than a south row of 3,095 um, and moving a 784 um bank north

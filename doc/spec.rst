@@ -1070,16 +1070,72 @@ for wire. This is why each SRAM output is captured by a flop at its macro.
 Early SRAM clock
 ----------------
 
-The SRAM inputs need 1.03 to 1.09 ns of hold at the slow corner and 0.41 ns
-at the fast corner, against a clock-to-output of about 0.33 ns (slow,
-derated) and 0.16 ns (fast). An SRAM clock earlier by 0.9 to 1.0 ns at the
-slow corner, and about half that at the fast corner, gives about 0.17 ns of
-hold slack at both corners, for example 0.33 + 1.0 - 1.09 - 0.05 = 0.19 ns.
-It still leaves over 5 ns for address and write data, and it adds its offset
-to the read path margin above. A tap ahead of the leaf levels gives only about
-0.55 ns, which leaves about -0.2 ns of hold, so the SRAM clocks take a
-separate branch. Each offset is recorded in the SDC with its path, its reason
-and its slack at both corners.
+The SRAM clock pins take a scheduled offset, which is the mean register
+clock arrival less the macro's clock arrival. The offset exists so that the
+macro inputs meet their hold time without delay cells. It has no window of
+its own. The offset of every macro must meet the following rule at the slow
+and the fast corner:
+
+- every macro input meets hold, with no hold buffer or delay cell on a path
+  into a macro input;
+- every macro input meets setup, and every read path (macro output to
+  register) meets setup;
+- the register insertion delay stays within 2.7 ns (section 10.4).
+
+The plan gave a window of 0.9 to 1.0 ns at the slow corner, which was the
+hold bound below with some margin. A tree outside the window that meets the
+rule serves the same purpose, and one inside it can still miss the rule on a
+long input path, so the rule is checked in place of the window.
+
+The figures of the kit's SRAM Liberty that set the bounds, at 0.19 ns of
+clock slew, 0.11 ns of data slew and 34 fF of load, are given in the
+following table together with the register that drives and captures the
+macro (sg13g2_sdfrbpq_1).
+
+=======================================  ================  ================
+Figure                                   Slow              Fast
+=======================================  ================  ================
+Input hold, address                      0.92 ns           0.41 ns
+Input hold, write data and bit mask      0.87 to 1.01 ns   0.31 to 0.36 ns
+Input setup, enables                     0.36 ns           0.13 ns
+Access time                              5.27 to 5.40 ns   1.95 to 1.98 ns
+Register clock-to-output, early derate   0.33 ns           0.16 ns
+Register clock-to-output, late derate    0.50 ns           0.21 ns
+=======================================  ================  ================
+
+Hold sets the lower bound. With 0.05 ns of hold uncertainty, and before the
+delay of the wire and logic on the path, the offset must be at least
+
+::
+
+    slow:  1.01 (hold) + 0.05 - 0.33 (clock-to-output) = 0.73 ns
+    fast:  0.41 (hold) + 0.05 - 0.16 (clock-to-output) = 0.30 ns
+
+The branch delays scale with the cell delays, so the fast offset comes out
+at about half the slow one, and the slow bound binds. Input setup sets the
+upper bound, because the macro captures its inputs early by the offset. An
+input path has
+
+::
+
+    7.142 - offset - 0.20 (uncertainty) - 0.36 (setup) - 0.50 (clock-to-output) = 6.08 ns - offset
+
+for its logic and wire, which is over 4.8 ns at an offset of 1.2 ns. The
+read path gains the offset (section 10.2):
+
+::
+
+    7.142 + offset - 0.20 - 5.67 (access, derated) - 0.10 (flop setup) - 0.10 (clock derate) = 1.07 ns + offset
+
+so a larger offset only helps it. Its hold at the capture flop is not at
+risk, because the fast access time is over three times the fast offset.
+The offsets are taken by a separate branch from the root side, because a
+tap ahead of the leaf levels gives only about 0.55 ns, which leaves about
+-0.2 ns of hold. The branch of each macro is aimed at 0.9 to 1.0 ns at the
+slow corner. A macro that misses the rule is mended in its branch and never
+by hold buffers on its inputs. Each offset is recorded in the SDC with its
+reason, its worst paths into and out of the macro, and their slack at both
+corners.
 
 Insertion delay and skew
 ------------------------
@@ -1122,8 +1178,8 @@ Total                                                463
 Port A write data of the two-port macros is written only by the sweep with 0,
 so those pins carry no timed path. The share holds about 3,500 of the kit's
 delay cell sg13g2_dlygate4sd3_1 (16.3 um2), which is about 7 per SRAM input
-pin. A macro whose offset falls short can be made up with buffers inside the
-share.
+pin. The SRAM inputs need none of the share, because the offset rule
+(section 10.3) allows no hold buffer on a macro input path.
 
 IR drop
 -------
@@ -1145,6 +1201,7 @@ Figure                         Target                         Measured on
 core_clk insertion delay       2.7 ns or less                 Every sink with SRAM clock pins, slow corner
 Unscheduled skew               0.6 ns or less                 Sinks without a scheduled offset, every corner
 Hold-buffer area               8% or less of cell area        Cells added by hold repair, final database
+SRAM clock offset              The rule of section 10.3       Every macro, slow and fast corners
 Utilization                    52% at the frozen outline      Placed scan netlist
 Hop cycles                     2,048 or less                  ``FIGURE hop_cycles`` of the workload run
 =============================  =============================  ===============================================

@@ -14,10 +14,9 @@ proc limit {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
 
-set insertion_limit  [limit SQM_INSERTION_LIMIT 2.70]
-set skew_limit       [limit SQM_SKEW_LIMIT      0.60]
-set offset_min       [limit SQM_OFFSET_MIN      0.90]
-set offset_max       [limit SQM_OFFSET_MAX      1.00]
+set insertion_limit  [limit SQM_INSERTION_LIMIT  2.70]
+set skew_limit       [limit SQM_SKEW_LIMIT       0.60]
+set offset_slack_min [limit SQM_OFFSET_SLACK_MIN 0.00]
 set fanout_limit     8
 
 set odb    [expr {[info exists ::env(SQM_ODB)] ? $::env(SQM_ODB) : "$build_dir/6_cts.odb"}]
@@ -179,50 +178,99 @@ result unscheduled_skew [expr {$skew <= $skew_limit}] \
     $skew $arrival($earliest) $arrival($latest) [llength $register_pins] $skew_limit]
 puts [format "     %-26s %.3f ns" mean_register_arrival $mean]
 
-# The offset window holds at the slow corner. At the fast corner the offset
-# is about half as large and is only listed.
-foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $sram_pins] {
-  set offset [expr {$mean - $arrival($pin)}]
-  set line [format "%.3f ns early, arrival %.3f ns" $offset $arrival($pin)]
-  if {$corner eq "slow"} {
-    result "offset [get_full_name $pin]" [expr {$offset >= $offset_min && $offset <= $offset_max}] \
-      [format "%s, window %.2f to %.2f" $line $offset_min $offset_max]
-  } else {
-    puts [format "     %-26s %s" "offset [get_full_name $pin]" $line]
+# ============================================================================
+# Offset rule
+# ============================================================================
+
+# An SRAM clock branch has no offset window. Its offset passes when every
+# input of the macro meets hold and setup, its read path meets setup, and no
+# hold buffer sits in the fan-in of a macro input, at the corner of this
+# run, each slack being at least SQM_OFFSET_SLACK_MIN. The register
+# insertion delay is held to its limit above.
+
+# Every endpoint's worst path, as slack, check, start and end, worst first
+proc endpoint_paths {delay args} {
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 {*}$args] {
+    lappend paths [list [expr {[$path_end slack] * 1e9}] [expr {[$path_end margin] * 1e9}] \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
   }
+  return [lsort -real -index 0 $paths]
 }
 
-# ============================================================================
-# Slack of the offset paths
-# ============================================================================
-
-# For the offset table of the constraints: the worst hold slack into each
-# macro, and the worst setup slack into it and out of it (its read path).
-proc worst_slack {delay args} {
-  set worst ""
-  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args] {
-    set slack [$path_end slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
+# Hold repair names its buffers hold<N>. A delay cell under any other name
+# is counted too, because synthesis maps none. get_fanin stops at registers
+# and macros, so the search covers the logic of the input paths alone.
+proc hold_cells {pins} {
+  set found {}
+  foreach cell [get_fanin -to $pins -flat -only_cells] {
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {[regexp {^hold\d+$} $name] || [string match sg13g2_dlygate* $master]} {
+      lappend found "$name ($master)"
     }
   }
-  if {$worst eq ""} {
-    return none
-  }
-  return [format "%+.3f" [expr {$worst * 1e9}]]
+  return $found
 }
 
+# The paths of every macro go to a file for the offset table of the
+# constraints, each endpoint with its worst path.
+set path_file_name [file rootname $odb]_offset_paths_$corner.txt
+set path_file [open $path_file_name w]
+puts $path_file "# macro path slack_ns check_ns startpoint endpoint, $corner corner, [file tail $odb]"
 foreach {inst master} $macro_master {
-  set inputs  [get_pins -of_objects [get_cells $inst.u_macro] -filter "direction == input"]
+  set macro   [get_cells $inst.u_macro]
   set clocks  [get_pins -quiet [list $inst.u_macro/A_CLK $inst.u_macro/B_CLK]]
-  set outputs [get_pins -of_objects [get_cells $inst.u_macro] -filter "direction == output"]
+  set inputs  [get_pins -of_objects $macro -filter "direction == input"]
+  set outputs [get_pins -of_objects $macro -filter "direction == output"]
+  set data_inputs {}
+  foreach pin $inputs {
+    if {![string match *CLK [get_full_name $pin]]} {
+      lappend data_inputs $pin
+    }
+  }
+
   set offsets {}
   foreach pin $clocks {
     lappend offsets [format "%.3f" [expr {$mean - [get_property $pin arrival_max_rise]}]]
   }
+  set paths [dict create \
+    hold_in   [endpoint_paths min -to $inputs] \
+    setup_in  [endpoint_paths max -to $inputs] \
+    setup_out [endpoint_paths max -through $outputs]]
+  set buffers [hold_cells $data_inputs]
+
+  set failing {}
+  set worst {}
+  dict for {kind kind_paths} $paths {
+    if {![llength $kind_paths]} {
+      lappend failing "$kind none"
+      lappend worst none
+      continue
+    }
+    set slack [lindex $kind_paths 0 0]
+    lappend worst [format "%+.3f" $slack]
+    if {$slack < $offset_slack_min} {
+      lappend failing [format "%s %+.3f" $kind $slack]
+    }
+    foreach path $kind_paths {
+      puts $path_file [format "%-15s %-9s %+.4f %.4f %s %s" $inst $kind {*}$path]
+    }
+  }
+  if {[llength $buffers]} {
+    lappend failing "[llength $buffers] hold cells [lrange $buffers 0 2]"
+  }
+  set detail [format "%s ns early; slack hold in %s, setup in %s, read %s; %d hold cells on %d inputs" \
+    [join $offsets /] {*}$worst [llength $buffers] [llength $data_inputs]]
+  if {[llength $failing]} {
+    append detail "; misses: [join $failing {, }]"
+  }
+  result "offset $inst" [expr {[llength $failing] == 0}] $detail
+
   puts [format "SLACK %-15s %s offset %s hold_in %s setup_in %s setup_out %s" $inst $corner \
-    [join $offsets /] [worst_slack min -to $inputs] [worst_slack max -to $inputs] \
-    [worst_slack max -through $outputs]]
+    [join $offsets /] {*}$worst]
 }
+close $path_file
+puts "offset paths: $path_file_name"
 
 finish

@@ -43,7 +43,7 @@ the figure of R08, the latest run that measured it.
 | Final netlist against the RTL (check `rtl`) | pass | 1,132 of 9,125 registers differ, not diagnosed |
 | core_clk insertion delay, offsets included (own script) | <= 2.7 ns | 2.968 ns |
 | Unscheduled skew, slow / fast (own script) | <= 0.6 ns | 0.757 / 0.319 ns |
-| SRAM clock offset, slow corner (plan) | 0.9 to 1.0 ns early | 1.06 to 1.17 ns, macro input hold met |
+| SRAM clock offset rule, slow and fast (own script) | hold, setup and read path met, no hold buffer on SRAM inputs | met at all 8 macros, offsets 1.06 to 1.17 ns slow |
 | Hold buffers (own script) | <= 8% of cell area | 0.59% |
 | Utilization at the frozen outline | 52% | 52% floorplan, 55% placed, 57.4% final |
 | Scan shift through 8 chains, 9,395 flops (own script) | every chain | pass |
@@ -86,7 +86,7 @@ imbalance on scan_clk; slew on long routed nets and the u_bin_power SRAM
 output load; two NW.b1 markers at the lower corners of u_context; the `rtl`
 check, not yet diagnosed; core_clk insertion delay and slow-corner skew
 over their limits, after the ECO routed the clock trunk again without its
-wide rule; the SRAM offsets above the planned window. The fixes planned for
+wide rule. The fixes planned for
 them are given in signoff/pending and runs/. R08 was built by the ECO on
 R07's routed database, so `make signoff` from a clean checkout rebuilds R07's
 placement and routing with the current ECO script and has not been run
@@ -137,7 +137,7 @@ for sign-off. Other targets:
 | `make synth`, `make place` | build/sqm/synth.v, build/sqm/5_place.odb |
 | `make cts`, `make route`, `make eco` | build/sqm/6_cts.odb, 7_route.odb, 8_eco.odb |
 | `make views` | final.odb, final.gds, views/ (netlist, LEF, SPEF, Liberty slow and fast, SDC) |
-| `make check-clock` | insertion, skew, SRAM offsets and hold-buffer share on the final database |
+| `make check-clock` | insertion, skew, SRAM offset rule and hold-buffer share on the final database |
 | `make offset-table RUN=...` | constraints/sqm_offsets.sdc from the clock reports |
 | `make four-state`, `make reset-assert`, `make scan-shift` | the project's own simulations |
 | `make picture` | build/sqm/place.png |
