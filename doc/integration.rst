@@ -1,0 +1,285 @@
+=================================
+Stitchwort-SQM integration notes
+=================================
+
+.. sectnum::
+   :suffix: .
+
+.. |run| replace:: R08
+
+Stitchwort-SQM is a flat hard block of 3,751.2 x 956.34 um in IHP SG13G2. It
+contains eight SRAMs and about 66,000 cells, runs ``core_clk`` at 140 MHz,
+and takes its samples on ``fe_clk`` at the south edge and its host streams on
+``host_clk`` at the north edge. Signals route on Metal1 to Metal5, the supply
+pins are TopMetal1 straps, and TopMetal2 is left to the chip. The behaviour
+at the ports is given in the Stitchwort-SQM interface and the clocking in
+the Stitchwort-SQM specification, section 10.
+
+Measured figures in this document are from run |run|, the last routed
+database, and are marked with it. The release run replaces them. The
+design is not signed off at |run| (section 8).
+
+
+Outline and pins
+================
+
+The abstract is 3,751.2 x 956.34 um with its origin at the lower left
+corner. It obstructs Metal1 to TopMetal1 over the whole block, so the chip
+can route across it on TopMetal2 only. The signal pins are placed by edge as
+given in the following table. Every signal pin is 0.2 um wide and 0.72 um
+deep.
+
+=======  ==========================================================  =========  ============================
+Edge     Ports                                                       Layer      Place (um)
+=======  ==========================================================  =========  ============================
+South    ``fe_i[11:0]``, ``fe_q[11:0]``, ``fe_valid``                Metal2     x = 515.9 to 539.1
+North    ``host_in_data[31:0]``, ``host_in_first``,                  Metal2     x = 3,440.1 to 3,506.5
+         ``host_in_valid``, ``host_in_ready``,
+         ``host_out_data[31:0]``, ``host_out_first``,
+         ``host_out_valid``, ``host_out_ready``
+West     ``core_clk``, ``fe_clk``, ``host_clk``, ``scan_clk``,       Metal3     y = 474.9 to 481.8
+         ``core_rst_n``, ``fe_rst_n``, ``host_rst_n``,
+         ``scan_mode``, ``scan_en``
+West     ``scan_in[7:0]``, ``scan_out[7:0]``                         Metal3     y = 616.9 to 629.7
+=======  ==========================================================  =========  ============================
+
+
+Power
+=====
+
+Supply pins
+-----------
+
+The block has one supply net and one ground net, ``VDD`` and ``VSS``, at
+1.2 V nominal (1.08 V to 1.32 V over the corners). Their pins are the
+vertical TopMetal1 straps of the block grid, given in the following table.
+The SRAM array supply is joined to ``VDD`` inside the block.
+
+=======  ===========  ======  =========================  ==================  ======
+Net      Layer        Width   First strap (x, centre)    Pitch               Straps
+=======  ===========  ======  =========================  ==================  ======
+VDD      TopMetal1    2.2 um  25.12 um                   75.6 um             50
+VSS      TopMetal1    2.2 um  62.92 um                   75.6 um             49
+=======  ===========  ======  =========================  ==================  ======
+
+Each strap runs from y = 11.1 um to y = 945.6 um.
+
+Chip grid
+---------
+
+The block expects horizontal TopMetal2 straps of the chip grid across it,
+joined by TopVia2 to every TopMetal1 strap of the same net that they cross.
+The static IR figure was taken with the supply ideal at these crossings and
+nowhere else, so a chip grid that feeds fewer points gives a larger drop.
+
+=======  ======================  ==============  ===================
+Net      TopMetal2 straps at y   Pitch per net   Feed points
+=======  ======================  ==============  ===================
+VDD      45 um, then every 180   180 um          300 (6 rows x 50)
+VSS      135 um, then every 180  180 um          245 (5 rows x 49)
+=======  ======================  ==============  ===================
+
+IR drop
+-------
+
+The specification limits the static drop to 3% of the supply on each rail,
+36 mV at 1.2 V. The drops of the block grid and of the chip grid add, so the
+block takes these 3% of the chip's budget, measured from the feed points
+above, and the chip grid up to the feed points must fit in the rest. The
+block's figures are given in the following table.
+
+================================  ===================================
+Figure                            |run|
+================================  ===================================
+Static drop, worst rail           1.05 mV (0.088%)
+Power on the workload, sign-off   91.6 mW
+================================  ===================================
+
+
+Clocks
+======
+
+The four clocks are asynchronous to each other and enter at the west edge.
+Each functional clock passes a clock mux that selects ``scan_clk`` in shift
+mode. The sources and the mean clock arrival at the registers of each clock
+from its pin are given in the following table. Port budgets count from the
+clock pin, so the chip sees these delays inside the port timing of
+section 4.
+
+============  ==============  ====================================  =========================
+Clock         Period          Source                                Mean arrival, slow / typ /
+                                                                    fast (|run|)
+============  ==============  ====================================  =========================
+core_clk      7.142 ns        Chip clock pin                        2.500 / 1.631 / 1.129 ns
+host_clk      10.0 ns         Processor subsystem                   2.012 / 1.306 / 0.904 ns
+fe_clk        61.09 ns        Front end                             1.441 / 0.889 / 0.574 ns
+scan_clk      40.0 ns         Tester, shift mode only               2.863 / 1.825 / 1.237 ns
+============  ==============  ====================================  =========================
+
+The ``core_clk`` tree spans 2.211 to 2.968 ns over its registers at the slow
+corner and 1.115 to 1.434 ns at the fast corner (|run|). The SRAM clock pins
+are taken early by a scheduled offset of 1.06 to 1.17 ns at the slow corner
+and 0.50 to 0.60 ns at the fast corner (|run|). The offsets need nothing
+from the chip. They are listed with their paths and slack in the SDC
+(``sqm_offsets.sdc``).
+
+
+Port timing
+===========
+
+The port timing of each mode is set by the SDC of that mode. Every input is
+driven by sg13g2_buf_4 and every output loaded with 20 fF, and the delays
+count from the clock pin of the block. Setup uncertainty is 0.2 ns on
+``core_clk`` and ``scan_clk``, 0.3 ns on ``host_clk`` and 1.5 ns on
+``fe_clk``, and hold uncertainty 0.05 ns on every clock. Timing is signed
+off with 5% OCV derates at the slow, typical and fast corners.
+
+Functional mode
+---------------
+
+In ``func`` mode ``scan_mode`` and ``scan_en`` must be 0. The port delays
+are given in the following table.
+
+=================================================  ==========  =========  =========
+Ports                                              Clock       Min        Max
+=================================================  ==========  =========  =========
+``fe_i``, ``fe_q``, ``fe_valid`` (in)              fe_clk      2.0 ns     24.0 ns
+``host_in_*``, ``host_out_ready`` (in)             host_clk    0.0 ns     4.0 ns
+``host_out_data``, ``host_out_first``,             host_clk    0.0 ns     4.0 ns
+``host_out_valid``, ``host_in_ready`` (out)
+``scan_in[5:0]`` (in), ``scan_out[5:0]`` (out)     core_clk    0.0 ns     1.786 ns
+``scan_in[6]`` (in), ``scan_out[6]`` (out)         host_clk    0.0 ns     2.5 ns
+``scan_in[7]`` (in), ``scan_out[7]`` (out)         fe_clk      0.0 ns     15.273 ns
+=================================================  ==========  =========  =========
+
+The reset pins are asynchronous. Their wiring inside the block is bounded to
+7.142 ns and has no hold check.
+
+Shift mode
+----------
+
+In ``shift`` mode ``scan_mode`` and ``scan_en`` must be 1. Every data port,
+the scan ports and the functional ports alike, is timed on ``scan_clk`` with
+an input and output delay of 0 ns min and 10.0 ns max. The reset pins are
+bounded to 40 ns.
+
+
+Resets
+======
+
+The three reset pins are asynchronous and active low, and each is released
+through a synchronizer on its own clock. Core leaves reset first by
+construction, because the fe and host synchronizers take the released core
+reset as their data input, so the chip may release the pins in any order.
+A core reset also clears the fe and host synchronizers, and reaches all
+domains even when its pulse is shorter than an ``fe_clk`` period. What each
+reset alone does at the ports is summarized in the following table and
+given in full in the Stitchwort-SQM interface, section 6.
+
+=========  ========================================  =====================================================
+Reset      Host ports                                Sample port and processing
+=========  ========================================  =====================================================
+core       Ready and valid low, packet in flight     Samples ignored, sample FIFO emptied, registers
+           cut, both FIFOs emptied                   reset, the clear sweep runs and frames restart
+host       Ready and valid low, packet in flight     Unaffected
+           cut, both FIFOs flushed
+fe         Unaffected                                Samples ignored and the sample FIFO flushed,
+                                                     processing runs on
+=========  ========================================  =====================================================
+
+Configuration and counters keep their values over a reset of fe or host
+alone. After any reset a port opens at the latest on rising edge
+12 + ceil(10 x T_core / T_port) of its own clock after the reset ends,
+which is edge 20 of ``host_clk`` and edge 14 of ``fe_clk`` at the nominal
+clocks.
+
+
+Scan
+====
+
+The block has 8 scan chains, stitched by location. ``scan_mode`` and
+``scan_en`` at 1 put it in shift mode: the clock muxes select ``scan_clk``,
+the synchronized resets are held inactive and every SRAM has its memory
+enable forced low. The block has no capture mode, and leaving shift mode
+requires a core reset. The chains are given in the following table.
+
+=======  ==============  ================================  ====================
+Chain    Clock domain    Ports                             Length (|run|)
+=======  ==============  ================================  ====================
+0 to 5   core_clk        ``scan_in[5:0]``,                 1,377 to 1,378 flops
+                         ``scan_out[5:0]``
+6        host_clk        ``scan_in[6]``, ``scan_out[6]``   650 flops
+7        fe_clk          ``scan_in[7]``, ``scan_out[7]``   479 flops
+=======  ==============  ================================  ====================
+
+A full load takes 1,378 ``scan_clk`` cycles, the length of the longest
+chain. The shift simulation of |run| passed through every chain.
+
+
+Views
+=====
+
+The hand-off views are built from the final database by ``make views``
+into the build folder. The LEF and the Liberty models are also committed
+under ``views/``, and every sign-off run holds the committed files to the
+ones it rebuilds. The views are given in the following table, with the
+files of the build folder.
+
+=============================  ========================================  =======================
+View                           Build file                                Committed
+=============================  ========================================  =======================
+Layout                         ``final.gds``                             no
+Abstract                       ``views/sqm.lef``                         ``views/sqm.lef``
+Timing models, slow, typical,  ``views/sqm_slow.lib``,                   ``views/sqm_*.lib``
+fast                           ``sqm_typ.lib``, ``sqm_fast.lib``
+Netlist, without and with      ``views/sqm.v``, ``views/sqm_pg.v``       no
+supply pins
+Parasitics, per corner         ``views/sqm_slow.spef``,                  no
+                               ``sqm_typ.spef``, ``sqm_fast.spef``
+Constraints                    ``views/sqm_func.sdc``,                   ``constraints/``
+                               ``sqm_shift.sdc``, ``sqm_offsets.sdc``
+=============================  ========================================  =======================
+
+The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
+(1.32 V, -40 C, with the SRAMs' -55 C views). The kit's extraction rules are
+nominal, so the slow and fast SPEF take every capacitance 12% higher and
+lower, as sign-off does. Each model is written in a session of its corner
+alone, in functional mode, without the port driver.
+
+The views are rebuilt and released as follows.
+
+::
+
+    make views                     # final.gds and the build's views/ folder
+    make check-liberty             # models against the flat timing, slow and fast
+    make release-views             # copies the LEF and models to views/
+
+``make check-liberty`` compares every fe, host and scan port of each model
+with the flat final database, within 20 ps. At |run| the largest difference
+was 1.3 ps.
+
+
+Known limits
+============
+
+The limits of the block and its views at |run| are the following.
+
+- The design is not signed off. Setup misses by 0.679 ns at the slow corner
+  on 6 endpoints of the configuration read mux, hold in shift mode misses by
+  1.284 ns between the fe and host trees and the core tree, and the shift
+  mode port skew is 1.390 ns against 1.2 ns.
+- The ``core_clk`` insertion delay is 2.968 ns against 2.7 ns, and the
+  unscheduled skew 0.757 ns against 0.6 ns at the slow corner.
+- 193 pins miss their slew limit at the slow corner, and the output of
+  ``u_bin_power`` drives 81.4 fF against 64 fF.
+- Two NW.b1 DRC markers lie at the lower corners of ``u_context``.
+- The models hold the block's delays without its 5% derates, and a chip
+  session derates only their delay arcs. Their setup and hold at the inputs
+  are up to 0.32 ns optimistic at the slow corner and 0.14 ns at the fast
+  corner against the block's own timing, which the chip must add as input
+  margin.
+- A Liberty arc holds one delay, so each model gives the late
+  clock-to-output for the early one too. Output hold at the chip is up to
+  0.11 ns optimistic at the slow corner and 0.06 ns at the fast corner.
+- The models cover functional mode only. Shift mode is timed on the flat
+  netlist.

@@ -45,6 +45,7 @@ the figure of R08, the latest run that measured it.
 | Unscheduled skew, slow / fast (own script) | <= 0.6 ns | 0.757 / 0.319 ns |
 | SRAM clock offset rule, slow and fast (own script) | hold, setup and read path met, no hold buffer on SRAM inputs | met at all 8 macros, offsets 1.06 to 1.17 ns slow |
 | Hold buffers (own script) | <= 8% of cell area | 0.59% |
+| Liberty models against the flat timing, slow and fast (own script) | within 20 ps | 1.3 ps at worst |
 | Utilization at the frozen outline | 52% | 52% floorplan, 55% placed, 57.4% final |
 | Scan shift through 8 chains, 9,395 flops (own script) | every chain | pass |
 | Control outputs known after reset, four-state (own script) | none unknown | pass (R07, same RTL) |
@@ -72,9 +73,11 @@ reviews); the bit-exact reference model and its five test cases; the RTL,
 frozen; the 12-run self-checking testbench with coverage and mutants above
 their bars, in CI; the four-state reset simulation and the reset runs with
 assertions enabled; the constraints for the `func` and `shift` modes; the
-make-driven flow from synthesis through GDS, the Liberty views per corner,
-LEF, netlist and SPEF; scan insertion with 8 chains and the shift
-simulation; the clock, hold-share and offset-table scripts; one full
+make-driven flow from synthesis through GDS, the Liberty views and SPEF
+per corner, LEF and netlist, with the LEF and Liberty views released under
+views/ and held to each rebuild by sign-off; scan insertion with 8 chains and the shift
+simulation; the clock, hold-share, offset-table and Liberty check scripts;
+the integration notes; one full
 `make signoff` run (R07) and one full sign-off run after a second ECO (R08),
 recorded in runs/; static IR drop, power, routing, LVS, parasitics and
 functional hold.
@@ -111,7 +114,8 @@ The project needs the installed `signoff` command, which is its sign-off: only
 also needs Yosys (with `read_slang`), OpenROAD, Verilator, KLayout with its
 Python module, Python 3 with NumPy, GNU make and the IHP SG13G2 PDK under
 `$PDK_ROOT`. The block is one flat level, so no separate flat-timing script
-is needed. No open item is a fault of the command, so signoff/pending has no
+is needed, and scripts/liberty_check.tcl holds its hand-off models to the
+flat timing. No open item is a fault of the command, so signoff/pending has no
 'tool:' row.
 
 ## Use
@@ -136,7 +140,9 @@ for sign-off. Other targets:
 |---|---|
 | `make synth`, `make place` | build/sqm/synth.v, build/sqm/5_place.odb |
 | `make cts`, `make route`, `make eco` | build/sqm/6_cts.odb, 7_route.odb, 8_eco.odb |
-| `make views` | final.odb, final.gds, views/ (netlist, LEF, SPEF, Liberty slow and fast, SDC) |
+| `make views` | final.odb, final.gds, views/ (netlist, LEF, SPEF and Liberty slow, typical and fast, SDC) |
+| `make release-views` | copies the built LEF and Liberty views to views/ for commit |
+| `make check-liberty` | the Liberty models against the flat final database, slow and fast |
 | `make check-clock` | insertion, skew, SRAM offset rule and hold-buffer share on the final database |
 | `make offset-table RUN=...` | constraints/sqm_offsets.sdc from the clock reports |
 | `make four-state`, `make reset-assert`, `make scan-shift` | the project's own simulations |
@@ -160,5 +166,6 @@ rebuild from the stage that reads it.
 | scripts/ | Floorplan check, CI steps, clock and hold-share reports, own simulations, layout picture, generators |
 | tests/faults/ | Deliberate faults that the sign-off configuration plants |
 | signoff/ | Sign-off configuration and the specification's limits |
-| doc/ | Specification, interface, design review |
+| doc/ | Specification, interface, design review, integration notes |
+| views/ | Released LEF and Liberty views (R08) |
 | runs/ | Runs table and run records |
