@@ -12,8 +12,9 @@ contains eight SRAMs and about 66,000 cells, runs ``core_clk`` at 140 MHz,
 and takes its samples on ``fe_clk`` at the south edge and its host streams on
 ``host_clk`` at the north edge. Signals route on Metal1 to Metal5, the supply
 pins are TopMetal1 straps, and TopMetal2 is left to the chip. The behaviour
-at the ports is given in the Stitchwort-SQM interface and the clocking in
-the Stitchwort-SQM specification, section 10.
+at the ports is given in the Stitchwort-SQM interface, and the clock tree
+and timing budgets in the Stitchwort-SQM specification, sections 9.5 and
+10.
 
 Measured figures in this document are from run |run|, the last routed
 database, and are marked with it. The release run replaces them. The
@@ -102,7 +103,7 @@ Clocks
 The four clocks are asynchronous to each other and enter at the west edge.
 Each functional clock passes a clock mux that selects ``scan_clk`` in shift
 mode. The sources and the mean clock arrival at the registers of each clock
-from its pin are given in the following table. Port budgets count from the
+from its pin, as sign-off measured it, are given in the following table. Port budgets count from the
 clock pin, so the chip sees these delays inside the port timing of
 section 4.
 
@@ -116,8 +117,9 @@ fe_clk        61.09 ns        Front end                             1.441 / 0.88
 scan_clk      40.0 ns         Tester, shift mode only               2.863 / 1.825 / 1.237 ns
 ============  ==============  ====================================  =========================
 
-The ``core_clk`` tree spans 2.211 to 2.968 ns over its registers at the slow
-corner and 1.115 to 1.434 ns at the fast corner (|run|). The SRAM clock pins
+In the project's clock report the ``core_clk`` tree spans 2.211 to 2.968 ns
+over its registers at the slow corner and 1.115 to 1.434 ns at the fast
+corner (|run|). The SRAM clock pins
 are taken early by a scheduled offset of 1.06 to 1.17 ns at the slow corner
 and 0.50 to 0.60 ns at the fast corner (|run|). The offsets need nothing
 from the chip. They are listed with their paths and slack in the SDC
@@ -131,8 +133,8 @@ The port timing of each mode is set by the SDC of that mode. Every input is
 driven by sg13g2_buf_4 and every output loaded with 20 fF, and the delays
 count from the clock pin of the block. Setup uncertainty is 0.2 ns on
 ``core_clk`` and ``scan_clk``, 0.3 ns on ``host_clk`` and 1.5 ns on
-``fe_clk``, and hold uncertainty 0.05 ns on every clock. Timing is signed
-off with 5% OCV derates at the slow, typical and fast corners.
+``fe_clk``, and hold uncertainty 0.05 ns on every clock. Sign-off times the
+block with 5% OCV derates at the slow, typical and fast corners.
 
 Functional mode
 ---------------
