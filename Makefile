@@ -145,6 +145,18 @@ check-clock: $(BUILD)/final.odb
 	done
 	SQM_ODB=$< $(OPENROAD) scripts/hold_share.tcl 2>&1 | tee $(LOGS)/hold_share.log | grep -E "^(PASS|FAIL)"
 
+# The flat session writes the table that the model session compares with
+.PHONY: check-liberty
+check-liberty: $(BUILD)/views/sqm_slow.lib $(BUILD)/views/sqm_fast.lib
+	failed=""; \
+	for corner in slow fast; do \
+	  SQM_CORNER=$$corner SQM_SIDE=flat $(OPENROAD) scripts/liberty_check.tcl > $(LOGS)/liberty_flat_$$corner.log 2>&1 \
+	    && SQM_CORNER=$$corner SQM_SIDE=model $(OPENROAD) scripts/liberty_check.tcl 2>&1 \
+	      | tee $(LOGS)/liberty_$$corner.log | grep -E "^(PASS|FAIL)" \
+	    || { grep -h "^FAIL" $(LOGS)/liberty_flat_$$corner.log || true; failed="$$failed $$corner"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL liberty check at:$$failed"; exit 1; fi
+
 # ============================================================================
 # ECO, final database and hand-off views
 # ============================================================================
@@ -156,7 +168,7 @@ SRAM_MASTERS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist 
 eco:   $(BUILD)/8_eco.odb
 final: $(BUILD)/final.odb
 gds:   $(BUILD)/final.gds
-views: $(BUILD)/final.gds $(BUILD)/views/sqm_slow.lib $(BUILD)/views/sqm_fast.lib $(BUILD)/views/sdc.stamp
+views: $(BUILD)/final.gds $(addprefix $(BUILD)/views/sqm_,slow.lib typ.lib fast.lib) $(BUILD)/views/sdc.stamp
 
 $(BUILD)/eco.inputs: $(BUILD)/7_route.odb FORCE
 	$(call stamp,$(BUILD)/7_route.odb $(BUILD)/7_route.spef flow/eco.tcl $(FLOW_COMMON))
@@ -176,19 +188,38 @@ $(BUILD)/final.odb: $(BUILD)/final.inputs
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream.py
 	$(PYTHON_EXE) flow/stream.py $(BUILD)/final.def $@ $(SRAM_MASTERS) 2>&1 | tee $(LOGS)/10_stream.log | grep -E "^(FAIL|gds)"
 
-# One session for each corner, so that no corner's delays leak into another's model
-$(BUILD)/views/sqm_%.lib: $(BUILD)/final.odb flow/views.tcl
-	SQM_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/11_liberty_$*.log | grep -E "^(FAIL|liberty)"
+$(BUILD)/views/sqm.lef $(BUILD)/views/sqm.v $(BUILD)/views/sqm.spef: $(BUILD)/final.odb ;
+
+# One session for each corner, so that no corner's delays leak into another's
+# model. Each writes its corner's parasitics too.
+$(BUILD)/views/sqm_%.lib: $(BUILD)/final.odb $(BUILD)/views/sqm.spef flow/views.tcl
+	SQM_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/11_liberty_$*.log | grep -E "^(FAIL|liberty|spef)"
 
 $(BUILD)/views/sdc.stamp: $(wildcard constraints/*.sdc)
 	mkdir -p $(@D)
 	cp constraints/*.sdc $(@D)/
 	touch $@
 
+# The abstract and the models are committed under views/, and sign-off holds
+# them to the ones rebuilt ([[rebuilt]] in signoff/sqm.toml). Each carries
+# the banner of the script that wrote it.
+RELEASED_VIEWS := sqm.lef sqm_slow.lib sqm_typ.lib sqm_fast.lib
+
+.PHONY: release-views
+release-views: $(addprefix $(BUILD)/views/,$(RELEASED_VIEWS))
+	mkdir -p views
+	for view in $(RELEASED_VIEWS); do \
+	  head -3 $(BUILD)/views/$$view | grep -q "written by flow/" || { echo "FAIL: $$view has no generator banner"; exit 1; }; \
+	  cp $(BUILD)/views/$$view views/$$view; \
+	done
+	ls -l $(addprefix views/,$(RELEASED_VIEWS))
+
 # The offset table is a generated, committed file, written after a run
 .PHONY: offset-table
 offset-table:
-	python3 scripts/offset_table.py $(LOGS)/clock_slow.log $(LOGS)/clock_fast.log --run "$(RUN)" > constraints/sqm_offsets.sdc
+	python3 scripts/offset_table.py $(LOGS)/clock_slow.log $(LOGS)/clock_fast.log \
+	  $(BUILD)/final_offset_paths_slow.txt $(BUILD)/final_offset_paths_fast.txt --run "$(RUN)" > constraints/sqm_offsets.new
+	mv constraints/sqm_offsets.new constraints/sqm_offsets.sdc
 
 # ============================================================================
 # Sign-off from a clean build
@@ -200,6 +231,7 @@ offset-table:
 own-checks:
 	failed=""; \
 	$(MAKE) check-clock       || failed="$$failed check-clock"; \
+	$(MAKE) check-liberty     || failed="$$failed check-liberty"; \
 	python3 scripts/scan_shift.py $(BUILD) --netlist $(BUILD)/views/sqm.v 2>&1 | tee $(LOGS)/scan_shift.log \
 	  || failed="$$failed scan-shift"; \
 	scripts/four_state.sh     || failed="$$failed four-state"; \
