@@ -121,18 +121,23 @@ cts:   $(BUILD)/6_cts.odb
 route: $(BUILD)/7_route.odb
 
 $(BUILD)/cts.inputs: $(BUILD)/5_place.odb FORCE
-	$(call stamp,$(BUILD)/5_place.odb flow/cts.tcl flow/shift.tcl constraints/sqm_shift.sdc $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/5_place.odb flow/cts.tcl $(FLOW_COMMON))
+
+$(BUILD)/shift.inputs: $(BUILD)/6_1_cts.odb FORCE
+	$(call stamp,$(BUILD)/6_1_cts.odb flow/shift.tcl constraints/sqm_shift.sdc $(FLOW_COMMON))
 
 $(BUILD)/route.inputs: $(BUILD)/6_cts.odb FORCE
 	$(call stamp,$(BUILD)/6_cts.odb flow/route.tcl $(FLOW_COMMON))
 
 # The tree is built and repaired in func mode, then balanced for shift in a
 # session of its own with the shift constraints.
-$(BUILD)/6_cts.odb: $(BUILD)/cts.inputs
+$(BUILD)/6_1_cts.odb: $(BUILD)/cts.inputs
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log \
 	  | { grep -E "FAIL|ERROR|^gate|^mean|^register arrival|^hold buffers|^[a-z_]+ +(slow|fast) +(setup|hold)|^wns|^tns" || true; }
+
+$(BUILD)/6_cts.odb: $(BUILD)/shift.inputs
 	$(OPENROAD) flow/shift.tcl 2>&1 | tee $(LOGS)/6_shift.log \
-	  | { grep -E "FAIL|ERROR|^round|^shift|^port hold|^[a-z_]+ +(slow|fast) +(setup|hold)" || true; }
+	  | { grep -E "FAIL|ERROR|^round [0-9]+ [a-z]+_clk|^shift|^port hold|^[a-z_]+ +(slow|fast) +(setup|hold)" || true; }
 
 $(BUILD)/7_route.odb: $(BUILD)/route.inputs
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log \

@@ -126,13 +126,31 @@ foreach root $roots {
 # other mux input are not touched. Means alone do not serve, because the
 # fe tree's gated FIFO words arrive about 1 ns after its ungated registers,
 # which launch the pointers to the core.
-proc hold_between {from to} {
+proc hold_between {from to corner} {
   set worst ""
-  foreach path_end [find_timing_paths -path_delay min -corner slow -from $from -to $to \
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -from $from -to $to \
                       -group_path_count 1 -endpoint_path_count 1] {
     set worst [$path_end slack]
   }
   return [expr {$worst eq "" ? "" : $worst * 1e9}]
+}
+
+# The delay that a tree wants at one corner, as a slow-corner delay
+proc wanted_delay {root corner} {
+  global register_cells shift_hold_target fast_to_slow
+  set into_core [hold_between $register_cells($root) $register_cells(core_clk) $corner]
+  set from_core [hold_between $register_cells(core_clk) $register_cells($root) $corner]
+  if {$into_core eq ""} {
+    return 0.0
+  }
+  if {$from_core eq ""} {
+    set gap [expr {$shift_hold_target - $into_core}]
+  } else {
+    set gap [expr {($from_core - $into_core) / 2.0}]
+  }
+  puts [format "  %-8s %-4s hold into core %7.3f, from core %7s ns" $root $corner $into_core \
+    [expr {$from_core eq "" ? "-" : [format %.3f $from_core]}]]
+  return [expr {$corner eq "fast" ? $gap * $fast_to_slow : $gap}]
 }
 
 # Paths end on data pins, so the ends are given as register instances
@@ -145,25 +163,16 @@ for {set round 1} {$round <= $shift_rounds} {incr round} {
   estimate_parasitics -placement
   set changed 0
   foreach root {host_clk fe_clk} {
-    set into_core [hold_between $register_cells($root) $register_cells(core_clk)]
-    set from_core [hold_between $register_cells(core_clk) $register_cells($root)]
-    if {$into_core eq ""} continue
-    if {$from_core eq ""} {
-      set gap [expr {$shift_hold_target - $into_core}]
-    } else {
-      set gap [expr {($from_core - $into_core) / 2.0}]
-    }
-    puts [format "round %d %-8s hold into core %7.3f, from core %7s ns, delay wanted %6.3f ns" $round $root \
-      $into_core [expr {$from_core eq "" ? "-" : [format %.3f $from_core]}] $gap]
+    set gap [expr {max([wanted_delay $root slow], [wanted_delay $root fast])}]
+    puts [format "round %d %-8s delay wanted %6.3f ns (slow)" $round $root $gap]
     if {$gap <= $shift_band} continue
-    set cell ""
+    lassign [lrange $shift_delay_cells end-1 end] cell delay
     foreach {candidate delay} $shift_delay_cells {
       if {$delay <= $gap} {
         set cell $candidate
         break
       }
     }
-    if {$cell eq ""} continue
     add_delay shift_clock_delay_$delay_index $cell [$mux_pin($root) getNet] [list $mux_pin($root)]
     incr delay_index
     incr changed
