@@ -262,13 +262,6 @@ for {set round 1} {$round <= $shift_rounds} {incr round} {
 }
 puts "port hold delay cells: $port_delays"
 
-# The delay cells are kept only now, since insert_buffer refuses to put a
-# cell ahead of a kept one
-foreach inst [$block getInsts] {
-  if {[regexp {^(shift_clock|port_hold)_delay_} [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
 
 detailed_placement
 optimize_mirroring
@@ -276,6 +269,14 @@ if {[catch {check_placement -verbose} result]} {
   fail "illegal placement: $result"
 }
 global_connect
+
+# The delay cells are kept only now, since insert_buffer refuses to put a
+# cell ahead of a kept one and global_connect passes over kept cells
+foreach inst [$block getInsts] {
+  if {[regexp {^(shift_clock|port_hold)_delay_} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # ============================================================================
 # Report
