@@ -236,3 +236,130 @@ bench runs on the RTL of the commit given in the project's README.
        the CI floorplan check covers the arrangement in use.
      - not applicable at the frozen outline
 
+
+
+Review of the registered read and the shift-mode balance
+========================================================
+
+The registered configuration read and the shift-mode clock balance were
+reviewed against the interface and the specification by working concrete
+cases. The flow cases were run on a trial database of the clock-tree stage
+from an older placement, with the clock step and the shift step of the
+reviewed flow, on placement estimates at both corners. The findings are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 19 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R16
+     - ``fe_i[0]`` misses shift-mode hold by 0.562 ns at the fast corner, so
+       it needs 1.566 ns of delay at the slow corner, which takes four cells.
+       The first cell is marked do-not-touch as it is inserted, and
+       ``insert_buffer`` then refuses to put the second ahead of its input
+       (RSZ-3017). The shift step exits with status 1 on the first port that
+       needs more than one cell, and ``make`` stops at the clock-tree stage.
+     - critical
+     - Mark the delay cells do-not-touch only after both loops and after
+       ``global_connect`` (R17). With that order the trial database gets 3
+       tree cells and 224 port cells, and every data input meets
+       shift-mode hold with at least 0.150 ns at the fast corner.
+     - ``make cts`` writing the clock-tree database, with the delay cell
+       counts in the shift log.
+     - open
+   * - R17
+     - ``global_connect`` at the end of the shift step passes over every
+       instance marked do-not-touch (ODB-0383). In the trial all 227 delay
+       cells are left with VDD and VSS unconnected, and no later stage
+       clears the mark, so they reach the final netlist unpowered.
+     - major
+     - Connect the supplies before the cells are marked. With the mark set
+       after ``global_connect``, the trial database has no delay cell with
+       an unconnected supply pin.
+     - LVS and the power grid and IR-drop checks of the sign-off run, and a
+       count of unconnected supply pins that fails the shift step.
+     - open
+   * - R18
+     - After the shift step the tree means are level (2.305, 2.266 and
+       2.296 ns for core, host and fe at the slow corner, 1.007, 1.014 and
+       1.017 ns at the fast corner). The fe and host registers that launch
+       every crossing into ``core_clk`` (FIFO Gray pointers, flush requests)
+       hang near their roots, among 135 registers clocked at 1.25 to 1.9 ns
+       at the slow corner. So 17 first synchronizer stages on ``core_clk``
+       still miss shift-mode hold, by up to 0.389 ns at the slow corner and
+       0.184 ns at the fast corner. The ECO has no shift-mode step, so these
+       misses reach sign-off.
+     - major
+     - Set the delay ahead of each scan input from the hold slack of the
+       crossings in both directions at both corners, not from the tree mean.
+       The crossings from ``core_clk`` into host have 0.658 ns at the slow
+       corner and 0.241 ns at the fast corner, so about 0.4 ns more on the
+       host and fe trees clears both directions. The step fails on any
+       shift-mode hold miss that is left.
+     - Shift-mode hold at both corners in the shift log, and the shift-mode
+       hold slack of the sign-off run.
+     - open
+   * - R19
+     - The clock gate balance moves the clock pin of a late gate from its
+       leaf buffer to the buffer above. In the trial this leaves five
+       sg13g2_buf_8 on the ``core_clk`` tree (``clkbuf_1_0__f_core_clk_tap_0_net``
+       and ``clkbuf_leaf_0_core_clk_tap_2_net`` to ``clkbuf_leaf_3_core_clk_tap_2_net``)
+       driving nets with no sink. They load the tree and switch at 140 MHz
+       for no register.
+     - minor
+     - After each gate round, remove every tree buffer that is left
+       without a sink, then measure the arrivals again.
+     - A count of sinkless clock buffers in the clock-tree log that fails
+       the stage when it is above 0.
+     - open
+
+The following cases of the registered read were worked and showed no fault.
+A WRITE whose last word is issued in cycle w is in its register at the edge
+that ends cycle w+1. The earliest READ that follows is in READ_FETCH in
+cycle w+5 and takes its value at the edge that ends cycle w+6, which is the
+five cycles that the interface states. A READ and a WRITE of one register
+never overlap, because the parser serializes packets, and a core-side
+counter or flag is taken at one edge, the same edge relative to READ_FETCH
+as in the previous two-stage read. A PRN write to an enabled channel leaves
+the register unchanged and a READ returns the kept value. A CHAN_ENABLE
+write of 0 followed by a PRN write in one packet takes effect in word order,
+since the PRN write is decoded in cycle w+3 against the enable written at
+the end of w+1. A READ right after a core reset finds the new registers at
+0 and waits for the clear sweep. A host reset alone clears ``register_wait``
+with the parser, and an fe reset alone changes no counter, so the first READ
+after either is unchanged. In a multi-word READ the address moves on in
+READ_SEND and ``read_select`` is loaded again in READ_FETCH, so each word
+goes through its own three stages. Unused addresses read 0 because no group
+selects them, and bank-window reads do not use ``register_wait``. The bench
+runs malformed, host_reset_in, host_reset_out, fe_reset and core_reset
+passed on the RTL that carries the registered read.
+
+The following cases of the shift-mode balance were worked and showed no
+fault. Functional clock arrivals moved by at most 4 ps after the shift step,
+so no delay cell lies on a functional clock path. The port cells lie only
+between a data input and registers of its own domain, and the functional
+crossing slacks under the max-delay bounds stay at 1.319 to 2.725 ns at the
+slow corner. Functional setup from the host inputs at the slow corner fell
+from 1.628 to 1.018 ns (``host_out_ready``), with ``host_in_data`` unchanged
+at 3.858 ns. Functional hold at the fast corner is at least 0.274 ns on the
+host inputs and 2.402 ns on the sample inputs. The tree balance uses slow
+arrivals only, but the fast-to-slow ratio of the core tree (0.437) lies close
+to that of the delay cells (0.44 to 0.48), so the tree means stay within
+0.010 ns at the fast corner. The port loop measures both corners again in
+every round, so the fixed factor of 2.2 leaves at least 0.150 ns of fast
+hold. The scan-side cells change only the A1 input of the clock muxes. A
+``scan_mode`` change while the clocks run gives the same glitches as the
+plain mux2 without the cells, and leaving shift already requires a core
+reset.
+
+The following were not checked: any figure on routed parasitics, the ECO
+that now keeps the clock network and its wide-rule wiring (it was not run),
+the insertion delay and skew of the moved split buffers beyond the trial's
+placement estimates (1.880 to 2.402 ns), the port skew check of sign-off in
+shift mode, and the scan shift simulation.
