@@ -83,7 +83,10 @@ the final database of the run named, recorded in the runs folder.
        synchronizers, and their D input keeps the release order.
      - test=core_reset with a pulse shorter than one ``fe_clk`` period in
        mid-traffic, checking that no host word is taken in reset and that
-       samples resume without repeats.
+       samples resume without repeats, then a 20 ns pulse between two
+       ``fe_clk`` edges with samples offered throughout, checking that every
+       sample from the bound edge on is counted and none from before the
+       reset ended.
      - passed
    * - R5
      - A host reset alone moves the host FIFO write pointer from Gray 10111 to

@@ -98,6 +98,8 @@ module sqm_tb;
   localparam real         LOSS_TIMEOUT    = 80000.0;
   localparam real         SETTLE_TIME     = 20000.0;
   localparam real         CORE_SLOW       = 80.0;
+  localparam real         CORE_PULSE      = 40.0;
+  localparam real         SHORT_PULSE     = 20.0;
   localparam real         REWRITE_GAP     = 1370.0;
   localparam int          REWRITE_ROUNDS  = 300;
 
@@ -1076,14 +1078,16 @@ module sqm_tb;
   endtask
 
   // Core reset pulse. The host does not see it, so it keeps its input queue and its framing,
-  // and no READ may be outstanding.
-  task automatic core_reset_pulse(input real width);
+  // and no READ may be outstanding. With keep_feed the front end goes on offering samples.
+  task automatic core_reset_pulse(input real width, input bit keep_feed);
     wait_off_edges();
     if (reply_ticket.size() != 0)
       abort("a READ is outstanding at the core reset");
-    core_rst_n         = 1'b0;
-    feed_stop          = 1'b1;
-    fe_valid           = 1'b0;
+    core_rst_n = 1'b0;
+    if (!keep_feed) begin
+      feed_stop = 1'b1;
+      fe_valid  = 1'b0;
+    end
     cut_pending        = 1'b1;
     reset_since_strobe = 1'b1;
     shadow_reset();
@@ -1096,6 +1100,9 @@ module sqm_tb;
     core_rst_n         = 1'b1;
     release_edges      = 0;
     core_release_edges = 0;
+    fe_release_edges   = 0;
+    fe_offered_release = 0;
+    fe_offered_bound   = 0;
     $display("[%0.3f ns] core reset pulse of %0.1f ns", $realtime, width);
   endtask
 
@@ -1123,6 +1130,20 @@ module sqm_tb;
   int samples_sent = 0;
   bit feed_stop    = 1'b0;
   bit feed_busy    = 1'b0;
+
+  // Samples taken at the port since the last core reset ended, and those from the bound edge on
+  int fe_release_edges   = 0;
+  int fe_offered_release = 0;
+  int fe_offered_bound   = 0;
+
+  always @(posedge fe_clk) begin
+    fe_release_edges++;
+    if (fe_valid && core_rst_n && fe_rst_n) begin
+      fe_offered_release++;
+      if (fe_release_edges >= port_bound(fe_period))
+        fe_offered_bound++;
+    end
+  end
 
   // Without a case: two ramps, full-scale signs from sample 256, two tones from sample 512, and
   // samples of equal power with every sign pattern from sample 768
@@ -1531,6 +1552,9 @@ module sqm_tb;
     int          start;
     int          remnant;
     int          prn;
+    logic [31:0] counted;
+    real         waited;
+    string       summary;
     load_case("below");
     start_up();
     dump_check = CHECK_EXACT;
@@ -1557,7 +1581,7 @@ module sqm_tb;
 
     $display("before the reset: %0d samples, %0d DUMP and %0d FLAG packets, DUMP cut at word %0d",
              samples_sent, dumps_received, flags_received, packet_fill);
-    core_reset_pulse(40.0);
+    core_reset_pulse(CORE_PULSE, 1'b0);
 
     // The host sends the rest of the WRITE with first = 0, then a READ. Each of the rest is
     // dropped by the parser and counted as malformed.
@@ -1584,7 +1608,41 @@ module sqm_tb;
     samples_sent    = 0;
     status_expected = 1;
     run_exact_case();
-    finish_run(case_summary());
+    summary = case_summary();
+
+    // Second pulse in mid-frame, between two fe_clk edges, with samples offered throughout and
+    // from the first edge after it. Only samples from the opening of the port may count, and
+    // every one from the bound edge on must, with none dropped.
+    dump_check   = CHECK_FRAMING;
+    flag_check   = CHECK_FRAMING;
+    samples_sent = 0;
+    start_feed(0, 4 * HOP);
+    wait (samples_sent >= HOP + 40);
+    @(posedge fe_clk);
+    #(FE_DRIVE_DELAY + 1.0);
+    core_reset_pulse(SHORT_PULSE, 1'b1);
+    wait (!feed_busy);
+
+    waited = 0.0;
+    read_counters();
+    while (counters[C_SAMPLES_IN] + counters[C_OVERFLOW] < fe_offered_bound && waited < DRAIN_TIMEOUT) begin
+      #5000.0;
+      waited += 5000.0;
+      read_counters();
+    end
+    #(SETTLE_TIME);
+    read_counters();
+    counted = counters[C_SAMPLES_IN] + counters[C_OVERFLOW];
+    $display("after the second pulse: %0d samples offered, %0d from fe_clk edge %0d on, %0d counted",
+             fe_offered_release, fe_offered_bound, port_bound(fe_period), counted);
+    if (counted < fe_offered_bound || counted > fe_offered_release)
+      error($sformatf("%0d samples counted after the core reset, expected %0d to %0d", counted,
+                      fe_offered_bound, fe_offered_release));
+    expect_equal("OVERFLOW_COUNT after the second pulse", counters[C_OVERFLOW], 0);
+    expect_equal("HOP_COUNT after the second pulse", counters[C_HOPS], counters[C_SAMPLES_IN] / HOP);
+    expect_equal("LOST_DUMPS after the second pulse", counters[C_LOST], 0);
+    expect_equal("MALFORMED_COUNT after the second pulse", counters[C_MALFORMED], 0);
+    finish_run($sformatf("%s counted=%0d/%0d..%0d", summary, counted, fe_offered_bound, fe_offered_release));
   endtask
 
   // Host reset in a WRITE, with the block running and a READ waiting over the reset

@@ -92,17 +92,23 @@ R07's routed database, so `make signoff` from a clean checkout rebuilds R07's
 placement and routing with the current ECO script and has not been run
 again; its result should match R08 but is not proved.
 
-Known weaknesses: two mutants survive, one that moves the correlator's start
-by one cycle (packet timing only, which the interface leaves free) and one
-that removes the reset of `u_fe_open_sync`, whose input is held low
-throughout any reset, so no port-level test sees it. The RTL's reset-phase
-assertion is active only under Verilator's `--assert`, which the sign-off
-bench does not use; scripts/reset_assert.sh runs it. The kit's extra DRC
-rules are left out of the full run, as at a release of over 10,000 cells.
-The grid has no Metal5 straps over the standard cells, unlike the plan,
-because they blocked the rail vias; the specification's floorplan section
-gives the reason. The IR feed points assume chip TopMetal2 straps every
-180 um per net (scripts/power_sources.py).
+Known weaknesses: two mutants survive, and no test written from the interface
+can catch either. One starts the correlator a cycle early. Traced at the
+ports over all 12 runs, it sends some packets one `host_clk` cycle earlier
+and changes no word, packet order or counter (MAX_CORRELATOR_CYCLES
+included), and the interface leaves packet timing free. The other removes the
+reset of the `u_fe_open_sync` output. The same core reset clears the fe port
+register and the fe end of the sample FIFO, and the output takes the cleared
+first stage on the next `fe_clk` edge, before any sample can be written.
+test=core_reset offers samples through a core pulse and counts them, and this
+mutant passes it. The RTL's reset-phase assertion is active only under
+Verilator's `--assert`, which the sign-off bench does not use;
+scripts/reset_assert.sh runs it. The kit's extra DRC rules are left out of
+the full run, as at a release of over 10,000 cells. The grid has no Metal5
+straps over the standard cells, unlike the plan, because they blocked the
+rail vias; the specification's floorplan section gives the reason. The IR
+feed points assume chip TopMetal2 straps every 180 um per net
+(scripts/power_sources.py).
 
 ## Tools
 
