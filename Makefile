@@ -237,6 +237,8 @@ own-checks:
 	failed=""; \
 	$(MAKE) check-clock       || failed="$$failed check-clock"; \
 	$(MAKE) check-liberty     || failed="$$failed check-liberty"; \
+	SQM_ODB=$(BUILD)/4_global_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(LOGS)/check_floorplan.log | grep -E "^(PASS|FAIL)" || failed="$$failed floorplan"; \
 	python3 scripts/scan_shift.py $(BUILD) --netlist $(BUILD)/views/sqm.v 2>&1 | tee $(LOGS)/scan_shift.log \
 	  || failed="$$failed scan-shift"; \
 	scripts/four_state.sh     || failed="$$failed four-state"; \

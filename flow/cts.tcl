@@ -32,6 +32,7 @@ set hold_margin        0.05
 # A gated group this far from the mean register moves by one level a round
 set gate_band          0.06
 set gate_rounds        10
+set gate_climb         3
 set gate_delay_buffer  sg13g2_buf_4
 
 load_stage $build_dir/5_place.odb
@@ -430,9 +431,11 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
 # whose registers come late moves one level up its tap tree in each round,
 # and one whose registers come early gets a buffer ahead of its clock pin.
 # Hanging late gates straight on their tap overshot by up to 0.37 ns (R08).
-set trunk_names {}
-foreach net $trunk_nets {
-  lappend trunk_names [$net getName]
+# A gate may climb onto the hub and split nets of its half, but not onto
+# the root trunk, whose arrival every tap shares.
+set trunk_names [list [$root(core_clk) getName] [$root(host_clk) getName]]
+foreach inst [concat $core_trunk [lrange $host_trunk 0 end-1]] {
+  lappend trunk_names [[output_net $inst] getName]
 }
 set gate_delays 0
 set gate_way {}
@@ -454,11 +457,12 @@ for {set round 1} {$round <= $gate_rounds} {incr round} {
     set gate [[net_driver $net] getInst]
     set clock_pin [$gate findITerm CLK]
     set name [$gate getName]
-    # A gate moves one way only, so that no gate swings about the mean
+    # A gate that has had a delay buffer climbs no more, so that no gate
+    # swings about the mean. One that climbed too far gets buffers back.
     if {$lateness > $gate_band && [dict get $gate_way $name] in {0 late}} {
       lappend late $clock_pin
       dict set gate_way $name late
-    } elseif {$lateness < -$gate_band && [dict get $gate_way $name] in {0 early}} {
+    } elseif {$lateness < -$gate_band} {
       lappend early $clock_pin
       dict set gate_way $name early
     }
@@ -472,11 +476,21 @@ for {set round 1} {$round <= $gate_rounds} {incr round} {
     incr gate_delays
     incr moved
   }
+  # A gate climbs past a level that is already at the fanout limit
   foreach clock_pin $late {
-    set driver [[net_driver [$clock_pin getNet]] getInst]
-    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
-    set parent [[input_iterm $driver] getNet]
-    if {[$parent getName] in $trunk_names || [llength [clock_sinks $parent]] >= $leaf_cluster} continue
+    set net [$clock_pin getNet]
+    set parent ""
+    for {set level 0} {$level < $gate_climb} {incr level} {
+      set driver [[net_driver $net] getInst]
+      if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+      set net [[input_iterm $driver] getNet]
+      if {[$net getName] in $trunk_names} break
+      if {[llength [clock_sinks $net]] < $leaf_cluster} {
+        set parent $net
+        break
+      }
+    }
+    if {$parent eq ""} continue
     set pin [get_pins [pin_name $clock_pin]]
     disconnect_pin [[$clock_pin getNet] getName] $pin
     connect_pin [$parent getName] $pin
@@ -486,6 +500,19 @@ for {set round 1} {$round <= $gate_rounds} {incr round} {
   puts [format "gate round %d: mean register arrival %.3f ns, %d gates moved or delayed" $round $mean $moved]
   if {!$moved} break
 }
+
+# A buffer whose only load climbed away is left driving nothing
+set idle 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set output [output_net $inst]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [llength [clock_sinks $output]]} continue
+  set input [[input_iterm $inst] getNet]
+  if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} continue
+  remove_clock_buffer $inst
+  incr idle
+}
+puts "clock buffers left without a load removed: $idle"
 
 # ============================================================================
 # SRAM branches
