@@ -106,7 +106,21 @@ estimate_parasitics -placement
 read_spef $build_dir/$eco_input.spef
 repair_design_free_scan
 repair_timing -setup -setup_margin $setup_margin_eco -max_utilization $repair_max_util
+
+# Hold repair stops with RSZ-3009 on an input whose only load is a kept
+# port delay cell, so those cells are free while it runs. It only adds
+# delay ahead of them.
+set port_delays {}
+foreach inst [$block getInsts] {
+  if {[string match port_hold_delay_* [$inst getName]] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend port_delays $inst
+  }
+}
 repair_timing -hold -hold_margin $hold_margin_eco -max_utilization $repair_max_util
+foreach inst $port_delays {
+  $inst setDoNotTouch 1
+}
 
 set locked {}
 dict for {name master} $names_before {
