@@ -174,6 +174,11 @@ for {set round 0} {$round <= $antenna_fixes} {incr round} {
   check_antennas
   set antenna_log [utl::teeStringEnd]
   if {[regexp {Found 0 net violations} $antenna_log] || $round == $antenna_fixes} break
+  # A diode on a kept clock net stops repair_antennas (ODB-0373), and a
+  # diode changes no cell of the network, so the nets are freed here.
+  foreach net $clock_nets {
+    unset_dont_touch [get_nets [$net getName]]
+  }
   remove_fillers
   repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
   filler_placement $fill_cells
