@@ -170,7 +170,7 @@ check-liberty: $(BUILD)/views/sqm_slow.lib $(BUILD)/views/sqm_fast.lib
 
 SRAM_MASTERS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
-eco:   $(BUILD)/8_eco.odb
+eco:   $(BUILD)/8_2_eco.odb
 final: $(BUILD)/final.odb
 gds:   $(BUILD)/final.gds
 views: $(BUILD)/final.gds $(addprefix $(BUILD)/views/sqm_,slow.lib typ.lib fast.lib) $(BUILD)/views/sdc.stamp
@@ -178,13 +178,22 @@ views: $(BUILD)/final.gds $(addprefix $(BUILD)/views/sqm_,slow.lib typ.lib fast.
 $(BUILD)/eco.inputs: $(BUILD)/7_route.odb FORCE
 	$(call stamp,$(BUILD)/7_route.odb $(BUILD)/7_route.spef flow/eco.tcl $(FLOW_COMMON))
 
-$(BUILD)/final.inputs: $(BUILD)/8_eco.odb FORCE
-	$(call stamp,$(BUILD)/8_eco.odb flow/final.tcl $(FLOW_COMMON))
+$(BUILD)/eco2.inputs: $(BUILD)/8_eco.odb FORCE
+	$(call stamp,$(BUILD)/8_eco.odb $(BUILD)/8_eco.spef flow/eco.tcl $(FLOW_COMMON))
+
+$(BUILD)/final.inputs: $(BUILD)/8_2_eco.odb FORCE
+	$(call stamp,$(BUILD)/8_2_eco.odb flow/final.tcl $(FLOW_COMMON))
 
 ECO_LINES := FAIL|ERROR|^eco cells|^router violations|^(before|after) the ECO|^[a-z_]+ +(slow|fast) +(setup|hold)|^wns|^tns
 
 $(BUILD)/8_eco.odb: $(BUILD)/eco.inputs
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log | { grep -E "$(ECO_LINES)" || true; }
+
+# A second round repairs what the first round's routing left, on its
+# extracted parasitics
+$(BUILD)/8_2_eco.odb: $(BUILD)/eco2.inputs
+	SQM_ECO_INPUT=8_eco SQM_ECO_OUTPUT=8_2_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_2_eco.log \
+	  | { grep -E "$(ECO_LINES)" || true; }
 
 # The netlist, abstract and parasitics are written with the final database
 $(BUILD)/final.odb: $(BUILD)/final.inputs

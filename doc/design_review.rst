@@ -275,7 +275,7 @@ listed in the following table.
        shift-mode hold with at least 0.150 ns at the fast corner.
      - ``make cts`` writing the clock-tree database, with the delay cell
        counts in the shift log.
-     - open
+     - fixed
    * - R17
      - ``global_connect`` at the end of the shift step passes over every
        instance marked do-not-touch (ODB-0383). In the trial all 227 delay
@@ -287,7 +287,7 @@ listed in the following table.
        an unconnected supply pin.
      - LVS and the power grid and IR-drop checks of the sign-off run, and a
        count of unconnected supply pins that fails the shift step.
-     - open
+     - fixed
    * - R18
      - After the shift step the tree means are level (2.305, 2.266 and
        2.296 ns for core, host and fe at the slow corner, 1.007, 1.014 and
@@ -307,7 +307,7 @@ listed in the following table.
        shift-mode hold miss that is left.
      - Shift-mode hold at both corners in the shift log, and the shift-mode
        hold slack of the sign-off run.
-     - open
+     - fixed
    * - R19
      - The clock gate balance moves the clock pin of a late gate from its
        leaf buffer to the buffer above. In the trial this leaves five
@@ -320,7 +320,7 @@ listed in the following table.
        without a sink, then measure the arrivals again.
      - A count of sinkless clock buffers in the clock-tree log that fails
        the stage when it is above 0.
-     - open
+     - fixed
 
 The following cases of the registered read were worked and showed no fault.
 A WRITE whose last word is issued in cycle w is in its register at the edge

@@ -19,8 +19,9 @@ set antenna_fixes      2
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations   64
 
-set eco_input  7_route
-set eco_output 8_eco
+# A second round starts from the first round's database and parasitics
+set eco_input  [expr {[info exists ::env(SQM_ECO_INPUT)]  ? $::env(SQM_ECO_INPUT)  : "7_route"}]
+set eco_output [expr {[info exists ::env(SQM_ECO_OUTPUT)] ? $::env(SQM_ECO_OUTPUT) : "8_eco"}]
 
 set ::clock_tree_built 1
 read_kit 0
