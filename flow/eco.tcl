@@ -87,11 +87,15 @@ foreach inst [$block getInsts] {
     lappend clock_nets [[$inst findITerm X] getNet]
   }
 }
+# Clock gates and muxes stay free, because repair_design stops with
+# RSZ-3006 on a scan enable or scan_mode net that has a kept load, and
+# neither has another size here.
 foreach net $clock_nets {
   set_dont_touch [get_nets [$net getName]]
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set_dont_touch [get_cells [[$iterm getInst] getName]]
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![regexp {lgcp|mux} [[$inst getMaster] getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
     }
   }
 }
