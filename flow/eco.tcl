@@ -77,6 +77,31 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# The incremental router leaves wide-rule nets open wherever it reroutes a
+# part of them (five trunk nets in R07 and again in R09, where the ECO kept
+# them untouched), so the trunk nets are routed again here with the default
+# rule. Their segments are at most 466 um long, and a reconnection marks
+# each one for the incremental global route.
+set wide_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    $net setDoNotTouch 0
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set iterm [lindex [$net getITerms] end]
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $kept
+    incr wide_nets
+  }
+}
+puts "wide-rule nets routed again: $wide_nets"
+
 # The clock network is kept as built, wires included, so that the repairs
 # change no clock arrival. R07's ECO resized trunk buffers and routed their
 # wide-rule nets again, which left five of them open. The scan_clk delay
