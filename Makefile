@@ -170,7 +170,7 @@ check-liberty: $(BUILD)/views/sqm_slow.lib $(BUILD)/views/sqm_fast.lib
 
 SRAM_MASTERS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
-eco:   $(BUILD)/8_2_eco.odb
+eco:   $(BUILD)/8_3_eco.odb
 final: $(BUILD)/final.odb
 gds:   $(BUILD)/final.gds
 views: $(BUILD)/final.gds $(addprefix $(BUILD)/views/sqm_,slow.lib typ.lib fast.lib) $(BUILD)/views/sdc.stamp
@@ -181,13 +181,21 @@ $(BUILD)/eco.inputs: $(BUILD)/7_route.odb FORCE
 $(BUILD)/eco2.inputs: $(BUILD)/8_eco.odb FORCE
 	$(call stamp,$(BUILD)/8_eco.odb $(BUILD)/8_eco.spef flow/eco.tcl $(FLOW_COMMON))
 
-$(BUILD)/final.inputs: $(BUILD)/8_2_eco.odb FORCE
-	$(call stamp,$(BUILD)/8_2_eco.odb flow/final.tcl $(FLOW_COMMON))
+$(BUILD)/eco_shift.inputs: $(BUILD)/8_2_eco.odb FORCE
+	$(call stamp,$(BUILD)/8_2_eco.odb $(BUILD)/8_2_eco.spef flow/eco_shift.tcl constraints/sqm_shift.sdc $(FLOW_COMMON))
+
+$(BUILD)/final.inputs: $(BUILD)/8_3_eco.odb FORCE
+	$(call stamp,$(BUILD)/8_3_eco.odb flow/final.tcl $(FLOW_COMMON))
 
 ECO_LINES := FAIL|ERROR|^eco cells|^router violations|^(before|after) the ECO|^[a-z_]+ +(slow|fast) +(setup|hold)|^wns|^tns
 
 $(BUILD)/8_eco.odb: $(BUILD)/eco.inputs
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log | { grep -E "$(ECO_LINES)" || true; }
+
+# The shift-mode round adds delay cells only, on the extracted wiring
+$(BUILD)/8_3_eco.odb: $(BUILD)/eco_shift.inputs
+	$(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(LOGS)/8_3_eco.log \
+	  | { grep -E "$(ECO_LINES)|^round [0-9]+ [a-z]+_clk|^shift|^eco delay" || true; }
 
 # A second round repairs what the first round's routing left, on its
 # extracted parasitics

@@ -6,7 +6,7 @@ source flow/settings.tcl
 source flow/lib.tcl
 
 set ::clock_tree_built 1
-load_stage $build_dir/8_2_eco.odb
+load_stage $build_dir/8_3_eco.odb
 
 # ============================================================================
 # Checks before hand-off

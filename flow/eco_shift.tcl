@@ -1,0 +1,348 @@
+# ============================================================================
+# eco_shift.tcl : shift-mode hold repair on the routed database
+# ============================================================================
+
+source flow/settings.tcl
+source flow/lib.tcl
+
+set antenna_diode      sg13g2_antennanp
+set antenna_margin     40
+set antenna_fixes      2
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations   64
+
+set eco_input  8_2_eco
+set eco_output 8_3_eco
+
+set ::clock_tree_built 1
+read_kit 0
+read_db $build_dir/$eco_input.odb
+read_checked_sdc $shift_sdc
+source $rc_script
+set_dont_use $synth_dont_use
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+proc extract_routed {} {
+  global platform_dir build_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  write_spef $build_dir/$::eco_output.spef
+  read_spef $build_dir/$::eco_output.spef
+}
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDefUnits])}]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  fail "[$inst getName] has no output net"
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Delay cells are kept from later repairs, which judge only the func mode
+# and would take them out as slowing a path.
+proc add_delay {name master net loads} {
+  set pins {}
+  set x 0.0
+  set y 0.0
+  foreach iterm $loads {
+    lappend pins [get_pins [pin_name $iterm]]
+    lassign [$iterm getAvgXY] ok load_x load_y
+    set x [expr {$x + [um $load_x]}]
+    set y [expr {$y + [um $load_y]}]
+  }
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
+  set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -net [$net getName] -load_pins $pins \
+    -location [list $x $y] -buffer_name $name -net_name ${name}_net]]
+  $inst setSourceType NETLIST
+  return $inst
+}
+
+# ============================================================================
+# Shift-mode hold on the extracted wires
+# ============================================================================
+
+# The tree stage balanced the trees and the port delays on placement
+# estimates, and the routed core tree came out about 0.4 ns later than its
+# estimate (R09). The same steps run again here on the extracted wiring,
+# adding cells only, ahead of the kept ones, which are freed meanwhile.
+set names_before [dict create]
+foreach inst [$block getInsts] {
+  dict set names_before [$inst getName] [[$inst getMaster] getName]
+}
+set kept {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(shift_clock|port_hold)_(delay|eco)_} [$inst getName]] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept $inst
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
+read_spef $build_dir/$eco_input.spef
+puts "before the ECO"
+report_corners
+
+set roots {core_clk host_clk fe_clk}
+foreach root $roots {
+  set registers($root) {}
+}
+foreach pin [all_registers -clock scan_clk -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  set root [clock_root $iterm]
+  if {$root ni $roots} {
+    fail "[get_full_name $pin] reaches no clock port"
+  }
+  lappend registers($root) $pin
+}
+
+foreach root $roots {
+  set mux_pin($root) ""
+}
+foreach inst [$block getInsts] {
+  if {![string match *mux2* [[$inst getMaster] getName]] || [$inst findITerm A1] eq "NULL"} continue
+  set root [clock_root [$inst findITerm X]]
+  if {$root in $roots} {
+    set mux_pin($root) [$inst findITerm A1]
+  }
+}
+foreach root $roots {
+  if {$mux_pin($root) eq ""} {
+    fail "no clock mux of $root"
+  }
+}
+
+foreach root $roots {
+  set register_cells($root) [get_cells -of_objects $registers($root)]
+}
+
+proc hold_between {from to corner} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -from $from -to $to \
+                      -group_path_count 1 -endpoint_path_count 1] {
+    set worst [$path_end slack]
+  }
+  return [expr {$worst eq "" ? "" : $worst * 1e9}]
+}
+
+# The delay that a tree wants at one corner, as a slow-corner delay
+proc wanted_delay {root corner} {
+  global register_cells shift_hold_target fast_to_slow
+  set into_core [hold_between $register_cells($root) $register_cells(core_clk) $corner]
+  set from_core [hold_between $register_cells(core_clk) $register_cells($root) $corner]
+  if {$into_core eq ""} {
+    return 0.0
+  }
+  if {$from_core eq ""} {
+    set gap [expr {$shift_hold_target - $into_core}]
+  } else {
+    set gap [expr {($from_core - $into_core) / 2.0}]
+  }
+  puts [format "  %-8s %-4s hold into core %7.3f, from core %7s ns" $root $corner $into_core \
+    [expr {$from_core eq "" ? "-" : [format %.3f $from_core]}]]
+  return [expr {$corner eq "fast" ? $gap * $fast_to_slow : $gap}]
+}
+
+# Paths end on data pins, so the ends are given as register instances
+foreach root $roots {
+  set register_cells($root) [get_cells -of_objects $registers($root)]
+}
+
+set delay_index 0
+for {set round 1} {$round <= $shift_rounds} {incr round} {
+  set changed 0
+  foreach root {host_clk fe_clk} {
+    set gap [expr {max([wanted_delay $root slow], [wanted_delay $root fast])}]
+    puts [format "round %d %-8s delay wanted %6.3f ns (slow)" $round $root $gap]
+    if {$gap <= $shift_band} continue
+    lassign [lrange $shift_delay_cells end-1 end] cell delay
+    foreach {candidate delay} $shift_delay_cells {
+      if {$delay <= $gap} {
+        set cell $candidate
+        break
+      }
+    }
+    add_delay shift_clock_eco_$delay_index $cell [$mux_pin($root) getNet] [list $mux_pin($root)]
+    incr delay_index
+    incr changed
+  }
+  if {!$changed} break
+}
+puts "shift clock delay cells: $delay_index"
+
+proc port_hold_slack {port corner} {
+  set worst 1e9
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -from [get_ports $port] \
+                      -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [$path_end slack] * 1e9)}]
+  }
+  return $worst
+}
+
+set hold_ports {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+  if {[regexp {_clk$|_rst_n$|^scan_mode$|^scan_en$} $name]} continue
+  lappend hold_ports $name
+}
+
+set port_delays $delay_index
+for {set round 1} {$round <= $shift_rounds} {incr round} {
+  # Every port is timed before any cell goes in, so that the timer updates
+  # once a round and not once a port.
+  set needs {}
+  foreach port $hold_ports {
+    set slow [port_hold_slack $port slow]
+    set fast [port_hold_slack $port fast]
+    set need [expr {max($port_hold_margin - $slow, ($port_hold_margin - $fast) * $fast_to_slow)}]
+    if {$need > $shift_band} {
+      lappend needs $port $need
+      puts [format "round %d port %-18s hold slack %7.3f slow %7.3f fast" $round $port $slow $fast]
+    }
+  }
+
+  set changed 0
+  foreach {port need} $needs {
+
+    # The chain starts at the port, ahead of the cells already there
+    set net [[$block findBTerm $port] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    while {$need > 0} {
+      lassign [lrange $shift_delay_cells end-1 end] cell delay
+      foreach {candidate candidate_delay} $shift_delay_cells {
+        if {$candidate_delay <= $need} {
+          set cell $candidate
+          set delay $candidate_delay
+          break
+        }
+      }
+      set need [expr {$need - $delay}]
+      set inst [add_delay port_hold_eco_$port_delays $cell $net $loads]
+      set loads [list [$inst findITerm A]]
+      incr port_delays
+    }
+    incr changed
+  }
+  if {!$changed} break
+}
+puts "eco delay cells: $port_delays"
+
+set locked {}
+dict for {name master} $names_before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+    lappend locked $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach {inst status} $locked {
+  $inst setPlacementStatus $status
+}
+# The old wires of every net on a new or resized cell are removed, since
+# their ends no longer meet the pins and the router rejects such stubs.
+set changed 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $names_before $name] || [dict get $names_before $name] ne [[$inst getMaster] getName]} {
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco cells: $changed new or resized, [dict size $touched] nets rerouted"
+global_route -end_incremental
+global_connect
+
+# ============================================================================
+# Fill and detailed route
+# ============================================================================
+
+filler_placement $fill_cells
+global_connect
+set drc_report $build_dir/reports/${eco_output}_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
+
+for {set round 0} {$round <= $antenna_fixes} {incr round} {
+  utl::teeStringBegin
+  check_antennas
+  set antenna_log [utl::teeStringEnd]
+  if {[regexp {Found 0 net violations} $antenna_log] || $round == $antenna_fixes} break
+  remove_fillers
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
+}
+set violations 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+}
+puts "router violations: $violations"
+
+# ============================================================================
+# Output
+# ============================================================================
+
+# Kept again only after the last global_connect, which passes over kept cells
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^(shift_clock|port_hold)_eco_} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+write_db $build_dir/$eco_output.odb
+extract_routed
+puts "after the ECO"
+report_corners
+report_check_types -max_slew -max_capacitance -violators
+
+if {$violations} {
+  fail "$violations router violations, see $drc_report"
+}
+if {![regexp {Found 0 net violations} $antenna_log]} {
+  fail "antenna violations after the ECO"
+}
