@@ -88,6 +88,15 @@ set names_before [dict create]
 foreach inst [$block getInsts] {
   dict set names_before [$inst getName] [[$inst getMaster] getName]
 }
+# The first ECO round keeps the nets of the scan_clk delay cells, so every
+# kept net is freed too and kept again at the end.
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend kept_nets $net
+  }
+}
 set kept {}
 foreach inst [$block getInsts] {
   if {[regexp {^(shift_clock|port_hold)_(delay|eco)_} [$inst getName]] && [$inst isDoNotTouch]} {
@@ -325,6 +334,9 @@ puts "router violations: $violations"
 # ============================================================================
 
 # Kept again only after the last global_connect, which passes over kept cells
+foreach net $kept_nets {
+  $net setDoNotTouch 1
+}
 foreach inst $kept {
   $inst setDoNotTouch 1
 }
