@@ -111,7 +111,7 @@ the final database of the run named, recorded in the runs folder.
        east and a west half with balanced taps.
      - Clock skew and insertion scripts after clock tree synthesis and on the
        final database, at every corner.
-     - open: 0.757 ns slow and 0.319 ns fast on the final database of R08, after the ECO routed the trunk nets again without their wide rule
+     - open: 0.951 ns slow and 0.540 ns fast on the final database of R11 (insertion 3.129 ns), with the routed tree about 0.4 ns later than the tree stage estimates and the host gated trees balanced against the core_clk registers
    * - R7
      - SRAM clocks taken ahead of the leaf levels get only about 0.55 ns of
        offset, which leaves write data hold at about -0.2 ns at the slow
@@ -307,7 +307,7 @@ listed in the following table.
        shift-mode hold miss that is left.
      - Shift-mode hold at both corners in the shift log, and the shift-mode
        hold slack of the sign-off run.
-     - fixed
+     - fixed: shift-mode hold met at every corner in R11, after the shift-mode ECO round on the extracted wiring
    * - R19
      - The clock gate balance moves the clock pin of a late gate from its
        leaf buffer to the buffer above. In the trial this leaves five

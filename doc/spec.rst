@@ -1041,8 +1041,10 @@ the middle of the strip and the two hubs. Each clock gate starts on a leaf
 level of its tap tree. A gate whose registers arrive more than 0.06 ns
 after the mean register moves one level up its tree, and one whose registers
 arrive more than 0.06 ns before it gets a buffer ahead of its clock pin.
-The clock network is final after the tree stage, and the post-route ECO
-changes no clock cell or clock wire.
+The functional ECO rounds change no clock cell. The first one routes the
+trunk nets again with the default rule, because the incremental router
+left wide-rule nets open (R07, R09), and with segments of at most 466 um
+the rule is not needed for delay.
 
 In shift mode every register runs on ``scan_clk`` through the three clock
 muxes, whose ``scan_clk`` inputs share one port buffer (sg13g2_buf_8). The
@@ -1052,8 +1054,11 @@ mean arrival within 0.08 ns of the core tree's at the slow corner. The
 functional trees behind the other mux input are not changed. The data
 inputs have no external delay against ``scan_clk`` in shift, so each input
 that misses hold gets delay cells behind its port buffer, enough for 0.15 ns
-of hold slack at both corners. No delay cell of the shift mode sits on a
-path between registers.
+of hold slack at both corners. Both steps are set first on placement
+estimates and again, adding cells only, in a shift-mode ECO round on the
+extracted wiring. The tree delay is chosen so that the crossings into and
+out of the core tree have the same hold slack. No delay cell of the shift
+mode sits on a path between registers.
 
 
 Timing budgets

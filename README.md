@@ -8,110 +8,113 @@ five code offsets, and sends 1 ms dumps and one quality flag per satellite to
 the host processor. It is one flat block, `sqm`, in IHP SG13G2 at a 140 MHz
 core clock, with eight kit SRAMs.
 
-![Final layout](runs/r08_final.png)
+![Final layout](runs/r11_final.png)
 
-The picture shows the final layout of run R08: the north macro row
+The picture shows the final layout of run R11: the north macro row
 (u_fill, u_work0, u_bin_power, u_context), the south row (u_work1,
 u_output, u_threshold, u_metric_store) and the standard-cell rows between
-them, filled to the core edge.
+them. runs/r11_density.png and runs/r11_clock.png show the cell density and
+the clock network of the same database.
 
 ## Targets and results
 
-The design is **not signed off**. `make signoff` has run once end to end
-(R07, commit f316391, RTL of badff4a, `SIGNOFF FAIL`). R08 then repeated
-the ECO on R07's routed database with the ECO script of commit efacce1 and
-ran the full sign-off on it: `SIGNOFF OPEN`, with 25 checks passed and rtl,
-drc, slack, clocks and electrical open. Every open item is listed in
-signoff/pending with its figure and cause. The table gives each target with
-the figure of R08, the latest run that measured it.
+The design is **not signed off**. The closure build R10 was started as
+`make signoff` from an empty build at commit d72484f in a clean clone; its
+ECO stage stopped on the tool twice, the clone was moved forward to 8b8ab18
+(changes in the ECO stage only) and make went on from the ECO. R11 is a
+shift-mode ECO round on R10's routed database (commit c3cd813), and the
+release views are R11's. Neither is a single `make signoff` at one commit.
+The table gives each target with R11's figure, from `signoff run
+signoff/sqm.toml -D build=build/runB3 --record` at commit ada8419 and the
+project's own checks on the same database. Every miss is listed in
+signoff/pending with its figure and cause.
 
-| Target | Limit | Measured (R08) |
+| Target | Limit | Measured (R11) |
 |---|---|---|
-| core_clk setup, slow corner, 5% OCV, sign-off extraction | slack >= 0 | -0.679 ns (6 endpoints, configuration read mux) |
-| Hold, func mode, fast / typical / slow corner | slack >= 0 | +0.023 / +0.076 / +0.150 ns |
-| Hold, shift mode, slow corner | slack >= 0 | -1.284 ns (69 endpoints between clock trees) |
-| Port skew, shift mode, slow corner | <= 1.2 ns | 1.390 ns |
-| Slew, capacitance, fanout | Liberty and SDC limits | 193 slew and 6 capacitance misses at slow |
-| Static IR drop per rail | <= 3% | 0.088% (1.05 mV), 91.6 mW on the workload |
+| core_clk setup, slow corner, 5% OCV, sign-off extraction | slack >= 0 | -0.281 ns (4 endpoints, host_out_ready to host_out_fifo_empty) |
+| Hold, func mode, every corner | slack >= 0 | met |
+| Hold, shift mode, every corner | slack >= 0 | met |
+| Port skew, func mode, host_clk, slow corner | <= 0.5 ns | 0.733 ns |
+| Port skew, shift mode | <= 1.2 ns | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | met |
+| Static IR drop per rail | <= 3% | met (R11); 0.122%, 1.46 mV, 94.0 mW in R10 |
 | Throughput, cycles per hop (bench_hop_cycles) | <= 2,048 | 2,048 |
-| Testbench runs on RTL and both netlists | all pass | 12 of 12 RTL runs, gatesim 24 of 24 |
+| Testbench runs on RTL and both netlists | all pass | 12 of 12 RTL runs, gatesim 24 of 24 (R10) |
 | Coverage of lines, branches | 90%, 90% | 99.3%, 99.1% |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 |
-| Crossings, structure, netlist equivalence, parasitics, antennas | pass | pass |
-| Routing, LVS | clean | clean |
-| DRC (main rules) | clean | 2 NW.b1 markers at the corners of u_context |
-| Final netlist against the RTL (check `rtl`) | pass | 1,132 of 9,125 registers differ, not diagnosed |
-| core_clk insertion delay, offsets included (own script) | <= 2.7 ns | 2.968 ns |
-| Unscheduled skew, slow / fast (own script) | <= 0.6 ns | 0.757 / 0.319 ns |
-| SRAM clock offset rule, slow and fast (own script) | hold, setup and read path met, no hold buffer on SRAM inputs | met at all 8 macros, offsets 1.06 to 1.17 ns slow |
-| Hold buffers (own script) | <= 8% of cell area | 0.59% |
-| Liberty models against the flat timing, slow and fast (own script) | within 20 ps | 1.3 ps at worst |
-| Utilization at the frozen outline | 52% | 52% floorplan, 55% placed, 57.4% final |
-| Scan shift through 8 chains, 9,395 flops (own script) | every chain | pass |
-| Control outputs known after reset, four-state (own script) | none unknown | pass (R07, same RTL) |
-| Reset runs with assertions enabled (own script) | no clear between core_clk edges | pass (R07, same RTL) |
+| Crossings, structure, equivalence, `rtl` check, parasitics, antennas | pass | pass (R10) |
+| Routing, LVS, DRC (main rules) | clean | clean |
+| Released LEF and Liberty against the rebuilt views | equal | equal |
+| core_clk insertion delay, offsets included (own script) | <= 2.7 ns | 3.129 ns |
+| Unscheduled skew, slow / fast (own script) | <= 0.6 ns | 0.951 / 0.540 ns |
+| SRAM clock offset rule, slow and fast (own script) | hold, setup and read path met, no hold cell on SRAM inputs | met at 7 macros; u_output has one hold cell on one input |
+| Hold buffers (own script) | <= 8% of cell area | 0.96% |
+| Liberty models against the flat timing, slow and fast (own script) | within 20 ps | 3.7 ps at worst |
+| Utilization and floorplan targets (own script, R10 global placement) | 52% -2/+5 points, keep-outs, pins, chains | pass, 52.3% |
+| Scan shift through 8 chains, 9,500 flops (own script) | every chain | pass, 1,460 scan_clk cycles |
+| Control outputs known after reset, four-state (own script) | none unknown | pass |
+| Reset runs with assertions enabled (own script) | no clear between core_clk edges | pass |
 
-The R08 figures rest on the kit's SRAM Liberty views, which give slow,
-typical and fast corners. runs/signoff.csv holds R08's recorded figures.
+The figures rest on the kit's SRAM Liberty views, which give slow, typical
+and fast corners. runs/signoff.csv holds R11's recorded figures.
 
 ## RTL freeze
 
-The RTL is frozen at commit badff4a. Its synthesized scan netlist at
-TAPS = 5 has 65,936 cells and 1.093 mm2 of standard cells (0.957 mm2 mapped
-plus 14.515 um2 for each of 9,395 scan flip-flops). With the 0.717 mm2 of
-macros at 52% this gives the frozen outline of 3,728.16 x 933.66 um (247
-rows, 7,767 sites), in a die of 3,751.20 x 956.34 um. From here on an RTL
-change needs a reason from a report, a review or a failing test. R07 gives
-one: the configuration read mux (``u_config.read_addr`` to ``reg_rdata``)
-misses setup by 0.72 ns across the strip, and a second register stage in
-the read is the planned change; it is not made yet.
+The RTL was frozen at commit badff4a with the outline of 3,728.16 x 933.66
+um (247 rows, 7,767 sites) in a die of 3,751.20 x 956.34 um, derived from
+its scan netlist of 65,936 cells at 52%. One RTL change followed, with its
+reason from R07 and R08: the configuration read has a second register
+stage (the read mux missed setup by 0.68 ns across the strip), and a
+register read now takes one cycle more. Synthesis now maps the register
+arrays to flip-flops word by word and keeps state encodings, so that the
+`rtl` check pairs every flip-flop with its RTL name. The netlist has 66,762
+cells (R10).
 
 ## What is closed and what is open
 
-Closed: the specification, interface and design-review documents (both
-reviews); the bit-exact reference model and its five test cases; the RTL,
-frozen; the 12-run self-checking testbench with coverage and mutants above
+Closed: the specification, interface, design-review (three reviews) and
+integration documents; the bit-exact reference model and its test cases;
+the RTL; the 12-run self-checking testbench with coverage and mutants above
 their bars, in CI; the four-state reset simulation and the reset runs with
-assertions enabled; the constraints for the `func` and `shift` modes; the
-make-driven flow from synthesis through GDS, the Liberty views and SPEF
-per corner, LEF and netlist, with the LEF and Liberty views released under
-views/ and held to each rebuild by sign-off; scan insertion with 8 chains and the shift
-simulation; the clock, hold-share, offset-table and Liberty check scripts;
-the integration notes; one full
-`make signoff` run (R07) and one full sign-off run after a second ECO (R08),
-recorded in runs/; static IR drop, power, routing, LVS, parasitics and
-functional hold.
+assertions; the constraints for `func` and `shift`; the flow from synthesis
+through two functional ECO rounds and a shift-mode ECO round to GDS, SPEF,
+netlist, LEF and Liberty at three corners; the released LEF and Liberty
+views, held to each rebuild by sign-off; scan with 8 chains and the shift
+simulation; DRC, LVS, routing, antennas, parasitics, the `rtl` check,
+equivalence, the electrical limits, functional hold, static IR drop and
+power; the SRAM clock offset rule at both corners.
 
-Open, each in signoff/pending: setup at the slow corner in the
-configuration read mux; hold in shift mode between the fe and host trees
-and the core tree, and the shift-mode port skew, both from the trees'
-imbalance on scan_clk; slew on long routed nets and the u_bin_power SRAM
-output load; two NW.b1 markers at the lower corners of u_context; the `rtl`
-check, not yet diagnosed; core_clk insertion delay and slow-corner skew
-over their limits, after the ECO routed the clock trunk again without its
-wide rule. The fixes planned for
-them are given in signoff/pending and runs/. R08 was built by the ECO on
-R07's routed database, so `make signoff` from a clean checkout rebuilds R07's
-placement and routing with the current ECO script and has not been run
-again; its result should match R08 but is not proved.
+Open, each in signoff/pending: setup at the slow corner on four endpoints
+from host_out_ready, after the shift-mode port delay cells; the func-mode
+port skew of the host registers; the core_clk insertion delay and the
+slow-corner skew; one hold cell in front of a u_output input. Each has
+had at least two different attempts (R08 to R11) and its cause is given
+in signoff/pending and runs/r10_r11_closure.rst.
 
-Known weaknesses: two mutants survive, and no test written from the interface
-can catch either. One starts the correlator a cycle early. Traced at the
-ports over all 12 runs, it sends some packets one `host_clk` cycle earlier
-and changes no word, packet order or counter (MAX_CORRELATOR_CYCLES
-included), and the interface leaves packet timing free. The other removes the
-reset of the `u_fe_open_sync` output. The same core reset clears the fe port
-register and the fe end of the sample FIFO, and the output takes the cleared
-first stage on the next `fe_clk` edge, before any sample can be written.
-test=core_reset offers samples through a core pulse and counts them, and this
-mutant passes it. The RTL's reset-phase assertion is active only under
-Verilator's `--assert`, which the sign-off bench does not use;
-scripts/reset_assert.sh runs it. The kit's extra DRC rules are left out of
-the full run, as at a release of over 10,000 cells. The grid has no Metal5
-straps over the standard cells, unlike the plan, because they blocked the
-rail vias; the specification's floorplan section gives the reason. The IR
-feed points assume chip TopMetal2 straps every 180 um per net
-(scripts/power_sources.py).
+Known weaknesses: R10 and R11 are not one `make signoff` at one commit,
+and `signoff run --release` was not run. The gate balance of the tree
+stage measures every clock gate against the core_clk registers, which
+spreads the host tree. The tree stage's placement estimate of the clock
+arrival is about 0.4 ns early against the routed tree. The ECO routes the
+trunk nets on the default rule, because the incremental router left
+wide-rule nets open. Two mutants survive, and no test written from the
+interface can catch either. One starts the correlator a cycle early; it
+changes no word, packet order or counter at the ports, only the time of
+some packets, which the interface leaves free. The other removes the reset
+of the `u_fe_open_sync` output, whose first stage is cleared by the same
+core reset before any sample can be written. The RTL's reset-phase
+assertion is active only under Verilator's `--assert`, which
+scripts/reset_assert.sh runs. The kit's extra DRC rules are left out of the
+full run, as at a release of over 10,000 cells. The IR feed points assume
+chip TopMetal2 straps every 180 um per net (scripts/power_sources.py).
+
+## Release 1.0
+
+Release 1.0 is commit RELEASE_COMMIT, tagged `v1.0`. It holds the released
+views under views/ (LEF and Liberty at the slow, typical and fast corners,
+from R11), the offset report constraints/sqm_offsets.sdc and the
+integration notes doc/integration.rst. GDS, SPEF and netlists are rebuilt
+with `make views`. The block is not signed off at this release.
 
 ## Tools
 
@@ -174,5 +177,5 @@ rebuild from the stage that reads it.
 | tests/faults/ | Deliberate faults that the sign-off configuration plants |
 | signoff/ | Sign-off configuration and the specification's limits |
 | doc/ | Specification, interface, design review, integration notes |
-| views/ | Released LEF and Liberty views (R08) |
+| views/ | Released LEF and Liberty views (R11) |
 | runs/ | Runs table and run records |
