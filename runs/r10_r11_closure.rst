@@ -53,7 +53,7 @@ rounds), so no delay ahead of the host mux can meet both directions.
 R11's sign-off (``build/signoff-r11``) and the project's own checks on the
 same database::
 
-    R11_VERDICT
+    SIGNOFF FAIL sqm (not signed off): 29 passed; failed: slack, clocks; not applicable: frozen, levels, record
     fail setup/func/slow_1p08V_125C: -0.28089 ns (at least 0), host_out_ready to host_out_fifo_empty$_DFF_PN1_/D; 4 of 19544 endpoints miss
     fail port_skew/func/slow_1p08V_125C/host_clk: 0.73315 ns (at most 0.5), u_host_out_fifo.read_gray[3]$_DFF_PN0_/CLK at 1.45, mean 2.183; 15 of 81 port registers over
     FAIL insertion_delay            3.129 ns at u_correlator.g_channel_energy[5].kept[11]$_DFF_PN0_/CLK, limit 2.70
