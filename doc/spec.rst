@@ -1026,25 +1026,46 @@ measured.
 Clock distribution
 ------------------
 
-All clocks enter at the west edge. The ``core_clk`` trunk runs on Metal5 at
-double width and spacing from the pin to the middle of the strip and splits
-there into an east and a west half, so the taps at both ends see the same
-trunk delay. Leaf clusters have at most 8 sinks. The SRAM clock pins hang on a
-separate branch from the root side, sized per macro, so that they are clocked
-early by a scheduled offset (section 10.3). ``host_clk`` has a trunk to
-the north-east corner and ``fe_clk`` a small tree in the south-west.
+All clocks enter at the west edge. The ``core_clk`` trunk runs on Metal4 and
+Metal5 from the pin to the middle of the strip, where its last buffer
+stands, and splits there into an east and a west half, so the taps at both
+ends see the same trunk delay. Leaf clusters have at most 8 sinks. The SRAM
+clock pins hang on separate branches from the root side, so that they are
+clocked early by a scheduled offset (section 10.3). ``host_clk`` has a
+trunk to the north-east corner and ``fe_clk`` a small tree in the
+south-west.
 
 The trunk buffers stand at most an eighth of the strip apart, about 466 um,
 because a 930 um segment on Metal4 and Metal5 took 0.36 to 0.45 ns at the
 slow corner after routing. The split buffers therefore stand halfway between
-the middle of the strip and the two hubs. Each clock gate starts on a leaf
-level of its tap tree. A gate whose registers arrive more than 0.06 ns
-after the mean register moves one level up its tree, and one whose registers
-arrive more than 0.06 ns before it gets a buffer ahead of its clock pin.
-The functional ECO rounds change no clock cell. The first one routes the
-trunk nets again with the default rule, because the incremental router
-left wide-rule nets open (R07, R09), and with segments of at most 466 um
-the rule is not needed for delay.
+the middle of the strip and the two hubs, and each hub feeds two taps. The
+trunk, split, hub and tap nets carry no other load from afar: each SRAM
+branch is fed from one of four feed buffers beside the splits, and clock
+gates reach these levels only through gate feeds beside the taps or from
+within 200 um of the driver. In R11 gates, delay buffers and SRAM branches
+hung up to 1.3 mm of wire on the hub and split nets, which made the routed
+hub stage 0.16 ns slower for every register behind it.
+
+A clock gate whose registers lie in more than one quarter of the strip is
+cloned, one clone per quarter with at least 24 of its registers; each clone
+has the gate's clock, enable and test enable. Each gate stands in the middle
+of its registers and starts on a leaf level of its tap tree. A gate whose
+registers arrive more than 0.06 ns after the mean register of its own
+clock moves one level up its tree, and one whose registers arrive more than
+0.06 ns before it gets a buffer ahead of its clock pin; early gates on one
+net within 150 um of each other share that buffer.
+
+The tree stage estimates clock wires with Metal3 resistance and capacitance
+once the tree is built. On R11's routed tree that estimate was within
+0.04 ns (one standard deviation) of each register's routed arrival and, on
+average, 0.09 ns early of sign-off's slow extraction; the Metal5 estimate
+used before was 0.50 ns early. The functional ECO rounds change no clock
+cell. The first one routes the trunk nets again with the default rule,
+because the incremental router left wide-rule nets open (R07, R09), and
+with segments of at most 466 um the rule is not needed for delay. Every
+repair after routing reads the extracted parasitics with the capacitance
+scaled as sign-off scales it, by 1.12 at the slow corner and 0.88 at the
+fast corner.
 
 In shift mode every register runs on ``scan_clk`` through the three clock
 muxes, whose ``scan_clk`` inputs share one port buffer (sg13g2_buf_8). The
@@ -1053,12 +1074,18 @@ so delay cells ahead of the ``scan_clk`` input of their muxes bring their
 mean arrival within 0.08 ns of the core tree's at the slow corner. The
 functional trees behind the other mux input are not changed. The data
 inputs have no external delay against ``scan_clk`` in shift, so each input
-that misses hold gets delay cells behind its port buffer, enough for 0.15 ns
-of hold slack at both corners. Both steps are set first on placement
+that misses hold gets delay cells, enough for 0.15 ns of hold slack at both
+corners: behind its port buffer as far as every register behind the port
+wants them, and ahead of a register's data pin for what only that register
+wants. In R11 the whole chain stood at the port, and ``host_out_ready``
+lost its functional setup to ``host_out_fifo_empty`` (-0.281 ns), a
+register that needed none of it. Both steps are set first on placement
 estimates and again, adding cells only, in a shift-mode ECO round on the
 extracted wiring. The tree delay is chosen so that the crossings into and
-out of the core tree have the same hold slack. No delay cell of the shift
-mode sits on a path between registers.
+out of the core tree have the same hold slack. The shift-mode tree delay
+cells sit on no path between registers; the port cells ahead of a data pin
+also lengthen the register paths into that pin, which the functional setup
+check covers.
 
 
 Timing budgets
@@ -1164,8 +1191,9 @@ so a larger offset only helps it. Its hold at the capture flop is not at
 risk, because the fast access time is over three times the fast offset.
 The offsets are taken by a separate branch from the root side, because a
 tap ahead of the leaf levels gives only about 0.55 ns, which leaves about
--0.2 ns of hold. The branch of each macro is aimed at 0.9 to 1.0 ns at the
-slow corner. A macro that misses the rule is mended in its branch and never
+-0.2 ns of hold. The branch of each macro is aimed at 1.10 to 1.30 ns at the
+slow corner on the tree stage's estimate; R11's routed offsets of 1.14 to
+1.26 ns left every macro input 0.15 ns or more of hold at the fast corner. A macro that misses the rule is mended in its branch and never
 by hold buffers on its inputs. Each offset is recorded in the SDC with its
 reason, its worst paths into and out of the macro, and their slack at both
 corners.

@@ -16,7 +16,10 @@ set trunk_layers       Metal4-Metal5
 set host_trunk_shift   20.0
 set leaf_cluster       8
 set leaf_diameter      60
-set buffer_distance    200
+# With 200 um the builder put six buffer levels under each tap; 400 um took
+# one or two levels out and 0.09 ns off the mean register arrival (trial on
+# R11's placement)
+set buffer_distance    400
 set tree_buffers       {sg13g2_buf_4 sg13g2_buf_8}
 set sram_buffer        sg13g2_buf_8
 # Delay cells with their delay at the slow corner under a light load
@@ -26,20 +29,29 @@ set sram_delay_cells   {
   sg13g2_dlygate4sd1_1  0.25
   sg13g2_buf_1          0.11
 }
-set sram_offset        {0.90 1.00}
+# Each SRAM clock is trimmed into this band ahead of the mean register
+# arrival. R11's routed offsets of 1.14 to 1.26 ns left every macro input
+# 0.15 ns or more of hold at the fast corner with no hold cell.
+set sram_offset        {1.10 1.30}
 set sram_rounds        8
 set hold_margin        0.05
 # A gated group this far from the mean register moves by one level a round
 set gate_band          0.06
 set gate_rounds        10
 set gate_climb         3
+# A late gate this near the driver of a trunk net may hang on that net
+set gate_reach         200
+# Early gates this near each other on one net share a delay buffer
+set gate_cluster       150
+# A quarter of the strip with this many of a gate's registers gets a clone
+set gate_clone_min     24
 set gate_delay_buffer  sg13g2_buf_4
 
 load_stage $build_dir/5_place.odb
 set_dont_use $synth_dont_use
 set_routing_layers -signal [join $signal_layers -] -clock $trunk_layers
-# Clock nets that drive only buffers are routed on Metal4 and Metal5, so
-# they are estimated with Metal5 resistance and not the kit's clock mix.
+# The builder works with the Metal5 clock wire estimate, with which its
+# trees were tuned (R05 to R11); the balance below uses $clock_wire_layer.
 set_wire_rc -clock -layer Metal5
 
 set block [ord::get_db_block]
@@ -213,6 +225,94 @@ foreach port {core_clk host_clk fe_clk} {
 }
 
 # ============================================================================
+# Clock gates
+# ============================================================================
+
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match *lgcp* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    $net setSigType CLOCK
+    lappend gated_nets $net
+  }
+}
+
+# A gate whose registers spread over more than one quarter of the strip is
+# cloned, one clone for each quarter that holds at least gate_clone_min of
+# its registers, each driving the registers of its quarter. Every clone
+# takes the same clock, enable and test enable as the gate. The blanker's
+# update gate drove 471 registers across 1.9 mm, and its single tree spread
+# them over 0.31 ns (trial on R11's placement).
+set tap_count 4
+set quarter [expr {$core_width / $tap_count}]
+set clones 0
+foreach net [lrange $gated_nets 0 end] {
+  set gate [[net_driver $net] getInst]
+  set groups [dict create]
+  foreach iterm [clock_sinks $net] {
+    set k [expr {min($tap_count - 1, max(0, int(([iterm_x $iterm] - $core_x0) / $quarter)))}]
+    dict lappend groups $k $iterm
+  }
+  # Small groups stay with the largest one
+  set largest ""
+  dict for {k members} $groups {
+    if {$largest eq "" || [llength $members] > [llength [dict get $groups $largest]]} {
+      set largest $k
+    }
+  }
+  dict for {k members} $groups {
+    if {$k eq $largest || [llength $members] >= $gate_clone_min} continue
+    dict set groups $largest [concat [dict get $groups $largest] $members]
+    dict unset groups $k
+  }
+  if {[dict size $groups] < 2} continue
+  dict for {k members} $groups {
+    if {$k eq $largest} continue
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_q$k"]
+    foreach iterm [$gate getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+    set clone_net [odb::dbNet_create $block "[$net getName]_q$k"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation {*}[$gate getLocation]
+    $clone setPlacementStatus PLACED
+    lappend gated_nets $clone_net
+    incr clones
+  }
+}
+puts "clock gate clones: $clones"
+
+# The kit has only a weak clock gate, and placement can leave one far from
+# its registers, so each gate is moved to the middle of its own registers.
+# Its gated tree then starts where its sinks are. The gates move before the
+# sinks are shared out among the taps, so that each gate hangs on the tap of
+# the quarter where it stands: in R11 five gates stood 1.1 to 1.3 mm from
+# their hub, which loaded it with 0.35 pF.
+foreach net $gated_nets {
+  set sinks [clock_sinks $net]
+  set x 0.0
+  set y 0.0
+  foreach iterm $sinks {
+    set x [expr {$x + [iterm_x $iterm]}]
+    set y [expr {$y + [iterm_y $iterm]}]
+  }
+  set gate [[lindex [$net getITerms] 0] getInst]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  $gate setLocation [expr {round($x / [llength $sinks] * $dbu)}] [expr {round($y / [llength $sinks] * $dbu)}]
+  $gate setPlacementStatus PLACED
+}
+
+# ============================================================================
 # SRAM clock pins off the register tree
 # ============================================================================
 
@@ -233,8 +333,6 @@ puts "SRAM clock pins taken off the register tree: [llength $sram_pins]"
 
 # Four taps, one in the middle of each quarter of the strip, fed through a
 # split in the middle, so every tap sees the same trunk length.
-set tap_count 4
-set quarter [expr {$core_width / $tap_count}]
 set sinks [clock_sinks $root(core_clk)]
 for {set k 0} {$k < $tap_count} {incr k} {
   set region($k) {}
@@ -265,10 +363,22 @@ set split(west) [add_clock_buffer core_clk_split_west $trunk_buffer $root(core_c
 set split(east) [add_clock_buffer core_clk_split_east $trunk_buffer $root(core_clk) \
   [list [input_iterm $hub(east)]] [expr {$middle + $quarter / 2.0}] $trunk_y]
 
-# Trunk from the root mux to the split
+# Trunk from the root mux to the split. Its first buffer stands beside the
+# mux and its last in the middle, so that both split nets are alike: with
+# the last one two thirds of the way, the east split hung on 1.1 mm of wire
+# and the west one on 0.17 mm, and the east taps came 0.2 ns later (trial
+# on R11's placement).
 set mux_x [um [lindex [$mux(core_clk) getLocation] 0]]
 set core_trunk [add_trunk core_clk_trunk $trunk_buffer $root(core_clk) \
   [list [input_iterm $split(west)] [input_iterm $split(east)]] $mux_x [expr {$middle - 10.0}] $trunk_y $trunk_step]
+set count [llength $core_trunk]
+if {$count > 1} {
+  for {set i 1} {$i < $count} {incr i} {
+    set x [expr {$mux_x + ($middle - $mux_x) * $i / double($count - 1)}]
+    [lindex $core_trunk $i] setLocation [expr {round($x * $dbu)}] [expr {round($trunk_y * $dbu)}]
+  }
+  set ::parasitics_stale 1
+}
 
 set tap_nets {}
 foreach tap $taps {
@@ -322,37 +432,6 @@ puts "trunk nets on $trunk_ndr: [llength $trunk_nets]"
 # Leaf trees
 # ============================================================================
 
-# Clock gates
-set gated_nets {}
-foreach inst [$block getInsts] {
-  if {[string match *lgcp* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm GCLK] getNet]
-    $net setSigType CLOCK
-    lappend gated_nets $net
-  }
-}
-
-# The kit has only a weak clock gate, and placement can leave one far from
-# its registers, so each gate is moved to the middle of its own registers.
-# Its gated tree then starts where its sinks are.
-foreach net $gated_nets {
-  set sinks [clock_sinks $net]
-  set x 0.0
-  set y 0.0
-  foreach iterm $sinks {
-    set x [expr {$x + [iterm_x $iterm]}]
-    set y [expr {$y + [iterm_y $iterm]}]
-  }
-  set gate [[lindex [$net getITerms] 0] getInst]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set gate [$iterm getInst]
-    }
-  }
-  $gate setLocation [expr {round($x / [llength $sinks] * $dbu)}] [expr {round($y / [llength $sinks] * $dbu)}]
-  $gate setPlacementStatus PLACED
-}
-
 # Clock gates behind a tap get a tree only when their output net is listed.
 # The list goes in as one string of database names, since the builder looks
 # each word up as it stands and the bus brackets keep their escapes.
@@ -362,8 +441,11 @@ foreach net [concat $tap_nets $gated_nets] {
 }
 puts "leaf trees: [llength $tap_nets] taps, [llength $gated_nets] clock gates"
 
+# Each leaf tree's root buffer drives up to 0.28 pF across its quarter, and a
+# buf_16 there took 0.07 ns off the mean register arrival and 0.11 ns off the
+# latest (trial on R11's placement), for 130 more hold buffers.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
-  -buf_list $tree_buffers -root_buf sg13g2_buf_8 \
+  -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size $leaf_cluster \
   -sink_clustering_max_diameter $leaf_diameter \
   -distance_between_buffers $buffer_distance \
@@ -412,16 +494,22 @@ puts "single-load tree buffers removed: $removed"
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
-# Propagated clocks from here on
+# From here on the tree is judged with the clock wire estimate that matches
+# the routed tree, and the clocks are propagated
+set_wire_rc -clock -layer $clock_wire_layer
 set ::clock_tree_built 1
 read_checked_sdc $func_sdc
 
-set register_pins {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-    lappend register_pins $pin
+# Register clock pins of each functional clock, macros aside
+foreach clock {core_clk host_clk fe_clk} {
+  set clock_pins($clock) {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend clock_pins($clock) $pin
+    }
   }
 }
+set register_pins $clock_pins(core_clk)
 
 # ============================================================================
 # Clock gate balance
@@ -431,12 +519,61 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
 # whose registers come late moves one level up its tap tree in each round,
 # and one whose registers come early gets a buffer ahead of its clock pin.
 # Hanging late gates straight on their tap overshot by up to 0.37 ns (R08).
-# A gate may climb onto the hub and split nets of its half, but not onto
-# the root trunk, whose arrival every tap shares.
-set trunk_names [list [$root(core_clk) getName] [$root(host_clk) getName]]
-foreach inst [concat $core_trunk [lrange $host_trunk 0 end-1]] {
-  lappend trunk_names [[output_net $inst] getName]
+# A gate may climb up its tap tree onto the tap net, and onto a trunk net
+# only from near its driver: in R11 the gates and delay buffers that had
+# climbed onto the hub and split nets hung up to 1.3 mm of wire on them, and
+# the routed hub delay rose from 0.24 to 0.40 ns for every register behind
+# it.
+# Each gate is measured against the mean of its own clock's registers: in
+# R11 the host gates were measured against core_clk, delayed by 0.5 ns, and
+# broke the host port skew.
+set trunk_names {}
+foreach net $trunk_nets {
+  lappend trunk_names [$net getName]
 }
+foreach net $gated_nets {
+  set gate_clock([$net getName]) [clock_root [[[net_driver $net] getInst] findITerm CLK]]
+  if {$gate_clock([$net getName]) ni {core_clk host_clk fe_clk}} {
+    fail "clock gate [[[net_driver $net] getInst] getName] reaches no functional clock port"
+  }
+}
+# Nets onto which a gate climbs only from nearby: the trunk and the taps
+set protected_names $trunk_names
+foreach tap $taps {
+  lappend protected_names [[output_net $tap] getName]
+}
+
+# A late gate far from its tap hangs on a gate feed of the tap: a buffer
+# beside the tap that shares its input. A tap gets a new feed when its feeds
+# are at the fanout limit.
+set gate_feeds 0
+proc hang_on_feed {tap clock_pin} {
+  global feeds_of leaf_cluster trunk_buffer gate_feeds
+  set pin [get_pins [pin_name $clock_pin]]
+  set name [$tap getName]
+  if {![info exists feeds_of($name)]} {
+    set feeds_of($name) {}
+  }
+  foreach feed $feeds_of($name) {
+    set feed_net [output_net $feed]
+    if {[llength [clock_sinks $feed_net]] < $leaf_cluster} {
+      disconnect_pin [[$clock_pin getNet] getName] $pin
+      connect_pin [$feed_net getName] $pin
+      set ::parasitics_stale 1
+      return
+    }
+  }
+  set hub_net [[input_iterm $tap] getNet]
+  disconnect_pin [[$clock_pin getNet] getName] $pin
+  connect_pin [$hub_net getName] $pin
+  set ::parasitics_stale 1
+  lassign [$tap getLocation] x y
+  set feed [add_clock_buffer core_clk_gate_feed_$gate_feeds $trunk_buffer $hub_net [list $clock_pin] \
+    [um $x] [expr {[um $y] - 10.0 * ([llength $feeds_of($name)] + 1)}]]
+  incr gate_feeds
+  lappend feeds_of($name) $feed
+}
+
 set gate_delays 0
 set gate_way {}
 foreach net $gated_nets {
@@ -445,7 +582,10 @@ foreach net $gated_nets {
 for {set round 1} {$round <= $gate_rounds} {incr round} {
   estimate_parasitics -placement
   set ::parasitics_stale 0
-  set mean [mean_arrival $register_pins]
+  foreach clock {core_clk host_clk fe_clk} {
+    set clock_mean($clock) [mean_arrival $clock_pins($clock)]
+  }
+  set mean $clock_mean(core_clk)
   set late {}
   set early {}
   foreach net $gated_nets {
@@ -453,7 +593,7 @@ for {set round 1} {$round <= $gate_rounds} {incr round} {
     foreach iterm [tree_sinks $net] {
       lappend pins [get_pins [pin_name $iterm]]
     }
-    set lateness [expr {[mean_arrival $pins] - $mean}]
+    set lateness [expr {[mean_arrival $pins] - $clock_mean($gate_clock([$net getName]))}]
     set gate [[net_driver $net] getInst]
     set clock_pin [$gate findITerm CLK]
     set name [$gate getName]
@@ -468,27 +608,76 @@ for {set round 1} {$round <= $gate_rounds} {incr round} {
     }
   }
 
-  # Buffers go in before any pin is reconnected, while the parasitics hold
+  # Buffers go in before any pin is reconnected, while the parasitics hold.
+  # Early gates on one net that stand within gate_cluster of each other
+  # share one delay buffer, so that the net carries one stub to them and
+  # not one each: six gates 0.5 mm from tap 3 had a buffer each (trial on
+  # R11's placement).
   set moved 0
+  set by_net [dict create]
   foreach clock_pin $early {
-    add_clock_buffer clock_gate_delay_$gate_delays $gate_delay_buffer [$clock_pin getNet] [list $clock_pin] \
-      [iterm_x $clock_pin] [iterm_y $clock_pin]
-    incr gate_delays
-    incr moved
+    dict lappend by_net [[$clock_pin getNet] getName] $clock_pin
   }
-  # A gate climbs past a level that is already at the fanout limit
+  dict for {net_name pins} $by_net {
+    while {[llength $pins]} {
+      set first [lindex $pins 0]
+      set group {}
+      set rest {}
+      foreach clock_pin $pins {
+        set distance [expr {abs([iterm_x $clock_pin] - [iterm_x $first]) + abs([iterm_y $clock_pin] - [iterm_y $first])}]
+        if {$distance <= $gate_cluster && [llength $group] < $leaf_cluster} {
+          lappend group $clock_pin
+        } else {
+          lappend rest $clock_pin
+        }
+      }
+      set pins $rest
+      set x 0.0
+      set y 0.0
+      foreach clock_pin $group {
+        set x [expr {$x + [iterm_x $clock_pin]}]
+        set y [expr {$y + [iterm_y $clock_pin]}]
+      }
+      add_clock_buffer clock_gate_delay_$gate_delays $gate_delay_buffer [$first getNet] $group \
+        [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      incr gate_delays
+      incr moved [llength $group]
+    }
+  }
+  # A gate climbs past a level that is already at the fanout limit. It
+  # climbs onto a tap or trunk net only from within gate_reach of that
+  # net's driver, so that no long stub loads the tap or the trunk. A gate
+  # that would climb onto a tap net from farther away hangs on a gate feed
+  # of that tap instead: a buffer beside the tap, driven by the tap's input,
+  # which carries the stubs to such gates (hang_on_feed).
   foreach clock_pin $late {
     set net [$clock_pin getNet]
     set parent ""
+    set feed_tap ""
     for {set level 0} {$level < $gate_climb} {incr level} {
       set driver [[net_driver $net] getInst]
       if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
       set net [[input_iterm $driver] getNet]
-      if {[$net getName] in $trunk_names} break
+      if {[$net getName] in $protected_names} {
+        set upper [net_driver $net]
+        if {$upper eq "NULL" || ![string match sg13g2_buf_* [[[$upper getInst] getMaster] getName]]} break
+        set reach [expr {abs([iterm_x $upper] - [iterm_x $clock_pin]) + abs([iterm_y $upper] - [iterm_y $clock_pin])}]
+        if {$reach > $gate_reach} {
+          if {[string match core_clk_tap_* [[$upper getInst] getName]]} {
+            set feed_tap [$upper getInst]
+          }
+          break
+        }
+      }
       if {[llength [clock_sinks $net]] < $leaf_cluster} {
         set parent $net
         break
       }
+    }
+    if {$feed_tap ne ""} {
+      hang_on_feed $feed_tap $clock_pin
+      incr moved
+      continue
     }
     if {$parent eq ""} continue
     set pin [get_pins [pin_name $clock_pin]]
@@ -497,7 +686,8 @@ for {set round 1} {$round <= $gate_rounds} {incr round} {
     set ::parasitics_stale 1
     incr moved
   }
-  puts [format "gate round %d: mean register arrival %.3f ns, %d gates moved or delayed" $round $mean $moved]
+  puts [format "gate round %d: mean register arrival %.3f ns core_clk, %.3f host_clk, %.3f fe_clk, %d gates moved or delayed" \
+    $round $clock_mean(core_clk) $clock_mean(host_clk) $clock_mean(fe_clk) $moved]
   if {!$moved} break
 }
 
@@ -518,23 +708,54 @@ puts "clock buffers left without a load removed: $idle"
 # SRAM branches
 # ============================================================================
 
-# Each macro gets its own buffer beside its clock pins, driven from the
-# half trunk of its side, so that it is clocked well ahead of the leaf levels.
+# Each macro gets its own buffer beside its clock pins, driven from a feed
+# buffer that stands beside the split of its side and shares the split's
+# input, so that it is clocked well ahead of the leaf levels. Each side has
+# two feeds, one for its two macros nearest the split and one for the two
+# farthest. The branches hung on the split nets in R11 and loaded them with
+# up to 1.3 mm of wire each, which delayed every register behind them.
 foreach iterm $sram_pins {
   dict lappend macro_pins [[$iterm getInst] getName] $iterm
+}
+set trunk_end [output_net [lindex $core_trunk end]]
+foreach side {west east} {
+  set side_macros($side) {}
+}
+dict for {name pins} $macro_pins {
+  set x [iterm_x [lindex $pins 0]]
+  set side [expr {$x < $middle ? "west" : "east"}]
+  lassign [$split($side) getLocation] split_x split_y
+  lappend side_macros($side) [list $name [expr {abs($x - [um $split_x]) + abs([iterm_y [lindex $pins 0]] - [um $split_y])}]]
+}
+set feeds 0
+foreach side {west east} {
+  set macros [lsort -real -index 1 $side_macros($side)]
+  set half [expr {int(ceil([llength $macros] / 2.0))}]
+  lassign [$split($side) getLocation] split_x split_y
+  foreach group [list [lrange $macros 0 [expr {$half - 1}]] [lrange $macros $half end]] {
+    if {![llength $group]} continue
+    set group_pins {}
+    foreach entry $group {
+      set name [lindex $entry 0]
+      foreach iterm [dict get $macro_pins $name] {
+        connect_pin [$trunk_end getName] [get_pins [pin_name $iterm]]
+        lappend group_pins $iterm
+      }
+    }
+    set ::parasitics_stale 1
+    set feed [add_clock_buffer core_clk_sram_feed_$feeds $trunk_buffer $trunk_end $group_pins \
+      [um $split_x] [expr {[um $split_y] + 10.0 * ($feeds + 1)}]]
+    foreach entry $group {
+      set macro_feed([lindex $entry 0]) $feed
+    }
+    incr feeds
+  }
 }
 set branch_index 0
 dict for {name pins} $macro_pins {
   set x [iterm_x [lindex $pins 0]]
   set y [iterm_y [lindex $pins 0]]
-  set side [expr {$x < $middle ? "west" : "east"}]
-  set net [output_net $split($side)]
-  foreach iterm $pins {
-    connect_pin [$net getName] [get_pins [pin_name $iterm]]
-  }
-  set ::parasitics_stale 1
-  set branch($name) [add_clock_buffer core_clk_sram_$branch_index $sram_buffer $net $pins $x $y]
-  set attached($name) half
+  set branch($name) [add_clock_buffer core_clk_sram_$branch_index $sram_buffer [output_net $macro_feed($name)] $pins $x $y]
   incr branch_index
 }
 
@@ -560,19 +781,14 @@ for {set round 1} {$round <= $sram_rounds} {incr round} {
     if {$offset >= $band_low && $offset <= $band_high} continue
 
     if {$offset < $band_low} {
+      # A branch that is late without delay cells stays as it is: moving
+      # branches onto the trunk net loaded it with their wires and put every
+      # register 0.44 ns later (trial on R11's placement).
       if {[llength $delay_cells($name)]} {
         set cell [lindex $delay_cells($name) end]
         set delay_cells($name) [lrange $delay_cells($name) 0 end-1]
         set ceiling($name) [dict get $sram_delay_cells [[$cell getMaster] getName]]
         remove_clock_buffer $cell
-        incr trimmed
-      } elseif {$attached($name) eq "half"} {
-        # Too late even without delay, so the branch moves up to the trunk
-        set input [input_iterm $branch($name)]
-        disconnect_pin [[$input getNet] getName] [get_pins [pin_name $input]]
-        connect_pin [[output_net [lindex $core_trunk end]] getName] [get_pins [pin_name $input]]
-        set ::parasitics_stale 1
-        set attached($name) trunk
         incr trimmed
       }
       continue

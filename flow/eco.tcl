@@ -9,8 +9,8 @@ source flow/lib.tcl
 # ECO settings
 # ============================================================================
 
-# Sign-off extracts the slow corner with 12% more capacitance than the
-# nominal rules used here
+# The parasitics are read scaled as sign-off scales them (read_corner_spefs);
+# the margin covers the wiring that the ECO's own routing changes
 set setup_margin_eco   0.10
 set hold_margin_eco    0.03
 set antenna_diode      sg13g2_antennanp
@@ -39,7 +39,7 @@ proc extract_routed {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
   write_spef $build_dir/$::eco_output.spef
-  read_spef $build_dir/$::eco_output.spef
+  read_corner_spefs $build_dir/$::eco_output.spef
 }
 
 # A bus-bit name inside an instance name (fe_i[0]_diode) is read back from
@@ -58,7 +58,7 @@ puts "port diodes renamed: $renamed"
 # Timing from the routed wires
 # ============================================================================
 
-read_spef $build_dir/$eco_input.spef
+read_corner_spefs $build_dir/$eco_input.spef
 puts "before the ECO"
 report_corners
 report_check_types -max_slew -max_capacitance -violators
@@ -133,7 +133,7 @@ puts "clock nets kept: [llength $clock_nets]"
 # it passes over a net held by case analysis (scan_mode reached 4.65 ns of
 # slew through 3.7 mm of wire and 190 diodes in R08).
 estimate_parasitics -placement
-read_spef $build_dir/$eco_input.spef
+read_corner_spefs $build_dir/$eco_input.spef
 repair_design_free_scan
 repair_timing -setup -setup_margin $setup_margin_eco -max_utilization $repair_max_util
 

@@ -28,7 +28,7 @@ proc extract_routed {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
   write_spef $build_dir/$::eco_output.spef
-  read_spef $build_dir/$::eco_output.spef
+  read_corner_spefs $build_dir/$::eco_output.spef
 }
 
 proc um {value} {
@@ -108,7 +108,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -placement
-read_spef $build_dir/$eco_input.spef
+read_corner_spefs $build_dir/$eco_input.spef
 puts "before the ECO"
 report_corners
 
@@ -200,15 +200,6 @@ for {set round 1} {$round <= $shift_rounds} {incr round} {
 }
 puts "shift clock delay cells: $delay_index"
 
-proc port_hold_slack {port corner} {
-  set worst 1e9
-  foreach path_end [find_timing_paths -path_delay min -corner $corner -from [get_ports $port] \
-                      -group_path_count 1 -endpoint_path_count 1] {
-    set worst [expr {min($worst, [$path_end slack] * 1e9)}]
-  }
-  return $worst
-}
-
 set hold_ports {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -217,49 +208,66 @@ foreach bterm [$block getBTerms] {
   lappend hold_ports $name
 }
 
+# A chain of delay cells of the given total ahead of the given loads of a net
+proc add_delay_chain {prefix net loads need} {
+  global shift_delay_cells port_delays
+  while {$need > 0} {
+    lassign [lrange $shift_delay_cells end-1 end] cell delay
+    foreach {candidate candidate_delay} $shift_delay_cells {
+      if {$candidate_delay <= $need} {
+        set cell $candidate
+        set delay $candidate_delay
+        break
+      }
+    }
+    set need [expr {$need - $delay}]
+    set inst [add_delay ${prefix}_$port_delays $cell $net $loads]
+    set loads [list [$inst findITerm A]]
+    incr port_delays
+  }
+}
+
+# As in the tree stage (port_hold_plan): cells at the port where every
+# register behind it wants them, else ahead of the registers that do.
 set port_delays $delay_index
 for {set round 1} {$round <= $shift_rounds} {incr round} {
   # Every port is timed before any cell goes in, so that the timer updates
   # once a round and not once a port.
-  set needs {}
+  set plans {}
   foreach port $hold_ports {
-    set slow [port_hold_slack $port slow]
-    set fast [port_hold_slack $port fast]
-    set need [expr {max($port_hold_margin - $slow, ($port_hold_margin - $fast) * $fast_to_slow)}]
-    if {$need > $shift_band} {
-      lappend needs $port $need
-      puts [format "round %d port %-18s hold slack %7.3f slow %7.3f fast" $round $port $slow $fast]
+    set plan [port_hold_plan $port $port_hold_margin $shift_band]
+    if {[llength $plan]} {
+      lappend plans $port $plan
+      foreach {pin need} $plan {
+        puts [format "round %d port %-18s wants %6.3f ns at %s" $round $port $need \
+          [expr {$pin eq "" ? "the port" : "[[$pin getInst] getName]/[[$pin getMTerm] getName]"}]]
+      }
     }
   }
 
-  set changed 0
-  foreach {port need} $needs {
-
-    # The chain starts at the port, ahead of the cells already there
-    set net [[$block findBTerm $port] getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
-        lappend loads $iterm
-      }
-    }
-    while {$need > 0} {
-      lassign [lrange $shift_delay_cells end-1 end] cell delay
-      foreach {candidate candidate_delay} $shift_delay_cells {
-        if {$candidate_delay <= $need} {
-          set cell $candidate
-          set delay $candidate_delay
-          break
+  # A register behind two ports gets cells from the first only in a round
+  set planned [dict create]
+  foreach {port plan} $plans {
+    foreach {pin need} $plan {
+      if {$pin eq ""} {
+        # The chain starts at the port, ahead of the cells already there
+        set net [[$block findBTerm $port] getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads $iterm
+          }
         }
+      } else {
+        if {[dict exists $planned $pin]} continue
+        dict set planned $pin 1
+        set net [$pin getNet]
+        set loads [list $pin]
       }
-      set need [expr {$need - $delay}]
-      set inst [add_delay port_hold_eco_$port_delays $cell $net $loads]
-      set loads [list [$inst findITerm A]]
-      incr port_delays
+      add_delay_chain port_hold_eco $net $loads $need
     }
-    incr changed
   }
-  if {!$changed} break
+  if {![llength $plans]} break
 }
 puts "eco delay cells: $port_delays"
 

@@ -32,6 +32,34 @@ proc read_kit {{with_lef 1}} {
 
 # Any warning while the SDC is read means a name matched nothing, so it
 # stops the stage instead of leaving a constraint unapplied.
+# Sign-off extracts with the kit's rules and then scales the capacitance by
+# 1.12 at the slow corner and by 0.88 at the fast one, the spread that it
+# gives these rules. Each corner here reads a copy of the SPEF with the same
+# scale, so that repair and reports see the wiring as sign-off does: with the
+# nominal SPEF, R10 passed the ECO and missed setup by 0.157 ns at sign-off,
+# and the R11 register arrivals read 0.107 ns early on average.
+set rc_scale {slow 1.12 fast 0.88}
+
+proc scaled_spef {spef corner} {
+  set copy [file rootname $spef].$corner.spef
+  set scale [dict get $::rc_scale $corner]
+  exec sed -e "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $spef > $copy
+  set file [open $copy]
+  set header [read $file 2000]
+  close $file
+  if {![string match "*\*C_UNIT $scale PF*" $header]} {
+    fail "$spef has no capacitance unit of 1 PF to scale"
+  }
+  return $copy
+}
+
+# Both corners of a session, each from its own scaled copy
+proc read_corner_spefs {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner [scaled_spef $spef $corner]
+  }
+}
+
 proc read_checked_sdc {file} {
   utl::teeStringBegin
   read_sdc $file
@@ -361,4 +389,62 @@ proc clock_root {iterm} {
     }
   }
   return ""
+}
+
+# ============================================================================
+# Port hold in shift
+# ============================================================================
+
+# The hold that each register behind an input port wants at both corners, as
+# a slow-corner delay: a dict from the register's data pin (an ITerm) to its
+# need. Registers that a port reaches with slack to spare get a negative need.
+proc port_hold_needs {port margin} {
+  set needs [dict create]
+  foreach corner {slow fast} {
+    set scale [expr {$corner eq "fast" ? $::fast_to_slow : 1.0}]
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -from [get_ports $port] \
+                        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set pin [sta::sta_to_db_pin [$path_end pin]]
+      if {$pin eq "NULL"} {
+        fail "a hold path from $port ends on a port"
+      }
+      set need [expr {($margin - [$path_end slack] * 1e9) * $scale}]
+      if {![dict exists $needs $pin] || $need > [dict get $needs $pin]} {
+        dict set needs $pin $need
+      }
+    }
+  }
+  return $needs
+}
+
+# Where the cells of one port go in a round: the delay that every register
+# behind it can take goes at the port, ahead of all loads; after that, each
+# register that still needs more gets its own cells ahead of its data pin. A
+# chain at the port alone slowed host_out_ready's 3 ns path to
+# host_out_fifo_empty by 1.9 ns and missed its functional setup by 0.281 ns
+# (R11), though that register needed none of it. Macro pins get no cells, by
+# the offset rule; their hold is the tree's.
+# Returns a list of {pin need} pairs, pin "" standing for the port.
+proc port_hold_plan {port margin band} {
+  set needs [port_hold_needs $port $margin]
+  if {![dict size $needs]} {
+    return {}
+  }
+  set common 1e9
+  dict for {pin need} $needs {
+    set common [expr {min($common, $need)}]
+  }
+  if {$common > $band} {
+    return [list "" $common]
+  }
+  set plan {}
+  dict for {pin need} $needs {
+    if {$need <= $band} continue
+    if {[[[$pin getInst] getMaster] isBlock]} {
+      puts "WARNING: [[$pin getInst] getName]/[[$pin getMTerm] getName] wants [format %.3f $need] ns of hold from $port and gets no cell (offset rule)"
+      continue
+    }
+    lappend plan $pin $need
+  }
+  return $plan
 }

@@ -40,6 +40,13 @@ foreach master $sram_masters {
 
 set func_sdc           constraints/sqm_func.sdc
 set shift_sdc          constraints/sqm_shift.sdc
+
+# Clock wires are estimated with Metal3's resistance and capacitance once the
+# tree is built. Against R11's extracted tree this estimate was within 0.04 ns
+# (one standard deviation) of every register's routed arrival and 0.09 ns
+# early of sign-off's slow extraction on average; the Metal5 estimate used
+# before was 0.50 ns early with 0.10 ns of scatter.
+set clock_wire_layer   Metal3
 set rc_script          $platform_dir/setRC.tcl
 
 # ============================================================================

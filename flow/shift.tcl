@@ -10,8 +10,8 @@ read_kit 0
 read_db $build_dir/6_1_cts.odb
 read_checked_sdc $shift_sdc
 source $rc_script
-# Clock nets as in the tree stage
-set_wire_rc -clock -layer Metal5
+# Clock nets as in the tree stage after the tree is built
+set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $synth_dont_use
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
@@ -187,17 +187,10 @@ puts "shift clock delay cells: $delay_index"
 
 # The inputs have no external delay against scan_clk, so each one needs a
 # delay as long as the tree of the registers that it reaches. The cells go
-# behind the port buffer, ahead of every load, and never on a path between
-# registers. The fast corner's need is scaled to the slow delay of the cells.
-proc port_hold_slack {port corner} {
-  set worst 1e9
-  foreach path_end [find_timing_paths -path_delay min -corner $corner -from [get_ports $port] \
-                      -group_path_count 1 -endpoint_path_count 1] {
-    set worst [expr {min($worst, [$path_end slack] * 1e9)}]
-  }
-  return $worst
-}
-
+# behind the port buffer where every register behind the port wants them,
+# and ahead of a register's data pin where only that register does
+# (port_hold_plan). The fast corner's need is scaled to the slow delay of
+# the cells.
 set hold_ports {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -206,59 +199,72 @@ foreach bterm [$block getBTerms] {
   lappend hold_ports $name
 }
 
+# A chain of delay cells of the given total ahead of the given loads of a net
+proc add_delay_chain {prefix net loads need} {
+  global shift_delay_cells port_delays
+  while {$need > 0} {
+    lassign [lrange $shift_delay_cells end-1 end] cell delay
+    foreach {candidate candidate_delay} $shift_delay_cells {
+      if {$candidate_delay <= $need} {
+        set cell $candidate
+        set delay $candidate_delay
+        break
+      }
+    }
+    set need [expr {$need - $delay}]
+    set inst [add_delay ${prefix}_$port_delays $cell $net $loads]
+    set loads [list [$inst findITerm A]]
+    incr port_delays
+  }
+}
+
 set port_delays 0
 for {set round 1} {$round <= $shift_rounds} {incr round} {
   estimate_parasitics -placement
   # Every port is timed before any cell goes in, so that the timer updates
   # once a round and not once a port.
-  set needs {}
+  set plans {}
   foreach port $hold_ports {
-    set slow [port_hold_slack $port slow]
-    set fast [port_hold_slack $port fast]
-    set need [expr {max($port_hold_margin - $slow, ($port_hold_margin - $fast) * $fast_to_slow)}]
-    if {$need > $shift_band} {
-      lappend needs $port $need
-      puts [format "round %d port %-18s hold slack %7.3f slow %7.3f fast" $round $port $slow $fast]
+    set plan [port_hold_plan $port $port_hold_margin $shift_band]
+    if {[llength $plan]} {
+      lappend plans $port $plan
+      foreach {pin need} $plan {
+        puts [format "round %d port %-18s wants %6.3f ns at %s" $round $port $need \
+          [expr {$pin eq "" ? "the port" : "[[$pin getInst] getName]/[[$pin getMTerm] getName]"}]]
+      }
     }
   }
 
-  set changed 0
-  foreach {port need} $needs {
-
-    # The chain starts behind the port buffer
-    set net [[$block findBTerm $port] getNet]
-    set buffer ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-        set buffer [$iterm getInst]
+  # A register behind two ports gets cells from the first only in a round
+  set planned [dict create]
+  foreach {port plan} $plans {
+    foreach {pin need} $plan {
+      if {$pin ne ""} {
+        if {[dict exists $planned $pin]} continue
+        dict set planned $pin 1
       }
-    }
-    if {$buffer ne ""} {
-      set net [output_net $buffer]
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    while {$need > 0} {
-      lassign [lrange $shift_delay_cells end-1 end] cell delay
-      foreach {candidate candidate_delay} $shift_delay_cells {
-        if {$candidate_delay <= $need} {
-          set cell $candidate
-          set delay $candidate_delay
-          break
+      if {$pin eq ""} {
+        # Behind the port buffer, ahead of every load
+        set net [[$block findBTerm $port] getNet]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set net [output_net [$iterm getInst]]
+          }
         }
+        set loads {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+          }
+        }
+      } else {
+        set net [$pin getNet]
+        set loads [list $pin]
       }
-      set need [expr {$need - $delay}]
-      set inst [add_delay port_hold_delay_$port_delays $cell $net $loads]
-      set loads [list [$inst findITerm A]]
-      incr port_delays
+      add_delay_chain port_hold_delay $net $loads $need
     }
-    incr changed
   }
-  if {!$changed} break
+  if {![llength $plans]} break
 }
 puts "port hold delay cells: $port_delays"
 

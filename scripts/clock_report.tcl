@@ -75,11 +75,12 @@ if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
   write_spef $spef
-  read_spef $spef
-  set source "extracted"
+  # Capacitance scaled as sign-off scales it at this corner
+  read_spef [scaled_spef $spef $corner]
+  set source "extracted, capacitance scaled by [dict get $rc_scale $corner]"
 } else {
-  # Clock nets that drive only buffers are routed on Metal4 and Metal5
-  set_wire_rc -clock -layer Metal5
+  # Clock nets as the tree stage estimates them
+  set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
   set source "placement estimate"
 }
