@@ -366,3 +366,79 @@ that now keeps the clock network and its wide-rule wiring (it was not run),
 the insertion delay and skew of the moved split buffers beyond the trial's
 placement estimates (1.880 to 2.402 ns), the port skew check of sign-off in
 shift mode, and the scan shift simulation.
+
+Fourth review: clock gate clones, feeds and scaled parasitics
+=============================================================
+
+The tree stage was changed after R11 (gate clones per quarter, gate and SRAM
+feeds, the last trunk buffer in the middle, the Metal3 clock estimate), the
+shift-mode port cells were moved ahead of the registers that need them, and
+every repair after routing now reads the parasitics scaled as sign-off
+scales them. A reader who had no part in the change examined it against
+the specification, worked cases on the tree-stage database of trial T12
+(R11's placement), and ran sign-off's crossings and structure checks and
+the scan shift simulation on it. The findings are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 19 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R20
+     - A quarter with fewer than 24 of a gate's registers is merged into
+       the gate's largest group, however far away it lies. Seven registers
+       of the blanker's update gate at x 1890 to 1922 um stay with the
+       gate's quarter-0 group, the tree builder clones the gate by itself
+       (``clone_1_u_blanker.u_update_gate.u_cell``, outside the gate
+       balance) and moves ``core_clk_tap_0`` from x 477.5 to 967.4 um, so
+       the tap's register tree root stands 472 um from it.
+     - major
+     - Merge each small group into the nearest quarter that is kept, and
+       fail the stage if the builder leaves any ``clonenet_*`` net. In the
+       reader's trial up to the tree builder, no builder clone appeared and
+       tap 0 stayed at x 483 um.
+     - The clone count and the tap positions in the clock-tree log.
+     - open: R12 was built before the fix
+   * - R21
+     - The trunk repositioning spreads three trunk buffers over two gaps of
+       931 um, while this specification gave at most 466 um between trunk
+       buffers, after a 930 um segment cost 0.36 to 0.45 ns when routed
+       (R08).
+     - minor
+     - The specification now gives the spacing of the build with the
+       routed figure of R12: the two 931 um segments took 0.250 and
+       0.233 ns at the slow corner with sign-off's extraction after the
+       second ECO round, and R08's figure came from hub nets that also
+       carried far loads.
+     - The routed trunk stage delays of R12.
+     - fixed (specification)
+   * - R22
+     - The final stage reports slack on the nominal SPEF, while the ECO
+       rounds and the clock report read it scaled, so the final stage's
+       slack lines are optimistic at the slow corner.
+     - minor
+     - Read the final SPEF with ``read_corner_spefs``.
+     - The final stage's report against the sign-off run.
+     - open
+
+The following were found without fault. The five clones share the gate's
+enable, and the three correlator clones take the test enable one buffer
+earlier on the same scan-enable tree. No crossing entry names a clock gate,
+so no clone is missed, and the crossings and structure checks passed on the
+trial database, as did the scan shift simulation (8 chains, 9,500 flops).
+No clock net has more than 8 loads. The per-register port cells in the
+trial (0.321 ns ahead of ``u_host_out_data_gate``, 0.108 ns ahead of
+``host_in_word_valid``) lie on host_clk paths only, with 2.92 ns or more of
+slow setup slack, and no macro pin or synchronizer stage got one. The
+scaled SPEF changes only the capacitance unit, and a file without a 1 PF
+unit stops the stage.
+
+The following were not examined: the ``equiv``, ``rtl`` and gate-level
+simulation checks on a database with clones, the four-state simulation,
+and every figure after routing.

@@ -1035,10 +1035,12 @@ clocked early by a scheduled offset (section 10.3). ``host_clk`` has a
 trunk to the north-east corner and ``fe_clk`` a small tree in the
 south-west.
 
-The trunk buffers stand at most an eighth of the strip apart, about 466 um,
-because a 930 um segment on Metal4 and Metal5 took 0.36 to 0.45 ns at the
-slow corner after routing. The split buffers therefore stand halfway between
-the middle of the strip and the two hubs, and each hub feeds two taps. The
+The trunk from the pin to the middle has three buffers about 930 um apart.
+In R12 each of these segments took 0.23 to 0.25 ns at the slow corner after
+routing. The 0.36 to 0.45 ns seen in R08 on segments of that length came
+from hub nets that also carried far loads. The split buffers stand halfway
+between the middle of the strip and the two hubs, and each hub feeds two
+taps, so no segment beyond the middle is longer than about 470 um. The
 trunk, split, hub and tap nets carry no other load from afar: each SRAM
 branch is fed from one of four feed buffers beside the splits, and clock
 gates reach these levels only through gate feeds beside the taps or from
@@ -1061,8 +1063,7 @@ once the tree is built. On R11's routed tree that estimate was within
 average, 0.09 ns early of sign-off's slow extraction; the Metal5 estimate
 used before was 0.50 ns early. The functional ECO rounds change no clock
 cell. The first one routes the trunk nets again with the default rule,
-because the incremental router left wide-rule nets open (R07, R09), and
-with segments of at most 466 um the rule is not needed for delay. Every
+because the incremental router left wide-rule nets open (R07, R09). Every
 repair after routing reads the extracted parasitics with the capacitance
 scaled as sign-off scales it, by 1.12 at the slow corner and 0.88 at the
 fast corner.
