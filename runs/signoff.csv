@@ -1,15 +1,15 @@
 name,figure,value
 sqm,bench_hop_cycles,2048
-sqm,cell_area_um2,1.30736e+06
+sqm,cell_area_um2,1.32028e+06
 sqm,core_area_um2,3.48083e+06
 sqm,die_area_um2,3.58742e+06
 sqm,excepted_endpoints,706
 sqm,exceptions,16
-sqm,hold_slack_ns,0.003922
+sqm,hold_slack_ns,0.013497
 sqm,max_delays_ns,47.142
 sqm,period_ns,7.142
-sqm,power_mw,93.9599
-sqm,setup_slack_ns,-0.280887
+sqm,power_mw,95.9313
+sqm,setup_slack_ns,0.219837
 sqm,synth_cells,66762
-sqm,timed_endpoints,43923
-sqm,wire_length_um,4.47971e+06
+sqm,timed_endpoints,43935
+sqm,wire_length_um,4.47754e+06
