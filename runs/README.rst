@@ -25,3 +25,4 @@ placed database. A dash means the stage was not reached.
    "R09", "d2a22da, ECO 5ec55d9", "ECO, GDS, full sign-off run", "-0.164 (sign-off)", "-", "-0.017 (func, fast), -0.309 (shift, slow)", "0", "0", "66,770 synthesized", "-", "r09_closure_integration.rst"
    "R10", "d72484f, ECO 8b8ab18", "make signoff from an empty build, full sign-off run", "-0.157 (sign-off)", "-0.325", "met (func), -0.233 (shift, slow)", "0", "0", "85,885 placed", "1,305,444", "r10_r11_closure.rst"
    "R11", "c3cd813 (shift ECO on R10)", "shift ECO, GDS, views, full sign-off run", "-0.281 (sign-off)", "-0.606", "met (func and shift)", "0", "0", "86,060 placed", "1,306,056", "r10_r11_closure.rst"
+   "R12", "c81d3ef (views and record at bcd6b58)", "make signoff from an empty build, full sign-off runs", "+0.220 (sign-off)", "0", "+0.013 (all modes and corners)", "0", "0", "85,367 placed", "1,320,279", "r12_tree_trials.rst"

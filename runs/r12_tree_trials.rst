@@ -93,3 +93,59 @@ left to the shift ECO round on the extracted wiring.
   middle of the strip would cut it; neither was tried (the pins are fixed
   by the floorplan, and TopMetal1 carries the supply grid).
 - Gates were not cloned by count, only by quarter.
+
+4. R12: the build and its sign-off
+==================================
+
+R12 is ``make signoff`` in a clean clone from an empty build at commit
+c81d3ef (the trial T12 tree plus the shift port cells ahead of the
+registers and the scaled parasitics in every repair after routing). Its
+placement equals R11's (same DEF checksum), so its tree stage repeated T12.
+The stages reported::
+
+    register arrival (slow): min 2.208, mean 2.437, max 2.631 ns over 8371 registers   (tree stage)
+    global route overflow: 0, router violations: 0
+    eco cells: 80 new or resized, 189 nets rerouted     (first ECO round)
+    eco cells: 4 new or resized, 13 nets rerouted       (second ECO round)
+    shift clock delay cells: 1, eco delay cells: 5      (shift ECO round)
+
+The register arrivals on sign-off's slow extraction were 1.987 to 2.533 ns
+after routing and 2.027 to 2.536 ns after the first ECO round, which
+routed the trunk again on the default rule. The routed trunk was faster
+than the tree stage's Metal3 estimate (mean 2.291 against 2.437 ns), since
+the estimate uses Metal3 also for the trunk on Metal4 and Metal5.
+
+The sign-off step of the make run gave::
+
+    SIGNOFF FAIL sqm (not signed off): 30 passed; failed: rebuilt, record
+
+``rebuilt`` failed because views/ still held R11's views, and ``record``
+because runs/signoff.csv held R11's setup slack (-0.281 against +0.220 ns).
+The make run was then stopped before its own-check step. The views were
+taken from R12 (commit bcd6b58), and ``signoff run signoff/sqm.toml -D
+build=<R12 build> --out <own folder> -j 8 --record`` at bcd6b58 gave::
+
+    SIGNOFF PASS sqm: 31 passed; not applicable: frozen, levels, record
+    figures: setup_slack_ns=0.21984 hold_slack_ns=0.013497 power_mw=95.931 cell_area_um2=1.3203e+06
+
+The own checks ran from the clone's scripts on R12's database: clock
+report (insertion 2.536 ns, skew 0.509 ns slow and 0.244 ns fast, offset
+rule missed at u_metric_store with 22 hold cells), hold share 0.57%,
+Liberty check 3.6 ps at worst, floorplan check, scan shift, four-state and
+reset runs, all passing but the offset rule.
+
+Before and after, at the slow corner with sign-off's extraction:
+
+==============================  ==============  ==============
+Figure                          R11             R12
+==============================  ==============  ==============
+Setup slack                     -0.281 ns       +0.220 ns
+host_clk port skew              0.733 ns        0.392 ns
+core_clk insertion delay        3.129 ns        2.536 ns
+Unscheduled skew, slow / fast   0.951 / 0.540   0.509 / 0.244
+Hold cells on macro inputs      1 (u_output)    22 (u_metric_store)
+==============================  ==============  ==============
+
+Not done: a second clean ``make signoff`` at bcd6b58 or later (one was
+started and stopped once it was clear that its record check would compare
+with R11's figures), and the ``--release`` run.

@@ -8,56 +8,61 @@ five code offsets, and sends 1 ms dumps and one quality flag per satellite to
 the host processor. It is one flat block, `sqm`, in IHP SG13G2 at a 140 MHz
 core clock, with eight kit SRAMs.
 
-![Final layout](runs/r11_final.png)
+![Final layout](runs/r12_final.png)
 
-The picture shows the final layout of run R11: the north macro row
+The picture shows the final layout of run R12: the north macro row
 (u_fill, u_work0, u_bin_power, u_context), the south row (u_work1,
 u_output, u_threshold, u_metric_store) and the standard-cell rows between
-them. runs/r11_density.png and runs/r11_clock.png show the cell density and
+them. runs/r12_density.png and runs/r12_clock.png show the cell density and
 the clock network of the same database.
 
 ## Targets and results
 
-The design is **not signed off**. The closure build R10 was started as
-`make signoff` from an empty build at commit d72484f in a clean clone; its
-ECO stage stopped on the tool twice, the clone was moved forward to 8b8ab18
-(changes in the ECO stage only) and make went on from the ECO. R11 is a
-shift-mode ECO round on R10's routed database (commit c3cd813), and the
-release views are R11's. Neither is a single `make signoff` at one commit.
-The table gives each target with R11's figure, from `signoff run
-signoff/sqm.toml -D build=build/runB3 --record` at commit ada8419 and the
-project's own checks on the same database: `SIGNOFF FAIL`, 29 checks
-passed, slack and clocks failed. Every miss is listed in signoff/pending
-with its figure and cause.
+R12 is `make signoff` in a clean clone from an empty build at commit
+c81d3ef. Its own sign-off step ended `SIGNOFF FAIL` with 30 checks passed
+and two failed, both on committed reference files that a run can only
+bring forward: `rebuilt` (the released views were still R11's) and
+`record` (runs/signoff.csv held R11's figures). The views were then taken
+from R12 (commit bcd6b58) and `signoff run signoff/sqm.toml -D
+build=<R12 build> --record` on the same database at bcd6b58 gave
+**`SIGNOFF PASS`, 31 checks passed** (frozen and levels not applicable,
+record written). The block is signed off on R12's database at bcd6b58.
+Not yet made: a second clean `make signoff` at bcd6b58 or later, which
+would show the same result from one command, and the `--release` run; a
+rebuild at this commit is expected to equal R12, because every flow input
+is unchanged since c81d3ef, but that rebuild was not run. One own check
+misses (the SRAM offset rule at u_metric_store) and is listed in
+signoff/pending.
 
-| Target | Limit | Measured (R11) |
+| Target | Limit | Measured (R12) |
 |---|---|---|
-| core_clk setup, slow corner, 5% OCV, sign-off extraction | slack >= 0 | -0.281 ns (4 endpoints, host_out_ready to host_out_fifo_empty) |
-| Hold, func mode, every corner | slack >= 0 | met |
-| Hold, shift mode, every corner | slack >= 0 | met |
-| Port skew, func mode, host_clk, slow corner | <= 0.5 ns | 0.733 ns |
-| Port skew, shift mode | <= 1.2 ns | met |
+| Setup, every mode, slow corner, 5% OCV, sign-off extraction | slack >= 0 | +0.220 ns |
+| Hold, func and shift mode, every corner | slack >= 0 | +0.013 ns |
+| Port skew, func mode, slow corner | core 0.5, host 0.5, fe 1.83 ns | 0.105, 0.392, 0.264 ns |
+| Clock pin slew, typical corner | <= 150 ps | 118 ps |
 | Slew, capacitance, fanout | Liberty and SDC limits | met |
-| Static IR drop per rail | <= 3% | 0.122% (1.46 mV), 94.0 mW on the workload |
+| Static IR drop per rail | <= 3% | 0.101% (1.22 mV), 95.9 mW on the workload |
 | Throughput, cycles per hop (bench_hop_cycles) | <= 2,048 | 2,048 |
-| Testbench runs on RTL and both netlists | all pass | 12 of 12 RTL runs, gatesim 24 of 24 (R10) |
+| Testbench runs on RTL and both netlists | all pass | 18 of 18, gatesim 24 of 24 |
 | Coverage of lines, branches | 90%, 90% | 99.3%, 99.1% |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 |
-| Crossings, structure, equivalence, `rtl` check, parasitics, antennas | pass | pass (R10) |
+| Mutants caught | 85%, control 70% | 93.3% (28 of 30), 100% (20 of 20) |
+| Crossings, structure, equivalence, `rtl` check, parasitics, antennas, faults | pass | pass |
 | Routing, LVS, DRC (main rules) | clean | clean |
 | Released LEF and Liberty against the rebuilt views | equal | equal |
-| core_clk insertion delay, offsets included (own script) | <= 2.7 ns | 3.129 ns |
-| Unscheduled skew, slow / fast (own script) | <= 0.6 ns | 0.951 / 0.540 ns |
-| SRAM clock offset rule, slow and fast (own script) | hold, setup and read path met, no hold cell on SRAM inputs | met at 7 macros; u_output has one hold cell on one input |
-| Hold buffers (own script) | <= 8% of cell area | 0.96% |
-| Liberty models against the flat timing, slow and fast (own script) | within 20 ps | 3.7 ps at worst |
-| Utilization and floorplan targets (own script, R10 global placement) | 52% -2/+5 points, keep-outs, pins, chains | pass, 52.3% |
+| core_clk insertion delay, offsets included (own script, sign-off's slow extraction) | <= 2.7 ns | 2.536 ns |
+| Unscheduled skew, slow / fast (own script) | <= 0.6 ns | 0.509 / 0.244 ns |
+| SRAM clock offset rule, slow and fast (own script) | hold, setup and read met, no hold cell on SRAM inputs | met at 7 macros; u_metric_store has 22 hold cells on its write-data inputs |
+| Hold buffers (own script) | <= 8% of cell area | 0.57% |
+| Liberty models against the flat timing, slow and fast (own script) | within 20 ps | 3.6 ps at worst |
+| Utilization and floorplan targets (own script, R12 global placement) | 52% -2/+5 points, keep-outs, pins, chains | pass, 52.3% |
 | Scan shift through 8 chains, 9,500 flops (own script) | every chain | pass, 1,460 scan_clk cycles |
 | Control outputs known after reset, four-state (own script) | none unknown | pass |
 | Reset runs with assertions enabled (own script) | no clear between core_clk edges | pass |
 
-The figures rest on the kit's SRAM Liberty views, which give slow, typical
-and fast corners. runs/signoff.csv holds R11's recorded figures.
+The own-script figures are from R12's final database (build of c81d3ef,
+scripts unchanged since). runs/signoff.csv holds R12's recorded figures.
+What changed from R11 to R12 and the tree-stage trials behind it are in
+runs/r12_tree_trials.rst.
 
 ## RTL freeze
 
@@ -73,51 +78,47 @@ cells (R10).
 
 ## What is closed and what is open
 
-Closed: the specification, interface, design-review (three reviews) and
+Closed: the specification, interface, design-review (four reviews) and
 integration documents; the bit-exact reference model and its test cases;
-the RTL; the 12-run self-checking testbench with coverage and mutants above
-their bars, in CI; the four-state reset simulation and the reset runs with
+the RTL; the self-checking testbench with coverage and mutants above their
+bars, in CI; the four-state reset simulation and the reset runs with
 assertions; the constraints for `func` and `shift`; the flow from synthesis
 through two functional ECO rounds and a shift-mode ECO round to GDS, SPEF,
-netlist, LEF and Liberty at three corners; the released LEF and Liberty
-views, held to each rebuild by sign-off; scan with 8 chains and the shift
-simulation; DRC, LVS, routing, antennas, parasitics, the `rtl` check,
-equivalence, the electrical limits, functional hold, static IR drop and
-power; the SRAM clock offset rule at both corners.
+netlist, LEF and Liberty at three corners; every sign-off check on R12
+(`SIGNOFF PASS`); the core_clk insertion delay and skew; the released LEF
+and Liberty views (R12).
 
-Open, each in signoff/pending: setup at the slow corner on four endpoints
-from host_out_ready, after the shift-mode port delay cells; the func-mode
-port skew of the host registers; the core_clk insertion delay and the
-slow-corner skew; one hold cell in front of a u_output input. Each has
-had at least two different attempts (R08 to R11) and its cause is given
-in signoff/pending and runs/r10_r11_closure.rst.
+Open: the SRAM offset rule at u_metric_store (signoff/pending, with its
+cause: the branch came out 0.92 ns early at the tree stage, under its band,
+and the tree stage's hold repair put 22 cells on its write-data inputs);
+the review findings R20 and R22 (doc/design_review.rst: a small group of a
+cloned gate merged into a far quarter, which let the tree builder clone the
+gate and move tap 0; the final stage's report on unscaled parasitics),
+both left as they are so that the flow stays the one that R12 ran; a
+second clean `make signoff` at one commit with the committed views and
+record, which was not run for lack of time; the `--release` run and the
+v1.0 tag.
 
-Known weaknesses: R10 and R11 are not one `make signoff` at one commit,
-and `signoff run --release` was not run. The gate balance of the tree
-stage measures every clock gate against the core_clk registers, which
-spreads the host tree. The tree stage's placement estimate of the clock
-arrival is about 0.4 ns early against the routed tree. The ECO routes the
-trunk nets on the default rule, because the incremental router left
-wide-rule nets open. Two mutants survive, and no test written from the
-interface can catch either. One starts the correlator a cycle early; it
-changes no word, packet order or counter at the ports, only the time of
-some packets, which the interface leaves free. The other removes the reset
-of the `u_fe_open_sync` output, whose first stage is cleared by the same
-core reset before any sample can be written. The RTL's reset-phase
-assertion is active only under Verilator's `--assert`, which
-scripts/reset_assert.sh runs. The kit's extra DRC rules are left out of the
-full run, as at a release of over 10,000 cells. The IR feed points assume
-chip TopMetal2 straps every 180 um per net (scripts/power_sources.py).
+Known weaknesses: the integration notes (doc/integration.rst) still give
+R08's figures. Two mutants survive, and no test written from the interface
+can catch either. One starts the correlator a cycle early; it changes no
+word, packet order or counter at the ports, only the time of some packets,
+which the interface leaves free. The other removes the reset of the
+`u_fe_open_sync` output, whose first stage is cleared by the same core
+reset before any sample can be written. The RTL's reset-phase assertion is
+active only under Verilator's `--assert`, which scripts/reset_assert.sh
+runs. The kit's extra DRC rules are left out of the full run, as at a
+release of over 10,000 cells. The IR feed points assume chip TopMetal2
+straps every 180 um per net (scripts/power_sources.py).
 
 ## Release 1.0
 
-Release 1.0 is not tagged yet, because its release run (`make signoff`
-from a clean checkout at one commit, then `signoff run --release` on the
-same build) has not been made. Its parts are in place: the views under
-views/ (LEF, and Liberty at the slow, typical and fast corners, from R11,
-equal to the rebuilt ones), the offset report constraints/sqm_offsets.sdc
-(R11) and the integration notes doc/integration.rst, whose figures are
-still R08's. GDS, SPEF and netlists are rebuilt with `make views`.
+Release 1.0 is not tagged yet. Its release run (`make signoff` from a clean
+checkout at one commit, then `signoff run --release` on the same build) has
+not been made, and the offset rule above is open. The views under views/
+(LEF, and Liberty at the slow, typical and fast corners) and the offset
+report constraints/sqm_offsets.sdc are R12's. GDS, SPEF and netlists are
+rebuilt with `make views`.
 
 ## Tools
 
@@ -145,7 +146,7 @@ clone at commit 61e10e4.
 
 `make signoff` empties build/sqm, rebuilds from synthesis to GDS and the
 hand-off views, runs `signoff run signoff/sqm.toml` and then the project's
-own checks. It takes about 2 hours on 4 threads for the flow and 8 cores
+own checks. It takes about 1.5 hours on 4 threads for the flow (R12) and 8 cores
 for sign-off. Other targets:
 
 | Command | Result |
@@ -180,5 +181,5 @@ rebuild from the stage that reads it.
 | tests/faults/ | Deliberate faults that the sign-off configuration plants |
 | signoff/ | Sign-off configuration and the specification's limits |
 | doc/ | Specification, interface, design review, integration notes |
-| views/ | Released LEF and Liberty views (R11) |
+| views/ | Released LEF and Liberty views (R12) |
 | runs/ | Runs table and run records |
