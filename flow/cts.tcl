@@ -253,16 +253,32 @@ foreach net [lrange $gated_nets 0 end] {
     set k [expr {min($tap_count - 1, max(0, int(([iterm_x $iterm] - $core_x0) / $quarter)))}]
     dict lappend groups $k $iterm
   }
-  # Small groups stay with the largest one
+  # The largest group and every group of gate_clone_min or more registers
+  # are kept; a smaller group joins the nearest kept quarter. Merged into
+  # the largest group wherever it lay, seven registers of the blanker's
+  # update gate in quarter 2 stayed with its quarter-0 group, and the tree
+  # builder cloned the gate itself and moved tap 0 by 490 um (R12).
   set largest ""
   dict for {k members} $groups {
     if {$largest eq "" || [llength $members] > [llength [dict get $groups $largest]]} {
       set largest $k
     }
   }
+  set kept {}
   dict for {k members} $groups {
-    if {$k eq $largest || [llength $members] >= $gate_clone_min} continue
-    dict set groups $largest [concat [dict get $groups $largest] $members]
+    if {$k eq $largest || [llength $members] >= $gate_clone_min} {
+      lappend kept $k
+    }
+  }
+  dict for {k members} $groups {
+    if {$k in $kept} continue
+    set nearest $largest
+    foreach q $kept {
+      if {abs($q - $k) < abs($nearest - $k)} {
+        set nearest $q
+      }
+    }
+    dict set groups $nearest [concat [dict get $groups $nearest] $members]
     dict unset groups $k
   }
   if {[dict size $groups] < 2} continue
@@ -450,6 +466,24 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   -sink_clustering_max_diameter $leaf_diameter \
   -distance_between_buffers $buffer_distance \
   -apply_ndr none
+
+# The builder clones a gate whose registers lie far apart, outside the gate
+# balance below, and moves its tap towards the clone (R12): no such clone may
+# stand. (It also clones the host tap buffer, to drive the clock gates apart
+# from the registers; a buffer clone is part of its tree and stays.)
+set builder_clones {}
+foreach inst [$block getInsts] {
+  if {[string match clone_* [$inst getName]] && [string match *lgcp* [[$inst getMaster] getName]]} {
+    lappend builder_clones [$inst getName]
+  }
+}
+if {[llength $builder_clones]} {
+  fail "the tree builder cloned clock gates: [join $builder_clones {, }]"
+}
+foreach tap $taps {
+  lassign [$tap getLocation] x y
+  puts [format "%s after the builder at x %7.1f um" [$tap getName] [um $x]]
+}
 
 # The builder can leave an upper level of a gated tree with 16 loads, so
 # any clock net over the kit's fanout limit is split into groups by position.
@@ -708,16 +742,45 @@ puts "clock buffers left without a load removed: $idle"
 # SRAM branches
 # ============================================================================
 
-# Each macro gets its own buffer beside its clock pins, driven from a feed
-# buffer that stands beside the split of its side and shares the split's
-# input, so that it is clocked well ahead of the leaf levels. Each side has
-# two feeds, one for its two macros nearest the split and one for the two
-# farthest. The branches hung on the split nets in R11 and loaded them with
-# up to 1.3 mm of wire each, which delayed every register behind them.
+# Each macro gets its own buffer beside its clock pins, so that the macro
+# sees a sharp clock edge: the macros' hold time grows with the slope of
+# the clock at their pins (at the fast corner from 0.34 ns at 4 ps to
+# 0.64 ns at 380 ps), and a trial that drove the pins from the feeds put
+# hold cells on 18 inputs of u_fill. Each branch buffer is driven from a
+# feed buffer beside the split of its side, one feed for the side's two
+# macros nearest the split and one for the two farthest. The branches hung
+# on the split nets in R11 and loaded them with up to 1.3 mm of wire each,
+# which delayed every register behind them.
+#
+# The feeds hang on an SRAM trunk buffer of their own, which stands beside
+# the last trunk buffer but one and shares its input, so the macros skip a
+# trunk stage. In R12 the feeds shared the input of the splits: the
+# branches came 0.88 to 1.09 ns ahead of the registers on the tree stage's
+# estimate, below the band, u_metric_store took 22 hold cells on its inputs
+# in this stage, and the four feed inputs on the last trunk net put every
+# register about 0.05 ns later.
 foreach iterm $sram_pins {
   dict lappend macro_pins [[$iterm getInst] getName] $iterm
 }
-set trunk_end [output_net [lindex $core_trunk end]]
+if {[llength $core_trunk] < 2} {
+  fail "the core_clk trunk has [llength $core_trunk] buffer: the SRAM trunk needs two or more"
+}
+set sram_tap [lindex $core_trunk end-1]
+lassign [$sram_tap getLocation] sram_tap_x sram_tap_y
+set sram_trunk [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] core_clk_sram_trunk]
+$sram_trunk setSourceType NETLIST
+[input_iterm $sram_trunk] connect [[input_iterm $sram_tap] getNet]
+set trunk_end [odb::dbNet_create $block core_clk_sram_trunk_net]
+$trunk_end setSigType CLOCK
+foreach iterm [$sram_trunk getITerms] {
+  if {[$iterm isOutputSignal]} {
+    $iterm connect $trunk_end
+  }
+}
+$sram_trunk setLocation $sram_tap_x [expr {$sram_tap_y - round(10.0 * $dbu)}]
+$sram_trunk setPlacementStatus PLACED
+set ::parasitics_stale 1
+assign_ndr -ndr $trunk_ndr -net [$trunk_end getName]
 foreach side {west east} {
   set side_macros($side) {}
 }
@@ -836,7 +899,31 @@ if {[llength $chain_cells]} {
   repair_timing -setup -setup_margin $setup_margin -skip_buffering -max_utilization $repair_max_util
 }
 
+# The macros' data inputs are left out of this hold repair and left to the
+# repair after routing, which reads the extracted wiring. On this stage's
+# estimate every clock wire has Metal3 resistance, also the SRAM trunk and
+# the long branch nets on Metal4 and Metal5, and the macros read late
+# against their registers: in R12 u_metric_store took 22 hold cells here,
+# 0.92 ns ahead of the registers on the estimate and 1.00 ns after routing.
+# A macro input needs no hold cell (the offset rule of the specification's
+# clocking section); a miss after routing is repaired and then shows in the
+# clock report.
+set macro_inputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![string match *CLK [[$iterm getMTerm] getName]]} {
+      lappend macro_inputs [get_pins [pin_name $iterm]]
+    }
+  }
+}
+if {![llength $macro_inputs]} {
+  fail "no macro data input found"
+}
+puts "macro data inputs left to the repair after routing: [llength $macro_inputs]"
+set_false_path -hold -to $macro_inputs
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_util
+unset_path_exceptions -hold -to $macro_inputs
 
 detailed_placement
 optimize_mirroring

@@ -69,5 +69,8 @@ close $output
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build_dir/views/sqm.spef
-read_spef $build_dir/views/sqm.spef
+# Each corner reads the extraction scaled as sign-off scales it, as the ECO
+# rounds and the clock report do; the scaled copies stay out of views/.
+file copy -force $build_dir/views/sqm.spef $build_dir/final.spef
+read_corner_spefs $build_dir/final.spef
 report_stage 9_final
