@@ -135,7 +135,27 @@ puts "clock nets kept: [llength $clock_nets]"
 estimate_parasitics -placement
 read_corner_spefs $build_dir/$eco_input.spef
 repair_design_free_scan
-repair_timing -setup -setup_margin $setup_margin_eco -max_utilization $repair_max_util
+# The resizer builds a buffer tree from a net's global route, and stops with
+# RSZ-0074 where the stored route reaches only some of the pins. In R13's
+# second round that was net10375 (fanout10384, unchanged since routing,
+# route to 1 of 4 pins). Such a net is kept out of the repair, which then
+# runs again; the nets are named in the log and freed afterwards.
+set partial_route_nets {}
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {repair_timing -setup -setup_margin $setup_margin_eco -max_utilization $repair_max_util} message]
+  set repair_log [utl::teeStringEnd]
+  if {!$failed} break
+  if {![regexp {RSZ-0074\] [^\n]* net '([^']+)'} $repair_log -> net_name] || $attempt > 5} {
+    fail "setup repair: $message"
+  }
+  puts "setup repair: net $net_name has a global route to only part of its pins (RSZ-0074), kept out and repair run again"
+  set_dont_touch [get_nets $net_name]
+  lappend partial_route_nets $net_name
+}
+foreach net_name $partial_route_nets {
+  unset_dont_touch [get_nets $net_name]
+}
 
 # Hold repair stops with RSZ-3009 on an input whose only load is a kept
 # port delay cell, so those cells are free while it runs. It only adds
