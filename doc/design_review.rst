@@ -404,7 +404,11 @@ table.
        reader's trial up to the tree builder, no builder clone appeared and
        tap 0 stayed at x 483 um.
      - The clone count and the tap positions in the clock-tree log.
-     - open: R12 was built before the fix
+       In R13 the tree stage passed its check for builder clones of clock
+       gates (the builder still clones the host tap buffer, to drive the
+       host clock gates apart from its registers, which the check allows)
+       and tap 0 stood at x 483.3 um after the builder.
+     - fixed (flow/cts.tcl, R13)
    * - R21
      - The trunk repositioning spreads three trunk buffers over two gaps of
        931 um, while this specification gave at most 466 um between trunk
@@ -425,7 +429,7 @@ table.
      - minor
      - Read the final SPEF with ``read_corner_spefs``.
      - The final stage's report against the sign-off run.
-     - open
+     - fixed (flow/final.tcl, R13)
 
 The following were found without fault. The five clones share the gate's
 enable, and the three correlator clones take the test enable one buffer

@@ -135,27 +135,43 @@ puts "clock nets kept: [llength $clock_nets]"
 estimate_parasitics -placement
 read_corner_spefs $build_dir/$eco_input.spef
 repair_design_free_scan
-# The resizer builds a buffer tree from a net's global route, and stops with
-# RSZ-0074 where the stored route reaches only some of the pins. In R13's
-# second round that was net10375 (fanout10384, unchanged since routing,
-# route to 1 of 4 pins). Such a net is kept out of the repair, which then
-# runs again; the nets are named in the log and freed afterwards.
+# The resizer builds a buffer tree from a net's stored global route, and
+# stops with RSZ-0074 where that route reaches only some of the pins. In
+# R13's second round that was net10375 (fanout10384, unchanged since
+# routing: route to 1 of 4 pins), and keeping the net out with
+# set_dont_touch did not stop the tree build. Such a net loses its wire and
+# is routed again globally (the incremental session is closed and opened
+# again), then the repair runs again; it is routed in detail with the other
+# changed nets. The nets are named in the log.
+proc reroute_net {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set iterm [lindex [$net getITerms] end]
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $kept
+}
 set partial_route_nets {}
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {repair_timing -setup -setup_margin $setup_margin_eco -max_utilization $repair_max_util} message]
   set repair_log [utl::teeStringEnd]
   if {!$failed} break
-  if {![regexp {RSZ-0074\] [^\n]* net '([^']+)'} $repair_log -> net_name] || $attempt > 5} {
+  if {![regexp {RSZ-0074\] [^\n]* net '([^']+)'} $repair_log -> net_name] || $attempt > 5
+      || $net_name in $partial_route_nets} {
     fail "setup repair: $message"
   }
-  puts "setup repair: net $net_name has a global route to only part of its pins (RSZ-0074), kept out and repair run again"
-  set_dont_touch [get_nets $net_name]
+  puts "setup repair: net $net_name has a global route to only part of its pins (RSZ-0074), routed again and repair run again"
+  reroute_net [$block findNet $net_name]
   lappend partial_route_nets $net_name
+  global_route -end_incremental
+  global_route -start_incremental
 }
-foreach net_name $partial_route_nets {
-  unset_dont_touch [get_nets $net_name]
-}
+puts "nets routed again for the setup repair: [llength $partial_route_nets]"
 
 # Hold repair stops with RSZ-3009 on an input whose only load is a kept
 # port delay cell, so those cells are free while it runs. It only adds
