@@ -1044,13 +1044,22 @@ taps, so no segment beyond the middle is longer than about 470 um. The
 trunk, split, hub and tap nets carry no other load from afar: each SRAM
 branch is fed from one of four feed buffers beside the splits, and clock
 gates reach these levels only through gate feeds beside the taps or from
-within 200 um of the driver. In R11 gates, delay buffers and SRAM branches
+within 200 um of the driver. The four SRAM feeds hang on an SRAM trunk
+buffer of their own, which stands beside the last trunk buffer but one and
+shares its input, so the macros skip the last trunk stage and the last
+trunk net carries only the two splits. Each macro has its own branch buffer
+(sg13g2_buf_8) beside its clock pins, because the macros' hold time grows
+with the slope of the clock at their pins (at the fast corner from
+0.34 ns at a 4 ps slope to 0.64 ns at 380 ps): a trial that drove the pins
+straight from the feeds put hold cells on 18 inputs of ``u_fill``. In R11 gates, delay buffers and SRAM branches
 hung up to 1.3 mm of wire on the hub and split nets, which made the routed
 hub stage 0.16 ns slower for every register behind it.
 
 A clock gate whose registers lie in more than one quarter of the strip is
 cloned, one clone per quarter with at least 24 of its registers; each clone
-has the gate's clock, enable and test enable. Each gate stands in the middle
+has the gate's clock, enable and test enable. The registers of a smaller
+quarter go to the nearest quarter that keeps a clone (or the gate), and the
+tree stage fails if the tree builder clones a clock gate by itself. Each gate stands in the middle
 of its registers and starts on a leaf level of its tap tree. A gate whose
 registers arrive more than 0.06 ns after the mean register of its own
 clock moves one level up its tree, and one whose registers arrive more than
@@ -1194,8 +1203,17 @@ The offsets are taken by a separate branch from the root side, because a
 tap ahead of the leaf levels gives only about 0.55 ns, which leaves about
 -0.2 ns of hold. The branch of each macro is aimed at 1.10 to 1.30 ns at the
 slow corner on the tree stage's estimate; R11's routed offsets of 1.14 to
-1.26 ns left every macro input 0.15 ns or more of hold at the fast corner. A macro that misses the rule is mended in its branch and never
-by hold buffers on its inputs. Each offset is recorded in the SDC with its
+1.26 ns left every macro input 0.15 ns or more of hold at the fast corner.
+Delay cells ahead of a branch buffer trim an early branch into the band; a
+late branch is not moved. A macro that misses the rule is mended in its
+branch and never by hold buffers on its inputs. The tree stage's hold
+repair leaves the macros' data inputs to the repair after routing, because
+its estimate gives every clock wire Metal3 resistance, also the wide trunk
+wire to the feeds and the long branch nets, and so reads the branches late:
+in R12 ``u_metric_store`` took 22 hold cells in that stage at an offset of
+0.92 ns on the estimate, which came out at 1.00 ns after routing. A hold
+miss at a macro input after routing is repaired by the ECO rounds and then
+shows in the clock report as a miss of the rule. Each offset is recorded in the SDC with its
 reason, its worst paths into and out of the macro, and their slack at both
 corners.
 

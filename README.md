@@ -8,61 +8,67 @@ five code offsets, and sends 1 ms dumps and one quality flag per satellite to
 the host processor. It is one flat block, `sqm`, in IHP SG13G2 at a 140 MHz
 core clock, with eight kit SRAMs.
 
-![Final layout](runs/r12_final.png)
+![Final layout](runs/r13_final.png)
 
-The picture shows the final layout of run R12: the north macro row
+The picture shows the final layout of run R13: the north macro row
 (u_fill, u_work0, u_bin_power, u_context), the south row (u_work1,
 u_output, u_threshold, u_metric_store) and the standard-cell rows between
-them. runs/r12_density.png and runs/r12_clock.png show the cell density and
+them. runs/r13_density.png and runs/r13_clock.png show the cell density and
 the clock network of the same database.
 
 ## Targets and results
 
-R12 is `make signoff` in a clean clone from an empty build at commit
-c81d3ef. Its own sign-off step ended `SIGNOFF FAIL` with 30 checks passed
-and two failed, both on committed reference files that a run can only
-bring forward: `rebuilt` (the released views were still R11's) and
-`record` (runs/signoff.csv held R11's figures). The views were then taken
-from R12 (commit bcd6b58) and `signoff run signoff/sqm.toml -D
-build=<R12 build> --record` on the same database at bcd6b58 gave
-**`SIGNOFF PASS`, 31 checks passed** (frozen and levels not applicable,
-record written). The block is signed off on R12's database at bcd6b58.
-Not yet made: a second clean `make signoff` at bcd6b58 or later, which
-would show the same result from one command, and the `--release` run; a
-rebuild at this commit is expected to equal R12, because every flow input
-is unchanged since c81d3ef, but that rebuild was not run. One own check
-misses (the SRAM offset rule at u_metric_store) and is listed in
-signoff/pending.
+R13 is `make signoff` from an empty build in a clean clone at commit
+572549f (SRAM trunk buffer, macro inputs left to the hold repair after
+routing, review fixes R20 and R22). Its second ECO round stopped on a tool
+error (RSZ-0074, a stored global route that reaches only part of a net's
+pins); the ECO script was mended (commit 649627e) and the same clone,
+pulled to 649627e, went on with `make views` from the first ECO round on.
+`signoff run signoff/sqm.toml -D build=<R13 build> -j 8 --record` on that
+build at 649627e gave **`SIGNOFF FAIL`, 30 checks passed, failed only
+`rebuilt`**, because the committed Liberty views were still R12's (record
+written, not compared). The views, the offset report and the recorded
+figures of R13 are committed with this README. Every own check passed on
+R13's final database, the SRAM offset rule included, so signoff/pending is
+empty.
 
-| Target | Limit | Measured (R12) |
+The block is therefore not yet shown signed off by one command: a clean
+`make signoff` at the commit that holds R13's views and record is needed,
+and it is expected to give `SIGNOFF PASS` if it repeats R13 (placement
+and tree stage repeated exactly between R12, R13 and the trials, at 4
+threads). That run and the `--release` run had not been made when this
+README was written.
+
+| Target | Limit | Measured (R13) |
 |---|---|---|
-| Setup, every mode, slow corner, 5% OCV, sign-off extraction | slack >= 0 | +0.220 ns |
-| Hold, func and shift mode, every corner | slack >= 0 | +0.013 ns |
-| Port skew, func mode, slow corner | core 0.5, host 0.5, fe 1.83 ns | 0.105, 0.392, 0.264 ns |
-| Clock pin slew, typical corner | <= 150 ps | 118 ps |
+| Setup, every mode, slow corner, 5% OCV, sign-off extraction | slack >= 0 | +0.043 ns |
+| Hold, func and shift mode, every corner | slack >= 0 | +0.062 ns |
+| Port skew, func mode, slow corner | core 0.5, host 0.5, fe 1.83 ns | 0.132, 0.392, 0.253 ns |
+| Port skew, shift mode, slow corner | 1.2 ns | 0.344 ns |
+| Clock pin slew, typical corner | <= 150 ps | 110 ps |
 | Slew, capacitance, fanout | Liberty and SDC limits | met |
-| Static IR drop per rail | <= 3% | 0.101% (1.22 mV), 95.9 mW on the workload |
+| Static IR drop per rail | <= 3% | 0.100% (1.20 mV), 95.9 mW on the workload |
 | Throughput, cycles per hop (bench_hop_cycles) | <= 2,048 | 2,048 |
 | Testbench runs on RTL and both netlists | all pass | 18 of 18, gatesim 24 of 24 |
 | Coverage of lines, branches | 90%, 90% | 99.3%, 99.1% |
-| Mutants caught | 85%, control 70% | 93.3% (28 of 30), 100% (20 of 20) |
+| Mutants caught | 85%, control 70% | 90.0% (27 of 30), 100% (20 of 20) |
 | Crossings, structure, equivalence, `rtl` check, parasitics, antennas, faults | pass | pass |
 | Routing, LVS, DRC (main rules) | clean | clean |
-| Released LEF and Liberty against the rebuilt views | equal | equal |
-| core_clk insertion delay, offsets included (own script, sign-off's slow extraction) | <= 2.7 ns | 2.536 ns |
-| Unscheduled skew, slow / fast (own script) | <= 0.6 ns | 0.509 / 0.244 ns |
-| SRAM clock offset rule, slow and fast (own script) | hold, setup and read met, no hold cell on SRAM inputs | met at 7 macros; u_metric_store has 22 hold cells on its write-data inputs |
-| Hold buffers (own script) | <= 8% of cell area | 0.57% |
-| Liberty models against the flat timing, slow and fast (own script) | within 20 ps | 3.6 ps at worst |
-| Utilization and floorplan targets (own script, R12 global placement) | 52% -2/+5 points, keep-outs, pins, chains | pass, 52.3% |
+| Released LEF and Liberty against the rebuilt views | equal | LEF equal; Liberty R12's at the time of the run (now R13's) |
+| core_clk insertion delay, offsets included (own script, sign-off's slow extraction) | <= 2.7 ns | 2.544 ns |
+| Unscheduled skew, slow / fast (own script) | <= 0.6 ns | 0.522 / 0.259 ns |
+| SRAM clock offset rule, slow and fast (own script) | hold, setup and read met, no hold cell on SRAM inputs | met at all 8 macros; offsets 1.08 to 1.21 ns slow, 0.44 to 0.54 ns fast; worst input hold +0.037 ns fast (u_metric_store) |
+| Hold buffers (own script) | <= 8% of cell area | 0.50% |
+| Liberty models against the flat timing, slow and fast (own script) | within 20 ps | 3.7 ps at worst |
+| Utilization and floorplan targets (own script, R13 global placement) | 52% -2/+5 points, keep-outs, pins, chains | pass, 52.3% |
 | Scan shift through 8 chains, 9,500 flops (own script) | every chain | pass, 1,460 scan_clk cycles |
 | Control outputs known after reset, four-state (own script) | none unknown | pass |
 | Reset runs with assertions enabled (own script) | no clear between core_clk edges | pass |
 
-The own-script figures are from R12's final database (build of c81d3ef,
-scripts unchanged since). runs/signoff.csv holds R12's recorded figures.
-What changed from R11 to R12 and the tree-stage trials behind it are in
-runs/r12_tree_trials.rst.
+The own-script figures are from R13's final database, run by `make
+own-checks` in the R13 clone at 649627e. runs/signoff.csv holds R13's
+recorded figures. What changed from R12 to R13, the tree-stage trials and
+the ECO mend are in runs/r13_sram_branches.rst.
 
 ## RTL freeze
 
@@ -84,41 +90,40 @@ the RTL; the self-checking testbench with coverage and mutants above their
 bars, in CI; the four-state reset simulation and the reset runs with
 assertions; the constraints for `func` and `shift`; the flow from synthesis
 through two functional ECO rounds and a shift-mode ECO round to GDS, SPEF,
-netlist, LEF and Liberty at three corners; every sign-off check on R12
-(`SIGNOFF PASS`); the core_clk insertion delay and skew; the released LEF
-and Liberty views (R12).
+netlist, LEF and Liberty at three corners; every sign-off check on R13 but
+`rebuilt`, which compared R12's committed views; the core_clk insertion
+delay and skew; the SRAM offset rule at all eight macros (R13); the review
+findings R20 and R22 (fixed in the flow, shown in R13's logs); the released
+LEF and Liberty views and the offset report (R13).
 
-Open: the SRAM offset rule at u_metric_store (signoff/pending, with its
-cause: the branch came out 0.92 ns early at the tree stage, under its band,
-and the tree stage's hold repair put 22 cells on its write-data inputs);
-the review findings R20 and R22 (doc/design_review.rst: a small group of a
-cloned gate merged into a far quarter, which let the tree builder clone the
-gate and move tap 0; the final stage's report on unscaled parasitics),
-both left as they are so that the flow stays the one that R12 ran; a
-second clean `make signoff` at one commit with the committed views and
-record, which was not run for lack of time; the `--release` run and the
-v1.0 tag.
+Open: one clean `make signoff` at the commit that holds R13's views and
+record, ending `SIGNOFF PASS` with every own check passing; the
+`--release` run and the v1.0 tag. signoff/pending has no rows.
 
-Known weaknesses: the integration notes (doc/integration.rst) still give
-R08's figures. Two mutants survive, and no test written from the interface
-can catch either. One starts the correlator a cycle early; it changes no
-word, packet order or counter at the ports, only the time of some packets,
-which the interface leaves free. The other removes the reset of the
-`u_fe_open_sync` output, whose first stage is cleared by the same core
-reset before any sample can be written. The RTL's reset-phase assertion is
-active only under Verilator's `--assert`, which scripts/reset_assert.sh
-runs. The kit's extra DRC rules are left out of the full run, as at a
-release of over 10,000 cells. The IR feed points assume chip TopMetal2
-straps every 180 um per net (scripts/power_sources.py).
+Known weaknesses: the setup slack at sign-off is +0.043 ns (R12: +0.220);
+the ECO rounds' own view of it was -0.084 ns on 2 endpoints after the
+second round, on long nets driven by single-size cells (sg13g2_a22oi_1,
+sg13g2_nand2_1). The ECO mend for RSZ-0074 removes the wire of each such
+net and routes it again globally; it was needed for two nets in R13.
+Three mutants survive in R13's draw (27 of 30 caught, above the 85% bar),
+and no better test has been written for them yet: one inverts a bit of the
+FFT sequencer's stage table in the logic of `hop_done`; one removes the
+reset of `host_in_word_valid` (new in this draw; R12's draw did not hold
+it); one removes the reset of the `u_fe_open_sync` output, whose first
+stage is cleared by the same core reset before any sample can be written.
+The RTL's reset-phase assertion is active only under Verilator's
+`--assert`, which scripts/reset_assert.sh runs. The kit's extra DRC rules
+are left out of the full run, as at a release of over 10,000 cells. The IR
+feed points assume chip TopMetal2 straps every 180 um per net
+(scripts/power_sources.py).
 
 ## Release 1.0
 
 Release 1.0 is not tagged yet. Its release run (`make signoff` from a clean
 checkout at one commit, then `signoff run --release` on the same build) has
-not been made, and the offset rule above is open. The views under views/
-(LEF, and Liberty at the slow, typical and fast corners) and the offset
-report constraints/sqm_offsets.sdc are R12's. GDS, SPEF and netlists are
-rebuilt with `make views`.
+not been made. The views under views/ (LEF, and Liberty at the slow,
+typical and fast corners) and the offset report constraints/sqm_offsets.sdc
+are R13's. GDS, SPEF and netlists are rebuilt with `make views`.
 
 ## Tools
 
@@ -147,7 +152,7 @@ clone at commit 61e10e4.
 `make signoff` empties build/sqm, rebuilds from synthesis to GDS and the
 hand-off views, runs `signoff run signoff/sqm.toml` and then the project's
 own checks. It takes about 1.5 hours on 4 threads for the flow (R12) and 8 cores
-for sign-off. Other targets:
+for sign-off, and the sign-off run about 15 minutes (R13). Other targets:
 
 | Command | Result |
 |---|---|
@@ -181,5 +186,5 @@ rebuild from the stage that reads it.
 | tests/faults/ | Deliberate faults that the sign-off configuration plants |
 | signoff/ | Sign-off configuration and the specification's limits |
 | doc/ | Specification, interface, design review, integration notes |
-| views/ | Released LEF and Liberty views (R12) |
+| views/ | Released LEF and Liberty views (R13) |
 | runs/ | Runs table and run records |
