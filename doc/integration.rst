@@ -5,7 +5,7 @@ Stitchwort-SQM integration notes
 .. sectnum::
    :suffix: .
 
-.. |run| replace:: R08
+.. |run| replace:: R13
 
 Stitchwort-SQM is a flat hard block of 3,751.2 x 956.34 um in IHP SG13G2. It
 contains eight SRAMs and about 66,000 cells, runs ``core_clk`` at 140 MHz,
@@ -16,9 +16,11 @@ at the ports is given in the Stitchwort-SQM interface, and the clock tree
 and timing budgets in the Stitchwort-SQM specification, sections 9.5 and
 10.
 
-Measured figures in this document are from run |run|, the last routed
-database, and are marked with it. The release run replaces them. The
-design is not signed off at |run| (section 8).
+Measured figures in this document are from run |run| (its build at
+commit 649627e, sign-off run and own checks), the last routed database,
+and are marked with it. The release run replaces them. At |run| every
+sign-off check passed but the comparison of the committed Liberty views,
+which were then the previous run's (section 8).
 
 
 Outline and pins
@@ -92,8 +94,8 @@ block's figures are given in the following table.
 ================================  ===================================
 Figure                            |run|
 ================================  ===================================
-Static drop, worst rail           1.05 mV (0.088%)
-Power on the workload, sign-off   91.6 mW
+Static drop, worst rail           1.20 mV (0.100%)
+Power on the workload, sign-off   95.9 mW
 ================================  ===================================
 
 
@@ -111,17 +113,18 @@ section 4.
 Clock         Period          Source                                Mean arrival, slow / typ /
                                                                     fast (|run|)
 ============  ==============  ====================================  =========================
-core_clk      7.142 ns        Chip clock pin                        2.500 / 1.631 / 1.129 ns
-host_clk      10.0 ns         Processor subsystem                   2.012 / 1.306 / 0.904 ns
-fe_clk        61.09 ns        Front end                             1.441 / 0.889 / 0.574 ns
-scan_clk      40.0 ns         Tester, shift mode only               2.863 / 1.825 / 1.237 ns
+core_clk      7.142 ns        Chip clock pin                        2.172 / 1.439 / 1.011 ns
+host_clk      10.0 ns         Processor subsystem                   1.904 / 1.266 / 0.894 ns
+fe_clk        61.09 ns        Front end                             1.329 / 0.832 / 0.541 ns
+scan_clk      40.0 ns         Tester, shift mode only               2.376 / 1.554 / 1.084 ns
 ============  ==============  ====================================  =========================
 
-In the project's clock report the ``core_clk`` tree spans 2.211 to 2.968 ns
-over its registers at the slow corner and 1.115 to 1.434 ns at the fast
+In the project's clock report the ``core_clk`` tree spans 2.022 to 2.544 ns
+over its registers at the slow corner and 0.940 to 1.199 ns at the fast
 corner (|run|). The SRAM clock pins
-are taken early by a scheduled offset of 1.06 to 1.17 ns at the slow corner
-and 0.50 to 0.60 ns at the fast corner (|run|). The offsets need nothing
+are taken early by a scheduled offset of 1.08 to 1.21 ns at the slow corner
+and 0.44 to 0.54 ns at the fast corner (|run|), with no hold cell on any
+macro input. The offsets need nothing
 from the chip. They are listed with their paths and slack in the SDC
 (``sqm_offsets.sdc``).
 
@@ -208,14 +211,15 @@ requires a core reset. The chains are given in the following table.
 =======  ==============  ================================  ====================
 Chain    Clock domain    Ports                             Length (|run|)
 =======  ==============  ================================  ====================
-0 to 5   core_clk        ``scan_in[5:0]``,                 1,377 to 1,378 flops
+0 to 5   core_clk        ``scan_in[5:0]``,                 1,395 to 1,396 flops
                          ``scan_out[5:0]``
 6        host_clk        ``scan_in[6]``, ``scan_out[6]``   650 flops
 7        fe_clk          ``scan_in[7]``, ``scan_out[7]``   479 flops
 =======  ==============  ================================  ====================
 
-A full load takes 1,378 ``scan_clk`` cycles, the length of the longest
-chain. The shift simulation of |run| passed through every chain.
+A full load takes 1,396 ``scan_clk`` cycles, the length of the longest
+chain. The shift simulation of |run| passed through every chain (1,460
+``scan_clk`` cycles with the flush pattern).
 
 
 Views
@@ -258,7 +262,7 @@ The views are rebuilt and released as follows.
 
 ``make check-liberty`` compares every fe, host and scan port of each model
 with the flat final database, within 20 ps. At |run| the largest difference
-was 1.3 ps.
+was 3.7 ps.
 
 
 Known limits
@@ -266,22 +270,19 @@ Known limits
 
 The limits of the block and its views at |run| are the following.
 
-- The design is not signed off. Setup misses by 0.679 ns at the slow corner
-  on 6 endpoints of the configuration read mux, hold in shift mode misses by
-  1.284 ns between the fe and host trees and the core tree, and the shift
-  mode port skew is 1.390 ns against 1.2 ns.
-- The ``core_clk`` insertion delay is 2.968 ns against 2.7 ns, and the
-  unscheduled skew 0.757 ns against 0.6 ns at the slow corner.
-- 193 pins miss their slew limit at the slow corner, and the output of
-  ``u_bin_power`` drives 81.4 fF against 64 fF.
-- Two NW.b1 DRC markers lie at the lower corners of ``u_context``.
+- At |run| the block passed every sign-off check but the comparison of
+  the committed Liberty views (which were the previous run's), with a
+  setup slack of +0.043 ns at the slow corner and a hold slack of
+  +0.062 ns. A clean rebuild at the commit that holds these views, and the
+  release run, are what sign it off.
 - The models hold the block's delays without its 5% derates, and a chip
   session derates only their delay arcs. Their setup and hold at the inputs
   are up to 0.32 ns optimistic at the slow corner and 0.14 ns at the fast
-  corner against the block's own timing, which the chip must add as input
-  margin.
+  corner against the block's own timing (R08; not measured again since),
+  which the chip must add as input margin.
 - A Liberty arc holds one delay, so each model gives the late
   clock-to-output for the early one too. Output hold at the chip is up to
-  0.11 ns optimistic at the slow corner and 0.06 ns at the fast corner.
+  0.11 ns optimistic at the slow corner and 0.06 ns at the fast corner
+  (R08; not measured again since).
 - The models cover functional mode only. Shift mode is timed on the flat
   netlist.

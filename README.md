@@ -111,7 +111,10 @@ FFT sequencer's stage table in the logic of `hop_done`; one removes the
 reset of `host_in_word_valid` (new in this draw; R12's draw did not hold
 it); one removes the reset of the `u_fe_open_sync` output, whose first
 stage is cleared by the same core reset before any sample can be written.
-The RTL's reset-phase assertion is active only under Verilator's
+The integration notes (doc/integration.rst) give R13's figures, but for
+the optimism of the Liberty models' input constraints and output hold
+against the block's own derated timing, which are R08's and were not
+measured again. The RTL's reset-phase assertion is active only under Verilator's
 `--assert`, which scripts/reset_assert.sh runs. The kit's extra DRC rules
 are left out of the full run, as at a release of over 10,000 cells. The IR
 feed points assume chip TopMetal2 straps every 180 um per net
