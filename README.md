@@ -109,7 +109,10 @@ Three mutants survive in R13's draw (27 of 30 caught, above the 85% bar),
 and no better test has been written for them yet: one inverts a bit of the
 FFT sequencer's stage table in the logic of `hop_done`; one removes the
 reset of `host_in_word_valid` (new in this draw; R12's draw did not hold
-it); one removes the reset of the `u_fe_open_sync` output, whose first
+it), which by reading the RTL cannot show at the ports: its only use is the
+host FIFO's write enable, gated by `host_open`, which the same host reset
+clears, and its next value is 0 while `host_in_accepting` is held in
+reset; one removes the reset of the `u_fe_open_sync` output, whose first
 stage is cleared by the same core reset before any sample can be written.
 The integration notes (doc/integration.rst) give R13's figures, but for
 the optimism of the Liberty models' input constraints and output hold
