@@ -5,7 +5,7 @@ Stitchwort-SQM integration notes
 .. sectnum::
    :suffix: .
 
-.. |run| replace:: R13
+.. |run| replace:: R14
 
 Stitchwort-SQM is a flat hard block of 3,751.2 x 956.34 um in IHP SG13G2. It
 contains eight SRAMs and about 66,000 cells, runs ``core_clk`` at 140 MHz,
@@ -16,11 +16,11 @@ at the ports is given in the Stitchwort-SQM interface, and the clock tree
 and timing budgets in the Stitchwort-SQM specification, sections 9.5 and
 10.
 
-Measured figures in this document are from run |run| (its build at
-commit 649627e, sign-off run and own checks), the last routed database,
-and are marked with it. The release run replaces them. At |run| every
-sign-off check passed but the comparison of the committed Liberty views,
-which were then the previous run's (section 8).
+Measured figures in this document are from run |run|, the release run
+(``make signoff`` from an empty build at commit 37db54c, with its sign-off
+run and own checks), and are marked with it. |run| ended with
+``SIGNOFF PASS`` and every own check passing. Its figures are the same as
+those of the previous run, R13, whose views it rebuilt unchanged.
 
 
 Outline and pins
@@ -270,11 +270,9 @@ Known limits
 
 The limits of the block and its views at |run| are the following.
 
-- At |run| the block passed every sign-off check but the comparison of
-  the committed Liberty views (which were the previous run's), with a
-  setup slack of +0.043 ns at the slow corner and a hold slack of
-  +0.062 ns. A clean rebuild at the commit that holds these views, and the
-  release run, are what sign it off.
+- At |run| the block passed every sign-off check (``SIGNOFF PASS``),
+  with a setup slack of only +0.043 ns at the slow corner and a hold slack
+  of +0.062 ns.
 - The models hold the block's delays without its 5% derates, and a chip
   session derates only their delay arcs. Their setup and hold at the inputs
   are up to 0.32 ns optimistic at the slow corner and 0.14 ns at the fast

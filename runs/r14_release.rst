@@ -1,0 +1,134 @@
+==================================================
+R14: clean make signoff and the release run of 1.0
+==================================================
+
+1. What was run
+===============
+
+- ``make signoff`` in a fresh clone of commit 37db54c, with ``build/``
+  linked to an empty folder: synthesis, floorplan, grid, placement, scan
+  stitching, clock tree, shift-mode tree balance, routing, two functional
+  ECO rounds, the shift-mode ECO round, final database, GDS and views, then
+  ``signoff run signoff/sqm.toml -j 8`` and ``make own-checks``. Flow steps
+  ran at 4 threads. Started 19:42 UTC, ended 22:11 UTC (2 h 29 min).
+- ``signoff run signoff/sqm.toml -j 8 --record`` on the same build, in the
+  same clone, with its own output folder, after the make had ended.
+- ``signoff run signoff/sqm.toml -j 8 --release`` on the same build, from
+  a fresh clone of the commit that adds this record (section 5; not run
+  when that commit was made).
+
+Commit 37db54c holds R13's views, offset report and recorded figures
+(committed at ed67b11); the commits after ed67b11 up to 37db54c changed
+documents only. R14 was therefore the check that a clean rebuild repeats
+R13 and passes the comparison of the committed views, which R13's own run
+could not pass.
+
+2. Flow figures
+===============
+
+Tool lines from the make's log (slow corner setup, fast corner hold;
+the flow's own timing, not sign-off's)::
+
+    66770 1.68E+06 cells                           (synthesis report, before
+                                                    buffer removal; sign-off
+                                                    counts 66,762)
+    Design area 1931842 um^2 55% utilization.      (detailed placement)
+    register arrival (slow): min 2.175, mean 2.421, max 2.608 ns over 8371 registers
+    hold buffers: 367, 5993 um2, 0.46% of 1307413 um2 standard-cell area
+    shift clock delay cells: 4
+    port hold delay cells: 328
+    global route overflow: 0
+    core_clk       slow   setup     -0.619      -63.687       356   (global route)
+    core_clk       slow   setup     -0.031       -0.046         2   (after repair)
+    router violations: 0
+    core_clk       slow   setup      0.079        0.000         0   (routed)
+    core_clk       slow   setup     -0.365       -2.441        21   (first ECO, before)
+    eco cells: 80 new or resized, 177 nets rerouted
+    core_clk       slow   setup     -0.259       -0.505         4   (first ECO, after)
+    [ERROR RSZ-0074] ... net 'net10375' ... found route to 1 pins, expected 4
+    [ERROR RSZ-0074] ... net 'net10418' ... found route to 1 pins, expected 7
+    eco cells: 5 new or resized, 12 nets rerouted
+    core_clk       slow   setup     -0.084       -0.147         2   (second ECO, after)
+    eco delay cells: 7
+    eco cells: 7 new or resized, 9 nets rerouted                    (shift ECO)
+
+The two RSZ-0074 lines are the ones that R13's second ECO round stopped on;
+the mend of commit 649627e removed the two nets' wires, routed them again
+globally and ran the repair again, as in R13's resumed run. The ECO
+rounds' view of setup reads the design with the flow's extraction; the
+sign-off figure below is +0.043 ns.
+
+The netlist after synthesis (synth.v, md5 dae9dd8f...) and the detailed
+placement (5_place.def, md5 20baf961...) have the same checksums as R12's
+and R13's. The final layout, density and clock pictures made from R14's
+final DEF are byte for byte equal to runs/r13_final.png,
+runs/r13_density.png and runs/r13_clock.png (compared with cmp), so no
+new pictures are committed.
+
+3. Sign-off run of the make
+===========================
+
+::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  slack        39 of 39 items passed, 154 s
+    PASS  lvs          12 of 12 items passed, 735 s
+    PASS  drc          3 of 3 items passed, 744 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 837 s
+            note: all: set aside by rule, without proof, and redrawn: 19. ...
+            note: survivor 1 (all): rtl/sqm_fft_sequencer.sv:515: bit 0 of 'stage_bfly[11]' inverted, ...
+            note: survivor 21 (all): rtl/sqm_sync.sv:16: u_fe_open_sync.q is never reset
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_hop_cycles=2048 synth_cells=66762 die_area_um2=3.5874e+06 core_area_um2=3.4808e+06
+             cell_area_um2=1.319e+06 wire_length_um=4.472e+06 power_mw=95.919 period_ns=7.142
+             setup_slack_ns=0.042784 hold_slack_ns=0.062168 timed_endpoints=43933 exceptions=16
+             excepted_endpoints=706 max_delays_ns=47.142
+    SIGNOFF PASS sqm: 32 passed; not applicable: frozen, levels
+
+``rebuilt`` compared the committed LEF and the three Liberty views with the
+ones that R14 rebuilt, and found them equal. ``record`` compared R14's
+main figures with runs/signoff.csv (R13's) and found them within its 2%;
+every figure in the report is the same as R13's.
+
+The ``--record`` run on the same build (own output folder, after the make
+had ended) ended::
+
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sqm: 31 passed; not applicable: frozen, levels, record
+
+The runs/signoff.csv that it wrote is byte for byte equal to the committed
+one (git showed no change), so the committed record is R14's.
+
+Mutants: 28 of 30 caught (93.3%) and 20 of 20 in control logic. Mutant 19
+(``host_in_word_valid`` never reset) was set aside by the command's rule,
+without proof, and redrawn (its note: "Each changes only a RAM's idle
+pins, unused reads or order of words, or scan mode"); in R13's run and in a
+``signoff run --only mutants -j 3`` at 37db54c it was reported as a
+survivor instead, so whether it is set aside depends on the command's
+analysis finishing, not on the design. The README gives, from reading the
+RTL, why none of the three can be seen at the ports.
+
+4. Own checks
+=============
+
+From ``make own-checks`` in the same make (R14's final database)::
+
+    PASS insertion_delay            2.544 ns at blanked_count[0]$_DFF_PN0_/CLK, limit 2.70
+    PASS unscheduled_skew           0.522 ns, 2.022 to 2.544 ns over 8371 registers, limit 0.60   (slow)
+    PASS unscheduled_skew           0.259 ns, 0.940 to 1.199 ns over 8371 registers, limit 0.60   (fast)
+    PASS offset u_metric_store      0.436 ns early; slack hold in +0.037, setup in +4.763, read +5.092; 0 hold cells on 280 inputs   (fast)
+    PASS hold_share           0.50%, 400 hold buffers of 6532 um2 in 1317672 um2 of standard cells, limit 8.0%
+    PASS host_outputs   35 ports, largest difference 0.0037 ns at host_out_data[4] late   (Liberty, slow)
+    PASS utilization        52.3% cells and macros of a 3728.16 x 933.66 um core (target 52%, -2 to +5 points)
+    PASS scan shift: 8 chains, 9500 flops, 1460 scan_clk cycles
+    four-state: PASS
+    reset-assert: PASS
+    own checks PASSED
+    make signoff PASSED
+
+All eight macros meet the offset rule at both corners with no hold cell on
+their inputs; the offsets are 1.077 to 1.205 ns at the slow corner and
+0.436 to 0.536 ns at the fast corner, as in R13. The offset report
+constraints/sqm_offsets.sdc was regenerated from R14's final database with
+``make offset-table``; only its header line naming the run changed.

@@ -10,36 +10,26 @@ core clock, with eight kit SRAMs.
 
 ![Final layout](runs/r13_final.png)
 
-The picture shows the final layout of run R13: the north macro row
-(u_fill, u_work0, u_bin_power, u_context), the south row (u_work1,
+The picture shows the final layout of runs R13 and R14 (R14's picture,
+made from its final DEF, is byte for byte equal to R13's): the north macro
+row (u_fill, u_work0, u_bin_power, u_context), the south row (u_work1,
 u_output, u_threshold, u_metric_store) and the standard-cell rows between
 them. runs/r13_density.png and runs/r13_clock.png show the cell density and
 the clock network of the same database.
 
 ## Targets and results
 
-R13 is `make signoff` from an empty build in a clean clone at commit
-572549f (SRAM trunk buffer, macro inputs left to the hold repair after
-routing, review fixes R20 and R22). Its second ECO round stopped on a tool
-error (RSZ-0074, a stored global route that reaches only part of a net's
-pins); the ECO script was mended (commit 649627e) and the same clone,
-pulled to 649627e, went on with `make views` from the first ECO round on.
-`signoff run signoff/sqm.toml -D build=<R13 build> -j 8 --record` on that
-build at 649627e gave **`SIGNOFF FAIL`, 30 checks passed, failed only
-`rebuilt`**, because the committed Liberty views were still R12's (record
-written, not compared). The views, the offset report and the recorded
-figures of R13 are committed with this README. Every own check passed on
-R13's final database, the SRAM offset rule included, so signoff/pending is
-empty.
+R14 is `make signoff` from an empty build in a fresh clone at commit
+37db54c: synthesis to GDS, the ECO rounds and the views, then `signoff run
+signoff/sqm.toml -j 8` and every own check. It gave **`SIGNOFF PASS`, 32
+checks passed, 2 not applicable** (`frozen`: the configuration freezes
+nothing; `levels`: no hardened block), and `make signoff PASSED` with every
+own check passing. `signoff run --record` on the same build passed again
+and wrote runs/signoff.csv. Its figures are the same as R13's: the netlist,
+the placement, the views and the pictures came out equal. signoff/pending
+has no rows, and there is no tb/pending. The run record is runs/r14_release.rst.
 
-The block is therefore not yet shown signed off by one command: a clean
-`make signoff` at the commit that holds R13's views and record is needed,
-and it is expected to give `SIGNOFF PASS` if it repeats R13 (placement
-and tree stage repeated exactly between R12, R13 and the trials, at 4
-threads). That run and the `--release` run had not been made when this
-README was written.
-
-| Target | Limit | Measured (R13) |
+| Target | Limit | Measured (R14) |
 |---|---|---|
 | Setup, every mode, slow corner, 5% OCV, sign-off extraction | slack >= 0 | +0.043 ns |
 | Hold, func and shift mode, every corner | slack >= 0 | +0.062 ns |
@@ -51,22 +41,22 @@ README was written.
 | Throughput, cycles per hop (bench_hop_cycles) | <= 2,048 | 2,048 |
 | Testbench runs on RTL and both netlists | all pass | 18 of 18, gatesim 24 of 24 |
 | Coverage of lines, branches | 90%, 90% | 99.3%, 99.1% |
-| Mutants caught | 85%, control 70% | 90.0% (27 of 30), 100% (20 of 20) |
+| Mutants caught | 85%, control 70% | 93.3% (28 of 30), 100% (20 of 20) |
 | Crossings, structure, equivalence, `rtl` check, parasitics, antennas, faults | pass | pass |
 | Routing, LVS, DRC (main rules) | clean | clean |
-| Released LEF and Liberty against the rebuilt views | equal | LEF equal; Liberty R12's at the time of the run (now R13's) |
+| Released LEF and Liberty against the rebuilt views | equal | equal |
 | core_clk insertion delay, offsets included (own script, sign-off's slow extraction) | <= 2.7 ns | 2.544 ns |
 | Unscheduled skew, slow / fast (own script) | <= 0.6 ns | 0.522 / 0.259 ns |
 | SRAM clock offset rule, slow and fast (own script) | hold, setup and read met, no hold cell on SRAM inputs | met at all 8 macros; offsets 1.08 to 1.21 ns slow, 0.44 to 0.54 ns fast; worst input hold +0.037 ns fast (u_metric_store) |
 | Hold buffers (own script) | <= 8% of cell area | 0.50% |
 | Liberty models against the flat timing, slow and fast (own script) | within 20 ps | 3.7 ps at worst |
-| Utilization and floorplan targets (own script, R13 global placement) | 52% -2/+5 points, keep-outs, pins, chains | pass, 52.3% |
+| Utilization and floorplan targets (own script, R14 global placement) | 52% -2/+5 points, keep-outs, pins, chains | pass, 52.3% |
 | Scan shift through 8 chains, 9,500 flops (own script) | every chain | pass, 1,460 scan_clk cycles |
 | Control outputs known after reset, four-state (own script) | none unknown | pass |
 | Reset runs with assertions enabled (own script) | no clear between core_clk edges | pass |
 
-The own-script figures are from R13's final database, run by `make
-own-checks` in the R13 clone at 649627e. runs/signoff.csv holds R13's
+The own-script figures are from R14's final database, run by `make
+own-checks` within R14's `make signoff`. runs/signoff.csv holds R14's
 recorded figures. What changed from R12 to R13, the tree-stage trials and
 the ECO mend are in runs/r13_sram_branches.rst.
 
@@ -90,31 +80,50 @@ the RTL; the self-checking testbench with coverage and mutants above their
 bars, in CI; the four-state reset simulation and the reset runs with
 assertions; the constraints for `func` and `shift`; the flow from synthesis
 through two functional ECO rounds and a shift-mode ECO round to GDS, SPEF,
-netlist, LEF and Liberty at three corners; every sign-off check on R13 but
-`rebuilt`, which compared R12's committed views; the core_clk insertion
-delay and skew; the SRAM offset rule at all eight macros (R13); the review
-findings R20 and R22 (fixed in the flow, shown in R13's logs); the released
-LEF and Liberty views and the offset report (R13).
+netlist, LEF and Liberty at three corners; one clean `make signoff` at one
+commit ending `SIGNOFF PASS` with every own check passing (R14); the
+core_clk insertion delay and skew; the SRAM offset rule at all eight
+macros; the hold-buffer share; the review findings R20 and R22; the
+released LEF and Liberty views, equal to the ones that R14 rebuilt, and
+the offset report (R14).
 
-Open: one clean `make signoff` at the commit that holds R13's views and
-record, ending `SIGNOFF PASS` with every own check passing; the
-`--release` run and the v1.0 tag. signoff/pending has no rows.
+Open: nothing in signoff/pending. The known weaknesses below stay listed.
 
-Known weaknesses: the setup slack at sign-off is +0.043 ns (R12: +0.220);
+Known weaknesses: the setup slack at sign-off is +0.043 ns (R13 and R14;
+R12: +0.220);
 the ECO rounds' own view of it was -0.084 ns on 2 endpoints after the
 second round, on long nets driven by single-size cells (sg13g2_a22oi_1,
 sg13g2_nand2_1). The ECO mend for RSZ-0074 removes the wire of each such
-net and routes it again globally; it was needed for two nets in R13.
-Three mutants survive in R13's draw (27 of 30 caught, above the 85% bar),
-and no better test has been written for them yet: one inverts a bit of the
-FFT sequencer's stage table in the logic of `hop_done`; one removes the
-reset of `host_in_word_valid` (new in this draw; R12's draw did not hold
-it), which by reading the RTL cannot show at the ports: its only use is the
-host FIFO's write enable, gated by `host_open`, which the same host reset
-clears, and its next value is 0 while `host_in_accepting` is held in
-reset; one removes the reset of the `u_fe_open_sync` output, whose first
-stage is cleared by the same core reset before any sample can be written.
-The integration notes (doc/integration.rst) give R13's figures, but for
+net and routes it again globally; it was needed for the same two nets in
+R13 and R14. Why the two paths end on long single-size-cell nets was not
+traced.
+
+Two mutants survive in R14's draw (28 of 30 caught, above the 85% bar);
+a third, `host_in_word_valid` never reset, survived in R13's run and in a
+`--only mutants` run at commit 37db54c, and was set aside by the command's
+rule, without proof, in R14's.
+Each was traced through the RTL for a port-level test, and none was found;
+this rests on reading the RTL, not on a proof, and no new test was added:
+
+- bit 0 of `stage_bfly[11]` inverted in `hop_done` (FFT sequencer): the
+  sequencer pulses `hop_ready` one core_clk cycle early, in the cycle that
+  writes the frame's last output word (word 127 of its half). The
+  correlator then starts one cycle early, but reads word h*128 + 0 first
+  and word 127 no sooner than 127 cycles later, and CORRELATOR_CYCLES
+  counts from the same pulse, so only the packets' timing moves by one core_clk cycle, which
+  the interface leaves free. An internal check of the pulse would need a
+  hierarchical name that the flat netlists of the gate-level runs do not
+  have.
+- `host_in_word_valid` never reset: its only use is the host FIFO's write
+  enable, gated by `host_open`, which the same host reset clears, and its
+  next value is 0 while `host_in_accepting` is held in reset.
+- `u_fe_open_sync.q` never reset: the synchronizer, the port-valid register
+  and the drop count share the core-side fe reset (`fe_fifo_rst_n`), so at
+  the first fe_clk edge after its release the stale `fe_open` meets a
+  port-valid of 0 and no pending drops, writes nothing, and takes the
+  cleared first stage.
+
+The integration notes (doc/integration.rst) give R14's figures, but for
 the optimism of the Liberty models' input constraints and output hold
 against the block's own derated timing, which are R08's and were not
 measured again. The RTL's reset-phase assertion is active only under Verilator's
@@ -125,11 +134,20 @@ feed points assume chip TopMetal2 straps every 180 um per net
 
 ## Release 1.0
 
-Release 1.0 is not tagged yet. Its release run (`make signoff` from a clean
-checkout at one commit, then `signoff run --release` on the same build) has
-not been made. The views under views/ (LEF, and Liberty at the slow,
-typical and fast corners) and the offset report constraints/sqm_offsets.sdc
-are R13's. GDS, SPEF and netlists are rebuilt with `make views`.
+Release 1.0 is built from commit 37db54c by R14's `make signoff`
+(`SIGNOFF PASS`, every own check passing). The commits after 37db54c
+change only this README, the run records under runs/, the integration
+notes and the header line of the offset report (which no flow stage
+reads); rtl/, tb/, model/, tests/, flow/, scripts/, signoff/, views/,
+the mode SDC files and design.json are unchanged. The
+`signoff run --release` on R14's build, from a fresh clone of the commit
+that adds R14's record, has not been run at the time of this commit.
+
+The views of 1.0 are views/sqm.lef and views/sqm_slow.lib, sqm_typ.lib and
+sqm_fast.lib (equal to R14's rebuilt views, held by `[[rebuilt]]`), and
+the offset report constraints/sqm_offsets.sdc (R14). GDS, SPEF for each
+corner, the netlists and the SDC for `func` and `shift` are rebuilt with
+`make views`.
 
 ## Tools
 
@@ -157,8 +175,9 @@ clone at commit 61e10e4.
 
 `make signoff` empties build/sqm, rebuilds from synthesis to GDS and the
 hand-off views, runs `signoff run signoff/sqm.toml` and then the project's
-own checks. It takes about 1.5 hours on 4 threads for the flow (R12) and 8 cores
-for sign-off, and the sign-off run about 15 minutes (R13). Other targets:
+own checks. It took 2 h 29 min in R14: 1 h 53 min for the flow on 4
+threads, 25 minutes for the sign-off run on 8 cores and 11 minutes for
+the own checks. Other targets:
 
 | Command | Result |
 |---|---|
@@ -192,5 +211,5 @@ rebuild from the stage that reads it.
 | tests/faults/ | Deliberate faults that the sign-off configuration plants |
 | signoff/ | Sign-off configuration and the specification's limits |
 | doc/ | Specification, interface, design review, integration notes |
-| views/ | Released LEF and Liberty views (R13) |
+| views/ | Released LEF and Liberty views (R13; equal to R14's) |
 | runs/ | Runs table and run records |
