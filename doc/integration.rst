@@ -274,13 +274,18 @@ The limits of the block and its views at |run| are the following.
   with a setup slack of only +0.043 ns at the slow corner and a hold slack
   of +0.062 ns.
 - The models hold the block's delays without its 5% derates, and a chip
-  session derates only their delay arcs. Their setup and hold at the inputs
-  are up to 0.32 ns optimistic at the slow corner and 0.14 ns at the fast
-  corner against the block's own timing (R08; not measured again since),
-  which the chip must add as input margin.
+  session derates only their delay arcs. With the derates applied to both,
+  the models' setup and hold slack at the inputs is up to 0.366 ns
+  optimistic at the slow corner (host inputs; fe inputs 0.231 ns, scan
+  inputs 0.295 ns) and up to 0.149 ns at the fast corner (host inputs; fe
+  inputs 0.095 ns, scan inputs 0.128 ns) against the block's own timing
+  (|run|, scripts/liberty_check.tcl in ``make check-liberty``), which the
+  chip must add as input margin.
 - A Liberty arc holds one delay, so each model gives the late
-  clock-to-output for the early one too. Output hold at the chip is up to
-  0.11 ns optimistic at the slow corner and 0.06 ns at the fast corner
-  (R08; not measured again since).
+  clock-to-output for the early one too. The models' early (hold) slack at
+  the outputs is up to 0.064 ns above the flat one at the slow corner
+  (host outputs; scan outputs 0.083 ns) and 0.042 ns at the fast corner
+  (scan outputs 0.056 ns), without derates (|run|, the same script), which
+  the chip must add as output hold margin.
 - The models cover functional mode only. Shift mode is timed on the flat
   netlist.

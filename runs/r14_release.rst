@@ -132,3 +132,38 @@ their inputs; the offsets are 1.077 to 1.205 ns at the slow corner and
 0.436 to 0.536 ns at the fast corner, as in R13. The offset report
 constraints/sqm_offsets.sdc was regenerated from R14's final database with
 ``make offset-table``; only its header line naming the run changed.
+
+5. Release run
+==============
+
+``signoff run signoff/sqm.toml -j 8 --release --out <own folder>`` in a
+fresh clone of commit cf059ba (which adds sections 1 to 4 of this record;
+it differs from 37db54c only in the README, this record, the runs table,
+the integration notes and the header line of the offset report), with
+``build/`` linked to R14's build. It ran from 22:26 to 22:51 UTC::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  gatesim      24 of 24 items passed, 682 s
+    PASS  lvs          12 of 12 items passed, 739 s
+    PASS  drc          3 of 3 items passed, 766 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 826 s
+            note: survivor 1 (all): rtl/sqm_fft_sequencer.sv:515: bit 0 of 'stage_bfly[11]' inverted, ...
+            note: survivor 19 (all): rtl/sqm.sv:295: host_in_word_valid is never reset
+            note: survivor 21 (all): rtl/sqm_sync.sv:16: u_fe_open_sync.q is never reset
+    PASS  faults       1 of 1 items passed, 642 s
+            note: the project is over 3 GB, so its copies lack 48 built files of over 1 MB; ...
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_hop_cycles=2048 synth_cells=66762 die_area_um2=3.5874e+06 core_area_um2=3.4808e+06
+             cell_area_um2=1.319e+06 wire_length_um=4.472e+06 power_mw=95.919 period_ns=7.142
+             setup_slack_ns=0.042784 hold_slack_ns=0.062168 timed_endpoints=43933 exceptions=16
+             excepted_endpoints=706 max_delays_ns=47.142
+    SIGNOFF PASS sqm: 32 passed; not applicable: frozen, levels
+
+The report holds ``"release": true``. Every figure equals the make's run
+and the record, but the mutants: this run caught 27 of 30 (90.0%), as R13
+did, because mutant 19 (``host_in_word_valid`` never reset) was reported
+as a survivor here and set aside in the make's and the ``--record`` runs
+on the same sources. The bar is 85%, so both pass; which of the two the
+command reports is not steady between its runs, and is left as it is.

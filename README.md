@@ -25,7 +25,10 @@ signoff/sqm.toml -j 8` and every own check. It gave **`SIGNOFF PASS`, 32
 checks passed, 2 not applicable** (`frozen`: the configuration freezes
 nothing; `levels`: no hardened block), and `make signoff PASSED` with every
 own check passing. `signoff run --record` on the same build passed again
-and wrote runs/signoff.csv. Its figures are the same as R13's: the netlist,
+and wrote runs/signoff.csv unchanged, and `signoff run --release` on the
+same build, from a fresh clone of commit cf059ba, gave **`SIGNOFF PASS`**
+with the release bars (32 passed, 2 not applicable). The block is signed
+off. Its figures are the same as R13's: the netlist,
 the placement, the views and the pictures came out equal. signoff/pending
 has no rows, and there is no tb/pending. The run record is runs/r14_release.rst.
 
@@ -41,7 +44,7 @@ has no rows, and there is no tb/pending. The run record is runs/r14_release.rst.
 | Throughput, cycles per hop (bench_hop_cycles) | <= 2,048 | 2,048 |
 | Testbench runs on RTL and both netlists | all pass | 18 of 18, gatesim 24 of 24 |
 | Coverage of lines, branches | 90%, 90% | 99.3%, 99.1% |
-| Mutants caught | 85%, control 70% | 93.3% (28 of 30), 100% (20 of 20) |
+| Mutants caught | 85%, control 70% | 93.3% (28 of 30; 27 of 30 in the release run), 100% (20 of 20) |
 | Crossings, structure, equivalence, `rtl` check, parasitics, antennas, faults | pass | pass |
 | Routing, LVS, DRC (main rules) | clean | clean |
 | Released LEF and Liberty against the rebuilt views | equal | equal |
@@ -81,7 +84,8 @@ bars, in CI; the four-state reset simulation and the reset runs with
 assertions; the constraints for `func` and `shift`; the flow from synthesis
 through two functional ECO rounds and a shift-mode ECO round to GDS, SPEF,
 netlist, LEF and Liberty at three corners; one clean `make signoff` at one
-commit ending `SIGNOFF PASS` with every own check passing (R14); the
+commit ending `SIGNOFF PASS` with every own check passing (R14), and the
+`--release` run on its build (`SIGNOFF PASS`); the
 core_clk insertion delay and skew; the SRAM offset rule at all eight
 macros; the hold-buffer share; the review findings R20 and R22; the
 released LEF and Liberty views, equal to the ones that R14 rebuilt, and
@@ -98,10 +102,11 @@ net and routes it again globally; it was needed for the same two nets in
 R13 and R14. Why the two paths end on long single-size-cell nets was not
 traced.
 
-Two mutants survive in R14's draw (28 of 30 caught, above the 85% bar);
-a third, `host_in_word_valid` never reset, survived in R13's run and in a
-`--only mutants` run at commit 37db54c, and was set aside by the command's
-rule, without proof, in R14's.
+Three mutants survive (27 of 30 caught, above the 85% bar). One of them,
+`host_in_word_valid` never reset, was set aside by the command's rule,
+without proof, in R14's make and `--record` runs (28 of 30), and reported
+as a survivor in the release run, in R13's run and in a `--only mutants`
+run at commit 37db54c, on the same sources.
 Each was traced through the RTL for a port-level test, and none was found;
 this rests on reading the RTL, not on a proof, and no new test was added:
 
@@ -123,10 +128,10 @@ this rests on reading the RTL, not on a proof, and no new test was added:
   port-valid of 0 and no pending drops, writes nothing, and takes the
   cleared first stage.
 
-The integration notes (doc/integration.rst) give R14's figures, but for
-the optimism of the Liberty models' input constraints and output hold
-against the block's own derated timing, which are R08's and were not
-measured again. The RTL's reset-phase assertion is active only under Verilator's
+The Liberty models are optimistic against the block's own derated timing,
+by up to 0.366 ns at the inputs (slow corner, host inputs) and 0.064 ns in
+output hold (slow corner, host outputs) in R14; doc/integration.rst gives
+the figures by port group and corner, which the chip must add as margin. The RTL's reset-phase assertion is active only under Verilator's
 `--assert`, which scripts/reset_assert.sh runs. The kit's extra DRC rules
 are left out of the full run, as at a release of over 10,000 cells. The IR
 feed points assume chip TopMetal2 straps every 180 um per net
@@ -134,14 +139,18 @@ feed points assume chip TopMetal2 straps every 180 um per net
 
 ## Release 1.0
 
-Release 1.0 is built from commit 37db54c by R14's `make signoff`
-(`SIGNOFF PASS`, every own check passing). The commits after 37db54c
-change only this README, the run records under runs/, the integration
-notes and the header line of the offset report (which no flow stage
-reads); rtl/, tb/, model/, tests/, flow/, scripts/, signoff/, views/,
-the mode SDC files and design.json are unchanged. The
-`signoff run --release` on R14's build, from a fresh clone of the commit
-that adds R14's record, has not been run at the time of this commit.
+Release 1.0 is tagged `v1.0`. It was built from commit 37db54c by R14's
+`make signoff` in a fresh clone with an empty build (`SIGNOFF PASS`,
+`make signoff PASSED` with every own check passing), recorded on the same
+build with `--record` (runs/signoff.csv unchanged), and released by
+`signoff run signoff/sqm.toml --release` on the same build from a fresh
+clone of commit cf059ba: **`SIGNOFF PASS`**, 32 checks passed, `frozen`
+and `levels` not applicable, nothing open. The commits after 37db54c up to
+the tag change only this README, the run records under runs/, the
+integration notes and the header line of the offset report (which no flow
+stage reads); rtl/, tb/, model/, tests/, flow/, scripts/, signoff/, views/,
+the mode SDC files and design.json are unchanged. The record is
+runs/r14_release.rst.
 
 The views of 1.0 are views/sqm.lef and views/sqm_slow.lib, sqm_typ.lib and
 sqm_fast.lib (equal to R14's rebuilt views, held by `[[rebuilt]]`), and
