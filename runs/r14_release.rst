@@ -167,3 +167,41 @@ did, because mutant 19 (``host_in_word_valid`` never reset) was reported
 as a survivor here and set aside in the make's and the ``--record`` runs
 on the same sources. The bar is 85%, so both pass; which of the two the
 command reports is not steady between its runs, and is left as it is.
+
+6. The worst setup paths, read after the release
+================================================
+
+Read from the release run's slow-corner setup report (mode func) and the
+cell places in R14's final database, after v1.0 had been tagged; nothing
+was changed or run again.
+
+The worst path (+0.043 ns) starts at ``u_host_tx.word_index[1]`` and ends
+at ``host_out_fifo_wdata[18]``::
+
+     4   97.4753    0.3167    0.3355    2.8597 ^ fanout10384/X (sg13g2_buf_2)
+     4   46.4443    0.3001    0.4145    3.2742 ^ fanout10383/X (sg13g2_buf_1)
+     ...
+     1   49.6135    0.7713    0.6883    6.3843 ^ _101990_/Y (sg13g2_o21ai_1)
+     1    4.4631    0.2127    0.2955    6.6798 v _101997_/Y (sg13g2_nand3_1)
+     1  151.7681    1.9549    1.6017    8.2815 ^ _101998_/Y (sg13g2_a22oi_1)
+     1    3.4914    0.2708    0.3381    8.6196 v _102000_/Y (sg13g2_o21ai_1)
+
+The word select fans out through buf_1 and buf_2 cells near x = 2,920 um,
+the select logic sits at x = 3,130 to 3,225 um, y = 575 um, and the path
+then runs back west 256 um to ``_101997_`` and ``_101998_`` (x = 2,933 um,
+y = 510 um; why the placer put them there, from their other inputs, was
+not read). ``_101998_``, a
+single-size sg13g2_a22oi_1, then drives one load, ``_102000_`` at
+x = 3,412 um, y = 767 um, 737 um away by Manhattan distance, beside the
+host FIFO at the north-east ports: 152 fF, a 1.95 ns slope and 1.60 ns of
+delay. ``fanout10384`` is the driver of net10375, one of the two nets of the
+RSZ-0074 mend. The second and third paths (+0.112 and +0.181 ns) have the
+same form: o21ai_1 cells driving 53 to 95 fF with slopes of 0.79 to 1.44 ns,
+and a chain of buf_1 and buf_2 fanout cells (``fanout10427``, the driver
+of net10418, the other mended net, drives 94.5 fF with a buf_1).
+
+So the margin is lost to long nets on the smallest cells, which the
+repair leaves because their slopes lie inside the Liberty limit and the
+ECO's own view of the last 0.08 ns did not converge. Not tried: a tighter
+slope limit or a wire-length limit for the repair of the logic nets, and
+keeping buf_1 out of the fanout buffering. Each needs a new full run.

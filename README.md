@@ -99,8 +99,12 @@ the ECO rounds' own view of it was -0.084 ns on 2 endpoints after the
 second round, on long nets driven by single-size cells (sg13g2_a22oi_1,
 sg13g2_nand2_1). The ECO mend for RSZ-0074 removes the wire of each such
 net and routes it again globally; it was needed for the same two nets in
-R13 and R14. Why the two paths end on long single-size-cell nets was not
-traced.
+R13 and R14. Read after the release (runs/r14_release.rst, section 6):
+the worst path's last gate, a single-size sg13g2_a22oi_1, drives one load
+737 um away at the host FIFO (152 fF, 1.95 ns slope, 1.60 ns), and the next
+paths have o21ai_1 cells and buf_1 fanout cells on 50 to 150 fF nets; their
+slopes lie inside the Liberty limit, so the repair leaves them. A tighter
+slope or wire-length limit for the logic nets was not tried.
 
 Three mutants survive (27 of 30 caught, above the 85% bar). One of them,
 `host_in_word_valid` never reset, was set aside by the command's rule,
