@@ -202,6 +202,24 @@ of net10418, the other mended net, drives 94.5 fF with a buf_1).
 
 So the margin is lost to long nets on the smallest cells, which the
 repair leaves because their slopes lie inside the Liberty limit and the
-ECO's own view of the last 0.08 ns did not converge. Not tried: a tighter
-slope limit or a wire-length limit for the repair of the logic nets, and
-keeping buf_1 out of the fanout buffering. Each needs a new full run.
+ECO's own view of the last 0.08 ns did not converge.
+
+Trial T1 (a clone of 45c0e08 with two uncommitted lines, stopped in
+detailed routing and not committed): ``set_max_transition 0.8`` on the
+design ahead of every ``repair_design`` of the logic (0.64 ns with the 20%
+slew margin), judged at global route against R14 (flow's own timing,
+slow corner, core_clk)::
+
+                                          R14                 T1
+    placement repair_design               425 slew misses     1,945 slew misses
+                                          7,537 buffers       9,962 buffers, 1,121 resized
+    setup before placement repair_timing  -4.919 ns           -2.726 ns
+    detailed placement                    55% utilization     56%
+    standard-cell area after the tree     1,307,413 um2       1,342,845 um2
+    global route, before repair           -0.619 ns, 356      -0.656 ns, 379 endpoints
+    global route, after repair            -0.031 ns, 2        -0.062 ns, 6 endpoints
+
+The limit bought 2.7% of cell area and no setup at global route, so it was
+not taken further. Not tried: a wire-length limit for the repair of the
+logic nets, and keeping buf_1 out of the fanout buffering. Each needs a new
+full run.

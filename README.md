@@ -103,8 +103,11 @@ R13 and R14. Read after the release (runs/r14_release.rst, section 6):
 the worst path's last gate, a single-size sg13g2_a22oi_1, drives one load
 737 um away at the host FIFO (152 fF, 1.95 ns slope, 1.60 ns), and the next
 paths have o21ai_1 cells and buf_1 fanout cells on 50 to 150 fF nets; their
-slopes lie inside the Liberty limit, so the repair leaves them. A tighter
-slope or wire-length limit for the logic nets was not tried.
+slopes lie inside the Liberty limit, so the repair leaves them. A design
+slope limit of 0.8 ns for the repair, tried to global route (trial T1,
+same section), added 2.7% of cell area and no setup margin there; a
+wire-length limit and keeping buf_1 out of the fanout buffering were not
+tried.
 
 Three mutants survive (27 of 30 caught, above the 85% bar). One of them,
 `host_in_word_valid` never reset, was set aside by the command's rule,
