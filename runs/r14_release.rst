@@ -220,6 +220,16 @@ slow corner, core_clk)::
     global route, after repair            -0.031 ns, 2        -0.062 ns, 6 endpoints
 
 The limit bought 2.7% of cell area and no setup at global route, so it was
-not taken further. Not tried: a wire-length limit for the repair of the
-logic nets, and keeping buf_1 out of the fanout buffering. Each needs a new
+not taken further.
+
+Trial T2 (a clone of 6fe751a with three uncommitted lines, not committed):
+``repair_design -max_wire_length 400`` with sg13g2_buf_1 set dont_use
+while ``repair_design`` runs. OpenROAD warned ``[WARNING RSZ-0065] max wire
+length less than 1447u increases wire delays``; the placement repair found
+927 long wires and inserted 9,166 buffers (57% utilization, against 55%),
+the tree stage's setup was +0.068 ns (R14: +0.058) with 1,361,711 um2 of
+standard cells (+4.2%), and the shift stage then stopped with ``FAIL: no
+clock mux of fe_clk on scan_clk``. The likely cause, not checked, is a
+repeater that the wire-length repair put on the scan_clk net ahead of the
+clock muxes. T2 gave no figure at global route. Both remedies need a new
 full run.

@@ -106,8 +106,9 @@ paths have o21ai_1 cells and buf_1 fanout cells on 50 to 150 fF nets; their
 slopes lie inside the Liberty limit, so the repair leaves them. A design
 slope limit of 0.8 ns for the repair, tried to global route (trial T1,
 same section), added 2.7% of cell area and no setup margin there; a
-wire-length limit and keeping buf_1 out of the fanout buffering were not
-tried.
+wire-length limit of 400 um with buf_1 kept out of the repair (trial T2)
+added 4.2% of cell area and stopped in the shift stage, which found no
+clock mux behind scan_clk, so it gave no figure.
 
 Three mutants survive (27 of 30 caught, above the 85% bar). One of them,
 `host_in_word_valid` never reset, was set aside by the command's rule,
