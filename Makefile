@@ -213,9 +213,14 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream.py
 $(BUILD)/views/sqm.lef $(BUILD)/views/sqm.v $(BUILD)/views/sqm.spef: $(BUILD)/final.odb ;
 
 # One session for each corner, so that no corner's delays leak into another's
-# model. Each writes its corner's parasitics too.
-$(BUILD)/views/sqm_%.lib: $(BUILD)/final.odb $(BUILD)/views/sqm.spef flow/views.tcl
-	SQM_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/11_liberty_$*.log | grep -E "^(FAIL|liberty|spef)"
+# model. The flat session writes its corner's parasitics, the raw model and
+# the flat port slack; a second session times the raw model on a shell, and
+# each port arc is then padded by the difference.
+$(BUILD)/views/sqm_%.lib: $(BUILD)/final.odb $(BUILD)/views/sqm.spef flow/views.tcl flow/model_shell.tcl flow/liberty_pad.py
+	SQM_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/11_liberty_$*.log | grep -E "^(FAIL|raw model|spef)"
+	SQM_CORNER=$* SQM_VIEW_STEP=model $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/11_model_$*.log | grep -E "^(FAIL|slack table)"
+	python3 flow/liberty_pad.py $(BUILD)/views/raw/sqm_$*.lib $(BUILD)/views/raw/flat_$*.txt \
+	  $(BUILD)/views/raw/model_$*.txt $@ 2>&1 | tee $(LOGS)/11_pad_$*.log | grep -E "^(FAIL|liberty)"
 
 $(BUILD)/views/sdc.stamp: $(wildcard constraints/*.sdc)
 	mkdir -p $(@D)

@@ -1,25 +1,22 @@
 # ============================================================================
-# liberty_check.tcl : Liberty model against the flat timing
+# liberty_check.tcl : hand-off model against the flat timing
 # ============================================================================
 
 source flow/settings.tcl
 source flow/lib.tcl
+source flow/model_shell.tcl
 
 # Every port of the groups below is timed twice at one corner: in the flat
-# final database with its corner's parasitics, and through the Liberty model
-# on a shell that holds only the model. Both read the functional SDC without
-# the port driver, as the model was written. For each port the worst slack
-# of its paths is compared: setup and hold from an input, and the late
-# clock-to-output to an output. A difference over the tolerance of 20 ps,
-# under half the hold uncertainty, fails, and so does a port timed on one
-# side only.
-#
-# write_timing_model writes the delays without the SDC's derates, and a
-# chip session derates only the model's delay arcs, not its setup and hold
-# arcs. Both sides are therefore compared with the derates set to 1. How far
-# the model lies from the flat timing with the 5% derates is printed for the
-# integration notes and is not judged.
-set tolerance_ns [expr {[info exists ::env(SQM_LIBERTY_TOLERANCE)] ? $::env(SQM_LIBERTY_TOLERANCE) : 0.020}]
+# final database with its corner's parasitics, and through the model file
+# of that corner, read with a plain read_liberty on a shell that holds only
+# the model. Both sides read the functional SDC without the port driver,
+# with its 0.95 / 1.05 derates, which on the shell reach only the model's
+# delay arcs, as in a chip session. For each port the worst slack of its
+# input setup and hold, or of its late and early clock-to-output, may lie
+# at most 5 ps above the flat slack and at most 50 ps below it. A port
+# timed on one side only fails.
+set optimism_limit_ns  0.005
+set pessimism_limit_ns 0.050
 
 set port_groups {
   fe_inputs    {fe_i[*] fe_q[*] fe_valid}
@@ -59,33 +56,7 @@ if {$side eq "flat"} {
   if {![file exists $model]} {
     fail "no model $model"
   }
-  read_lef $tech_lef
-  read_lef $build_dir/views/sqm.lef
-  read_liberty $model
-
-  # Shell module with the ports of the netlist, holding the model alone
-  set netlist [open $build_dir/views/sqm.v r]
-  set declarations {}
-  while {[gets $netlist line] >= 0} {
-    if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);} $line -> direction range name]} {
-      lappend declarations "$direction $range$name;"
-      lappend names $name
-    } elseif {[llength $declarations]} {
-      break
-    }
-  }
-  close $netlist
-  set shell $build_dir/reports/liberty_shell.v
-  set output [open $shell w]
-  puts $output "module sqm_shell ([join $names {, }]);"
-  foreach declaration $declarations {
-    puts $output "  $declaration"
-  }
-  puts $output "  sqm u_model ([join [lmap name $names {string cat .$name ($name)}] {, }]);"
-  puts $output "endmodule"
-  close $output
-  read_verilog $shell
-  link_design sqm_shell
+  read_model_shell $model $build_dir/reports/liberty_shell.v
   read_checked_sdc $func_sdc
 }
 
@@ -93,49 +64,39 @@ if {$side eq "flat"} {
 # Slack of every port
 # ============================================================================
 
-proc worst_slack {delay args} {
+proc worst_path {delay args} {
   set worst ""
   foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args] {
-    set slack [$path_end slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
+    if {$worst eq "" || [$path_end slack] < [$worst slack]} {
+      set worst $path_end
     }
   }
-  if {$worst eq ""} {
+  return $worst
+}
+
+proc worst_slack {delay args} {
+  set path_end [worst_path $delay {*}$args]
+  if {$path_end eq ""} {
     return none
   }
-  return [format "%.4f" [expr {$worst * 1e9}]]
+  return [format "%.4f" [expr {[$path_end slack] * 1e9}]]
 }
 
-proc measure_ports {} {
-  global port_groups
-  set measured {}
-  foreach {group patterns} $port_groups {
-    foreach port [get_ports $patterns] {
-      set key [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-      lappend measured $group [get_full_name $port] [worst_slack max $key $port] [worst_slack min $key $port]
-    }
-  }
-  return $measured
-}
-
-set derated [measure_ports]
-foreach {when} {-early -late} {
-  set_timing_derate $when -cell_delay 1.0
-  set_timing_derate $when -net_delay  1.0
-}
 set measured {}
-foreach {group name late early} [measure_ports] {- - derated_late derated_early} $derated {
-  lappend measured $group $name $late $early $derated_late $derated_early
+foreach {group patterns} $port_groups {
+  foreach port [get_ports $patterns] {
+    set key [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    lappend measured $group [get_full_name $port] [worst_slack max $key $port] [worst_slack min $key $port]
+  }
 }
 
 if {$side eq "flat"} {
   set output [open $table w]
-  foreach {group name late early derated_late derated_early} $measured {
-    puts $output "$group $name $late $early $derated_late $derated_early"
+  foreach {group name late early} $measured {
+    puts $output "$group $name $late $early"
   }
   close $output
-  puts "flat slack of [expr {[llength $measured] / 6}] ports at the $corner corner: $table"
+  puts "flat slack of [expr {[llength $measured] / 4}] ports at the $corner corner: $table"
   exit 0
 }
 
@@ -148,53 +109,47 @@ if {![file exists $table]} {
 }
 set input [open $table r]
 foreach line [split [string trim [read $input]] \n] {
-  lassign $line group name late early derated_late derated_early
+  if {[llength $line] != 4} {
+    fail "unparsed line in $table: $line"
+  }
+  lassign $line group name late early
   set flat($name) [list $late $early]
-  set flat_derated($name) [list $derated_late $derated_early]
 }
 close $input
 
-# A Liberty arc holds one delay, and write_timing_model gives it the late
-# one, so the model's early clock-to-output is the late one. It is printed
-# and not judged.
-puts "model [file tail $model] against the flat database at the $corner corner, tolerance [format %.3f $tolerance_ns] ns"
+puts [format "model %s against the flat timing at the %s corner, limits +%.3f / -%.3f ns" \
+  [file tail $model] $corner $optimism_limit_ns $pessimism_limit_ns]
+puts [format "%-4s %-13s %5s  %-6s %10s  %-24s %10s  %s" "" group ports check optimism "at" pessimism "at"]
 set misses 0
 foreach {group patterns} $port_groups {
+  set output [string match *outputs $group]
   set ports 0
-  set largest 0.0
-  set largest_at ""
-  set optimistic 0.0
-  set early_gap ""
   set wrong {}
-  foreach {member name late early derated_late derated_early} $measured {
+  foreach check {late early} {
+    set optimism($check) ""
+    set pessimism($check) ""
+  }
+  foreach {member name late early} $measured {
     if {$member ne $group} continue
     incr ports
     if {![info exists flat($name)]} {
       lappend wrong "$name not in the flat table"
       continue
     }
-    set output [string match *outputs $group]
-    foreach check {late early} model_slack [list $late $early] flat_slack $flat($name) \
-        derated_slack [list $derated_late $derated_early] flat_derated_slack $flat_derated($name) {
-      if {$model_slack eq "none" && $flat_slack eq "none"} continue
+    foreach check {late early} model_slack [list $late $early] flat_slack $flat($name) {
       if {$model_slack eq "none" || $flat_slack eq "none"} {
         lappend wrong "$name $check: model $model_slack, flat $flat_slack"
         continue
       }
       set difference [expr {$model_slack - $flat_slack}]
-      if {$output && $check eq "early"} {
-        if {$early_gap eq "" || $difference > $early_gap} {
-          set early_gap $difference
-        }
-        continue
+      if {$optimism($check) eq "" || $difference > [lindex $optimism($check) 0]} {
+        set optimism($check) [list $difference $name]
       }
-      set optimistic [expr {max($optimistic, $derated_slack - $flat_derated_slack)}]
-      if {abs($difference) > $largest} {
-        set largest [expr {abs($difference)}]
-        set largest_at "$name $check"
+      if {$pessimism($check) eq "" || $difference < [lindex $pessimism($check) 0]} {
+        set pessimism($check) [list $difference $name]
       }
-      if {abs($difference) > $tolerance_ns} {
-        lappend wrong [format "%s %s: model %+.3f, flat %+.3f" $name $check $model_slack $flat_slack]
+      if {$difference > $optimism_limit_ns || $difference < -$pessimism_limit_ns} {
+        lappend wrong [format "%s %s: model %+.4f, flat %+.4f" $name $check $model_slack $flat_slack]
       }
     }
   }
@@ -202,15 +157,55 @@ foreach {group patterns} $port_groups {
   if {!$passed} {
     incr misses
   }
-  puts [format "%-4s %-13s %3d ports, largest difference %.4f ns at %s" \
-    [expr {$passed ? "PASS" : "FAIL"}] $group $ports $largest $largest_at]
-  puts [format "     %-13s with the 5%% derates the model is up to %.3f ns optimistic" "" $optimistic]
-  if {$early_gap ne ""} {
-    puts [format "     %-13s early clock-to-output not judged, model slack up to %.3f ns above the flat one" "" $early_gap]
+  foreach check {late early} label [expr {$output ? {late early} : {setup hold}}] {
+    if {$optimism($check) eq ""} continue
+    puts [format "%-4s %-13s %5d  %-6s %+10.4f  %-24s %+10.4f  %s" \
+      [expr {$passed ? "PASS" : "FAIL"}] $group $ports $label \
+      [lindex $optimism($check) 0] [lindex $optimism($check) 1] \
+      [expr {-[lindex $pessimism($check) 0]}] [lindex $pessimism($check) 1]]
   }
   foreach line [lrange $wrong 0 9] {
     puts "     $line"
   }
+}
+
+# ============================================================================
+# Arcs taken at the outputs
+# ============================================================================
+
+# Path ends are freed by the next search, so each value is read at once
+proc arrival {delay port} {
+  set path_end [worst_path $delay -rise_to $port]
+  if {$path_end eq ""} {
+    fail "[get_full_name $port] has no rising path to compare arcs"
+  }
+  return [expr {[$path_end data_arrival_time] * 1e9}]
+}
+
+# With one clock-to-output arc, late arrival / 1.05 equals early arrival /
+# 0.95. A gap between them shows that the timer takes a second, earlier arc
+# for the hold check.
+foreach {group patterns} $port_groups {
+  if {![string match *outputs $group]} continue
+  set smallest ""
+  set largest ""
+  foreach port [get_ports $patterns] {
+    set late  [arrival max $port]
+    set early [arrival min $port]
+    set gap [expr {$late / 1.05 - $early / 0.95}]
+    if {$smallest eq "" || $gap < $smallest} {
+      set smallest $gap
+      set first [list [get_full_name $port] $late $early]
+    }
+    if {$largest eq "" || $gap > $largest} {
+      set largest $gap
+    }
+  }
+  puts [format "arcs %-13s late arrival / 1.05 - early arrival / 0.95, rising: %.4f to %.4f ns" \
+    $group $smallest $largest]
+  lassign $first name late early
+  puts [format "     %s: late arrival %.4f ns, early arrival %.4f ns, arcs:" $name $late $early]
+  report_edges -to u_model/$name
 }
 
 if {$misses} {
