@@ -124,6 +124,44 @@ def pad_pin(name, body, flat, model):
     return body, padded
 
 
+def sort_arcs(text):
+    output = []
+    position = 0
+    for pin in re.finditer(r'\n    pin\("[^"]+"\) \{', text):
+        if pin.start() < position:
+            continue
+        end = group_end(text, pin.start())
+        body = text[pin.start():end]
+        first = body.find("timing()")
+        if first >= 0:
+            groups = []
+            cursor = first
+            while True:
+                start = body.find("timing()", cursor)
+                if start < 0:
+                    break
+                if body[cursor:start].strip():
+                    fail("a pin holds other groups between its timing groups")
+                stop = group_end(body, start)
+                groups.append(body[start:stop])
+                cursor = stop
+
+            def key(group):
+                fields = [re.search(r'%s : "?([^";]*)"?;' % name, group) for name in
+                          ("related_pin", "timing_type", "when")]
+                return tuple(field.group(1) if field else "" for field in fields)
+
+            ordered = sorted(groups, key=key)
+            if len({key(group) for group in groups}) != len(groups):
+                fail("two timing groups of a pin share pin, type and condition")
+            body = body[:first] + "\n      ".join(ordered) + body[cursor:]
+        output.append(text[position:pin.start()])
+        output.append(body)
+        position = end
+    output.append(text[position:])
+    return "".join(output)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("raw_model")
@@ -153,6 +191,10 @@ def main():
             fail(f"the model has no arc at {port}")
         text = text[:start] + body + text[end:]
         arcs += padded
+
+    # write_timing_model orders the arcs of a pin differently from run to
+    # run, so they are sorted to keep the rebuilt model equal to the released one
+    text = sort_arcs(text)
 
     # Banner
     library = re.search(r"library \((\w+)\)", text).group(1)
