@@ -446,3 +446,44 @@ unit stops the stage.
 The following were not examined: the ``equiv``, ``rtl`` and gate-level
 simulation checks on a database with clones, the four-state simulation,
 and every figure after routing.
+
+Review of the hand-off models after release 1.0
+===============================================
+
+After release 1.0, the plan for release 1.0.1, which replaces the hand-off
+timing models, was read against the requirements, the released repository
+and the locked limits. The finding on the models is listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 19 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R23
+     - A chip reads one Liberty file per corner with a plain
+       ``read_liberty`` and times both setup and hold with it, so a separate
+       early model is never read. A single clock-to-output arc holds one
+       delay, while the late and early values differ by up to 0.083 ns
+       (R14, scan outputs at the slow corner).
+     - major
+     - One model file per corner in the hand-off models of release 1.0.1,
+       written by ``flow/views.tcl`` and padded arc by arc by
+       ``flow/liberty_pad.py``. Each output carries a second clock-to-output
+       arc, parallel to the first, that holds the early value.
+     - ``make check-liberty`` in ``make own-checks``
+       (``scripts/liberty_check.tcl``). It reads each corner's model file
+       alone with a plain ``read_liberty`` on a shell that holds only the
+       model, and applies the functional SDC's 0.95 and 1.05 derates to the
+       delay arcs only, as a chip does. At the slow and fast corners, the
+       input setup and hold slack and the late and early clock-to-output
+       slack of every fe, host and scan port must lie within 5 ps above
+       and 50 ps below the block's flat derated slack. The check prints
+       that the timer takes the late arc for setup and the early arc for
+       hold.
+     - fixed (R19: every port 1.9 to 2.1 ps below the flat slack at both corners; the 1.0 models fail by up to 0.366 ns)

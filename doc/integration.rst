@@ -5,7 +5,7 @@ Stitchwort-SQM integration notes
 .. sectnum::
    :suffix: .
 
-.. |run| replace:: R14
+.. |run| replace:: R19
 
 Stitchwort-SQM is a flat hard block of 3,751.2 x 956.34 um in IHP SG13G2. It
 contains eight SRAMs and about 66,000 cells, runs ``core_clk`` at 140 MHz,
@@ -16,11 +16,12 @@ at the ports is given in the Stitchwort-SQM interface, and the clock tree
 and timing budgets in the Stitchwort-SQM specification, sections 9.5 and
 10.
 
-Measured figures in this document are from run |run|, the release run
-(``make signoff`` from an empty build at commit 37db54c, with its sign-off
-run and own checks), and are marked with it. |run| ended with
-``SIGNOFF PASS`` and every own check passing. Its figures are the same as
-those of the previous run, R13, whose views it rebuilt unchanged.
+Measured figures in this document are from run |run|, the run of release
+1.0.1 (``make signoff`` from an empty build at commit 3e84954, with its
+sign-off run and own checks), and are marked with it. Release 1.0.1 changes
+only the timing models and their check. The layout of |run| is the same as
+that of R14, the run of release 1.0, so every layout, clock and power figure
+below is also R14's.
 
 
 Outline and pins
@@ -260,9 +261,56 @@ The views are rebuilt and released as follows.
     make check-liberty             # models against the flat timing, slow and fast
     make release-views             # copies the LEF and models to views/
 
-``make check-liberty`` compares every fe, host and scan port of each model
-with the flat final database, within 20 ps. At |run| the largest difference
-was 3.7 ps.
+Timing models
+-------------
+
+One model file serves each corner, for setup and for hold alike: the chip
+reads ``sqm_slow.lib`` for the slow corner and ``sqm_fast.lib`` for the fast
+one with a plain ``read_liberty``, and applies its own derates to the
+models' delay arcs. Each input has a setup and a hold arc to the clock of
+its port, and each output two clock-to-output arcs. The first arc holds the
+late delay and serves setup at the chip, the second holds the early delay
+and serves hold. Both carry a ``when`` condition that always holds, because
+OpenSTA keeps only one of two arcs with the same pins, type and condition.
+The timer takes the larger arc for the late arrival and the smaller for the
+early one, which the Liberty check prints for every output group.
+
+The models are written by ``write_timing_model``, which leaves the block's
+derates out. Every port arc of an fe, host or scan port is then padded so
+that the model, timed as a chip times it, gives 2 ps less slack than the
+block's own flat derated timing at the same corner. The padding is worked
+out by transition from two timings of each port, in the flat database and
+in the raw model on a shell, and the method is given in the Stitchwort-SQM
+specification, section 11. The chip therefore needs no added margin for
+the derates or for output hold. The arcs of the models, at an output load of
+20 fF, are given in the following table (|run|).
+
+============  =========  =======================  =======================  =======================
+Ports         Arc        slow                     typical                  fast
+============  =========  =======================  =======================  =======================
+fe inputs     setup      3.357 ns                 2.066 ns                 1.359 ns
+fe inputs     hold       -2.206 ns                -1.375 ns                -0.947 ns
+host inputs   setup      5.194 ns                 3.068 ns                 1.877 ns
+host inputs   hold       -1.745 ns                -0.988 ns                -0.615 ns
+host outputs  late       3.102 ns                 1.981 ns                 1.341 ns
+host outputs  early      2.208 ns                 1.425 ns                 0.985 ns
+scan inputs   setup      2.848 ns                 1.730 ns                 1.134 ns
+scan inputs   hold       -0.919 ns                -0.467 ns                -0.257 ns
+scan outputs  late       3.686 ns                 2.405 ns                 1.664 ns
+scan outputs  early      1.978 ns                 1.190 ns                 0.759 ns
+============  =========  =======================  =======================  =======================
+
+The setup and hold figures are the largest arc of the group, the late
+clock-to-output the largest and the early clock-to-output the smallest, all
+before the chip's derates.
+
+``make check-liberty`` reads each model in a session of its own on a shell
+that holds only the model, with the functional SDC without the port driver
+and with its 0.95 and 1.05 derates, which reach the model's delay arcs
+only. For every fe, host and scan port at the slow and the fast corner, the
+input setup and hold slack and the output late and early slack must lie at
+most 5 ps above and at most 50 ps below the flat slack. At |run| every port
+lay between 1.9 and 2.1 ps below it at both corners.
 
 
 Known limits
@@ -273,19 +321,17 @@ The limits of the block and its views at |run| are the following.
 - At |run| the block passed every sign-off check (``SIGNOFF PASS``),
   with a setup slack of only +0.043 ns at the slow corner and a hold slack
   of +0.062 ns.
-- The models hold the block's delays without its 5% derates, and a chip
-  session derates only their delay arcs. With the derates applied to both,
-  the models' setup and hold slack at the inputs is up to 0.366 ns
-  optimistic at the slow corner (host inputs; fe inputs 0.231 ns, scan
-  inputs 0.295 ns) and up to 0.149 ns at the fast corner (host inputs; fe
-  inputs 0.095 ns, scan inputs 0.128 ns) against the block's own timing
-  (|run|, scripts/liberty_check.tcl in ``make check-liberty``), which the
-  chip must add as input margin.
-- A Liberty arc holds one delay, so each model gives the late
-  clock-to-output for the early one too. The models' early (hold) slack at
-  the outputs is up to 0.064 ns above the flat one at the slow corner
-  (host outputs; scan outputs 0.083 ns) and 0.042 ns at the fast corner
-  (scan outputs 0.056 ns), without derates (|run|, the same script), which
-  the chip must add as output hold margin.
+- The models of release 1.0 held the block's delays without its derates and
+  one clock-to-output arc for both checks. Under the chip's derates their
+  input slack was up to 0.366 ns optimistic at the slow corner and 0.149 ns
+  at the fast corner, and their output hold slack up to 0.078 ns (R14). This
+  is fixed in release 1.0.1, and the chip adds no margin for it.
+- The arcs of the reset pins are written as ``write_timing_model`` gives
+  them, without padding. The reset pins are asynchronous, and the block
+  bounds their wiring by a maximum delay, so the chip should treat them as
+  asynchronous inputs.
+- The padding is exact at an ideal input transition and an output load of
+  20 fF, the conditions of the block's own timing. At other transitions and
+  loads the models follow the slopes that ``write_timing_model`` gives.
 - The models cover functional mode only. Shift mode is timed on the flat
   netlist.

@@ -1330,3 +1330,50 @@ Hop cycles                     2,048 or less                  ``FIGURE hop_cycle
 
 All figures in this section are derived from the kit data and estimates. None
 of them is a measured result.
+
+
+Hand-off views
+==============
+
+Timing models
+-------------
+
+The block is handed to the chip as GDS, LEF, netlist, SPEF, SDC and one
+Liberty model per corner (slow, typical and fast). The chip reads each model
+with a plain ``read_liberty``, times setup and hold with it, and applies its
+own 0.95 and 1.05 derates to the delay arcs of the model only. Constraint
+arcs are not derated there. Each model must therefore give, at every fe,
+host and scan port, no more slack than the block's own flat timing with its
+derates, in any check at any corner.
+
+``write_timing_model`` writes the block's internal delays without the
+derates, and one clock-to-output arc for both checks. The views flow
+corrects each port arc from two timings of the same port at the same corner,
+both with the functional SDC without the port driver:
+
+1. The flat final database is timed with the derates, and the worst slack
+   of each port is taken for a rising and a falling transition at the port:
+   setup and hold at an input, late and early arrival at an output.
+2. The raw model is timed on a shell that holds only the model, with the
+   derates reaching its delay arcs only, exactly as the chip times it.
+3. Each arc is moved by the difference between the two, plus 2 ps. A
+   constraint arc moves by the difference itself. A clock-to-output arc
+   moves by the difference divided by its derate, 1.05 for the late arc and
+   0.95 for the early arc, which is a copy of the late arc with its own
+   values.
+
+The move is a constant added to every entry of the arc's table, and the
+timer's slack at the port follows it one for one, because a constraint arc
+is not derated and a delay arc is derated by a fixed factor. The model
+therefore lands 2 ps below the flat slack at every port, which rounds the
+written values (five decimals) safely. A chip check reads the larger of the
+two clock-to-output arcs for setup and the smaller for hold, so neither
+check can take the other's value. The own Liberty check times the final
+model again in a fresh session, and fails a port that lies more than 5 ps
+above or 50 ps below the flat slack at the slow or the fast corner.
+
+The method is exact at the conditions of the block's own timing, an ideal
+input transition and 20 fF on each output. Away from them the models follow
+the slopes of ``write_timing_model``, which are those of the block's own
+port cells. The reset pins keep the arcs that ``write_timing_model`` gives,
+because they are asynchronous and their wiring is bounded by a maximum delay.

@@ -19,20 +19,22 @@ the clock network of the same database.
 
 ## Targets and results
 
-R14 is `make signoff` from an empty build in a fresh clone at commit
-37db54c: synthesis to GDS, the ECO rounds and the views, then `signoff run
-signoff/sqm.toml -j 8` and every own check. It gave **`SIGNOFF PASS`, 32
-checks passed, 2 not applicable** (`frozen`: the configuration freezes
-nothing; `levels`: no hardened block), and `make signoff PASSED` with every
-own check passing. `signoff run --record` on the same build passed again
-and wrote runs/signoff.csv unchanged, and `signoff run --release` on the
-same build, from a fresh clone of commit cf059ba, gave **`SIGNOFF PASS`**
-with the release bars (32 passed, 2 not applicable). The block is signed
-off. Its figures are the same as R13's: the netlist,
-the placement, the views and the pictures came out equal. signoff/pending
-has no rows, and there is no tb/pending. The run record is runs/r14_release.rst.
+R19 is `make signoff` from an empty build in a fresh clone at commit
+3e84954, the build of release 1.0.1: synthesis to GDS, the ECO rounds and
+the views, then `signoff run signoff/sqm.toml -j 8` and every own check. It
+gave **`SIGNOFF PASS`**, 31 checks passed, 3 not applicable (`lock`: the
+clone stood outside the project's folder; `frozen`: the configuration
+freezes nothing; `levels`: no hardened block), and `make signoff PASSED`
+with every own check passing. The recorded figures were met, so
+runs/signoff.csv is unchanged. `signoff run --release` on the same build,
+from a fresh clone of the release commit, is recorded in runs/r19_release_1_0_1.rst, section 7. The
+block is signed off. R19's final database and DEF are byte-identical to
+R14's (release 1.0), so every layout figure below is R14's and R19's
+alike, and only the timing models and their check are new. Nothing is
+open, so there is no tb/pending. The run record is
+runs/r19_release_1_0_1.rst.
 
-| Target | Limit | Measured (R14) |
+| Target | Limit | Measured (R14, R19) |
 |---|---|---|
 | Setup, every mode, slow corner, 5% OCV, sign-off extraction | slack >= 0 | +0.043 ns |
 | Hold, func and shift mode, every corner | slack >= 0 | +0.062 ns |
@@ -44,7 +46,7 @@ has no rows, and there is no tb/pending. The run record is runs/r14_release.rst.
 | Throughput, cycles per hop (bench_hop_cycles) | <= 2,048 | 2,048 |
 | Testbench runs on RTL and both netlists | all pass | 18 of 18, gatesim 24 of 24 |
 | Coverage of lines, branches | 90%, 90% | 99.3%, 99.1% |
-| Mutants caught | 85%, control 70% | 93.3% (28 of 30; 27 of 30 in the release run), 100% (20 of 20) |
+| Mutants caught | 85%, control 70% | 90.0% to 93.3% (27 or 28 of 30; R19: 27), 95% to 100% (19 or 20 of 20; R19: 20), by run in the table below |
 | Crossings, structure, equivalence, `rtl` check, parasitics, antennas, faults | pass | pass |
 | Routing, LVS, DRC (main rules) | clean | clean |
 | Released LEF and Liberty against the rebuilt views | equal | equal |
@@ -52,15 +54,15 @@ has no rows, and there is no tb/pending. The run record is runs/r14_release.rst.
 | Unscheduled skew, slow / fast (own script) | <= 0.6 ns | 0.522 / 0.259 ns |
 | SRAM clock offset rule, slow and fast (own script) | hold, setup and read met, no hold cell on SRAM inputs | met at all 8 macros; offsets 1.08 to 1.21 ns slow, 0.44 to 0.54 ns fast; worst input hold +0.037 ns fast (u_metric_store) |
 | Hold buffers (own script) | <= 8% of cell area | 0.50% |
-| Liberty models against the flat timing, slow and fast (own script) | within 20 ps | 3.7 ps at worst |
+| Timing models under the chip's derates against the flat derated timing, every fe, host and scan port, setup, hold, late and early, slow and fast (own script) | at most 5 ps above, 50 ps below | every port 1.9 to 2.1 ps below at both corners (release 1.0's models: up to 0.366 ns above) |
 | Utilization and floorplan targets (own script, R14 global placement) | 52% -2/+5 points, keep-outs, pins, chains | pass, 52.3% |
 | Scan shift through 8 chains, 9,500 flops (own script) | every chain | pass, 1,460 scan_clk cycles |
 | Control outputs known after reset, four-state (own script) | none unknown | pass |
 | Reset runs with assertions enabled (own script) | no clear between core_clk edges | pass |
 
-The own-script figures are from R14's final database, run by `make
-own-checks` within R14's `make signoff`. runs/signoff.csv holds R14's
-recorded figures. What changed from R12 to R13, the tree-stage trials and
+The own-script figures are from R19's final database (equal to R14's), run
+by `make own-checks` within R19's `make signoff`. runs/signoff.csv holds
+R14's recorded figures, which R19 met unchanged. What changed from R12 to R13, the tree-stage trials and
 the ECO mend are in runs/r13_sram_branches.rst.
 
 ## RTL freeze
@@ -84,14 +86,18 @@ bars, in CI; the four-state reset simulation and the reset runs with
 assertions; the constraints for `func` and `shift`; the flow from synthesis
 through two functional ECO rounds and a shift-mode ECO round to GDS, SPEF,
 netlist, LEF and Liberty at three corners; one clean `make signoff` at one
-commit ending `SIGNOFF PASS` with every own check passing (R14), and the
-`--release` run on its build (`SIGNOFF PASS`); the
+commit ending `SIGNOFF PASS` with every own check passing, for release
+1.0 (R14) and release 1.0.1 (R19), and the `--release` run of 1.0 on R14's
+build (`SIGNOFF PASS`); the
 core_clk insertion delay and skew; the SRAM offset rule at all eight
-macros; the hold-buffer share; the review findings R20 and R22; the
-released LEF and Liberty views, equal to the ones that R14 rebuilt, and
-the offset report (R14).
+macros; the hold-buffer share; the review findings R20, R22 and R23; the
+timing models of 1.0.1, padded to the flat derated timing with an early
+clock-to-output arc per output, equal to the ones that R19 rebuilt, and
+their check under the chip's derates; the released LEF and the offset
+report (R14).
 
-Open: nothing in signoff/pending. The known weaknesses below stay listed.
+Open: nothing, so there is no tb/pending. The known weaknesses below stay
+listed.
 
 Known weaknesses: the setup slack at sign-off is +0.043 ns (R13 and R14;
 R12: +0.220);
@@ -110,13 +116,25 @@ wire-length limit of 400 um with buf_1 kept out of the repair (trial T2)
 added 4.2% of cell area and stopped in the shift stage, which found no
 clock mux behind scan_clk, so it gave no figure.
 
-Three mutants survive (27 of 30 caught, above the 85% bar). One of them,
-`host_in_word_valid` never reset, was set aside by the command's rule,
-without proof, in R14's make and `--record` runs (28 of 30), and reported
-as a survivor in the release run, in R13's run and in a `--only mutants`
-run at commit 37db54c, on the same sources.
-Each was traced through the RTL for a port-level test, and none was found;
-this rests on reading the RTL, not on a proof, and no new test was added:
+The mutant figures vary between runs of the command on the same sources,
+as given in the following table. The design, bench and sign-off
+configuration are the same in every row.
+
+| Run | All mutants | Control logic | Survivors |
+|---|---|---|---|
+| R14 `make signoff` at 37db54c | 28 of 30 | 20 of 20 | stage_bfly bit, u_fe_open_sync.q (host_in_word_valid set aside) |
+| R14 `--record` on the same build | 28 of 30 | 20 of 20 | the same |
+| `--only mutants` at 37db54c | 27 of 30 | 20 of 20 | stage_bfly bit, host_in_word_valid, u_fe_open_sync.q |
+| Release 1.0 `--release`, clone of cf059ba | 27 of 30 | 20 of 20 | the same |
+| Clean `make signoff` at 2d02fb4 | 27 of 30 | 19 of 20 | the three above and host_grant |
+| R15 `make signoff` at d9b1f36 | 27 of 30 | 20 of 20 | stage_bfly bit, host_in_word_valid, u_fe_open_sync.q |
+| R19 `make signoff` at 3e84954 | 27 of 30 | 20 of 20 | the same |
+
+The range is 27 to 28 of 30 (bar 85%) and 19 to 20 of 20 in control logic
+(bar 70%). Four mutants have survived in at least one run. Each was traced
+through the RTL for a port-level test, and none was found. This rests on
+reading the RTL, not on a proof, and the testbench, which is locked, has no
+new test:
 
 - bit 0 of `stage_bfly[11]` inverted in `hop_done` (FFT sequencer): the
   sequencer pulses `hop_ready` one core_clk cycle early, in the cycle that
@@ -135,36 +153,75 @@ this rests on reading the RTL, not on a proof, and no new test was added:
   the first fe_clk edge after its release the stale `fe_open` meets a
   port-valid of 0 and no pending drops, writes nothing, and takes the
   cleared first stage.
+- `u_correlator.u_context_swap.host_grant` never reset (control logic):
+  the grant is a one-cycle pulse loaded on every core_clk edge from
+  `host_take`, which is the parser's context request gated by `host_held`
+  and the grant itself. The same core reset holds the parser in its header
+  state, where it makes no context request, so the flop loads 0 at the
+  first core_clk edge, in reset or after it. Before that edge the request
+  holds `host_take` at 0, and the parser reads the grant only when it writes
+  or fetches a context word, which it reaches no sooner than the clear
+  sweep and four more edges after release. The mutant is therefore equal
+  to the design from the first core_clk edge on, for any stimulus. The
+  command proved it equivalent in the R14 runs and the release run, and
+  reported it as a survivor in the run at 2d02fb4. Only an internal check
+  could catch it, in a reset simulation that compares the grant with 0
+  before the first core_clk edge after the reset.
 
-The Liberty models are optimistic against the block's own derated timing,
-by up to 0.366 ns at the inputs (slow corner, host inputs) and 0.064 ns in
-output hold (slow corner, host outputs) in R14; doc/integration.rst gives
-the figures by port group and corner, which the chip must add as margin. The RTL's reset-phase assertion is active only under Verilator's
+The timing models of 1.0 were optimistic against the block's own derated
+timing, by up to 0.366 ns at the inputs and 0.078 ns in output hold (slow
+corner, R14). This is fixed in 1.0.1 (section Releases), and the chip adds
+no margin for it. The models' reset-pin arcs are not padded, because the
+reset pins are asynchronous, and the padding is exact at an ideal input
+transition and 20 fF of output load only (doc/integration.rst, Known
+limits). The RTL's reset-phase assertion is active only under Verilator's
 `--assert`, which scripts/reset_assert.sh runs. The kit's extra DRC rules
 are left out of the full run, as at a release of over 10,000 cells. The IR
 feed points assume chip TopMetal2 straps every 180 um per net
 (scripts/power_sources.py).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tagged `v1.0`. It was built from commit 37db54c by R14's
-`make signoff` in a fresh clone with an empty build (`SIGNOFF PASS`,
-`make signoff PASSED` with every own check passing), recorded on the same
-build with `--record` (runs/signoff.csv unchanged), and released by
-`signoff run signoff/sqm.toml --release` on the same build from a fresh
-clone of commit cf059ba: **`SIGNOFF PASS`**, 32 checks passed, `frozen`
-and `levels` not applicable, nothing open. The commits after 37db54c up to
-the tag change only this README, the run records under runs/, the
-integration notes and the header line of the offset report (which no flow
-stage reads); rtl/, tb/, model/, tests/, flow/, scripts/, signoff/, views/,
-the mode SDC files and design.json are unchanged. The record is
-runs/r14_release.rst.
+Each release is one clean `make signoff` at one commit, from an empty
+build, followed by `signoff run signoff/sqm.toml --release` on the same
+build from a clean checkout of the release commit. The release commit
+rebuilds the released design with `make`. The releases are given in the
+following table.
 
-The views of 1.0 are views/sqm.lef and views/sqm_slow.lib, sqm_typ.lib and
-sqm_fast.lib (equal to R14's rebuilt views, held by `[[rebuilt]]`), and
-the offset report constraints/sqm_offsets.sdc (R14). GDS, SPEF for each
-corner, the netlists and the SDC for `func` and `shift` are rebuilt with
-`make views`.
+| Version | Release commit | Built at | Date | Released by | What changed |
+|---|---|---|---|---|---|
+| 1.0 | cf059ba | 37db54c | 2026-12-23 | R14 (runs/r14_release.rst) | First release of the block, with LEF and Liberty views and the offset report |
+| 1.0.1 | the commit that adds runs/r19_release_1_0_1.rst | 3e84954 | 2026-12-24 | R19 (runs/r19_release_1_0_1.rst) | Timing models padded to the flat derated timing, with an early clock-to-output arc per output, and the Liberty check under the chip's derates. Layout unchanged |
+
+Between the build commit and the release commit only documents and run
+records change (README, doc/, runs/ and, for 1.0, the header line of the
+offset report, which no flow stage reads).
+
+### Release 1.0.1
+
+Release 1.0.1 is the layout of 1.0 with new timing models. It was built by
+R19's `make signoff` at commit 3e84954 in a fresh clone with an empty build
+(**`SIGNOFF PASS`**, 31 checks passed, `lock`, `frozen` and `levels` not applicable, and `make signoff PASSED` with every own check passing), and released by `signoff run signoff/sqm.toml --release`
+on the same build from a fresh clone of the commit that adds its record
+(section 7 of the record). R19's final DEF and routed DEF are byte-identical to
+R14's, so the layout, the GDS and every layout figure of 1.0 are unchanged.
+The record is runs/r19_release_1_0_1.rst.
+
+The views of 1.0.1 are views/sqm.lef (unchanged) and views/sqm_slow.lib,
+sqm_typ.lib and sqm_fast.lib, equal to R19's rebuilt views and held by
+`[[rebuilt]]`, and the offset report constraints/sqm_offsets.sdc (R14). GDS,
+SPEF for each corner, the netlists and the SDC for `func` and `shift` are
+rebuilt with `make views`.
+
+### Release 1.0
+
+Release 1.0 was built from commit 37db54c by R14's `make signoff` in a
+fresh clone with an empty build (`SIGNOFF PASS`, `make signoff PASSED` with
+every own check passing), recorded on the same build with `--record`
+(runs/signoff.csv unchanged), and released by `signoff run
+signoff/sqm.toml --release` on the same build from a fresh clone of commit
+cf059ba: **`SIGNOFF PASS`**, 32 checks passed, `frozen` and `levels` not
+applicable, nothing open. The release record was committed in b547392.
 
 ## Tools
 
@@ -174,8 +231,9 @@ also needs Yosys (with `read_slang`), OpenROAD, Verilator, KLayout with its
 Python module, Python 3 with NumPy, GNU make and the IHP SG13G2 PDK under
 `$PDK_ROOT`. The block is one flat level, so no separate flat-timing script
 is needed, and scripts/liberty_check.tcl holds its hand-off models to the
-flat timing. No open item is a fault of the command, so signoff/pending has no
-'tool:' row.
+flat timing, read as a chip reads them. No open item is a fault of the
+command, so there is no 'tool:' row, and tb/pending, which holds any open
+item, does not exist.
 
 ## Use
 
@@ -228,5 +286,5 @@ rebuild from the stage that reads it.
 | tests/faults/ | Deliberate faults that the sign-off configuration plants |
 | signoff/ | Sign-off configuration and the specification's limits |
 | doc/ | Specification, interface, design review, integration notes |
-| views/ | Released LEF and Liberty views (R13; equal to R14's) |
+| views/ | Released LEF (R13; equal to R14's and R19's) and Liberty views (R19) |
 | runs/ | Runs table and run records |
