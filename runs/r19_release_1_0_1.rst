@@ -176,4 +176,19 @@ lock.
 7. Release run
 ==============
 
-Added with the next commit.
+``signoff run signoff/sqm.toml -j 8 --release`` ran on R19's build from a
+fresh clone of commit ff4fc7b, which adds this record, inside the project's
+folder so that the lock was compared. It started 10:03 UTC and ended
+10:29 UTC.
+
+::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        39 of 39 items passed, 188 s
+    PASS  mutants      2 of 2 items passed, 925 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sqm: 32 passed; not applicable: frozen, levels
+
+report.json gives ``"release": true`` and nothing left out. The mutants
+were 27 of 30 and 20 of 20, with the same survivors as in R19's own run.

@@ -27,7 +27,8 @@ clone stood outside the project's folder; `frozen`: the configuration
 freezes nothing; `levels`: no hardened block), and `make signoff PASSED`
 with every own check passing. The recorded figures were met, so
 runs/signoff.csv is unchanged. `signoff run --release` on the same build,
-from a fresh clone of the release commit, is recorded in runs/r19_release_1_0_1.rst, section 7. The
+from a fresh clone of the release commit, gave **`SIGNOFF PASS`** with the release bars, 32 checks passed, `frozen`
+and `levels` not applicable, nothing open. The
 block is signed off. R19's final database and DEF are byte-identical to
 R14's (release 1.0), so every layout figure below is R14's and R19's
 alike, and only the timing models and their check are new. Nothing is
@@ -191,7 +192,7 @@ following table.
 | Version | Release commit | Built at | Date | Released by | What changed |
 |---|---|---|---|---|---|
 | 1.0 | cf059ba | 37db54c | 2026-12-23 | R14 (runs/r14_release.rst) | First release of the block, with LEF and Liberty views and the offset report |
-| 1.0.1 | the commit that adds runs/r19_release_1_0_1.rst | 3e84954 | 2026-12-24 | R19 (runs/r19_release_1_0_1.rst) | Timing models padded to the flat derated timing, with an early clock-to-output arc per output, and the Liberty check under the chip's derates. Layout unchanged |
+| 1.0.1 | ff4fc7b | 3e84954 | 2026-12-24 | R19 (runs/r19_release_1_0_1.rst) | Timing models padded to the flat derated timing, with an early clock-to-output arc per output, and the Liberty check under the chip's derates. Layout unchanged |
 
 Between the build commit and the release commit only documents and run
 records change (README, doc/, runs/ and, for 1.0, the header line of the
@@ -202,8 +203,9 @@ offset report, which no flow stage reads).
 Release 1.0.1 is the layout of 1.0 with new timing models. It was built by
 R19's `make signoff` at commit 3e84954 in a fresh clone with an empty build
 (**`SIGNOFF PASS`**, 31 checks passed, `lock`, `frozen` and `levels` not applicable, and `make signoff PASSED` with every own check passing), and released by `signoff run signoff/sqm.toml --release`
-on the same build from a fresh clone of the commit that adds its record
-(section 7 of the record). R19's final DEF and routed DEF are byte-identical to
+on the same build from a fresh clone of commit ff4fc7b: **`SIGNOFF PASS`**,
+32 checks passed, `frozen` and `levels` not applicable, nothing open. The
+record of the release run was added in the commit after ff4fc7b. R19's final DEF and routed DEF are byte-identical to
 R14's, so the layout, the GDS and every layout figure of 1.0 are unchanged.
 The record is runs/r19_release_1_0_1.rst.
 
