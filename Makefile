@@ -9,12 +9,18 @@ BUILD    ?= build/sqm
 export SQM_BUILD := $(BUILD)
 LOGS     := $(BUILD)/logs
 OPENROAD := openroad -no_init -exit
-SIGNOFF  := signoff run signoff/sqm.toml
+
+# Speed grade: 140 or 150 (MHz of core_clk), each with its own constraints
+# file and sign-off configuration
+GRADE    ?= 140
+export SQM_GRADE := $(GRADE)
+GRADE_SDC := constraints/sqm_grade_$(GRADE).sdc
+SIGNOFF  := signoff run signoff/$(if $(filter 140,$(GRADE)),sqm,sqm$(GRADE)).toml
 
 SQM_RTL ?= $(sort $(wildcard rtl/*.sv))
 export SQM_RTL
 
-FLOW_COMMON := flow/settings.tcl flow/lib.tcl constraints/sqm_func.sdc
+FLOW_COMMON := flow/settings.tcl flow/lib.tcl $(GRADE_SDC) constraints/sqm_func.sdc
 
 .PHONY: synth floorplan pdn global_place place picture scan-shift ci-place FORCE
 
@@ -39,7 +45,7 @@ define stamp
 endef
 
 $(BUILD)/synth.inputs: FORCE
-	$(call stamp,$(SQM_RTL) flow/synth.tcl flow/settings.tcl)
+	$(call stamp,$(SQM_RTL) flow/synth.tcl flow/settings.tcl $(GRADE_SDC))
 
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v FORCE
 	$(call stamp,$(BUILD)/synth.v flow/floorplan.tcl $(FLOW_COMMON))

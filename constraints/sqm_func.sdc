@@ -6,7 +6,12 @@
 # Clocks
 # ============================================================================
 
-create_clock -name core_clk -period  7.142 [get_ports core_clk]
+# The core_clk period comes from the grade file read ahead of this one
+if {![info exists ::core_clk_period]} {
+  error "sqm_func.sdc: no core_clk period, read sqm_grade_140.sdc or sqm_grade_150.sdc first"
+}
+
+create_clock -name core_clk -period $::core_clk_period [get_ports core_clk]
 create_clock -name host_clk -period 10.000 [get_ports host_clk]
 create_clock -name fe_clk   -period 61.090 [get_ports fe_clk]
 
@@ -74,11 +79,13 @@ set_output_delay -clock host_clk -min 0.000 $host_outputs
 
 # Chains 0 to 5 run on core_clk, chain 6 on host_clk and chain 7 on fe_clk,
 # so each pair of scan ports is timed against the clock of its own chain.
+# The budget outside is a quarter of that clock's period, rounded up to the
+# picosecond (1.786 ns at 7.142 ns).
 set scan_clocks   {core_clk core_clk core_clk core_clk core_clk core_clk host_clk fe_clk}
-set scan_budgets  { 1.786    1.786    1.786    1.786    1.786    1.786    2.500   15.273}
 for {set chain 0} {$chain < 8} {incr chain} {
   set clock  [lindex $scan_clocks $chain]
-  set budget [lindex $scan_budgets $chain]
+  set period [get_property [get_clocks $clock] period]
+  set budget [expr {int(ceil(round($period * 1000.0) / 4.0)) / 1000.0}]
   set_input_delay  -clock $clock -max $budget [get_ports "scan_in\[$chain\]"]
   set_input_delay  -clock $clock -min 0.000   [get_ports "scan_in\[$chain\]"]
   set_output_delay -clock $clock -max $budget [get_ports "scan_out\[$chain\]"]
@@ -92,7 +99,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 # Reset pins are asynchronous and reach only synchronizer clears, so their
 # wiring is bounded to one core_clk period and has no hold check.
 set reset_ports [get_ports {core_rst_n fe_rst_n host_rst_n}]
-set_max_delay 7.142 -ignore_clock_latency -from $reset_ports
+set_max_delay $::core_clk_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # ============================================================================
@@ -102,21 +109,21 @@ set_false_path -hold -from $reset_ports
 # Sample FIFO: Gray pointers, FIFO words and the flush request between fe_clk and
 # core_clk pass two-flop synchronizers, so their skew is bounded to one
 # core_clk period instead of being timed.
-set_max_delay 7.142 -ignore_clock_latency -from [get_clocks fe_clk] -to [get_clocks core_clk]
+set_max_delay $::core_clk_period -ignore_clock_latency -from [get_clocks fe_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fe_clk] -to [get_clocks core_clk]
 # Sample FIFO read pointer, released core reset and flush acknowledge into
 # fe_clk pass two-flop synchronizers, so they are bounded the same way.
-set_max_delay 7.142 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fe_clk]
+set_max_delay $::core_clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fe_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fe_clk]
 
 # Host FIFOs: pointers, FIFO words and the flush request between host_clk and
 # core_clk pass two-flop synchronizers, so they are bounded to one core_clk
 # period instead of being timed.
-set_max_delay 7.142 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
+set_max_delay $::core_clk_period -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
 # Host FIFO pointers, released core reset and flush acknowledge into host_clk
 # pass two-flop synchronizers, so they are bounded the same way.
-set_max_delay 7.142 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
+set_max_delay $::core_clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
 
 # ============================================================================

@@ -60,12 +60,14 @@ proc read_corner_spefs {spef} {
   }
 }
 
-proc read_checked_sdc {file} {
-  utl::teeStringBegin
-  read_sdc $file
-  set messages [utl::teeStringEnd]
-  if {[regexp {\[(WARNING|ERROR) STA-\d+\][^\n]*} $messages line]} {
-    fail "$file: $line"
+proc read_checked_sdc {files} {
+  foreach file $files {
+    utl::teeStringBegin
+    read_sdc $file
+    set messages [utl::teeStringEnd]
+    if {[regexp {\[(WARNING|ERROR) STA-\d+\][^\n]*} $messages line]} {
+      fail "$file: $line"
+    }
   }
 }
 

@@ -38,8 +38,16 @@ foreach master $sram_masters {
   }
 }
 
-set func_sdc           constraints/sqm_func.sdc
-set shift_sdc          constraints/sqm_shift.sdc
+# Speed grade, 140 (default) or 150 MHz. Its file sets the core_clk period,
+# which the constraints and synthesis both take.
+set grade              [expr {[info exists ::env(SQM_GRADE)] ? $::env(SQM_GRADE) : 140}]
+set grade_sdc          constraints/sqm_grade_$grade.sdc
+if {![file exists $grade_sdc]} {
+  error "no constraints for grade $grade: $grade_sdc"
+}
+source $grade_sdc
+set func_sdc           [list $grade_sdc constraints/sqm_func.sdc]
+set shift_sdc          [list $grade_sdc constraints/sqm_shift.sdc]
 
 # Clock wires are estimated with Metal3's resistance and capacitance once the
 # tree is built. Against R11's extracted tree this estimate was within 0.04 ns
@@ -54,7 +62,7 @@ set rc_script          $platform_dir/setRC.tcl
 # ============================================================================
 
 set synth_corner       slow
-set synth_period_ps    7142
+set synth_period_ps    [expr {round($::core_clk_period * 1000)}]
 set synth_driver       sg13g2_buf_4
 set synth_load_pf      0.020
 # ABC maps for delay with area recovery and adds no buffers, so repair_design
