@@ -39,7 +39,7 @@
   "model": "model/sqm_model.py",
   "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/sqm_func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/sqm_grade_140.sdc", "constraints/sqm_func.sdc"]},
   "goal": {"figure": "bench_hop_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
