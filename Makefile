@@ -147,7 +147,7 @@ $(BUILD)/6_cts.odb: $(BUILD)/shift.inputs
 
 $(BUILD)/7_route.odb: $(BUILD)/route.inputs
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log \
-	  | { grep -E "FAIL|ERROR|^port diodes|overflow|^router violations|^[a-z_]+ +(slow|fast) +(setup|hold)|^wns|^tns" || true; }
+	  | { grep -E "FAIL|ERROR|^port diodes|overflow|^global route floor|^stopped|^router violations|^[a-z_]+ +(slow|fast) +(setup|hold)|^wns|^tns" || true; }
 
 check-clock: $(BUILD)/final.odb
 	for corner in slow fast; do \
