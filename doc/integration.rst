@@ -137,7 +137,10 @@ driven by sg13g2_buf_4 and every output loaded with 20 fF, and the delays
 count from the clock pin of the block. Setup uncertainty is 0.2 ns on
 ``core_clk`` and ``scan_clk``, 0.3 ns on ``host_clk`` and 1.5 ns on
 ``fe_clk``, and hold uncertainty 0.05 ns on every clock. Sign-off times the
-block with 5% OCV derates at the slow, typical and fast corners.
+block with 5% OCV derates at the slow, typical and fast corners. The
+``core_clk`` period is set by the grade file ``sqm_grade_140.sdc``, which
+must be read ahead of the SDC of either mode, and the ``core_clk`` figures
+below follow from it.
 
 Functional mode
 ---------------
@@ -242,8 +245,9 @@ Netlist, without and with      ``views/sqm.v``, ``views/sqm_pg.v``       no
 supply pins
 Parasitics, per corner         ``views/sqm_slow.spef``,                  no
                                ``sqm_typ.spef``, ``sqm_fast.spef``
-Constraints                    ``views/sqm_func.sdc``,                   ``constraints/``
-                               ``sqm_shift.sdc``, ``sqm_offsets.sdc``
+Constraints                    ``views/sqm_grade_140.sdc``,              ``constraints/``
+                               ``sqm_func.sdc``, ``sqm_shift.sdc``,
+                               ``sqm_offsets.sdc``
 =============================  ========================================  =======================
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast

@@ -81,9 +81,16 @@ result PASS "build with --assert" "$work/obj/sqm_tb"
 # Reset runs
 # ============================================================================
 
+grade_sdc=constraints/sqm_grade_${SQM_GRADE:-140}.sdc
+period=$(awk '$2 == "::core_clk_period" {print $3}' "$grade_sdc" 2>/dev/null)
+if [ -z "$period" ]; then
+  result FAIL "core_clk period" "none in $grade_sdc"
+  finish
+fi
+
 for test in fe_reset host_reset_in host_reset_out core_reset; do
   log=$work/$test.log
-  timeout 300 "$work/obj/sqm_tb" +test=$test +period_ns=7.142 > "$log" 2>&1
+  timeout 300 "$work/obj/sqm_tb" +test=$test +period_ns=$period > "$log" 2>&1
   status=$?
   fired=$(grep -c "core-side clear changed" "$log" || true)
   passed=$(grep -c "^BENCH PASS$" "$log" || true)

@@ -214,6 +214,16 @@ Note that the stages rebuild when the content of their inputs changes, so
 editing a flow script or the SDC while a build runs makes the next target
 rebuild from the stage that reads it.
 
+The block has two speed grades of `core_clk`, 140 MHz (7.142 ns, release
+1.0) and 150 MHz (6.666 ns). Each sets the period once, in
+constraints/sqm_grade_140.sdc or sqm_grade_150.sdc, which is read ahead of
+the SDC of each mode, and every `core_clk` figure in the SDC follows from
+it. `make GRADE=150 ...` builds and signs off the 150 MHz grade with
+signoff/sqm150.toml; the default is `GRADE=140` with signoff/sqm.toml. A
+build folder holds one grade, so the 150 MHz grade needs a `BUILD` of its
+own. `SQM_STOP_AFTER=global_route make route` ends the route stage after
+the repair on the global routes, for trials judged there.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -222,11 +232,11 @@ rebuild from the stage that reads it.
 | tb/ | Testbench |
 | model/ | Bit-exact reference model and case generator |
 | tests/cases/ | Generated test cases |
-| constraints/ | SDC by mode |
+| constraints/ | SDC by mode, and the `core_clk` period of each speed grade |
 | flow/ | Yosys and OpenROAD scripts, settings by stage |
 | scripts/ | Floorplan check, CI steps, clock and hold-share reports, own simulations, layout, density and clock pictures, generators |
 | tests/faults/ | Deliberate faults that the sign-off configuration plants |
-| signoff/ | Sign-off configuration and the specification's limits |
+| signoff/ | Sign-off configurations of both speed grades, their shared part and the specification's limits |
 | doc/ | Specification, interface, design review, integration notes |
 | views/ | Released LEF and Liberty views (R13; equal to R14's) |
 | runs/ | Runs table and run records |
