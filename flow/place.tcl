@@ -19,7 +19,7 @@ if {$step eq "global"} {
 
   # Timing-driven mode is left off, and repair_design follows. Its kept
   # repairs made the wirelength run away after the second one (4.23 m of
-  # HPWL against 2.47 m in R16's trial, a known fault of the placer), and
+  # HPWL against 2.47 m in R17's trial, a known fault of the placer), and
   # with -keep_resize_below_overflow 0 it gained nothing at placement.
   global_placement -density $place_density -routability_driven -pad_left 1 -pad_right 1
 

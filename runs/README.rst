@@ -28,4 +28,5 @@ placed database. A dash means the stage was not reached.
    "R12", "c81d3ef (views and record at bcd6b58)", "make signoff from an empty build, full sign-off runs", "+0.220 (sign-off)", "0", "+0.013 (all modes and corners)", "0", "0", "85,367 placed", "1,320,279", "r12_tree_trials.rst"
    "R13", "572549f, ECO mend 649627e (views and record at the next commit)", "make signoff from an empty build, resumed after the ECO mend; full sign-off run", "+0.043 (sign-off)", "0", "+0.062 (all modes and corners)", "0", "0", "85,290 placed", "1,318,951", "r13_sram_branches.rst"
    "R14", "37db54c", "make signoff from an empty build (SIGNOFF PASS, own checks pass); --record and --release runs on its build", "+0.043 (sign-off)", "0", "+0.062 (all modes and corners)", "0", "0", "85,290 placed", "1,318,951", "r14_release.rst"
-   "R16", "12948e7 (GRADE=150)", "global route of the 150 MHz grade, stopped after the repair on the guides", "-0.083 (global route)", "-0.365", "+0.041 (fast)", "0", "-", "86,071 placed", "1,333,266", "r16_150mhz_baseline.rst"
+   "R16", "R14's final database", "sign-off timing at 6.666 ns, no flow run", "-0.433 (at 6.666 ns)", "-9.713", "-", "-", "-", "85,290 placed", "1,318,951", "r16_150mhz_causes.rst"
+   "R17", "12948e7 (GRADE=150)", "global route of the 150 MHz grade, stopped after the repair on the guides", "-0.083 (global route)", "-0.365", "+0.041 (fast)", "0", "-", "86,071 placed", "1,333,266", "r17_150mhz_baseline.rst"

@@ -1,11 +1,11 @@
 ===============================================
-R16: 150 MHz grade, baseline to global route
+R17: 150 MHz grade, baseline to global route
 ===============================================
 
 1. What was run
 ===============
 
-R16 is the unchanged flow of commit 12948e7 built for the 150 MHz grade
+R17 is the unchanged flow of commit 12948e7 built for the 150 MHz grade
 (``core_clk`` at 6.666 ns), on 4 threads, from synthesis through the
 route stage's repair on the global routes::
 
@@ -50,7 +50,7 @@ the ``core_clk`` chains and the 5 bounds.
 
 ``signoff validate`` accepts signoff/sqm.toml, signoff/sqm150.toml and
 signoff/sqm150.limits.toml. ``signoff run --early`` on R14's
-``4_global_place.odb``, which is byte-identical to R16's, passed lock, sdc
+``4_global_place.odb``, which is byte-identical to R17's, passed lock, sdc
 (23 items), constrained (19) and exceptions (3) with either configuration
 (``max_delays_ns`` 47.142 and 46.666). ``signoff run signoff/sqm150.toml
 --only design,bench -j 4`` passed design (14 items) and bench (18 items,
@@ -62,17 +62,17 @@ passed at both grades (7.142 and 6.666 ns).
 ===================
 
 Note that ABC's script in flow/settings.tcl has no ``{D}``, so the delay
-target of ``abc -D`` does not reach the mapping: R16's ``synth.v`` is
+target of ``abc -D`` does not reach the mapping: R17's ``synth.v`` is
 byte-identical to R14's (66,770 cells), and so is ``4_global_place.odb``,
 since global placement does not read the timing. The grades part from the
 placement repair on.
 
 The following table gives the flow's own report lines (slow corner setup
 for ``core_clk``, which holds every failing endpoint, and standard-cell
-area) for R16 and R14, from their logs and stage reports.
+area) for R17 and R14, from their logs and stage reports.
 
 ========================================  ============================  ============================
-Stage                                     R16, 6.666 ns                 R14, 7.142 ns
+Stage                                     R17, 6.666 ns                 R14, 7.142 ns
 ========================================  ============================  ============================
 Placement repair, rebuffer chains         6 chains, 99 cells removed    none
 Placement (ideal clocks)                  -1.050 ns, 1 endpoint         +0.021 ns, 0
@@ -89,7 +89,7 @@ After repair, standard-cell area          1,333,266 um2                 not repo
 R14's route log has no area line after the repair on the global routes.
 Its routed database, which adds the antenna diodes, held 1,317,924 um2.
 
-The placement figure of R16 is one path, from
+The placement figure of R17 is one path, from
 ``u_fft_sequencer.stage_parity[10]`` to ``output_b_din[17]``, through a
 series of 38 sg13g2_buf_1 rebuffer cells (``rebuffer14512`` to
 ``rebuffer14548`` and ``rebuffer14155``) that add 4.8 ns. The stage's last
@@ -115,7 +115,7 @@ have gone on to detailed routing.
 
 flow/place.tcl runs ``global_placement`` without ``-timing_driven``, with a
 comment that the mode stays off on this kit. No run record or log gives a
-reason. It was tried on a copy of R16's ``3_pdn.odb`` in sessions of their
+reason. It was tried on a copy of R17's ``3_pdn.odb`` in sessions of their
 own after the baseline had ended, with flow/place.tcl as it stands apart
 from the one line (copies of the script outside the repository).
 
@@ -144,11 +144,11 @@ log points at the kit, the scan cells, the clock muxes or the Liberty
 views: both trials printed no error and no warning besides the router's
 notes on nets of over 1,000 pins, which the baseline prints too.
 
-The following table compares the trial with R16 at placement (the
+The following table compares the trial with R17 at placement (the
 unchanged detail step of flow/place.tcl on each global placement).
 
 ============================================  ====================  ====================  ====================
-Placement                                     R16                   timing-driven         timing-driven,
+Placement                                     R17                   timing-driven         timing-driven,
                                                                                           repairs not kept
 ============================================  ====================  ====================  ====================
 Global placement HPWL                         2.474 m               4.227 m               2.480 m
@@ -163,7 +163,7 @@ The third column is the same trial with ``-keep_resize_below_overflow 0``,
 which makes both timing-driven iterations virtual: the repairs are undone
 and only the net weights stay. It placed in 4 minutes, to the baseline's
 wirelength, and the detail step then read about as the baseline did. In
-R16 and in this trial the worst path runs through a series of 38 and 40
+R17 and in this trial the worst path runs through a series of 38 and 40
 sg13g2_buf_1 rebuffer cells, so the worst slack at placement is set by the
 repair and says little about the placer. In the kept-repair trial the
 worst path (30 levels) carries 8 of the new buffers, and 27 endpoints

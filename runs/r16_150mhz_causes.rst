@@ -1,5 +1,5 @@
 ==========================================================
-R15: release 1.0 timed at 150 MHz, setup misses by cause
+R16: release 1.0 timed at 150 MHz, setup misses by cause
 ==========================================================
 
 1. What was run
