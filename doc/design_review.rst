@@ -446,3 +446,67 @@ unit stops the stage.
 The following were not examined: the ``equiv``, ``rtl`` and gate-level
 simulation checks on a database with clones, the four-state simulation,
 and every figure after routing.
+
+Review of the 150 MHz grade plan
+================================
+
+The plan for the 150 MHz grade on the layout of release 1.0 was read
+against the requirements, the released repository and the locked limits
+before the work began. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 19 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R24
+     - A bound of +0.40 ns on the 140 MHz grade's ``setup_slack_ns`` fails
+       its ``--release`` run whenever the 150 MHz grade misses by more than
+       0.076 ns, and whenever another clock's worst path lies below
+       +0.40 ns, so a fallback release of the 140 MHz grade alone could
+       never pass.
+     - major
+     - No bound on ``setup_slack_ns`` in signoff/sqm.toml. The README
+       gives the 140 MHz grade's setup slack by clock.
+     - signoff/sqm.toml and signoff/sqm_common.toml, which hold no goal on
+       ``setup_slack_ns`` (checked by reading).
+     - fixed
+   * - R25
+     - Trials stopped at global route and judged against a sign-off table
+       of the released database compare two timers about 0.6 ns apart
+       (R14: -0.619 ns at global route before repair, +0.043 ns at
+       sign-off), so a trial that gains 0.3 ns reads as a loss.
+     - major
+     - The baseline is the unchanged flow with the 6.666 ns constraints,
+       run to global route. The sign-off table of the released database
+       serves only to find causes.
+     - R17 (baseline at global route) and R16 (causes on R14's database).
+     - fixed
+   * - R26
+     - A speed-grade change to the RTL, flow, constraints, goals or
+       recorded figures that lands while release 1.0.1 is being built
+       changes its netlist or recorded figures, so its check that the
+       layout is unchanged and its record check fail.
+     - major
+     - The 150 MHz work lands nothing that the 1.0.1 build or its runs read
+       until the 1.0.1 release commit has landed.
+     - The order of the commits on the main line: the grade files,
+       flow and sign-off changes follow the release commit of 1.0.1.
+     - fixed
+   * - R27
+     - A ninth butterfly stage to fix ``s1_sum`` to ``power_top`` at
+       6.666 ns breaks the 8-cycle read-to-write-back budget, and neither
+       the locked testbench nor the cycle figure sees it, because the
+       write-back lands 56 cycles ahead of its next read.
+     - major
+     - Fixes on those paths stay within the 8 stages, and the floor
+       tracker keeps its one-cycle update. Both are checked by reading, or
+       by an own check, and named in the review of the change.
+     - No RTL change has been made for the 150 MHz grade (R17, R18), so
+       neither budget has moved.
+     - open until the RTL of the 150 MHz grade is final
