@@ -129,6 +129,12 @@ foreach lib $sram_lib($corner) {
 }
 read_db $build_dir/final.odb
 
+# The models are written once, with the constraints of the grade that the
+# build targets (SQM_GRADE, 150 for release 1.1), and serve the slower grade
+# too. Their arcs are delays and check margins, which hold no period, and
+# each pad is the difference of two slacks at the same period, so the period
+# drops out. make check-liberty checks them at every grade.
+#
 # The model is written without the port driving cell, which the timer would
 # otherwise count into every input arc of the model. write_timing_model
 # leaves the derates out, so flow/liberty_pad.py pads each port arc from

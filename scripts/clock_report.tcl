@@ -84,7 +84,7 @@ if {$routed} {
   estimate_parasitics -placement
   set source "placement estimate"
 }
-puts "core_clk at the $corner corner, $source, [file tail $odb]"
+puts "core_clk at the $corner corner, grade $grade ($::core_clk_period ns), $source, [file tail $odb]"
 
 # ============================================================================
 # Tree
@@ -215,10 +215,11 @@ proc hold_cells {pins} {
 }
 
 # The paths of every macro go to a file for the offset table of the
-# constraints, each endpoint with its worst path.
-set path_file_name [file rootname $odb]_offset_paths_$corner.txt
+# constraints, each endpoint with its worst path. The slack follows the
+# period, so each grade has its own file.
+set path_file_name [file rootname $odb]_offset_paths_${corner}_$grade.txt
 set path_file [open $path_file_name w]
-puts $path_file "# macro path slack_ns check_ns startpoint endpoint, $corner corner, [file tail $odb]"
+puts $path_file "# macro path slack_ns check_ns startpoint endpoint, $corner corner, grade $grade ($::core_clk_period ns), [file tail $odb]"
 foreach {inst master} $macro_master {
   set macro   [get_cells $inst.u_macro]
   set clocks  [get_pins -quiet [list $inst.u_macro/A_CLK $inst.u_macro/B_CLK]]

@@ -29,7 +29,7 @@ set port_groups {
 set corner [expr {[info exists ::env(SQM_CORNER)] ? $::env(SQM_CORNER) : "slow"}]
 set side   [expr {[info exists ::env(SQM_SIDE)] ? $::env(SQM_SIDE) : "flat"}]
 set model  [expr {[info exists ::env(SQM_LIBERTY)] ? $::env(SQM_LIBERTY) : "$build_dir/views/sqm_$corner.lib"}]
-set table  $build_dir/reports/liberty_flat_$corner.txt
+set table  $build_dir/reports/liberty_flat_${corner}_$grade.txt
 file mkdir $build_dir/reports
 if {$corner ni {slow fast} || $side ni {flat model}} {
   fail "corner $corner and side $side: the corner is slow or fast, the side flat or model"
@@ -96,7 +96,7 @@ if {$side eq "flat"} {
     puts $output "$group $name $late $early"
   }
   close $output
-  puts "flat slack of [expr {[llength $measured] / 4}] ports at the $corner corner: $table"
+  puts "flat slack of [expr {[llength $measured] / 4}] ports at the $corner corner, grade $grade: $table"
   exit 0
 }
 
@@ -117,8 +117,8 @@ foreach line [split [string trim [read $input]] \n] {
 }
 close $input
 
-puts [format "model %s against the flat timing at the %s corner, limits +%.3f / -%.3f ns" \
-  [file tail $model] $corner $optimism_limit_ns $pessimism_limit_ns]
+puts [format "model %s against the flat timing at the %s corner, grade %s (%s ns), limits +%.3f / -%.3f ns" \
+  [file tail $model] $corner $grade $::core_clk_period $optimism_limit_ns $pessimism_limit_ns]
 puts [format "%-4s %-13s %5s  %-6s %10s  %-24s %10s  %s" "" group ports check optimism "at" pessimism "at"]
 set misses 0
 foreach {group patterns} $port_groups {
@@ -209,7 +209,7 @@ foreach {group patterns} $port_groups {
 }
 
 if {$misses} {
-  puts "FAIL liberty check: $misses group(s) at the $corner corner"
+  puts "FAIL liberty check: $misses group(s) at the $corner corner, grade $grade"
   exit 1
 }
-puts "PASS liberty check at the $corner corner"
+puts "PASS liberty check at the $corner corner, grade $grade"

@@ -12,6 +12,7 @@ parser.add_argument("slow_log", help="scripts/clock_report.tcl output at the slo
 parser.add_argument("fast_log", help="scripts/clock_report.tcl output at the fast corner")
 parser.add_argument("slow_paths", help="offset path file of the slow clock report")
 parser.add_argument("fast_paths", help="offset path file of the fast clock report")
+parser.add_argument("--grade", required=True, help="speed grade of the clock reports (140 or 150)")
 parser.add_argument("--run", required=True, help="run name and commit, for the header")
 arguments = parser.parse_args()
 
@@ -26,13 +27,21 @@ MACROS = 8
 summary = re.compile(r"^SLACK (\S+) +(slow|fast) offset (\S+) hold_in (\S+) setup_in (\S+) setup_out (\S+)$")
 verdict = re.compile(r"^(PASS|FAIL) offset (\S+) .*; (\d+) hold cells on (\d+) inputs")
 insertion = re.compile(r"^(PASS|FAIL) insertion_delay +(\S+ ns) at \S+, limit (\S+)$")
+heading = re.compile(r"^core_clk at the (slow|fast) corner, grade (\S+) \((\S+) ns\),")
 offsets = {}
+periods = set()
 verdicts = {}
 hold_cells = {}
 insertion_delay = None
 for path, corner in ((arguments.slow_log, "slow"), (arguments.fast_log, "fast")):
     with open(path) as handle:
         for line in handle:
+            match = heading.match(line)
+            if match:
+                if match.group(1) != corner or match.group(2) != arguments.grade:
+                    sys.exit("FAIL: %s is the report of grade %s at the %s corner, not grade %s at the %s corner"
+                             % (path, match.group(2), match.group(1), arguments.grade, corner))
+                periods.add(match.group(3))
             match = summary.match(line.strip())
             if match:
                 if match.group(2) != corner:
@@ -58,13 +67,21 @@ paths = {}
 for path, corner in ((arguments.slow_paths, "slow"), (arguments.fast_paths, "fast")):
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
-            if line.startswith("#") or not line.strip():
+            if line.startswith("#"):
+                if "grade %s " % arguments.grade not in line:
+                    sys.exit("FAIL: %s is not of grade %s" % (path, arguments.grade))
+                continue
+            if not line.strip():
                 continue
             fields = line.split()
             if len(fields) != 6:
                 sys.exit("FAIL: %s:%d is not a path line" % (path, number))
             macro, kind, slack, check, start, end = fields
             paths.setdefault((macro, kind, corner), {})[end] = (float(slack), float(check), start)
+
+if len(periods) != 1:
+    sys.exit("FAIL: the clock reports name no single period for grade %s" % arguments.grade)
+period = periods.pop()
 
 if insertion_delay is None:
     sys.exit("FAIL: %s gives no insertion delay" % arguments.slow_log)
@@ -105,6 +122,10 @@ print("# macro's clock arrival. It has no window. Every macro input must meet ho
 print("# at both corners without hold buffers on its paths, every input must meet")
 print("# setup, every read path (macro output to register) must meet setup, and the")
 print("# register insertion delay must stay within 2.7 ns.")
+print("#")
+print("# The setup slack below is for the %s MHz grade, with core_clk at %s ns."
+      % (arguments.grade, period))
+print("# The offsets and the hold slack do not depend on the period.")
 print("#")
 print("# Register insertion delay at the slow corner: %s, limit %s ns (%s)."
       % (insertion_delay[1], insertion_delay[2], "met" if insertion_delay[0] == "PASS" else "missed"))

@@ -81,7 +81,8 @@ result PASS "build with --assert" "$work/obj/sqm_tb"
 # Reset runs
 # ============================================================================
 
-grade_sdc=constraints/sqm_grade_${SQM_GRADE:-140}.sdc
+grade=${SQM_GRADE:-140}
+grade_sdc=constraints/sqm_grade_$grade.sdc
 period=$(awk '$2 == "::core_clk_period" {print $3}' "$grade_sdc" 2>/dev/null)
 if [ -z "$period" ]; then
   result FAIL "core_clk period" "none in $grade_sdc"
@@ -89,7 +90,7 @@ if [ -z "$period" ]; then
 fi
 
 for test in fe_reset host_reset_in host_reset_out core_reset; do
-  log=$work/$test.log
+  log=$work/${test}_$grade.log
   timeout 300 "$work/obj/sqm_tb" +test=$test +period_ns=$period > "$log" 2>&1
   status=$?
   fired=$(grep -c "core-side clear changed" "$log" || true)
@@ -99,7 +100,7 @@ for test in fe_reset host_reset_in host_reset_out core_reset; do
   elif [ "$status" -ne 0 ] || [ "$passed" -ne 1 ] || grep -q "BENCH FAIL\|%Error\|Assertion failed" "$log"; then
     result FAIL "$test" "exit $status, BENCH PASS lines: $passed"
   else
-    result PASS "$test" "no clear between core_clk edges"
+    result PASS "$test" "no clear between core_clk edges at $period ns"
   fi
 done
 
