@@ -10,12 +10,17 @@ export SQM_BUILD := $(BUILD)
 LOGS     := $(BUILD)/logs
 OPENROAD := openroad -no_init -exit
 
-# Speed grade: 140 or 150 (MHz of core_clk), each with its own constraints
-# file and sign-off configuration
-GRADE    ?= 140
+# Speed grade that the flow targets: 150 or 140 (MHz of core_clk), each with
+# its own constraints file and sign-off configuration. A build is signed off
+# at its own grade and every slower one, so the 150 MHz layout is judged at
+# both periods.
+GRADE    ?= 150
 export SQM_GRADE := $(GRADE)
 GRADE_SDC := constraints/sqm_grade_$(GRADE).sdc
-SIGNOFF  := signoff run signoff/$(if $(filter 140,$(GRADE)),sqm,sqm$(GRADE)).toml
+GRADES   ?= $(if $(filter 150,$(GRADE)),140 150,140)
+
+signoff_config = signoff/$(if $(filter 140,$(1)),sqm,sqm$(1)).toml
+SIGNOFF  := signoff run $(call signoff_config,$(GRADE))
 
 SQM_RTL ?= $(sort $(wildcard rtl/*.sv))
 export SQM_RTL
@@ -121,7 +126,7 @@ ci-place: $(BUILD)/4_global_place.odb
 # Clock tree and routing
 # ============================================================================
 
-.PHONY: cts route check-clock
+.PHONY: cts route check-clock check-hold-share
 
 cts:   $(BUILD)/6_cts.odb
 route: $(BUILD)/7_route.odb
@@ -149,22 +154,34 @@ $(BUILD)/7_route.odb: $(BUILD)/route.inputs
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log \
 	  | { grep -E "FAIL|ERROR|^port diodes|overflow|^global route floor|^stopped|^router violations|^[a-z_]+ +(slow|fast) +(setup|hold)|^wns|^tns" || true; }
 
+# Each grade reads its own period, so the clock reports and the Liberty
+# check run once for every grade in GRADES, with logs kept apart. A session
+# takes its grade from SQM_GRADE alone, which leaves the stamps as they are.
 check-clock: $(BUILD)/final.odb
-	for corner in slow fast; do \
-	  SQM_ODB=$< SQM_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl 2>&1 \
-	    | tee $(LOGS)/clock_$$corner.log | grep -E "^(PASS|FAIL)" || exit 1; \
-	done
+	failed=""; \
+	for grade in $(GRADES); do \
+	  for corner in slow fast; do \
+	    SQM_GRADE=$$grade SQM_ODB=$< SQM_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl 2>&1 \
+	      | tee $(LOGS)/clock_$${corner}_$$grade.log | grep -E "^(PASS|FAIL)" || failed="$$failed $$corner/$$grade"; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL clock report at:$$failed"; exit 1; fi
+
+check-hold-share: $(BUILD)/final.odb
 	SQM_ODB=$< $(OPENROAD) scripts/hold_share.tcl 2>&1 | tee $(LOGS)/hold_share.log | grep -E "^(PASS|FAIL)"
 
 # The flat session writes the table that the model session compares with
 .PHONY: check-liberty
 check-liberty: $(BUILD)/views/sqm_slow.lib $(BUILD)/views/sqm_fast.lib
 	failed=""; \
-	for corner in slow fast; do \
-	  SQM_CORNER=$$corner SQM_SIDE=flat $(OPENROAD) scripts/liberty_check.tcl > $(LOGS)/liberty_flat_$$corner.log 2>&1 \
-	    && SQM_CORNER=$$corner SQM_SIDE=model $(OPENROAD) scripts/liberty_check.tcl 2>&1 \
-	      | tee $(LOGS)/liberty_$$corner.log | grep -E "^(PASS|FAIL)" \
-	    || { grep -h "^FAIL" $(LOGS)/liberty_flat_$$corner.log || true; failed="$$failed $$corner"; }; \
+	for grade in $(GRADES); do \
+	  for corner in slow fast; do \
+	    SQM_GRADE=$$grade SQM_CORNER=$$corner SQM_SIDE=flat $(OPENROAD) scripts/liberty_check.tcl \
+	        > $(LOGS)/liberty_flat_$${corner}_$$grade.log 2>&1 \
+	      && SQM_GRADE=$$grade SQM_CORNER=$$corner SQM_SIDE=model $(OPENROAD) scripts/liberty_check.tcl 2>&1 \
+	        | tee $(LOGS)/liberty_$${corner}_$$grade.log | grep -E "^(PASS|FAIL)" \
+	      || { grep -h "^FAIL" $(LOGS)/liberty_flat_$${corner}_$$grade.log || true; failed="$$failed $$corner/$$grade"; }; \
+	  done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL liberty check at:$$failed"; exit 1; fi
 
@@ -247,11 +264,13 @@ release-views: $(addprefix $(BUILD)/views/,$(RELEASED_VIEWS))
 	done
 	ls -l $(addprefix views/,$(RELEASED_VIEWS))
 
-# The offset table is a generated, committed file, written after a run
+# The offset table is a generated, committed file, written after a run from
+# the clock reports of one grade (GRADE), whose period its slack is for
 .PHONY: offset-table
 offset-table:
-	python3 scripts/offset_table.py $(LOGS)/clock_slow.log $(LOGS)/clock_fast.log \
-	  $(BUILD)/final_offset_paths_slow.txt $(BUILD)/final_offset_paths_fast.txt --run "$(RUN)" > constraints/sqm_offsets.new
+	python3 scripts/offset_table.py $(LOGS)/clock_slow_$(GRADE).log $(LOGS)/clock_fast_$(GRADE).log \
+	  $(BUILD)/final_offset_paths_slow_$(GRADE).txt $(BUILD)/final_offset_paths_fast_$(GRADE).txt \
+	  --grade $(GRADE) --run "$(RUN)" > constraints/sqm_offsets.new
 	mv constraints/sqm_offsets.new constraints/sqm_offsets.sdc
 
 # ============================================================================
@@ -260,26 +279,38 @@ offset-table:
 
 .PHONY: signoff own-checks
 
-# Every step runs, and the summary lists each one that failed
+# Every step runs, and the summary lists each one that failed. The parts
+# that read the period run at every grade in GRADES, the others once.
 own-checks:
+	mkdir -p $(LOGS)
 	failed=""; \
-	$(MAKE) check-clock       || failed="$$failed check-clock"; \
-	$(MAKE) check-liberty     || failed="$$failed check-liberty"; \
+	for grade in $(GRADES); do \
+	  $(MAKE) check-clock GRADES=$$grade   || failed="$$failed check-clock@$$grade"; \
+	  $(MAKE) check-liberty GRADES=$$grade || failed="$$failed check-liberty@$$grade"; \
+	done; \
+	$(MAKE) check-hold-share  || failed="$$failed hold-share"; \
 	SQM_ODB=$(BUILD)/4_global_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(LOGS)/check_floorplan.log | grep -E "^(PASS|FAIL)" || failed="$$failed floorplan"; \
 	python3 scripts/scan_shift.py $(BUILD) --netlist $(BUILD)/views/sqm.v 2>&1 | tee $(LOGS)/scan_shift.log \
 	  || failed="$$failed scan-shift"; \
 	scripts/four_state.sh     || failed="$$failed four-state"; \
-	scripts/reset_assert.sh   || failed="$$failed reset-assert"; \
+	for grade in $(GRADES); do \
+	  SQM_GRADE=$$grade scripts/reset_assert.sh 2>&1 | tee $(LOGS)/reset_assert_$$grade.log \
+	    || failed="$$failed reset-assert@$$grade"; \
+	done; \
+	echo "$$failed" > $(LOGS)/own_checks.failed; \
 	if [ -n "$$failed" ]; then echo "own checks FAILED:$$failed"; exit 1; fi; \
 	echo "own checks PASSED"
 
+# Both grades' sign-off runs judge the one build, each into its own folder
+# (build/signoff/sqm and build/signoff/sqm150)
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) views
 	failed=""; \
-	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	$(foreach grade,$(GRADES),signoff run $(call signoff_config,$(grade)) -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) \
+	  || failed="$$failed signoff@$(grade)"; ) \
+	$(MAKE) own-checks || failed="$$failed own-checks($$(xargs < $(LOGS)/own_checks.failed 2>/dev/null))"; \
 	if [ -n "$$failed" ]; then echo "make signoff FAILED:$$failed"; exit 1; fi; \
 	echo "make signoff PASSED"
 
@@ -293,7 +324,7 @@ four-state:
 	scripts/four_state.sh
 
 reset-assert:
-	scripts/reset_assert.sh
+	for grade in $(GRADES); do SQM_GRADE=$$grade scripts/reset_assert.sh || exit 1; done
 
 ci:
 	scripts/ci.sh

@@ -38,9 +38,9 @@ foreach master $sram_masters {
   }
 }
 
-# Speed grade, 140 (default) or 150 MHz. Its file sets the core_clk period,
+# Speed grade, 150 (default) or 140 MHz. Its file sets the core_clk period,
 # which the constraints and synthesis both take.
-set grade              [expr {[info exists ::env(SQM_GRADE)] ? $::env(SQM_GRADE) : 140}]
+set grade              [expr {[info exists ::env(SQM_GRADE)] ? $::env(SQM_GRADE) : 150}]
 set grade_sdc          constraints/sqm_grade_$grade.sdc
 if {![file exists $grade_sdc]} {
   error "no constraints for grade $grade: $grade_sdc"

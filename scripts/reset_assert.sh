@@ -81,7 +81,7 @@ result PASS "build with --assert" "$work/obj/sqm_tb"
 # Reset runs
 # ============================================================================
 
-grade=${SQM_GRADE:-140}
+grade=${SQM_GRADE:-150}
 grade_sdc=constraints/sqm_grade_$grade.sdc
 period=$(awk '$2 == "::core_clk_period" {print $3}' "$grade_sdc" 2>/dev/null)
 if [ -z "$period" ]; then
