@@ -13,6 +13,9 @@
 # setup, every read path (macro output to register) must meet setup, and the
 # register insertion delay must stay within 2.7 ns.
 #
+# The setup slack below is for the 140 MHz grade, with core_clk at 7.142 ns.
+# The offsets and the hold slack do not depend on the period.
+#
 # Register insertion delay at the slow corner: 2.544 ns, limit 2.70 ns (met).
 #
 # For each path group of a macro the worst path of each corner is listed
