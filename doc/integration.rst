@@ -126,7 +126,9 @@ are taken early by a scheduled offset of 1.08 to 1.21 ns at the slow corner
 and 0.44 to 0.54 ns at the fast corner (|run|), with no hold cell on any
 macro input. The offsets need nothing
 from the chip. They are listed with their paths and slack in the SDC
-(``sqm_offsets.sdc``).
+(``sqm_offsets.sdc``). Its setup slack holds for the ``core_clk`` period
+that the file names, while the offsets and the hold slack do not depend on
+the period.
 
 
 Port timing
@@ -261,12 +263,15 @@ The views are rebuilt and released as follows.
 ::
 
     make views                     # final.gds and the build's views/ folder
-    make check-liberty             # models against the flat timing, slow and fast
+    make check-liberty             # models against the flat timing, slow and fast, each grade
     make release-views             # copies the LEF and models to views/
 
-``make check-liberty`` compares every fe, host and scan port of each model
-with the flat final database, within 20 ps. At |run| the largest difference
-was 3.7 ps.
+The models are written once, with the constraints of the grade that the
+build targets. Their arcs hold delays and check margins but no period, so
+the same models serve both grades. ``make check-liberty`` compares every
+fe, host and scan port of each model with the flat final database, at the
+period of every grade that the build is signed off at, within 20 ps. At
+|run| the largest difference was 3.7 ps.
 
 
 Known limits

@@ -191,10 +191,13 @@ ci-place` (synthesis through global placement, the floorplan check and
 clone at commit 61e10e4.
 
 `make signoff` empties build/sqm, rebuilds from synthesis to GDS and the
-hand-off views, runs `signoff run signoff/sqm.toml` and then the project's
-own checks. It took 2 h 29 min in R14: 1 h 53 min for the flow on 4
-threads, 25 minutes for the sign-off run on 8 cores and 11 minutes for
-the own checks. Other targets:
+hand-off views for the 150 MHz grade, runs `signoff run signoff/sqm.toml`
+and `signoff run signoff/sqm150.toml` on that one build (reports in
+build/signoff/sqm and build/signoff/sqm150), and then the project's own
+checks at both periods. Every step runs, and the last line names each
+part that failed. In R14 (140 MHz only, one sign-off run) it took 2 h 29
+min: 1 h 53 min for the flow on 4 threads, 25 minutes for the sign-off run
+on 8 cores and 11 minutes for the own checks. Other targets:
 
 | Command | Result |
 |---|---|
@@ -202,10 +205,12 @@ the own checks. Other targets:
 | `make cts`, `make route`, `make eco` | build/sqm/6_cts.odb, 7_route.odb, 8_eco.odb |
 | `make views` | final.odb, final.gds, views/ (netlist, LEF, SPEF and Liberty slow, typical and fast, SDC) |
 | `make release-views` | copies the built LEF and Liberty views to views/ for commit |
-| `make check-liberty` | the Liberty models against the flat final database, slow and fast |
-| `make check-clock` | insertion, skew, SRAM offset rule and hold-buffer share on the final database |
-| `make offset-table RUN=...` | constraints/sqm_offsets.sdc from the clock reports |
-| `make four-state`, `make reset-assert`, `make scan-shift` | the project's own simulations |
+| `make own-checks` | every own check on the build as it stands, the period-dependent ones at each grade |
+| `make check-liberty` | the Liberty models against the flat final database, slow and fast, at each grade (logs/liberty_slow_150.log) |
+| `make check-clock` | insertion, skew and SRAM offset rule on the final database at each grade (logs/clock_slow_150.log) |
+| `make check-hold-share` | hold-buffer share of the final database |
+| `make offset-table RUN=...` | constraints/sqm_offsets.sdc from the clock reports of `GRADE`, whose period it states |
+| `make four-state`, `make reset-assert`, `make scan-shift` | the project's own simulations, the reset runs at each grade |
 | `make picture` | build/sqm/place.png |
 | `make density-picture`, `make clock-picture` | build/sqm/density.png, clock.png from an existing final.def |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
@@ -218,11 +223,15 @@ The block has two speed grades of `core_clk`, 140 MHz (7.142 ns, release
 1.0) and 150 MHz (6.666 ns). Each sets the period once, in
 constraints/sqm_grade_140.sdc or sqm_grade_150.sdc, which is read ahead of
 the SDC of each mode, and every `core_clk` figure in the SDC follows from
-it. `make GRADE=150 ...` builds and signs off the 150 MHz grade with
-signoff/sqm150.toml; the default is `GRADE=140` with signoff/sqm.toml. A
-build folder holds one grade, so the 150 MHz grade needs a `BUILD` of its
-own. `SQM_STOP_AFTER=global_route make route` ends the route stage after
-the repair on the global routes, for trials judged there.
+it. The flow targets the 150 MHz grade by default (`GRADE=150`), and that
+build is signed off at both periods (`GRADES=140 150`), with
+signoff/sqm.toml at 7.142 ns and signoff/sqm150.toml at 6.666 ns. `make
+GRADE=140 ...` builds for the 140 MHz grade and signs off at 7.142 ns
+alone. A build folder holds the layout of one target grade, so a 140 MHz
+build needs a `BUILD` of its own; the own checks take each period from
+`SQM_GRADE` per session and never rebuild for it. `SQM_STOP_AFTER=global_route
+make route` ends the route stage after the repair on the global routes,
+for trials judged there.
 
 ## Layout of the repository
 
