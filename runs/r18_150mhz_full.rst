@@ -1,6 +1,6 @@
-================================================================
+==================================================================
 R18: 150 MHz baseline carried to GDS and signed off at both grades
-================================================================
+==================================================================
 
 1. What was run
 ===============
@@ -56,7 +56,7 @@ Setup slack, worst                 +0.192 ns           +0.446 ns           +0.04
 Hold slack, worst                  +0.031 ns           +0.031 ns           +0.062 ns
 Placed cells                       86,176              86,176              85,290
 Cell area                          1,334,555 um2       1,334,555 um2       1,318,951 um2
-Power on the workload              99.5 mW            96.8 mW             95.9 mW
+Power on the workload              99.5 mW             96.8 mW             95.9 mW
 Static IR drop                     0.111%              0.108%              0.100%
 Mutants, all / control             28 / 30, 20 / 20    27 / 30, 20 / 20    28 / 30, 20 / 20
 =================================  ==================  ==================  ==================
