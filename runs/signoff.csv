@@ -1,15 +1,29 @@
 name,figure,value
 sqm,bench_hop_cycles,2048
-sqm,cell_area_um2,1.31895e+06
+sqm,cell_area_um2,1.33455e+06
 sqm,core_area_um2,3.48083e+06
 sqm,die_area_um2,3.58742e+06
 sqm,excepted_endpoints,706
 sqm,exceptions,16
-sqm,hold_slack_ns,0.062168
+sqm,hold_slack_ns,0.031269
 sqm,max_delays_ns,47.142
 sqm,period_ns,7.142
-sqm,power_mw,95.9191
-sqm,setup_slack_ns,0.042784
+sqm,power_mw,96.7696
+sqm,setup_slack_ns,0.445562
 sqm,synth_cells,66762
 sqm,timed_endpoints,43933
-sqm,wire_length_um,4.47198e+06
+sqm,wire_length_um,4.48833e+06
+sqm150,bench_hop_cycles,2048
+sqm150,cell_area_um2,1.33455e+06
+sqm150,core_area_um2,3.48083e+06
+sqm150,die_area_um2,3.58742e+06
+sqm150,excepted_endpoints,706
+sqm150,exceptions,16
+sqm150,hold_slack_ns,0.031269
+sqm150,max_delays_ns,46.666
+sqm150,period_ns,6.666
+sqm150,power_mw,99.4754
+sqm150,setup_slack_ns,0.191519
+sqm150,synth_cells,66762
+sqm150,timed_endpoints,43933
+sqm150,wire_length_um,4.48833e+06

@@ -65,6 +65,45 @@ by `make own-checks` within R19's `make signoff`. runs/signoff.csv holds
 R14's recorded figures, which R19 met unchanged. What changed from R12 to R13, the tree-stage trials and
 the ECO mend are in runs/r13_sram_branches.rst.
 
+## The 150 MHz grade (release 1.1, not yet released)
+
+The next release adds a 150 MHz grade of `core_clk` (6.666 ns) on the
+same netlist, layout and GDS as the 140 MHz grade. The flow at this commit
+builds for the 150 MHz grade (`make`, `GRADE=150` by default) and `make
+signoff` signs the one build off under both configurations,
+signoff/sqm150.toml and signoff/sqm.toml, with the own checks at both
+periods. views/ and runs/signoff.csv at this commit hold R18's models and
+recorded figures, and the released views of 1.0.1 stand at its release
+commit. The targets of 1.1 and R18's figures are given in the following
+table, beside the locked limits, which both grades share but for the
+period.
+
+| Target of 1.1 | Limit | R18 |
+|---|---|---|
+| sqm150 signs off, setup at 6.666 ns | slack >= 0 | `SIGNOFF PASS` with `--record`, +0.192 ns (core_clk) |
+| sqm signs off on the same build, 7.142 ns | `SIGNOFF PASS` | `SIGNOFF PASS` with `--record` |
+| core_clk setup slack of the 140 MHz grade | gain of 0.476 ns over 1.0 (+0.043 ns), so +0.519 ns | +0.668 ns |
+| Setup slack of the 140 MHz grade by clock | given | core_clk +0.668, host_clk +0.446, fe_clk +32.37, crossings +2.08 ns |
+| Outline | 1.0's | 1.0's (3,751.2 x 956.34 um) |
+| Hold-buffer share | 8% or less | 0.48% |
+| Insertion delay with offsets | 2.7 ns or less | 2.592 ns |
+| Unscheduled skew, every corner | 0.6 ns or less | 0.539 ns slow, 0.255 ns fast |
+| SRAM offset rule at both periods | met | met at all 8 macros, no hold cell on their inputs |
+| Static IR drop at the 150 MHz power | 3% or less | 0.111% at 99.5 mW |
+| Cell area, power | given beside 1.0 | 1,334,555 um2 (1.0: 1,318,951), 99.5 mW at 150 MHz and 96.8 mW at 140 MHz (1.0: 95.9 mW) |
+
+R18 is not the release: its build was made at commit 07bf8b4 of the same
+flow, and its models were written again on a copy of the build at a later
+commit. The release needs one clean `make signoff` at one commit with both
+configurations and every own check passing, then `--release` for both. The
+path to it is in runs/r16_150mhz_causes.rst (where release 1.0 fails at
+6.666 ns, by cause), runs/r17_150mhz_baseline.rst (the unchanged flow at
+6.666 ns to global route, and why timing-driven global placement stays off)
+and runs/r18_150mhz_full.rst. No RTL change was needed, so the butterfly's
+8-cycle budget and the floor tracker's one-cycle update are unchanged.
+
+![R18 final layout](runs/r18_final.png)
+
 ## RTL freeze
 
 The RTL was frozen at commit badff4a with the outline of 3,728.16 x 933.66
@@ -305,5 +344,5 @@ for trials judged there.
 | tests/faults/ | Deliberate faults that the sign-off configuration plants |
 | signoff/ | Sign-off configurations of both speed grades, their shared part and the specification's limits |
 | doc/ | Specification, interface, design review, integration notes |
-| views/ | Released LEF (R13; equal to R14's and R19's) and Liberty views (R19) |
+| views/ | LEF (R13; equal to R14's, R18's and R19's) and Liberty models of R18, the 1.1 candidate (1.0.1's are at its release commit) |
 | runs/ | Runs table and run records |
