@@ -127,7 +127,9 @@ are taken early by a scheduled offset of 1.08 to 1.21 ns at the slow corner
 and 0.44 to 0.54 ns at the fast corner (|run|), with no hold cell on any
 macro input. The offsets need nothing
 from the chip. They are listed with their paths and slack in the SDC
-(``sqm_offsets.sdc``).
+(``sqm_offsets.sdc``). Its setup slack holds for the ``core_clk`` period
+that the file names, while the offsets and the hold slack do not depend on
+the period.
 
 
 Port timing
@@ -138,7 +140,10 @@ driven by sg13g2_buf_4 and every output loaded with 20 fF, and the delays
 count from the clock pin of the block. Setup uncertainty is 0.2 ns on
 ``core_clk`` and ``scan_clk``, 0.3 ns on ``host_clk`` and 1.5 ns on
 ``fe_clk``, and hold uncertainty 0.05 ns on every clock. Sign-off times the
-block with 5% OCV derates at the slow, typical and fast corners.
+block with 5% OCV derates at the slow, typical and fast corners. The
+``core_clk`` period is set by the grade file ``sqm_grade_140.sdc``, which
+must be read ahead of the SDC of either mode, and the ``core_clk`` figures
+below follow from it.
 
 Functional mode
 ---------------
@@ -243,8 +248,9 @@ Netlist, without and with      ``views/sqm.v``, ``views/sqm_pg.v``       no
 supply pins
 Parasitics, per corner         ``views/sqm_slow.spef``,                  no
                                ``sqm_typ.spef``, ``sqm_fast.spef``
-Constraints                    ``views/sqm_func.sdc``,                   ``constraints/``
-                               ``sqm_shift.sdc``, ``sqm_offsets.sdc``
+Constraints                    ``views/sqm_grade_140.sdc``,              ``constraints/``
+                               ``sqm_func.sdc``, ``sqm_shift.sdc``,
+                               ``sqm_offsets.sdc``
 =============================  ========================================  =======================
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
@@ -258,7 +264,7 @@ The views are rebuilt and released as follows.
 ::
 
     make views                     # final.gds and the build's views/ folder
-    make check-liberty             # models against the flat timing, slow and fast
+    make check-liberty             # models against the flat timing, slow and fast, each grade
     make release-views             # copies the LEF and models to views/
 
 Timing models
@@ -273,7 +279,11 @@ late delay and serves setup at the chip, the second holds the early delay
 and serves hold. Both carry a ``when`` condition that always holds, because
 OpenSTA keeps only one of two arcs with the same pins, type and condition.
 The timer takes the larger arc for the late arrival and the smaller for the
-early one, which the Liberty check prints for every output group.
+early one, which the Liberty check prints for every output group. The
+models are written once, with the constraints of the grade that the build
+targets. Their arcs hold delays and check margins but no period, and each
+pad is the difference of two slacks at the same period, so the same models
+serve both grades.
 
 The models are written by ``write_timing_model``, which leaves the block's
 derates out. Every port arc of an fe, host or scan port is then padded so
@@ -309,7 +319,8 @@ that holds only the model, with the functional SDC without the port driver
 and with its 0.95 and 1.05 derates, which reach the model's delay arcs
 only. For every fe, host and scan port at the slow and the fast corner, the
 input setup and hold slack and the output late and early slack must lie at
-most 5 ps above and at most 50 ps below the flat slack. At |run| every port
+most 5 ps above and at most 50 ps below the flat slack, at the period of
+every grade that the build is signed off at. At |run| every port
 lay between 1.9 and 2.1 ps below it at both corners.
 
 

@@ -66,6 +66,45 @@ by `make own-checks` within R19's `make signoff`. runs/signoff.csv holds
 R14's recorded figures, which R19 met unchanged. What changed from R12 to R13, the tree-stage trials and
 the ECO mend are in runs/r13_sram_branches.rst.
 
+## The 150 MHz grade (release 1.1, not yet released)
+
+The next release adds a 150 MHz grade of `core_clk` (6.666 ns) on the
+same netlist, layout and GDS as the 140 MHz grade. The flow at this commit
+builds for the 150 MHz grade (`make`, `GRADE=150` by default) and `make
+signoff` signs the one build off under both configurations,
+signoff/sqm150.toml and signoff/sqm.toml, with the own checks at both
+periods. views/ and runs/signoff.csv at this commit hold R18's models and
+recorded figures, and the released views of 1.0.1 stand at its release
+commit. The targets of 1.1 and R18's figures are given in the following
+table, beside the locked limits, which both grades share but for the
+period.
+
+| Target of 1.1 | Limit | R18 |
+|---|---|---|
+| sqm150 signs off, setup at 6.666 ns | slack >= 0 | `SIGNOFF PASS` with `--record`, +0.192 ns (core_clk) |
+| sqm signs off on the same build, 7.142 ns | `SIGNOFF PASS` | `SIGNOFF PASS` with `--record` |
+| core_clk setup slack of the 140 MHz grade | gain of 0.476 ns over 1.0 (+0.043 ns), so +0.519 ns | +0.668 ns |
+| Setup slack of the 140 MHz grade by clock | given | core_clk +0.668, host_clk +0.446, fe_clk +32.37, crossings +2.08 ns |
+| Outline | 1.0's | 1.0's (3,751.2 x 956.34 um) |
+| Hold-buffer share | 8% or less | 0.48% |
+| Insertion delay with offsets | 2.7 ns or less | 2.592 ns |
+| Unscheduled skew, every corner | 0.6 ns or less | 0.539 ns slow, 0.255 ns fast |
+| SRAM offset rule at both periods | met | met at all 8 macros, no hold cell on their inputs |
+| Static IR drop at the 150 MHz power | 3% or less | 0.111% at 99.5 mW |
+| Cell area, power | given beside 1.0 | 1,334,555 um2 (1.0: 1,318,951), 99.5 mW at 150 MHz and 96.8 mW at 140 MHz (1.0: 95.9 mW) |
+
+R18 is not the release: its build was made at commit 07bf8b4 of the same
+flow, and its models were written again on a copy of the build at a later
+commit. The release needs one clean `make signoff` at one commit with both
+configurations and every own check passing, then `--release` for both. The
+path to it is in runs/r16_150mhz_causes.rst (where release 1.0 fails at
+6.666 ns, by cause), runs/r17_150mhz_baseline.rst (the unchanged flow at
+6.666 ns to global route, and why timing-driven global placement stays off)
+and runs/r18_150mhz_full.rst. No RTL change was needed, so the butterfly's
+8-cycle budget and the floor tracker's one-cycle update are unchanged.
+
+![R18 final layout](runs/r18_final.png)
+
 ## RTL freeze
 
 The RTL was frozen at commit badff4a with the outline of 3,728.16 x 933.66
@@ -251,10 +290,13 @@ ci-place` (synthesis through global placement, the floorplan check and
 clone at commit 61e10e4.
 
 `make signoff` empties build/sqm, rebuilds from synthesis to GDS and the
-hand-off views, runs `signoff run signoff/sqm.toml` and then the project's
-own checks. It took 2 h 29 min in R14: 1 h 53 min for the flow on 4
-threads, 25 minutes for the sign-off run on 8 cores and 11 minutes for
-the own checks. Other targets:
+hand-off views for the 150 MHz grade, runs `signoff run signoff/sqm.toml`
+and `signoff run signoff/sqm150.toml` on that one build (reports in
+build/signoff/sqm and build/signoff/sqm150), and then the project's own
+checks at both periods. Every step runs, and the last line names each
+part that failed. In R14 (140 MHz only, one sign-off run) it took 2 h 29
+min: 1 h 53 min for the flow on 4 threads, 25 minutes for the sign-off run
+on 8 cores and 11 minutes for the own checks. Other targets:
 
 | Command | Result |
 |---|---|
@@ -262,10 +304,12 @@ the own checks. Other targets:
 | `make cts`, `make route`, `make eco` | build/sqm/6_cts.odb, 7_route.odb, 8_eco.odb |
 | `make views` | final.odb, final.gds, views/ (netlist, LEF, SPEF and Liberty slow, typical and fast, SDC) |
 | `make release-views` | copies the built LEF and Liberty views to views/ for commit |
-| `make check-liberty` | the Liberty models against the flat final database, slow and fast |
-| `make check-clock` | insertion, skew, SRAM offset rule and hold-buffer share on the final database |
-| `make offset-table RUN=...` | constraints/sqm_offsets.sdc from the clock reports |
-| `make four-state`, `make reset-assert`, `make scan-shift` | the project's own simulations |
+| `make own-checks` | every own check on the build as it stands, the period-dependent ones at each grade |
+| `make check-liberty` | the Liberty models against the flat final database, slow and fast, at each grade (logs/liberty_slow_150.log) |
+| `make check-clock` | insertion, skew and SRAM offset rule on the final database at each grade (logs/clock_slow_150.log) |
+| `make check-hold-share` | hold-buffer share of the final database |
+| `make offset-table RUN=...` | constraints/sqm_offsets.sdc from the clock reports of `GRADE`, whose period it states |
+| `make four-state`, `make reset-assert`, `make scan-shift` | the project's own simulations, the reset runs at each grade |
 | `make picture` | build/sqm/place.png |
 | `make density-picture`, `make clock-picture` | build/sqm/density.png, clock.png from an existing final.def |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
@@ -273,6 +317,20 @@ the own checks. Other targets:
 Note that the stages rebuild when the content of their inputs changes, so
 editing a flow script or the SDC while a build runs makes the next target
 rebuild from the stage that reads it.
+
+The block has two speed grades of `core_clk`, 140 MHz (7.142 ns, release
+1.0) and 150 MHz (6.666 ns). Each sets the period once, in
+constraints/sqm_grade_140.sdc or sqm_grade_150.sdc, which is read ahead of
+the SDC of each mode, and every `core_clk` figure in the SDC follows from
+it. The flow targets the 150 MHz grade by default (`GRADE=150`), and that
+build is signed off at both periods (`GRADES=140 150`), with
+signoff/sqm.toml at 7.142 ns and signoff/sqm150.toml at 6.666 ns. `make
+GRADE=140 ...` builds for the 140 MHz grade and signs off at 7.142 ns
+alone. A build folder holds the layout of one target grade, so a 140 MHz
+build needs a `BUILD` of its own; the own checks take each period from
+`SQM_GRADE` per session and never rebuild for it. `SQM_STOP_AFTER=global_route
+make route` ends the route stage after the repair on the global routes,
+for trials judged there.
 
 ## Layout of the repository
 
@@ -282,11 +340,11 @@ rebuild from the stage that reads it.
 | tb/ | Testbench |
 | model/ | Bit-exact reference model and case generator |
 | tests/cases/ | Generated test cases |
-| constraints/ | SDC by mode |
+| constraints/ | SDC by mode, and the `core_clk` period of each speed grade |
 | flow/ | Yosys and OpenROAD scripts, settings by stage |
 | scripts/ | Floorplan check, CI steps, clock and hold-share reports, own simulations, layout, density and clock pictures, generators |
 | tests/faults/ | Deliberate faults that the sign-off configuration plants |
-| signoff/ | Sign-off configuration and the specification's limits |
+| signoff/ | Sign-off configurations of both speed grades, their shared part and the specification's limits |
 | doc/ | Specification, interface, design review, integration notes |
-| views/ | Released LEF (R13; equal to R14's and R19's) and Liberty views (R19) |
+| views/ | LEF (R13; equal to R14's, R18's and R19's) and Liberty models of R18, the 1.1 candidate (1.0.1's are at its release commit) |
 | runs/ | Runs table and run records |
