@@ -26,7 +26,8 @@ gave **`SIGNOFF PASS`**, 31 checks passed, 3 not applicable (`lock`: the
 clone stood outside the project's folder; `frozen`: the configuration
 freezes nothing; `levels`: no hardened block), and `make signoff PASSED`
 with every own check passing. The recorded figures were met, so
-runs/signoff.csv is unchanged. `signoff run --release` on the same build,
+runs/signoff.csv was unchanged at the release commit (it now holds R18's
+figures of the 150 MHz grade, see below). `signoff run --release` on the same build,
 from a fresh clone of the release commit, gave **`SIGNOFF PASS`** with the release bars, 32 checks passed, `frozen`
 and `levels` not applicable, nothing open. The
 block is signed off. R19's final database and DEF are byte-identical to
@@ -249,8 +250,8 @@ R14's, so the layout, the GDS and every layout figure of 1.0 are unchanged.
 The record is runs/r19_release_1_0_1.rst.
 
 The views of 1.0.1 are views/sqm.lef (unchanged) and views/sqm_slow.lib,
-sqm_typ.lib and sqm_fast.lib, equal to R19's rebuilt views and held by
-`[[rebuilt]]`, and the offset report constraints/sqm_offsets.sdc (R14). GDS,
+sqm_typ.lib and sqm_fast.lib at the release commit ff4fc7b, equal to R19's
+rebuilt views and held by `[[rebuilt]]`, and the offset report constraints/sqm_offsets.sdc (R14). GDS,
 SPEF for each corner, the netlists and the SDC for `func` and `shift` are
 rebuilt with `make views`.
 
