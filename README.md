@@ -215,7 +215,13 @@ corner, R14). This is fixed in 1.0.1 (section Releases), and the chip adds
 no margin for it. The models' reset-pin arcs are not padded, because the
 reset pins are asynchronous, and the padding is exact at an ideal input
 transition and 20 fF of output load only (doc/integration.rst, Known
-limits). The RTL's reset-phase assertion is active only under Verilator's
+limits). The early clock-to-output arc relies on OpenSTA keeping two arcs
+between the same pins when their always-true conditions differ, which was
+shown with this OpenSTA only, so a timer that treats `when` otherwise may
+see one arc. The typical model is padded like the others but not checked,
+since sign-off times only the slow and fast corners. The Liberty check
+labels an input's failing port lines "late" and "early" where its table
+says setup and hold. The RTL's reset-phase assertion is active only under Verilator's
 `--assert`, which scripts/reset_assert.sh runs. The kit's extra DRC rules
 are left out of the full run, as at a release of over 10,000 cells. The IR
 feed points assume chip TopMetal2 straps every 180 um per net
