@@ -548,6 +548,9 @@ before the work began. The findings are listed in the following table.
      - Fixes on those paths stay within the 8 stages, and the floor
        tracker keeps its one-cycle update. Both are checked by reading, or
        by an own check, and named in the review of the change.
-     - No RTL change has been made for the 150 MHz grade (R17, R18), so
-       neither budget has moved.
-     - open until the RTL of the 150 MHz grade is final
+     - The RTL of release 1.1 is that of release 1.0: ``git diff`` of
+       rtl/ between the build commits of 1.0 (37db54c) and 1.1 (62a3e09)
+       is empty, so the butterfly keeps its 8 stages and the floor tracker
+       its one-cycle update. The 150 MHz grade was met by repair and
+       placement alone (runs R18 and R20).
+     - fixed

@@ -5,23 +5,26 @@ Stitchwort-SQM integration notes
 .. sectnum::
    :suffix: .
 
-.. |run| replace:: R19
+.. |run| replace:: R18
 
 Stitchwort-SQM is a flat hard block of 3,751.2 x 956.34 um in IHP SG13G2. It
-contains eight SRAMs and about 66,000 cells, runs ``core_clk`` at 140 MHz,
-and takes its samples on ``fe_clk`` at the south edge and its host streams on
+contains eight SRAMs and about 66,000 cells, runs ``core_clk`` at 150 MHz
+(the 150 MHz grade) or 140 MHz (the 140 MHz grade), and takes its samples on ``fe_clk`` at the south edge and its host streams on
 ``host_clk`` at the north edge. Signals route on Metal1 to Metal5, the supply
 pins are TopMetal1 straps, and TopMetal2 is left to the chip. The behaviour
 at the ports is given in the Stitchwort-SQM interface, and the clock tree
 and timing budgets in the Stitchwort-SQM specification, sections 9.5 and
 10.
 
-Measured figures in this document are from run |run|, the run of release
-1.0.1 (``make signoff`` from an empty build at commit 3e84954, with its
-sign-off run and own checks), and are marked with it. Release 1.0.1 changes
-only the timing models and their check. The layout of |run| is the same as
-that of R14, the run of release 1.0, so every layout, clock and power figure
-below is also R14's.
+Measured figures in this document are from run |run|, the flow of release
+1.1 built for the 150 MHz grade and carried to GDS and views, with the
+sign-off runs of both grades (``--record``) and the own checks at both
+periods, and are marked with it. The clean build of the release is
+recorded in the project's run records. Release 1.1 has one netlist, one layout and one GDS for
+both grades, built and repaired for the 150 MHz grade. Its outline, pins,
+supply pins and its LEF are those of release 1.0.1, and its layout, clock
+arrivals and timing models are new. Where a figure depends on the period,
+both grades are given.
 
 
 Outline and pins
@@ -95,8 +98,10 @@ block's figures are given in the following table.
 ================================  ===================================
 Figure                            |run|
 ================================  ===================================
-Static drop, worst rail           1.20 mV (0.100%)
-Power on the workload, sign-off   95.9 mW
+Static drop, worst rail           1.34 mV (0.111%) at 150 MHz,
+                                  1.30 mV (0.108%) at 140 MHz
+Power on the workload, sign-off   99.5 mW at 150 MHz, 96.8 mW at
+                                  140 MHz
 ================================  ===================================
 
 
@@ -114,18 +119,21 @@ section 4.
 Clock         Period          Source                                Mean arrival, slow / typ /
                                                                     fast (|run|)
 ============  ==============  ====================================  =========================
-core_clk      7.142 ns        Chip clock pin                        2.172 / 1.439 / 1.011 ns
-host_clk      10.0 ns         Processor subsystem                   1.904 / 1.266 / 0.894 ns
-fe_clk        61.09 ns        Front end                             1.329 / 0.832 / 0.541 ns
-scan_clk      40.0 ns         Tester, shift mode only               2.376 / 1.554 / 1.084 ns
+core_clk      6.666 ns        Chip clock pin                        2.216 / 1.474 / 1.040 ns
+              (150 MHz),
+              7.142 ns
+              (140 MHz)
+host_clk      10.0 ns         Processor subsystem                   1.893 / 1.251 / 0.878 ns
+fe_clk        61.09 ns        Front end                             1.415 / 0.880 / 0.568 ns
+scan_clk      40.0 ns         Tester, shift mode only               2.426 / 1.591 / 1.113 ns
 ============  ==============  ====================================  =========================
 
-In the project's clock report the ``core_clk`` tree spans 2.022 to 2.544 ns
-over its registers at the slow corner and 0.940 to 1.199 ns at the fast
+In the project's clock report the ``core_clk`` tree spans 2.052 to 2.592 ns
+over its registers at the slow corner and 0.959 to 1.215 ns at the fast
 corner (|run|). The SRAM clock pins
-are taken early by a scheduled offset of 1.08 to 1.21 ns at the slow corner
-and 0.44 to 0.54 ns at the fast corner (|run|), with no hold cell on any
-macro input. The offsets need nothing
+are taken early by a scheduled offset of 1.10 to 1.24 ns at the slow corner
+and 0.45 to 0.56 ns at the fast corner (|run|), with no hold cell on any
+macro input. The arrivals and offsets are the same at both grades. The offsets need nothing
 from the chip. They are listed with their paths and slack in the SDC
 (``sqm_offsets.sdc``). Its setup slack holds for the ``core_clk`` period
 that the file names, while the offsets and the hold slack do not depend on
@@ -141,9 +149,10 @@ count from the clock pin of the block. Setup uncertainty is 0.2 ns on
 ``core_clk`` and ``scan_clk``, 0.3 ns on ``host_clk`` and 1.5 ns on
 ``fe_clk``, and hold uncertainty 0.05 ns on every clock. Sign-off times the
 block with 5% OCV derates at the slow, typical and fast corners. The
-``core_clk`` period is set by the grade file ``sqm_grade_140.sdc``, which
-must be read ahead of the SDC of either mode, and the ``core_clk`` figures
-below follow from it.
+``core_clk`` period is set by the grade file, ``sqm_grade_150.sdc``
+(6.666 ns) or ``sqm_grade_140.sdc`` (7.142 ns), which must be read ahead of
+the SDC of either mode. The ``core_clk`` figures below follow from it and
+are given for both grades.
 
 Functional mode
 ---------------
@@ -151,20 +160,22 @@ Functional mode
 In ``func`` mode ``scan_mode`` and ``scan_en`` must be 0. The port delays
 are given in the following table.
 
-=================================================  ==========  =========  =========
+=================================================  ==========  =========  ==============================
 Ports                                              Clock       Min        Max
-=================================================  ==========  =========  =========
+=================================================  ==========  =========  ==============================
 ``fe_i``, ``fe_q``, ``fe_valid`` (in)              fe_clk      2.0 ns     24.0 ns
 ``host_in_*``, ``host_out_ready`` (in)             host_clk    0.0 ns     4.0 ns
 ``host_out_data``, ``host_out_first``,             host_clk    0.0 ns     4.0 ns
 ``host_out_valid``, ``host_in_ready`` (out)
-``scan_in[5:0]`` (in), ``scan_out[5:0]`` (out)     core_clk    0.0 ns     1.786 ns
+``scan_in[5:0]`` (in), ``scan_out[5:0]`` (out)     core_clk    0.0 ns     1.667 ns (150 MHz),
+                                                                          1.786 ns (140 MHz)
 ``scan_in[6]`` (in), ``scan_out[6]`` (out)         host_clk    0.0 ns     2.5 ns
 ``scan_in[7]`` (in), ``scan_out[7]`` (out)         fe_clk      0.0 ns     15.273 ns
-=================================================  ==========  =========  =========
+=================================================  ==========  =========  ==============================
 
-The reset pins are asynchronous. Their wiring inside the block is bounded to
-7.142 ns and has no hold check.
+The fe and host port timing is the same at both grades. The reset pins are
+asynchronous. Their wiring inside the block is bounded to one ``core_clk``
+period (6.666 ns or 7.142 ns) and has no hold check.
 
 Shift mode
 ----------
@@ -248,7 +259,8 @@ Netlist, without and with      ``views/sqm.v``, ``views/sqm_pg.v``       no
 supply pins
 Parasitics, per corner         ``views/sqm_slow.spef``,                  no
                                ``sqm_typ.spef``, ``sqm_fast.spef``
-Constraints                    ``views/sqm_grade_140.sdc``,              ``constraints/``
+Constraints                    ``views/sqm_grade_150.sdc``,              ``constraints/``
+                               ``sqm_grade_140.sdc``,
                                ``sqm_func.sdc``, ``sqm_shift.sdc``,
                                ``sqm_offsets.sdc``
 =============================  ========================================  =======================
@@ -280,10 +292,11 @@ and serves hold. Both carry a ``when`` condition that always holds, because
 OpenSTA keeps only one of two arcs with the same pins, type and condition.
 The timer takes the larger arc for the late arrival and the smaller for the
 early one, which the Liberty check prints for every output group. The
-models are written once, with the constraints of the grade that the build
-targets. Their arcs hold delays and check margins but no period, and each
-pad is the difference of two slacks at the same period, so the same models
-serve both grades.
+models are written once, with the constraints of the 150 MHz grade, which
+the build targets. Their arcs hold delays and check margins but no period,
+and each pad is the difference of two slacks at the same period, so the
+same models serve both grades: the chip reads the same files at 150 MHz
+and at 140 MHz and sets only its own ``core_clk`` period.
 
 The models are written by ``write_timing_model``, which leaves the block's
 derates out. Every port arc of an fe, host or scan port is then padded so
@@ -295,24 +308,31 @@ specification, section 11. The chip therefore needs no added margin for
 the derates or for output hold. The arcs of the models, at an output load of
 20 fF, are given in the following table (|run|).
 
+.. Generated by scripts/model_arcs.py at 20 fF from the models of R18
+
 ============  =========  =======================  =======================  =======================
 Ports         Arc        slow                     typical                  fast
 ============  =========  =======================  =======================  =======================
-fe inputs     setup      3.357 ns                 2.066 ns                 1.359 ns
-fe inputs     hold       -2.206 ns                -1.375 ns                -0.947 ns
-host inputs   setup      5.194 ns                 3.068 ns                 1.877 ns
-host inputs   hold       -1.745 ns                -0.988 ns                -0.615 ns
-host outputs  late       3.102 ns                 1.981 ns                 1.341 ns
-host outputs  early      2.208 ns                 1.425 ns                 0.985 ns
-scan inputs   setup      2.848 ns                 1.730 ns                 1.134 ns
-scan inputs   hold       -0.919 ns                -0.467 ns                -0.257 ns
-scan outputs  late       3.686 ns                 2.405 ns                 1.664 ns
-scan outputs  early      1.978 ns                 1.190 ns                 0.759 ns
+fe inputs     setup      3.338 ns                 2.059 ns                 1.357 ns
+fe inputs     hold       -2.132 ns                -1.337 ns                -0.927 ns
+host inputs   setup      5.314 ns                 3.143 ns                 1.925 ns
+host inputs   hold       -1.761 ns                -1.003 ns                -0.627 ns
+host outputs  late       2.997 ns                 1.909 ns                 1.290 ns
+host outputs  early      2.143 ns                 1.381 ns                 0.953 ns
+scan inputs   setup      2.789 ns                 1.694 ns                 1.115 ns
+scan inputs   hold       -0.878 ns                -0.440 ns                -0.238 ns
+scan outputs  late       3.680 ns                 2.416 ns                 1.692 ns
+scan outputs  early      2.089 ns                 1.249 ns                 0.791 ns
 ============  =========  =======================  =======================  =======================
 
 The setup and hold figures are the largest arc of the group, the late
 clock-to-output the largest and the early clock-to-output the smallest, all
-before the chip's derates.
+before the chip's derates. The table is printed by
+``scripts/model_arcs.py`` from the three models. The table of release
+1.0.1 gave output arcs that this script does not reproduce from the models
+of 1.0.1 (for example 3.102 ns where it gives 2.997 ns for the late host
+output arc at the slow corner), and how those figures were read was not
+kept, so they are not comparable with the ones above.
 
 ``make check-liberty`` reads each model in a session of its own on a shell
 that holds only the model, with the functional SDC without the port driver
@@ -321,7 +341,7 @@ only. For every fe, host and scan port at the slow and the fast corner, the
 input setup and hold slack and the output late and early slack must lie at
 most 5 ps above and at most 50 ps below the flat slack, at the period of
 every grade that the build is signed off at. At |run| every port
-lay between 1.9 and 2.1 ps below it at both corners.
+lay between 1.9 and 2.1 ps below it at both corners and at both grades.
 
 
 Known limits
@@ -329,9 +349,10 @@ Known limits
 
 The limits of the block and its views at |run| are the following.
 
-- At |run| the block passed every sign-off check (``SIGNOFF PASS``),
-  with a setup slack of only +0.043 ns at the slow corner and a hold slack
-  of +0.062 ns.
+- At |run| the block passed every sign-off check (``SIGNOFF PASS``) at
+  both grades. The setup slack at the slow corner is +0.192 ns at 150 MHz
+  (a ``core_clk`` path) and +0.446 ns at 140 MHz (a ``host_clk`` path from
+  an input port; ``core_clk`` +0.668 ns), and the hold slack +0.031 ns.
 - The models of release 1.0 held the block's delays without its derates and
   one clock-to-output arc for both checks. Under the chip's derates their
   input slack was up to 0.366 ns optimistic at the slow corner and 0.149 ns

@@ -23,7 +23,7 @@ The ports of ``sqm`` are listed in the following table. The parameter
 ==================  ====  =====  ==========  =====  ==================================================
 Port                Dir   Width  Clock       Edge   Function
 ==================  ====  =====  ==========  =====  ==================================================
-``core_clk``        in    1                  West   Core clock, 140 MHz
+``core_clk``        in    1                  West   Core clock, 150 MHz or 140 MHz by speed grade
 ``fe_clk``          in    1                  West   Front-end clock, 16.368 MHz
 ``host_clk``        in    1                  West   Host clock, 100 MHz
 ``scan_clk``        in    1                  West   Scan shift clock, 25 MHz

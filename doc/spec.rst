@@ -13,7 +13,8 @@ quality flag per satellite. Dumps and flags leave on a 32-bit host stream,
 which also brings in the configuration as packets.
 
 The block is one flat hardened level, ``sqm``, in IHP SG13G2 with eight kit
-SRAMs and a 140 MHz core clock. It is not partitioned, because its cells
+SRAMs and a core clock of 150 MHz or 140 MHz by speed grade (section
+"Clocks"). It is not partitioned, because its cells
 (section 1.1) and eight SRAMs fit one run, and a partition would add boundary
 budgets without relieving any path. The ports, packets and registers are
 specified in the Stitchwort-SQM interface.
@@ -118,7 +119,8 @@ setup and hold uncertainties in the following table.
 =============  =====================  ============  ===========  ============  ====================================
 Clock          Period                 Setup         Hold         Registers     Use
 =============  =====================  ============  ===========  ============  ====================================
-``core_clk``   7.142 ns (140 MHz)     0.20 ns       0.05 ns      about 5,000   All processing and all SRAMs
+``core_clk``   6.666 ns (150 MHz),    0.20 ns       0.05 ns      about 5,000   All processing and all SRAMs
+               7.142 ns (140 MHz)
 ``fe_clk``     61.09 ns (16.368 MHz)  1.50 ns       0.05 ns      about 450     Sample port, sample FIFO write side
 ``host_clk``   10.0 ns (100 MHz)      0.30 ns       0.05 ns      about 1,100   Host ports, host FIFO ends
 ``scan_clk``   40.0 ns (25 MHz)       0.20 ns       0.05 ns      all           Scan shift only
@@ -127,6 +129,15 @@ Clock          Period                 Setup         Hold         Registers     U
 The front end delivers a sample on every second rising edge of ``fe_clk``.
 The block is clocked by ``fe_clk`` itself and makes no divided clock. No
 generated clock is defined in either mode. Register counts are estimates.
+
+The block has two speed grades of ``core_clk`` on one netlist, one layout
+and one GDS: 150 MHz (6.666 ns) and 140 MHz (7.142 ns). The period is set
+once per grade, in the grade file that is read ahead of the SDC of either
+mode, and every figure that follows from it (the bounds of the clock
+crossings and reset wiring, and the budgets of the ``core_clk`` scan ports)
+is derived in the SDC. Synthesis and repair target the 150 MHz grade, and
+each grade is signed off on the same build under its own configuration.
+The other clocks are the same at both grades.
 
 Reset synchronizers
 -------------------
@@ -880,7 +891,7 @@ Throughput
 
 The transform engine needs 2,048 cycles per hop of 128 samples. At 140 MHz
 that is 8.75 MS/s against 8.184 MS/s from the front end (16.368 MHz / 2), a
-margin of 6.9%. TRANSFORM_CYCLES counts the cycles from a frame's first read
+margin of 6.9%, and at 150 MHz 9.375 MS/s, a margin of 14.6%. TRANSFORM_CYCLES counts the cycles from a frame's first read
 to its last read plus one, which is 2,048 for a frame that never stalls, and
 MAX_TRANSFORM_CYCLES keeps the largest value since reset.
 
@@ -1135,7 +1146,7 @@ slow-corner library is about 5.32 ns at the expected load, or 5.59 ns with the
 
     7.142 - 0.20 (uncertainty) - 5.59 (access) - 0.10 (flop setup) - 0.10 (clock derate) = 1.15 ns
 
-for wire. This is why each SRAM output is captured by a flop at its macro.
+for wire at 140 MHz, and 0.68 ns at 150 MHz (6.666 ns). This is why each SRAM output is captured by a flop at its macro.
 
 Early SRAM clock
 ----------------
@@ -1190,14 +1201,16 @@ input path has
 
     7.142 - offset - 0.20 (uncertainty) - 0.36 (setup) - 0.50 (clock-to-output) = 6.08 ns - offset
 
-for its logic and wire, which is over 4.8 ns at an offset of 1.2 ns. The
+for its logic and wire, which is over 4.8 ns at an offset of 1.2 ns at
+140 MHz, and 5.61 ns - offset, over 4.3 ns, at 150 MHz. The
 read path gains the offset (section 10.2):
 
 ::
 
     7.142 + offset - 0.20 - 5.67 (access, derated) - 0.10 (flop setup) - 0.10 (clock derate) = 1.07 ns + offset
 
-so a larger offset only helps it. Its hold at the capture flop is not at
+at 140 MHz, and 0.60 ns + offset at 150 MHz, so a larger offset only helps
+it. Its hold at the capture flop is not at
 risk, because the fast access time is over three times the fast offset.
 The offsets are taken by a separate branch from the root side, because a
 tap ahead of the leaf levels gives only about 0.55 ns, which leaves about
