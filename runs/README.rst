@@ -33,3 +33,4 @@ placed database. A dash means the stage was not reached.
    "R16", "R14's final database", "sign-off timing at 6.666 ns, no flow run", "-0.433 (at 6.666 ns)", "-9.713", "-", "-", "-", "85,290 placed", "1,318,951", "r16_150mhz_causes.rst"
    "R17", "12948e7 (GRADE=150)", "global route of the 150 MHz grade, stopped after the repair on the guides", "-0.083 (global route)", "-0.365", "+0.041 (fast)", "0", "-", "86,071 placed", "1,333,266", "r17_150mhz_baseline.rst"
    "R18", "07bf8b4 (GRADE=150), models and record at the branch head", "GDS, views, sign-off runs of both grades, own checks at both periods", "+0.192 at 6.666 ns, +0.446 at 7.142 ns (sign-off)", "0", "+0.031 (all modes and corners)", "0", "0", "86,176 placed", "1,334,555", "r18_150mhz_full.rst"
+   "R20", "62a3e09 (GRADE=150)", "make signoff from an empty build, both grades (SIGNOFF PASS twice, own checks pass at both periods); --release runs of both on its build", "+0.192 at 6.666 ns, +0.446 at 7.142 ns (sign-off)", "0", "+0.031 (all modes and corners)", "0", "0", "86,176 placed", "1,334,555", "r20_release_1_1.rst"

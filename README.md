@@ -5,106 +5,100 @@ notching, of a GBAS ground reference receiver chip. It takes 12-bit complex
 samples from the front end, blanks pulses, notches narrowband interference in
 a 256-point transform with 50% overlap, correlates 12 satellite channels at
 five code offsets, and sends 1 ms dumps and one quality flag per satellite to
-the host processor. It is one flat block, `sqm`, in IHP SG13G2 at a 140 MHz
-core clock, with eight kit SRAMs.
+the host processor. It is one flat block, `sqm`, in IHP SG13G2 with eight
+kit SRAMs, in two speed grades of its core clock on one layout: 150 MHz and
+140 MHz.
 
-![Final layout](runs/r13_final.png)
+![Final layout](runs/r18_final.png)
 
-The picture shows the final layout of runs R13 and R14 (R14's picture,
-made from its final DEF, is byte for byte equal to R13's): the north macro
-row (u_fill, u_work0, u_bin_power, u_context), the south row (u_work1,
-u_output, u_threshold, u_metric_store) and the standard-cell rows between
-them. runs/r13_density.png and runs/r13_clock.png show the cell density and
-the clock network of the same database.
+The picture shows the final layout of R20, the run of release 1.1: the
+north macro row (u_fill, u_work0, u_bin_power, u_context), the south row
+(u_work1, u_output, u_threshold, u_metric_store) and the standard-cell rows
+between them. runs/r18_density.png and runs/r18_clock.png show the cell
+density and the clock network of the same database. R20's final database
+and DEF are byte-identical to R18's, and the three pictures made from
+R20's final DEF are byte for byte equal to R18's, so R18's files stand.
 
 ## Targets and results
 
-R19 is `make signoff` from an empty build in a fresh clone at commit
-3e84954, the build of release 1.0.1: synthesis to GDS, the ECO rounds and
-the views, then `signoff run signoff/sqm.toml -j 8` and every own check. It
-gave **`SIGNOFF PASS`**, 31 checks passed, 3 not applicable (`lock`: the
-clone stood outside the project's folder; `frozen`: the configuration
-freezes nothing; `levels`: no hardened block), and `make signoff PASSED`
-with every own check passing. The recorded figures were met, so
-runs/signoff.csv was unchanged at the release commit (it now holds R18's
-figures of the 150 MHz grade, see below). `signoff run --release` on the same build,
-from a fresh clone of the release commit, gave **`SIGNOFF PASS`** with the release bars, 32 checks passed, `frozen`
-and `levels` not applicable, nothing open. The
-block is signed off. R19's final database and DEF are byte-identical to
-R14's (release 1.0), so every layout figure below is R14's and R19's
-alike, and only the timing models and their check are new. Nothing is
-open, so there is no tb/pending. The run record is
-runs/r19_release_1_0_1.rst.
+R20 is `make signoff` from an empty build in a fresh clone at commit
+62a3e09, the build of release 1.1: synthesis to GDS, the ECO rounds and
+the views for the 150 MHz grade, then `signoff run signoff/sqm.toml -j 8`
+and `signoff run signoff/sqm150.toml -j 8` on that one build, and every own
+check at both periods. It gave **`SIGNOFF PASS`** for both
+configurations, 32 checks passed in each, `frozen` and `levels` not applicable, `lock` compared, and `make signoff PASSED` with every own
+check passing. The recorded figures were met in both, so runs/signoff.csv (the figures recorded with `--record` on R18's build, whose layout R20 repeated byte for byte) was unchanged and no `--record` was needed. `signoff run --release` of both configurations on
+the same build, from a fresh clone of the release commit, gave
+**`SIGNOFF PASS`** with the release bars, nothing open. Both grades are
+signed off. Nothing is open, so there is no tb/pending. The run record is
+runs/r20_release_1_1.rst.
 
-| Target | Limit | Measured (R14, R19) |
+The locked limits are the specification's and are the same for both
+grades but for the `core_clk` period. They are given with R20's figures in
+the following table.
+
+| Target | Limit | sqm150, 150 MHz (R20) | sqm, 140 MHz (R20) |
+|---|---|---|---|
+| Setup, every mode, slow corner, 5% OCV, sign-off extraction | slack >= 0 | +0.192 ns | +0.446 ns |
+| Hold, func and shift mode, every corner | slack >= 0 | +0.031 ns | +0.031 ns |
+| Port skew, func mode, slow corner | core 0.5, host 0.5, fe 1.83 ns | 0.149, 0.400, 0.271 ns | the same |
+| Port skew, shift mode, slow corner | 1.2 ns | 0.405 ns | the same |
+| Clock pin slew, typical corner | <= 150 ps | 91 ps | the same |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | met |
+| Static IR drop per rail | <= 3% | 0.111% (1.34 mV), 99.5 mW on the workload | 0.108% (1.30 mV), 96.8 mW |
+| Throughput, cycles per hop (bench_hop_cycles) | <= 2,048 | 2,048 | 2,048 |
+| Testbench runs on RTL and both netlists | all pass | 18 of 18, gatesim 24 of 24 | the same |
+| Coverage of lines, branches | 90%, 90% | 99.3%, 99.1% | the same |
+| Mutants caught | 85%, control 70% | 90.0% (27 of 30), control 100% (20 of 20) | the same |
+| Crossings, structure, equivalence, `rtl` check, parasitics, antennas, faults | pass | pass | pass |
+| Routing, LVS, DRC (main rules) | clean | clean | clean |
+| Released LEF and Liberty against the rebuilt views | equal | equal | equal |
+| core_clk insertion delay, offsets included (own script, sign-off's slow extraction) | <= 2.7 ns | 2.592 ns | the same |
+| Unscheduled skew, slow / fast (own script) | <= 0.6 ns | 0.539 / 0.255 ns | the same |
+| SRAM clock offset rule, slow and fast (own script) | hold, setup and read met, no hold cell on SRAM inputs | met at all 8 macros; offsets 1.10 to 1.24 ns slow, 0.45 to 0.56 ns fast; worst input hold +0.068 ns fast (u_metric_store) | met, the same offsets and hold |
+| Hold buffers (own script) | <= 8% of cell area | 0.48% | the same |
+| Timing models under the chip's derates against the flat derated timing, every fe, host and scan port, setup, hold, late and early, slow and fast (own script) | at most 5 ps above, 50 ps below | every port 1.9 to 2.1 ps below at both corners | the same |
+| Utilization and floorplan targets (own script, R20 global placement) | 52% -2/+5 points, keep-outs, pins, chains | pass, 52.3% | the same build |
+| Scan shift through 8 chains, 9,500 flops (own script) | every chain | pass, 1,460 scan_clk cycles | the same build |
+| Control outputs known after reset, four-state (own script) | none unknown | pass | the same RTL |
+| Reset runs with assertions enabled (own script) | no clear between core_clk edges | pass at 6.666 ns | pass at 7.142 ns |
+
+The own-script figures are from R20's final database, run by `make
+own-checks` within R20's `make signoff`; the period-dependent checks (clock
+report, Liberty check, reset runs) ran at both periods. runs/signoff.csv
+holds the recorded figures of both configurations.
+
+### Targets of release 1.1
+
+Release 1.1 set the following targets of its own, beside the locked
+limits above. The 150 MHz grade's setup bar is the locked limit of
+signoff/sqm150.limits.toml; the die area is a goal of both configurations.
+signoff/sqm.toml has no bound on `setup_slack_ns`, since the worst path of
+another clock would then decide it (review finding R24), so the 140 MHz
+grade's setup slack is given by clock.
+
+| Target of 1.1 | Limit | R20 |
 |---|---|---|
-| Setup, every mode, slow corner, 5% OCV, sign-off extraction | slack >= 0 | +0.043 ns |
-| Hold, func and shift mode, every corner | slack >= 0 | +0.062 ns |
-| Port skew, func mode, slow corner | core 0.5, host 0.5, fe 1.83 ns | 0.132, 0.392, 0.253 ns |
-| Port skew, shift mode, slow corner | 1.2 ns | 0.344 ns |
-| Clock pin slew, typical corner | <= 150 ps | 110 ps |
-| Slew, capacitance, fanout | Liberty and SDC limits | met |
-| Static IR drop per rail | <= 3% | 0.100% (1.20 mV), 95.9 mW on the workload |
-| Throughput, cycles per hop (bench_hop_cycles) | <= 2,048 | 2,048 |
-| Testbench runs on RTL and both netlists | all pass | 18 of 18, gatesim 24 of 24 |
-| Coverage of lines, branches | 90%, 90% | 99.3%, 99.1% |
-| Mutants caught | 85%, control 70% | 90.0% to 93.3% (27 or 28 of 30; R19: 27), 95% to 100% (19 or 20 of 20; R19: 20), by run in the table below |
-| Crossings, structure, equivalence, `rtl` check, parasitics, antennas, faults | pass | pass |
-| Routing, LVS, DRC (main rules) | clean | clean |
-| Released LEF and Liberty against the rebuilt views | equal | equal |
-| core_clk insertion delay, offsets included (own script, sign-off's slow extraction) | <= 2.7 ns | 2.544 ns |
-| Unscheduled skew, slow / fast (own script) | <= 0.6 ns | 0.522 / 0.259 ns |
-| SRAM clock offset rule, slow and fast (own script) | hold, setup and read met, no hold cell on SRAM inputs | met at all 8 macros; offsets 1.08 to 1.21 ns slow, 0.44 to 0.54 ns fast; worst input hold +0.037 ns fast (u_metric_store) |
-| Hold buffers (own script) | <= 8% of cell area | 0.50% |
-| Timing models under the chip's derates against the flat derated timing, every fe, host and scan port, setup, hold, late and early, slow and fast (own script) | at most 5 ps above, 50 ps below | every port 1.9 to 2.1 ps below at both corners (release 1.0's models: up to 0.366 ns above) |
-| Utilization and floorplan targets (own script, R14 global placement) | 52% -2/+5 points, keep-outs, pins, chains | pass, 52.3% |
-| Scan shift through 8 chains, 9,500 flops (own script) | every chain | pass, 1,460 scan_clk cycles |
-| Control outputs known after reset, four-state (own script) | none unknown | pass |
-| Reset runs with assertions enabled (own script) | no clear between core_clk edges | pass |
-
-The own-script figures are from R19's final database (equal to R14's), run
-by `make own-checks` within R19's `make signoff`. runs/signoff.csv holds
-R14's recorded figures, which R19 met unchanged. What changed from R12 to R13, the tree-stage trials and
-the ECO mend are in runs/r13_sram_branches.rst.
-
-## The 150 MHz grade (release 1.1, not yet released)
-
-The next release adds a 150 MHz grade of `core_clk` (6.666 ns) on the
-same netlist, layout and GDS as the 140 MHz grade. The flow at this commit
-builds for the 150 MHz grade (`make`, `GRADE=150` by default) and `make
-signoff` signs the one build off under both configurations,
-signoff/sqm150.toml and signoff/sqm.toml, with the own checks at both
-periods. views/ and runs/signoff.csv at this commit hold R18's models and
-recorded figures, and the released views of 1.0.1 stand at its release
-commit. The targets of 1.1 and R18's figures are given in the following
-table, beside the locked limits, which both grades share but for the
-period.
-
-| Target of 1.1 | Limit | R18 |
-|---|---|---|
-| sqm150 signs off, setup at 6.666 ns | slack >= 0 | `SIGNOFF PASS` with `--record`, +0.192 ns (core_clk) |
-| sqm signs off on the same build, 7.142 ns | `SIGNOFF PASS` | `SIGNOFF PASS` with `--record` |
-| core_clk setup slack of the 140 MHz grade | gain of 0.476 ns over 1.0 (+0.043 ns), so +0.519 ns | +0.668 ns |
+| sqm150 signs off, setup at 6.666 ns | slack >= 0 | `SIGNOFF PASS`, +0.192 ns (core_clk) |
+| sqm signs off on the same build, 7.142 ns | `SIGNOFF PASS` | `SIGNOFF PASS` |
+| core_clk setup slack of the 140 MHz grade | gain of 0.476 ns over 1.0 (+0.043 ns), so +0.519 ns | +0.668 ns (gain 0.625 ns) |
 | Setup slack of the 140 MHz grade by clock | given | core_clk +0.668, host_clk +0.446, fe_clk +32.37, crossings +2.08 ns |
 | Outline | 1.0's | 1.0's (3,751.2 x 956.34 um) |
 | Hold-buffer share | 8% or less | 0.48% |
 | Insertion delay with offsets | 2.7 ns or less | 2.592 ns |
 | Unscheduled skew, every corner | 0.6 ns or less | 0.539 ns slow, 0.255 ns fast |
-| SRAM offset rule at both periods | met | met at all 8 macros, no hold cell on their inputs |
+| SRAM offset rule at both periods | met | met at all 8 macros at both periods, no hold cell on their inputs |
 | Static IR drop at the 150 MHz power | 3% or less | 0.111% at 99.5 mW |
-| Cell area, power | given beside 1.0 | 1,334,555 um2 (1.0: 1,318,951), 99.5 mW at 150 MHz and 96.8 mW at 140 MHz (1.0: 95.9 mW) |
+| Cell area, power | given beside 1.0 | 1,334,555 um2 (1.0: 1,318,951, +1.2%); 99.5 mW at 150 MHz and 96.8 mW at 140 MHz (1.0: 95.9 mW at 140 MHz) |
+| Butterfly read-to-write-back latency, floor tracker update | 8 cycles or less, one cycle | unchanged: rtl/ is the same as at release 1.0 (review finding R27) |
 
-R18 is not the release: its build was made at commit 07bf8b4 of the same
-flow, and its models were written again on a copy of the build at a later
-commit. The release needs one clean `make signoff` at one commit with both
-configurations and every own check passing, then `--release` for both. The
-path to it is in runs/r16_150mhz_causes.rst (where release 1.0 fails at
-6.666 ns, by cause), runs/r17_150mhz_baseline.rst (the unchanged flow at
-6.666 ns to global route, and why timing-driven global placement stays off)
-and runs/r18_150mhz_full.rst. No RTL change was needed, so the butterfly's
-8-cycle budget and the floor tracker's one-cycle update are unchanged.
-
-![R18 final layout](runs/r18_final.png)
+The path to the grade is in runs/r16_150mhz_causes.rst (where release 1.0
+fails at 6.666 ns, by cause), runs/r17_150mhz_baseline.rst (the unchanged
+flow at 6.666 ns to global route, and why timing-driven global placement
+stays off), runs/r18_150mhz_full.rst (the same flow carried to GDS) and
+runs/r20_release_1_1.rst (the release run, with the failing endpoints by
+cause before and after). The grade was met by building and repairing for
+6.666 ns: no RTL change, no new flow step.
 
 ## RTL freeze
 
@@ -120,42 +114,38 @@ cells (R10).
 
 ## What is closed and what is open
 
-Closed: the specification, interface, design-review (four reviews) and
+Closed: the specification, interface, design-review (five reviews) and
 integration documents; the bit-exact reference model and its test cases;
 the RTL; the self-checking testbench with coverage and mutants above their
 bars, in CI; the four-state reset simulation and the reset runs with
-assertions; the constraints for `func` and `shift`; the flow from synthesis
-through two functional ECO rounds and a shift-mode ECO round to GDS, SPEF,
-netlist, LEF and Liberty at three corners; one clean `make signoff` at one
-commit ending `SIGNOFF PASS` with every own check passing, for release
-1.0 (R14) and release 1.0.1 (R19), and the `--release` run of 1.0 on R14's
-build (`SIGNOFF PASS`); the
-core_clk insertion delay and skew; the SRAM offset rule at all eight
-macros; the hold-buffer share; the review findings R20, R22 and R23; the
-timing models of 1.0.1, padded to the flat derated timing with an early
-clock-to-output arc per output, equal to the ones that R19 rebuilt, and
-their check under the chip's derates; the released LEF and the offset
-report (R14).
+assertions; the constraints for `func` and `shift`, with the `core_clk`
+period set once per speed grade; the flow from synthesis through two
+functional ECO rounds and a shift-mode ECO round to GDS, SPEF, netlist,
+LEF and Liberty at three corners; one clean `make signoff` at one commit
+ending `SIGNOFF PASS` with every own check passing, for release 1.0 (R14),
+release 1.0.1 (R19) and release 1.1 (R20, both grades), and the
+`--release` runs of each on its build; the core_clk insertion delay and
+skew; the SRAM offset rule at all eight macros at both periods; the
+hold-buffer share; the review findings R20 and R22 to R27; the timing
+models, padded to the flat derated timing with an early clock-to-output
+arc per output, equal to the ones that R20 rebuilt, serving both grades,
+and their check under the chip's derates at both periods; the released
+LEF and the offset report (R18's database, equal to R20's).
 
 Open: nothing, so there is no tb/pending. The known weaknesses below stay
 listed.
 
-Known weaknesses: the setup slack at sign-off is +0.043 ns (R13 and R14;
-R12: +0.220);
-the ECO rounds' own view of it was -0.084 ns on 2 endpoints after the
-second round, on long nets driven by single-size cells (sg13g2_a22oi_1,
-sg13g2_nand2_1). The ECO mend for RSZ-0074 removes the wire of each such
-net and routes it again globally; it was needed for the same two nets in
-R13 and R14. Read after the release (runs/r14_release.rst, section 6):
-the worst path's last gate, a single-size sg13g2_a22oi_1, drives one load
-737 um away at the host FIFO (152 fF, 1.95 ns slope, 1.60 ns), and the next
-paths have o21ai_1 cells and buf_1 fanout cells on 50 to 150 fF nets; their
-slopes lie inside the Liberty limit, so the repair leaves them. A design
-slope limit of 0.8 ns for the repair, tried to global route (trial T1,
-same section), added 2.7% of cell area and no setup margin there; a
-wire-length limit of 400 um with buf_1 kept out of the repair (trial T2)
-added 4.2% of cell area and stopped in the shift stage, which found no
-clock mux behind scan_clk, so it gave no figure.
+Known weaknesses: the setup slack of the 150 MHz grade at sign-off is
++0.192 ns, and 13 endpoints lie within 0.3 ns of failing at 6.666 ns
+(R18's database, equal to R20's; runs/r20_release_1_1.rst, section 4):
+11 behind a weak driver on a long net (o21ai_1, nor4_2, a221oi_1 and
+nand3_1 on 50 to 116 fF and up to 461 um) and 2 on a long placement hop in
+the blanker. Their slopes lie inside the Liberty limit, so the repair
+leaves them. The flow's own view after the second ECO round was -0.013 ns
+on one endpoint, about 0.2 ns worse than sign-off, as in every run since
+R13. The hold slack is +0.031 ns (shift mode, slow corner), against
++0.062 ns at release 1.0. Release 1.0's +0.043 ns at 140 MHz and the
+trials on its weak drivers are in runs/r14_release.rst, section 6.
 
 The mutant figures vary between runs of the command on the same sources,
 as given in the following table. The design, bench and sign-off
@@ -170,6 +160,9 @@ configuration are the same in every row.
 | Clean `make signoff` at 2d02fb4 | 27 of 30 | 19 of 20 | the three above and host_grant |
 | R15 `make signoff` at d9b1f36 | 27 of 30 | 20 of 20 | stage_bfly bit, host_in_word_valid, u_fe_open_sync.q |
 | R19 `make signoff` at 3e84954 | 27 of 30 | 20 of 20 | the same |
+| R18 `--record`, sqm150 and sqm, on R18's build | 27 of 30 | 20 of 20 | the same |
+| R20 `make signoff` at 62a3e09, sqm and sqm150 | 27 of 30 | 20 of 20 | the same |
+| Release 1.1 `--release`, clone of a5abe74, sqm150 and sqm | 27 of 30 | 20 of 20 | the same |
 
 The range is 27 to 28 of 30 (bar 85%) and 19 to 20 of 20 in control logic
 (bar 70%). Four mutants have survived in at least one run. Each was traced
@@ -221,7 +214,11 @@ shown with this OpenSTA only, so a timer that treats `when` otherwise may
 see one arc. The typical model is padded like the others but not checked,
 since sign-off times only the slow and fast corners. The Liberty check
 labels an input's failing port lines "late" and "early" where its table
-says setup and hold. The RTL's reset-phase assertion is active only under Verilator's
+says setup and hold. The integration notes of release 1.0.1 gave output
+arcs in their model table that scripts/model_arcs.py does not reproduce
+from the models of 1.0.1 (3.102 ns against 2.997 ns for the late host
+output arc at the slow corner; the input rows agree), and how they were
+read was not kept; from 1.1 the table is printed by that script. The RTL's reset-phase assertion is active only under Verilator's
 `--assert`, which scripts/reset_assert.sh runs. The kit's extra DRC rules
 are left out of the full run, as at a release of over 10,000 cells. The IR
 feed points assume chip TopMetal2 straps every 180 um per net
@@ -230,8 +227,9 @@ feed points assume chip TopMetal2 straps every 180 um per net
 ## Releases
 
 Each release is one clean `make signoff` at one commit, from an empty
-build, followed by `signoff run signoff/sqm.toml --release` on the same
-build from a clean checkout of the release commit. The release commit
+build, followed by `signoff run --release` of each sign-off configuration
+(from 1.1: signoff/sqm150.toml and signoff/sqm.toml) on the same build
+from a clean checkout of the release commit. The release commit
 rebuilds the released design with `make`. The releases are given in the
 following table.
 
@@ -239,10 +237,33 @@ following table.
 |---|---|---|---|---|---|
 | 1.0 | cf059ba | 37db54c | 2026-12-23 | R14 (runs/r14_release.rst) | First release of the block, with LEF and Liberty views and the offset report |
 | 1.0.1 | ff4fc7b | 3e84954 | 2026-12-24 | R19 (runs/r19_release_1_0_1.rst) | Timing models padded to the flat derated timing, with an early clock-to-output arc per output, and the Liberty check under the chip's derates. Layout unchanged |
+| 1.1 | a5abe74 | 62a3e09 | 2026-12-24 | R20 (runs/r20_release_1_1.rst) | 150 MHz grade of core_clk beside the 140 MHz grade, on one layout built and repaired for 6.666 ns; sign-off of both; new layout, clock tree and timing models; RTL, outline and pins unchanged |
 
 Between the build commit and the release commit only documents and run
 records change (README, doc/, runs/ and, for 1.0, the header line of the
-offset report, which no flow stage reads).
+offset report, which no flow stage reads; for 1.1, also
+scripts/model_arcs.py, which prints a table of the integration notes and
+which no flow stage or check reads).
+
+### Release 1.1
+
+Release 1.1 adds the 150 MHz grade. It was built by R20's `make signoff`
+at commit 62a3e09 in a fresh clone with an empty build:
+**`SIGNOFF PASS`** for signoff/sqm150.toml and for signoff/sqm.toml
+(32 checks passed in each, `frozen` and `levels` not applicable, `lock` compared), and `make signoff PASSED` with every own check passing
+at both periods. The recorded figures were met in both, so runs/signoff.csv (the figures recorded with `--record` on R18's build, whose layout R20 repeated byte for byte) was unchanged and no `--record` was needed. It was released by `signoff run
+signoff/sqm150.toml --release` and `signoff run signoff/sqm.toml --release`
+on the same build from a fresh clone of commit a5abe74: **`SIGNOFF PASS`** for both, 32 checks passed in each, `frozen` and `levels` not applicable, nothing open, `"release": true`. The
+record is runs/r20_release_1_1.rst.
+
+The views of 1.1 are views/sqm.lef (unchanged since R13) and
+views/sqm_slow.lib, sqm_typ.lib and sqm_fast.lib at the release commit,
+equal to R20's rebuilt views and held by `[[rebuilt]]` in both
+configurations; they serve both grades. The offset report
+constraints/sqm_offsets.sdc was generated from R18's final database, which
+is byte-identical to R20's, with its setup slack at 6.666 ns. GDS, SPEF
+for each corner, the netlists and the SDC for `func` and `shift` with the
+grade files are rebuilt with `make views`.
 
 ### Release 1.0.1
 
@@ -274,7 +295,8 @@ applicable, nothing open. The release record was committed in b547392.
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only
-`SIGNOFF PASS` from `signoff run signoff/sqm.toml` counts as signed off. It
+`SIGNOFF PASS` from `signoff run signoff/sqm150.toml` (150 MHz grade) and
+`signoff run signoff/sqm.toml` (140 MHz grade) counts as signed off. It
 also needs Yosys (with `read_slang`), OpenROAD, Verilator, KLayout with its
 Python module, Python 3 with NumPy, GNU make and the IHP SG13G2 PDK under
 `$PDK_ROOT`. The block is one flat level, so no separate flat-timing script
@@ -301,9 +323,9 @@ hand-off views for the 150 MHz grade, runs `signoff run signoff/sqm.toml`
 and `signoff run signoff/sqm150.toml` on that one build (reports in
 build/signoff/sqm and build/signoff/sqm150), and then the project's own
 checks at both periods. Every step runs, and the last line names each
-part that failed. In R14 (140 MHz only, one sign-off run) it took 2 h 29
-min: 1 h 53 min for the flow on 4 threads, 25 minutes for the sign-off run
-on 8 cores and 11 minutes for the own checks. Other targets:
+part that failed. In R20 it took 3 h 22 min: 2 h 06 min for the flow on 4
+threads, then the two sign-off runs on 8 cores and the own checks
+(a `--release` run shared the cores for part of that time). Other targets:
 
 | Command | Result |
 |---|---|
@@ -353,5 +375,5 @@ for trials judged there.
 | tests/faults/ | Deliberate faults that the sign-off configuration plants |
 | signoff/ | Sign-off configurations of both speed grades, their shared part and the specification's limits |
 | doc/ | Specification, interface, design review, integration notes |
-| views/ | LEF (R13; equal to R14's, R18's and R19's) and Liberty models of R18, the 1.1 candidate (1.0.1's are at its release commit) |
+| views/ | LEF (R13; equal to R14's, R19's and R20's) and Liberty models of release 1.1 (R18's, equal to R20's; 1.0.1's are at its release commit) |
 | runs/ | Runs table and run records |
