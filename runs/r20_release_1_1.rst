@@ -71,8 +71,12 @@ r18_clock.png), which therefore stand for R20.
 
 Both sign-off runs of R20's ``make signoff`` passed, the 140 MHz grade
 first (16:06 to 16:36 UTC) and the 150 MHz grade second (16:36 to
-17:06 UTC). The record check passed in both, so runs/signoff.csv, which
-holds R18's recorded figures, was not written again. Excerpts::
+17:06 UTC). The record check passed in both against runs/signoff.csv, which held
+the figures recorded on R18's build. ``signoff run --record`` of both
+configurations on R20's build (``-j 5`` each, from a clone of commit
+b9b5a20, 17:26 to 18:03 UTC) then gave ``SIGNOFF PASS``, 31 passed in
+each with ``record`` writing 14 figures, and wrote a runs/signoff.csv
+byte-identical to the committed one. Excerpts::
 
     PASS  rebuilt      4 of 4 items passed, 0 s
     PASS  lock         3 of 3 items passed, 1 s

@@ -27,7 +27,7 @@ the views for the 150 MHz grade, then `signoff run signoff/sqm.toml -j 8`
 and `signoff run signoff/sqm150.toml -j 8` on that one build, and every own
 check at both periods. It gave **`SIGNOFF PASS`** for both
 configurations, 32 checks passed in each, `frozen` and `levels` not applicable, `lock` compared, and `make signoff PASSED` with every own
-check passing. The recorded figures were met in both, so runs/signoff.csv (the figures recorded with `--record` on R18's build, whose layout R20 repeated byte for byte) was unchanged and no `--record` was needed. `signoff run --release` of both configurations on
+check passing. The recorded figures were met in both. `signoff run --record` of both configurations on R20's build then gave `SIGNOFF PASS` (31 passed each, `record` writing) and wrote a runs/signoff.csv byte-identical to the committed one, first recorded on R18's build, whose layout R20 repeated byte for byte. `signoff run --release` of both configurations on
 the same build, from a fresh clone of the release commit, gave
 **`SIGNOFF PASS`** with the release bars, nothing open. Both grades are
 signed off. Nothing is open, so there is no tb/pending. The run record is
@@ -251,7 +251,7 @@ Release 1.1 adds the 150 MHz grade. It was built by R20's `make signoff`
 at commit 62a3e09 in a fresh clone with an empty build:
 **`SIGNOFF PASS`** for signoff/sqm150.toml and for signoff/sqm.toml
 (32 checks passed in each, `frozen` and `levels` not applicable, `lock` compared), and `make signoff PASSED` with every own check passing
-at both periods. The recorded figures were met in both, so runs/signoff.csv (the figures recorded with `--record` on R18's build, whose layout R20 repeated byte for byte) was unchanged and no `--record` was needed. It was released by `signoff run
+at both periods. The recorded figures were met in both. `signoff run --record` of both configurations on R20's build then gave `SIGNOFF PASS` (31 passed each, `record` writing) and wrote a runs/signoff.csv byte-identical to the committed one, first recorded on R18's build, whose layout R20 repeated byte for byte. It was released by `signoff run
 signoff/sqm150.toml --release` and `signoff run signoff/sqm.toml --release`
 on the same build from a fresh clone of commit a5abe74: **`SIGNOFF PASS`** for both, 32 checks passed in each, `frozen` and `levels` not applicable, nothing open, `"release": true`. The
 record is runs/r20_release_1_1.rst.
@@ -315,8 +315,10 @@ It checks the model and the test cases, runs the four-state reset
 simulation and the reset runs with assertions enabled, runs `signoff run
 signoff/sqm.toml --only lock,design,bench,coverage,mutants`, and runs `make
 ci-place` (synthesis through global placement, the floorplan check and
-`signoff run --early`). It took about 11 minutes on 8 cores in a clean
-clone at commit 61e10e4.
+`signoff run --early` of signoff/sqm150.toml). Through `.ci/run`, with an
+empty HOME in a fresh clone of the release commit of 1.1 (a5abe74), it
+passed 6 of 6 steps in 17 min 29 s, while sign-off runs shared the
+machine.
 
 `make signoff` empties build/sqm, rebuilds from synthesis to GDS and the
 hand-off views for the 150 MHz grade, runs `signoff run signoff/sqm.toml`
