@@ -170,7 +170,7 @@ group, are::
     u_host_rx.target -> resp_data                    +0.294  weak 1
 
 The butterfly's ``weight_top`` to ``s1_sum`` and ``s1_sum`` to
-``power_top`` and ``power_bottom`` paths named in the job are no longer
+``power_top`` and ``power_bottom`` paths, among the worst of release 1.0 at 6.666 ns, are no longer
 within 0.3 ns; no stage was added (review finding R27).
 
 5. Own checks at both periods
