@@ -20,10 +20,31 @@ GRADE_SDC := constraints/sqm_grade_$(GRADE).sdc
 GRADES   ?= $(if $(filter 150,$(GRADE)),140 150,140)
 
 signoff_config = signoff/$(if $(filter 140,$(1)),sqm,sqm$(1)).toml
+eco_config     = signoff/$(if $(filter 140,$(1)),sqm,sqm$(1))_eco.toml
 SIGNOFF  := signoff run $(call signoff_config,$(GRADE))
 
-SQM_RTL ?= $(sort $(wildcard rtl/*.sv))
-export SQM_RTL
+# Release 1.2 is a functional ECO on release 1.1's final database. Its
+# build folder reads the patched sources and replaces the ECO rounds of
+# the flow with the ECO stage (section Release 1.2 below).
+BASE_BUILD ?= build/sqm
+ECO_BUILD  ?= build/sqm_eco
+ECO_SRC    ?= build/eco_src
+ECO_MODE   := $(filter $(ECO_BUILD),$(BUILD))
+
+# Each mode names its own sources, so that a base build started from an
+# ECO build never inherits the patched copy
+ifeq ($(ECO_MODE),)
+SQM_RTL              := $(sort $(wildcard rtl/*.sv))
+SQM_BENCH            := tb/sqm_tb.sv
+SQM_ASSERT_BUILD     := build/reset_assert
+SQM_FOUR_STATE_BUILD := build/four_state
+else
+SQM_RTL              := $(addprefix $(ECO_SRC)/rtl/,$(notdir $(sort $(wildcard rtl/*.sv))))
+SQM_BENCH            := $(ECO_SRC)/tb/sqm_tb.sv
+SQM_ASSERT_BUILD     := $(BUILD)/reset_assert
+SQM_FOUR_STATE_BUILD := $(BUILD)/four_state
+endif
+export SQM_RTL SQM_BENCH SQM_ASSERT_BUILD SQM_FOUR_STATE_BUILD
 
 FLOW_COMMON := flow/settings.tcl flow/lib.tcl $(GRADE_SDC) constraints/sqm_func.sdc
 
@@ -49,7 +70,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(BUILD)/synth.inputs: FORCE
+$(BUILD)/synth.inputs: $(if $(ECO_MODE),$(ECO_SRC)/applied) FORCE
 	$(call stamp,$(SQM_RTL) flow/synth.tcl flow/settings.tcl $(GRADE_SDC))
 
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v FORCE
@@ -216,9 +237,11 @@ $(BUILD)/8_eco.odb: $(BUILD)/eco.inputs
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log | { grep -E "$(ECO_LINES)" || true; }
 
 # The shift-mode round adds delay cells only, on the extracted wiring
+ifeq ($(ECO_MODE),)
 $(BUILD)/8_3_eco.odb: $(BUILD)/eco_shift.inputs
 	$(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(LOGS)/8_3_eco.log \
 	  | { grep -E "$(ECO_LINES)|^round [0-9]+ [a-z]+_clk|^shift|^eco delay" || true; }
+endif
 
 # A second round repairs what the first round's routing left, on its
 # extracted parasitics
@@ -254,33 +277,39 @@ $(BUILD)/views/sdc.stamp: $(wildcard constraints/*.sdc)
 # them to the ones rebuilt ([[rebuilt]] in signoff/sqm.toml). Each carries
 # the banner of the script that wrote it.
 RELEASED_VIEWS := sqm.lef sqm_slow.lib sqm_typ.lib sqm_fast.lib
+VIEWS_DIR      := $(if $(ECO_MODE),views/eco,views)
 
 .PHONY: release-views
 release-views: $(addprefix $(BUILD)/views/,$(RELEASED_VIEWS))
-	mkdir -p views
+	mkdir -p $(VIEWS_DIR)
 	for view in $(RELEASED_VIEWS); do \
 	  head -3 $(BUILD)/views/$$view | grep -q "written by flow/" || { echo "FAIL: $$view has no generator banner"; exit 1; }; \
-	  cp $(BUILD)/views/$$view views/$$view; \
+	  cp $(BUILD)/views/$$view $(VIEWS_DIR)/$$view; \
 	done
-	ls -l $(addprefix views/,$(RELEASED_VIEWS))
+	ls -l $(addprefix $(VIEWS_DIR)/,$(RELEASED_VIEWS))
 
 # The offset table is a generated, committed file, written after a run from
-# the clock reports of one grade (GRADE), whose period its slack is for
+# the clock reports of one grade (GRADE), whose period its slack is for. The
+# ECO database has its own beside release 1.1's.
+OFFSET_TABLE := constraints/sqm_offsets$(if $(ECO_MODE),_eco).sdc
 .PHONY: offset-table
 offset-table:
 	python3 scripts/offset_table.py $(LOGS)/clock_slow_$(GRADE).log $(LOGS)/clock_fast_$(GRADE).log \
 	  $(BUILD)/final_offset_paths_slow_$(GRADE).txt $(BUILD)/final_offset_paths_fast_$(GRADE).txt \
-	  --grade $(GRADE) --run "$(RUN)" > constraints/sqm_offsets.new
-	mv constraints/sqm_offsets.new constraints/sqm_offsets.sdc
+	  --grade $(GRADE) --run "$(RUN)" --name $(notdir $(OFFSET_TABLE)) > $(OFFSET_TABLE).new
+	mv $(OFFSET_TABLE).new $(OFFSET_TABLE)
 
 # ============================================================================
 # Sign-off from a clean build
 # ============================================================================
 
-.PHONY: signoff own-checks
+.PHONY: signoff signoff-base own-checks
 
 # Every step runs, and the summary lists each one that failed. The parts
-# that read the period run at every grade in GRADES, the others once.
+# that read the period run at every grade in GRADES, the others once. The
+# ECO keeps release 1.1's floorplan, which is checked where it was placed.
+FLOORPLAN_ODB := $(if $(ECO_MODE),$(BASE_BUILD),$(BUILD))/4_global_place.odb
+
 own-checks:
 	mkdir -p $(LOGS)
 	failed=""; \
@@ -289,7 +318,7 @@ own-checks:
 	  $(MAKE) check-liberty GRADES=$$grade || failed="$$failed check-liberty@$$grade"; \
 	done; \
 	$(MAKE) check-hold-share  || failed="$$failed hold-share"; \
-	SQM_ODB=$(BUILD)/4_global_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	SQM_ODB=$(FLOORPLAN_ODB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(LOGS)/check_floorplan.log | grep -E "^(PASS|FAIL)" || failed="$$failed floorplan"; \
 	python3 scripts/scan_shift.py $(BUILD) --netlist $(BUILD)/views/sqm.v 2>&1 | tee $(LOGS)/scan_shift.log \
 	  || failed="$$failed scan-shift"; \
@@ -302,9 +331,9 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks FAILED:$$failed"; exit 1; fi; \
 	echo "own checks PASSED"
 
-# Both grades' sign-off runs judge the one build, each into its own folder
-# (build/signoff/sqm and build/signoff/sqm150)
-signoff:
+# Release 1.1 alone: both grades' sign-off runs judge the one build, each
+# into its own folder (build/signoff/sqm and build/signoff/sqm150)
+signoff-base:
 	rm -rf $(BUILD)
 	$(MAKE) views
 	failed=""; \
@@ -328,3 +357,88 @@ reset-assert:
 
 ci:
 	scripts/ci.sh
+
+# ============================================================================
+# Release 1.2: latched flags by functional ECO
+# ============================================================================
+
+# The released RTL, bench, model and cases stay as they are. The ECO's
+# changes are patches under eco/, applied in order to a copy that the ECO
+# synthesis and the ECO configurations read.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-src base-checksum
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py) $(shell find tests/cases -type f)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch > $(ECO_SRC)/patch.log 2>&1 \
+	    || { cat $(ECO_SRC)/patch.log; echo "FAIL: $$patch does not apply"; exit 1; }; \
+	done
+	md5sum $(ECO_PATCHES) > $@
+
+# The ECO starts only from release 1.1's own final DEF (R20). The check
+# never builds the base, which make signoff does ahead of it.
+base-checksum:
+	@test -f $(BASE_BUILD)/final.def || { echo "FAIL: no $(BASE_BUILD)/final.def"; exit 1; }
+	@read -r expected name < eco/release_1_1_final_def.md5; \
+	actual=$$(md5sum < $(BASE_BUILD)/final.def | cut -d' ' -f1); \
+	if [ "$$actual" != "$$expected" ]; then \
+	  echo "FAIL: $(BASE_BUILD)/final.def is $$actual, release 1.1's is $$expected"; exit 1; \
+	fi; \
+	echo "release 1.1 final DEF checksum $$actual matches"
+
+# Registers whose next state the patch changes or adds. Their fan-in cones
+# are copied from the ECO netlist; equiv proves that no other register
+# changed.
+ECO_REGISTERS := 'u_config.flag_latch[*' 'u_config.read_select[43]*' 'u_config.host_read[*' \
+                 'u_host_rx.state[*' 'malformed$$*'
+
+ifneq ($(ECO_MODE),)
+$(BUILD)/eco_flags.inputs: $(BUILD)/synth.v FORCE
+	$(MAKE) BUILD=$(BASE_BUILD) base-checksum
+	$(call stamp,$(BUILD)/synth.v $(addprefix $(BASE_BUILD)/,synth.v final.odb final.spef scan_chains.txt) \
+	  flow/eco_diff.py flow/eco_lib.tcl flow/eco_flags.tcl flow/eco_flags_route.tcl flow/eco_flags_repair.tcl \
+	  constraints/sqm_shift.sdc $(FLOW_COMMON))
+
+$(BUILD)/8_3_eco.odb: $(BUILD)/eco_flags.inputs
+	python3 flow/eco_diff.py $(BASE_BUILD)/synth.v $(BUILD)/synth.v $(BUILD)/eco_edits.tcl \
+	  --registers $(ECO_REGISTERS) 2>&1 | tee $(LOGS)/8_0_eco_diff.log | grep -E "^(FAIL|eco diff)"
+	SQM_BASE_BUILD=$(BASE_BUILD) $(OPENROAD) flow/eco_flags.tcl 2>&1 | tee $(LOGS)/8_1_eco.log \
+	  | { grep -E "FAIL|ERROR|^eco |^clock leaf buffer|^scan|^pins moved|^start cells|^[a-z_]+ +(slow|fast) +(setup|hold)" || true; }
+	$(OPENROAD) flow/eco_flags_route.tcl 2>&1 | tee $(LOGS)/8_2_eco.log \
+	  | { grep -E "FAIL|ERROR|^shift hold|^router violations" || true; }
+	$(OPENROAD) flow/eco_flags_repair.tcl 2>&1 | tee $(LOGS)/8_3_eco.log \
+	  | { grep -E "FAIL|ERROR|^eco repair|^start cells|^router violations|^(before|after) the|^[a-z_]+ +(slow|fast) +(setup|hold)" || true; }
+endif
+
+# Release 1.1 is rebuilt and its checksum checked, the ECO is applied, and
+# both ECO configurations and the own checks judge the ECO database
+signoff:
+	rm -rf $(BASE_BUILD) $(ECO_BUILD) $(ECO_SRC)
+	$(MAKE) BUILD=$(BASE_BUILD) final
+	$(MAKE) BUILD=$(BASE_BUILD) base-checksum
+	$(MAKE) BUILD=$(ECO_BUILD) views
+	failed=""; \
+	$(foreach grade,$(GRADES),signoff run $(call eco_config,$(grade)) -j 8 $(SIGNOFF_FLAGS) \
+	  || failed="$$failed signoff@$(grade)"; ) \
+	$(MAKE) BUILD=$(ECO_BUILD) own-checks || failed="$$failed own-checks($$(xargs < $(ECO_BUILD)/logs/own_checks.failed 2>/dev/null))"; \
+	if [ -n "$$failed" ]; then echo "make signoff FAILED:$$failed"; exit 1; fi; \
+	echo "make signoff PASSED"
+
+# The ECO's cells, marked on the final layout
+.PHONY: eco-picture
+eco-picture: $(BUILD)/final.def
+	python3 scripts/layout_png.py $< $(BUILD)/eco.png --mark $(BUILD)/eco_added_cells.txt \
+	  > $(LOGS)/eco_picture.log 2>&1 || { tail -5 $(LOGS)/eco_picture.log; exit 1; }
+	tail -2 $(LOGS)/eco_picture.log
+
+# The frozen table of the ECO configurations is generated from the ECO
+# stage's cell lists and committed
+.PHONY: frozen-table
+frozen-table:
+	python3 scripts/frozen_table.py $(ECO_BUILD) signoff/sqm_eco_frozen.toml

@@ -5,7 +5,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-work=build/four_state
+work=${SQM_FOUR_STATE_BUILD:-build/four_state}
 mkdir -p "$work"
 
 failed=0

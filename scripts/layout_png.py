@@ -14,6 +14,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("png_file")
 parser.add_argument("--width", type=int, default=1600)
+parser.add_argument("--mark", help="file of instance names to draw in a colour of their own")
 args = parser.parse_args()
 
 # ============================================================================
@@ -52,6 +53,12 @@ macros_layer = layout.layer(db.LayerInfo(1001, 0, "macros"))
 pins_layer   = layout.layer(db.LayerInfo(1002, 0, "pins"))
 names_layer  = layout.layer(db.LayerInfo(1003, 0, "names"))
 die_layer    = layout.layer(db.LayerInfo(1004, 0, "die"))
+marked_layer = layout.layer(db.LayerInfo(1005, 0, "marked"))
+
+marked_names = set()
+if args.mark:
+    with open(args.mark) as file:
+        marked_names = {line.strip().replace("\\", "") for line in file if line.strip()}
 
 # Macros are the instances taller than four rows; everything else is a cell
 macro_height = int(4 * 3.78 / layout.dbu)
@@ -68,7 +75,15 @@ for instance in top.each_inst():
         top.shapes(names_layer).insert(text)
     else:
         cells.insert(box)
+        name = str(instance.property("NAME") or "").replace("\\", "")
+        if name in marked_names:
+            # A cell is a pixel or two wide, so its mark is a 6 um square
+            grow = int(3 / layout.dbu)
+            center = box.center()
+            top.shapes(marked_layer).insert(db.Box(center.x - grow, center.y - grow, center.x + grow, center.y + grow))
 top.shapes(cells_layer).insert(cells.merged())
+if marked_names:
+    print(f"marked cells: {top.shapes(marked_layer).size()} of {len(marked_names)} named")
 
 # Signal pins sit on the die edge and are too small to see, so each gets
 # a marker square of 12 um
@@ -106,6 +121,7 @@ styles = [
     (macros_layer, "#303030", "#c8b27a", 0),
     (names_layer,  "#000000", "#000000", 1),
     (pins_layer,   "#d02020", "#d02020", 0),
+    (marked_layer, "#e07000", "#e07000", 0),
 ]
 for layer_index, frame, fill, pattern in styles:
     properties = lay.LayerProperties()

@@ -39,6 +39,7 @@ if [ -n "${SQM_RTL:-}" ]; then
 else
   rtl=(rtl/*.sv)
 fi
+bench=${SQM_BENCH:-tb/sqm_tb.sv}
 
 sram=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -53,7 +54,7 @@ kit=(
 )
 
 missing=()
-for file in tb/sqm_tb.sv "${rtl[@]}" "${kit[@]}"; do
+for file in "$bench" "${rtl[@]}" "${kit[@]}"; do
   [ -f "$file" ] || missing+=("$file")
 done
 if ! command -v verilator > /dev/null; then
@@ -71,7 +72,7 @@ fi
 if ! verilator --binary --timing --assert --timescale 1ns/1ps -j 4 \
        -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
        -DFUNCTIONAL -DUNIT_DELAY= --top-module sqm_tb --Mdir "$work/obj" -o sqm_tb \
-       tb/sqm_tb.sv "${rtl[@]}" "${kit[@]}" > "$work/build.log" 2>&1; then
+       "$bench" "${rtl[@]}" "${kit[@]}" > "$work/build.log" 2>&1; then
   result FAIL "build with --assert" "see $work/build.log"
   finish
 fi
