@@ -2,7 +2,7 @@
 # sqm.toml : sign-off configuration of the sqm strip, 140 MHz
 # ============================================================================
 
-include = ["signoff/sqm.limits.toml", "signoff/sqm_common.toml"]
+include = ["signoff/sqm.limits.toml", "signoff/sqm_common.toml", "signoff/sqm_base.toml"]
 design  = "design.json"
 
 # A finished build in another folder is judged with -D build=FOLDER

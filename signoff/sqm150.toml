@@ -2,7 +2,7 @@
 # sqm150.toml : sign-off configuration of the sqm strip, 150 MHz
 # ============================================================================
 
-include = ["signoff/sqm150.limits.toml", "signoff/sqm_common.toml"]
+include = ["signoff/sqm150.limits.toml", "signoff/sqm_common.toml", "signoff/sqm_base.toml"]
 design  = "design150.json"
 
 # A finished build in another folder is judged with -D build=FOLDER
