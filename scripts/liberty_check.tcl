@@ -123,6 +123,7 @@ puts [format "%-4s %-13s %5s  %-6s %10s  %-24s %10s  %s" "" group ports check op
 set misses 0
 foreach {group patterns} $port_groups {
   set output [string match *outputs $group]
+  set labels [expr {$output ? {late early} : {setup hold}}]
   set ports 0
   set wrong {}
   foreach check {late early} {
@@ -136,9 +137,9 @@ foreach {group patterns} $port_groups {
       lappend wrong "$name not in the flat table"
       continue
     }
-    foreach check {late early} model_slack [list $late $early] flat_slack $flat($name) {
+    foreach check {late early} label $labels model_slack [list $late $early] flat_slack $flat($name) {
       if {$model_slack eq "none" || $flat_slack eq "none"} {
-        lappend wrong "$name $check: model $model_slack, flat $flat_slack"
+        lappend wrong "$name $label: model $model_slack, flat $flat_slack"
         continue
       }
       set difference [expr {$model_slack - $flat_slack}]
@@ -149,7 +150,7 @@ foreach {group patterns} $port_groups {
         set pessimism($check) [list $difference $name]
       }
       if {$difference > $optimism_limit_ns || $difference < -$pessimism_limit_ns} {
-        lappend wrong [format "%s %s: model %+.4f, flat %+.4f" $name $check $model_slack $flat_slack]
+        lappend wrong [format "%s %s: model %+.4f, flat %+.4f" $name $label $model_slack $flat_slack]
       }
     }
   }
@@ -157,7 +158,7 @@ foreach {group patterns} $port_groups {
   if {!$passed} {
     incr misses
   }
-  foreach check {late early} label [expr {$output ? {late early} : {setup hold}}] {
+  foreach check {late early} label $labels {
     if {$optimism($check) eq ""} continue
     puts [format "%-4s %-13s %5d  %-6s %+10.4f  %-24s %+10.4f  %s" \
       [expr {$passed ? "PASS" : "FAIL"}] $group $ports $label \
