@@ -554,3 +554,88 @@ before the work began. The findings are listed in the following table.
        its one-cycle update. The 150 MHz grade was met by repair and
        placement alone (runs R18 and R20).
      - fixed
+
+Review of the functional ECO plan (release 1.2)
+===============================================
+
+The plan for release 1.2, which adds FLAG_LATCH by a functional ECO on the
+routed database of release 1.1, was read by one reviewer against the
+requirements and the released RTL, flow and sign-off configurations before
+the work began. Each fix was made in the plan, and the Stitchwort-SQM
+specification (sections 1.2 and 7.4) and interface (section 3.4) carry the
+ones that the design keeps. A status stays open until the covering check or
+run has shown the fix on the ECO build. The findings are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 19 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - The host sends a one-word WRITE to 0x002B to clear FLAG_LATCH. The
+       parser's writable-register check of release 1.1 admits only 0x0002
+       to 0x000E and 0x0010 to 0x0015, so the packet is malformed, its data
+       word is discarded and counted in MALFORMED_COUNT, and no bit is ever
+       cleared.
+     - critical
+     - The ECO also changes ``u_host_rx`` to admit a WRITE whose first and
+       last address are both 0x002B, and the parser's state and malformed
+       logic fed by the check are in the ECO's cones. A WRITE of two or
+       more words from 0x002A or 0x002B stays malformed.
+     - Checks of the ECO's testbench patch in test=malformed: a clearing
+       WRITE to 0x002B leaves MALFORMED_COUNT unchanged, and two-word WRITEs
+       from 0x002A and from 0x002B are counted as malformed. The ``equiv``
+       and ``rtl`` checks of ``sqm_eco`` and ``sqm150_eco``.
+     - fixed; passed on R21 (the ECO on R20's database), release run open
+   * - E2
+     - A ``core_clk`` leaf beside ``u_config`` with 7 sinks takes 3 of the
+       new flops and drives 10, past the kit's default fanout limit of 8.
+       A new flop hung on a leaf behind ``u_config_gate`` is clocked only in
+       write cycles, so a flag that rises and falls between two writes is
+       never latched.
+     - critical
+     - The new flops hang only on ungated ``core_clk`` leaves with fewer
+       than 8 sinks, and the free slots are counted first. Where they run
+       short, a leaf buffer is added on a parent net with a free slot,
+       listed in the frozen check's exceptions, and insertion and skew are
+       measured at both corners.
+     - The ``electrical`` and ``equiv`` checks of ``sqm_eco`` and
+       ``sqm150_eco``, and the clock report (``make check-clock``) at the
+       slow and fast corners at 7.142 ns and 6.666 ns on the ECO database.
+     - fixed; passed on R21 (the ECO on R20's database), release run open
+   * - E3
+     - An exception list of the frozen check that names the new gates and
+       repair buffers fails, because the check compares only the cells of
+       release 1.1 for placement and the clocked cells for the clock tree,
+       and fails a name that matches no change. A cell of release 1.1 whose
+       function or size changes in place grows past its neighbours and is
+       moved by legalization.
+     - major
+     - A changed function is built from new cells and the old cell is
+       removed. The cells of release 1.1 stay locked through every
+       legalization and are resized only where the new size fits at their
+       origin. The exceptions name only removed cells of release 1.1, the
+       new flops and any new clock buffer, each with its reason.
+     - The ``frozen`` check of ``sqm_eco`` and ``sqm150_eco``, with its
+       ``cells_added`` figure against the ECO's cell budget of at most
+       twice the patch's own synthesized cell count.
+     - fixed; passed on R21 (the ECO on R20's database), release run open
+   * - E4
+     - The read-select flop of 0x2B does not exist in the netlist of
+       release 1.1, because nothing read that address, so copying the
+       changed registers into the database by name finds nothing to
+       connect the new term of ``host_read`` to.
+     - major
+     - 33 new flops, the 32 of FLAG_LATCH and the read select of 0x2B, with
+       the new decode on the ``u_host_rx.address`` nets. That address's
+       path to ``resp_data``, +0.219 ns at 6.666 ns in release 1.1 (R20),
+       is reported at both grades after the ECO.
+     - The path table of the ECO's run record, and the ``slack`` check of
+       ``sqm_eco`` and ``sqm150_eco``.
+     - fixed; passed on R21 (the ECO on R20's database), release run open

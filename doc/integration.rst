@@ -27,6 +27,11 @@ supply pins and its LEF are those of release 1.0.1, and its layout, clock
 arrivals and timing models are new. Where a figure depends on the period,
 both grades are given.
 
+Release 1.2 adds one host register, FLAG_LATCH, by a functional ECO on the
+routed database of release 1.1 (section 8). Its ports, pins, supply pins,
+outline and LEF are those of release 1.1. The figures marked |run| are
+those of release 1.1.
+
 
 Outline and pins
 ================
@@ -343,6 +348,60 @@ input setup and hold slack and the output late and early slack must lie at
 most 5 ps above and at most 50 ps below the flat slack, at the period of
 every grade that the build is signed off at. At |run| every port
 lay between 1.9 and 2.1 ps below it at both corners and at both grades.
+
+
+Release 1.2
+===========
+
+Release 1.2 adds the register FLAG_LATCH at 0x002B, which keeps every flag
+raised since the host last cleared its bit (Stitchwort-SQM interface,
+section 4.4). It is made as a functional ECO on the routed database of
+release 1.1, which adds 33 flops and their logic in ``u_config``, changes
+the parser's writable-register check in ``u_host_rx`` and moves no cell of
+release 1.1. What the chip sees of release 1.2 is given in the
+following table.
+
+==================================  ==========================================================
+Item                                Release 1.2
+==================================  ==========================================================
+Ports, pins and supply pins         Those of release 1.1 (sections 1 and 2)
+Outline and abstract                Those of release 1.1, ``views/eco/sqm.lef`` equal to
+                                    ``views/sqm.lef``
+Registers                           FLAG_LATCH added at 0x002B, read and write-1-to-clear
+Layout, netlist, parasitics         New, from the ECO database
+Timing models                       New, written and checked as in section 7.1
+Constraints                         Those of release 1.1
+Speed grades                        One layout for 150 MHz and 140 MHz
+Scan                                The new flops lengthen one ``core_clk`` chain
+==================================  ==========================================================
+
+The views of release 1.2 are built from the ECO database and released under
+``views/eco/``, with the file names of release 1.1 under ``views/``. A chip
+that takes release 1.2 reads its GDS, netlist, parasitics and models
+together. The LEF of either folder serves, because the two are equal. Each
+grade has its own sign-off configuration on the one ECO layout,
+``signoff/sqm_eco.toml`` (7.142 ns) and ``signoff/sqm150_eco.toml``
+(6.666 ns), with the limits of release 1.1. The chain lengths of section 6 and the figures marked |run|
+are those of release 1.1.
+
+The ECO database was built and signed off at both grades in run R21 on
+release 1.1's database (R20), before the release run. Its figures are
+given in the following table; they are R21's, not those of a release run.
+
+=====================================  ======================  ======================
+Figure (R21)                           150 MHz                 140 MHz
+=====================================  ======================  ======================
+Setup slack, slow corner (sign-off)    +0.085 ns               +0.459 ns
+Hold slack, every mode and corner      +0.034 ns               +0.034 ns
+Power on the workload                  99.8 mW                 97.1 mW
+Static IR drop                         0.111%                  0.108%
+Scan chain 2 (``core_clk``), flops     1,428 (1.1: 1,395)      the same
+=====================================  ======================  ======================
+
+No other register or address changes, so host software written for release
+1.1 sees the same block on release 1.2 unless it reaches 0x002B. On release
+1.1 that address reads 0, and a WRITE to it is malformed and counted in
+MALFORMED_COUNT.
 
 
 Known limits

@@ -13,6 +13,9 @@ input is registered by the first flop after the port, and each output comes
 straight from a flop. The processing behind the ports is specified in the
 Stitchwort-SQM specification, which this document cites by section.
 
+This edition describes release 1.2. Release 1.1 has the same ports and
+packets and differs only in the register FLAG_LATCH (section 4.4).
+
 
 Ports
 =====
@@ -111,7 +114,8 @@ Code    Name      Payload          Action
 ======  ========  ===============  ==========================================================
 
 A valid length is 1 to 16. Packets are processed strictly in order, and a
-READ that follows a WRITE sees the written value.
+READ that follows a WRITE sees the written value. FLAG_LATCH is the
+exception, because a WRITE clears its bits (section 4.4).
 
 Block to host
 -------------
@@ -160,11 +164,17 @@ three bank windows. A packet is malformed when
   a place that does not allow the access (section 4).
 
 Because the regions are separated by unused addresses, the last rule also
-keeps a packet inside one region. A malformed packet is discarded whole and
-MALFORMED_COUNT is incremented once. Nothing is written and no response is
-sent. A WRITE always consumes its length field in payload words (0 to 255),
-even when malformed. A READ and a packet with an unknown code consist of the
-header alone.
+keeps a packet inside one region.
+
+In the register region a WRITE is allowed when its first and last address
+both lie in 0x0002 to 0x000E or both in 0x0010 to 0x0015, or when both are
+0x002B (a one-word WRITE to FLAG_LATCH). A WRITE of two or more words from
+0x002A or 0x002B is malformed, and so is any WRITE to 0x002C to 0x002F.
+
+A malformed packet is discarded whole and MALFORMED_COUNT is incremented
+once. Nothing is written and no response is sent. A WRITE always consumes
+its length field in payload words (0 to 255), even when malformed. A READ
+and a packet with an unknown code consist of the header alone.
 
 The parser also follows ``host_in_first``:
 
@@ -203,7 +213,8 @@ The registers are 32-bit words at the addresses in the following table.
 The reset values are those after a core reset, and a reset of fe or host
 alone changes no register. Bits that are not listed read 0 and ignore writes.
 Unlisted addresses from 0x0000 to 0x002F read 0, and a WRITE to them is
-malformed.
+malformed. A WRITE to a register of access R is malformed too. W1C means
+that a WRITE clears each bit written as 1 and leaves each bit written as 0.
 
 ===============  ======================  ======  ==========  ==============================================================
 Address          Name                    Access  Reset       Fields
@@ -229,6 +240,7 @@ Address          Name                    Access  Reset       Fields
 0x0028           FLAGS                   R       0           Flag of each PRN, bit = PRN number minus 1
 0x0029           BLANKED_COUNT           R       0           Outputs zeroed by the blanker
 0x002A           SAMPLES_IN              R       0           Samples taken from the sample FIFO
+0x002B           FLAG_LATCH              R, W1C  0           Flags raised since the last clear, bits as in FLAGS
 ===============  ======================  ======  ==========  ==============================================================
 
 Bank windows
@@ -279,6 +291,33 @@ per hop since the last core reset. Each sample accepted at the port is
 counted once, in SAMPLES_IN or in OVERFLOW_COUNT, once the fe side has sent
 its pending drop count as a marker on a free edge. Samples lost from the
 sample FIFO at an fe or core reset are the only exception.
+
+Latched flags
+-------------
+
+FLAGS shows the flag of each PRN from its last evaluation, so a flag that
+rises and falls between two READs of FLAGS is not seen there. FLAG_LATCH
+keeps each flag raised since the host last cleared its bit. In every
+``core_clk`` cycle, bit p (PRN number minus 1) is loaded as follows.
+
+::
+
+    latch[p] <= flags[p] | (latch[p] & ~clear[p])
+
+Here ``flags[p]`` is bit p of FLAGS in that cycle, and ``clear[p]`` is 1 in
+the cycle in which a WRITE to 0x002B of a word with bit p at 1 takes effect
+in the register bank, which ends at the edge where a WRITE to an RW
+register would load it. A flag that is 1 in the cycle of its clear therefore
+keeps its bit set, and no raised flag is lost. While FLAGS bit p stays 1,
+bit p of FLAG_LATCH reads 1 whatever is written. Bits written as 0 are left
+as they are, and a WRITE of any value is legal.
+
+Only a core reset clears FLAG_LATCH. A reset of fe alone or of host alone
+leaves it, as it leaves the other registers, and the rule above keeps
+running during such a reset.
+
+Release 1.1 has no FLAG_LATCH. There 0x002B is an unused address, which
+reads 0, and a WRITE to it is malformed and counted in MALFORMED_COUNT.
 
 
 Requests that meet
@@ -393,7 +432,8 @@ register never overlap, however closely the host sends them. A READ that
 follows a WRITE returns the written value, and a READ that comes before a
 WRITE returns the value before it. The last word of a WRITE is in its
 register at least five ``core_clk`` cycles before a READ that follows takes
-its first value.
+its first value. A WRITE to FLAG_LATCH clears bits instead of loading the
+value, with the outcome of section 5.8.
 
 Each word of a register READ holds the value of its register at one
 ``core_clk`` edge, and the parser hands it to the packet builder three
@@ -401,6 +441,27 @@ cycles after that edge (Stitchwort-SQM specification, section 10.7). The
 words of one READ are taken at least five cycles apart, so a READ of several
 counters is not a snapshot of one cycle. A counter that changes after its
 word was taken shows the change in the next READ.
+
+Flag set and clear
+------------------
+
+A flag that rises and a WRITE that clears its bit meet on one bit of
+FLAG_LATCH. The outcome is fixed by the rule of section 4.4, and no order is
+free. For a READ that follows the clearing WRITE, in the next packet or a
+later one, bit p is given in the following table.
+
+==========================================  ==========================================  ============
+FLAGS bit p in the cycle of the clear       FLAGS bit p after it, up to the READ        Bit p read
+==========================================  ==========================================  ============
+0                                           0 in every cycle                            0
+0                                           1 in any cycle                              1
+1                                           any                                         1
+==========================================  ==========================================  ============
+
+The READ takes bit p at the edge given in section 5.7. It thus sees the
+bit cleared unless the flag was 1 at the clear or has risen since. A host
+that writes back the value it read clears only the bits that it saw at 1,
+so a bit that was 0 in that READ and is set later is kept.
 
 
 Resets
@@ -428,11 +489,11 @@ Reset      Host ports                                       Sample port and proc
 core       Ready and valid low. Packet in flight cut,       Samples ignored. Sample FIFO emptied. Registers return
            both FIFOs emptied.                              to reset values, the clear sweep runs, and frames restart
                                                             from parity 0 with the older half reading zeros.
-host       Ready and valid low. Packet in flight cut,       Unaffected. Configuration and counters keep their values.
-           both FIFOs flushed, parser and builder idle.
+host       Ready and valid low. Packet in flight cut,       Unaffected. Configuration, counters and FLAG_LATCH keep
+           both FIFOs flushed, parser and builder idle.     their values.
 fe         Unaffected                                       Samples ignored. Samples in the FIFO and the pending drop
                                                             count are lost, not counted. Blanker and frames run on.
-                                                            Configuration and counters keep their values.
+                                                            Configuration, counters and FLAG_LATCH keep their values.
 =========  ===============================================  ==========================================================
 
 At a host reset a READ_DATA packet not yet sent whole is lost, and a packet

@@ -106,6 +106,42 @@ at RTL freeze has 65,936 cells, and the outline of section 9.1 is derived
 from it. Nothing is added to or taken out of the design to move the count,
 and the cell-count setting of the sign-off limits is left as it stands.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the host register FLAG_LATCH (Stitchwort-SQM interface,
+section 4.4) to release 1.1. It is made as a functional ECO on the routed
+database of release 1.1, so the layout of 1.1 is kept and only the new
+logic is placed and routed. The RTL of 1.1 is left as it is, and the change
+is kept as a patch that the build applies to a copy. The change by instance
+is given in the following table.
+
+=============  ================================================================  =========
+Instance       Change                                                            New flops
+=============  ================================================================  =========
+``u_config``   FLAG_LATCH, its clear decode, the read select of 0x2B and one     33
+               32-bit term in ``host_read``
+``u_host_rx``  The writable-register check also admits a WRITE whose first and   0
+               last address are both 0x2B
+=============  ================================================================  =========
+
+Of the 33 new flops, 32 hold FLAG_LATCH and one is the read select of 0x2B,
+which the netlist of release 1.1 lacks because nothing read that address.
+They are scan flops, stitched into the ``core_clk`` chain of the band
+that holds ``u_config``, and they hang on ungated ``core_clk`` leaves that
+have fewer than 8 sinks (section 7.4). The ports, pins, outline and SRAMs
+are those of release 1.1, and so is the abstract.
+
+The cells of release 1.1 stay locked in place through every legalization.
+A cell whose function changes is replaced by new cells and removed, and a
+cell is resized only where its new size fits at its origin. The new decode and the
+parser's check load the ``u_host_rx.address`` nets, whose path to
+``resp_data`` had +0.219 ns of setup slack at 6.666 ns in release 1.1 (R20).
+That path and the ``host_read`` group are therefore reported at both grades
+after the ECO. Each grade is signed off on the ECO database under its own
+configuration, ``signoff/sqm_eco.toml`` at 7.142 ns and
+``signoff/sqm150_eco.toml`` at 6.666 ns, with the limits of release 1.1.
+
 
 Clocks, resets and modes
 ========================
@@ -230,8 +266,8 @@ Flush requests, ``host_in_ready``, ``host_out_valid``    ``fe_rst_sync_n`` or   
                                                          ``host_rst_sync_n``
 =======================================================  ==========================  ==========================
 
-All counters and configuration registers keep their values over a reset of
-fe or host alone.
+All counters and configuration registers, FLAG_LATCH included, keep their
+values over a reset of fe or host alone. Only a core reset clears them.
 
 Each reset alone
 ----------------
@@ -244,10 +280,10 @@ Reset      Cleared                                                         Kept
 =========  ==============================================================  ==========================================================
 core       All core logic, configuration and counters, all three FIFOs,    Nothing. The clear sweep runs, and frames restart with
            both sides of all crossings, then all SRAMs by the sweep        frame parity 0 and the older half reading zeros
-fe         Sample FIFO emptied by a flush, the fe-side drop count          Configuration, counters, and the blanker, fill bank and
-                                                                           frame state, which keep running
-host       Both host FIFOs emptied by a flush, packet parser and packet    Configuration, counters, and dumps, flags and STATUS
-           builder held idle during the flush                              packets not yet sent whole
+fe         Sample FIFO emptied by a flush, the fe-side drop count          Configuration, counters, FLAG_LATCH, and the blanker,
+                                                                           fill bank and frame state, which keep running
+host       Both host FIFOs emptied by a flush, packet parser and packet    Configuration, counters, FLAG_LATCH, and dumps, flags
+           builder held idle during the flush                              and STATUS packets not yet sent whole
 =========  ==============================================================  ==========================================================
 
 Modes
@@ -264,7 +300,7 @@ Scan is inserted by the flow with 8 chains (6 on ``core_clk``, 1 on
 first stage of a synchronizer. Clock gates (``sqm_clock_gate``, kit cell
 sg13g2_slgcp_1) serve register groups of 32 or more flops with one enable,
 such as the correlator accumulators, the dump buffer, the metric registers and
-the configuration registers.
+the configuration registers. FLAG_LATCH is not gated (section 7.4).
 
 Clock domain crossings
 ----------------------
@@ -885,6 +921,20 @@ A FLAG packet is then queued. One evaluation holds the threshold bank from its
 first read to the history write. Because M is kept with the dump, efail does
 not depend on how long the dump waits for the host.
 
+Latched flags
+-------------
+
+FLAG_LATCH keeps every flag raised since the host last cleared its bit, by
+the rule of the Stitchwort-SQM interface, section 4.4. It is 32 flops in
+``u_config``, loaded in every cycle from FLAGS and its own value. They run
+on the ungated ``core_clk``, because a flag can set a bit in any cycle and
+a flop behind ``u_config_gate`` is clocked only in write cycles. The clear
+is decoded from the registered write stage that loads the other registers
+(``write_valid``, ``write_addr`` and ``write_data``), so ``clear[p]`` is
+``write_data[p]`` in a cycle where ``write_valid`` is 1 and ``write_addr``
+is 0x2B. FLAG_LATCH is cleared by ``core_rst_sync_n`` only and is read
+through ``host_read`` (section 10.7).
+
 
 Throughput
 ==========
@@ -1318,7 +1368,7 @@ Group register       Sources
 ``transform_read``   HOP_COUNT, MAX_TRANSFORM_CYCLES, NOTCH_ENERGY, NOTCHED_BINS, NOTCH_CONFIG,
                      NOTCH_THRESH, FLOOR_STEP
 ``correlator_read``  CHAN_ENABLE, PRN of channels 0 to 11, LOST_DUMPS, MAX_CORRELATOR_CYCLES
-``host_read``        ID, TAPS, METRIC_CONFIG, ENERGY_LIMIT, FLAGS, MALFORMED_COUNT
+``host_read``        ID, TAPS, METRIC_CONFIG, ENERGY_LIMIT, FLAGS, FLAG_LATCH, MALFORMED_COUNT
 ===================  ===================================================================================
 
 Reads of the bank windows do not use this path. They wait in READ_WAIT for

@@ -7,7 +7,9 @@ a 256-point transform with 50% overlap, correlates 12 satellite channels at
 five code offsets, and sends 1 ms dumps and one quality flag per satellite to
 the host processor. It is one flat block, `sqm`, in IHP SG13G2 with eight
 kit SRAMs, in two speed grades of its core clock on one layout: 150 MHz and
-140 MHz.
+140 MHz. Release 1.2 adds FLAG_LATCH (0x002B), a host register that holds
+every flag raised since the host last cleared it, as a functional ECO on
+the routed database of release 1.1.
 
 ![Final layout](runs/r18_final.png)
 
@@ -100,6 +102,81 @@ runs/r20_release_1_1.rst (the release run, with the failing endpoints by
 cause before and after). The grade was met by building and repairing for
 6.666 ns: no RTL change, no new flow step.
 
+### Release 1.2 in progress: latched flags by functional ECO
+
+Release 1.2 adds FLAG_LATCH at 0x002B (R, W1C, reset 0) as a functional
+ECO on release 1.1's routed database: release 1.1's RTL, testbench, cases,
+flow scripts and constraints are unchanged, the RTL, model and testbench
+changes are patches in eco/ that make applies to copies, and the ECO is a
+scripted stage (flow/eco_diff.py, flow/eco_flags.tcl,
+flow/eco_flags_route.tcl, flow/eco_flags_repair.tcl) with its own sign-off
+configurations, signoff/sqm_eco.toml (7.142 ns) and
+signoff/sqm150_eco.toml (6.666 ns), each with its locked limits (the limits
+of sqm and sqm150 unchanged), a `[frozen]` table and the goals below. Both
+grades ship from the one ECO layout.
+
+Release 1.2 is not released and not signed off by a clean run. The figures
+below are R21's (runs/r21_eco_flags.rst): the ECO stage at commit a69ff61
+applied to R20's final database, whose final DEF matches release 1.1's
+checksum, and both ECO configurations run on it. The full runs gave
+`SIGNOFF FAIL` with 32 checks passed in each and only `record` failing,
+because runs/signoff.csv had no rows for the ECO configurations. `signoff
+run --record` of both on the same build then gave **`SIGNOFF PASS`** for
+sqm150_eco and for sqm_eco (32 checks passed in each, `levels` not
+applicable, `record` writing) and wrote their rows into runs/signoff.csv;
+the rows of sqm and sqm150 are unchanged. The clean `make signoff` at one
+commit, and `--release` of both on its build, are still to run, so
+release 1.2 is not signed off.
+
+![ECO layout](runs/r21_eco.png)
+
+The picture shows R21's final layout with the ECO's 424 cells of its first
+session marked in orange: the 366 gates and 33 flops of the patch, the new
+clock leaf buffer and 24 repair buffers. runs/r21_density.png and
+runs/r21_clock.png show the cell density and the clock network of the
+same database.
+
+The targets of 1.2 are given with R21's figures in the following table,
+beside the locked limits of the first table, which the ECO configurations
+hold unchanged.
+
+| Target of 1.2 | Limit | R21 |
+|---|---|---|
+| sqm150_eco and sqm_eco sign off on one ECO build | `SIGNOFF PASS` | `SIGNOFF PASS` for both with `--record` on R21's build; no clean run yet |
+| Setup, slow corner, sign-off extraction | slack >= 0 | +0.085 ns at 6.666 ns (1.1: +0.192), +0.459 ns at 7.142 ns (1.1: +0.446) |
+| Hold, every mode and corner | slack >= 0 | +0.034 ns (shift, slow; 1.1: +0.031), func fast +0.066 ns |
+| Start cells moved (goal `cells_moved`) | 0 | 0 |
+| Pins, pin order, outline (`frozen`), LEF | release 1.1's | equal; the built LEF equals views/sqm.lef (`rebuilt`) |
+| Clock tree (`frozen` clock_tree) | unchanged but for new sinks | passes with 34 listed changes: the 33 new flops and one new leaf buffer |
+| Cells added (goal `cells_added`) | at most twice the patch's 399 cells (366 gates and 33 flops that the patched netlist needs beyond 1.1's), so 798 | 427 (163 removed, 13 resized, 1,319 nets routed again) |
+| Insertion delay with offsets (own script, both periods) | 2.7 ns or less | 2.598 ns (1.1: 2.592) |
+| Unscheduled skew, slow / fast (own script) | 0.6 ns or less | 0.543 / 0.257 ns (1.1: 0.539 / 0.255) |
+| SRAM offset rule (own script, both periods) | met, no hold cell on SRAM inputs | met at all 8 macros; offsets 1.11 to 1.25 ns slow, 0.46 to 0.57 ns fast; worst input hold +0.073 ns fast (u_metric_store) |
+| Hold-buffer share (own script) | 8% or less | 0.48% |
+| Static IR drop | 3% or less | 0.111% at 99.8 mW (150 MHz), 0.108% at 97.1 mW (140 MHz) |
+| Scan shift (own script) | every chain, the new flops on a chain | 8 chains, 9,533 flops, 1,492 scan_clk cycles; the 33 new flops in chain 2 |
+| Release 1.1's files in rtl/, tb/, tests/cases/, flow/, constraints/ | byte-identical to a5abe74 | `git diff --diff-filter=M a5abe74` lists none; new files only |
+| Timing models of the ECO database (own script) | +5 / -50 ps of the flat timing | every port 1.9 to 2.1 ps below at both corners and both periods |
+| Testbench with the patch, coverage, mutants | all runs pass; 90%, 90%; 85%, 70% | 18 of 18, gatesim 24 of 24; 99.31%, 99.08%; 93.3% (28 of 30), control 95% (19 of 20) |
+| Cell area, power | given beside 1.1 | 1,338,751 um2 (1.1: 1,334,555, +0.31%); 99.8 mW at 150 MHz, 97.1 mW at 140 MHz (1.1: 99.5 and 96.8) |
+
+The paths that the ECO loads or adds were timed before and after with
+scripts/eco_paths.tcl, on sign-off's extraction of each database, by the
+flow's timer, which leaves clock reconvergence pessimism in and reads
+about 0.12 ns below sign-off on core_clk paths. The worst setup slack at
+the slow corner is given in the following table (hold and the 140 MHz
+grade in the run record).
+
+| Path group, setup, slow corner, 6.666 ns | R20 (1.1) | R21 (1.2) |
+|---|---|---|
+| core_clk, all | -0.013 ns | -0.027 ns |
+| host_clk, all | +0.326 ns | +0.339 ns |
+| u_host_rx.address to resp_data | +0.112 ns | +0.101 ns |
+| Host read group (u_config.host_read) | +2.572 ns | +2.093 ns |
+| Read selects (u_config.read_select) | +0.432 ns | +0.533 ns |
+| Parser state and malformed | +2.662 ns | +1.606 ns |
+| FLAG_LATCH next state | absent | +0.336 ns |
+
 ## RTL freeze
 
 The RTL was frozen at commit badff4a with the outline of 3,728.16 x 933.66
@@ -132,8 +209,47 @@ arc per output, equal to the ones that R20 rebuilt, serving both grades,
 and their check under the chip's derates at both periods; the released
 LEF and the offset report (R18's database, equal to R20's).
 
-Open: nothing, so there is no tb/pending. The known weaknesses below stay
-listed.
+Closed for release 1.2, on R21 (the ECO on R20's database, section
+Release 1.2 in progress): the RTL, model and testbench patches in eco/,
+applied by make to copies; the documents of 1.2 (register map, set and
+clear rule, reset of each domain, the ECO in the specification, the
+integration notes); review findings E1 to E4 in the review table; the ECO
+stage and its two sign-off configurations, which gave `SIGNOFF PASS` on
+R21's database; the Liberty check's setup and hold labels.
+
+Open: release 1.2 itself. The clean `make signoff` at one commit, which
+rebuilds release 1.1 from an empty build, checks its checksum and applies
+the ECO, has not run to its end, nor has `--release` of the two ECO
+configurations; their rows in runs/signoff.csv are R21's, which the clean
+run's `record` check will compare. No check of the command fails on R21's
+database, so there is no tb/pending.
+The known weaknesses below stay listed.
+
+Known weaknesses of release 1.2 (R21): the setup slack of the 150 MHz
+grade fell from +0.192 ns to +0.085 ns on the copied parser cone and the
+paths that the new loads slow, after the routed repair of the ECO's nets
+only. The ECO copies whole next-state cones where synthesis restructured
+them (366 gates, where a count of the logic that feeds only the new flops
+and the growth of the host read group and the parser in the patched
+netlist gives about 130 cells with the 33 flops), and removes 163 cells of
+release 1.1; the cell budget is
+counted against the 399 cells that the ECO netlist needs beyond release
+1.1's. The ECO sessions judge timing with the flow's timer, which keeps
+clock reconvergence pessimism and reads about 0.12 ns below sign-off. The
+command's mutant draws (default and seed 2) placed no mutant in the new
+logic; 21 mutants of it made by hand in a scratch copy were all caught by
+the patched testbench, but they are not part of the repository or of a
+sign-off run. From the ports the testbench cannot tell the specified
+`flags | (latch & ~clear)` from `(flags | latch) & ~clear`, which differ
+only when a flag falls in the cycle after its clear, since a WRITE cannot
+be placed on a chosen cycle; it tests clears of flags held at 1. After the
+first core reset of the core_reset run the first word taken is the run's
+remnant of a cut packet, so FLAG_LATCH is the first READ there and the
+very first access only after the second reset. An fe reset never closes
+the host port, so its first access is a READ offered in the first host_clk
+cycle after the release. The reference model updates FLAG_LATCH once per
+flag evaluation, which matches the per-cycle rule because FLAGS changes
+only at an evaluation, and its fe and host resets change no register.
 
 Known weaknesses: the setup slack of the 150 MHz grade at sign-off is
 +0.192 ns, and 13 endpoints lie within 0.3 ns of failing at 6.666 ns
@@ -212,9 +328,7 @@ limits). The early clock-to-output arc relies on OpenSTA keeping two arcs
 between the same pins when their always-true conditions differ, which was
 shown with this OpenSTA only, so a timer that treats `when` otherwise may
 see one arc. The typical model is padded like the others but not checked,
-since sign-off times only the slow and fast corners. The Liberty check
-labels an input's failing port lines "late" and "early" where its table
-says setup and hold. The integration notes of release 1.0.1 gave output
+since sign-off times only the slow and fast corners. The integration notes of release 1.0.1 gave output
 arcs in their model table that scripts/model_arcs.py does not reproduce
 from the models of 1.0.1 (3.102 ns against 2.997 ns for the late host
 output arc at the slow corner; the input rows agree), and how they were
@@ -295,11 +409,13 @@ applicable, nothing open. The release record was committed in b547392.
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only
-`SIGNOFF PASS` from `signoff run signoff/sqm150.toml` (150 MHz grade) and
-`signoff run signoff/sqm.toml` (140 MHz grade) counts as signed off. It
-also needs Yosys (with `read_slang`), OpenROAD, Verilator, KLayout with its
-Python module, Python 3 with NumPy, GNU make and the IHP SG13G2 PDK under
-`$PDK_ROOT`. The block is one flat level, so no separate flat-timing script
+`SIGNOFF PASS` counts as signed off, from `signoff run
+signoff/sqm150_eco.toml` (150 MHz grade) and `signoff run
+signoff/sqm_eco.toml` (140 MHz grade) for release 1.2, and from
+signoff/sqm150.toml and signoff/sqm.toml for release 1.1. It also needs
+Yosys (with `read_slang`), OpenROAD, Verilator, KLayout with its Python
+module, Python 3 with NumPy, GNU make, GNU patch and the IHP SG13G2 PDK
+under `$PDK_ROOT`. The block is one flat level, so no separate flat-timing script
 is needed, and scripts/liberty_check.tcl holds its hand-off models to the
 flat timing, read as a chip reads them. No open item is a fault of the
 command, so there is no 'tool:' row, and tb/pending, which holds any open
@@ -311,35 +427,47 @@ The test command, which CI runs through `.ci/run`, is:
 
     scripts/ci.sh
 
-It checks the model and the test cases, runs the four-state reset
-simulation and the reset runs with assertions enabled, runs `signoff run
-signoff/sqm.toml --only lock,design,bench,coverage,mutants`, and runs `make
-ci-place` (synthesis through global placement, the floorplan check and
-`signoff run --early` of signoff/sqm150.toml). Through `.ci/run`, with an
-empty HOME in a fresh clone of the release commit of 1.1 (a5abe74), it
-passed 6 of 6 steps in 17 min 29 s, while sign-off runs shared the
-machine.
+It checks the model and the test cases (released and patched), applies
+the patches of release 1.2 (`make eco-src`), runs the four-state reset
+simulation and the reset runs with assertions enabled on the patched RTL
+and testbench, runs `signoff run signoff/sqm150.toml --only
+lock,design,bench` (release 1.1) and `signoff run signoff/sqm150_eco.toml
+--only lock,design,bench,coverage,mutants` (release 1.2, on the patched
+copy), and runs `make ci-place` (synthesis of release 1.1 through global
+placement, the floorplan check and `signoff run --early` of
+signoff/sqm150.toml). Through `.ci/run`, with an empty HOME in a fresh
+clone of commit 4f8ff11, it passed 10 of 10 steps in 23 min 46 s, while
+two sign-off runs and a flow run shared the machine.
 
-`make signoff` empties build/sqm, rebuilds from synthesis to GDS and the
-hand-off views for the 150 MHz grade, runs `signoff run signoff/sqm.toml`
-and `signoff run signoff/sqm150.toml` on that one build (reports in
-build/signoff/sqm and build/signoff/sqm150), and then the project's own
-checks at both periods. Every step runs, and the last line names each
-part that failed. In R20 it took 3 h 22 min: 2 h 06 min for the flow on 4
-threads, then the two sign-off runs on 8 cores and the own checks
-(a `--release` run shared the cores for part of that time). Other targets:
+`make signoff` empties build/sqm, build/sqm_eco and build/eco_src,
+rebuilds release 1.1 from synthesis to its final database with the frozen
+flow (`GRADE=150`), checks its final DEF against release 1.1's checksum
+(eco/release_1_1_final_def.md5), applies the patches, synthesizes the
+patched RTL, runs the ECO stage and writes the GDS and views of the ECO
+database, runs `signoff run signoff/sqm_eco.toml` and `signoff run
+signoff/sqm150_eco.toml` on it (reports in build/signoff/sqm_eco and
+build/signoff/sqm150_eco), and then the own checks at both periods on the
+ECO database. `make signoff-base` signs off release 1.1 alone, as its
+release commit did: it rebuilds build/sqm to its views and runs
+signoff/sqm.toml, signoff/sqm150.toml and the own checks. Every step runs,
+and the last line names each part that failed. Other targets:
 
 | Command | Result |
 |---|---|
 | `make synth`, `make place` | build/sqm/synth.v, build/sqm/5_place.odb |
 | `make cts`, `make route`, `make eco` | build/sqm/6_cts.odb, 7_route.odb, 8_eco.odb |
 | `make views` | final.odb, final.gds, views/ (netlist, LEF, SPEF and Liberty slow, typical and fast, SDC) |
-| `make release-views` | copies the built LEF and Liberty views to views/ for commit |
-| `make own-checks` | every own check on the build as it stands, the period-dependent ones at each grade |
+| `make release-views` | copies the built LEF and Liberty views to views/ for commit (views/eco/ for the ECO build) |
+| `make eco-src` | build/eco_src: copies of rtl/, tb/, model/ and tests/cases/ with every eco/*.patch applied |
+| `make BUILD=build/sqm_eco views` | the ECO on build/sqm's final database, after its checksum: build/sqm_eco/synth.v, 8_3_eco.odb, final.odb, final.gds, views/ |
+| `make base-checksum` | compares build/sqm/final.def with release 1.1's checksum |
+| `make frozen-table` | signoff/sqm_eco_frozen.toml from the ECO stage's cell lists |
+| `make BUILD=build/sqm_eco eco-picture` | build/sqm_eco/eco.png, the final layout with the ECO's cells marked |
+| `make own-checks` | every own check on the build as it stands, the period-dependent ones at each grade (`BUILD=build/sqm_eco` for the ECO) |
 | `make check-liberty` | the Liberty models against the flat final database, slow and fast, at each grade (logs/liberty_slow_150.log) |
 | `make check-clock` | insertion, skew and SRAM offset rule on the final database at each grade (logs/clock_slow_150.log) |
 | `make check-hold-share` | hold-buffer share of the final database |
-| `make offset-table RUN=...` | constraints/sqm_offsets.sdc from the clock reports of `GRADE`, whose period it states |
+| `make offset-table RUN=...` | constraints/sqm_offsets.sdc (constraints/sqm_offsets_eco.sdc for the ECO build) from the clock reports of `GRADE`, whose period it states |
 | `make four-state`, `make reset-assert`, `make scan-shift` | the project's own simulations, the reset runs at each grade |
 | `make picture` | build/sqm/place.png |
 | `make density-picture`, `make clock-picture` | build/sqm/density.png, clock.png from an existing final.def |
@@ -372,10 +500,12 @@ for trials judged there.
 | model/ | Bit-exact reference model and case generator |
 | tests/cases/ | Generated test cases |
 | constraints/ | SDC by mode, and the `core_clk` period of each speed grade |
-| flow/ | Yosys and OpenROAD scripts, settings by stage |
+| flow/ | Yosys and OpenROAD scripts, settings by stage; the ECO stage of release 1.2 (eco_diff.py, eco_lib.tcl, eco_flags.tcl, eco_flags_route.tcl, eco_flags_repair.tcl) beside the frozen scripts of release 1.1 |
 | scripts/ | Floorplan check, CI steps, clock and hold-share reports, own simulations, layout, density and clock pictures, generators |
 | tests/faults/ | Deliberate faults that the sign-off configuration plants |
-| signoff/ | Sign-off configurations of both speed grades, their shared part and the specification's limits |
+| signoff/ | Sign-off configurations of both speed grades for release 1.1 (sqm, sqm150) and release 1.2 (sqm_eco, sqm150_eco), their shared parts, the ECO's generated frozen table and the specification's limits |
 | doc/ | Specification, interface, design review, integration notes |
 | views/ | LEF (R13; equal to R14's, R19's and R20's) and Liberty models of release 1.1 (R18's, equal to R20's; 1.0.1's are at its release commit) |
+| views/eco/ | LEF (equal to release 1.1's) and Liberty models of the ECO database of release 1.2 |
+| eco/ | Patches of release 1.2 (RTL, model, testbench) and the checksum of release 1.1's final DEF |
 | runs/ | Runs table and run records |
