@@ -21,7 +21,9 @@ from an empty build before the ECO.
   section 3), flow/final.tcl, GDS and the three models. The first two
   sessions ran before their shared procedures moved into flow/eco_lib.tcl
   and before the second session's output took the name 8_2_eco; the
-  commands are those of commit a69ff61.
+  commands are those of a commit that is not in this history: the files
+  of R21's ECO stage were committed afterwards, in their final form, as
+  commit ef00fc9, and the clean run R23 is the run of that form.
 - ``signoff run signoff/sqm150_eco.toml`` and ``signoff/sqm_eco.toml``
   with ``-D build=<R20>/sqm -D eco=build/sqm_eco2``, 4 cores each, side by
   side, and ``make own-checks`` on the ECO database.
@@ -264,7 +266,8 @@ passed at both corners and both grades.
 
 - This is not a clean run: release 1.1 was not rebuilt, the first two
   sessions ran before the scripts took their committed form (section 1),
-  and the third session ran by hand. R22, a ``make signoff`` in a fresh clone of 62ba47b with an empty
+  and the third session ran by hand. R22, a ``make signoff`` in a fresh clone of a commit that is not in this
+  history (the ECO stage without its repair session), with an empty
   build, rebuilt release 1.1 from synthesis to its final database in 2 h
   14 min (21:33 to 23:47 UTC, 4 threads, on a loaded machine) and printed
   ``release 1.1 final DEF checksum 866f8266601171ac1e95502f5ac64cf5
