@@ -592,7 +592,7 @@ following table.
        WRITE to 0x002B leaves MALFORMED_COUNT unchanged, and two-word WRITEs
        from 0x002A and from 0x002B are counted as malformed. The ``equiv``
        and ``rtl`` checks of ``sqm_eco`` and ``sqm150_eco``.
-     - fixed; passed on R21 (the ECO on R20's database), release run open
+     - fixed; passed on R21 (the ECO on R20's database) and on R23, the release run of 1.2 from an empty build
    * - E2
      - A ``core_clk`` leaf beside ``u_config`` with 7 sinks takes 3 of the
        new flops and drives 10, past the kit's default fanout limit of 8.
@@ -608,7 +608,7 @@ following table.
      - The ``electrical`` and ``equiv`` checks of ``sqm_eco`` and
        ``sqm150_eco``, and the clock report (``make check-clock``) at the
        slow and fast corners at 7.142 ns and 6.666 ns on the ECO database.
-     - fixed; passed on R21 (the ECO on R20's database), release run open
+     - fixed; passed on R21 (the ECO on R20's database) and on R23, the release run of 1.2 from an empty build
    * - E3
      - An exception list of the frozen check that names the new gates and
        repair buffers fails, because the check compares only the cells of
@@ -625,7 +625,7 @@ following table.
      - The ``frozen`` check of ``sqm_eco`` and ``sqm150_eco``, with its
        ``cells_added`` figure against the ECO's cell budget of at most
        twice the patch's own synthesized cell count.
-     - fixed; passed on R21 (the ECO on R20's database), release run open
+     - fixed; passed on R21 (the ECO on R20's database) and on R23, the release run of 1.2 from an empty build
    * - E4
      - The read-select flop of 0x2B does not exist in the netlist of
        release 1.1, because nothing read that address, so copying the
@@ -638,4 +638,4 @@ following table.
        is reported at both grades after the ECO.
      - The path table of the ECO's run record, and the ``slack`` check of
        ``sqm_eco`` and ``sqm150_eco``.
-     - fixed; passed on R21 (the ECO on R20's database), release run open
+     - fixed; passed on R21 (the ECO on R20's database) and on R23, the release run of 1.2 from an empty build

@@ -36,3 +36,4 @@ placed database. A dash means the stage was not reached.
    "R20", "62a3e09 (GRADE=150)", "make signoff from an empty build, both grades (SIGNOFF PASS twice, own checks pass at both periods); --release runs of both on its build", "+0.192 at 6.666 ns, +0.446 at 7.142 ns (sign-off)", "0", "+0.031 (all modes and corners)", "0", "0", "86,176 placed", "1,334,555", "r20_release_1_1.rst"
    "R21", "a commit not in this history (ECO stage; first two sessions before their final form; the stage as committed is ef00fc9)", "latched-flags ECO on R20's final database, GDS, views, full sign-off runs of sqm_eco and sqm150_eco (only record failing), own checks at both periods, --record runs of both (SIGNOFF PASS)", "+0.085 at 6.666 ns, +0.459 at 7.142 ns (sign-off)", "0", "+0.034 (all modes and corners)", "0", "0", "86,453 placed (427 added, 163 removed)", "1,338,751", "r21_eco_flags.rst"
    "R22", "a commit not in this history (ECO stage before its repair session)", "make signoff from an empty build, stopped in the ECO stage after release 1.1's rebuild matched its final DEF checksum", "-", "-", "-", "-", "-", "-", "-", "r21_eco_flags.rst"
+   "R23", "d24216d (release 1.2; --release from a clone of 47fc1eb)", "make signoff from an empty build: release 1.1 rebuilt to its checksum, the ECO, GDS, views, sqm_eco and sqm150_eco (SIGNOFF PASS twice, own checks pass at both periods); --release runs of both on its build (SIGNOFF PASS)", "+0.085 at 6.666 ns, +0.459 at 7.142 ns (sign-off)", "0", "+0.033 (all modes and corners)", "0", "0", "86,453 placed (427 added, 163 removed)", "1,338,751", "r23_release_1_2.rst"

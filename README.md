@@ -11,64 +11,76 @@ kit SRAMs, in two speed grades of its core clock on one layout: 150 MHz and
 every flag raised since the host last cleared it, as a functional ECO on
 the routed database of release 1.1.
 
-![Final layout](runs/r18_final.png)
+![Final layout of release 1.2](runs/r21_eco.png)
 
-The picture shows the final layout of R20, the run of release 1.1: the
-north macro row (u_fill, u_work0, u_bin_power, u_context), the south row
-(u_work1, u_output, u_threshold, u_metric_store) and the standard-cell rows
-between them. runs/r18_density.png and runs/r18_clock.png show the cell
-density and the clock network of the same database. R20's final database
-and DEF are byte-identical to R18's, and the three pictures made from
-R20's final DEF are byte for byte equal to R18's, so R18's files stand.
+The picture shows the final layout of release 1.2 (R23, the ECO on release
+1.1's rebuilt database), with the ECO's 424 cells of its first session
+marked in orange: the 366 gates and 33 flops of the patch, the new clock
+leaf buffer and 24 repair buffers. Around them lie the north macro row
+(u_fill, u_work0, u_bin_power, u_context), the south row (u_work1,
+u_output, u_threshold, u_metric_store) and the standard-cell rows between
+them. runs/r21_density.png and runs/r21_clock.png show the cell density
+and the clock network of the same database. The three pictures drawn from
+R23's final DEF are byte for byte equal to R21's, so R21's files stand.
+Release 1.1's layout is in runs/r18_final.png (R20's DEF drew the same
+picture).
 
 ## Targets and results
 
-R20 is `make signoff` from an empty build in a fresh clone at commit
-62a3e09, the build of release 1.1: synthesis to GDS, the ECO rounds and
-the views for the 150 MHz grade, then `signoff run signoff/sqm.toml -j 8`
-and `signoff run signoff/sqm150.toml -j 8` on that one build, and every own
+R23 is `make signoff` from an empty build in a fresh clone at commit
+d24216d, the build of release 1.2: it rebuilt release 1.1 from synthesis
+to its final database with the frozen flow (`GRADE=150`), matched release
+1.1's final DEF checksum, applied the ECO of release 1.2 and wrote its GDS
+and views, then ran `signoff run signoff/sqm_eco.toml -j 8` and `signoff
+run signoff/sqm150_eco.toml -j 8` on that one ECO build, and every own
 check at both periods. It gave **`SIGNOFF PASS`** for both
-configurations, 32 checks passed in each, `frozen` and `levels` not applicable, `lock` compared, and `make signoff PASSED` with every own
-check passing. The recorded figures were met in both. `signoff run --record` of both configurations on R20's build then gave `SIGNOFF PASS` (31 passed each, `record` writing) and wrote a runs/signoff.csv byte-identical to the committed one, first recorded on R18's build, whose layout R20 repeated byte for byte. `signoff run --release` of both configurations on
-the same build, from a fresh clone of the release commit, gave
-**`SIGNOFF PASS`** with the release bars, nothing open. Both grades are
-signed off. Nothing is open, so there is no tb/pending. The run record is
-runs/r20_release_1_1.rst.
+configurations, 32 checks passed in each (`lock` and `levels` not
+applicable: the clone lay outside the project's parent folder), the
+recorded figures met, and `make signoff PASSED` with every own check
+passing. `signoff run --release` of both configurations on the same build,
+from a fresh clone of the release commit beside the project, gave
+**`SIGNOFF PASS`** with the release bars, `lock` compared and nothing
+open. Both grades of release 1.2 are signed off. Nothing is open, so there
+is no tb/pending. The run record is runs/r23_release_1_2.rst.
 
 The locked limits are the specification's and are the same for both
-grades but for the `core_clk` period. They are given with R20's figures in
-the following table.
+grades but for the `core_clk` period; the ECO configurations hold the
+limits of sqm and sqm150 unchanged. They are given with R23's figures,
+and release 1.1's (R20) beside them, in the following table.
 
-| Target | Limit | sqm150, 150 MHz (R20) | sqm, 140 MHz (R20) |
-|---|---|---|---|
-| Setup, every mode, slow corner, 5% OCV, sign-off extraction | slack >= 0 | +0.192 ns | +0.446 ns |
-| Hold, func and shift mode, every corner | slack >= 0 | +0.031 ns | +0.031 ns |
-| Port skew, func mode, slow corner | core 0.5, host 0.5, fe 1.83 ns | 0.149, 0.400, 0.271 ns | the same |
-| Port skew, shift mode, slow corner | 1.2 ns | 0.405 ns | the same |
-| Clock pin slew, typical corner | <= 150 ps | 91 ps | the same |
-| Slew, capacitance, fanout | Liberty and SDC limits | met | met |
-| Static IR drop per rail | <= 3% | 0.111% (1.34 mV), 99.5 mW on the workload | 0.108% (1.30 mV), 96.8 mW |
-| Throughput, cycles per hop (bench_hop_cycles) | <= 2,048 | 2,048 | 2,048 |
-| Testbench runs on RTL and both netlists | all pass | 18 of 18, gatesim 24 of 24 | the same |
-| Coverage of lines, branches | 90%, 90% | 99.3%, 99.1% | the same |
-| Mutants caught | 85%, control 70% | 90.0% (27 of 30), control 100% (20 of 20) | the same |
-| Crossings, structure, equivalence, `rtl` check, parasitics, antennas, faults | pass | pass | pass |
-| Routing, LVS, DRC (main rules) | clean | clean | clean |
-| Released LEF and Liberty against the rebuilt views | equal | equal | equal |
-| core_clk insertion delay, offsets included (own script, sign-off's slow extraction) | <= 2.7 ns | 2.592 ns | the same |
-| Unscheduled skew, slow / fast (own script) | <= 0.6 ns | 0.539 / 0.255 ns | the same |
-| SRAM clock offset rule, slow and fast (own script) | hold, setup and read met, no hold cell on SRAM inputs | met at all 8 macros; offsets 1.10 to 1.24 ns slow, 0.45 to 0.56 ns fast; worst input hold +0.068 ns fast (u_metric_store) | met, the same offsets and hold |
-| Hold buffers (own script) | <= 8% of cell area | 0.48% | the same |
-| Timing models under the chip's derates against the flat derated timing, every fe, host and scan port, setup, hold, late and early, slow and fast (own script) | at most 5 ps above, 50 ps below | every port 1.9 to 2.1 ps below at both corners | the same |
-| Utilization and floorplan targets (own script, R20 global placement) | 52% -2/+5 points, keep-outs, pins, chains | pass, 52.3% | the same build |
-| Scan shift through 8 chains, 9,500 flops (own script) | every chain | pass, 1,460 scan_clk cycles | the same build |
-| Control outputs known after reset, four-state (own script) | none unknown | pass | the same RTL |
-| Reset runs with assertions enabled (own script) | no clear between core_clk edges | pass at 6.666 ns | pass at 7.142 ns |
+| Target | Limit | sqm150_eco, 150 MHz (R23) | sqm_eco, 140 MHz (R23) | Release 1.1 (R20), 150 / 140 MHz |
+|---|---|---|---|---|
+| Setup, every mode, slow corner, 5% OCV, sign-off extraction | slack >= 0 | +0.085 ns | +0.459 ns | +0.192 / +0.446 ns |
+| Hold, func and shift mode, every corner | slack >= 0 | +0.033 ns | +0.033 ns | +0.031 ns |
+| Port skew, func mode, slow corner | core 0.5, host 0.5, fe 1.83 ns | 0.152, 0.398, 0.271 ns | the same | 0.149, 0.400, 0.271 ns |
+| Port skew, shift mode, slow corner | 1.2 ns | 0.399 ns | the same | 0.405 ns |
+| Clock pin slew, typical corner | <= 150 ps | 91 ps | the same | 91 ps |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | met | met |
+| Static IR drop per rail | <= 3% | 0.111% (1.34 mV), 99.8 mW on the workload | 0.108% (1.30 mV), 97.1 mW | 0.111% at 99.5 mW / 0.108% at 96.8 mW |
+| Throughput, cycles per hop (bench_hop_cycles) | <= 2,048 | 2,048 | 2,048 | 2,048 |
+| Testbench runs on RTL and both netlists | all pass | 18 of 18, gatesim 24 of 24 (patched bench) | the same | 18 of 18, 24 of 24 |
+| Coverage of lines, branches | 90%, 90% | 99.31%, 99.08% | the same | 99.3%, 99.1% |
+| Mutants caught | 85%, control 70% | 93.3% (28 of 30), control 95% (19 of 20) | the same | 90.0%, 100% |
+| Crossings, structure, equivalence, `rtl` check, parasitics, antennas, faults | pass | pass | pass | pass |
+| Routing, LVS, DRC (main rules) | clean | clean | clean | clean |
+| Released LEF and Liberty against the rebuilt views | equal | equal (views/sqm.lef, views/eco/) | equal | equal (views/) |
+| core_clk insertion delay, offsets included (own script, sign-off's slow extraction) | <= 2.7 ns | 2.598 ns | the same | 2.592 ns |
+| Unscheduled skew, slow / fast (own script) | <= 0.6 ns | 0.543 / 0.257 ns | the same | 0.539 / 0.255 ns |
+| SRAM clock offset rule, slow and fast (own script) | hold, setup and read met, no hold cell on SRAM inputs | met at all 8 macros at both periods; offsets 1.11 to 1.25 ns slow, 0.46 to 0.57 ns fast; worst input hold +0.073 ns fast (u_metric_store); no hold cell on their inputs | met at both periods | met |
+| Hold buffers (own script) | <= 8% of cell area | 0.48% (393 cells, 6,418 um2) | the same | 0.48% |
+| Timing models under the chip's derates against the flat derated timing, every fe, host and scan port, setup, hold, late and early, slow and fast (own script) | at most 5 ps above, 50 ps below | every port 1.9 to 2.1 ps below at both corners and both periods | the same | 1.9 to 2.1 ps below |
+| Utilization and floorplan targets (own script, release 1.1's global placement) | 52% -2/+5 points, keep-outs, pins, chains | pass, 52.3% | the same build | pass, 52.3% |
+| Scan shift through 8 chains (own script) | every chain | 8 chains, 9,533 flops, 1,492 scan_clk cycles | the same build | 9,500 flops, 1,460 cycles |
+| Control outputs known after reset, four-state (own script) | none unknown | pass (patched RTL and testbench) | the same RTL | pass |
+| Reset runs with assertions enabled (own script) | no clear between core_clk edges | pass at 6.666 ns | pass at 7.142 ns | pass at both periods |
 
-The own-script figures are from R20's final database, run by `make
-own-checks` within R20's `make signoff`; the period-dependent checks (clock
-report, Liberty check, reset runs) ran at both periods. runs/signoff.csv
-holds the recorded figures of both configurations.
+The own-script figures are from R23's ECO database, run by `make
+BUILD=build/sqm_eco own-checks` within R23's `make signoff`; the
+period-dependent checks (clock report, Liberty check, reset runs) ran at
+both periods, and the reset runs and four-state simulation read the
+patched RTL and testbench. runs/signoff.csv holds the recorded figures of
+all four configurations; R23 met the rows of sqm_eco and sqm150_eco,
+recorded on R21's build, so they were not written again.
 
 ### Targets of release 1.1
 
@@ -102,7 +114,7 @@ runs/r20_release_1_1.rst (the release run, with the failing endpoints by
 cause before and after). The grade was met by building and repairing for
 6.666 ns: no RTL change, no new flow step.
 
-### Release 1.2 in progress: latched flags by functional ECO
+### Targets of release 1.2: latched flags by functional ECO
 
 Release 1.2 adds FLAG_LATCH at 0x002B (R, W1C, reset 0) as a functional
 ECO on release 1.1's routed database: release 1.1's RTL, testbench, cases,
@@ -115,47 +127,31 @@ signoff/sqm150_eco.toml (6.666 ns), each with its locked limits (the limits
 of sqm and sqm150 unchanged), a `[frozen]` table and the goals below. Both
 grades ship from the one ECO layout.
 
-Release 1.2 is not released and not signed off by a clean run. The figures
-below are R21's (runs/r21_eco_flags.rst): the ECO stage at commit a69ff61
-applied to R20's final database, whose final DEF matches release 1.1's
-checksum, and both ECO configurations run on it. The full runs gave
-`SIGNOFF FAIL` with 32 checks passed in each and only `record` failing,
-because runs/signoff.csv had no rows for the ECO configurations. `signoff
-run --record` of both on the same build then gave **`SIGNOFF PASS`** for
-sqm150_eco and for sqm_eco (32 checks passed in each, `levels` not
-applicable, `record` writing) and wrote their rows into runs/signoff.csv;
-the rows of sqm and sqm150 are unchanged. The clean `make signoff` at one
-commit, and `--release` of both on its build, are still to run, so
-release 1.2 is not signed off.
+The ECO stage was developed in R21 (runs/r21_eco_flags.rst: its causes and
+fixes, and the first sign-off of the ECO database, whose `--record` runs
+wrote the rows of sqm_eco and sqm150_eco in runs/signoff.csv). R23, the
+clean run of the release (runs/r23_release_1_2.rst), repeated R21's ECO
+figure for figure: its views are byte-identical to views/eco/, which R21
+wrote, and its pictures to R21's. The targets of 1.2 are given with R23's
+figures in the following table, beside the locked limits of the first
+table.
 
-![ECO layout](runs/r21_eco.png)
-
-The picture shows R21's final layout with the ECO's 424 cells of its first
-session marked in orange: the 366 gates and 33 flops of the patch, the new
-clock leaf buffer and 24 repair buffers. runs/r21_density.png and
-runs/r21_clock.png show the cell density and the clock network of the
-same database.
-
-The targets of 1.2 are given with R21's figures in the following table,
-beside the locked limits of the first table, which the ECO configurations
-hold unchanged.
-
-| Target of 1.2 | Limit | R21 |
+| Target of 1.2 | Limit | R23 |
 |---|---|---|
-| sqm150_eco and sqm_eco sign off on one ECO build | `SIGNOFF PASS` | `SIGNOFF PASS` for both with `--record` on R21's build; no clean run yet |
+| sqm150_eco and sqm_eco sign off on one ECO build | `SIGNOFF PASS` | `SIGNOFF PASS` for both in R23's `make signoff`, and with `--release` on its build |
 | Setup, slow corner, sign-off extraction | slack >= 0 | +0.085 ns at 6.666 ns (1.1: +0.192), +0.459 ns at 7.142 ns (1.1: +0.446) |
-| Hold, every mode and corner | slack >= 0 | +0.034 ns (shift, slow; 1.1: +0.031), func fast +0.066 ns |
+| Hold, every mode and corner | slack >= 0 | +0.033 ns (shift, slow; 1.1: +0.031), func fast +0.066 ns |
 | Start cells moved (goal `cells_moved`) | 0 | 0 |
 | Pins, pin order, outline (`frozen`), LEF | release 1.1's | equal; the built LEF equals views/sqm.lef (`rebuilt`) |
 | Clock tree (`frozen` clock_tree) | unchanged but for new sinks | passes with 34 listed changes: the 33 new flops and one new leaf buffer |
 | Cells added (goal `cells_added`) | at most twice the patch's 399 cells (366 gates and 33 flops that the patched netlist needs beyond 1.1's), so 798 | 427 (163 removed, 13 resized, 1,319 nets routed again) |
 | Insertion delay with offsets (own script, both periods) | 2.7 ns or less | 2.598 ns (1.1: 2.592) |
 | Unscheduled skew, slow / fast (own script) | 0.6 ns or less | 0.543 / 0.257 ns (1.1: 0.539 / 0.255) |
-| SRAM offset rule (own script, both periods) | met, no hold cell on SRAM inputs | met at all 8 macros; offsets 1.11 to 1.25 ns slow, 0.46 to 0.57 ns fast; worst input hold +0.073 ns fast (u_metric_store) |
-| Hold-buffer share (own script) | 8% or less | 0.48% |
-| Static IR drop | 3% or less | 0.111% at 99.8 mW (150 MHz), 0.108% at 97.1 mW (140 MHz) |
+| SRAM offset rule (own script, both periods) | met, no hold cell on SRAM inputs | met at all 8 macros at both periods; offsets 1.11 to 1.25 ns slow, 0.46 to 0.57 ns fast; worst input hold +0.073 ns fast (u_metric_store); no hold cell on their inputs |
+| Hold-buffer share (own script) | 8% or less | 0.48% (393 cells, 6,418 um2) |
+| Static IR drop | 3% or less | 0.111% (1.34 mV), 99.8 mW on the workload (150 MHz), 0.108% at 97.1 mW (140 MHz) |
 | Scan shift (own script) | every chain, the new flops on a chain | 8 chains, 9,533 flops, 1,492 scan_clk cycles; the 33 new flops in chain 2 |
-| Release 1.1's files in rtl/, tb/, tests/cases/, flow/, constraints/ | byte-identical to a5abe74 | `git diff --diff-filter=M a5abe74` lists none; new files only |
+| Release 1.1's files in rtl/, tb/, tests/cases/, flow/, constraints/ | byte-identical to a5abe74 | `git diff --diff-filter=M a5abe74` lists none at d24216d or at the release commit; new files only |
 | Timing models of the ECO database (own script) | +5 / -50 ps of the flat timing | every port 1.9 to 2.1 ps below at both corners and both periods |
 | Testbench with the patch, coverage, mutants | all runs pass; 90%, 90%; 85%, 70% | 18 of 18, gatesim 24 of 24; 99.31%, 99.08%; 93.3% (28 of 30), control 95% (19 of 20) |
 | Cell area, power | given beside 1.1 | 1,338,751 um2 (1.1: 1,334,555, +0.31%); 99.8 mW at 150 MHz, 97.1 mW at 140 MHz (1.1: 99.5 and 96.8) |
@@ -167,7 +163,7 @@ about 0.12 ns below sign-off on core_clk paths. The worst setup slack at
 the slow corner is given in the following table (hold and the 140 MHz
 grade in the run record).
 
-| Path group, setup, slow corner, 6.666 ns | R20 (1.1) | R21 (1.2) |
+| Path group, setup, slow corner, 6.666 ns | R20 (1.1) | R23 (1.2) |
 |---|---|---|
 | core_clk, all | -0.013 ns | -0.027 ns |
 | host_clk, all | +0.326 ns | +0.339 ns |
@@ -200,7 +196,8 @@ period set once per speed grade; the flow from synthesis through two
 functional ECO rounds and a shift-mode ECO round to GDS, SPEF, netlist,
 LEF and Liberty at three corners; one clean `make signoff` at one commit
 ending `SIGNOFF PASS` with every own check passing, for release 1.0 (R14),
-release 1.0.1 (R19) and release 1.1 (R20, both grades), and the
+release 1.0.1 (R19), release 1.1 (R20, both grades) and release 1.2
+(R23, both ECO configurations), and the
 `--release` runs of each on its build; the core_clk insertion delay and
 skew; the SRAM offset rule at all eight macros at both periods; the
 hold-buffer share; the review findings R20 and R22 to R27; the timing
@@ -209,23 +206,30 @@ arc per output, equal to the ones that R20 rebuilt, serving both grades,
 and their check under the chip's derates at both periods; the released
 LEF and the offset report (R18's database, equal to R20's).
 
-Closed for release 1.2, on R21 (the ECO on R20's database, section
-Release 1.2 in progress): the RTL, model and testbench patches in eco/,
+Closed for release 1.2: the RTL, model and testbench patches in eco/,
 applied by make to copies; the documents of 1.2 (register map, set and
 clear rule, reset of each domain, the ECO in the specification, the
-integration notes); review findings E1 to E4 in the review table; the ECO
-stage and its two sign-off configurations, which gave `SIGNOFF PASS` on
-R21's database; the Liberty check's setup and hold labels.
+integration notes); review findings E1 to E4 in the review table, each
+with its test or run; the ECO stage and its two sign-off configurations;
+the Liberty check's setup and hold labels; CI with the ECO configuration's
+groups on the patched copy; and release 1.2 itself: R23's clean `make
+signoff` at d24216d (release 1.1 rebuilt to its checksum, the ECO, both
+ECO configurations `SIGNOFF PASS` and every own check passing at both
+periods) and `--release` of both on its build. Release 1.1 still rebuilds
+to its checksum (R23's first stage). `make signoff-base` signs off release
+1.1 alone; it was not run for 1.2, and release 1.1's sign-off is R20's.
 
-Open: release 1.2 itself. The clean `make signoff` at one commit, which
-rebuilds release 1.1 from an empty build, checks its checksum and applies
-the ECO, has not run to its end, nor has `--release` of the two ECO
-configurations; their rows in runs/signoff.csv are R21's, which the clean
-run's `record` check will compare. No check of the command fails on R21's
-database, so there is no tb/pending.
+Open: nothing. No check of the command fails on R23's database, so there
+is no tb/pending, and no item is a fault of the command.
 The known weaknesses below stay listed.
 
-Known weaknesses of release 1.2 (R21): the setup slack of the 150 MHz
+R23 ran in a clone outside the project's parent folder, so `lock` was
+not applicable in the two sign-off runs of its `make signoff`; it passed
+in both `--release` runs. R23's final DEF and GDS were not compared with
+R21's, whose build was not kept; R23's views, pictures, offset report,
+ECO log lines and sign-off figures equal R21's.
+
+Known weaknesses of release 1.2 (R21, repeated by R23): the setup slack of the 150 MHz
 grade fell from +0.192 ns to +0.085 ns on the copied parser cone and the
 paths that the new loads slow, after the routed repair of the ECO's nets
 only. The ECO copies whole next-state cones where synthesis restructured
@@ -279,6 +283,9 @@ configuration are the same in every row.
 | R18 `--record`, sqm150 and sqm, on R18's build | 27 of 30 | 20 of 20 | the same |
 | R20 `make signoff` at 62a3e09, sqm and sqm150 | 27 of 30 | 20 of 20 | the same |
 | Release 1.1 `--release`, clone of a5abe74, sqm150 and sqm | 27 of 30 | 20 of 20 | the same |
+| R21 `--record`, sqm150_eco and sqm_eco, patched copy | 28 of 30 | 19 of 20 | stage_bfly bit, u_fe_open_sync.q, host_grant |
+| R23 `make signoff` at d24216d, sqm_eco and sqm150_eco | 28 of 30 | 19 of 20 | stage_bfly bit, u_fe_open_sync.q, host_grant |
+| Release 1.2 `--release`, clone of 47fc1eb, sqm150_eco and sqm_eco | 28 of 30 | 19 of 20 | the same |
 
 The range is 27 to 28 of 30 (bar 85%) and 19 to 20 of 20 in control logic
 (bar 70%). Four mutants have survived in at least one run. Each was traced
@@ -342,7 +349,8 @@ feed points assume chip TopMetal2 straps every 180 um per net
 
 Each release is one clean `make signoff` at one commit, from an empty
 build, followed by `signoff run --release` of each sign-off configuration
-(from 1.1: signoff/sqm150.toml and signoff/sqm.toml) on the same build
+(from 1.1: signoff/sqm150.toml and signoff/sqm.toml; from 1.2:
+signoff/sqm150_eco.toml and signoff/sqm_eco.toml) on the same build
 from a clean checkout of the release commit. The release commit
 rebuilds the released design with `make`. The releases are given in the
 following table.
@@ -352,12 +360,39 @@ following table.
 | 1.0 | cf059ba | 37db54c | 2026-12-23 | R14 (runs/r14_release.rst) | First release of the block, with LEF and Liberty views and the offset report |
 | 1.0.1 | ff4fc7b | 3e84954 | 2026-12-24 | R19 (runs/r19_release_1_0_1.rst) | Timing models padded to the flat derated timing, with an early clock-to-output arc per output, and the Liberty check under the chip's derates. Layout unchanged |
 | 1.1 | a5abe74 | 62a3e09 | 2026-12-24 | R20 (runs/r20_release_1_1.rst) | 150 MHz grade of core_clk beside the 140 MHz grade, on one layout built and repaired for 6.666 ns; sign-off of both; new layout, clock tree and timing models; RTL, outline and pins unchanged |
+| 1.2 | 47fc1eb | d24216d | 2026-12-25 | R23 (runs/r23_release_1_2.rst) | FLAG_LATCH (0x002B) as a functional ECO on release 1.1's routed database: 427 cells added, 163 removed, none moved; pins, outline and LEF unchanged; new timing models in views/eco/ and offset report constraints/sqm_offsets_eco.sdc; signed off by signoff/sqm150_eco.toml and signoff/sqm_eco.toml |
 
 Between the build commit and the release commit only documents and run
 records change (README, doc/, runs/ and, for 1.0, the header line of the
 offset report, which no flow stage reads; for 1.1, also
 scripts/model_arcs.py, which prints a table of the integration notes and
 which no flow stage or check reads).
+
+### Release 1.2
+
+Release 1.2 adds FLAG_LATCH (0x002B) as a functional ECO on release 1.1's
+routed database. It was built by R23's `make signoff` at commit d24216d in
+a fresh clone with an empty build, which rebuilt release 1.1 to its final
+DEF checksum and applied the ECO: **`SIGNOFF PASS`** for
+signoff/sqm150_eco.toml and for signoff/sqm_eco.toml (32 checks passed in
+each, `lock` and `levels` not applicable, the recorded figures met), and
+`make signoff PASSED` with every own check passing at both periods. The
+figures equal R21's rows in runs/signoff.csv, so no `--record` run was
+needed. It was released by `signoff run signoff/sqm150_eco.toml
+--release` and `signoff run signoff/sqm_eco.toml --release` on the same
+build from a fresh clone of commit 47fc1eb beside the project:
+**`SIGNOFF PASS`** for both, 33 checks passed in each (`lock` compared), `levels` not applicable, nothing open, `"release": true`. The record is runs/r23_release_1_2.rst.
+
+The views of 1.2 are views/sqm.lef (release 1.1's, which the ECO keeps)
+and views/eco/sqm_slow.lib, sqm_typ.lib and sqm_fast.lib, equal to R23's
+rebuilt views and held by `[[rebuilt]]` in both ECO configurations; they
+serve both grades. views/ keeps release 1.1's models, which
+signoff/sqm.toml and signoff/sqm150.toml compare. The offset report of the
+ECO database is constraints/sqm_offsets_eco.sdc (R21's database, whose
+views and figures R23 repeated), beside release 1.1's
+constraints/sqm_offsets.sdc. GDS, SPEF for each corner, the netlists and
+the SDC are rebuilt with `make BUILD=build/sqm_eco views` after `make
+final`.
 
 ### Release 1.1
 
@@ -436,8 +471,8 @@ lock,design,bench` (release 1.1) and `signoff run signoff/sqm150_eco.toml
 copy), and runs `make ci-place` (synthesis of release 1.1 through global
 placement, the floorplan check and `signoff run --early` of
 signoff/sqm150.toml). Through `.ci/run`, with an empty HOME in a fresh
-clone of commit 4f8ff11, it passed 10 of 10 steps in 23 min 46 s, while
-two sign-off runs and a flow run shared the machine.
+clone of commit d24216d, the build commit of release 1.2, it passed 10 of
+10 steps in 21 min 28 s, while R23's flow run shared the machine.
 
 `make signoff` empties build/sqm, build/sqm_eco and build/eco_src,
 rebuilds release 1.1 from synthesis to its final database with the frozen
