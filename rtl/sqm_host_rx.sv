@@ -127,7 +127,8 @@ module sqm_host_rx (
 
   assign in_writable_registers = in_registers &&
                                  (((address[5:0] >= 6'h02) && (last_address[5:0] <= 6'h0E)) ||
-                                  ((address[5:0] >= 6'h10) && (last_address[5:0] <= 6'h15)));
+                                  ((address[5:0] >= 6'h10) && (last_address[5:0] <= 6'h15)) ||
+                                  ((address[5:0] == 6'h2B) && (last_address[5:0] == 6'h2B)));
 
   // Host-owned context words are the first word of each channel area (21 * ch)
   always_comb begin
