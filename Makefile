@@ -20,40 +20,23 @@ GRADE_SDC := constraints/sqm_grade_$(GRADE).sdc
 GRADES   ?= $(if $(filter 150,$(GRADE)),140 150,140)
 
 signoff_config = signoff/$(if $(filter 140,$(1)),sqm,sqm$(1)).toml
-eco_config     = signoff/$(if $(filter 140,$(1)),sqm,sqm$(1))_eco.toml
 SIGNOFF  := signoff run $(call signoff_config,$(GRADE))
 
-# Release 1.2 is a functional ECO on release 1.1's final database. Its
-# build folder reads the patched sources and replaces the ECO rounds of
-# the flow with the ECO stage (section Release 1.2 below).
-BASE_BUILD ?= build/sqm
-ECO_BUILD  ?= build/sqm_eco
-ECO_SRC    ?= build/eco_src
-ECO_MODE   := $(filter $(ECO_BUILD),$(BUILD))
-
-# Each mode names its own sources, so that a base build started from an
-# ECO build never inherits the patched copy
-ifeq ($(ECO_MODE),)
 SQM_RTL              := $(sort $(wildcard rtl/*.sv))
 SQM_BENCH            := tb/sqm_tb.sv
 SQM_ASSERT_BUILD     := build/reset_assert
 SQM_FOUR_STATE_BUILD := build/four_state
-else
-SQM_RTL              := $(addprefix $(ECO_SRC)/rtl/,$(notdir $(sort $(wildcard rtl/*.sv))))
-SQM_BENCH            := $(ECO_SRC)/tb/sqm_tb.sv
-SQM_ASSERT_BUILD     := $(BUILD)/reset_assert
-SQM_FOUR_STATE_BUILD := $(BUILD)/four_state
-endif
 export SQM_RTL SQM_BENCH SQM_ASSERT_BUILD SQM_FOUR_STATE_BUILD
 
 FLOW_COMMON := flow/settings.tcl flow/lib.tcl $(GRADE_SDC) constraints/sqm_func.sdc
 
-.PHONY: synth floorplan pdn global_place place picture scan-shift ci-place FORCE
+.PHONY: synth floorplan pdn global_place spares place picture scan-shift ci-place FORCE
 
 synth:        $(BUILD)/synth.v
 floorplan:    $(BUILD)/2_floorplan.odb
 pdn:          $(BUILD)/3_pdn.odb
 global_place: $(BUILD)/4_global_place.odb
+spares:       $(BUILD)/4_1_spares.odb
 place:        $(BUILD)/5_place.odb
 picture:      $(BUILD)/place.png
 
@@ -70,7 +53,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(BUILD)/synth.inputs: $(if $(ECO_MODE),$(ECO_SRC)/applied) FORCE
+$(BUILD)/synth.inputs: FORCE
 	$(call stamp,$(SQM_RTL) flow/synth.tcl flow/settings.tcl $(GRADE_SDC))
 
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v FORCE
@@ -82,8 +65,11 @@ $(BUILD)/pdn.inputs: $(BUILD)/2_floorplan.odb FORCE
 $(BUILD)/global_place.inputs: $(BUILD)/3_pdn.odb FORCE
 	$(call stamp,$(BUILD)/3_pdn.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON))
 
-$(BUILD)/place.inputs: $(BUILD)/4_global_place.odb FORCE
-	$(call stamp,$(BUILD)/4_global_place.odb flow/place.tcl $(FLOW_COMMON))
+$(BUILD)/spares.inputs: $(BUILD)/4_global_place.odb FORCE
+	$(call stamp,$(BUILD)/4_global_place.odb flow/spares.tcl $(FLOW_COMMON))
+
+$(BUILD)/place.inputs: $(BUILD)/4_1_spares.odb FORCE
+	$(call stamp,$(BUILD)/4_1_spares.odb flow/place.tcl $(FLOW_COMMON))
 
 # ============================================================================
 # Stages
@@ -102,6 +88,10 @@ $(BUILD)/3_pdn.odb: $(BUILD)/pdn.inputs
 $(BUILD)/4_global_place.odb: $(BUILD)/global_place.inputs
 	SQM_PLACE_STEP=global $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/4_global_place.log \
 	  | { grep -E "FAIL|ERROR|^macros|^unconstrained|^wns|^tns|^Design area" || true; }
+
+$(BUILD)/4_1_spares.odb: $(BUILD)/spares.inputs
+	$(OPENROAD) flow/spares.tcl 2>&1 | tee $(LOGS)/4_1_spares.log \
+	  | { grep -E "FAIL|ERROR|^spare|^unconstrained|^Design area" || true; }
 
 $(BUILD)/5_place.odb: $(BUILD)/place.inputs
 	SQM_PLACE_STEP=detail $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/5_place.log \
@@ -138,10 +128,26 @@ scan-shift: $(BUILD)/5_place.odb
 # CI
 # ============================================================================
 
-ci-place: $(BUILD)/4_global_place.odb
-	SQM_ODB=$(BUILD)/4_global_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log \
+# The spare check must fail on a copy of the database with one cluster
+# removed, and pass on the database itself
+SPARE_FAULT_CLUSTER := spare_12_2
+
+ci-place: $(BUILD)/4_1_spares.odb
+	SQM_ODB=$(BUILD)/4_1_spares.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log \
 	  | { grep -E "^(PASS|FAIL)" || true; }
-	$(SIGNOFF) --early $(BUILD)/4_global_place.odb --out build/signoff-early
+	$(MAKE) spare-fault SPARE_FAULT_ODB=$(BUILD)/4_1_spares.odb
+	$(SIGNOFF) --early $(BUILD)/4_1_spares.odb --out build/signoff-early
+
+.PHONY: spare-fault
+spare-fault:
+	SQM_ODB=$(SPARE_FAULT_ODB) SQM_SPARE_CLUSTER=$(SPARE_FAULT_CLUSTER) SQM_FAULT_ODB=$(BUILD)/spare_fault.odb \
+	  $(OPENROAD) scripts/spare_fault.tcl > $(LOGS)/spare_fault.log 2>&1 || { tail -5 $(LOGS)/spare_fault.log; exit 1; }
+	if SQM_ODB=$(BUILD)/spare_fault.odb $(OPENROAD) scripts/check_spares.tcl > $(LOGS)/spare_fault_check.log 2>&1; then \
+	  echo "FAIL: the spare check passed with $(SPARE_FAULT_CLUSTER) removed"; exit 1; fi
+	grep -q "^FAIL spare_grid .*missing: $(SPARE_FAULT_CLUSTER)" $(LOGS)/spare_fault_check.log \
+	  || { cat $(LOGS)/spare_fault_check.log; echo "FAIL: the spare check failed for another reason"; exit 1; }
+	grep "^FAIL spare_grid" $(LOGS)/spare_fault_check.log
+	rm -f $(BUILD)/spare_fault.odb
 
 # ============================================================================
 # Clock tree and routing
@@ -217,7 +223,8 @@ SRAM_MASTERS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist 
 eco:   $(BUILD)/8_3_eco.odb
 final: $(BUILD)/final.odb
 gds:   $(BUILD)/final.gds
-views: $(BUILD)/final.gds $(addprefix $(BUILD)/views/sqm_,slow.lib typ.lib fast.lib) $(BUILD)/views/sdc.stamp
+views: $(BUILD)/final.gds $(addprefix $(BUILD)/views/sqm_,slow.lib typ.lib fast.lib) $(BUILD)/views/sdc.stamp \
+       $(BUILD)/views/sqm_spares.txt
 
 $(BUILD)/eco.inputs: $(BUILD)/7_route.odb FORCE
 	$(call stamp,$(BUILD)/7_route.odb $(BUILD)/7_route.spef flow/eco.tcl $(FLOW_COMMON))
@@ -237,11 +244,9 @@ $(BUILD)/8_eco.odb: $(BUILD)/eco.inputs
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log | { grep -E "$(ECO_LINES)" || true; }
 
 # The shift-mode round adds delay cells only, on the extracted wiring
-ifeq ($(ECO_MODE),)
 $(BUILD)/8_3_eco.odb: $(BUILD)/eco_shift.inputs
 	$(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(LOGS)/8_3_eco.log \
 	  | { grep -E "$(ECO_LINES)|^round [0-9]+ [a-z]+_clk|^shift|^eco delay" || true; }
-endif
 
 # A second round repairs what the first round's routing left, on its
 # extracted parasitics
@@ -268,6 +273,9 @@ $(BUILD)/views/sqm_%.lib: $(BUILD)/final.odb $(BUILD)/views/sqm.spef flow/views.
 	python3 flow/liberty_pad.py $(BUILD)/views/raw/sqm_$*.lib $(BUILD)/views/raw/flat_$*.txt \
 	  $(BUILD)/views/raw/model_$*.txt $@ 2>&1 | tee $(LOGS)/11_pad_$*.log | grep -E "^(FAIL|liberty)"
 
+$(BUILD)/views/sqm_spares.txt: $(BUILD)/final.odb flow/spare_list.tcl
+	SQM_ODB=$< $(OPENROAD) flow/spare_list.tcl 2>&1 | tee $(LOGS)/11_spares.log | grep -E "^(FAIL|spare list)"
+
 $(BUILD)/views/sdc.stamp: $(wildcard constraints/*.sdc)
 	mkdir -p $(@D)
 	cp constraints/*.sdc $(@D)/
@@ -276,8 +284,8 @@ $(BUILD)/views/sdc.stamp: $(wildcard constraints/*.sdc)
 # The abstract and the models are committed under views/, and sign-off holds
 # them to the ones rebuilt ([[rebuilt]] in signoff/sqm.toml). Each carries
 # the banner of the script that wrote it.
-RELEASED_VIEWS := sqm.lef sqm_slow.lib sqm_typ.lib sqm_fast.lib
-VIEWS_DIR      := $(if $(ECO_MODE),views/eco,views)
+RELEASED_VIEWS := sqm.lef sqm_slow.lib sqm_typ.lib sqm_fast.lib sqm_spares.txt
+VIEWS_DIR      := views
 
 .PHONY: release-views
 release-views: $(addprefix $(BUILD)/views/,$(RELEASED_VIEWS))
@@ -288,27 +296,35 @@ release-views: $(addprefix $(BUILD)/views/,$(RELEASED_VIEWS))
 	done
 	ls -l $(addprefix $(VIEWS_DIR)/,$(RELEASED_VIEWS))
 
-# The offset table is a generated, committed file, written after a run from
-# the clock reports of one grade (GRADE), whose period its slack is for. The
-# ECO database has its own beside release 1.1's.
-OFFSET_TABLE := constraints/sqm_offsets$(if $(ECO_MODE),_eco).sdc
-.PHONY: offset-table
-offset-table:
+# The offset report is a generated, committed file, written from the clock
+# reports of one grade (GRADE), whose period its slack is for. The build
+# writes its own before sign-off, which holds the committed one to it.
+OFFSET_TABLE := constraints/sqm_offsets.sdc
+OFFSET_BUILT := $(BUILD)/offsets/sqm_offsets.sdc
+OFFSET_RUN   ?= the flow at GRADE=$(GRADE)
+
+.PHONY: offset-report offset-table
+offset-report: $(BUILD)/final.odb
+	$(MAKE) check-clock GRADES=$(GRADE)
+	mkdir -p $(dir $(OFFSET_BUILT))
 	python3 scripts/offset_table.py $(LOGS)/clock_slow_$(GRADE).log $(LOGS)/clock_fast_$(GRADE).log \
 	  $(BUILD)/final_offset_paths_slow_$(GRADE).txt $(BUILD)/final_offset_paths_fast_$(GRADE).txt \
-	  --grade $(GRADE) --run "$(RUN)" --name $(notdir $(OFFSET_TABLE)) > $(OFFSET_TABLE).new
-	mv $(OFFSET_TABLE).new $(OFFSET_TABLE)
+	  --grade $(GRADE) --run "$(OFFSET_RUN)" --name $(notdir $(OFFSET_TABLE)) > $(OFFSET_BUILT).new
+	mv $(OFFSET_BUILT).new $(OFFSET_BUILT)
+
+offset-table: offset-report
+	cp $(OFFSET_BUILT) $(OFFSET_TABLE)
 
 # ============================================================================
 # Sign-off from a clean build
 # ============================================================================
 
-.PHONY: signoff signoff-base own-checks
+.PHONY: signoff own-checks
 
 # Every step runs, and the summary lists each one that failed. The parts
 # that read the period run at every grade in GRADES, the others once. The
-# ECO keeps release 1.1's floorplan, which is checked where it was placed.
-FLOORPLAN_ODB := $(if $(ECO_MODE),$(BASE_BUILD),$(BUILD))/4_global_place.odb
+# spare grid is checked where it was placed and again on the final database.
+FLOORPLAN_ODB := $(BUILD)/4_1_spares.odb
 
 own-checks:
 	mkdir -p $(LOGS)
@@ -320,6 +336,8 @@ own-checks:
 	$(MAKE) check-hold-share  || failed="$$failed hold-share"; \
 	SQM_ODB=$(FLOORPLAN_ODB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(LOGS)/check_floorplan.log | grep -E "^(PASS|FAIL)" || failed="$$failed floorplan"; \
+	SQM_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/check_spares.tcl 2>&1 \
+	  | tee $(LOGS)/check_spares.log | grep -E "^(PASS|FAIL)" || failed="$$failed spares"; \
 	python3 scripts/scan_shift.py $(BUILD) --netlist $(BUILD)/views/sqm.v 2>&1 | tee $(LOGS)/scan_shift.log \
 	  || failed="$$failed scan-shift"; \
 	scripts/four_state.sh     || failed="$$failed four-state"; \
@@ -331,15 +349,21 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks FAILED:$$failed"; exit 1; fi; \
 	echo "own checks PASSED"
 
-# Release 1.1 alone: both grades' sign-off runs judge the one build, each
-# into its own folder (build/signoff/sqm and build/signoff/sqm150)
-signoff-base:
+# Both grades' sign-off runs and the own checks judge the one build side by
+# side, each run into its own folder (build/signoff/sqm, build/signoff/sqm150)
+SIGNOFF_JOBS ?= 7
+
+signoff:
 	rm -rf $(BUILD)
 	$(MAKE) views
+	$(MAKE) offset-report
 	failed=""; \
-	$(foreach grade,$(GRADES),signoff run $(call signoff_config,$(grade)) -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) \
-	  || failed="$$failed signoff@$(grade)"; ) \
-	$(MAKE) own-checks || failed="$$failed own-checks($$(xargs < $(LOGS)/own_checks.failed 2>/dev/null))"; \
+	$(foreach grade,$(GRADES),signoff run $(call signoff_config,$(grade)) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  > $(LOGS)/signoff_$(grade).log 2>&1 & pid_$(grade)=$$!; ) \
+	$(MAKE) own-checks > $(LOGS)/own_checks.log 2>&1 || failed="$$failed own-checks($$(xargs < $(LOGS)/own_checks.failed 2>/dev/null))"; \
+	$(foreach grade,$(GRADES),wait $$pid_$(grade) || failed="$$failed signoff@$(grade)"; ) \
+	$(foreach grade,$(GRADES),tail -n 3 $(LOGS)/signoff_$(grade).log; ) \
+	grep -E "^(PASS|FAIL)|own checks" $(LOGS)/own_checks.log; \
 	if [ -n "$$failed" ]; then echo "make signoff FAILED:$$failed"; exit 1; fi; \
 	echo "make signoff PASSED"
 
@@ -357,88 +381,3 @@ reset-assert:
 
 ci:
 	scripts/ci.sh
-
-# ============================================================================
-# Release 1.2: latched flags by functional ECO
-# ============================================================================
-
-# The released RTL, bench, model and cases stay as they are. The ECO's
-# changes are patches under eco/, applied in order to a copy that the ECO
-# synthesis and the ECO configurations read.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-
-.PHONY: eco-src base-checksum
-eco-src: $(ECO_SRC)/applied
-
-$(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py) $(shell find tests/cases -type f)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch > $(ECO_SRC)/patch.log 2>&1 \
-	    || { cat $(ECO_SRC)/patch.log; echo "FAIL: $$patch does not apply"; exit 1; }; \
-	done
-	md5sum $(ECO_PATCHES) > $@
-
-# The ECO starts only from release 1.1's own final DEF (R20). The check
-# never builds the base, which make signoff does ahead of it.
-base-checksum:
-	@test -f $(BASE_BUILD)/final.def || { echo "FAIL: no $(BASE_BUILD)/final.def"; exit 1; }
-	@read -r expected name < eco/release_1_1_final_def.md5; \
-	actual=$$(md5sum < $(BASE_BUILD)/final.def | cut -d' ' -f1); \
-	if [ "$$actual" != "$$expected" ]; then \
-	  echo "FAIL: $(BASE_BUILD)/final.def is $$actual, release 1.1's is $$expected"; exit 1; \
-	fi; \
-	echo "release 1.1 final DEF checksum $$actual matches"
-
-# Registers whose next state the patch changes or adds. Their fan-in cones
-# are copied from the ECO netlist; equiv proves that no other register
-# changed.
-ECO_REGISTERS := 'u_config.flag_latch[*' 'u_config.read_select[43]*' 'u_config.host_read[*' \
-                 'u_host_rx.state[*' 'malformed$$*'
-
-ifneq ($(ECO_MODE),)
-$(BUILD)/eco_flags.inputs: $(BUILD)/synth.v FORCE
-	$(MAKE) BUILD=$(BASE_BUILD) base-checksum
-	$(call stamp,$(BUILD)/synth.v $(addprefix $(BASE_BUILD)/,synth.v final.odb final.spef scan_chains.txt) \
-	  flow/eco_diff.py flow/eco_lib.tcl flow/eco_flags.tcl flow/eco_flags_route.tcl flow/eco_flags_repair.tcl \
-	  constraints/sqm_shift.sdc $(FLOW_COMMON))
-
-$(BUILD)/8_3_eco.odb: $(BUILD)/eco_flags.inputs
-	python3 flow/eco_diff.py $(BASE_BUILD)/synth.v $(BUILD)/synth.v $(BUILD)/eco_edits.tcl \
-	  --registers $(ECO_REGISTERS) 2>&1 | tee $(LOGS)/8_0_eco_diff.log | grep -E "^(FAIL|eco diff)"
-	SQM_BASE_BUILD=$(BASE_BUILD) $(OPENROAD) flow/eco_flags.tcl 2>&1 | tee $(LOGS)/8_1_eco.log \
-	  | { grep -E "FAIL|ERROR|^eco |^clock leaf buffer|^scan|^pins moved|^start cells|^[a-z_]+ +(slow|fast) +(setup|hold)" || true; }
-	$(OPENROAD) flow/eco_flags_route.tcl 2>&1 | tee $(LOGS)/8_2_eco.log \
-	  | { grep -E "FAIL|ERROR|^shift hold|^router violations" || true; }
-	$(OPENROAD) flow/eco_flags_repair.tcl 2>&1 | tee $(LOGS)/8_3_eco.log \
-	  | { grep -E "FAIL|ERROR|^eco repair|^start cells|^router violations|^(before|after) the|^[a-z_]+ +(slow|fast) +(setup|hold)" || true; }
-endif
-
-# Release 1.1 is rebuilt and its checksum checked, the ECO is applied, and
-# both ECO configurations and the own checks judge the ECO database
-signoff:
-	rm -rf $(BASE_BUILD) $(ECO_BUILD) $(ECO_SRC)
-	$(MAKE) BUILD=$(BASE_BUILD) final
-	$(MAKE) BUILD=$(BASE_BUILD) base-checksum
-	$(MAKE) BUILD=$(ECO_BUILD) views
-	failed=""; \
-	$(foreach grade,$(GRADES),signoff run $(call eco_config,$(grade)) -j 8 $(SIGNOFF_FLAGS) \
-	  || failed="$$failed signoff@$(grade)"; ) \
-	$(MAKE) BUILD=$(ECO_BUILD) own-checks || failed="$$failed own-checks($$(xargs < $(ECO_BUILD)/logs/own_checks.failed 2>/dev/null))"; \
-	if [ -n "$$failed" ]; then echo "make signoff FAILED:$$failed"; exit 1; fi; \
-	echo "make signoff PASSED"
-
-# The ECO's cells, marked on the final layout
-.PHONY: eco-picture
-eco-picture: $(BUILD)/final.def
-	python3 scripts/layout_png.py $< $(BUILD)/eco.png --mark $(BUILD)/eco_added_cells.txt \
-	  > $(LOGS)/eco_picture.log 2>&1 || { tail -5 $(LOGS)/eco_picture.log; exit 1; }
-	tail -2 $(LOGS)/eco_picture.log
-
-# The frozen table of the ECO configurations is generated from the ECO
-# stage's cell lists and committed
-.PHONY: frozen-table
-frozen-table:
-	python3 scripts/frozen_table.py $(ECO_BUILD) signoff/sqm_eco_frozen.toml

@@ -345,8 +345,10 @@ proc write_stage {stage} {
 # Scan
 # ============================================================================
 
+# Spare flops are on no chain
 proc is_scan_flop {inst} {
-  return [expr {[$inst findITerm SCD] ne "NULL" && [$inst findITerm Q] ne "NULL"}]
+  return [expr {[$inst findITerm SCD] ne "NULL" && [$inst findITerm Q] ne "NULL" &&
+                ![string match spare_* [$inst getName]]}]
 }
 
 proc net_driver {net} {
@@ -449,4 +451,116 @@ proc port_hold_plan {port margin band} {
     lappend plan $pin $need
   }
   return $plan
+}
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+proc spare_columns {block} {
+  global spare_pitch_x
+  set core  [$block getCoreArea]
+  set dbu   [$block getDefUnits]
+  set width [expr {[$core dx] / double($dbu)}]
+  set count [expr {max(1, round($width / $spare_pitch_x))}]
+  set pitch [expr {$width / $count}]
+  set columns {}
+  for {set column 0} {$column < $count} {incr column} {
+    lappend columns [expr {[$core xMin] / double($dbu) + ($column + 0.5) * $pitch}]
+  }
+  return $columns
+}
+
+# Grid points as {column row x y region}, rows numbered from the south: the
+# fe pin gap, the rows of the band, then the host pin gap. A gap point is
+# kept only where its cluster clears every macro and its keep-out.
+proc spare_grid {block} {
+  global spare_pitch_y spare_clear spare_gap_clocks macro_keepout
+  set core [$block getCoreArea]
+  set dbu  [expr {double([$block getDefUnits])}]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+  set south_top    [expr {[$core yMin] / $dbu}]
+  set north_bottom [expr {[$core yMax] / $dbu}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set y_min [expr {[$box yMin] / $dbu}]
+    set y_max [expr {[$box yMax] / $dbu}]
+    if {($y_min + $y_max) / 2.0 < $middle} {
+      set south_top [expr {max($south_top, $y_max)}]
+    } else {
+      set north_bottom [expr {min($north_bottom, $y_min)}]
+    }
+    lappend boxes [list [expr {[$box xMin] / $dbu - $macro_keepout}] [expr {$y_min - $macro_keepout}] \
+                        [expr {[$box xMax] / $dbu + $macro_keepout}] [expr {$y_max + $macro_keepout}]]
+  }
+  set band_bottom [expr {$south_top + $macro_keepout}]
+  set band_top    [expr {$north_bottom - $macro_keepout}]
+  set band_rows   [expr {max(1, int(($band_top - $band_bottom) / $spare_pitch_y))}]
+  set first_y     [expr {($band_bottom + $band_top - ($band_rows - 1) * $spare_pitch_y) / 2.0}]
+
+  set rows [list [list 0 [expr {([$core yMin] / $dbu + $south_top) / 2.0}] [dict get $spare_gap_clocks south] 1]]
+  for {set row 0} {$row < $band_rows} {incr row} {
+    lappend rows [list [expr {$row + 1}] [expr {$first_y + $row * $spare_pitch_y}] core_clk 0]
+  }
+  lappend rows [list [expr {$band_rows + 1}] [expr {($north_bottom + [$core yMax] / $dbu) / 2.0}] \
+                  [dict get $spare_gap_clocks north] 1]
+
+  set grid {}
+  foreach entry $rows {
+    lassign $entry row y region gap
+    set column 0
+    foreach x [spare_columns $block] {
+      set clear 1
+      if {$gap} {
+        foreach box $boxes {
+          lassign $box x_min y_min x_max y_max
+          if {$x + $spare_clear > $x_min && $x - $spare_clear < $x_max &&
+              $y + $spare_clear > $y_min && $y - $spare_clear < $y_max} {
+            set clear 0
+          }
+        }
+      }
+      if {$clear} {
+        lappend grid [list $column $row $x $y $region]
+      }
+      incr column
+    }
+  }
+  return $grid
+}
+
+# The ungated clock of a domain leaves its clock mux, whose functional
+# input is the clock port
+proc spare_clock_net {block clock} {
+  set port [$block findBTerm $clock]
+  if {$port eq "NULL"} {
+    fail "no clock port $clock"
+  }
+  foreach iterm [[$port getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "A0" && [$inst findITerm S] ne "NULL"} {
+      set net [[$inst findITerm X] getNet]
+      if {$net ne "NULL"} {
+        return $net
+      }
+    }
+  }
+  fail "no clock mux behind $clock"
+}
+
+# Inputs held low: every signal input of a gate, and D, SCD and SCE of the
+# flop. Diodes, the flop's clock and its reset are not.
+proc spare_tied_input {kind pin io_type sig_type} {
+  if {$io_type ne "INPUT" || $sig_type ni {SIGNAL ""}} {
+    return 0
+  }
+  if {$kind eq "diode"} {
+    return 0
+  }
+  if {$kind eq "flop"} {
+    return [expr {$pin in {D SCD SCE}}]
+  }
+  return 1
 }

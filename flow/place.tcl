@@ -42,7 +42,7 @@ if {$step eq "global"} {
 # ============================================================================
 
 if {$step eq "detail"} {
-  load_stage $build_dir/4_global_place.odb
+  load_stage $build_dir/4_1_spares.odb
   set_dont_use $synth_dont_use
   set_routing_layers -signal [join $signal_layers -]
 

@@ -8,7 +8,7 @@
 
 set design_name        sqm
 set build_dir          [expr {[info exists ::env(SQM_BUILD)] ? $::env(SQM_BUILD) : "build/sqm"}]
-set thread_count       4
+set thread_count       8
 
 set kit_dir            $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir       $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -148,6 +148,31 @@ set scan_chains        {core_clk 6 host_clk 1 fe_clk 1}
 set scan_lane_pitch    25.0
 set sync_first_stage   {*_sync.stage1*}
 set sync_stage         {*_sync.stage*}
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# One cluster per grid point, 23 cells with its ties, for metal-only changes
+set spare_cells {
+  inv    sg13g2_inv_2      4
+  nand   sg13g2_nand2_2    2
+  nor    sg13g2_nor2_2     2
+  and    sg13g2_and2_2     1
+  or     sg13g2_or2_2      1
+  aoi    sg13g2_a21oi_1    1
+  oai    sg13g2_o21ai_1    1
+  mux    sg13g2_mux2_2     1
+  xor    sg13g2_xor2_1     1
+  buf    sg13g2_buf_4      1
+  diode  sg13g2_antennanp  2
+  flop   sg13g2_sdfrbp_1   1
+}
+set spare_tie_loads    8
+set spare_pitch_x      150.0
+set spare_pitch_y      140.0
+set spare_clear        20.0
+set spare_gap_clocks   {south fe_clk north host_clk}
 
 # ============================================================================
 # Shift mode

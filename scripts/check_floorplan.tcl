@@ -29,7 +29,7 @@ set util_above   5.0
 set plan_layers  {Metal1 Metal5}
 set plan_power   {Metal1 Metal5 TopMetal1}
 
-set odb [expr {[info exists ::env(SQM_ODB)] ? $::env(SQM_ODB) : "$build_dir/4_global_place.odb"}]
+set odb [expr {[info exists ::env(SQM_ODB)] ? $::env(SQM_ODB) : "$build_dir/4_1_spares.odb"}]
 read_db $odb
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
@@ -403,16 +403,19 @@ result power_layers [expr {![llength $bad]}] \
 
 set plain {}
 set scan 0
+set spare 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_sdf* $master]} {
+  if {[string match spare_* [$inst getName]]} {
+    incr spare [string match sg13g2_sdf* $master]
+  } elseif {[string match sg13g2_sdf* $master]} {
     incr scan
   } elseif {[string match sg13g2_df* $master]} {
     lappend plain [$inst getName]
   }
 }
 result scan_flops [expr {$scan > 0 && ![llength $plain]}] \
-  "$scan scan flops, [llength $plain] plain flops[expr {[llength $plain] ? ": [lrange $plain 0 4]" : ""}]"
+  "$scan scan flops, $spare spare flops, [llength $plain] plain flops[expr {[llength $plain] ? ": [lrange $plain 0 4]" : ""}]"
 
 set ports {}
 foreach bterm [$block getBTerms] {
@@ -571,6 +574,12 @@ foreach inst [$block getInsts] {
 }
 result scan_enable [expr {![llength $loose]}] \
   "SCE of every scan flop on scan_en[expr {[llength $loose] ? ": [llength $loose] not, [lrange $loose 0 2]" : ""}]"
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+source scripts/check_spares.tcl
 
 # ============================================================================
 # Verdict

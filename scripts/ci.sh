@@ -32,31 +32,21 @@ signoff_step() {
   tail -n 1 "$log" | grep -q "^SIGNOFF \(PASS\|PARTIAL\|OPEN\)"
 }
 
-# Release 1.2 runs on a patched copy of the sources
-eco_env() {
-  SQM_RTL="$(ls build/eco_src/rtl/*.sv | xargs)" SQM_BENCH=build/eco_src/tb/sqm_tb.sv \
-    SQM_ASSERT_BUILD=build/ci-reset-assert SQM_FOUR_STATE_BUILD=build/ci-four-state "$@"
-}
-
 mkdir -p build
 
-# Reference model, released and patched
+# Reference model
 step model_selftest python3 model/sqm_model.py --selftest
 step cases_reproduce python3 model/gen_cases.py --check
-step eco_sources make eco-src
-step eco_model_selftest python3 build/eco_src/model/sqm_model.py --selftest
-step eco_cases_reproduce python3 build/eco_src/model/gen_cases.py --check
 
-# Four-state reset simulation and reset runs with the RTL assertions, on
-# the patched RTL and bench
-step four_state eco_env scripts/four_state.sh
-step reset_assert eco_env scripts/reset_assert.sh
+# Four-state reset simulation and reset runs with the RTL assertions
+step four_state scripts/four_state.sh
+step reset_assert scripts/reset_assert.sh
 
-# Function of release 1.1, then of release 1.2 with coverage and mutants
-step signoff_base signoff_step build/ci-base.log signoff/sqm150.toml --only lock,design,bench -j 8 --out build/signoff-ci-base
-step signoff_eco signoff_step build/ci-eco.log signoff/sqm150_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci-eco
+# Function with coverage and mutants
+step signoff_function signoff_step build/ci-function.log signoff/sqm150.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
 
-# Flow of release 1.1 through global placement, floorplan check and early sign-off
+# Flow through global placement and the spare step, floorplan and spare
+# checks, the spare check on a cluster removed, and early sign-off
 step flow_ci_place make ci-place
 
 echo

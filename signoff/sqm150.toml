@@ -26,3 +26,12 @@ sdc  = ["constraints/sqm_grade_150.sdc", "constraints/sqm_func.sdc"]
 name = "shift"
 sdc  = ["constraints/sqm_grade_150.sdc", "constraints/sqm_shift.sdc"]
 
+
+# ============================================================================
+# Goals
+# ============================================================================
+
+# No less setup slack at 6.666 ns than release 1.2 had
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.085
