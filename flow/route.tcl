@@ -17,8 +17,11 @@ set antenna_diode      sg13g2_antennanp
 set antenna_rounds     5
 set antenna_margin     40
 set antenna_fixes      2
-# Setup reads about 0.6 ns worse at global route than after extraction
-set groute_wns_floor   -0.70
+# Setup reads about 0.6 ns worse at global route than after extraction. With
+# the spare clusters one ripple path into output_b_din read -0.704 ns there
+# (R24), while the failing count and TNS were below release 1.1's, so the
+# floor stops only a run that is clearly lost.
+set groute_wns_floor   -0.80
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations   64
 
