@@ -117,6 +117,27 @@ $(BUILD)/clock.png: $(BUILD)/final.def scripts/clock_png.py scripts/def_picture.
 	python3 scripts/clock_png.py $< $@ > $(LOGS)/clock_picture.log 2>&1 || { tail -5 $(LOGS)/clock_picture.log; exit 1; }
 	cat $(LOGS)/clock_picture.log
 
+# The final layout with every spare cell marked
+.PHONY: spare-picture
+spare-picture: $(BUILD)/spares.png
+
+$(BUILD)/spares.png: $(BUILD)/final.def $(BUILD)/views/sqm_spares.txt scripts/layout_png.py
+	mkdir -p $(LOGS)
+	awk '!/^#/ {print $$2}' $(BUILD)/views/sqm_spares.txt > $(BUILD)/spare_cells.txt
+	python3 scripts/layout_png.py $< $@ --mark $(BUILD)/spare_cells.txt > $(LOGS)/spare_picture.log 2>&1 \
+	  || { tail -5 $(LOGS)/spare_picture.log; exit 1; }
+	tail -2 $(LOGS)/spare_picture.log
+
+# Setup endpoints by cause at one grade, on sign-off's slow extraction
+CAUSES_SPEF ?= build/signoff/$(basename $(notdir $(call signoff_config,$(GRADE))))/parasitics/slow_1p08V_125C.spef
+
+.PHONY: path-causes
+path-causes: $(BUILD)/final.odb
+	test -f $(CAUSES_SPEF) || { echo "FAIL: no sign-off extraction $(CAUSES_SPEF)"; exit 1; }
+	SQM_MARGIN=0.3 SQM_ODB=$< SQM_SPEF=$(CAUSES_SPEF) SQM_OUT=$(BUILD)/causes_$(GRADE) \
+	  $(OPENROAD) scripts/path_causes.tcl 2>&1 | tee $(LOGS)/path_causes_$(GRADE).log | grep -E "^(FAIL|worst|paths)"
+	python3 scripts/path_causes.py $(BUILD)/causes_$(GRADE) --margin 0.3 | tee $(LOGS)/path_causes_$(GRADE).txt
+
 # ============================================================================
 # Scan shift simulation
 # ============================================================================
@@ -314,6 +335,42 @@ offset-report: $(BUILD)/final.odb
 
 offset-table: offset-report
 	cp $(OFFSET_BUILT) $(OFFSET_TABLE)
+
+# ============================================================================
+# Spare trial: metal-only change on a copy of the routed database
+# ============================================================================
+
+# Two spare inverters of one cluster go into a nearby net, with a spare
+# diode on it. Only the changed nets are routed, every other net is held as
+# special wiring, and the trial works on copies in its own folder.
+SQM_TRIAL_ODB ?= $(BUILD)/final.odb
+SQM_TRIAL_DEF ?= $(BUILD)/final.def
+TRIAL         := $(BUILD)/spare_trial
+TRIAL_LINES   := FAIL|ERROR|^trial|^router violations|Found [0-9]+ net
+
+.PHONY: spare-trial spare-trial-signoff
+
+spare-trial:
+	rm -rf $(TRIAL)
+	mkdir -p $(TRIAL) $(LOGS)
+	SQM_TRIAL_DIR=$(TRIAL) SQM_TRIAL_ODB=$(SQM_TRIAL_ODB) SQM_TRIAL_DEF=$(SQM_TRIAL_DEF) \
+	  $(OPENROAD) flow/spare_trial.tcl 2>&1 | tee $(LOGS)/spare_trial_edit.log | { grep -E "$(TRIAL_LINES)" || true; }
+	python3 flow/def_splice.py hold $(TRIAL)/patched.def $(TRIAL)/changed_nets.txt $(TRIAL)/scratch.def \
+	  | tee $(LOGS)/spare_trial_hold.log
+	SQM_TRIAL_DIR=$(TRIAL) SQM_TRIAL_STEP=route $(OPENROAD) flow/spare_trial.tcl 2>&1 \
+	  | tee $(LOGS)/spare_trial_route.log | { grep -E "$(TRIAL_LINES)" || true; }
+	python3 flow/def_splice.py splice $(TRIAL)/patched.def $(TRIAL)/routed.def $(TRIAL)/changed_nets.txt \
+	  $(TRIAL)/spliced.def | tee $(LOGS)/spare_trial_splice.log
+	SQM_TRIAL_DIR=$(TRIAL) SQM_TRIAL_STEP=final $(OPENROAD) flow/spare_trial.tcl 2>&1 \
+	  | tee $(LOGS)/spare_trial_final.log | { grep -E "$(TRIAL_LINES)" || true; }
+	$(PYTHON_EXE) flow/stream.py $(TRIAL)/trial.def $(TRIAL)/trial.gds $(SRAM_MASTERS) 2>&1 \
+	  | tee $(LOGS)/spare_trial_stream.log | grep -E "^(FAIL|gds)"
+	python3 flow/def_splice.py compare $(TRIAL)/start.def $(TRIAL)/trial.def $(TRIAL)/changed_nets.txt \
+	  $(TRIAL)/frozen_except.toml | tee $(LOGS)/spare_trial_compare.log
+
+spare-trial-signoff:
+	signoff run signoff/sqm_spare_trial.toml -D trial=$(TRIAL) --only frozen,antenna,routing \
+	  --out $(TRIAL)/signoff -j 4
 
 # ============================================================================
 # Sign-off from a clean build

@@ -561,10 +561,11 @@ Review of the functional ECO plan (release 1.2)
 The plan for release 1.2, which adds FLAG_LATCH by a functional ECO on the
 routed database of release 1.1, was read by one reviewer against the
 requirements and the released RTL, flow and sign-off configurations before
-the work began. Each fix was made in the plan, and the Stitchwort-SQM
-specification (sections 1.2 and 7.4) and interface (section 3.4) carry the
-ones that the design keeps. A status stays open until the covering check or
-run has shown the fix on the ECO build. The findings are listed in the
+the work began. Each fix was made in the plan. The Stitchwort-SQM
+specification (section 7.4) and interface (section 4.4) carry the ones that
+the design keeps, and the Stitchwort-SQM release history (section 4)
+describes the ECO. A status stayed open until the covering check or run had
+shown the fix on the ECO build. The findings are listed in the
 following table.
 
 .. list-table::
@@ -639,3 +640,76 @@ following table.
      - The path table of the ECO's run record, and the ``slack`` check of
        ``sqm_eco`` and ``sqm150_eco``.
      - fixed; passed on R21 (the ECO on R20's database) and on R23, the release run of 1.2 from an empty build
+
+Review of the respin plan with spare cells (release 1.3)
+========================================================
+
+The plan for release 1.3, which rebuilds the layout from synthesis with
+the function of release 1.2 in the RTL and spare cells placed in it, was
+read by one reviewer against the requirements, the plan, the kit's Liberty
+and the notes of the sign-off command before the work began. Each fix was
+made in the plan, and the Stitchwort-SQM specification (sections 1.2 and
+9.6) and integration notes (section 8) carry them. A status stays open
+until the covering check or run has shown the fix on the build of release
+1.3. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 19 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - Every spare ``sg13g2_sdfrbp_1`` has its clock pin tied low. OpenSTA
+       counts a register whose clock pin is a constant as unclocked, so the
+       ``constrained`` check finds about 110 register clock pins without a
+       clock in ``func`` and ``shift`` at every corner, and neither grade
+       can pass. The CI flow's test for unconstrained endpoints passes over
+       constant pins and shows nothing.
+     - critical
+     - Before the clock tree is built, the clock pin of each spare flop is
+       connected to the ungated clock of its region: ``core_clk`` in the
+       band, ``host_clk`` and ``fe_clk`` in their pin gaps. D, SCD and SCE
+       are tied low and the reset to the tie-high cell, and the flop is on
+       no scan chain. Insertion delay and skew are measured with the spare
+       flops among the sinks.
+     - The ``constrained`` check of ``sqm`` and ``sqm150``. The clock report
+       (``make check-clock``) at the slow and fast corners at 7.142 ns and
+       6.666 ns, with the spare flops among the sinks. The floorplan
+       check's spare-grid item that each spare flop is on the ungated
+       clock of its region, which the own checks also run on the final
+       database.
+     - open: covered at the release run of 1.3
+   * - S2
+     - A later metal-only change moves one load of a long net to a spare
+       gate input (0.226 um2 of gate on ``sg13g2_mux2_2``). The rerouted
+       wire exceeds the antenna ratio, and a diode cell, the usual repair,
+       cannot be placed, because fill holds every free site and the base
+       layers are frozen.
+     - major
+     - Two ``sg13g2_antennanp`` diodes in every cluster, dont_touch and
+       unconnected, which a change can connect by metal alone.
+     - The floorplan check's spare-grid items and the spare list. The
+       metal-only trial in the run record of release 1.3, with the
+       ``antenna`` and ``frozen`` checks of a scratch configuration.
+     - open: covered at the release run of 1.3
+   * - S3
+     - A later change moves a spare gate's input from its tie net to a
+       functional net. The database refuses to move a pin of a dont_touch
+       instance, so the change stops at its first edit.
+     - major
+     - A change clears dont_touch on the spares that it uses before it
+       reconnects them. The released database keeps the flag, so that
+       repair never sizes or removes a spare.
+     - The metal-only trial in the run record of release 1.3.
+     - open: covered at the release run of 1.3
+
+One minor fault was also corrected in the plan. It gave the utilization
+with spares as about 53% at placement, which is the figure on the
+floorplan basis (52.3% rising to about 53.2%). After placement the figure
+rises from about 56% to about 57%. The plan now gives both, so that no
+check bound is drawn from the wrong basis.

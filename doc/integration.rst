@@ -16,21 +16,24 @@ at the ports is given in the Stitchwort-SQM interface, and the clock tree
 and timing budgets in the Stitchwort-SQM specification, sections 9.5 and
 10.
 
-Measured figures in this document are from run |run|, the run of release
-1.1 (``make signoff`` from an empty build at commit 62a3e09, with the
-sign-off runs of both grades and the own checks at both periods), and are
-marked with it. Its final database and views are byte-identical to those
-of R18, an earlier run of the same flow, so R18's figures, which the
-release commit of 1.1 gave, are the same. Release 1.1 has one netlist, one layout and one GDS for
-both grades, built and repaired for the 150 MHz grade. Its outline, pins,
-supply pins and its LEF are those of release 1.0.1, and its layout, clock
-arrivals and timing models are new. Where a figure depends on the period,
-both grades are given.
+This edition describes release 1.3. Its function, ports and registers are
+those of release 1.2, which added the register FLAG_LATCH at 0x002B
+(Stitchwort-SQM interface, section 4.4). Host software written for release
+1.1 sees the same block unless it reaches 0x002B. On release 1.1 that
+address reads 0, and a WRITE to it is malformed and counted in
+MALFORMED_COUNT. Release 1.3 rebuilds the layout from synthesis with spare
+cells placed in it (section 8). Its outline, pins, supply pins and macro
+placement are those of releases 1.1 and 1.2, and its LEF is held to release
+1.2's. One netlist, one layout and one GDS serve both grades, built and
+repaired for the 150 MHz grade.
 
-Release 1.2 adds one host register, FLAG_LATCH, by a functional ECO on the
-routed database of release 1.1 (section 8). Its ports, pins, supply pins,
-outline and LEF are those of release 1.1. The figures marked |run| are
-those of release 1.1.
+The layout of release 1.3 is new, so its clock arrivals, chain lengths,
+IR drop, power and model arcs will be measured at its release run. Until
+then the measured figures in this document are those of earlier releases
+and are marked with their run: |run| for release 1.1 (``make signoff``
+from an empty build at commit 62a3e09, with the sign-off runs of both
+grades and the own checks at both periods) and R23 for release 1.2. Where a
+figure depends on the period, both grades are given.
 
 
 Outline and pins
@@ -101,14 +104,14 @@ block takes these 3% of the chip's budget, measured from the feed points
 above, and the chip grid up to the feed points must fit in the rest. The
 block's figures are given in the following table.
 
-================================  ===================================
-Figure                            |run|
-================================  ===================================
-Static drop, worst rail           1.34 mV (0.111%) at 150 MHz,
-                                  1.30 mV (0.108%) at 140 MHz
-Power on the workload, sign-off   99.5 mW at 150 MHz, 96.8 mW at
-                                  140 MHz
-================================  ===================================
+================================  ==============================  ==============================
+Figure                            |run| (release 1.1)             R23 (release 1.2)
+================================  ==============================  ==============================
+Static drop, worst rail           1.34 mV (0.111%) at 150 MHz,    1.34 mV (0.111%) at 150 MHz,
+                                  1.30 mV (0.108%) at 140 MHz     1.30 mV (0.108%) at 140 MHz
+Power on the workload, sign-off   99.5 mW at 150 MHz,             99.8 mW at 150 MHz,
+                                  96.8 mW at 140 MHz              97.1 mW at 140 MHz
+================================  ==============================  ==============================
 
 
 Clocks
@@ -240,19 +243,22 @@ Chain    Clock domain    Ports                             Length (|run|)
 7        fe_clk          ``scan_in[7]``, ``scan_out[7]``   479 flops
 =======  ==============  ================================  ====================
 
-A full load takes 1,396 ``scan_clk`` cycles, the length of the longest
-chain. The shift simulation of |run| passed through every chain (1,460
-``scan_clk`` cycles with the flush pattern).
+A full load of release 1.1 takes 1,396 ``scan_clk`` cycles, the length of
+the longest chain, and the shift simulation of |run| passed through every
+chain (1,460 ``scan_clk`` cycles with the flush pattern). In release 1.2
+the 33 flops of FLAG_LATCH and its read select lengthened chain 2 to 1,428
+flops (R23). In release 1.3 these flops are stitched by location with the
+rest, so the chain lengths change, and the spare flops are on no chain.
 
 
 Views
 =====
 
 The hand-off views are built from the final database by ``make views``
-into the build folder. The LEF and the Liberty models are also committed
-under ``views/``, and every sign-off run holds the committed files to the
-ones it rebuilds. The views are given in the following table, with the
-files of the build folder.
+into the build folder. The LEF, the Liberty models and the spare list are
+also committed under ``views/``, and every sign-off run holds the committed
+files to the ones it rebuilds. The views are given in the following
+table, with the files of the build folder.
 
 =============================  ========================================  =======================
 View                           Build file                                Committed
@@ -261,6 +267,7 @@ Layout                         ``final.gds``                             no
 Abstract                       ``views/sqm.lef``                         ``views/sqm.lef``
 Timing models, slow, typical,  ``views/sqm_slow.lib``,                   ``views/sqm_*.lib``
 fast                           ``sqm_typ.lib``, ``sqm_fast.lib``
+Spare list (section 8)         ``views/sqm_spares.txt``                  ``views/sqm_spares.txt``
 Netlist, without and with      ``views/sqm.v``, ``views/sqm_pg.v``       no
 supply pins
 Parasitics, per corner         ``views/sqm_slow.spef``,                  no
@@ -283,7 +290,7 @@ The views are rebuilt and released as follows.
 
     make views                     # final.gds and the build's views/ folder
     make check-liberty             # models against the flat timing, slow and fast, each grade
-    make release-views             # copies the LEF and models to views/
+    make release-views             # copies the LEF, models and spare list to views/
 
 Timing models
 -------------
@@ -334,11 +341,8 @@ scan outputs  early      2.089 ns                 1.249 ns                 0.791
 The setup and hold figures are the largest arc of the group, the late
 clock-to-output the largest and the early clock-to-output the smallest, all
 before the chip's derates. The table is printed by
-``scripts/model_arcs.py`` from the three models. The table of release
-1.0.1 gave output arcs that this script does not reproduce from the models
-of 1.0.1 (for example 3.102 ns where it gives 2.997 ns for the late host
-output arc at the slow corner), and how those figures were read was not
-kept, so they are not comparable with the ones above.
+``scripts/model_arcs.py`` from the three models, and the table of release
+1.3 will be printed by it from the models of its release run.
 
 ``make check-liberty`` reads each model in a session of its own on a shell
 that holds only the model, with the functional SDC without the port driver
@@ -346,80 +350,76 @@ and with its 0.95 and 1.05 derates, which reach the model's delay arcs
 only. For every fe, host and scan port at the slow and the fast corner, the
 input setup and hold slack and the output late and early slack must lie at
 most 5 ps above and at most 50 ps below the flat slack, at the period of
-every grade that the build is signed off at. At |run| every port
-lay between 1.9 and 2.1 ps below it at both corners and at both grades.
+every grade that the build is signed off at. At |run| and at R23 every
+port lay between 1.9 and 2.1 ps below it at both corners and at both
+grades.
 
 
-Release 1.2
+Spare cells
 ===========
 
-Release 1.2 adds the register FLAG_LATCH at 0x002B, which keeps every flag
-raised since the host last cleared its bit (Stitchwort-SQM interface,
-section 4.4). It is made as a functional ECO on the routed database of
-release 1.1, which adds 33 flops and their logic in ``u_config``, changes
-the parser's writable-register check in ``u_host_rx`` and moves no cell of
-release 1.1. What the chip sees of release 1.2 is given in the
-following table.
+The block carries spare cells for later changes made on Metal1 to Metal5
+and their vias alone, with every cell and fill cell left in place, so that
+such a change keeps the base layers of the released GDS. The spares stand
+in clusters on a grid across the band and in the host and fe pin gaps, and
+their placement and tie rules are given in the Stitchwort-SQM
+specification, section 9.6. Each cluster holds the cells in the following
+table, with the area of all the cells of each row from the kit's Liberty.
 
-==================================  ==========================================================
-Item                                Release 1.2
-==================================  ==========================================================
-Ports, pins and supply pins         Those of release 1.1 (sections 1 and 2)
-Outline and abstract                Those of release 1.1, ``views/eco/sqm.lef`` equal to
-                                    ``views/sqm.lef``
-Registers                           FLAG_LATCH added at 0x002B, read and write-1-to-clear
-Layout, netlist, parasitics         New, from the ECO database
-Timing models                       New, written and checked as in section 7.1
-Constraints                         Those of release 1.1
-Speed grades                        One layout for 150 MHz and 140 MHz
-Scan                                The new flops lengthen one ``core_clk`` chain
-==================================  ==========================================================
+=================================  =======  ==============  ================================
+Cell                               Count    Row area (um2)  Use
+=================================  =======  ==============  ================================
+sg13g2_inv_2                       4        29.0            Gates
+sg13g2_nand2_2, sg13g2_nor2_2      2 each   43.5            Gates
+sg13g2_and2_2, sg13g2_or2_2        1 each   21.8            Gates
+sg13g2_a21oi_1, sg13g2_o21ai_1     1 each   18.1            Gates
+sg13g2_mux2_2, sg13g2_xor2_1,      1 each   49.0            Gates
+sg13g2_buf_4
+sg13g2_sdfrbp_1                    1        68.9            Register, the design's scan flop
+sg13g2_tielo, sg13g2_tiehi         4, 1     36.3            Ties of the cluster's inputs
+sg13g2_antennanp                   2        10.9            Antenna diodes
+Total                              23       277.6
+=================================  =======  ==============  ================================
 
-The views of release 1.2 are built from the ECO database and released under
-``views/eco/``, with the file names of release 1.1 under ``views/``. A chip
-that takes release 1.2 reads its GDS, netlist, parasitics and models
-together. The LEF of either folder serves, because the two are equal. Each
-grade has its own sign-off configuration on the one ECO layout,
-``signoff/sqm_eco.toml`` (7.142 ns) and ``signoff/sqm150_eco.toml``
-(6.666 ns), with the limits of release 1.1. The chain lengths of section 6 and the figures marked |run|
-are those of release 1.1.
+Every gate and flop input of a spare is tied by the cluster's own tie
+cells, and every output and diode pin is open. The spare flop is clocked by the ungated
+clock of its region (``core_clk`` in the band, ``host_clk`` and ``fe_clk``
+in their pin gaps) and is on no scan chain. It is a sink of that clock
+tree and counts in its insertion delay and skew.
 
-The ECO database was first built and signed off at both grades in run
-R21 on release 1.1's database (R20). The release run R23 rebuilt release
-1.1 from an empty build to its checksum, applied the ECO and signed it off
-at both grades with the same figures and byte-identical views. Its
-figures are given in the following table.
+A cluster is named ``spare_C_R``, where C is its column on the grid,
+counted from the west, and R its row, counted from the south with row 0
+in the fe pin gap. Its cells are named ``spare_C_R_`` followed by their
+kind and index (for example ``spare_12_2_mux_0``), so that a change finds
+its spares by query. The spare list is a generated hand-off view, written
+by ``make views`` beside the LEF and the Liberty models. It gives each
+spare by cluster, cell, master, location and orientation, with the net of
+every pin (a tie net of the cluster, the region's clock for the flop, or
+open).
 
-=====================================  ======================  ======================
-Figure (R23, equal to R21's)           150 MHz                 140 MHz
-=====================================  ======================  ======================
-Setup slack, slow corner (sign-off)    +0.085 ns               +0.459 ns
-Hold slack, every mode and corner      +0.033 ns               +0.033 ns
-Power on the workload                  99.8 mW                 97.1 mW
-Static IR drop                         0.111%                  0.108%
-Scan chain 2 (``core_clk``), flops     1,428 (1.1: 1,395)      the same
-=====================================  ======================  ======================
-
-No other register or address changes, so host software written for release
-1.1 sees the same block on release 1.2 unless it reaches 0x002B. On release
-1.1 that address reads 0, and a WRITE to it is malformed and counted in
-MALFORMED_COUNT.
+The gates, diodes and tie cells are dont_touch in the released database,
+and so are the cluster's tie nets, so that repair never sizes, removes or
+rebuffers them. A pin of a dont_touch instance cannot be moved to another
+net, so a change must clear dont_touch on the spares that it uses, and on
+the tie nets that it changes, before it reconnects them. The diodes are there because a
+metal-only change can add no cell. An antenna on a rerouted net is fixed
+by connecting a spare diode of a nearby cluster to it.
 
 
 Known limits
 ============
 
-The limits of the block and its views at |run| are the following.
+The known limits of the block and its views are the following.
 
-- At |run| the block passed every sign-off check (``SIGNOFF PASS``) at
-  both grades. The setup slack at the slow corner is +0.192 ns at 150 MHz
-  (a ``core_clk`` path) and +0.446 ns at 140 MHz (a ``host_clk`` path from
-  an input port; ``core_clk`` +0.668 ns), and the hold slack +0.031 ns.
-- The models of release 1.0 held the block's delays without its derates and
-  one clock-to-output arc for both checks. Under the chip's derates their
-  input slack was up to 0.366 ns optimistic at the slow corner and 0.149 ns
-  at the fast corner, and their output hold slack up to 0.078 ns (R14). This
-  is fixed in release 1.0.1, and the chip adds no margin for it.
+- Release 1.3 is not yet signed off. Release 1.2 passed every sign-off
+  check (``SIGNOFF PASS``) at both grades in R23, with a setup slack at the
+  slow corner of +0.085 ns at 150 MHz and +0.459 ns at 140 MHz and a hold
+  slack of +0.033 ns. Release 1.1 did so in |run|, with +0.192 ns at
+  150 MHz (a ``core_clk`` path), +0.446 ns at 140 MHz (a ``host_clk`` path
+  from an input port, ``core_clk`` +0.668 ns) and a hold slack of
+  +0.031 ns.
+- The spare cells carry no function, but the spare flops are clock sinks
+  and every spare cell leaks, so the power of release 1.3 includes them.
 - The arcs of the reset pins are written as ``write_timing_model`` gives
   them, without padding. The reset pins are asynchronous, and the block
   bounds their wiring by a maximum delay, so the chip should treat them as

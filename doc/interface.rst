@@ -13,8 +13,9 @@ input is registered by the first flop after the port, and each output comes
 straight from a flop. The processing behind the ports is specified in the
 Stitchwort-SQM specification, which this document cites by section.
 
-This edition describes release 1.2. Release 1.1 has the same ports and
-packets and differs only in the register FLAG_LATCH (section 4.4).
+This edition describes release 1.3, whose ports, packets and registers
+are those of release 1.2. Release 1.1 has the same ports and packets and
+differs only in the register FLAG_LATCH (section 4.4).
 
 
 Ports

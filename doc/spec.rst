@@ -106,15 +106,14 @@ at RTL freeze has 65,936 cells, and the outline of section 9.1 is derived
 from it. Nothing is added to or taken out of the design to move the count,
 and the cell-count setting of the sign-off limits is left as it stands.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 adds the host register FLAG_LATCH (Stitchwort-SQM interface,
-section 4.4) to release 1.1. It is made as a functional ECO on the routed
-database of release 1.1, so the layout of 1.1 is kept and only the new
-logic is placed and routed. The RTL of 1.1 is left as it is, and the change
-is kept as a patch that the build applies to a copy. The change by instance
-is given in the following table.
+Release 1.3 has the function of release 1.2, which added the host register
+FLAG_LATCH (Stitchwort-SQM interface, section 4.4) to release 1.1, and its
+layout is rebuilt from synthesis with spare cells placed in it (section
+9.6). The RTL, testbench and reference model hold the change as plain
+sources. The change by instance is given in the following table.
 
 =============  ================================================================  =========
 Instance       Change                                                            New flops
@@ -126,21 +125,21 @@ Instance       Change                                                           
 =============  ================================================================  =========
 
 Of the 33 new flops, 32 hold FLAG_LATCH and one is the read select of 0x2B,
-which the netlist of release 1.1 lacks because nothing read that address.
-They are scan flops, stitched into the ``core_clk`` chain of the band
-that holds ``u_config``, and they hang on ungated ``core_clk`` leaves that
-have fewer than 8 sinks (section 7.4). The ports, pins, outline and SRAMs
-are those of release 1.1, and so is the abstract.
+which release 1.1 lacks because nothing read that address. They are scan
+flops of the normal scan insertion, and the 8 chains take them by location.
+The ports, packets, SRAMs, clocks, modes, pins, pin order, outline, macro
+placement, power grid and clock plan are those of release 1.2, which kept
+those of release 1.1. Both grades come from one build at the 150 MHz grade
+and are signed off by ``signoff/sqm150.toml`` at 6.666 ns and
+``signoff/sqm.toml`` at 7.142 ns with their locked limits.
 
-The cells of release 1.1 stay locked in place through every legalization.
-A cell whose function changes is replaced by new cells and removed, and a
-cell is resized only where its new size fits at its origin. The new decode and the
-parser's check load the ``u_host_rx.address`` nets, whose path to
-``resp_data`` had +0.219 ns of setup slack at 6.666 ns in release 1.1 (R20).
-That path and the ``host_read`` group are therefore reported at both grades
-after the ECO. Each grade is signed off on the ECO database under its own
-configuration, ``signoff/sqm_eco.toml`` at 7.142 ns and
-``signoff/sqm150_eco.toml`` at 6.666 ns, with the limits of release 1.1.
+Release 1.2 made the same change as a functional ECO on the routed database
+of release 1.1. That kept the layout of 1.1, but the netlist took copied
+logic cones (366 gates, where the new logic counts about 130 cells with
+its 33 flops), the setup slack
+of the 150 MHz grade fell from +0.192 ns to +0.085 ns (R23), and the layout
+had no spare cells for a later change. The method and figures of that ECO
+are given in the Stitchwort-SQM release history, section 4.
 
 
 Clocks, resets and modes
@@ -1159,6 +1158,46 @@ also lengthen the register paths into that pin, which the functional setup
 check covers.
 
 
+Spare cells
+-----------
+
+Spare cells serve later changes made on the signal metals alone (Metal1 to
+Metal5 and their vias), with every cell and fill cell left in place. They
+stand in clusters of 23 cells, each with one register and the gates for a
+small change in control or datapath logic. The clusters lie on a regular
+grid of about 150 um along the strip and 140 um across the band, with a
+further grid row in each pin gap, so that every register lies within
+about 105 um in a straight line of a whole cluster. A grid point in a pin
+gap is kept only where its cluster clears every macro and its keep-out.
+The plan counts about 112 clusters, or about 2.3% of the standard-cell
+area. The cells of a cluster and their names are given in the
+Stitchwort-SQM integration notes, section 8.
+
+The clusters are created after global placement. The cells of a cluster
+are placed together at its grid point and legalized with the rest by the
+detailed placement. Every gate input and the flop's D, SCD and SCE are
+tied low through the cluster's own tie-low cells, at most 8 inputs per tie
+cell, and the flop's reset goes to the cluster's tie-high cell. No
+functional net and no tie cell of the design's logic therefore reaches a
+spare. Outputs and diode pins are left open.
+
+The spare flop's clock pin is connected, before the clock tree is built, to
+the ungated clock of its region: ``core_clk`` in the band, ``host_clk`` in
+the north-east host gap and ``fe_clk`` in the south-west fe gap. This is
+needed because a register clock pin that no clock reaches fails the
+``constrained`` check in every mode, and because a flop taken into use
+must already sit on a leaf. The spare flops are on no scan chain. They add
+about 1.3% to the clock sinks, and the insertion delay and skew are
+measured with them among the sinks.
+
+The gates, diodes and tie cells and the cluster's tie nets are
+dont_touch, so repair neither sizes nor removes them. The flop is left
+free, because a dont_touch flop stops the tree builder, and repair leaves
+it in place. The spares are estimated to raise the utilization on the
+basis of section 9.1 from 52.3% to about 53.2%, and after placement from
+56% to about 57% (the figures without spares are R23's, on the layout of
+release 1.1).
+
 Timing budgets
 ==============
 
@@ -1388,6 +1427,7 @@ Unscheduled skew               0.6 ns or less                 Sinks without a sc
 Hold-buffer area               8% or less of cell area        Cells added by hold repair, final database
 SRAM clock offset              The rule of section 10.3       Every macro, slow and fast corners
 Utilization                    52% at the frozen outline      Placed scan netlist
+Spare grid                     The rules of section 9.6       Every grid point, placed and final database
 Hop cycles                     2,048 or less                  ``FIGURE hop_cycles`` of the workload run
 =============================  =============================  ===============================================
 
