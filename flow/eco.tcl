@@ -155,12 +155,21 @@ proc reroute_net {net} {
   $iterm connect $net
   $inst setDoNotTouch $kept
 }
+# GRT-0703 (a stored route that no longer reaches a pin) names no net. It
+# stopped R24's second round at its first buffer move, so the repair then
+# runs again without buffering, which leaves sizing and pin swaps.
 set partial_route_nets {}
+set repair_options {}
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {repair_timing -setup -setup_margin $setup_margin_eco -max_utilization $repair_max_util} message]
+  set failed [catch {repair_timing -setup -setup_margin $setup_margin_eco -max_utilization $repair_max_util {*}$repair_options} message]
   set repair_log [utl::teeStringEnd]
   if {!$failed} break
+  if {[string match *GRT-0703* $message] && ![llength $repair_options]} {
+    puts "setup repair: a stored global route misses a pin (GRT-0703), repair run again without buffering"
+    set repair_options -skip_buffering
+    continue
+  }
   if {![regexp {RSZ-0074\] [^\n]* net '([^']+)'} $repair_log -> net_name] || $attempt > 5
       || $net_name in $partial_route_nets} {
     fail "setup repair: $message"
