@@ -182,6 +182,40 @@ for {set attempt 1} {1} {incr attempt} {
 }
 puts "nets routed again for the setup repair: [llength $partial_route_nets]"
 
+# A macro input takes no hold cell under the offset rule, so an input that
+# meets hold at both corners is left out of the repair, margin or not. A
+# true miss is still repaired, and the clock report then fails it. In R24's
+# first round u_metric_store took 7 hold cells for inputs at +0.023 to
+# +0.030 ns, inside the margin.
+set macro_inputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![string match *CLK [[$iterm getMTerm] getName]]} {
+      lappend macro_inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+set macro_missed {}
+foreach corner {slow fast} {
+  foreach path [find_timing_paths -path_delay min -corner $corner -to $macro_inputs \
+                  -group_path_count [llength $macro_inputs] -endpoint_path_count 1] {
+    if {[get_property $path slack] < 0} {
+      dict set macro_missed [get_full_name [get_property $path endpoint]] 1
+    }
+  }
+}
+set macro_met {}
+foreach pin $macro_inputs {
+  if {![dict exists $macro_missed [get_full_name $pin]]} {
+    lappend macro_met $pin
+  }
+}
+puts "macro inputs left out of the hold repair: [llength $macro_met] of [llength $macro_inputs], [dict size $macro_missed] missing hold"
+if {[llength $macro_met]} {
+  set_false_path -hold -to $macro_met
+}
+
 # Hold repair stops with RSZ-3009 on an input whose only load is a kept
 # port delay cell, so those cells are free while it runs. It only adds
 # delay ahead of them.
