@@ -168,6 +168,27 @@ for {set attempt 1} {1} {incr attempt} {
   if {[string match *GRT-0703* $message] && ![llength $repair_options]} {
     puts "setup repair: a stored global route misses a pin (GRT-0703), repair run again without buffering"
     set repair_options -skip_buffering
+
+    # The failed move is not undone: its buffer stays with every signal pin
+    # open (fanout9885 in R24), so such cells are removed
+    set floating {}
+    foreach inst [$block getInsts] {
+      if {[string match spare_* [$inst getName]] || [[$inst getMaster] isFiller]} continue
+      set signal_pins 0
+      set connected 0
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        incr signal_pins
+        if {[$iterm getNet] ne "NULL"} {
+          incr connected
+        }
+      }
+      if {$signal_pins && !$connected} {
+        lappend floating [$inst getName]
+        odb::dbInst_destroy $inst
+      }
+    }
+    puts "setup repair: cells left with every signal pin open and removed: [llength $floating] [lrange $floating 0 9]"
     continue
   }
   if {![regexp {RSZ-0074\] [^\n]* net '([^']+)'} $repair_log -> net_name] || $attempt > 5

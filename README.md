@@ -174,7 +174,9 @@ following table.
 | `make check-hold-share` | hold-buffer share of the final database |
 | `make offset-report`, `make offset-table` | the offset report from the clock reports of `GRADE`, in build/sqm/offsets/, and its copy to constraints/sqm_offsets.sdc |
 | `make four-state`, `make reset-assert`, `make scan-shift` | the project's own simulations, the reset runs at each grade |
-| `make picture`, `make density-picture`, `make clock-picture` | build/sqm/place.png, density.png, clock.png |
+| `make picture`, `make density-picture`, `make clock-picture`, `make spare-picture` | build/sqm/place.png, density.png, clock.png, and spares.png (the final layout with every spare cell marked) |
+| `make path-causes` | setup endpoints within 0.3 ns by cause at `GRADE`, on the sign-off run's slow extraction |
+| `make spare-trial`, `make spare-trial-signoff` | the metal-only trial on a copy of the final database in build/sqm/spare_trial/, and its `frozen`, `antenna` and `routing` checks (signoff/sqm_spare_trial.toml) |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
 
 A stage rebuilds when the content of its inputs changes, so editing a
