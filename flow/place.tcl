@@ -198,6 +198,18 @@ if {$step eq "detail"} {
     fail "illegal placement: $result"
   }
 
+  # Spare cells stay where they were legalized, so that the tree and the
+  # repairs build around them. In R24 the tree's legalizing pushed a cluster
+  # in the host pin gap 118 um from its grid point.
+  set held 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      incr held
+    }
+  }
+  puts "spare cells held in place: $held"
+
   # Capture flops after legalizing
   set farthest 0
   foreach capture $captures {
