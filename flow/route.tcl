@@ -167,6 +167,10 @@ report_stage 7_route
 if {$violations} {
   fail "$violations router violations, see $drc_report"
 }
-if {![regexp {Found 0 net violations} $antenna_log]} {
-  fail "antenna violations after routing"
+# The ECO rounds check antennas again and repair them in rounds of their
+# own, and the final stage fails on any that is left, so a residue here is
+# handed on. R25 kept 1 of 23 after the last round here.
+if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
+  fail "no antenna count in the last check"
 }
+puts "antenna nets left to the ECO rounds: $antenna_nets"
