@@ -253,8 +253,11 @@ $(BUILD)/eco.inputs: $(BUILD)/7_route.odb FORCE
 $(BUILD)/eco2.inputs: $(BUILD)/8_eco.odb FORCE
 	$(call stamp,$(BUILD)/8_eco.odb $(BUILD)/8_eco.spef flow/eco.tcl $(FLOW_COMMON))
 
-$(BUILD)/eco_shift.inputs: $(BUILD)/8_2_eco.odb FORCE
-	$(call stamp,$(BUILD)/8_2_eco.odb $(BUILD)/8_2_eco.spef flow/eco_shift.tcl constraints/sqm_shift.sdc $(FLOW_COMMON))
+$(BUILD)/eco3.inputs: $(BUILD)/8_2_eco.odb FORCE
+	$(call stamp,$(BUILD)/8_2_eco.odb $(BUILD)/8_2_eco.spef flow/eco.tcl $(FLOW_COMMON))
+
+$(BUILD)/eco_shift.inputs: $(BUILD)/8_2b_eco.odb FORCE
+	$(call stamp,$(BUILD)/8_2b_eco.odb $(BUILD)/8_2b_eco.spef flow/eco_shift.tcl constraints/sqm_shift.sdc $(FLOW_COMMON))
 
 $(BUILD)/final.inputs: $(BUILD)/8_3_eco.odb FORCE
 	$(call stamp,$(BUILD)/8_3_eco.odb flow/final.tcl $(FLOW_COMMON))
@@ -269,10 +272,15 @@ $(BUILD)/8_3_eco.odb: $(BUILD)/eco_shift.inputs
 	$(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(LOGS)/8_3_eco.log \
 	  | { grep -E "$(ECO_LINES)|^round [0-9]+ [a-z]+_clk|^shift|^eco delay" || true; }
 
-# A second round repairs what the first round's routing left, on its
-# extracted parasitics
+# A second and a third round repair what the round before left once routed,
+# on its extracted parasitics. In R25 the second round's repair reached
+# +0.102 ns on its estimate, and its routed buffers read -0.124 ns.
 $(BUILD)/8_2_eco.odb: $(BUILD)/eco2.inputs
 	SQM_ECO_INPUT=8_eco SQM_ECO_OUTPUT=8_2_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_2_eco.log \
+	  | { grep -E "$(ECO_LINES)" || true; }
+
+$(BUILD)/8_2b_eco.odb: $(BUILD)/eco3.inputs
+	SQM_ECO_INPUT=8_2_eco SQM_ECO_OUTPUT=8_2b_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_2b_eco.log \
 	  | { grep -E "$(ECO_LINES)" || true; }
 
 # The netlist, abstract and parasitics are written with the final database

@@ -11,7 +11,7 @@ set antenna_fixes      2
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations   64
 
-set eco_input  8_2_eco
+set eco_input  [expr {[info exists ::env(SQM_ECO_INPUT)] ? $::env(SQM_ECO_INPUT) : "8_2b_eco"}]
 set eco_output 8_3_eco
 
 set ::clock_tree_built 1
