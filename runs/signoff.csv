@@ -1,57 +1,29 @@
 name,figure,value
 sqm,bench_hop_cycles,2048
-sqm,cell_area_um2,1.33455e+06
+sqm,cell_area_um2,1.36654e+06
 sqm,core_area_um2,3.48083e+06
 sqm,die_area_um2,3.58742e+06
-sqm,excepted_endpoints,706
+sqm,excepted_endpoints,642
 sqm,exceptions,16
-sqm,hold_slack_ns,0.031269
+sqm,hold_slack_ns,0.047121
 sqm,max_delays_ns,47.142
 sqm,period_ns,7.142
-sqm,power_mw,96.7696
-sqm,setup_slack_ns,0.445562
-sqm,synth_cells,66762
-sqm,timed_endpoints,43933
-sqm,wire_length_um,4.48833e+06
+sqm,power_mw,98.4179
+sqm,setup_slack_ns,0.642746
+sqm,synth_cells,66696
+sqm,timed_endpoints,44098
+sqm,wire_length_um,4.50425e+06
 sqm150,bench_hop_cycles,2048
-sqm150,cell_area_um2,1.33455e+06
+sqm150,cell_area_um2,1.36654e+06
 sqm150,core_area_um2,3.48083e+06
 sqm150,die_area_um2,3.58742e+06
-sqm150,excepted_endpoints,706
+sqm150,excepted_endpoints,642
 sqm150,exceptions,16
-sqm150,hold_slack_ns,0.031269
+sqm150,hold_slack_ns,0.047121
 sqm150,max_delays_ns,46.666
 sqm150,period_ns,6.666
-sqm150,power_mw,99.4754
-sqm150,setup_slack_ns,0.191519
-sqm150,synth_cells,66762
-sqm150,timed_endpoints,43933
-sqm150,wire_length_um,4.48833e+06
-sqm150_eco,bench_hop_cycles,2048
-sqm150_eco,cell_area_um2,1.33875e+06
-sqm150_eco,core_area_um2,3.48083e+06
-sqm150_eco,die_area_um2,3.58742e+06
-sqm150_eco,excepted_endpoints,706
-sqm150_eco,exceptions,16
-sqm150_eco,hold_slack_ns,0.033457
-sqm150_eco,max_delays_ns,46.666
-sqm150_eco,period_ns,6.666
-sqm150_eco,power_mw,99.7808
-sqm150_eco,setup_slack_ns,0.084857
-sqm150_eco,synth_cells,66696
-sqm150_eco,timed_endpoints,44098
-sqm150_eco,wire_length_um,4.54378e+06
-sqm_eco,bench_hop_cycles,2048
-sqm_eco,cell_area_um2,1.33875e+06
-sqm_eco,core_area_um2,3.48083e+06
-sqm_eco,die_area_um2,3.58742e+06
-sqm_eco,excepted_endpoints,706
-sqm_eco,exceptions,16
-sqm_eco,hold_slack_ns,0.033457
-sqm_eco,max_delays_ns,47.142
-sqm_eco,period_ns,7.142
-sqm_eco,power_mw,97.0545
-sqm_eco,setup_slack_ns,0.458824
-sqm_eco,synth_cells,66696
-sqm_eco,timed_endpoints,44098
-sqm_eco,wire_length_um,4.54378e+06
+sqm150,power_mw,101.206
+sqm150,setup_slack_ns,0.166746
+sqm150,synth_cells,66696
+sqm150,timed_endpoints,44098
+sqm150,wire_length_um,4.50425e+06
