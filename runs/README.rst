@@ -37,3 +37,6 @@ placed database. A dash means the stage was not reached.
    "R21", "a commit not in this history (ECO stage; first two sessions before their final form; the stage as committed is ef00fc9)", "latched-flags ECO on R20's final database, GDS, views, full sign-off runs of sqm_eco and sqm150_eco (only record failing), own checks at both periods, --record runs of both (SIGNOFF PASS)", "+0.085 at 6.666 ns, +0.459 at 7.142 ns (sign-off)", "0", "+0.034 (all modes and corners)", "0", "0", "86,453 placed (427 added, 163 removed)", "1,338,751", "r21_eco_flags.rst"
    "R22", "a commit not in this history (ECO stage before its repair session)", "make signoff from an empty build, stopped in the ECO stage after release 1.1's rebuild matched its final DEF checksum", "-", "-", "-", "-", "-", "-", "-", "r21_eco_flags.rst"
    "R23", "d24216d (release 1.2; --release from a clone of 47fc1eb)", "make signoff from an empty build: release 1.1 rebuilt to its checksum, the ECO, GDS, views, sqm_eco and sqm150_eco (SIGNOFF PASS twice, own checks pass at both periods); --release runs of both on its build (SIGNOFF PASS)", "+0.085 at 6.666 ns, +0.459 at 7.142 ns (sign-off)", "0", "+0.033 (all modes and corners)", "0", "0", "86,453 placed (427 added, 163 removed)", "1,338,751", "r23_release_1_2.rst"
+   "R24", "6f53da3, fefae4f, baa82ac (GRADE=150, 8 threads)", "first build with spares, resumed after the global-route floor and GRT-0703; GDS, views, sign-off runs of both grades with --record (29 passed, structure and rebuilt failing), own checks (clock and spare checks failing); metal-only trial", "+0.167 at 6.666 ns, +0.643 at 7.142 ns (sign-off)", "0", "+0.047 (all modes and corners)", "0", "0", "66,696 synthesized", "1,366,540", "r26_release_1_3.rst"
+   "R25", "f6af62f to a6a2bd4 (from R24's synthesis)", "flow from global placement with R24's fixes, resumed after the antenna residue and a third ECO round; GDS, views and offset report, spare check, clock report and hold share", "-0.006 (flow timer)", "-0.006", "-", "0", "0", "-", "1,363,335 (hold-share basis)", "r26_release_1_3.rst"
+   "R26", "e3de35e", "make signoff SIGNOFF_FLAGS=--release from an empty build, running when recorded", "-", "-", "-", "-", "-", "-", "-", "r26_release_1_3.rst"

@@ -14,13 +14,14 @@ carries the function of release 1.2, which added the latched-flags register
 FLAG_LATCH at 0x002B, and spare-cell clusters are placed on a grid over the
 layout, so that later changes can be made on the signal metals alone.
 
-![Final layout of release 1.1](runs/r18_final.png)
+![Final layout of R25 with the spare cells marked](runs/r25_spares.png)
 
-The picture is the final layout of release 1.1 (R18, equal to R20's),
-whose outline, macro rows and pins 1.2 and 1.3 keep: the north row
-(u_fill, u_work0, u_bin_power, u_context), the south row (u_work1,
-u_output, u_threshold, u_metric_store), the cell band between them and the
-pins in red. A picture of 1.3 comes with its release run.
+The picture is the final layout of R25, the last development run of 1.3,
+with its 112 spare clusters in orange: four rows in the cell band between
+the north macro row (u_fill, u_work0, u_bin_power, u_context) and the
+south row (u_work1, u_output, u_threshold, u_metric_store), five clusters
+in the host pin gap (north-east) and seven in the fe pin gap (south-west).
+The outline, macro rows and pins are release 1.1's.
 
 ## Targets and results
 
@@ -65,25 +66,50 @@ both grades (R23, Stitchwort-SQM release history, section 4).
 
 Closed for 1.3: rtl/, tb/ and model/ hold release 1.2's function as plain
 sources (FLAG_LATCH in sqm_config and sqm_host_rx, and its tests), and
-`signoff lock` passed on them at commit 07199a6. The specification,
-interface and integration notes describe release 1.3, with the spare cells
-in the specification, section 9.6, and the integration notes, section 8.
-The review of the spare-cell plan is in the design review table as
-findings S1 to S3.
+`signoff lock` passed on them at commit 07199a6. The flow places the spare
+grid after global placement (flow/spares.tcl), the floorplan check holds
+it, and `make ci-place` shows the check failing on a copy with one cluster
+removed. The specification, interface and integration notes describe
+release 1.3, with the spare cells in the specification, section 9.6, and
+the integration notes, section 8. The metal-only trial (`make
+spare-trial`) ran on R24's routed database, and `frozen`, `antenna` and
+`routing` of its scratch configuration passed (run record R24 to R26,
+section 6).
 
-Open: the release run of 1.3, which is `make signoff` from an empty build
-at one commit, then `signoff run --release` of both configurations on its
-build. It gives every figure of the table above, those of the spare grid
-and the spare list included. Its run record will also hold a metal-only
-trial on its database in a scratch configuration. Findings S1 to S3 stay
-open until then.
+Development runs R24 and R25 (run record R24 to R26, sections 3 and 4)
+found and fixed five faults of the flow with spares: the global-route
+floor, GRT-0703 in an ECO round and the cell it left floating, hold cells
+that the margin put on u_metric_store inputs, and spare clusters moved by
+the tree's legalizing. R24's full sign-off runs, with those faults still
+in, passed every check but `structure` (the floating cell) and `rebuilt`
+(release 1.2's views), with setup +0.167 ns at 6.666 ns and +0.643 ns at
+7.142 ns. R25's final database passed the spare check, the clock report
+at 6.666 ns (insertion 2.449 ns, skew 0.473 / 0.232 ns over 8,504
+registers, no hold cell on an SRAM input) and the hold-buffer share
+(0.37%); its views and offset report are committed.
+
+Open: the release run R26, `make signoff SIGNOFF_FLAGS=--release` from an
+empty build at commit e3de35e, which was still running when this README
+was written. It gives every figure of the table above. Findings S1 to S3
+stay open until it passes.
 
 ## Known weaknesses
 
 - The 150 MHz grade has little setup margin, +0.085 ns in release 1.2
   (R23) and +0.192 ns in release 1.1 (R20), where 13 endpoints lay within
   0.3 ns of failing, most behind a weak driver on a long net
-  (Stitchwort-SQM release history, section 3.3).
+  (Stitchwort-SQM release history, section 3.3). With spares, R24 read
+  +0.167 ns, and R25's flow timer ended at -0.006 ns only after a third
+  ECO round, so the margin varies by about 0.1 ns from run to run.
+- runs/signoff.csv, which the `record` check holds the release run to,
+  comes from R24, whose final database differs from R25's in a few cells.
+- The metal-only trial ran on R24's database, not on the released one,
+  and timed its change with the flow's extraction in func mode only. A
+  spare whose pins lie under wiring routed before the change may not be
+  reachable when every other wire is held.
+- The spare grid check uses the flow's own grid procedure
+  (`spare_grid` in flow/lib.tcl), so a wrong grid in that procedure would
+  pass both.
 - The mutant figures vary between runs of the command on the same sources
   (27 to 28 of 30, and 19 to 20 of 20 in control logic, R14 to R23). Four
   survivors were traced through the RTL and no port-level test was found,
@@ -120,7 +146,7 @@ The releases are given in the following table.
 | 1.0.1 | ff4fc7b | 3e84954 | 2026-12-24 | R19 | Timing models padded to the flat derated timing, with an early clock-to-output arc per output, and the Liberty check under the chip's derates. Layout unchanged |
 | 1.1 | a5abe74 | 62a3e09 | 2026-12-24 | R20 | 150 MHz grade beside the 140 MHz grade, on one new layout built and repaired for 6.666 ns; RTL, outline and pins unchanged |
 | 1.2 | 47fc1eb | d24216d | 2026-12-25 | R23 | FLAG_LATCH (0x002B) as a functional ECO on release 1.1's routed database: 427 cells added, 163 removed, none moved; pins, outline and LEF unchanged |
-| 1.3 | in progress | | | | Layout rebuilt from synthesis with release 1.2's function in the RTL and spare-cell clusters on a grid; pins, outline and macro placement unchanged |
+| 1.3 | in progress (release run R26 at e3de35e) | | | | Layout rebuilt from synthesis with release 1.2's function in the RTL and spare-cell clusters on a grid; pins, outline and macro placement unchanged |
 
 A released version is built by a checkout of its release commit and `make
 signoff`. At 1.0 and 1.0.1 this runs signoff/sqm.toml, at 1.1
