@@ -128,15 +128,23 @@ $(BUILD)/spares.png: $(BUILD)/final.def $(BUILD)/views/sqm_spares.txt scripts/la
 	  || { tail -5 $(LOGS)/spare_picture.log; exit 1; }
 	tail -2 $(LOGS)/spare_picture.log
 
-# Setup endpoints by cause at one grade, on sign-off's slow extraction
-CAUSES_SPEF ?= build/signoff/$(basename $(notdir $(call signoff_config,$(GRADE))))/parasitics/slow_1p08V_125C.spef
+# Setup endpoints by cause at one grade, on sign-off's slow extraction. The
+# grade is read per session (SQM_GRADE), as in the own checks, so that
+# CAUSES_GRADE=140 on a GRADE=150 build never rebuilds a stage.
+CAUSES_GRADE  ?= $(GRADE)
+CAUSES_MARGIN ?= 0.3
+CAUSES_SPEF   ?= build/signoff/$(basename $(notdir $(call signoff_config,$(CAUSES_GRADE))))/parasitics/slow_1p08V_125C.spef
+CAUSES_OUT    ?= $(BUILD)/causes_$(CAUSES_GRADE)
 
 .PHONY: path-causes
-path-causes: $(BUILD)/final.odb
+path-causes:
+	test -f $(BUILD)/final.odb || { echo "FAIL: no final database $(BUILD)/final.odb"; exit 1; }
 	test -f $(CAUSES_SPEF) || { echo "FAIL: no sign-off extraction $(CAUSES_SPEF)"; exit 1; }
-	SQM_MARGIN=0.3 SQM_ODB=$< SQM_SPEF=$(CAUSES_SPEF) SQM_OUT=$(BUILD)/causes_$(GRADE) \
-	  $(OPENROAD) scripts/path_causes.tcl 2>&1 | tee $(LOGS)/path_causes_$(GRADE).log | grep -E "^(FAIL|worst|paths)"
-	python3 scripts/path_causes.py $(BUILD)/causes_$(GRADE) --margin 0.3 | tee $(LOGS)/path_causes_$(GRADE).txt
+	SQM_GRADE=$(CAUSES_GRADE) SQM_MARGIN=$(CAUSES_MARGIN) SQM_ODB=$(BUILD)/final.odb SQM_SPEF=$(CAUSES_SPEF) \
+	  SQM_OUT=$(CAUSES_OUT) $(OPENROAD) scripts/path_causes.tcl 2>&1 | tee $(LOGS)/path_causes_$(CAUSES_GRADE).log \
+	  | grep -E "^(FAIL|worst|paths)"
+	! grep -q "^FAIL" $(LOGS)/path_causes_$(CAUSES_GRADE).log
+	python3 scripts/path_causes.py $(CAUSES_OUT) --margin $(CAUSES_MARGIN) | tee $(LOGS)/path_causes_$(CAUSES_GRADE).txt
 
 # ============================================================================
 # Scan shift simulation

@@ -45,13 +45,56 @@ set file [open $out/endpoints.tsv w]
 puts $file "group\tcheck\tslack_ns\tstartpoint\tendpoint"
 set count 0
 foreach path_end [find_timing_paths -path_delay max -group_path_count 10000000] {
-  puts $file [format "%s\t%s\t%.4f\t%s\t%s" [path_group $path_end] [$path_end check_role] \
-    [expr {[$path_end slack] * 1e9}] [get_full_name [get_property $path_end startpoint]] \
-    [get_full_name [$path_end pin]]]
+  set group [path_group $path_end]
+  set slack [expr {[$path_end slack] * 1e9}]
+  puts $file [format "%s\t%s\t%.4f\t%s\t%s" $group [$path_end check_role] \
+    $slack [get_full_name [get_property $path_end startpoint]] [get_full_name [$path_end pin]]]
+  if {![info exists group_worst($group)] || $slack < $group_worst($group)} {
+    set group_worst($group) $slack
+  }
   incr count
 }
 close $file
 puts [format "worst setup %.4f ns, %d path ends" [expr {[sta::worst_slack_cmd max] * 1e9}] $count]
+foreach group [lsort [array names group_worst]] {
+  puts [format "worst group %-14s %+.3f ns" $group $group_worst($group)]
+}
+
+# ============================================================================
+# Named groups of the host read path
+# ============================================================================
+
+# The path from the parsed read address to the response register, and the
+# host read registers from any start, as the run records of releases 1.2
+# and 1.3 compare them
+proc register_pins {pattern pin} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend pins [get_pins [$inst getName]/$pin]
+    }
+  }
+  return $pins
+}
+set address   [register_pins {u_host_rx.address\\\[*} CLK]
+set response  [register_pins {resp_data\\\[*} D]
+set host_read [register_pins {u_config.host_read\\\[*} D]
+if {![llength $address] || ![llength $response] || ![llength $host_read]} {
+  fail "the host read registers are not in [file tail $odb]"
+}
+foreach {label from to} [list "u_host_rx.address to resp_data" $address $response \
+                              "host read group (u_config.host_read)" {} $host_read] {
+  set arguments [list -path_delay max -to $to]
+  if {[llength $from]} {
+    lappend arguments -from $from
+  }
+  set path_end [lindex [find_timing_paths {*}$arguments] 0]
+  if {$path_end eq ""} {
+    fail "no timed path for $label"
+  }
+  puts [format "worst named %-38s %+.3f ns, %s -> %s" $label [expr {[$path_end slack] * 1e9}] \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [$path_end pin]]]
+}
 
 # ============================================================================
 # Register clock arrivals
