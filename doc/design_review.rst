@@ -683,7 +683,7 @@ until the covering check or run has shown the fix on a build of release
        check's spare-grid item that each spare flop is on the ungated
        clock of its region, which the own checks also run on the final
        database.
-     - fixed; ``constrained`` passed in both grades on R24 with the 112 spare flops clocked, and the clock report and spare check passed on R25; the release run R26 repeats both
+     - fixed; ``constrained`` passed in both grades of the release run R26 with the 112 spare flops clocked (also on R24), and R26's clock report passed at both corners and periods over 8,504 registers with the 100 band spare flops, and its spare check on the final database (run record R24 to R26, section 5)
    * - S2
      - A later metal-only change moves one load of a long net to a spare
        gate input (0.226 um2 of gate on ``sg13g2_mux2_2``). The rerouted
@@ -696,7 +696,7 @@ until the covering check or run has shown the fix on a build of release
      - The floorplan check's spare-grid items and the spare list. The
        metal-only trial in the run record of release 1.3, with the
        ``antenna`` and ``frozen`` checks of a scratch configuration.
-     - fixed; the spare check passed on R25, and the trial on R24's database connected a spare diode with ``antenna`` and ``frozen`` passing (run record R24 to R26, section 6)
+     - fixed; the spare check passed on R26's placed and final databases, and the trial on R26's final database (and before it on R24's) connected a spare diode with ``antenna``, ``frozen`` and ``routing`` passing (run record R24 to R26, section 6)
    * - S3
      - A later change moves a spare gate's input from its tie net to a
        functional net. The database refuses to move a pin of a dont_touch
@@ -706,7 +706,7 @@ until the covering check or run has shown the fix on a build of release
        reconnects them. The released database keeps the flag, so that
        repair never sizes or removes a spare.
      - The metal-only trial in the run record of release 1.3.
-     - fixed; the trial on R24's database cleared dont_touch on the pair, the diode and their tie net before reconnecting them (run record R24 to R26, section 6)
+     - fixed; the trials on R26's and R24's databases cleared dont_touch on the pair, the diode and their tie net before reconnecting them (run record R24 to R26, section 6)
 
 One minor fault was also corrected in the plan. It gave the utilization
 with spares as about 53% at placement, which is the figure on the

@@ -39,4 +39,4 @@ placed database. A dash means the stage was not reached.
    "R23", "d24216d (release 1.2; --release from a clone of 47fc1eb)", "make signoff from an empty build: release 1.1 rebuilt to its checksum, the ECO, GDS, views, sqm_eco and sqm150_eco (SIGNOFF PASS twice, own checks pass at both periods); --release runs of both on its build (SIGNOFF PASS)", "+0.085 at 6.666 ns, +0.459 at 7.142 ns (sign-off)", "0", "+0.033 (all modes and corners)", "0", "0", "86,453 placed (427 added, 163 removed)", "1,338,751", "r23_release_1_2.rst"
    "R24", "6f53da3, fefae4f, baa82ac (GRADE=150, 8 threads)", "first build with spares, resumed after the global-route floor and GRT-0703; GDS, views, sign-off runs of both grades with --record (29 passed, structure and rebuilt failing), own checks (clock and spare checks failing); metal-only trial", "+0.167 at 6.666 ns, +0.643 at 7.142 ns (sign-off)", "0", "+0.047 (all modes and corners)", "0", "0", "66,696 synthesized", "1,366,540", "r26_release_1_3.rst"
    "R25", "f6af62f to a6a2bd4 (from R24's synthesis)", "flow from global placement with R24's fixes, resumed after the antenna residue and a third ECO round; GDS, views and offset report, spare check, clock report and hold share", "-0.006 (flow timer)", "-0.006", "-", "0", "0", "-", "1,363,335 (hold-share basis)", "r26_release_1_3.rst"
-   "R26", "e3de35e", "make signoff SIGNOFF_FLAGS=--release from an empty build, running when recorded", "-", "-", "-", "-", "-", "-", "-", "r26_release_1_3.rst"
+   "R26", "e3de35e (release 1.3)", "make signoff SIGNOFF_FLAGS=--release from an empty build in a clone of e3de35e: flow, GDS, views, sqm and sqm150 as release runs (SIGNOFF PASS twice, own checks pass at both periods); --record runs of both on its build; path causes at both grades; metal-only trial on its final database", "+0.177 at 6.666 ns, +0.653 at 7.142 ns (sign-off)", "0", "+0.058 (all modes and corners)", "0", "0", "88,454 placed (2,576 spares)", "1,365,615", "r26_release_1_3.rst"

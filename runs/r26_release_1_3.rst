@@ -19,12 +19,14 @@ R24     6f53da3, fefae4f, baa82ac   First build with spares, stopped and resumed
                                     and the own checks on its final database; metal-only trial
 R25     f6af62f to a6a2bd4          Flow from global placement with the fixes of R24, resumed
                                     twice; views and offset report (committed at e3de35e)
-R26     e3de35e                     ``make signoff SIGNOFF_FLAGS=--release`` from an empty build
+R26     e3de35e                     ``make signoff SIGNOFF_FLAGS=--release`` from an empty build;
+                                    ``--record`` runs of both, path causes at both grades and the
+                                    metal-only trial on its build (with a1e9cab's path-causes)
 ======  ==========================  ===========================================================
 
 R24 ran from 07:18 to 09:57 UTC, with the stops below; R25 from 09:53 to
-11:40 UTC; R26 started at 11:40 UTC. Detailed routing took 35 minutes at
-8 threads, against 56 at 4 threads in R23.
+11:40 UTC; R26 from 12:00 to 14:36 UTC on 2026-12-25. Detailed routing
+took 35 minutes at 8 threads, against 56 at 4 threads in R23.
 
 2. Spare cells
 ==============
@@ -195,40 +197,196 @@ within 28 um of its point.
 R26 is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
 e3de35e beside the project, from an empty build, so that the one run is
 both the clean ``make signoff`` and the ``--release`` run of both
-configurations on its build. It was still in the flow when this record
-was written, and its results are not yet part of it.
+configurations on its build. A first start at 11:40 UTC was ended by a
+restart of the machine; the run given here started at 12:00 UTC on the
+new machine and ended at 14:36 UTC (final database at 13:39 after 1 h 39
+min at 8 threads, GDS, views and offset report by 13:44, then the two
+sign-off runs beside the own checks, 52 min)::
+
+    SIGNOFF PASS sqm: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS sqm150: 32 passed; not applicable: frozen, levels
+    own checks PASSED
+    make signoff PASSED
+
+Both runs were release runs (``"release": true`` in report.json), and
+``rebuilt`` and ``record`` passed in both: the views and offset report
+built by R26 equal those committed at e3de35e from R25, and the figures
+lie within the record's bounds of R24's. The flow repeated R25 stage by
+stage (global route before its repair -0.748 ns on 467 endpoints, -0.199
+ns after it, -0.007 ns after detailed routing, -0.006 ns after the third
+ECO round), and R26's pictures, drawn again from its final DEF, are
+byte-identical to those drawn from R25's, so they are committed as R26's
+(runs/r26_spares.png, r26_density.png, r26_clock.png). Report lines of
+the 150 MHz run::
+
+    PASS  slack        39 of 39 items passed
+          setup/func/slow_1p08V_125C 0.17726 ns, u_host_tx.word_index[0]$_DFFE_PN0P_/Q to host_out_fifo_wdata[6]$_DFFE_PN0P_/D
+          hold/shift/fast_1p32V_m40C 0.058151 ns, u_host_out_fifo.read_gray[2]$_DFF_...
+    PASS  goals        3 of 3 items passed
+    PASS  ir           VDD 0.11233 % (at most 3), VSS 0.10667 %
+    PASS  rtl          7 of 7 items passed (1 of 31153 compare points on 20000 random cycles)
+    PASS  faults       1 of 1 items passed
+    PASS  record       16 of 16 items passed
+    figures: synth_cells=66696 cell_area_um2=1.3656e+06 wire_length_um=4.503e+06 power_mw=101.19
+             setup_slack_ns=0.17726 hold_slack_ns=0.058151
+
+The own checks at both periods (148 items, none failing)::
+
+    PASS insertion_delay            2.449 ns at u_host_out_fifo.g_word[7].word[31]$_DFF_P_/CLK, limit 2.70
+    PASS unscheduled_skew           0.473 ns, 1.976 to 2.449 ns over 8504 registers, limit 0.60 (slow)
+    PASS unscheduled_skew           0.232 ns, 0.924 to 1.156 ns over 8504 registers, limit 0.60 (fast)
+    PASS offset u_metric_store      1.085 ns early; slack hold in +0.214, setup in +1.281, read +1.449; 0 hold cells on 280 inputs
+    PASS clock report (8 macros, slow and fast, 6.666 and 7.142 ns)
+    PASS liberty check at the slow and fast corners, grades 140 and 150
+    PASS hold_share           0.37%, 313 hold buffers of 5111 um2 in 1363335 um2 of standard cells, limit 8.0%
+    PASS utilization        53.2% cells and macros of a 3728.16 x 933.66 um core (target 52%, -2 to +5 points)
+    PASS spare_grid         112 of 112 grid points hold a whole cluster of 23 cells, 2576 spare cells,
+                            31092 um2 (2.28% of 1365615 um2 standard-cell area), farthest cell 28.1 um from its point
+    PASS scan_chains        8 chains from scan_in to scan_out, lengths core_clk 1400/1401/1401/1400/1401/1401, host_clk 650, fe_clk 479
+    PASS scan shift: 8 chains, 9533 flops, 1465 scan_clk cycles
+    PASS four-state, and the reset runs with assertions at 6.666 and 7.142 ns
+
+After the release runs, ``signoff run --record`` of both configurations
+ran on R26's build, each with its own ``--out``, and runs/signoff.csv now
+holds R26's figures (section 5.2).
+
+5.1 Release 1.2 against release 1.3
+-----------------------------------
+
+The paths were read with ``make path-causes`` (scripts/path_causes.tcl and
+path_causes.py) on each sign-off run's slow extraction, func mode, slow
+corner. R23's figures were read in the session before R26 on R23's build
+with path_causes and a short helper of the same timing queries (not
+committed), before the build was lost with the machine; the figures
+marked "not kept" were not noted then and cannot be read again without
+rebuilding release 1.2. R26's group and named-path lines now come from
+scripts/path_causes.tcl itself (``worst group`` and ``worst named``).
+Release 1.2 against release 1.3, at both grades, in ns unless marked:
+
+==========================================  ====================  ====================  ====================  ====================
+Figure                                      R23, 6.666 ns         R26, 6.666 ns         R23, 7.142 ns         R26, 7.142 ns
+==========================================  ====================  ====================  ====================  ====================
+Setup, sign-off (setup_slack_ns)            +0.085                +0.177                +0.459                +0.653
+Setup by group: core_clk                    +0.085                +0.177                +0.561                +0.653
+host_clk                                    +0.459                +1.161                +0.459                +1.161
+fe_clk                                      +32.37                +32.041               not kept              +32.041
+crossing (set_max_delay paths)              +1.604                +1.893                not kept              +2.369
+asynchronous (recovery)                     not kept              +0.696                not kept              +1.172
+u_host_rx.address to resp_data              +0.207                +0.389                +0.683                +0.865
+Host read group (u_config.host_read)        +2.168                +3.346                +2.644                +3.822
+Endpoints within 0.3 ns                     21 (19 weak driver,   9 (6 weak driver,     not kept              0
+                                            2 placement)          3 placement)
+Ten worst core_clk endpoints by cause       not kept path by      6 weak driver, 4      -                     -
+                                            path                  placement distance
+Hold, func, slow / typ / fast               +0.243 / +0.131 /     +0.197 / +0.123 /     not kept by mode      equal to 6.666 ns
+                                            +0.066                +0.060                and corner
+Hold, shift, slow / typ / fast              +0.033 / +0.070 /     +0.130 / +0.103 /     worst +0.033          equal to 6.666 ns
+                                            +0.054                +0.058
+Power, typical corner, workload             99.8 mW               101.2 mW              97.1 mW               98.4 mW
+Static IR drop, worst rail                  0.111%                0.112% (VDD)          0.108%                0.106% (VDD)
+==========================================  ====================  ====================  ====================  ====================
+
+The ten worst core_clk endpoints of R26 at 6.666 ns (``make path-causes
+CAUSES_MARGIN=0.35``), with the cause that path_causes.py gives each::
+
+    +0.177 weak       u_host_tx.word_index[0] -> host_out_fifo_wdata[6]
+    +0.181 weak       u_host_tx.word_index[0] -> host_out_fifo_wdata[7]
+    +0.185 placement  u_host_tx.word_index[0] -> host_out_fifo_wdata[20]
+    +0.207 weak       u_correlator.u_context_swap.index[0] -> context_din[56]
+    +0.224 weak       metric_host_rdata[1] -> u_metric.ratio_step[28]
+    +0.232 weak       u_host_tx.word_index[0] -> host_out_fifo_wdata[5]
+    +0.259 weak       u_correlator.reader_channel[0] -> dump_energy[31]
+    +0.271 placement  u_correlator.u_context_swap.index[0] -> u_correlator.u_context_swap.fresh[11]
+    +0.292 placement  u_host_in_fifo.read_bin[1] -> host_in_fifo_empty
+    +0.301 placement  u_blanker.stage[2] -> u_blanker.product[23]
+
+Four of the ten start at ``u_host_tx.word_index[0]``, whose paths run
+1,730 to 2,366 um to the host output FIFO's write data behind a22oi_1 and
+a221oi_1 gates on nets of up to 594 um. The layout figures, which do not
+depend on the period:
+
+==========================================  ==============================  ==============================
+Figure                                      R23 (release 1.2)               R26 (release 1.3)
+==========================================  ==============================  ==============================
+Placed cells (sign-off)                     86,453                          88,454, of which 2,576 spares
+Cell area (sign-off)                        1,338,751 um2                   1,365,615 um2
+Spare cells and area                        none                            2,576 cells in 112 clusters,
+                                                                            31,092 um2, 2.28% of the
+                                                                            standard-cell area
+Utilization, floorplan basis (own check)    52.3% (release 1.1's global     53.2%
+                                            placement)
+Utilization, placed basis (flow)            56%                             57%
+Utilization (sign-off, utilisation_pct)     59.06%                          59.84%
+Wire length                                 4,543,781 um                    4,502,978 um
+core_clk insertion with offsets             2.598 ns                        2.449 ns
+Unscheduled skew, slow / fast               0.543 / 0.257 ns                0.473 / 0.232 ns
+Clock sinks (registers on core_clk)         8,404                           8,504 (with the 100 band spare
+                                                                            flops)
+Hold-buffer share                           0.48%                           0.37%
+==========================================  ==============================  ==============================
+
+The cell area grew by 26,864 um2 while the spares take 31,092 um2, so
+the rest of the logic came out 4,228 um2 smaller than release 1.2's,
+which carried the ECO's copied cones. Setup at 6.666 ns rose from +0.085
+to +0.177 ns, above release 1.2's figure (the goal) and 0.015 ns short of
+release 1.1's +0.192 ns (the aim, not a target).
+
+5.2 Record
+----------
+
+R26's figures moved against R24's record (setup +0.167 to +0.177 ns at
+6.666 ns, +0.643 to +0.653 ns at 7.142 ns; hold +0.047 to +0.058 ns; cell
+area 1,366,540 to 1,365,615 um2; wire length 4,504,250 to 4,502,978 um),
+within the record's bounds. ``signoff run --record`` of signoff/sqm150.toml
+and signoff/sqm.toml then ran on R26's build from 14:37 to 15:45 UTC, each
+with its own ``--out`` under the build's cache folder, and rewrote
+runs/signoff.csv with R26's figures::
+
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sqm150: 31 passed; not applicable: frozen, levels, record
+    SIGNOFF PASS sqm: 31 passed; not applicable: frozen, levels, record
 
 6. Metal-only trial
 ===================
 
-``make spare-trial`` and ``make spare-trial-signoff`` ran on a copy of
-R24's routed database, whose spare cells are those of R26 (the same 112
-clusters and names). The trial cleared dont_touch on
+``make spare-trial`` and ``make spare-trial-signoff`` ran first on a copy
+of R24's routed database and then, after the release runs, on a copy of
+R26's final database, the released one. Both chose the same cluster and
+net. On R26's database the trial cleared dont_touch on
 ``spare_12_3_inv_0``, ``spare_12_3_inv_1``, ``spare_12_3_diode_0`` and the
 tie net ``spare_12_3_low_0``, put the inverter pair into net ``_034713_``
-(driver ``_089471_/X``, one load, 2.059 ns setup and 0.572 ns hold slack)
-and the diode on it, and routed the four changed nets on Metal1 to Metal5
-in a scratch session in which the other 85,843 nets were special wiring.
-The changed wiring was spliced into the patched DEF, and the database was
-read back from it::
+(driver ``_089471_/X``, one load, 2.222 ns setup and 0.582 ns hold slack,
+chosen from 78 candidates) and the diode on it, and routed the four
+changed nets on Metal1 to Metal5 in a scratch session in which the other
+85,766 nets were special wiring. The changed wiring was spliced into the
+patched DEF, and the database was read back from it::
 
-    held nets: 85843 made special, 4 left to route
+    trial cluster: spare_12_3 at 1874.8 548.8 um, spare_12_3_inv_0 spare_12_3_inv_1 spare_12_3_diode_0
+    held nets: 85766 made special, 4 left to route
     router violations: 0
-    spliced nets: 4 into build/sqm/spare_trial/spliced.def
     [INFO ANT-0002] Found 0 net violations.
-    trial slack after at _089472_/B2: setup 1.866 hold 0.632
-    held COMPONENTS: 260191 statements equal
-    held NETS: 85843 statements equal
+    trial slack before at the driver: setup 2.222 hold 0.582
+    trial slack after at _089472_/B2: setup 2.033 hold 0.645
+    held COMPONENTS: 260140 statements equal
+    held NETS: 85766 statements equal
     changed nets: 4 of 4 differ: _034713_ spare_12_3_trial_middle spare_12_3_trial_output spare_12_3_low_0
 
 The scratch configuration signoff/sqm_spare_trial.toml keeps
 base_layers, ports, pins, outline and logic, on Metal1 to TopMetal2 and
-their vias, with the four nets as the only exceptions::
+their vias, with the four nets as the only exceptions. On R26's
+database::
 
-    PASS  antenna      1 of 1 items passed, 66 s
-    PASS  frozen       19 of 19 items passed, 135 s
-    PASS  routing      6 of 6 items passed, 323 s
-    figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 4
+    PASS  antenna      1 of 1 items passed, 73 s
+    PASS  frozen       19 of 19 items passed, 164 s
+          base_layers, ports, pins, outline, logic: 0 changes; Metal1 to TopMetal2 and vias: 0 changes
+          outside the four listed nets
+    PASS  routing      6 of 6 items passed, 396 s
+    figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 4,
+             router_violations 0
+
+On R24's database the same three checks passed (antenna 66 s, frozen
+135 s, routing 323 s; cells_added 0, nets_rerouted 4), with the pair in
+the same net at 2.059 ns of setup slack before and 1.866 ns after.
 
 So the spares serve a metal-only change: a spare can be taken, its diode
 connected, and the change routed with every cell, fill cell and other wire
@@ -236,19 +394,41 @@ in place (findings S2 and S3). A spare's pins sit under wiring that was
 routed before the change, and the held wiring cannot move, so a cluster
 under a crowded channel may not be reachable; the trial did not meet that
 case. The trial's slack is the flow's own extraction, not sign-off's, and
-shift mode was not timed. The trial was not repeated on R26's database.
+shift mode was not timed.
+
+A first attempt on R26's database was spoiled by two trial runs started
+at once in the same folder (the second emptied the folder while the
+first's sign-off run read it, and the sign-off run refused the second);
+both were stopped and the trial was run again alone, which is the run
+given here.
 
 7. What failed or went unchecked
 ================================
 
-- R26, the release run, had not finished when this record was written,
-  so release 1.3 is not signed off and the before-and-after table of
-  sign-off figures against R23 waits for it.
+- Setup at 6.666 ns, +0.177 ns, met the goal (release 1.2's +0.085 ns)
+  and missed the aim (release 1.1's +0.192 ns) by 0.015 ns. The aim is
+  not a target, and no further attempt was made on it.
 - R25 had no sign-off run. Its figures are the flow's and the own
-  scripts'.
-- runs/signoff.csv is R24's record. R26's ``record`` check holds it to
-  figures of a database with a few cells more (7 hold cells, one floating
-  buffer) and different ECO repairs.
-- The metal-only trial ran on R24's database and not on R25's or R26's.
+  scripts'; R26 repeated its flow stage by stage.
+- R26's release runs held its figures to R24's record, whose database
+  differed in a few cells (7 hold cells, one floating buffer) and in its
+  ECO repairs; the ``record`` check passed. runs/signoff.csv was then
+  rewritten by R26's ``--record`` runs.
+- ``make path-causes GRADE=140`` on R26's build started a synthesis at
+  GRADE=140, since the target depended on the final database's rule; it
+  was stopped before synthesis wrote its netlist, and the stamp of the
+  synthesis inputs was set back to its GRADE=150 content and date by
+  hand, so that no later target of that build would rebuild. The release
+  runs had already ended; the ``--record`` runs, then starting, read no
+  file that it wrote (it rewrote only the stamp and the synthesis log,
+  which was put back from a copy). The target now takes ``CAUSES_GRADE`` and
+  depends on no stage (a1e9cab), and the 140 MHz causes were read with it.
+- Some R23 figures of the before-and-after table were not noted before
+  R23's build was lost (marked "not kept").
+- The metal-only trial timed its change with the flow's extraction in
+  func mode only, and met no spare under a crowded channel.
 - The spare grid check and the spare step share the grid procedure, so
   the check does not hold the grid against an independent drawing of it.
+- CI (``.ci/run`` with an empty HOME) passed at f71f789 on the new machine
+  (6 passed, 0 failed, 28 min, beside R26's flow). The commits after it
+  change the path-causes target, which CI does not run, and documents.
