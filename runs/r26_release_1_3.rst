@@ -430,5 +430,7 @@ given here.
 - The spare grid check and the spare step share the grid procedure, so
   the check does not hold the grid against an independent drawing of it.
 - CI (``.ci/run`` with an empty HOME) passed at f71f789 on the new machine
-  (6 passed, 0 failed, 28 min, beside R26's flow). The commits after it
-  change the path-causes target, which CI does not run, and documents.
+  (6 passed, 0 failed, 28 min, beside R26's flow), and again on the tree
+  of a1e9cab and this record's first form, which differs from the
+  committed record only in two commit names in this file (6 passed, 0
+  failed, 28 min, 15:47 to 16:15 UTC).
