@@ -16,16 +16,22 @@ at the ports is given in the Stitchwort-SQM interface, and the clock tree
 and timing budgets in the Stitchwort-SQM specification, sections 9.5 and
 10.
 
-This edition describes release 1.3. Its function, ports and registers are
-those of release 1.2, which added the register FLAG_LATCH at 0x002B
-(Stitchwort-SQM interface, section 4.4). Host software written for release
-1.1 sees the same block unless it reaches 0x002B. On release 1.1 that
-address reads 0, and a WRITE to it is malformed and counted in
-MALFORMED_COUNT. Release 1.3 rebuilds the layout from synthesis with spare
-cells placed in it (section 8). Its outline, pins, supply pins and macro
-placement are those of releases 1.1 and 1.2, and its LEF is held to release
-1.2's. One netlist, one layout and one GDS serve both grades, built and
-repaired for the 150 MHz grade.
+This edition describes release 1.3.1. It adds the notch measure mode,
+set by NOTCH_MEASURE (bit 3 of NOTCH_CONFIG), and its ID reads 0x53514D02
+(Stitchwort-SQM interface, section 4.5). The change is made on the signal
+metals alone from the spare cells of release 1.3, so the base layers,
+outline, pins, supply pins, macro placement and LEF are those of release
+1.3. What host software must know of the change is given in section 9.
+
+Release 1.3 has the function of release 1.2, which added the register
+FLAG_LATCH at 0x002B (Stitchwort-SQM interface, section 4.4). Host software
+written for release 1.1 sees the same block unless it reaches 0x002B. On
+release 1.1 that address reads 0, and a WRITE to it is malformed and
+counted in MALFORMED_COUNT. Release 1.3 rebuilds the layout from synthesis
+with spare cells placed in it (section 8). Its outline, pins, supply pins
+and macro placement are those of releases 1.1 and 1.2, and its LEF is held
+to release 1.2's. One netlist, one layout and one GDS serve both grades,
+built and repaired for the 150 MHz grade.
 
 The layout of release 1.3 is new, so its clock arrivals, chain lengths,
 IR drop, power and model arcs will be measured at its release run. Until
@@ -249,6 +255,8 @@ chain (1,460 ``scan_clk`` cycles with the flush pattern). In release 1.2
 the 33 flops of FLAG_LATCH and its read select lengthened chain 2 to 1,428
 flops (R23). In release 1.3 these flops are stitched by location with the
 rest, so the chain lengths change, and the spare flops are on no chain.
+Release 1.3.1 keeps the chains of release 1.3. Its four new flops are spare
+flops taken into use, which are on no chain.
 
 
 Views
@@ -406,11 +414,32 @@ metal-only change can add no cell. An antenna on a rerouted net is fixed
 by connecting a spare diode of a nearby cluster to it.
 
 
+Host software
+=============
+
+Software can tell the releases apart by the low byte of ID, the functional
+revision. It is 0x01 in releases 1.0 to 1.3 and 0x02 from release 1.3.1 on.
+
+Releases 1.0 to 1.3 ignore a write to bit 3 of NOTCH_CONFIG and read the
+bit as 0. From release 1.3.1 on the bit is stored and read back, and a 1
+there puts the notch in measure mode from the next frame on. A host that
+wrote bit 3 as 1 to an earlier release, for example by writing a whole
+word of set bits, enters measure mode on release 1.3.1. With NOTCH_ENABLE
+at 1 this changes nothing. With NOTCH_ENABLE at 0 the notch then detects
+and counts bins without zeroing them, so NOTCH_ENERGY and NOTCHED_BINS are
+no longer 0, and the energy test of the metric unit can fail on
+ENERGY_LIMIT and raise flags that earlier releases would not raise. Such
+software must write bit 3 as 0 unless it wants the mode.
+
+
 Known limits
 ============
 
 The known limits of the block and its views are the following.
 
+- The four flops that release 1.3.1 adds (the stored NOTCH_MEASURE bit,
+  its copy taken at frame start in the notch and the notch's two bin count
+  registers) are on no scan chain and are not covered by scan test.
 - Release 1.3 is not yet signed off. Release 1.2 passed every sign-off
   check (``SIGNOFF PASS``) at both grades in R23, with a setup slack at the
   slow corner of +0.085 ns at 150 MHz and +0.459 ns at 140 MHz and a hold

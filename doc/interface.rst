@@ -13,9 +13,11 @@ input is registered by the first flop after the port, and each output comes
 straight from a flop. The processing behind the ports is specified in the
 Stitchwort-SQM specification, which this document cites by section.
 
-This edition describes release 1.3, whose ports, packets and registers
-are those of release 1.2. Release 1.1 has the same ports and packets and
-differs only in the register FLAG_LATCH (section 4.4).
+This edition describes release 1.3.1. Its ports and packets are those of
+releases 1.1 to 1.3. It adds the field NOTCH_MEASURE, bit 3 of NOTCH_CONFIG
+(section 4.5), and its ID reads 0x53514D02. Releases 1.2 and 1.3 differ
+from it only in these two points, and release 1.1 also lacks the register
+FLAG_LATCH (section 4.4).
 
 
 Ports
@@ -220,12 +222,12 @@ that a WRITE clears each bit written as 1 and leaves each bit written as 0.
 ===============  ======================  ======  ==========  ==============================================================
 Address          Name                    Access  Reset       Fields
 ===============  ======================  ======  ==========  ==============================================================
-0x0000           ID                      R       0x53514D01  Block identifier
+0x0000           ID                      R       0x53514D02  Block identifier, [7:0] functional revision
 0x0001           TAPS                    R       TAPS        Number of correlator taps (5)
 0x0002           CHAN_ENABLE             RW      0           [11:0] enable of channel 0 to 11
 0x0003..0x000E   PRN of channel 0..11    RW      0           [4:0] PRN number minus 1
 0x0010           BLANK_CONFIG            RW      0           [7:0] BLANK_RATIO, [11:8] BLANK_SHIFT, [15:12] BLANK_GUARD
-0x0011           NOTCH_CONFIG            RW      0           [2:0] ALPHA, [7:4] NOTCH_HOLD, [8] NOTCH_ENABLE
+0x0011           NOTCH_CONFIG            RW      0           Notch fields (section 4.5)
 0x0012           NOTCH_THRESH            RW      0           [15:0] notch threshold above the floor
 0x0013           FLOOR_STEP              RW      0           [15:0] UP, [31:16] DOWN
 0x0014           METRIC_CONFIG           RW      0           [3:0] smoothing shift, [6:4] persistence N
@@ -237,12 +239,16 @@ Address          Name                    Access  Reset       Fields
 0x0024           MAX_TRANSFORM_CYCLES    R       0           Largest transform cycles per hop
 0x0025           MAX_CORRELATOR_CYCLES   R       0           Largest correlator cycles per hop
 0x0026           NOTCH_ENERGY            R       0           Notch energy of the last frame
-0x0027           NOTCHED_BINS            R       0           Zeroed bins of the last frame
+0x0027           NOTCHED_BINS            R       0           Detected bins of the last frame
 0x0028           FLAGS                   R       0           Flag of each PRN, bit = PRN number minus 1
 0x0029           BLANKED_COUNT           R       0           Outputs zeroed by the blanker
 0x002A           SAMPLES_IN              R       0           Samples taken from the sample FIFO
 0x002B           FLAG_LATCH              R, W1C  0           Flags raised since the last clear, bits as in FLAGS
 ===============  ======================  ======  ==========  ==============================================================
+
+The low byte of ID is the functional revision of the block, and the upper
+three bytes hold the characters SQM. The revision is 0x01 in releases 1.0
+to 1.3 (ID 0x53514D01) and 0x02 from release 1.3.1 on.
 
 Bank windows
 ------------
@@ -283,7 +289,7 @@ MALFORMED_COUNT            For each malformed or cut packet and each headerless 
 HOP_COUNT                  At each frame start                                                         wraps
 SAMPLES_IN                 For each sample taken from the sample FIFO                                  wraps
 BLANKED_COUNT              For each blanker output replaced by zeros                                   wraps
-NOTCHED_BINS               Set when pass 8 ends to the number of zeroed bins of the frame              at most 256
+NOTCHED_BINS               Set when pass 8 ends to the number of detected bins of the frame            at most 256
 NOTCH_ENERGY               Set when pass 8 ends to the frame notch energy                              saturates
 =========================  ==========================================================================  ===========
 
@@ -320,6 +326,58 @@ running during such a reset.
 Release 1.1 has no FLAG_LATCH. There 0x002B is an unused address, which
 reads 0, and a WRITE to it is malformed and counted in MALFORMED_COUNT.
 
+Notch configuration
+-------------------
+
+NOTCH_CONFIG holds the fields of the notch given in the following table.
+Its other bits read 0 and ignore writes, and a READ returns every field as
+written.
+
+====  ===============  ======  =====  =========================================================
+Bits  Field            Access  Reset  Content
+====  ===============  ======  =====  =========================================================
+2:0   NOTCH_ALPHA      RW      0      Smoothing shift of the bin power (ALPHA)
+3     NOTCH_MEASURE    RW      0      Detect, hold and count bins without zeroing them
+7:4   NOTCH_HOLD       RW      0      Frames that a bin stays detected after its last hit
+8     NOTCH_ENABLE     RW      0      Zero the detected bins
+====  ===============  ======  =====  =========================================================
+
+The notch takes every field, NOTCH_MEASURE included, at the start of each
+frame, and uses it for the whole frame (section 5.1). A core reset clears
+NOTCH_MEASURE with the other fields. A reset of fe alone or of host alone
+leaves it, as it leaves every configuration register.
+
+A bin is detected while NOTCH_ENABLE or NOTCH_MEASURE is 1, when its
+smoothed power stands above the noise floor by more than NOTCH_THRESH or
+its hold count is not 0 (Stitchwort-SQM specification, section 5.7).
+NOTCH_ENABLE decides whether the detected bins are zeroed. NOTCH_ENERGY and
+NOTCHED_BINS are taken over the detected bins, so NOTCHED_BINS equals the
+number of zeroed bins whenever NOTCH_ENABLE is 1. The outcome of each
+combination is given in the following table. In it, the notch on and the
+notch off stand for NOTCH_ENABLE at 1 and at 0 with NOTCH_MEASURE at 0, on
+the same input samples.
+
+============  =============  ===========  ===================================================================
+NOTCH_ENABLE  NOTCH_MEASURE  Bins zeroed  NOTCH_ENERGY, NOTCHED_BINS, hold counts, energy test (ENERGY_LIMIT)
+============  =============  ===========  ===================================================================
+0             0              None         As with the notch off: no bin detected, both registers 0, hold
+                                          counts running down to 0
+0             1              None         As with the notch on
+1             0 or 1         Detected     As with the notch on
+============  =============  ===========  ===================================================================
+
+With NOTCH_ENABLE at 0 and NOTCH_MEASURE at 1 (measure mode) the samples
+that reach the correlator, and so the dumps and the tap metrics, are those
+of the notch off. The frame energy, the bin count, the hold counts and the
+energy test of the metric unit are those of the notch on, so the test can
+fail on ENERGY_LIMIT and raise flags.
+
+Releases 1.0 to 1.3 have no NOTCH_MEASURE. There bit 3 of NOTCH_CONFIG
+ignores writes and reads 0, and the notch works as with NOTCH_MEASURE at 0.
+A host that wrote bit 3 as 1 to those releases enters measure mode from
+release 1.3.1 on, and with NOTCH_ENABLE at 0 its energy test can then
+raise flags.
+
 
 Requests that meet
 ==================
@@ -339,7 +397,7 @@ processed.
 Register                                 Sampled
 =======================================  ========================================================================
 BLANK_CONFIG                             When each sample is processed by the blanker
-NOTCH_CONFIG, NOTCH_THRESH, FLOOR_STEP   At the start of each frame
+NOTCH_CONFIG, NOTCH_THRESH, FLOOR_STEP   At the start of each frame, every field of NOTCH_CONFIG (section 4.5)
 CHAN_ENABLE, PRN                         When the correlator reaches the channel in a hop
 PRN                                      Kept with each dump from the pass in which its epoch ended
 METRIC_CONFIG, ENERGY_LIMIT              At the start of each metric evaluation

@@ -141,6 +141,32 @@ of the 150 MHz grade fell from +0.192 ns to +0.085 ns (R23), and the layout
 had no spare cells for a later change. The method and figures of that ECO
 are given in the Stitchwort-SQM release history, section 4.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 adds the notch measure mode, in which the notch detects, holds
+and counts bins as when enabled but zeroes none (section 5.7), and moves the
+functional revision in the low byte of ID from 0x01 to 0x02. The host sets
+the mode with NOTCH_MEASURE, bit 3 of NOTCH_CONFIG (Stitchwort-SQM
+interface, section 4.5). The change by instance is given in the following
+table.
+
+=================================  ====================================================  =========
+Instance                           Change                                                New flops
+=================================  ====================================================  =========
+``u_config``                       Bit 3 of ``notch_config`` stored and read back in     1
+                                   ``transform_read``, ID constant in ``host_read``
+``sqm``, ``u_fft_sequencer``       ``notch_measure`` passed to the notch                 0
+``u_fft_sequencer.u_notch``        ``measure`` taken at frame start, detection on        3
+                                   ``enable | measure``, count registers
+                                   ``detect_lo`` and ``detect_hi``
+=================================  ====================================================  =========
+
+The change is made on the signal metals alone from the spare cells of
+release 1.3, so its base layers, outline, pins, ports, packets, SRAMs,
+clocks and modes are those of release 1.3. The four new flops are spare
+flops, which are on no scan chain.
+
 
 Clocks, resets and modes
 ========================
@@ -265,8 +291,9 @@ Flush requests, ``host_in_ready``, ``host_out_valid``    ``fe_rst_sync_n`` or   
                                                          ``host_rst_sync_n``
 =======================================================  ==========================  ==========================
 
-All counters and configuration registers, FLAG_LATCH included, keep their
-values over a reset of fe or host alone. Only a core reset clears them.
+All counters and configuration registers, FLAG_LATCH and NOTCH_MEASURE
+included, keep their values over a reset of fe or host alone. Only a core
+reset clears them.
 
 Each reset alone
 ----------------
@@ -651,8 +678,9 @@ Notch
 The notch acts in pass 8 only. Butterfly c reads bins b = bitrev7(c) (top,
 address 2c) and b + 128 (bottom, address 2c+1). The bin-power word of the pair
 is read at pass-8 cycle c from ``u_bin_power`` port A, word (1-fp)*128 + c,
-and written back on port B to word fp*128 + c. NOTCH_CONFIG, NOTCH_THRESH and
-FLOOR_STEP are sampled at the start of each frame.
+and written back on port B to word fp*128 + c. Every field of NOTCH_CONFIG,
+NOTCH_MEASURE included, and NOTCH_THRESH and FLOOR_STEP are sampled at the
+start of each frame.
 
 For each of the two bins, with X the complex operand as read, the power is
 taken to a log2 value and smoothed.
@@ -662,7 +690,7 @@ taken to a log2 value and smoothed.
     P   = X_i^2 + X_q^2                  # 32 bits u
     L   = 0 if P == 0 else e*128 + f     # e = index of the leading one of P (0..31)
                                          # f = ((P << 7) >> e) & 127, the 7 bits below it, zero-filled if e < 7
-    S'  = S + ((L - S) >>> ALPHA)        # 12 bits u, ALPHA = NOTCH_CONFIG[2:0]
+    S'  = S + ((L - S) >>> ALPHA)        # 12 bits u, ALPHA = NOTCH_ALPHA = NOTCH_CONFIG[2:0]
 
 The floor tracker holds the floor F (16 bits u, Q5.11, reset 0), which
 persists from frame to frame. F0 is the floor before pair c. The two bins of a
@@ -673,20 +701,35 @@ floor left by the pair before.
 
     step(F, S') = min(F + UP, 0xFFFF) if (S' << 4) > F else max(F - DOWN, 0)   # UP = FLOOR_STEP[15:0], DOWN = FLOOR_STEP[31:16]
     F1 = step(F0, S'_lo) ; F2 = step(F1, S'_hi) ; floor <= F2
-    hit_x  = NOTCH_ENABLE and ((S'_x << 4) > F0 + NOTCH_THRESH)   # 17-bit compare, F0 of this pair for both bins
-    H'_x   = NOTCH_HOLD if hit_x else max(H_x - 1, 0)             # NOTCH_HOLD = NOTCH_CONFIG[7:4]
-    zero_x = NOTCH_ENABLE and (hit_x or H_x != 0)                 # H_x as read
+    on       = NOTCH_ENABLE or NOTCH_MEASURE
+    hit_x    = on and ((S'_x << 4) > F0 + NOTCH_THRESH)           # 17-bit compare, F0 of this pair for both bins
+    H'_x     = NOTCH_HOLD if hit_x else max(H_x - 1, 0)           # NOTCH_HOLD = NOTCH_CONFIG[7:4]
+    detect_x = on and (hit_x or H_x != 0)                         # H_x as read
+    zero_x   = NOTCH_ENABLE and detect_x
 
-NOTCH_ENABLE is NOTCH_CONFIG[8]. The operands of zeroed bins are replaced by 0
-before the pass-8 butterfly, and the written word holds S' and H'. While the
-notch is enabled, a bin stays zeroed for NOTCH_HOLD frames after its last hit.
-With NOTCH_ENABLE at 0 no bin is zeroed, even one with a nonzero hold count,
-but S', H' and the floor keep updating, so the hold counts run down to 0.
+NOTCH_ENABLE is NOTCH_CONFIG[8] and NOTCH_MEASURE is NOTCH_CONFIG[3]. The
+operands of zeroed bins are replaced by 0 before the pass-8 butterfly, and
+the written word holds S' and H'. While the notch is enabled, a bin stays
+zeroed for NOTCH_HOLD frames after its last hit. With NOTCH_ENABLE and
+NOTCH_MEASURE both at 0 no bin is detected, even one with a nonzero hold
+count, but S', H' and the floor keep updating, so the hold counts run down
+to 0.
 
-The frame notch energy is the sum over zeroed bins of (P >> 8), 32 bits and
-saturating, and the bin count is the number of zeroed bins. Both are cleared
-at the start of pass 8 and copied to the registers NOTCH_ENERGY and
-NOTCHED_BINS when pass 8 ends.
+The frame notch energy is the sum over detected bins of (P >> 8), 32 bits
+and saturating, and the bin count is the number of detected bins. While
+NOTCH_ENABLE is 1 the detected bins are exactly the zeroed bins. The energy
+and the count are cleared at the start of pass 8 and copied to the
+registers NOTCH_ENERGY and NOTCHED_BINS when pass 8 ends.
+
+With NOTCH_ENABLE at 0 and NOTCH_MEASURE at 1 (measure mode) the notch
+detects, holds and counts bins exactly as when enabled, and zeroes none.
+S' and the floor do not depend on either bit. The sample path to the
+correlator is then that of the notch turned off, while the frame energy,
+the bin count, the hold counts, the block energy E_k (section 6.1) and the
+energy test of the metric unit (section 7.3) are those of the notch turned
+on for the same input samples. The outcome of each setting at the registers
+is given in the Stitchwort-SQM interface, section 4.5. Releases 1.0 to 1.3
+have no NOTCH_MEASURE and work as with it at 0.
 
 
 Correlator
