@@ -572,9 +572,8 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff FAILED:$$failed"; exit 1; fi; \
 	echo "make signoff PASSED"
 
-# The used spares and the changed nets' cells, marked on the final layout
-eco-picture: $(BUILD)/final.def
-	grep -v "^#" $(BUILD)/eco_spares_used.txt > $(BUILD)/eco_marked.txt
-	python3 scripts/layout_png.py $< $(BUILD)/eco.png --mark $(BUILD)/eco_marked.txt \
-	  > $(LOGS)/eco_picture.log 2>&1 || { tail -5 $(LOGS)/eco_picture.log; exit 1; }
-	tail -2 $(LOGS)/eco_picture.log
+# The used spares and the rerouted nets on the final layout
+eco-picture: $(BUILD)/final.def scripts/eco_png.py scripts/def_picture.py
+	python3 scripts/eco_png.py $< $(BUILD)/eco.png --used $(BUILD)/eco_spares_used.txt \
+	  --nets $(ECO_DIR)/changed_nets.txt > $(LOGS)/eco_picture.log 2>&1 || { tail -5 $(LOGS)/eco_picture.log; exit 1; }
+	cat $(LOGS)/eco_picture.log
