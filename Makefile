@@ -45,6 +45,9 @@ SQM_ASSERT_BUILD     := $(BUILD)/reset_assert
 SQM_FOUR_STATE_BUILD := $(BUILD)/four_state
 endif
 export SQM_RTL SQM_BENCH SQM_ASSERT_BUILD SQM_FOUR_STATE_BUILD
+ifneq ($(ECO_MODE),)
+export SQM_ID_VALUE := 32'h53514D02
+endif
 
 FLOW_COMMON := flow/settings.tcl flow/lib.tcl $(GRADE_SDC) constraints/sqm_func.sdc
 
@@ -182,7 +185,7 @@ SPARE_FAULT_CLUSTER := spare_12_2
 ci-place: $(BUILD)/4_1_spares.odb
 	SQM_ODB=$(BUILD)/4_1_spares.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log \
 	  | { grep -E "^(PASS|FAIL)" || true; }
-	$(MAKE) spare-fault SPARE_FAULT_ODB=$(BUILD)/4_1_spares.odb
+	$(MAKE) spare-faults SPARE_FAULT_ODB=$(BUILD)/4_1_spares.odb
 	$(SIGNOFF) --early $(BUILD)/4_1_spares.odb --out build/signoff-early
 
 .PHONY: spare-fault
@@ -195,6 +198,66 @@ spare-fault:
 	  || { cat $(LOGS)/spare_fault_check.log; echo "FAIL: the spare check failed for another reason"; exit 1; }
 	grep "^FAIL spare_grid" $(LOGS)/spare_fault_check.log
 	rm -f $(BUILD)/spare_fault.odb
+
+# ============================================================================
+# Spare check faults
+# ============================================================================
+
+# Each target plants one change in a copy of SPARE_FAULT_ODB and requires
+# the spare check to fail on it, for that reason alone. spare-fault-use takes
+# two spares into use as a change would, lists the first, and requires the
+# check to pass the listed one and fail the other on every item it changed.
+SPARE_FAULT_LISTED   := spare_12_2_inv_0
+SPARE_FAULT_UNLISTED := spare_12_2_inv_1
+SPARE_FAULT_TIE      := spare_12_2_tielo_0
+SPARE_FAULT_CHECK     = SQM_ODB=$(BUILD)/$@.odb $(OPENROAD) scripts/check_spares.tcl
+
+.PHONY: spare-faults spare-fault-use spare-fault-tie spare-fault-shift
+
+spare-faults: spare-fault spare-fault-use spare-fault-tie spare-fault-shift
+
+spare-fault-use:
+	mkdir -p $(LOGS)
+	SQM_ODB=$(SPARE_FAULT_ODB) SQM_SPARE_FAULT=connect SQM_SPARE_CELLS="$(SPARE_FAULT_LISTED) $(SPARE_FAULT_UNLISTED)" \
+	  SQM_FAULT_ODB=$(BUILD)/$@.odb $(OPENROAD) scripts/spare_fault.tcl > $(LOGS)/spare_fault_use.log 2>&1 \
+	  || { tail -5 $(LOGS)/spare_fault_use.log; exit 1; }
+	echo $(SPARE_FAULT_LISTED) > $(BUILD)/spare_fault_used.txt
+	if SQM_SPARES_USED=$(BUILD)/spare_fault_used.txt $(SPARE_FAULT_CHECK) > $(LOGS)/spare_fault_use_check.log 2>&1; then \
+	  echo "FAIL: the spare check passed with $(SPARE_FAULT_UNLISTED) in use and not listed"; exit 1; fi
+	items=$$(grep "^FAIL spare_" $(LOGS)/spare_fault_use_check.log | cut -d' ' -f2 | xargs); \
+	if [ "$$items" != "spare_ties spare_outputs spare_kept" ] \
+	    || [ $$(grep "^FAIL spare_" $(LOGS)/spare_fault_use_check.log | grep -c "$(SPARE_FAULT_UNLISTED)") -ne 3 ] \
+	    || grep "^FAIL spare_" $(LOGS)/spare_fault_use_check.log | grep -q "$(SPARE_FAULT_LISTED)" \
+	    || ! grep -q "^PASS spare_used " $(LOGS)/spare_fault_use_check.log; then \
+	  cat $(LOGS)/spare_fault_use_check.log; echo "FAIL: the spare check failed for another reason"; exit 1; fi
+	grep -E "^(FAIL|PASS) spare_(ties|outputs|kept|used)" $(LOGS)/spare_fault_use_check.log
+	rm -f $(BUILD)/$@.odb $(BUILD)/spare_fault_used.txt
+
+spare-fault-tie:
+	mkdir -p $(LOGS)
+	SQM_ODB=$(SPARE_FAULT_ODB) SQM_SPARE_FAULT=tie SQM_SPARE_CELLS=$(SPARE_FAULT_TIE) \
+	  SQM_FAULT_ODB=$(BUILD)/$@.odb $(OPENROAD) scripts/spare_fault.tcl > $(LOGS)/spare_fault_tie.log 2>&1 \
+	  || { tail -5 $(LOGS)/spare_fault_tie.log; exit 1; }
+	if $(SPARE_FAULT_CHECK) > $(LOGS)/spare_fault_tie_check.log 2>&1; then \
+	  echo "FAIL: the spare check passed with a logic input on $(SPARE_FAULT_TIE)"; exit 1; fi
+	if [ $$(grep -c "^FAIL spare_" $(LOGS)/spare_fault_tie_check.log) -ne 1 ] \
+	    || ! grep -q "^FAIL spare_ties .*$(patsubst %_tielo_0,%_low_0,$(SPARE_FAULT_TIE)) feeds" $(LOGS)/spare_fault_tie_check.log; then \
+	  cat $(LOGS)/spare_fault_tie_check.log; echo "FAIL: the spare check failed for another reason"; exit 1; fi
+	grep "^FAIL spare_ties" $(LOGS)/spare_fault_tie_check.log
+	rm -f $(BUILD)/$@.odb
+
+spare-fault-shift:
+	mkdir -p $(LOGS)
+	SQM_ODB=$(SPARE_FAULT_ODB) SQM_SPARE_FAULT=shift SQM_FAULT_ODB=$(BUILD)/$@.odb \
+	  $(OPENROAD) scripts/spare_fault.tcl > $(LOGS)/spare_fault_shift.log 2>&1 \
+	  || { tail -5 $(LOGS)/spare_fault_shift.log; exit 1; }
+	if $(SPARE_FAULT_CHECK) > $(LOGS)/spare_fault_shift_check.log 2>&1; then \
+	  echo "FAIL: the spare check passed with every cluster shifted by one pitch"; exit 1; fi
+	if [ $$(grep -c "^FAIL spare_" $(LOGS)/spare_fault_shift_check.log) -ne 1 ] \
+	    || ! grep -q "^FAIL spare_grid .*over half a pitch away" $(LOGS)/spare_fault_shift_check.log; then \
+	  cat $(LOGS)/spare_fault_shift_check.log; echo "FAIL: the spare check failed for another reason"; exit 1; fi
+	grep "^FAIL spare_grid" $(LOGS)/spare_fault_shift_check.log
+	rm -f $(BUILD)/$@.odb
 
 # ============================================================================
 # Clock tree and routing

@@ -22,6 +22,87 @@ if {$standalone} {
 }
 
 # ============================================================================
+# Planned grid
+# ============================================================================
+
+# The specification's spare grid (Stitchwort-SQM Architecture Plan, section
+# 10.2): about 150 um along the strip and about 140 um across the band, four
+# rows in the band and one in each pin gap. The strip's 3,728.16 um core
+# takes 25 columns, so the pitch along it is 149.13 um. The band rows are
+# centred on the core, and each gap row lies in the middle of the 136.97 um
+# deep macro row beside its gap. The gap columns are those whose cluster
+# clears every macro and its keep-out.
+set plan_columns   25
+set plan_pitch_x   [expr {3728.16 / $plan_columns}]
+set plan_pitch_y   140.0
+set plan_band_rows 4
+set plan_gap_depth 136.97
+set plan_gap_rows {
+  fe_clk    0  6
+  host_clk 20 24
+}
+
+set core        [$block getCoreArea]
+set core_x      [expr {[$core xMin] / $dbu}]
+set core_y      [expr {[$core yMin] / $dbu}]
+set core_height [expr {[$core dy] / $dbu}]
+
+lassign $plan_gap_rows south_clock south_first south_last north_clock north_first north_last
+set rows [list [list 0 [expr {$core_y + $plan_gap_depth / 2}] $south_clock $south_first $south_last]]
+for {set row 1} {$row <= $plan_band_rows} {incr row} {
+  set y [expr {$core_y + $core_height / 2 + ($row - ($plan_band_rows + 1) / 2.0) * $plan_pitch_y}]
+  lappend rows [list $row $y core_clk 0 [expr {$plan_columns - 1}]]
+}
+lappend rows [list [expr {$plan_band_rows + 1}] [expr {$core_y + $core_height - $plan_gap_depth / 2}] \
+                $north_clock $north_first $north_last]
+
+set grid {}
+foreach entry $rows {
+  lassign $entry row y region first last
+  for {set column $first} {$column <= $last} {incr column} {
+    lappend grid [list $column $row [expr {$core_x + ($column + 0.5) * $plan_pitch_x}] $y $region]
+  }
+}
+
+# ============================================================================
+# Spares in use
+# ============================================================================
+
+# An ECO database comes with the list of the spares that its change took,
+# one cell a line, named by SQM_SPARES_USED. Exactly those may have loaded
+# outputs, inputs off their ties, a reset off the high tie and dont_touch
+# cleared. Without a list no spare may be in use.
+set used_file [expr {[info exists ::env(SQM_SPARES_USED)] ? $::env(SQM_SPARES_USED) : ""}]
+set used {}
+set used_faults {}
+if {$used_file ne ""} {
+  if {![file readable $used_file]} {
+    lappend used_faults "no list $used_file"
+  } else {
+    set file [open $used_file]
+    set number 0
+    foreach line [split [read $file] \n] {
+      incr number
+      set line [string trim $line]
+      if {$line eq "" || [string match #* $line]} continue
+      if {[llength [regexp -all -inline {\S+} $line]] != 1} {
+        lappend used_faults "line $number is not one cell name"
+      } elseif {[dict exists $used $line]} {
+        lappend used_faults "$line listed twice"
+      } else {
+        dict set used $line 1
+      }
+    }
+    close $file
+  }
+}
+
+proc is_used {name} {
+  global used
+  return [dict exists $used $name]
+}
+
+# ============================================================================
 # Clusters by grid position
 # ============================================================================
 
@@ -60,19 +141,25 @@ foreach inst [$block getInsts] {
   set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
 }
 
+foreach name [dict keys $used] {
+  if {![regexp {^spare_(\d+)_(\d+)_(\w+_\d+)$} $name -> column row member] ||
+      ![dict exists $cluster_of "$column $row" $member]} {
+    lappend used_faults "$name is no spare cell"
+    dict unset used $name
+  }
+}
+
 # ============================================================================
 # Grid
 # ============================================================================
 
-# Every grid point holds a whole cluster, each cell within half a pitch of
-# the point. A cluster that the legalizer pushed out of a full region, past
-# twice its own spread, is listed by its farthest cell.
-set grid    [spare_grid $block]
-set columns [spare_columns $block]
-set pitch_x [expr {[lindex $columns 1] - [lindex $columns 0]}]
+# Every planned grid point holds a whole cluster, each cell within half a
+# pitch of the point. A cluster that the legalizer pushed out of a full
+# region, past twice its own spread, is listed by its farthest cell.
 set missing {}
 set partial {}
 set far     {}
+set away    {}
 set moved   {}
 set farthest 0.0
 set clusters {}
@@ -98,14 +185,19 @@ foreach point $grid {
     lappend partial "spare_${column}_$row: [lrange $wrong 0 3]"
   }
   set worst 0.0
+  set distant 0
   dict for {member inst} $cells {
     set box [$inst getBBox]
     set dx [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $x)}]
     set dy [expr {abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $y)}]
-    if {$dx > $pitch_x / 2 || $dy > $spare_pitch_y / 2} {
+    if {$dx > $plan_pitch_x / 2 || $dy > $plan_pitch_y / 2} {
       lappend far "spare_${column}_${row}_$member"
+      set distant 1
     }
     set worst [expr {max($worst, hypot($dx, $dy))}]
+  }
+  if {$distant && ![llength $wrong]} {
+    lappend away spare_${column}_$row
   }
   set farthest [expr {max($farthest, $worst)}]
   if {$worst > 2 * $spare_clear} {
@@ -119,8 +211,9 @@ foreach key [dict keys $cluster_of] {
   }
 }
 result spare_grid [expr {![llength $missing] && ![llength $partial] && ![llength $far] && ![llength $strays]}] \
-  [format "%d of %d grid points hold a whole cluster of %d cells, %d spare cells, %.0f um2 (%.2f%% of %.0f um2 standard-cell area), farthest cell %.1f um from its point%s%s%s%s" \
-    [expr {[llength $grid] - [llength $missing] - [llength $partial]}] [llength $grid] [dict size $expected] \
+  [format "%d of %d planned points (%d columns at %.2f um, %d band rows at %.0f um, a row in each pin gap) hold a whole cluster of %d cells within half a pitch, %d spare cells, %.0f um2 (%.2f%% of %.0f um2 standard-cell area), farthest cell %.1f um from its point%s%s%s%s" \
+    [expr {[llength $grid] - [llength $missing] - [llength $partial] - [llength $away]}] [llength $grid] \
+    $plan_columns $plan_pitch_x $plan_band_rows $plan_pitch_y [dict size $expected] \
     $spare_count \
     $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area $farthest \
     [expr {[llength $missing] ? ", missing: [lrange $missing 0 4]" : ""}] \
@@ -141,17 +234,22 @@ set on_clock      {}
 set flop_faults   {}
 set kept_faults   {}
 set most_loads    0
+set in_use        {}
 dict for {key cells} $cluster_of {
   set prefix spare_[join $key _]
   set region [expr {[dict exists $clusters $key] ? [lindex [dict get $clusters $key] 4] : ""}]
 
-  # Tie nets feed only their own cluster, within the load limit
+  # Tie nets feed only their own cluster, within the load limit. A listed
+  # tie cell may also feed the change.
   set own_low {}
   dict for {member inst} $cells {
     if {![string match tie* $member]} continue
+    set name [$inst getName]
     set net [[$inst getFirstOutput] getNet]
     if {$net eq "NULL"} {
-      lappend tie_faults "$prefix $member drives nothing"
+      if {![is_used $name]} {
+        lappend tie_faults "$prefix $member drives nothing"
+      }
       continue
     }
     set loads 0
@@ -159,7 +257,11 @@ dict for {key cells} $cluster_of {
       if {![$iterm isInputSignal]} continue
       incr loads
       if {![string match ${prefix}_* [[$iterm getInst] getName]]} {
-        lappend tie_faults "[$net getName] feeds [[$iterm getInst] getName]"
+        if {[is_used $name]} {
+          dict set in_use $name 1
+        } else {
+          lappend tie_faults "[$net getName] feeds [[$iterm getInst] getName]"
+        }
       }
     }
     if {[llength [$net getBTerms]]} {
@@ -178,9 +280,12 @@ dict for {key cells} $cluster_of {
 
   dict for {member inst} $cells {
     set kind [lindex [split $member _] 0]
-    # dont_touch on every cell but the flop
-    if {[$inst isDoNotTouch] != ($kind ne "flop")} {
-      lappend kept_faults "[$inst getName] dont_touch [$inst isDoNotTouch]"
+    set name [$inst getName]
+    set listed [is_used $name]
+
+    # dont_touch on every cell but the flop, cleared on a spare in use
+    if {!$listed && [$inst isDoNotTouch] != ($kind ne "flop")} {
+      lappend kept_faults "$name dont_touch [$inst isDoNotTouch]"
     }
     if {[string match tie* $member]} continue
 
@@ -190,23 +295,36 @@ dict for {key cells} $cluster_of {
       if {[$mterm getSigType] in {POWER GROUND}} continue
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && $kind ne "flop"} {
-        lappend on_clock "[$inst getName]/$pin"
+        lappend on_clock "$name/$pin"
       }
       if {[$iterm isOutputSignal] || $kind eq "diode"} {
+        set load 0
         if {$kind eq "diode" && $net ne "NULL"} {
-          lappend loaded "[$inst getName]/$pin on [$net getName]"
+          set load 1
         } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
-          lappend loaded "[$inst getName]/$pin"
+          set load 1
+        }
+        if {$load && $listed} {
+          dict set in_use $name 1
+        } elseif {$load && $kind eq "diode"} {
+          lappend loaded "$name/$pin on [$net getName]"
+        } elseif {$load} {
+          lappend loaded "$name/$pin"
         }
         continue
       }
+
+      # A spare in use takes its inputs from driven nets, its clock aside
+      if {$listed && $pin ne "CLK" && ($net eq "NULL" || ([net_driver $net] eq "NULL" && ![llength [$net getBTerms]]))} {
+        lappend used_faults "$name/$pin undriven"
+      }
       if {[spare_tied_input $kind $pin [$mterm getIoType] [$mterm getSigType]]} {
-        if {$net eq "NULL" || ![dict exists $own_low [$net getName]]} {
-          lappend tie_faults "[$inst getName]/$pin not on its cluster's low tie"
+        if {!$listed && ($net eq "NULL" || ![dict exists $own_low [$net getName]])} {
+          lappend tie_faults "$name/$pin not on its cluster's low tie"
         }
       } elseif {$kind eq "flop" && $pin eq "RESET_B"} {
-        if {$net eq "NULL" || ![info exists own_high] || [$net getName] ne $own_high} {
-          lappend tie_faults "[$inst getName]/RESET_B not on its cluster's high tie"
+        if {!$listed && ($net eq "NULL" || ![info exists own_high] || [$net getName] ne $own_high)} {
+          lappend tie_faults "$name/RESET_B not on its cluster's high tie"
         }
       } elseif {$kind eq "flop" && $pin eq "CLK"} {
         # Up the tree to the clock mux, through no clock gate
@@ -230,20 +348,37 @@ dict for {key cells} $cluster_of {
           }
         }
         if {$root ne $region || $gated} {
-          lappend flop_faults "[$inst getName] clocked from '$root'[expr {$gated ? " through a clock gate" : ""}], its region's clock is $region"
+          lappend flop_faults "$name clocked from '$root'[expr {$gated ? " through a clock gate" : ""}], its region's clock is $region"
         }
       }
     }
   }
+  unset -nocomplain own_high
 }
+
+set excepted [expr {$used_file eq "" ? "" : " but the [dict size $used] listed in use"}]
 result spare_ties [expr {![llength $tie_faults]}] \
-  "every gate input and flop D, SCD and SCE on its cluster's low ties, reset on its high tie, at most $most_loads loads a tie (limit $spare_tie_loads)[expr {[llength $tie_faults] ? ": [llength $tie_faults] faults, [lrange $tie_faults 0 3]" : ""}]"
+  "every gate input and flop D, SCD and SCE on its cluster's low ties, reset on its high tie$excepted, at most $most_loads loads a tie (limit $spare_tie_loads)[expr {[llength $tie_faults] ? ": [llength $tie_faults] faults, [lrange $tie_faults 0 3]" : ""}]"
 result spare_outputs [expr {![llength $loaded]}] \
-  "no spare output or diode pin connected to a load[expr {[llength $loaded] ? ": [lrange $loaded 0 3]" : ""}]"
+  "no spare output or diode pin connected to a load$excepted[expr {[llength $loaded] ? ": [lrange $loaded 0 3]" : ""}]"
 result spare_clocks [expr {![llength $on_clock] && ![llength $flop_faults]}] \
   "gates on no clock net, each flop on its region's ungated clock and so on no chain[expr {[llength $on_clock] ? ", on a clock: [lrange $on_clock 0 3]" : ""}][expr {[llength $flop_faults] ? ", flops: [lrange $flop_faults 0 2]" : ""}]"
 result spare_kept [expr {![llength $kept_faults]}] \
-  "gates, diodes and ties dont_touch, flops free[expr {[llength $kept_faults] ? ": [llength $kept_faults] off, [lrange $kept_faults 0 3]" : ""}]"
+  "gates, diodes and ties dont_touch, flops free$excepted[expr {[llength $kept_faults] ? ": [llength $kept_faults] off, [lrange $kept_faults 0 3]" : ""}]"
+
+# ============================================================================
+# List of spares in use
+# ============================================================================
+
+if {$used_file ne ""} {
+  foreach name [lsort -dictionary [dict keys $used]] {
+    if {![dict exists $in_use $name]} {
+      lappend used_faults "$name listed but not in use"
+    }
+  }
+  result spare_used [expr {![llength $used_faults]}] \
+    "[dict size $in_use] of [dict size $used] spares listed in $used_file in use, each input driven[expr {[llength $used_faults] ? ": [llength $used_faults] faults, [lrange $used_faults 0 3]" : ""}]"
+}
 
 if {$standalone} {
   if {$misses} {

@@ -5,22 +5,23 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+jobs=${SQM_CI_JOBS:-4}
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
+steps=()
 
+# Each step keeps its output in its own log, so that the three lanes below
+# can run side by side and still be reported one step after another
 step() {
   local name=$1
   shift
-  echo "==== $name"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "---- $name: pass"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "---- $name: FAIL"
-  fi
+  local begin=$SECONDS
+  local status=pass
+  "$@" > "$logs/$name.log" 2>&1 || status=FAIL
+  awk -v status=$status -v seconds=$((SECONDS - begin)) 'BEGIN { printf "%s %.1f\n", status, seconds / 60 }' \
+    > "$logs/$name.status"
+  echo "[$((SECONDS / 60)) min] $name: $status"
 }
 
 # A sign-off run passes here on PARTIAL (checks left out by --only) and fails
@@ -28,30 +29,78 @@ step() {
 signoff_step() {
   local log=$1
   shift
-  signoff run "$@" 2>&1 | tee "$log"
+  signoff run "$@" > "$log" 2>&1
+  cat "$log"
   tail -n 1 "$log" | grep -q "^SIGNOFF \(PASS\|PARTIAL\|OPEN\)"
 }
 
-mkdir -p build
+# ============================================================================
+# Patched copy
+# ============================================================================
 
-# Reference model
+steps+=(eco_source)
+step eco_source make eco-src
+
+# ============================================================================
+# Lanes
+# ============================================================================
+
+# Flow of the base through global placement and the spare step, floorplan
+# and spare checks with their planted faults, and early sign-off
+steps+=(flow_ci_place)
+step flow_ci_place make ci-place &
+flow_lane=$!
+
+# Four-state reset simulation and reset runs with the RTL assertions, on the
+# patched copy. The base RTL is frozen, so its runs would repeat release 1.3.
+steps+=(four_state_eco reset_assert_eco)
+{
+  step four_state_eco make BUILD=build/sqm_eco four-state
+  step reset_assert_eco make BUILD=build/sqm_eco GRADES=150 reset-assert
+} &
+simulation_lane=$!
+
+# Reference model of each source set, then function. Coverage and mutants
+# run on the patched copy alone.
+steps+=(model_selftest cases_reproduce model_selftest_eco cases_reproduce_eco)
 step model_selftest python3 model/sqm_model.py --selftest
 step cases_reproduce python3 model/gen_cases.py --check
+step model_selftest_eco python3 build/eco_src/model/sqm_model.py --selftest
+step cases_reproduce_eco python3 build/eco_src/model/gen_cases.py --check
 
-# Four-state reset simulation and reset runs with the RTL assertions
-step four_state scripts/four_state.sh
-step reset_assert scripts/reset_assert.sh
+steps+=(signoff_base signoff_eco)
+step signoff_base signoff_step "$logs/signoff_base.run" signoff/sqm150.toml \
+  --only lock,design,bench -j "$jobs" --out build/signoff-ci
+step signoff_eco signoff_step "$logs/signoff_eco.run" signoff/sqm150_eco.toml \
+  --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff-ci-eco
 
-# Function with coverage and mutants
-step signoff_function signoff_step build/ci-function.log signoff/sqm150.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
+wait "$flow_lane" "$simulation_lane"
 
-# Flow through global placement and the spare step, floorplan and spare
-# checks, the spare check on a cluster removed, and early sign-off
-step flow_ci_place make ci-place
+# ============================================================================
+# Report
+# ============================================================================
+
+passed=0
+failed=0
+failures=()
+for name in "${steps[@]}"; do
+  echo
+  echo "==== $name"
+  cat "$logs/$name.log" 2>/dev/null
+  read -r status minutes < "$logs/$name.status" 2>/dev/null || status=FAIL minutes=-
+  echo "---- $name: $status ($minutes min)"
+  if [ "$status" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+done
 
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
+echo "$((SECONDS / 60)) min"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -68,7 +68,12 @@ result PASS "sources present" "${#rtl[@]} RTL files, ${#kit[@]} kit files"
 # The kit cells carry specify blocks with ifnone edge paths. Icarus ignores
 # specify blocks without -gspecify and reports each such path as "sorry", so
 # those lines are dropped from the summary and nothing else is.
-iverilog -g2012 -DFUNCTIONAL -s sqm_four_state_tb -o "$work/sqm_four_state.vvp" \
+# SQM_ID_VALUE, as exported by make, gives the ID that the RTL copy reads
+defines=(-DFUNCTIONAL)
+if [ -n "${SQM_ID_VALUE:-}" ]; then
+  defines+=("-DSQM_ID_VALUE=${SQM_ID_VALUE}")
+fi
+iverilog -g2012 "${defines[@]}" -s sqm_four_state_tb -o "$work/sqm_four_state.vvp" \
   "$bench" "${rtl[@]}" "${kit[@]}" > "$work/compile.log" 2>&1
 status=$?
 notes=$(grep -v "sorry: ifnone with an edge-sensitive path" "$work/compile.log" | grep -c . || true)

@@ -69,7 +69,9 @@ fi
 # Build
 # ============================================================================
 
-if ! verilator --binary --timing --assert --timescale 1ns/1ps -j 4 \
+# The bench compiles to one function of about 19 MB, which takes 14 minutes
+# at the default optimization. The runs are short, so it is built at -O0.
+if ! verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1" \
        -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
        -DFUNCTIONAL -DUNIT_DELAY= --top-module sqm_tb --Mdir "$work/obj" -o sqm_tb \
        "$bench" "${rtl[@]}" "${kit[@]}" > "$work/build.log" 2>&1; then

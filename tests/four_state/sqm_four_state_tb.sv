@@ -24,7 +24,10 @@ module sqm_four_state_tb;
 
   localparam logic [31:0] READ_ID_HEADER   = 32'h0201_0000;
   localparam logic [31:0] READ_DATA_HEADER = 32'h8101_0000;
-  localparam logic [31:0] ID_VALUE         = 32'h5351_4D01;
+`ifndef SQM_ID_VALUE
+`define SQM_ID_VALUE 32'h5351_4D01
+`endif
+  localparam logic [31:0] ID_VALUE         = `SQM_ID_VALUE;
 
   // ==========================================================================
   // Device under test
