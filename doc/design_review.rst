@@ -713,3 +713,93 @@ with spares as about 53% at placement, which is the figure on the
 floorplan basis (52.3% rising to about 53.2%). After placement the figure
 rises from about 56% to about 57%. The plan now gives both, so that no
 check bound is drawn from the wrong basis.
+
+Review of the metal-only ECO plan (release 1.3.1)
+=================================================
+
+The plan for release 1.3.1, which adds NOTCH_MEASURE and the ID revision
+0x02 by a metal-only ECO on release 1.3's spare cells, was read by one
+reviewer against the requirements, the plan, the released RTL, the spare
+list and the run record of release 1.3 before the work began. Each fix was
+made in the plan, and the Stitchwort-SQM specification (sections 1.3 and
+5.7) and interface (section 4.5) carry them. The findings are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 19 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M1
+     - NOTCH_ENABLE 0, NOTCH_MEASURE 1, one bin pair above the floor
+       limit. Detection sets ``zero_next_lo`` and ``zero_next_hi``, so
+       NOTCH_ENERGY is right, but ``zero_lo`` and ``zero_hi``, gated by
+       ``enable`` for the butterfly, stay 0, and ``pair_bins`` counts
+       them, so NOTCHED_BINS reads 0 where 2 is required.
+     - major
+     - Two count registers ``detect_lo`` and ``detect_hi`` (``smooth_valid
+       & zero_next_*``) feed ``pair_bins``. ``zero_lo`` and ``zero_hi``
+       take ``smooth_valid & enable & zero_next_*``, with the ``enable``
+       gate on the ``smooth_valid`` input, where both inputs come from
+       registers. The RTL patch names the registers as the layout has
+       them.
+     - The bench's measure-mode frames against the enabled frames, and
+       ``equiv`` of ``sqm_eco`` and ``sqm150_eco``.
+     - open
+   * - M2
+     - The write decode of NOTCH_CONFIG drives the 8 stored bits and
+       ``read_select[0x11]`` gates 8 bits into ``transform_read``, so the
+       new SCE pin and read term are a ninth load on each, past the kit's
+       fanout limit of 8. No buffer can be added, and ``electrical`` fails
+       at both grades.
+     - major
+     - The ECO stage's table gives each tapped net's load count before and
+       after. A new load goes on a leaf with a free slot, or one existing
+       load and the new one go behind a spare ``buf_4``, both nets listed
+       under ``except``.
+     - ``electrical`` and ``frozen`` of ``sqm_eco`` and ``sqm150_eco``.
+     - open
+   * - M3
+     - ``u_config`` lies in the north-east corner, where the nearest spare
+       flops are on ``host_clk``. The stored bit would become a
+       ``host_clk`` register loaded and read by ``core_clk`` logic, so
+       ``equiv`` fails on its clock and ``crossings`` finds unlisted
+       crossings. The raw core reset and the host resets also run there,
+       and either on the new flop breaks the reset scheme.
+     - major
+     - Spare flops only from clusters whose flop is on the register's own
+       clock, checked by query in the ECO stage. The reset pin only on a
+       leaf of the synchronized core reset with a free slot.
+     - ``equiv``, ``crossings`` and ``constrained`` of ``sqm_eco`` and
+       ``sqm150_eco``, and the bench's reset runs.
+     - open
+
+The minor findings were also fixed in the plan, and each is covered as
+follows.
+
+- A new short path into a spare flop's SCE or SCD cannot be mended with a
+  hold cell, so the ECO stage reads the hold slack at every pin that it
+  connects and stops under 0.1 ns. Covered by the ECO stage's slack table
+  and the ``slack`` check in both modes.
+- The setup floor of 0.5 ns applies after the spare and its detour. The
+  ECO stage reads the setup slack at every connected pin with the detour
+  estimated from placement and stops under 0.5 ns at 6.666 ns. Covered by
+  the ECO stage's slack table and ``slack`` of ``sqm150_eco``.
+- The spare check accepts a used spare for every spare item (loaded
+  outputs, inputs off their tie nets, reset off its tie-high, dont_touch
+  cleared), given the list of used spares that the ECO stage writes, and
+  still fails on any other spare so changed. Covered by the own spare
+  check on the ECO database and its failing run on a copy with one
+  unlisted spare connected.
+- A host that wrote 1 to bit 3 enters measure mode from 1.3.1 on. Covered
+  by the interface (section 4.5) and the integration notes.
+- NOTCHED_BINS counts detected bins, as the interface now says. Covered by
+  the bench's measure-mode frames.
+- Bit 0 of ``host_read`` is 1 for both ID and TAPS, so its ID term moves
+  to the TAPS select and no spare tie net takes a foreign load. Covered by
+  the bench's ID read and ``equiv``.
