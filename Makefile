@@ -640,3 +640,23 @@ eco-picture: $(BUILD)/final.def scripts/eco_png.py scripts/def_picture.py
 	python3 scripts/eco_png.py $< $(BUILD)/eco.png --used $(BUILD)/eco_spares_used.txt \
 	  --nets $(ECO_DIR)/changed_nets.txt > $(LOGS)/eco_picture.log 2>&1 || { tail -5 $(LOGS)/eco_picture.log; exit 1; }
 	cat $(LOGS)/eco_picture.log
+
+# Worst setup (slow corner) and hold (fast corner) through each changed net
+# on sign-off's extraction, at each grade. ECO_PATHS_ODB and ECO_PATHS_SPEF
+# pointed at release 1.3's build give the figures before the change.
+ECO_PATHS_ODB  ?= $(BUILD)/final.odb
+ECO_PATHS_SPEF ?= build/signoff/sqm150_eco/parasitics
+ECO_PATHS_OUT  ?= $(LOGS)/eco_paths
+
+.PHONY: eco-paths
+eco-paths:
+	mkdir -p $(ECO_PATHS_OUT)
+	for grade in $(GRADES); do \
+	  for corner in slow fast; do \
+	    spef=$(ECO_PATHS_SPEF)/$$( [ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C ).spef; \
+	    SQM_GRADE=$$grade SQM_CORNER=$$corner SQM_ODB=$(ECO_PATHS_ODB) SQM_SPEF=$$spef \
+	      SQM_NETS=$(ECO_DIR)/changed_nets.txt $(OPENROAD) scripts/eco_paths.tcl > $(ECO_PATHS_OUT)/$${corner}_$$grade.log 2>&1 \
+	      || { tail -5 $(ECO_PATHS_OUT)/$${corner}_$$grade.log; exit 1; }; \
+	    grep -c "^path" $(ECO_PATHS_OUT)/$${corner}_$$grade.log; \
+	  done; \
+	done
