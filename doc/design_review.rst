@@ -722,8 +722,9 @@ The plan for release 1.3.1, which adds NOTCH_MEASURE and the ID revision
 reviewer against the requirements, the plan, the released RTL, the spare
 list and the run record of release 1.3 before the work began. Each fix was
 made in the plan, and the Stitchwort-SQM specification (sections 1.3 and
-5.7) and interface (section 4.5) carry them. The findings are listed in
-the following table.
+5.7) and interface (section 4.5) carry them. A status stays open until the
+covering check or run has shown the fix on a build of release 1.3.1. The
+findings are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -750,7 +751,9 @@ the following table.
        them.
      - The bench's measure-mode frames against the enabled frames, and
        ``equiv`` of ``sqm_eco`` and ``sqm150_eco``.
-     - open
+     - fixed; in R28 ``equiv`` of both ECO configurations passed and the
+       bench's measure checks (run ``core_reset``) passed at both periods
+       (run record R27 and R28)
    * - M2
      - The write decode of NOTCH_CONFIG drives the 8 stored bits and
        ``read_select[0x11]`` gates 8 bits into ``transform_read``, so the
@@ -763,7 +766,9 @@ the following table.
        load and the new one go behind a spare ``buf_4``, both nets listed
        under ``except``.
      - ``electrical`` and ``frozen`` of ``sqm_eco`` and ``sqm150_eco``.
-     - open
+     - fixed; the ECO stage's table gives every tapped leaf at 8 loads or
+       fewer, each needed leaf had a free slot, and ``electrical`` and
+       ``frozen`` of both ECO configurations passed in R28
    * - M3
      - ``u_config`` lies in the north-east corner, where the nearest spare
        flops are on ``host_clk``. The stored bit would become a
@@ -777,7 +782,10 @@ the following table.
        leaf of the synchronized core reset with a free slot.
      - ``equiv``, ``crossings`` and ``constrained`` of ``sqm_eco`` and
        ``sqm150_eco``, and the bench's reset runs.
-     - open
+     - fixed; the four spare flops used are on ungated ``core_clk`` leaves
+       and their resets on leaves of the synchronized core reset, as the
+       stage checks, and ``equiv``, ``crossings`` and ``constrained`` of
+       both ECO configurations and the reset runs passed in R28
 
 The minor findings were also fixed in the plan, and each is covered as
 follows.

@@ -5,10 +5,10 @@ Stitchwort-SQM integration notes
 .. sectnum::
    :suffix: .
 
-.. |run| replace:: R20
+.. |run| replace:: R28
 
 Stitchwort-SQM is a flat hard block of 3,751.2 x 956.34 um in IHP SG13G2. It
-contains eight SRAMs and about 66,000 cells, runs ``core_clk`` at 150 MHz
+contains eight SRAMs and about 67,000 cells, runs ``core_clk`` at 150 MHz
 (the 150 MHz grade) or 140 MHz (the 140 MHz grade), and takes its samples on ``fe_clk`` at the south edge and its host streams on
 ``host_clk`` at the north edge. Signals route on Metal1 to Metal5, the supply
 pins are TopMetal1 straps, and TopMetal2 is left to the chip. The behaviour
@@ -33,13 +33,14 @@ and macro placement are those of releases 1.1 and 1.2, and its LEF is held
 to release 1.2's. One netlist, one layout and one GDS serve both grades,
 built and repaired for the 150 MHz grade.
 
-The layout of release 1.3 is new, so its clock arrivals, chain lengths,
-IR drop, power and model arcs will be measured at its release run. Until
-then the measured figures in this document are those of earlier releases
-and are marked with their run: |run| for release 1.1 (``make signoff``
-from an empty build at commit 62a3e09, with the sign-off runs of both
-grades and the own checks at both periods) and R23 for release 1.2. Where a
-figure depends on the period, both grades are given.
+The measured figures in this document are those of the ECO database of
+release 1.3.1 and are marked with their run, |run| (``make signoff`` from
+an empty build, which rebuilds release 1.3, checks it against the released
+layout by checksum, applies the ECO and runs the sign-off of both grades
+and the own checks at both periods on the ECO database). Where a figure
+depends on the period, both grades are given. Where a comparison with
+release 1.3 is useful, its figure from its release run R26 is given
+beside it.
 
 
 Outline and pins
@@ -108,16 +109,19 @@ The specification limits the static drop to 3% of the supply on each rail,
 36 mV at 1.2 V. The drops of the block grid and of the chip grid add, so the
 block takes these 3% of the chip's budget, measured from the feed points
 above, and the chip grid up to the feed points must fit in the rest. The
-block's figures are given in the following table.
+block's figures are given in the following table, beside those of
+release 1.3.
 
 ================================  ==============================  ==============================
-Figure                            |run| (release 1.1)             R23 (release 1.2)
+Figure                            |run| (release 1.3.1)           R26 (release 1.3)
 ================================  ==============================  ==============================
-Static drop, worst rail           1.34 mV (0.111%) at 150 MHz,    1.34 mV (0.111%) at 150 MHz,
-                                  1.30 mV (0.108%) at 140 MHz     1.30 mV (0.108%) at 140 MHz
-Power on the workload, sign-off   99.5 mW at 150 MHz,             99.8 mW at 150 MHz,
-                                  96.8 mW at 140 MHz              97.1 mW at 140 MHz
+Static drop, worst rail           1.35 mV (0.112%) at 150 MHz,    0.112% at 150 MHz,
+                                  1.28 mV (0.106%) at 140 MHz     0.106% at 140 MHz
+Power on the workload, sign-off   101.2 mW at 150 MHz,            101.2 mW at 150 MHz,
+                                  98.4 mW at 140 MHz              98.4 mW at 140 MHz
 ================================  ==============================  ==============================
+
+The worst rail is VDD in both runs and at both grades.
 
 
 Clocks
@@ -134,25 +138,26 @@ section 4.
 Clock         Period          Source                                Mean arrival, slow / typ /
                                                                     fast (|run|)
 ============  ==============  ====================================  =========================
-core_clk      6.666 ns        Chip clock pin                        2.216 / 1.474 / 1.040 ns
+core_clk      6.666 ns        Chip clock pin                        2.107 / 1.389 / 0.971 ns
               (150 MHz),
               7.142 ns
               (140 MHz)
-host_clk      10.0 ns         Processor subsystem                   1.893 / 1.251 / 0.878 ns
-fe_clk        61.09 ns        Front end                             1.415 / 0.880 / 0.568 ns
-scan_clk      40.0 ns         Tester, shift mode only               2.426 / 1.591 / 1.113 ns
+host_clk      10.0 ns         Processor subsystem                   1.964 / 1.293 / 0.906 ns
+fe_clk        61.09 ns        Front end                             1.337 / 0.840 / 0.551 ns
+scan_clk      40.0 ns         Tester, shift mode only               2.317 / 1.507 / 1.045 ns
 ============  ==============  ====================================  =========================
 
-In the project's clock report the ``core_clk`` tree spans 2.052 to 2.592 ns
-over its registers at the slow corner and 0.959 to 1.215 ns at the fast
-corner (|run|). The SRAM clock pins
-are taken early by a scheduled offset of 1.10 to 1.24 ns at the slow corner
-and 0.45 to 0.56 ns at the fast corner (|run|), with no hold cell on any
+In the project's clock report the ``core_clk`` tree spans 1.976 to 2.449 ns
+over its registers at the slow corner and 0.924 to 1.156 ns at the fast
+corner (|run|), as in release 1.3 (R26), because the ECO left the clock
+tree unchanged. The SRAM clock pins
+are taken early by a scheduled offset of 1.085 to 1.218 ns at the slow corner
+and 0.445 to 0.547 ns at the fast corner (|run|), with no hold cell on any
 macro input. The arrivals and offsets are the same at both grades. The offsets need nothing
 from the chip. They are listed with their paths and slack in the SDC
-(``sqm_offsets.sdc``). Its setup slack holds for the ``core_clk`` period
-that the file names, while the offsets and the hold slack do not depend on
-the period.
+(``sqm_offsets_eco.sdc`` for release 1.3.1, section 7). Its setup slack
+holds for the ``core_clk`` period that the file names, while the offsets
+and the hold slack do not depend on the period.
 
 
 Port timing
@@ -243,20 +248,19 @@ requires a core reset. The chains are given in the following table.
 =======  ==============  ================================  ====================
 Chain    Clock domain    Ports                             Length (|run|)
 =======  ==============  ================================  ====================
-0 to 5   core_clk        ``scan_in[5:0]``,                 1,395 to 1,396 flops
+0 to 5   core_clk        ``scan_in[5:0]``,                 1,400 to 1,401 flops
                          ``scan_out[5:0]``
 6        host_clk        ``scan_in[6]``, ``scan_out[6]``   650 flops
 7        fe_clk          ``scan_in[7]``, ``scan_out[7]``   479 flops
 =======  ==============  ================================  ====================
 
-A full load of release 1.1 takes 1,396 ``scan_clk`` cycles, the length of
-the longest chain, and the shift simulation of |run| passed through every
-chain (1,460 ``scan_clk`` cycles with the flush pattern). In release 1.2
-the 33 flops of FLAG_LATCH and its read select lengthened chain 2 to 1,428
-flops (R23). In release 1.3 these flops are stitched by location with the
-rest, so the chain lengths change, and the spare flops are on no chain.
-Release 1.3.1 keeps the chains of release 1.3. Its four new flops are spare
-flops taken into use, which are on no chain.
+A full load takes 1,401 ``scan_clk`` cycles, the length of the longest
+chain, and the shift simulation of |run| passed through every chain
+(9,533 flops, 1,465 ``scan_clk`` cycles with the flush pattern). In
+release 1.3 the 33 flops of FLAG_LATCH and its read select are stitched by
+location with the rest, and the spare flops are on no chain. Release 1.3.1
+keeps the chains of release 1.3, which had the same lengths in R26. Its
+four new flops are spare flops taken into use, which are on no chain.
 
 
 Views
@@ -285,6 +289,15 @@ Constraints                    ``views/sqm_grade_150.sdc``,              ``const
                                ``sqm_func.sdc``, ``sqm_shift.sdc``,
                                ``sqm_offsets.sdc``
 =============================  ========================================  =======================
+
+The views of release 1.3.1 are committed beside those of release 1.3. Its
+timing models and spare list, in which the 14 spares in use are marked
+``[used]``, are under ``views/eco/``, and its offset report is
+``constraints/sqm_offsets_eco.sdc``, while ``views/`` and
+``constraints/sqm_offsets.sdc`` keep those of release 1.3. The LEF of
+release 1.3.1 is byte-identical to release 1.3's, and the sign-off of the
+ECO database holds both ``views/sqm.lef`` and ``views/eco/sqm.lef`` to the
+abstract that it rebuilds.
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
 (1.32 V, -40 C, with the SRAMs' -55 C views). The kit's extraction rules are
@@ -329,28 +342,28 @@ specification, section 11. The chip therefore needs no added margin for
 the derates or for output hold. The arcs of the models, at an output load of
 20 fF, are given in the following table (|run|).
 
-.. Generated by scripts/model_arcs.py at 20 fF from the models of R20
+.. Generated by scripts/model_arcs.py at 20 fF from the models of R28
 
 ============  =========  =======================  =======================  =======================
 Ports         Arc        slow                     typical                  fast
 ============  =========  =======================  =======================  =======================
-fe inputs     setup      3.338 ns                 2.059 ns                 1.357 ns
-fe inputs     hold       -2.132 ns                -1.337 ns                -0.927 ns
-host inputs   setup      5.314 ns                 3.143 ns                 1.925 ns
-host inputs   hold       -1.761 ns                -1.003 ns                -0.627 ns
-host outputs  late       2.997 ns                 1.909 ns                 1.290 ns
-host outputs  early      2.143 ns                 1.381 ns                 0.953 ns
-scan inputs   setup      2.789 ns                 1.694 ns                 1.115 ns
-scan inputs   hold       -0.878 ns                -0.440 ns                -0.238 ns
-scan outputs  late       3.680 ns                 2.416 ns                 1.692 ns
-scan outputs  early      2.089 ns                 1.249 ns                 0.791 ns
+fe inputs     setup      3.691 ns                 2.245 ns                 1.457 ns
+fe inputs     hold       -2.363 ns                -1.446 ns                -0.972 ns
+host inputs   setup      4.573 ns                 2.719 ns                 1.693 ns
+host inputs   hold       -1.797 ns                -0.999 ns                -0.592 ns
+host outputs  late       3.093 ns                 1.974 ns                 1.339 ns
+host outputs  early      2.178 ns                 1.404 ns                 0.959 ns
+scan inputs   setup      2.828 ns                 1.707 ns                 1.112 ns
+scan inputs   hold       -1.025 ns                -0.536 ns                -0.306 ns
+scan outputs  late       3.701 ns                 2.373 ns                 1.620 ns
+scan outputs  early      1.810 ns                 1.110 ns                 0.725 ns
 ============  =========  =======================  =======================  =======================
 
 The setup and hold figures are the largest arc of the group, the late
 clock-to-output the largest and the early clock-to-output the smallest, all
 before the chip's derates. The table is printed by
-``scripts/model_arcs.py`` from the three models, and the table of release
-1.3 will be printed by it from the models of its release run.
+``scripts/model_arcs.py`` from the three models under ``views/eco/``. The
+models of release 1.3 under ``views/`` give the same table.
 
 ``make check-liberty`` reads each model in a session of its own on a shell
 that holds only the model, with the functional SDC without the port driver
@@ -358,9 +371,8 @@ and with its 0.95 and 1.05 derates, which reach the model's delay arcs
 only. For every fe, host and scan port at the slow and the fast corner, the
 input setup and hold slack and the output late and early slack must lie at
 most 5 ps above and at most 50 ps below the flat slack, at the period of
-every grade that the build is signed off at. At |run| and at R23 every
-port lay between 1.9 and 2.1 ps below it at both corners and at both
-grades.
+every grade that the build is signed off at. At |run| every port lay
+between 1.9 and 2.1 ps below it at both corners and at both grades.
 
 
 Spare cells
@@ -413,6 +425,26 @@ the tie nets that it changes, before it reconnects them. The diodes are there be
 metal-only change can add no cell. An antenna on a rerouted net is fixed
 by connecting a spare diode of a nearby cluster to it.
 
+Release 1.3.1 uses 14 spares of six clusters, given in the following
+table. Their inputs and outputs carry the new function, each used flop's
+reset is on a leaf of the synchronized core reset, and their dont_touch is
+cleared. Every other spare is as described above. The spare list of
+release 1.3.1 (views/eco/sqm_spares.txt) marks the used spares with
+``[used]``.
+
+============================================  ==================================================
+Spares                                        Function
+============================================  ==================================================
+``spare_10_3_flop_0``, ``inv_0``              NOTCH_MEASURE, the stored bit of NOTCH_CONFIG
+``spare_10_3_nand_0``, ``and_0``              NOTCH_MEASURE read back in ``transform_read[3]``
+``spare_10_4_flop_0``, ``or_0``               ``measure``, and detection on ``enable | measure``
+``spare_9_4_buf_0``, ``spare_8_4_nand_0``     ``smooth_valid & enable`` at the zero gates
+``spare_8_3_nor_0``, ``nor_1``, ``flop_0``,   ``detect_lo`` and ``detect_hi``
+``spare_8_2_flop_0``
+``spare_8_2_xor_0``                           ``pair_bins[0]`` from the detect registers
+``spare_16_2_aoi_0``                          Bit 1 of ``host_read`` for ID 0x53514D02
+============================================  ==================================================
+
 
 Host software
 =============
@@ -440,15 +472,15 @@ The known limits of the block and its views are the following.
 - The four flops that release 1.3.1 adds (the stored NOTCH_MEASURE bit,
   its copy taken at frame start in the notch and the notch's two bin count
   registers) are on no scan chain and are not covered by scan test.
-- Release 1.3 is not yet signed off. Release 1.2 passed every sign-off
-  check (``SIGNOFF PASS``) at both grades in R23, with a setup slack at the
-  slow corner of +0.085 ns at 150 MHz and +0.459 ns at 140 MHz and a hold
-  slack of +0.033 ns. Release 1.1 did so in |run|, with +0.192 ns at
-  150 MHz (a ``core_clk`` path), +0.446 ns at 140 MHz (a ``host_clk`` path
-  from an input port, ``core_clk`` +0.668 ns) and a hold slack of
-  +0.031 ns.
-- The spare cells carry no function, but the spare flops are clock sinks
-  and every spare cell leaks, so the power of release 1.3 includes them.
+- The setup slack at the slow corner is +0.177 ns at 150 MHz and
+  +0.653 ns at 140 MHz, both on the path from ``u_host_tx.word_index[0]``
+  to the write data of the host output FIFO, and the hold slack is
+  +0.058 ns, in shift mode at the fast corner (|run|). Release 1.3.1
+  passed every sign-off check (``SIGNOFF PASS``) at both grades in |run|,
+  and release 1.3 in R26 with the same three figures.
+- The spare cells not in use carry no function, but the spare flops are
+  clock sinks and every spare cell leaks, so the power of section 2.3
+  includes them.
 - The arcs of the reset pins are written as ``write_timing_model`` gives
   them, without padding. The reset pins are asynchronous, and the block
   bounds their wiring by a maximum delay, so the chip should treat them as

@@ -40,3 +40,5 @@ placed database. A dash means the stage was not reached.
    "R24", "6f53da3, fefae4f, baa82ac (GRADE=150, 8 threads)", "first build with spares, resumed after the global-route floor and GRT-0703; GDS, views, sign-off runs of both grades with --record (29 passed, structure and rebuilt failing), own checks (clock and spare checks failing); metal-only trial", "+0.167 at 6.666 ns, +0.643 at 7.142 ns (sign-off)", "0", "+0.047 (all modes and corners)", "0", "0", "66,696 synthesized", "1,366,540", "r26_release_1_3.rst"
    "R25", "f6af62f to a6a2bd4 (from R24's synthesis)", "flow from global placement with R24's fixes, resumed after the antenna residue and a third ECO round; GDS, views and offset report, spare check, clock report and hold share", "-0.006 (flow timer)", "-0.006", "-", "0", "0", "-", "1,363,335 (hold-share basis)", "r26_release_1_3.rst"
    "R26", "e3de35e (release 1.3)", "make signoff SIGNOFF_FLAGS=--release from an empty build in a clone of e3de35e: flow, GDS, views, sqm and sqm150 as release runs (SIGNOFF PASS twice, own checks pass at both periods); --record runs of both on its build; path causes at both grades; metal-only trial on its final database", "+0.177 at 6.666 ns, +0.653 at 7.142 ns (sign-off)", "0", "+0.058 (all modes and corners)", "0", "0", "88,454 placed (2,576 spares)", "1,365,615", "r26_release_1_3.rst"
+   "R27", "f964ed6 to 326cffa (on a copy of R26's build)", "ECO stage of release 1.3.1 on R26's final database in several passes, GDS, views, offset report; sign-off groups of sqm_eco and sqm150_eco (all but bench in one pass, the bench groups in another), own checks on the ECO database (pass)", "+0.177 at 6.666 ns, +0.653 at 7.142 ns (sign-off)", "0", "+0.058 (all modes and corners)", "0", "0", "88,454 placed (2,576 spares, 14 in use)", "1,365,615", "r28_release_1_3_1.rst"
+   "R28", "326cffa (release 1.3.1, released at f554c00)", "make signoff SIGNOFF_FLAGS=--release --record from an empty build in a clone of 326cffa: release 1.3 rebuilt to its checksum, ECO stage, GDS, views, own checks (pass at both periods); its sign-off runs stopped on the flags (SIGNOFF ERROR); sqm_eco and sqm150_eco run by hand with --record on its build (SIGNOFF PASS twice), then --release of both on its build from a clean checkout of f554c00 (SIGNOFF PASS twice, 33 passed each)", "+0.177 at 6.666 ns, +0.653 at 7.142 ns (sign-off)", "0", "+0.058 (all modes and corners)", "0", "0", "88,454 placed (2,576 spares, 14 in use)", "1,365,615", "r28_release_1_3_1.rst"
