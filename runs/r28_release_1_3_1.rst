@@ -469,4 +469,19 @@ cell moved and the clock nets were not touched.
   command allows at most 12 runs.
 - The slack that the ECO stage estimated before routing was read against
   sign-off's routed figures only for the pins in the tables above.
+- The failing runs of the spare check (``make spare-faults``) were shown
+  on copies of release 1.3's placed and final databases, not on the ECO
+  database; on the ECO database the check was run with and without the
+  list of used spares (passing with it, failing three items without it).
+
+7. CI
+=====
+
+``.ci/run`` with an empty HOME in fresh clones of 326cffa (the build
+commit) and of 3577755 (the documents of the release) gave ``10 passed, 0
+failed`` in 9 min 42 s and 9 min 49 s: the patched copy, the model and
+case checks of both source sets, the four-state and reset runs on the
+patched copy, ``make ci-place`` of release 1.3 with the spare faults,
+lock, design and bench of sqm150, and lock, design, bench, coverage and
+mutants of sqm150_eco.
 
