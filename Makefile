@@ -20,34 +20,15 @@ GRADE_SDC := constraints/sqm_grade_$(GRADE).sdc
 GRADES   ?= $(if $(filter 150,$(GRADE)),140 150,140)
 
 signoff_config = signoff/$(if $(filter 140,$(1)),sqm,sqm$(1)).toml
-eco_config     = signoff/$(if $(filter 140,$(1)),sqm,sqm$(1))_eco.toml
 SIGNOFF  := signoff run $(call signoff_config,$(GRADE))
 
-# Release 1.3.1 is a metal-only ECO on release 1.3's final database. Its
-# build folder reads the patched sources and replaces the flow's ECO rounds
-# with the ECO stage (section Release 1.3.1 below).
-BASE_BUILD ?= build/sqm
-ECO_BUILD  ?= build/sqm_eco
-ECO_SRC    ?= build/eco_src
-ECO_MODE   := $(filter $(ECO_BUILD),$(BUILD))
-
-# Each mode names its own sources, so that a base build started from an
-# ECO build never inherits the patched copy
-ifeq ($(ECO_MODE),)
 SQM_RTL              := $(sort $(wildcard rtl/*.sv))
 SQM_BENCH            := tb/sqm_tb.sv
 SQM_ASSERT_BUILD     := build/reset_assert
 SQM_FOUR_STATE_BUILD := build/four_state
-else
-SQM_RTL              := $(addprefix $(ECO_SRC)/rtl/,$(notdir $(sort $(wildcard rtl/*.sv))))
-SQM_BENCH            := $(ECO_SRC)/tb/sqm_tb.sv
-SQM_ASSERT_BUILD     := $(BUILD)/reset_assert
-SQM_FOUR_STATE_BUILD := $(BUILD)/four_state
-endif
 export SQM_RTL SQM_BENCH SQM_ASSERT_BUILD SQM_FOUR_STATE_BUILD
-ifneq ($(ECO_MODE),)
+# The ID register's value, which the four-state bench's copy of the RTL reads
 export SQM_ID_VALUE := 32'h53514D02
-endif
 
 FLOW_COMMON := flow/settings.tcl flow/lib.tcl $(GRADE_SDC) constraints/sqm_func.sdc
 
@@ -74,7 +55,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(BUILD)/synth.inputs: $(if $(ECO_MODE),$(ECO_SRC)/applied) FORCE
+$(BUILD)/synth.inputs: FORCE
 	$(call stamp,$(SQM_RTL) flow/synth.tcl flow/settings.tcl $(GRADE_SDC))
 
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v FORCE
@@ -357,11 +338,9 @@ $(BUILD)/8_eco.odb: $(BUILD)/eco.inputs
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log | { grep -E "$(ECO_LINES)" || true; }
 
 # The shift-mode round adds delay cells only, on the extracted wiring
-ifeq ($(ECO_MODE),)
 $(BUILD)/8_3_eco.odb: $(BUILD)/eco_shift.inputs
 	$(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(LOGS)/8_3_eco.log \
 	  | { grep -E "$(ECO_LINES)|^round [0-9]+ [a-z]+_clk|^shift|^eco delay" || true; }
-endif
 
 # A second and a third round repair what the round before left once routed,
 # on its extracted parasitics. In R25 the second round's repair reached
@@ -393,10 +372,8 @@ $(BUILD)/views/sqm_%.lib: $(BUILD)/final.odb $(BUILD)/views/sqm.spef flow/views.
 	python3 flow/liberty_pad.py $(BUILD)/views/raw/sqm_$*.lib $(BUILD)/views/raw/flat_$*.txt \
 	  $(BUILD)/views/raw/model_$*.txt $@ 2>&1 | tee $(LOGS)/11_pad_$*.log | grep -E "^(FAIL|liberty)"
 
-ifeq ($(ECO_MODE),)
 $(BUILD)/views/sqm_spares.txt: $(BUILD)/final.odb flow/spare_list.tcl
 	SQM_ODB=$< $(OPENROAD) flow/spare_list.tcl 2>&1 | tee $(LOGS)/11_spares.log | grep -E "^(FAIL|spare list)"
-endif
 
 $(BUILD)/views/sdc.stamp: $(wildcard constraints/*.sdc)
 	mkdir -p $(@D)
@@ -407,7 +384,7 @@ $(BUILD)/views/sdc.stamp: $(wildcard constraints/*.sdc)
 # them to the ones rebuilt ([[rebuilt]] in signoff/sqm.toml). Each carries
 # the banner of the script that wrote it.
 RELEASED_VIEWS := sqm.lef sqm_slow.lib sqm_typ.lib sqm_fast.lib sqm_spares.txt
-VIEWS_DIR      := $(if $(ECO_MODE),views/eco,views)
+VIEWS_DIR      := views
 
 .PHONY: release-views
 release-views: $(addprefix $(BUILD)/views/,$(RELEASED_VIEWS))
@@ -421,7 +398,7 @@ release-views: $(addprefix $(BUILD)/views/,$(RELEASED_VIEWS))
 # The offset report is a generated, committed file, written from the clock
 # reports of one grade (GRADE), whose period its slack is for. The build
 # writes its own before sign-off, which holds the committed one to it.
-OFFSET_TABLE := constraints/sqm_offsets$(if $(ECO_MODE),_eco).sdc
+OFFSET_TABLE := constraints/sqm_offsets.sdc
 OFFSET_BUILT := $(BUILD)/offsets/sqm_offsets.sdc
 OFFSET_RUN   ?= the flow at GRADE=$(GRADE)
 
@@ -477,13 +454,12 @@ spare-trial-signoff:
 # Sign-off from a clean build
 # ============================================================================
 
-.PHONY: signoff signoff-base own-checks
+.PHONY: signoff own-checks
 
 # Every step runs, and the summary lists each one that failed. The parts
 # that read the period run at every grade in GRADES, the others once. The
 # spare grid is checked where it was placed and again on the final database.
-FLOORPLAN_ODB := $(if $(ECO_MODE),$(BASE_BUILD),$(BUILD))/4_1_spares.odb
-SPARES_USED   := $(if $(ECO_MODE),SQM_SPARES_USED=$(BUILD)/eco_spares_used.txt)
+FLOORPLAN_ODB := $(BUILD)/4_1_spares.odb
 
 own-checks:
 	mkdir -p $(LOGS)
@@ -495,7 +471,7 @@ own-checks:
 	$(MAKE) check-hold-share  || failed="$$failed hold-share"; \
 	SQM_ODB=$(FLOORPLAN_ODB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(LOGS)/check_floorplan.log | grep -E "^(PASS|FAIL)" || failed="$$failed floorplan"; \
-	$(SPARES_USED) SQM_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/check_spares.tcl 2>&1 \
+	SQM_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/check_spares.tcl 2>&1 \
 	  | tee $(LOGS)/check_spares.log | grep -E "^(PASS|FAIL)" || failed="$$failed spares"; \
 	python3 scripts/scan_shift.py $(BUILD) --netlist $(BUILD)/views/sqm.v 2>&1 | tee $(LOGS)/scan_shift.log \
 	  || failed="$$failed scan-shift"; \
@@ -512,7 +488,7 @@ own-checks:
 # side, each run into its own folder (build/signoff/sqm, build/signoff/sqm150)
 SIGNOFF_JOBS ?= 7
 
-signoff-base:
+signoff:
 	rm -rf $(BUILD)
 	$(MAKE) views
 	$(MAKE) offset-report
@@ -540,123 +516,3 @@ reset-assert:
 
 ci:
 	scripts/ci.sh
-
-# ============================================================================
-# Release 1.3.1: notch measure mode by metal-only ECO
-# ============================================================================
-
-# The released RTL, bench, model and cases stay as they are. The ECO's
-# changes are patches under eco/, applied in order to a copy that the ECO
-# synthesis and the ECO configurations read.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-
-.PHONY: eco-src base-checksum eco-picture
-eco-src: $(ECO_SRC)/applied
-
-$(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py) $(shell find tests/cases -type f)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch >> $(ECO_SRC)/patch.log 2>&1 \
-	    || { cat $(ECO_SRC)/patch.log; echo "FAIL: $$patch does not apply"; exit 1; }; \
-	done
-	md5sum $(ECO_PATCHES) > $@
-
-# The ECO starts only from release 1.3's own final DEF (R26). The check
-# never builds the base, which make signoff does ahead of it.
-base-checksum:
-	@test -f $(BASE_BUILD)/final.def || { echo "FAIL: no $(BASE_BUILD)/final.def"; exit 1; }
-	@read -r expected name < eco/release_1_3_final_def.md5; \
-	actual=$$(md5sum < $(BASE_BUILD)/final.def | cut -d' ' -f1); \
-	if [ "$$actual" != "$$expected" ]; then \
-	  echo "FAIL: $(BASE_BUILD)/final.def is $$actual, release 1.3's is $$expected"; exit 1; \
-	fi; \
-	echo "release 1.3 final DEF checksum $$actual matches"
-
-# Edit on the base database, a held-net route of the changed nets alone,
-# their wiring spliced back, and the final stage's input written. The final
-# DEF is then compared with the start: only the changed nets may differ.
-ECO_DIR   := $(BUILD)/eco_measure
-ECO_STEPS := FAIL|ERROR|^eco |^router violations|^held|^spliced|^changed nets|^wns|^tns
-
-ifneq ($(ECO_MODE),)
-$(BUILD)/eco_measure.inputs: $(BUILD)/synth.v FORCE
-	$(MAKE) BUILD=$(BASE_BUILD) base-checksum
-	$(call stamp,$(BUILD)/synth.v $(addprefix $(BASE_BUILD)/,final.odb final.def final.spef scan_chains.txt) \
-	  flow/eco_measure.tcl flow/def_splice.py flow/eco_wires.py $(FLOW_COMMON))
-
-$(BUILD)/8_3_eco.odb: $(BUILD)/eco_measure.inputs
-	cp $(BASE_BUILD)/scan_chains.txt $(BUILD)/scan_chains.txt
-	SQM_BASE_BUILD=$(BASE_BUILD) $(OPENROAD) flow/eco_measure.tcl 2>&1 | tee $(LOGS)/8_1_eco_edit.log \
-	  | { grep -E "$(ECO_STEPS)" || true; }
-	python3 flow/def_splice.py hold $(ECO_DIR)/patched.def $(ECO_DIR)/changed_nets.txt $(ECO_DIR)/scratch.def \
-	  | tee $(LOGS)/8_2_eco_hold.log
-	SQM_ECO_STEP=route $(OPENROAD) flow/eco_measure.tcl 2>&1 | tee $(LOGS)/8_2_eco_route.log \
-	  | { grep -E "$(ECO_STEPS)" || true; }
-	python3 flow/def_splice.py splice $(ECO_DIR)/patched.def $(ECO_DIR)/routed.def $(ECO_DIR)/changed_nets.txt \
-	  $(ECO_DIR)/spliced.def | tee $(LOGS)/8_2_eco_splice.log
-	python3 flow/eco_wires.py $(ECO_DIR)/spliced.def $(BASE_BUILD)/final.def $(ECO_DIR)/changed_nets.txt \
-	  $(ECO_DIR)/wires.def | tee -a $(LOGS)/8_2_eco_splice.log
-	SQM_BASE_BUILD=$(BASE_BUILD) SQM_ECO_STEP=final $(OPENROAD) flow/eco_measure.tcl 2>&1 | tee $(LOGS)/8_3_eco.log \
-	  | { grep -E "$(ECO_STEPS)" || true; }
-
-# Only the changed nets may differ from release 1.3's final DEF
-.PHONY: eco-compare
-eco-compare: $(BUILD)/final.odb
-	python3 flow/def_splice.py compare $(BASE_BUILD)/final.def $(BUILD)/final.def $(ECO_DIR)/changed_nets.txt \
-	  $(ECO_DIR)/frozen_except.toml | tee $(LOGS)/eco_compare.log
-
-# The used spares are marked in the released spare list
-$(BUILD)/views/sqm_spares.txt: $(BUILD)/final.odb flow/spare_list.tcl $(BUILD)/eco_spares_used.txt
-	SQM_ODB=$< $(OPENROAD) flow/spare_list.tcl 2>&1 | tee $(LOGS)/11_spares.log | grep -E "^(FAIL|spare list)"
-	python3 flow/eco_spares_mark.py $@ $(BUILD)/eco_spares_used.txt | tee -a $(LOGS)/11_spares.log
-endif
-
-# Release 1.3 is rebuilt and its checksum checked, the ECO is applied, and
-# both ECO configurations and the own checks judge the ECO database side by
-# side, each run into its own folder (build/signoff/sqm_eco, sqm150_eco)
-signoff:
-	rm -rf $(BASE_BUILD) $(ECO_BUILD) $(ECO_SRC) build/reset_assert build/four_state
-	$(MAKE) BUILD=$(BASE_BUILD) final
-	$(MAKE) BUILD=$(BASE_BUILD) base-checksum
-	$(MAKE) BUILD=$(ECO_BUILD) views
-	$(MAKE) BUILD=$(ECO_BUILD) eco-compare
-	$(MAKE) BUILD=$(ECO_BUILD) offset-report
-	failed=""; \
-	$(foreach grade,$(GRADES),signoff run $(call eco_config,$(grade)) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	  > $(ECO_BUILD)/logs/signoff_$(grade).log 2>&1 & pid_$(grade)=$$!; ) \
-	$(MAKE) BUILD=$(ECO_BUILD) own-checks > $(ECO_BUILD)/logs/own_checks.log 2>&1 \
-	  || failed="$$failed own-checks($$(xargs < $(ECO_BUILD)/logs/own_checks.failed 2>/dev/null))"; \
-	$(foreach grade,$(GRADES),wait $$pid_$(grade) || failed="$$failed signoff@$(grade)"; ) \
-	$(foreach grade,$(GRADES),tail -n 3 $(ECO_BUILD)/logs/signoff_$(grade).log; ) \
-	grep -E "^(PASS|FAIL)|own checks" $(ECO_BUILD)/logs/own_checks.log; \
-	if [ -n "$$failed" ]; then echo "make signoff FAILED:$$failed"; exit 1; fi; \
-	echo "make signoff PASSED"
-
-# The used spares and the rerouted nets on the final layout
-eco-picture: $(BUILD)/final.def scripts/eco_png.py scripts/def_picture.py
-	python3 scripts/eco_png.py $< $(BUILD)/eco.png --used $(BUILD)/eco_spares_used.txt \
-	  --nets $(ECO_DIR)/changed_nets.txt > $(LOGS)/eco_picture.log 2>&1 || { tail -5 $(LOGS)/eco_picture.log; exit 1; }
-	cat $(LOGS)/eco_picture.log
-
-# Worst setup (slow corner) and hold (fast corner) through each changed net
-# on sign-off's extraction, at each grade. ECO_PATHS_ODB and ECO_PATHS_SPEF
-# pointed at release 1.3's build give the figures before the change.
-ECO_PATHS_ODB  ?= $(BUILD)/final.odb
-ECO_PATHS_SPEF ?= build/signoff/sqm150_eco/parasitics
-ECO_PATHS_OUT  ?= $(LOGS)/eco_paths
-
-.PHONY: eco-paths
-eco-paths:
-	mkdir -p $(ECO_PATHS_OUT)
-	for grade in $(GRADES); do \
-	  for corner in slow fast; do \
-	    spef=$(ECO_PATHS_SPEF)/$$( [ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C ).spef; \
-	    SQM_GRADE=$$grade SQM_CORNER=$$corner SQM_ODB=$(ECO_PATHS_ODB) SQM_SPEF=$$spef \
-	      SQM_NETS=$(ECO_DIR)/changed_nets.txt $(OPENROAD) scripts/eco_paths.tcl > $(ECO_PATHS_OUT)/$${corner}_$$grade.log 2>&1 \
-	      || { tail -5 $(ECO_PATHS_OUT)/$${corner}_$$grade.log; exit 1; }; \
-	    grep -c "^path" $(ECO_PATHS_OUT)/$${corner}_$$grade.log; \
-	  done; \
-	done

@@ -37,8 +37,8 @@ def blank_config(ratio, shift, guard):
     return (guard << 12) | (shift << 8) | ratio
 
 
-def notch_config(alpha, hold, enable):
-    return (enable << 8) | (hold << 4) | alpha
+def notch_config(alpha, hold, enable, measure=0):
+    return (enable << 8) | (hold << 4) | (measure << 3) | alpha
 
 
 def floor_step(up, down):
@@ -105,6 +105,7 @@ class Case:
         self.extra_setup = []
         self.events = {}
         self.schedule = []
+        self.frame_results = False
 
     def add_channel(self, channel, prn, code_rate, carrier_rate, amplitude=0.0, code_offset=0.0):
         self.channels.append((channel, prn, code_rate, carrier_rate))
@@ -384,7 +385,95 @@ def check_held(result):
         raise model.ModelError(f"held: PRN indices of channel {HELD_CHANNEL}: {prns}")
 
 
-CASES = [workload_case, below_case, dump25_case, all12_case, held_case]
+# ------------------------------------------------------------------------------
+# Notch measure case
+# ------------------------------------------------------------------------------
+
+# Hops of the measure case. The events set NOTCH_MEASURE for frames
+# MEASURE_FROM to MEASURE_UNTIL - 1, each written by the testbench in the frame
+# before. A continuous tone and a louder burst in the first frames give
+# detected and held bins throughout, and the burst alone puts the notch
+# energy above MEASURE_LIMIT.
+MEASURE_HOPS  = 18
+MEASURE_FROM  = 3
+MEASURE_UNTIL = 14
+MEASURE_LIMIT = 0x00010000
+MEASURE_BURST = (0, 6 * model.HOP, 600.0, -2.6e6)
+MEASURE_BIT   = notch_config(alpha=0, hold=0, enable=0, measure=1)
+ENABLE_BIT    = notch_config(alpha=0, hold=0, enable=1)
+
+
+def measure_case(mode=MEASURE_BIT):
+    """Four channels, two epochs each, with ratio limits that pass every dump,
+    so that a flag follows the energy test alone. The notch neither detects
+    nor zeroes outside the measured frames.
+    """
+    case = Case("measure", MEASURE_HOPS * model.HOP, seed=2106)
+    off = notch_config(alpha=1, hold=2, enable=0)
+    case.registers.update({
+        model.BLANK_CONFIG:  blank_config(ratio=0, shift=4, guard=0),
+        model.NOTCH_CONFIG:  off,
+        model.NOTCH_THRESH:  0x2000,
+        model.FLOOR_STEP:    floor_step(up=96, down=96),
+        model.METRIC_CONFIG: metric_config(shift=1, persistence=1),
+        model.ENERGY_LIMIT:  MEASURE_LIMIT,
+    })
+    channels = [(4, 0.95, 1200.0, 80.0), (9, 0.93, -800.0, 80.0), (16, 0.97, 300.0, 80.0), (28, 0.96, -2100.0, 0.0)]
+    for channel, (prn, chips, doppler, amplitude) in enumerate(channels):
+        case.add_channel(channel, prn, code_rate_word(chips), carrier_rate_word(doppler), amplitude)
+    case.interferers.append((250.0, 1.1e6))
+    case.bursts.append(MEASURE_BURST)
+
+    widest = [0xFFFF0000] * 4 + [model.MASK32] * 2
+    for prn in sorted({prn for prn, _, _, _ in channels}):
+        case.extra_setup += model.write_packet(model.THRESHOLD_BASE + 8 * (prn - 1), widest)
+
+    case.events = {MEASURE_FROM: model.write_packet(model.NOTCH_CONFIG, [off | mode]),
+                   MEASURE_UNTIL: model.write_packet(model.NOTCH_CONFIG, [off])}
+    case.schedule = [MEASURE_FROM, MEASURE_UNTIL]
+    case.frame_results = True
+    return case
+
+
+def run_case(case):
+    block = model.Sqm(TAPS)
+    block.host_packets(case.setup_words())
+    return block.run(synthesize(case), {hop: words for hop, words in case.events.items()})
+
+
+def check_measure(result):
+    notched = result["notched"]
+    inside = range(MEASURE_FROM, MEASURE_UNTIL)
+    if any(notched[frame] for frame in range(MEASURE_HOPS) if frame not in inside):
+        raise model.ModelError(f"measure: bins counted outside the measured frames: {notched}")
+    if not all(notched[frame] for frame in inside):
+        raise model.ModelError(f"measure: measured frames without bins: {notched}")
+
+    # A write that took effect one frame early or late would change the count
+    # of the frame before or after the measured frames
+    always = measure_case()
+    always.events = {}
+    always.registers[model.NOTCH_CONFIG] |= MEASURE_BIT
+    counted = run_case(always)["notched"]
+    if not counted[MEASURE_FROM - 1] or not counted[MEASURE_UNTIL]:
+        raise model.ModelError(f"measure: frames next to the measured ones count nothing: {counted}")
+
+    # Energy test of the notch turned on, and dumps of the notch turned off
+    efail = [(packet[1] >> 29) & 1 for packet in result["flags"]]
+    if 0 not in efail or 1 not in efail:
+        raise model.ModelError(f"measure: efail {efail}")
+    enabled = run_case(measure_case(ENABLE_BIT))
+    if enabled["notched"] != notched or enabled["energies"] != result["energies"]:
+        raise model.ModelError("measure: counts differ from those of the enabled notch")
+    if [packet[:2] for packet in enabled["flags"]] != [packet[:2] for packet in result["flags"]]:
+        raise model.ModelError("measure: flags differ from those of the enabled notch")
+    if enabled["dumps"] == result["dumps"]:
+        raise model.ModelError("measure: the enabled notch changes no dump")
+    if run_case(measure_case(0))["dumps"] != result["dumps"]:
+        raise model.ModelError("measure: dumps differ from those of the notch turned off")
+
+
+CASES = [workload_case, below_case, dump25_case, all12_case, held_case, measure_case]
 
 
 # ------------------------------------------------------------------------------
@@ -408,6 +497,8 @@ def generate(case, directory):
     result = block.run(samples, {hop: words for hop, words in case.events.items()})
     if case.name == "held":
         check_held(result)
+    if case.name == "measure":
+        check_measure(result)
 
     folder = os.path.join(directory, case.name)
     os.makedirs(folder, exist_ok=True)
@@ -421,6 +512,9 @@ def generate(case, directory):
     if case.events:
         events = case.schedule + [word for hop in sorted(case.events) for word in case.events[hop]]
         write_hex(os.path.join(folder, "events.hex"), events, 8)
+    if case.frame_results:
+        frames = [value for count, energy in zip(result["notched"], result["energies"]) for value in (count, energy)]
+        write_hex(os.path.join(folder, "frames.hex"), frames, 8)
     return result
 
 

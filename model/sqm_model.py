@@ -122,6 +122,8 @@ def tap_offsets(taps):
 # Register map
 # ------------------------------------------------------------------------------
 
+ID             = 0x0000
+TAPS_REGISTER  = 0x0001
 CHAN_ENABLE    = 0x0002
 PRN_BASE       = 0x0003
 BLANK_CONFIG   = 0x0010
@@ -135,6 +137,19 @@ CONTEXT_BASE   = 0x1000
 THRESHOLD_BASE = 0x2000
 
 CONTEXT_AREA   = 21
+
+ID_VALUE       = 0x53514D02
+
+# Bits held by the RW registers, which read back as written
+REGISTER_MASKS = {
+    CHAN_ENABLE:   0x00000FFF,
+    BLANK_CONFIG:  0x0000FFFF,
+    NOTCH_CONFIG:  0x000001FF,
+    NOTCH_THRESH:  0x0000FFFF,
+    FLOOR_STEP:    MASK32,
+    METRIC_CONFIG: 0x0000007F,
+    ENERGY_LIMIT:  MASK32,
+}
 
 PACKET_WRITE   = 0x01
 PACKET_READ    = 0x02
@@ -306,7 +321,9 @@ class Notch:
     def pass8(self, work_i, work_q, frame_parity, notch_config, notch_thresh, floor_step_word):
         alpha = notch_config & 0x7
         notch_hold = (notch_config >> 4) & 0xF
+        measure = (notch_config >> 3) & 1
         enable = (notch_config >> 8) & 1
+        detect = enable | measure
         up = floor_step_word & 0xFFFF
         down = (floor_step_word >> 16) & 0xFFFF
         energy = 0
@@ -323,13 +340,16 @@ class Notch:
                 x_q = int(work_q[address])
                 power = x_i * x_i + x_q * x_q
                 smoothed += (log_power(power) - smoothed) >> alpha
-                hit = bool(enable) and (smoothed << 4) > floor_before + notch_thresh
+                hit = bool(detect) and (smoothed << 4) > floor_before + notch_thresh
                 new_hold = notch_hold if hit else max(held - 1, 0)
 
-                # A disabled notch zeroes nothing, even where a hold count was left.
-                if enable and (hit or held != 0):
-                    work_i[address] = 0
-                    work_q[address] = 0
+                # A notch that neither detects nor measures counts nothing, even
+                # where a hold count was left. Measure mode counts a bin as the
+                # enabled notch does and leaves it in place.
+                if detect and (hit or held != 0):
+                    if enable:
+                        work_i[address] = 0
+                        work_q[address] = 0
                     energy = min(energy + (power >> 8), MASK32)
                     count += 1
                 results.append((smoothed, new_hold))
@@ -754,6 +774,19 @@ class Sqm:
                 address += 1
                 remaining -= 1
 
+    def read_register(self, address):
+        if address == ID:
+            return ID_VALUE
+        if address == TAPS_REGISTER:
+            return self.taps
+        if PRN_BASE <= address < PRN_BASE + CHANNELS:
+            return self.registers[address]
+        if address == FLAG_LATCH:
+            return self.flag_latch
+        if address in REGISTER_MASKS:
+            return self.registers[address] & REGISTER_MASKS[address]
+        raise ModelError(f"READ of {address:#06x} is not modelled")
+
     def prn(self, ch):
         return self.registers[PRN_BASE + ch]
 
@@ -1071,10 +1104,68 @@ def selftest_flag_latch():
     return errors
 
 
+def notch_frames(notch_config):
+    # A tone in the first two frames and noise alone in the third, which then
+    # holds the tone's bins
+    generator = np.random.default_rng(3)
+    engine = TransformEngine()
+    n = np.arange(FRAME)
+    tone = np.round(600.0 * np.exp(2j * np.pi * 40 * n / FRAME))
+    results = []
+    for k in range(3):
+        frame = generator.integers(-64, 64, size=(2, FRAME), dtype=np.int64)
+        if k < 2:
+            frame[0] += tone.real.astype(np.int64)
+            frame[1] += tone.imag.astype(np.int64)
+        results.append(engine.run_frame(frame, notch_config, 0x4000, 0x02000200))
+    return results
+
+
+def selftest_measure():
+    errors = []
+    base = 0x021
+    off = notch_frames(base)
+    measure = notch_frames(base | 0x008)
+    enabled = notch_frames(base | 0x100)
+    both = notch_frames(base | 0x108)
+
+    counts = [[(count, energy) for _, energy, count in run] for run in (off, measure, enabled, both)]
+    if counts[0] != [(0, 0)] * 3:
+        errors.append(f"notch off: bins and energy {counts[0]}")
+    if counts[1] != counts[2] or counts[3] != counts[2]:
+        errors.append(f"bins and energy: measure {counts[1]}, enabled {counts[2]}, both {counts[3]}")
+    if counts[2][0][0] == 0 or counts[2][2][0] == 0:
+        errors.append(f"enabled notch: bins and energy {counts[2]}, none held in the third frame")
+
+    outputs = [[output for output, _, _ in run] for run in (off, measure, enabled, both)]
+    if outputs[1] != outputs[0]:
+        errors.append("measure mode changes the output samples")
+    if outputs[3] != outputs[2] or outputs[2] == outputs[0]:
+        errors.append("enabled notch output is not that of both bits, or equals the notch off")
+
+    # NOTCH_MEASURE is bit 3, kept over fe and host resets
+    block = Sqm()
+    if block.read_register(ID) != 0x53514D02:
+        errors.append(f"ID reads {block.read_register(ID):#010x}")
+    block.host_packets(write_packet(NOTCH_CONFIG, [MASK32]))
+    if block.read_register(NOTCH_CONFIG) != 0x1FF:
+        errors.append(f"NOTCH_CONFIG written with all ones reads {block.read_register(NOTCH_CONFIG):#x}")
+    block.reset("fe")
+    block.reset("host")
+    if block.read_register(NOTCH_CONFIG) != 0x1FF:
+        errors.append("NOTCH_CONFIG changed by an fe or host reset")
+    block.reset("core")
+    if block.read_register(NOTCH_CONFIG) != 0:
+        errors.append("NOTCH_CONFIG kept over a core reset")
+    return errors, counts[2]
+
+
 def selftest():
     errors = selftest_ca_code() + selftest_window() + selftest_taps()
     errors += selftest_parser() + selftest_prn() + selftest_energy()
     errors += selftest_flag_latch()
+    measure_errors, measure_counts = selftest_measure()
+    errors += measure_errors
     transform_errors, snr, worst = selftest_transform()
     errors += transform_errors
     for error in errors:
@@ -1089,6 +1180,7 @@ def selftest():
     print("PRN written only while the channel is disabled")
     print("dump energy is the largest block energy of the epoch")
     print("FLAG_LATCH: set by flags, write 1 to clear, one-word WRITE only, kept over fe and host resets")
+    print(f"NOTCH_MEASURE: bins and energy {measure_counts} as enabled, output as the notch off; ID 0x53514D02")
     print(f"transform round trip: {snr:.1f} dB signal to error, largest error {worst} LSB")
     print("SELFTEST PASS")
     return 0

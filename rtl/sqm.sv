@@ -453,6 +453,7 @@ module sqm #(
   logic [2:0]  notch_alpha;
   logic [3:0]  notch_hold;
   logic        notch_enable;
+  logic        notch_measure;
   logic [15:0] notch_thresh;
   logic [15:0] floor_up;
   logic [15:0] floor_down;
@@ -502,6 +503,7 @@ module sqm #(
     .notch_alpha           (notch_alpha),
     .notch_hold            (notch_hold),
     .notch_enable          (notch_enable),
+    .notch_measure         (notch_measure),
     .notch_thresh          (notch_thresh),
     .floor_up              (floor_up),
     .floor_down            (floor_down),
@@ -649,6 +651,7 @@ module sqm #(
     .notch_alpha          (notch_alpha),
     .notch_hold           (notch_hold),
     .notch_enable         (notch_enable),
+    .notch_measure        (notch_measure),
     .notch_thresh         (notch_thresh),
     .floor_up             (floor_up),
     .floor_down           (floor_down),

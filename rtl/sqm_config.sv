@@ -43,6 +43,7 @@ module sqm_config #(
   output logic [2:0]  notch_alpha,
   output logic [3:0]  notch_hold,
   output logic        notch_enable,
+  output logic        notch_measure,
   output logic [15:0] notch_thresh,
   output logic [15:0] floor_up,
   output logic [15:0] floor_down,
@@ -81,7 +82,7 @@ module sqm_config #(
   localparam logic [5:0] ADDR_SAMPLES_IN            = 6'h2A;
   localparam logic [5:0] ADDR_FLAG_LATCH            = 6'h2B;
 
-  localparam logic [31:0] ID_VALUE   = 32'h53514D01;
+  localparam logic [31:0] ID_VALUE   = 32'h53514D02;
   localparam logic [31:0] TAPS_VALUE = 32'(TAPS);
 
   // ==========================================================================
@@ -188,7 +189,7 @@ module sqm_config #(
           blank_config <= write_data[15:0];
         end
         ADDR_NOTCH_CONFIG: begin
-          notch_config <= {write_data[8:4], 1'b0, write_data[2:0]};
+          notch_config <= write_data[8:0];
         end
         ADDR_NOTCH_THRESH: begin
           notch_thresh <= write_data[15:0];
@@ -215,6 +216,7 @@ module sqm_config #(
   assign notch_alpha        = notch_config[2:0];
   assign notch_hold         = notch_config[7:4];
   assign notch_enable       = notch_config[8];
+  assign notch_measure      = notch_config[3];
   assign metric_shift       = metric_config[3:0];
   assign metric_persistence = metric_config[6:4];
 

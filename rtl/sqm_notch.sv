@@ -11,6 +11,7 @@ module sqm_notch (
   input  logic [2:0]  notch_alpha,
   input  logic [3:0]  notch_hold,
   input  logic        notch_enable,
+  input  logic        notch_measure,
   input  logic [15:0] notch_thresh,
   input  logic [15:0] floor_up,
   input  logic [15:0] floor_down,
@@ -41,6 +42,7 @@ module sqm_notch (
   logic [2:0]  alpha;
   logic [3:0]  hold;
   logic        enable;
+  logic        measure;
   logic [15:0] thresh;
   logic [15:0] step_up;
   logic [15:0] step_down;
@@ -50,6 +52,7 @@ module sqm_notch (
       alpha     <= 3'd0;
       hold      <= 4'd0;
       enable    <= 1'b0;
+      measure   <= 1'b0;
       thresh    <= 16'd0;
       step_up   <= 16'd0;
       step_down <= 16'd0;
@@ -57,6 +60,7 @@ module sqm_notch (
       alpha     <= notch_alpha;
       hold      <= notch_hold;
       enable    <= notch_enable;
+      measure   <= notch_measure;
       thresh    <= notch_thresh;
       step_up   <= floor_up;
       step_down <= floor_down;
@@ -182,33 +186,43 @@ module sqm_notch (
 
   // Both bins of a pair compare against the floor left by the pair before
   assign floor_limit = {1'b0, floor_level} + {1'b0, thresh};
-  assign hit_lo      = enable & ({1'b0, smooth_lo, 4'b0000} > floor_limit);
-  assign hit_hi      = enable & ({1'b0, smooth_hi, 4'b0000} > floor_limit);
+  assign hit_lo      = (enable | measure) & ({1'b0, smooth_lo, 4'b0000} > floor_limit);
+  assign hit_hi      = (enable | measure) & ({1'b0, smooth_hi, 4'b0000} > floor_limit);
 
-  // A bin still on hold is zeroed only while the notch is enabled
-  assign zero_next_lo = enable & (hit_lo | (smooth_hold_lo != 4'd0));
-  assign zero_next_hi = enable & (hit_hi | (smooth_hold_hi != 4'd0));
+  // A bin still on hold is detected only while enabled or measuring
+  assign zero_next_lo = (enable | measure) & (hit_lo | (smooth_hold_lo != 4'd0));
+  assign zero_next_hi = (enable | measure) & (hit_hi | (smooth_hold_hi != 4'd0));
 
   assign hold_next_lo = hit_lo ? hold : ((smooth_hold_lo == 4'd0) ? 4'd0 : smooth_hold_lo - 4'd1);
   assign hold_next_hi = hit_hi ? hold : ((smooth_hold_hi == 4'd0) ? 4'd0 : smooth_hold_hi - 4'd1);
 
+  logic        detect_lo;
+  logic        detect_hi;
   logic        decide_first;
   logic        decide_last;
   logic        decide_valid;
   logic [23:0] decide_energy_lo;
   logic [23:0] decide_energy_hi;
 
+  // Zeroing takes enable alone, while the bin count takes every detected bin,
+  // so measure mode counts without zeroing. The enable gate sits on the
+  // smooth_valid term, whose inputs both come from registers, to keep it off
+  // the floor compare path.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       zero_lo      <= 1'b0;
       zero_hi      <= 1'b0;
+      detect_lo    <= 1'b0;
+      detect_hi    <= 1'b0;
       bin_write    <= 1'b0;
       decide_valid <= 1'b0;
       decide_first <= 1'b0;
       decide_last  <= 1'b0;
     end else begin
-      zero_lo      <= smooth_valid & zero_next_lo;
-      zero_hi      <= smooth_valid & zero_next_hi;
+      zero_lo      <= (smooth_valid & enable) & zero_next_lo;
+      zero_hi      <= (smooth_valid & enable) & zero_next_hi;
+      detect_lo    <= smooth_valid & zero_next_lo;
+      detect_hi    <= smooth_valid & zero_next_hi;
       bin_write    <= smooth_valid;
       decide_valid <= smooth_valid;
       decide_first <= smooth_first;
@@ -242,7 +256,7 @@ module sqm_notch (
       pair_sum_valid <= decide_valid;
       pair_sum_first <= decide_first;
       pair_sum_last  <= decide_last;
-      pair_bins      <= {1'b0, zero_lo} + {1'b0, zero_hi};
+      pair_bins      <= {1'b0, detect_lo} + {1'b0, detect_hi};
     end
   end
 

@@ -35,44 +35,31 @@ signoff_step() {
 }
 
 # ============================================================================
-# Patched copy
-# ============================================================================
-
-steps+=(eco_source)
-step eco_source make eco-src
-
-# ============================================================================
 # Lanes
 # ============================================================================
 
-# Flow of the base through global placement and the spare step, floorplan
-# and spare checks with their planted faults, and early sign-off
+# Flow through global placement and the spare step, floorplan and spare
+# checks with their planted faults, and early sign-off
 steps+=(flow_ci_place)
 step flow_ci_place make ci-place &
 flow_lane=$!
 
-# Four-state reset simulation and reset runs with the RTL assertions, on the
-# patched copy. The base RTL is frozen, so its runs would repeat release 1.3.
-steps+=(four_state_eco reset_assert_eco)
+# Four-state reset simulation and the reset runs with the RTL assertions
+steps+=(four_state reset_assert)
 {
-  step four_state_eco make BUILD=build/sqm_eco four-state
-  step reset_assert_eco make BUILD=build/sqm_eco GRADES=150 reset-assert
+  step four_state make four-state
+  step reset_assert make GRADES=150 reset-assert
 } &
 simulation_lane=$!
 
-# Reference model of each source set, then function. Coverage and mutants
-# run on the patched copy alone.
-steps+=(model_selftest cases_reproduce model_selftest_eco cases_reproduce_eco)
+# Reference model, then function, coverage and mutants
+steps+=(model_selftest cases_reproduce)
 step model_selftest python3 model/sqm_model.py --selftest
 step cases_reproduce python3 model/gen_cases.py --check
-step model_selftest_eco python3 build/eco_src/model/sqm_model.py --selftest
-step cases_reproduce_eco python3 build/eco_src/model/gen_cases.py --check
 
-steps+=(signoff_base signoff_eco)
-step signoff_base signoff_step "$logs/signoff_base.run" signoff/sqm150.toml \
-  --only lock,design,bench -j "$jobs" --out build/signoff-ci
-step signoff_eco signoff_step "$logs/signoff_eco.run" signoff/sqm150_eco.toml \
-  --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff-ci-eco
+steps+=(signoff_bench)
+step signoff_bench signoff_step "$logs/signoff_bench.run" signoff/sqm150.toml \
+  --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff-ci
 
 wait "$flow_lane" "$simulation_lane"
 

@@ -20,7 +20,7 @@ module sqm_tb;
   localparam int          STATUS_LENGTH   = 3;
   localparam int          PACKET_WORDS    = 1 + (DUMP_LENGTH > 16 ? DUMP_LENGTH : 16);
   localparam int          HOP_CYCLES_GOAL = 2048;
-  localparam logic [31:0] ID_VALUE        = 32'h5351_4D01;
+  localparam logic [31:0] ID_VALUE        = 32'h5351_4D02;
 
   // Test tones. A tone of amplitude A puts a power of about 64 A^2 in its bin, which is
   // 2^22.5 here, and the two zeroed bins add 2 x 64 A^2 / 256 to NOTCH_ENERGY.
@@ -58,6 +58,7 @@ module sqm_tb;
   localparam int          REG_OVERFLOW_COUNT  = 'h0020;
   localparam int          REG_MALFORMED_COUNT = 'h0022;
   localparam int          REG_HOP_COUNT       = 'h0023;
+  localparam int          REG_NOTCH_ENERGY    = 'h0026;
   localparam int          REG_FLAGS           = 'h0028;
   localparam int          REG_SAMPLES_IN      = 'h002A;
   localparam int          REG_FLAG_LATCH      = 'h002B;
@@ -103,7 +104,18 @@ module sqm_tb;
   localparam real         CORE_PULSE      = 40.0;
   localparam real         SHORT_PULSE     = 20.0;
   localparam real         REWRITE_GAP     = 1370.0;
+  localparam real         FRAME_READ_TIME = 12000.0;
   localparam int          REWRITE_ROUNDS  = 300;
+
+  // NOTCH_CONFIG bits and the notch settings of the measure phases
+  localparam logic [31:0] NOTCH_MEASURE   = 32'h0000_0008;
+  localparam logic [31:0] NOTCH_ENABLE    = 32'h0000_0100;
+  localparam int          PHASES          = 4;
+  localparam int          PHASE_MEASURE   = 0;
+  localparam int          PHASE_ENABLE    = 1;
+  localparam int          PHASE_OFF       = 2;
+  localparam int          PHASE_BOTH      = 3;
+  localparam logic [31:0] PHASE_BITS [PHASES] = '{NOTCH_MEASURE, NOTCH_ENABLE, 32'h0, NOTCH_ENABLE | NOTCH_MEASURE};
 
   // Packet checking modes
   localparam int          CHECK_EXACT     = 0;
@@ -121,6 +133,8 @@ module sqm_tb;
   localparam int          PACKET_MAX      = 1 << 14;
   localparam int          REPLY_SLOTS     = 64;
   localparam int          ERRORS_SHOWN    = 30;
+  localparam int          FRAMES_MAX      = 64;
+  localparam int          LOG_PACKETS     = 32;
 
   // ==========================================================================
   // Ports and design
@@ -293,6 +307,23 @@ module sqm_tb;
   logic [31:0] expected_notched = 0;
   logic [31:0] expected_energy  = 0;
 
+  // Cases are read from tests/cases beside the folder that holds this file, so that a patched
+  // copy of the bench reads the cases of its own copy
+  function automatic string case_root();
+    string path;
+    int    slashes;
+    path    = `__FILE__;
+    slashes = 0;
+    for (int n = path.len() - 1; n >= 0; n--) begin
+      if (path[n] == "/") begin
+        slashes++;
+        if (slashes == 2)
+          return {path.substr(0, n), "tests/cases/"};
+      end
+    end
+    return slashes == 1 ? "tests/cases/" : "../tests/cases/";
+  endfunction
+
   function automatic void require_file(input string path);
     int handle;
     handle = $fopen(path, "r");
@@ -319,7 +350,7 @@ module sqm_tb;
   task automatic load_case(input string name);
     string folder;
     int    index;
-    folder = {"tests/cases/", name, "/"};
+    folder = {case_root(), name, "/"};
 
     for (int n = 0; n < SAMPLES_MAX; n++)
       sample_file[n] = 25'h100_0000;
@@ -396,7 +427,7 @@ module sqm_tb;
     case (address)
       REG_CHAN_ENABLE:   return 32'h0000_0FFF;
       REG_BLANK_CONFIG:  return 32'h0000_FFFF;
-      REG_NOTCH_CONFIG:  return 32'h0000_01F7;
+      REG_NOTCH_CONFIG:  return 32'h0000_01FF;
       REG_NOTCH_THRESH:  return 32'h0000_FFFF;
       REG_FLOOR_STEP:    return 32'hFFFF_FFFF;
       REG_METRIC_CONFIG: return 32'h0000_007F;
@@ -864,6 +895,27 @@ module sqm_tb;
     end
   endfunction
 
+  // DUMP and FLAG packets of each notch measure phase, in order of arrival
+  int          log_phase = -1;
+  logic [31:0] dump_log [0:PHASES-1][0:LOG_PACKETS-1][0:PACKET_WORDS-1];
+  logic [31:0] flag_log [0:PHASES-1][0:LOG_PACKETS-1][0:PACKET_WORDS-1];
+
+  function automatic void log_packet(input bit is_dump, input int number);
+    if (log_phase < 0)
+      return;
+    if (number >= LOG_PACKETS) begin
+      error($sformatf("more than %0d %s packets in measure phase %0d", LOG_PACKETS, is_dump ? "DUMP" : "FLAG",
+                      log_phase));
+      return;
+    end
+    for (int w = 0; w < packet_total; w++) begin
+      if (is_dump)
+        dump_log[log_phase][number][w] = packet[w];
+      else
+        flag_log[log_phase][number][w] = packet[w];
+    end
+  endfunction
+
   function automatic void take_reply();
     int ticket;
     if (reply_ticket.size() == 0) begin
@@ -961,10 +1013,12 @@ module sqm_tb;
       CODE_READ_DATA: take_reply();
       CODE_DUMP: begin
         check_stream_packet(1'b1, dumps_received);
+        log_packet(1'b1, dumps_received);
         dumps_received++;
       end
       CODE_FLAG: begin
         check_stream_packet(1'b0, flags_received);
+        log_packet(1'b0, flags_received);
         flags_seen[packet[0][4:0]] |= packet[1][31];
         flags_last[packet[0][4:0]]  = packet[1][31];
         flags_received++;
@@ -1709,8 +1763,8 @@ module sqm_tb;
     load_case("held");
     for (int n = 0; n < 256; n++)
       event_file[n] = 33'h1_0000_0000;
-    require_file("tests/cases/held/events.hex");
-    $readmemh("tests/cases/held/events.hex", event_file);
+    require_file({case_root(), "held/events.hex"});
+    $readmemh({case_root(), "held/events.hex"}, event_file);
     if (event_file[3][32] || event_file[0][32] || event_file[1][32] || event_file[2][32])
       abort("tests/cases/held/events.hex holds no events");
     pause_hop  = int'(event_file[0][31:0]);
@@ -1765,7 +1819,7 @@ module sqm_tb;
   endtask
 
   // Short core pulse in mid-traffic, with a WRITE arriving and a DUMP leaving, then the case
-  // again from its start
+  // again from its start, then the notch measure phases
   task automatic run_core_reset();
     logic [31:0] words [$];
     int          ticket;
@@ -1874,6 +1928,7 @@ module sqm_tb;
     expect_equal("HOP_COUNT after the second pulse", counters[C_HOPS], counters[C_SAMPLES_IN] / HOP);
     expect_equal("LOST_DUMPS after the second pulse", counters[C_LOST], 0);
     expect_equal("MALFORMED_COUNT after the second pulse", counters[C_MALFORMED], 0);
+    run_measure_phases();
     finish_run($sformatf("%s counted=%0d/%0d..%0d", summary, counted, fe_offered_bound, fe_offered_release));
   endtask
 
@@ -2512,6 +2567,245 @@ module sqm_tb;
     read_check(REG_BLANK_CONFIG, 16);
     finish_run($sformatf("malformed=%0d reads=%0d status=%0d notched=%0d", malformed_expected, reads_checked,
                          status_received, notched));
+  endtask
+
+  // ==========================================================================
+  // Notch measure mode
+  // ==========================================================================
+
+  logic [32:0] frame_file    [0:2*FRAMES_MAX-1];
+  logic [31:0] frame_bins    [0:PHASES-1][0:FRAMES_MAX-1];
+  logic [31:0] frame_energy  [0:PHASES-1][0:FRAMES_MAX-1];
+  logic [31:0] phase_flags   [0:PHASES-1];
+  logic [31:0] phase_latch   [0:PHASES-1];
+  int          measure_from  = 0;
+  int          measure_until = 0;
+
+  // The measure case sets NOTCH_MEASURE for frames measure_from to measure_until - 1, by two
+  // one-word WRITEs to NOTCH_CONFIG, and lists NOTCHED_BINS and NOTCH_ENERGY of every frame
+  task automatic load_measure_case();
+    string folder;
+    folder = {case_root(), "measure/"};
+    load_case("measure");
+    for (int n = 0; n < 256; n++)
+      event_file[n] = 33'h1_0000_0000;
+    for (int n = 0; n < 2 * FRAMES_MAX; n++)
+      frame_file[n] = 33'h1_0000_0000;
+    require_file({folder, "events.hex"});
+    require_file({folder, "frames.hex"});
+    $readmemh({folder, "events.hex"}, event_file);
+    $readmemh({folder, "frames.hex"}, frame_file);
+    if (expected_hops >= FRAMES_MAX || frame_file[2 * expected_hops - 1][32] || !frame_file[2 * expected_hops][32])
+      abort({folder, "frames.hex does not hold two words for each frame"});
+    for (int n = 0; n < 6; n++)
+      if (event_file[n][32])
+        abort({folder, "events.hex holds fewer than two events"});
+    if (event_file[2][31:0] !== {CODE_WRITE, 8'd1, 16'(REG_NOTCH_CONFIG)} ||
+        event_file[4][31:0] !== {CODE_WRITE, 8'd1, 16'(REG_NOTCH_CONFIG)} || !event_file[6][32])
+      abort({folder, "events.hex holds other than two WRITEs of NOTCH_CONFIG"});
+    measure_from  = int'(event_file[0][31:0]);
+    measure_until = int'(event_file[1][31:0]);
+    if (!event_file[3][3] || event_file[5][3] || measure_from < 1 || measure_until <= measure_from ||
+        measure_until >= int'(expected_hops))
+      abort({folder, "events.hex does not set NOTCH_MEASURE inside the case"});
+  endtask
+
+  // Core reset in mid-frame with NOTCH_MEASURE at 1, and a READ of NOTCH_CONFIG waiting over it
+  task automatic measure_core_reset();
+    logic [31:0] words [$];
+    logic [31:0] hops;
+    int          ticket;
+    wait (!feed_busy);
+    words = '{register_shadow[REG_NOTCH_CONFIG] | NOTCH_MEASURE};
+    send_write(REG_NOTCH_CONFIG, words);
+    read_check(REG_NOTCH_CONFIG, 1);
+    read_register(REG_HOP_COUNT, hops);
+    start_feed(0, 2 * HOP);
+    poll_hop_count(hops + 1);
+    core_reset_pulse(CORE_PULSE, 1'b0);
+    ticket = queue_first_access(REG_NOTCH_CONFIG, 1);
+    wait_reply(ticket);
+    expect_equal("NOTCH_CONFIG in the first READ after the core reset", reply[0], 0);
+    wait (!feed_busy);
+  endtask
+
+  // fe reset alone and host reset alone, each in mid-frame with NOTCH_MEASURE at 1 and followed
+  // by a READ of NOTCH_CONFIG from the first host_clk cycle after it. Measure mode still counts
+  // bins afterwards.
+  task automatic measure_interface_resets();
+    logic [31:0] words [$];
+    logic [31:0] hops;
+    int          ticket;
+    dump_check = CHECK_FRAMING;
+    flag_check = CHECK_FRAMING;
+    words = '{register_shadow[REG_NOTCH_CONFIG] | NOTCH_MEASURE};
+    send_write(REG_NOTCH_CONFIG, words);
+    read_check(REG_NOTCH_CONFIG, 1);
+    read_register(REG_HOP_COUNT, hops);
+    start_feed(0, 4 * HOP);
+    poll_hop_count(hops + 1);
+
+    wait_core_phase();
+    fe_rst_n = 1'b0;
+    repeat (4) @(posedge fe_clk);
+    do begin
+      wait (host_in_queue.size() == 0);
+      wait_off_edges();
+    end while (host_in_queue.size() != 0);
+    fe_rst_n = 1'b1;
+    ticket   = read_request(16'(REG_NOTCH_CONFIG), 8'd1);
+    host_in_present();
+    wait_reply(ticket);
+    expect_equal("NOTCH_CONFIG in the first READ after the fe reset", reply[0], register_shadow[REG_NOTCH_CONFIG]);
+
+    read_register(REG_HOP_COUNT, hops);
+    poll_hop_count(hops + 1);
+    host_reset_pulse(35.0, REG_NOTCH_CONFIG, 1, ticket);
+    wait_reply(ticket);
+    expect_equal("NOTCH_CONFIG in the first READ after the host reset", reply[0], register_shadow[REG_NOTCH_CONFIG]);
+
+    wait (!feed_busy);
+    #(SETTLE_TIME);
+    read_block(REG_NOTCH_ENERGY, 2);
+    if (reply[0] == 0 || reply[1] == 0)
+      error($sformatf("measure mode after the fe and host resets counts %0d bins of energy %0d", reply[1], reply[0]));
+  endtask
+
+  // The measure case once, with the notch bits of its first event replaced by those of the phase.
+  // Frames are fed one hop at a time. Each event is written early in the frame before the one
+  // that it names, and NOTCH_ENERGY and NOTCHED_BINS are read after that frame's pass 8 and
+  // before the next frame's.
+  task automatic measure_phase(input int phase);
+    logic [31:0] words [$];
+    logic [31:0] value;
+    int          event_number;
+    int          hops;
+    log_phase         = phase;
+    dump_check        = phase == PHASE_MEASURE ? CHECK_EXACT : CHECK_FRAMING;
+    flag_check        = dump_check;
+    hops              = int'(expected_hops);
+    watchdog_deadline = $realtime + 4.0 * sample_total * 2.0 * fe_period + 1.5e6;
+    send_setup();
+
+    event_number = 0;
+    start_feed(0, HOP);
+    for (int k = 0; k < hops; k++) begin
+      wait (!feed_busy);
+      poll_hop_count(k + 1);
+      if (k + 1 < hops)
+        start_feed((k + 1) * HOP, HOP);
+
+      // Event of the next frame
+      if (event_number < 2 && int'(event_file[event_number][31:0]) == k + 1) begin
+        value = event_file[3 + 2 * event_number][31:0];
+        if (value & NOTCH_MEASURE)
+          value = (value & ~(NOTCH_ENABLE | NOTCH_MEASURE)) | PHASE_BITS[phase];
+        words = '{value};
+        send_write(REG_NOTCH_CONFIG, words);
+        event_number++;
+      end
+
+      #(FRAME_READ_TIME);
+      read_block(REG_NOTCH_ENERGY, 2);
+      frame_energy[phase][k] = reply[0];
+      frame_bins[phase][k]   = reply[1];
+    end
+
+    wait_packets(expected_dumps, expected_flags, DRAIN_TIMEOUT);
+    log_phase = -1;
+    read_counters();
+    expect_equal($sformatf("DUMP packets of measure phase %0d", phase), dumps_received, expected_dumps);
+    expect_equal($sformatf("FLAG packets of measure phase %0d", phase), flags_received, expected_flags);
+    expect_equal("STATUS packets", status_received, 0);
+    expect_equal("HOP_COUNT", counters[C_HOPS], expected_hops);
+    expect_equal("SAMPLES_IN", counters[C_SAMPLES_IN], expected_samples);
+    expect_equal("OVERFLOW_COUNT", counters[C_OVERFLOW], 0);
+    expect_equal("LOST_DUMPS", counters[C_LOST], 0);
+    expect_equal("MALFORMED_COUNT", counters[C_MALFORMED], 0);
+    read_block(REG_FLAG_LATCH, 1);
+    phase_flags[phase] = counters[C_FLAGS];
+    phase_latch[phase] = reply[0];
+  endtask
+
+  // Measure mode against the model, and each phase against another for the same samples
+  task automatic compare_measure_phases();
+    bit enabled_differs;
+    bit measure_fails;
+    for (int k = 0; k < int'(expected_hops); k++) begin
+      expect_equal($sformatf("frame %0d NOTCHED_BINS in measure mode", k), frame_bins[PHASE_MEASURE][k],
+                   frame_file[2 * k][31:0]);
+      expect_equal($sformatf("frame %0d NOTCH_ENERGY in measure mode", k), frame_energy[PHASE_MEASURE][k],
+                   frame_file[2 * k + 1][31:0]);
+      expect_equal($sformatf("frame %0d NOTCHED_BINS enabled against measure mode", k), frame_bins[PHASE_ENABLE][k],
+                   frame_bins[PHASE_MEASURE][k]);
+      expect_equal($sformatf("frame %0d NOTCH_ENERGY enabled against measure mode", k),
+                   frame_energy[PHASE_ENABLE][k], frame_energy[PHASE_MEASURE][k]);
+      expect_equal($sformatf("frame %0d NOTCHED_BINS with both bits against enabled", k), frame_bins[PHASE_BOTH][k],
+                   frame_bins[PHASE_ENABLE][k]);
+      expect_equal($sformatf("frame %0d NOTCH_ENERGY with both bits against enabled", k),
+                   frame_energy[PHASE_BOTH][k], frame_energy[PHASE_ENABLE][k]);
+      expect_equal($sformatf("frame %0d NOTCHED_BINS with the notch off", k), frame_bins[PHASE_OFF][k], 0);
+      expect_equal($sformatf("frame %0d NOTCH_ENERGY with the notch off", k), frame_energy[PHASE_OFF][k], 0);
+    end
+
+    // Writes in mid-frame act from the next frame on, in both directions
+    if (frame_bins[PHASE_MEASURE][measure_from - 1] != 0 || frame_bins[PHASE_MEASURE][measure_from] == 0 ||
+        frame_bins[PHASE_MEASURE][measure_until - 1] == 0 || frame_bins[PHASE_MEASURE][measure_until] != 0)
+      error($sformatf("NOTCHED_BINS of frames %0d, %0d, %0d and %0d in measure mode are %0d, %0d, %0d and %0d",
+                      measure_from - 1, measure_from, measure_until - 1, measure_until,
+                      frame_bins[PHASE_MEASURE][measure_from - 1], frame_bins[PHASE_MEASURE][measure_from],
+                      frame_bins[PHASE_MEASURE][measure_until - 1], frame_bins[PHASE_MEASURE][measure_until]));
+
+    // Flags of the energy test as enabled, and dumps as with the notch off
+    measure_fails = 1'b0;
+    for (int n = 0; n < expected_flags; n++) begin
+      for (int w = 0; w < 2; w++)
+        expect_equal($sformatf("FLAG %0d word %0d enabled against measure mode", n, w), flag_log[PHASE_ENABLE][n][w],
+                     flag_log[PHASE_MEASURE][n][w]);
+      for (int w = 0; w <= FLAG_LENGTH; w++)
+        expect_equal($sformatf("FLAG %0d word %0d with both bits against enabled", n, w), flag_log[PHASE_BOTH][n][w],
+                     flag_log[PHASE_ENABLE][n][w]);
+      if (flag_log[PHASE_OFF][n][1][29])
+        error($sformatf("FLAG %0d fails the energy test with the notch off", n));
+      measure_fails |= flag_log[PHASE_MEASURE][n][1][29];
+    end
+    if (!measure_fails)
+      error("no FLAG fails the energy test in measure mode");
+    expect_equal("FLAGS enabled against measure mode", phase_flags[PHASE_ENABLE], phase_flags[PHASE_MEASURE]);
+    expect_equal("FLAG_LATCH enabled against measure mode", phase_latch[PHASE_ENABLE], phase_latch[PHASE_MEASURE]);
+    expect_equal("FLAGS with both bits against enabled", phase_flags[PHASE_BOTH], phase_flags[PHASE_ENABLE]);
+    expect_equal("FLAG_LATCH with both bits against enabled", phase_latch[PHASE_BOTH], phase_latch[PHASE_ENABLE]);
+
+    enabled_differs = 1'b0;
+    for (int n = 0; n < expected_dumps; n++) begin
+      for (int w = 0; w <= DUMP_LENGTH; w++) begin
+        expect_equal($sformatf("DUMP %0d word %0d in measure mode against the notch off", n, w),
+                     dump_log[PHASE_MEASURE][n][w], dump_log[PHASE_OFF][n][w]);
+        expect_equal($sformatf("DUMP %0d word %0d with both bits against enabled", n, w), dump_log[PHASE_BOTH][n][w],
+                     dump_log[PHASE_ENABLE][n][w]);
+        enabled_differs |= dump_log[PHASE_ENABLE][n][w] != dump_log[PHASE_OFF][n][w];
+      end
+    end
+    if (!enabled_differs)
+      error("the enabled notch changes no DUMP, so the dumps show nothing of the zeroing");
+  endtask
+
+  // Four passes over the measure case, each after a core reset in mid-frame with NOTCH_MEASURE at 1:
+  // measure mode (checked against the model), then the notch enabled, off, and both bits at 1.
+  // fe and host resets alone come after the first pass.
+  task automatic run_measure_phases();
+    load_measure_case();
+    measure_core_reset();
+    measure_phase(PHASE_MEASURE);
+    check_metric_state();
+    measure_interface_resets();
+    for (int phase = PHASE_ENABLE; phase < PHASES; phase++) begin
+      measure_core_reset();
+      measure_phase(phase);
+    end
+    compare_measure_phases();
+    $display("measure phases: %0d frames, %0d DUMP and %0d FLAG packets each, frames %0d to %0d measured",
+             expected_hops, expected_dumps, expected_flags, measure_from, measure_until - 1);
   endtask
 
   // ==========================================================================
