@@ -317,8 +317,11 @@ gds:   $(BUILD)/final.gds
 views: $(BUILD)/final.gds $(addprefix $(BUILD)/views/sqm_,slow.lib typ.lib fast.lib) $(BUILD)/views/sdc.stamp \
        $(BUILD)/views/sqm_spares.txt
 
-$(BUILD)/eco.inputs: $(BUILD)/7_route.odb FORCE
-	$(call stamp,$(BUILD)/7_route.odb $(BUILD)/7_route.spef flow/eco.tcl $(FLOW_COMMON))
+$(BUILD)/recover.inputs: $(BUILD)/7_route.odb FORCE
+	$(call stamp,$(BUILD)/7_route.odb $(BUILD)/7_route.spef flow/eco.tcl flow/recover.tcl $(FLOW_COMMON))
+
+$(BUILD)/eco.inputs: $(BUILD)/7_1_recover.odb FORCE
+	$(call stamp,$(BUILD)/7_1_recover.odb $(BUILD)/7_1_recover.spef flow/eco.tcl $(FLOW_COMMON))
 
 $(BUILD)/eco2.inputs: $(BUILD)/8_eco.odb FORCE
 	$(call stamp,$(BUILD)/8_eco.odb $(BUILD)/8_eco.spef flow/eco.tcl $(FLOW_COMMON))
@@ -334,8 +337,13 @@ $(BUILD)/final.inputs: $(BUILD)/8_3_eco.odb FORCE
 
 ECO_LINES := FAIL|ERROR|^eco cells|^router violations|^(before|after) the ECO|^[a-z_]+ +(slow|fast) +(setup|hold)|^wns|^tns
 
+# Power recovery on the routed wires, ahead of the repair rounds
+$(BUILD)/7_1_recover.odb: $(BUILD)/recover.inputs
+	SQM_ECO_INPUT=7_route SQM_ECO_OUTPUT=7_1_recover SQM_ECO_RECOVER=1 $(OPENROAD) flow/eco.tcl 2>&1 \
+	  | tee $(LOGS)/7_1_recover.log | { grep -E "$(ECO_LINES)|^recovery|^slack histogram|^endpoints|^power estimate" || true; }
+
 $(BUILD)/8_eco.odb: $(BUILD)/eco.inputs
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log | { grep -E "$(ECO_LINES)" || true; }
+	SQM_ECO_INPUT=7_1_recover $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log | { grep -E "$(ECO_LINES)" || true; }
 
 # The shift-mode round adds delay cells only, on the extracted wiring
 $(BUILD)/8_3_eco.odb: $(BUILD)/eco_shift.inputs

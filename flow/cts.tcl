@@ -525,6 +525,40 @@ foreach net $tap_nets {
 }
 puts "single-load tree buffers removed: $removed"
 
+# ============================================================================
+# Leaf buffers for power
+# ============================================================================
+
+# A leaf buffer drives at most eight register clock pins within 60 um,
+# near 40 fF with the builder's dummy loads, and the builder gave most
+# leaves a buf_8. A buf_4 there left the worst clock-pin slew unchanged,
+# moved the mean register arrival by 0.023 ns and the latest by 0.041 ns,
+# and took 1.5% off a slow-corner power estimate (trial on R26's tree
+# database). A buf_2 raised the worst slew to 0.33 ns.
+set leaf_buffer sg13g2_buf_4
+set leaf_master [[ord::get_db] findMaster $leaf_buffer]
+set leaf_swaps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_8" || ![regexp {^(clkbuf|clock_split)_} [$inst getName]]} continue
+  set net [output_net $inst]
+  if {$net eq "NULL"} continue
+  set sinks [clock_sinks $net]
+  if {![llength $sinks] || [llength $sinks] > $leaf_cluster} continue
+  set registers_only 1
+  foreach iterm $sinks {
+    set sink [$iterm getInst]
+    if {![regexp {dfr|sdf} [[$sink getMaster] getName]] && ![string match clkload* [$sink getName]]} {
+      set registers_only 0
+      break
+    }
+  }
+  if {!$registers_only} continue
+  $inst swapMaster $leaf_master
+  incr leaf_swaps
+}
+set ::parasitics_stale 1
+puts "leaf buffers set to $leaf_buffer: $leaf_swaps"
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 

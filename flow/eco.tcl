@@ -126,130 +126,138 @@ foreach net $clock_nets {
 }
 puts "clock nets kept: [llength $clock_nets]"
 
-# Existing nets are judged on the extracted parasitics and the nets that
-# the repair creates on placement estimates, since without the estimate a
-# new net falls back to wire-load models (a new buf_1 was left driving
-# 0.49 pF). The scan controls are freed while repair_design runs, because
-# it passes over a net held by case analysis (scan_mode reached 4.65 ns of
-# slew through 3.7 mm of wire and 190 diodes in R08).
-estimate_parasitics -placement
-read_corner_spefs $build_dir/$eco_input.spef
-repair_design_free_scan
-# The resizer builds a buffer tree from a net's stored global route, and
-# stops with RSZ-0074 where that route reaches only some of the pins. In
-# R13's second round that was net10375 (fanout10384, unchanged since
-# routing: route to 1 of 4 pins), and keeping the net out with
-# set_dont_touch did not stop the tree build. Such a net loses its wire and
-# is routed again globally (the incremental session is closed and opened
-# again), then the repair runs again; it is routed in detail with the other
-# changed nets. The nets are named in the log.
-proc reroute_net {net} {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# The recovery round only sizes cells down (recover.tcl), and the repairs
+# follow in the rounds after it
+set eco_recover [expr {[info exists ::env(SQM_ECO_RECOVER)] && $::env(SQM_ECO_RECOVER)}]
+if {$eco_recover} {
+  source flow/recover.tcl
+} else {
+  # Existing nets are judged on the extracted parasitics and the nets that
+  # the repair creates on placement estimates, since without the estimate a
+  # new net falls back to wire-load models (a new buf_1 was left driving
+  # 0.49 pF). The scan controls are freed while repair_design runs, because
+  # it passes over a net held by case analysis (scan_mode reached 4.65 ns of
+  # slew through 3.7 mm of wire and 190 diodes in R08).
+  estimate_parasitics -placement
+  read_corner_spefs $build_dir/$eco_input.spef
+  repair_design_free_scan
+  # The resizer builds a buffer tree from a net's stored global route, and
+  # stops with RSZ-0074 where that route reaches only some of the pins. In
+  # R13's second round that was net10375 (fanout10384, unchanged since
+  # routing: route to 1 of 4 pins), and keeping the net out with
+  # set_dont_touch did not stop the tree build. Such a net loses its wire and
+  # is routed again globally (the incremental session is closed and opened
+  # again), then the repair runs again; it is routed in detail with the other
+  # changed nets. The nets are named in the log.
+  proc reroute_net {net} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set iterm [lindex [$net getITerms] end]
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $kept
   }
-  set iterm [lindex [$net getITerms] end]
-  set inst [$iterm getInst]
-  set kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $iterm disconnect
-  $iterm connect $net
-  $inst setDoNotTouch $kept
-}
-# GRT-0703 (a stored route that no longer reaches a pin) names no net. It
-# stopped R24's second round at its first buffer move, so the repair then
-# runs again without buffering, which leaves sizing and pin swaps.
-set partial_route_nets {}
-set repair_options {}
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {repair_timing -setup -setup_margin $setup_margin_eco -max_utilization $repair_max_util {*}$repair_options} message]
-  set repair_log [utl::teeStringEnd]
-  if {!$failed} break
-  if {[string match *GRT-0703* $message] && ![llength $repair_options]} {
-    puts "setup repair: a stored global route misses a pin (GRT-0703), repair run again without buffering"
-    set repair_options -skip_buffering
+  # GRT-0703 (a stored route that no longer reaches a pin) names no net. It
+  # stopped R24's second round at its first buffer move, so the repair then
+  # runs again without buffering, which leaves sizing and pin swaps.
+  set partial_route_nets {}
+  set repair_options {}
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {repair_timing -setup -setup_margin $setup_margin_eco -max_utilization $repair_max_util {*}$repair_options} message]
+    set repair_log [utl::teeStringEnd]
+    if {!$failed} break
+    if {[string match *GRT-0703* $message] && ![llength $repair_options]} {
+      puts "setup repair: a stored global route misses a pin (GRT-0703), repair run again without buffering"
+      set repair_options -skip_buffering
 
-    # The failed move is not undone: its buffer stays with every signal pin
-    # open (fanout9885 in R24), so such cells are removed
-    set floating {}
-    foreach inst [$block getInsts] {
-      if {[string match spare_* [$inst getName]] || [[$inst getMaster] isFiller]} continue
-      set signal_pins 0
-      set connected 0
-      foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-        incr signal_pins
-        if {[$iterm getNet] ne "NULL"} {
-          incr connected
+      # The failed move is not undone: its buffer stays with every signal pin
+      # open (fanout9885 in R24), so such cells are removed
+      set floating {}
+      foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]] || [[$inst getMaster] isFiller]} continue
+        set signal_pins 0
+        set connected 0
+        foreach iterm [$inst getITerms] {
+          if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+          incr signal_pins
+          if {[$iterm getNet] ne "NULL"} {
+            incr connected
+          }
+        }
+        if {$signal_pins && !$connected} {
+          lappend floating [$inst getName]
+          odb::dbInst_destroy $inst
         }
       }
-      if {$signal_pins && !$connected} {
-        lappend floating [$inst getName]
-        odb::dbInst_destroy $inst
+      puts "setup repair: cells left with every signal pin open and removed: [llength $floating] [lrange $floating 0 9]"
+      continue
+    }
+    if {![regexp {RSZ-0074\] [^\n]* net '([^']+)'} $repair_log -> net_name] || $attempt > 5
+        || $net_name in $partial_route_nets} {
+      fail "setup repair: $message"
+    }
+    puts "setup repair: net $net_name has a global route to only part of its pins (RSZ-0074), routed again and repair run again"
+    reroute_net [$block findNet $net_name]
+    lappend partial_route_nets $net_name
+    global_route -end_incremental
+    global_route -start_incremental
+  }
+  puts "nets routed again for the setup repair: [llength $partial_route_nets]"
+
+  # A macro input takes no hold cell under the offset rule, so an input that
+  # meets hold at both corners is left out of the repair, margin or not. A
+  # true miss is still repaired, and the clock report then fails it. In R24's
+  # first round u_metric_store took 7 hold cells for inputs at +0.023 to
+  # +0.030 ns, inside the margin.
+  set macro_inputs {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![string match *CLK [[$iterm getMTerm] getName]]} {
+        lappend macro_inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       }
     }
-    puts "setup repair: cells left with every signal pin open and removed: [llength $floating] [lrange $floating 0 9]"
-    continue
   }
-  if {![regexp {RSZ-0074\] [^\n]* net '([^']+)'} $repair_log -> net_name] || $attempt > 5
-      || $net_name in $partial_route_nets} {
-    fail "setup repair: $message"
-  }
-  puts "setup repair: net $net_name has a global route to only part of its pins (RSZ-0074), routed again and repair run again"
-  reroute_net [$block findNet $net_name]
-  lappend partial_route_nets $net_name
-  global_route -end_incremental
-  global_route -start_incremental
-}
-puts "nets routed again for the setup repair: [llength $partial_route_nets]"
-
-# A macro input takes no hold cell under the offset rule, so an input that
-# meets hold at both corners is left out of the repair, margin or not. A
-# true miss is still repaired, and the clock report then fails it. In R24's
-# first round u_metric_store took 7 hold cells for inputs at +0.023 to
-# +0.030 ns, inside the margin.
-set macro_inputs {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![string match *CLK [[$iterm getMTerm] getName]]} {
-      lappend macro_inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  set macro_missed {}
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -to $macro_inputs \
+                    -group_path_count [llength $macro_inputs] -endpoint_path_count 1] {
+      if {[get_property $path slack] < 0} {
+        dict set macro_missed [get_full_name [get_property $path endpoint]] 1
+      }
     }
   }
-}
-set macro_missed {}
-foreach corner {slow fast} {
-  foreach path [find_timing_paths -path_delay min -corner $corner -to $macro_inputs \
-                  -group_path_count [llength $macro_inputs] -endpoint_path_count 1] {
-    if {[get_property $path slack] < 0} {
-      dict set macro_missed [get_full_name [get_property $path endpoint]] 1
+  set macro_met {}
+  foreach pin $macro_inputs {
+    if {![dict exists $macro_missed [get_full_name $pin]]} {
+      lappend macro_met $pin
     }
   }
-}
-set macro_met {}
-foreach pin $macro_inputs {
-  if {![dict exists $macro_missed [get_full_name $pin]]} {
-    lappend macro_met $pin
+  puts "macro inputs left out of the hold repair: [llength $macro_met] of [llength $macro_inputs], [dict size $macro_missed] missing hold"
+  if {[llength $macro_met]} {
+    set_false_path -hold -to $macro_met
   }
-}
-puts "macro inputs left out of the hold repair: [llength $macro_met] of [llength $macro_inputs], [dict size $macro_missed] missing hold"
-if {[llength $macro_met]} {
-  set_false_path -hold -to $macro_met
-}
 
-# Hold repair stops with RSZ-3009 on an input whose only load is a kept
-# port delay cell, so those cells are free while it runs. It only adds
-# delay ahead of them.
-set port_delays {}
-foreach inst [$block getInsts] {
-  if {[string match port_hold_delay_* [$inst getName]] && [$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend port_delays $inst
+  # Hold repair stops with RSZ-3009 on an input whose only load is a kept
+  # port delay cell, so those cells are free while it runs. It only adds
+  # delay ahead of them.
+  set port_delays {}
+  foreach inst [$block getInsts] {
+    if {[string match port_hold_delay_* [$inst getName]] && [$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend port_delays $inst
+    }
   }
-}
-repair_timing -hold -hold_margin $hold_margin_eco -max_utilization $repair_max_util
-foreach inst $port_delays {
-  $inst setDoNotTouch 1
+  repair_timing -hold -hold_margin $hold_margin_eco -max_utilization $repair_max_util
+  foreach inst $port_delays {
+    $inst setDoNotTouch 1
+  }
+
 }
 
 set locked {}

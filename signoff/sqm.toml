@@ -26,3 +26,18 @@ sdc  = ["constraints/sqm_grade_140.sdc", "constraints/sqm_func.sdc"]
 name = "shift"
 sdc  = ["constraints/sqm_grade_140.sdc", "constraints/sqm_shift.sdc"]
 
+
+
+# ============================================================================
+# Goals
+# ============================================================================
+
+# Power on the workload at least 8% below release 1.3.1's 98.40 mW
+[[goal]]
+figure = "power_mw"
+max    = 90.5
+
+# No more standard-cell area than release 1.3
+[[goal]]
+figure = "cell_area_um2"
+max    = 1365615

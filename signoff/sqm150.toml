@@ -35,3 +35,13 @@ sdc  = ["constraints/sqm_grade_150.sdc", "constraints/sqm_shift.sdc"]
 [[goal]]
 figure = "setup_slack_ns"
 min    = 0.085
+
+# Power on the workload at least 10% below release 1.3.1's 101.19 mW
+[[goal]]
+figure = "power_mw"
+max    = 91.0
+
+# No more standard-cell area than release 1.3
+[[goal]]
+figure = "cell_area_um2"
+max    = 1365615
