@@ -321,8 +321,10 @@ module sqm #(
   end
 
   sqm_async_fifo #(
-    .WIDTH (33),
-    .DEPTH (16)
+    .WIDTH       (33),
+    .DEPTH       (16),
+    .WRITE_GATED (1'b1),
+    .READ_GATED  (1'b1)
   ) u_host_in_fifo (
     .scan_en      (scan_en),
     .write_clk    (host_clk_root),
@@ -359,8 +361,10 @@ module sqm #(
   assign host_out_flush = host_rst_sync_n & host_flush_request & host_flush_ack;
 
   sqm_async_fifo #(
-    .WIDTH (33),
-    .DEPTH (16)
+    .WIDTH       (33),
+    .DEPTH       (16),
+    .WRITE_GATED (1'b1),
+    .READ_GATED  (1'b1)
   ) u_host_out_fifo (
     .scan_en      (scan_en),
     .write_clk    (core_clk_root),
@@ -882,6 +886,7 @@ module sqm #(
   sqm_host_rx u_host_rx (
     .clk                   (core_clk_root),
     .rst_n                 (core_rst_sync_n),
+    .scan_en               (scan_en),
     .flush                 (core_host_flush),
     .sweep_busy            (sweep_busy),
     .fifo_empty            (host_in_fifo_empty),
@@ -1061,9 +1066,14 @@ module sqm #(
   // SRAMs
   // ==========================================================================
 
-  sqm_sram_2p_256x32 u_fill (
+  // A port read in under half of the cycles captures DOUT behind a gate
+  sqm_sram_2p_256x32 #(
+    .A_GATED (1'b1),
+    .B_GATED (1'b1)
+  ) u_fill (
     .clk       (core_clk_root),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .a_men     (fill_a_men_sel),
     .a_wen     (fill_a_wen_sel),
     .a_ren     (fill_a_ren_sel),
@@ -1078,9 +1088,13 @@ module sqm #(
     .b_dout    (fill_b_dout)
   );
 
-  sqm_sram_2p_256x32 u_work0 (
+  sqm_sram_2p_256x32 #(
+    .A_GATED (1'b0),
+    .B_GATED (1'b1)
+  ) u_work0 (
     .clk       (core_clk_root),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .a_men     (work0_a_men_sel),
     .a_wen     (work0_a_wen_sel),
     .a_ren     (work0_a_ren_sel),
@@ -1095,9 +1109,13 @@ module sqm #(
     .b_dout    (work0_b_dout)
   );
 
-  sqm_sram_2p_256x32 u_work1 (
+  sqm_sram_2p_256x32 #(
+    .A_GATED (1'b0),
+    .B_GATED (1'b1)
+  ) u_work1 (
     .clk       (core_clk_root),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .a_men     (work1_a_men_sel),
     .a_wen     (work1_a_wen_sel),
     .a_ren     (work1_a_ren_sel),
@@ -1112,9 +1130,13 @@ module sqm #(
     .b_dout    (work1_b_dout)
   );
 
-  sqm_sram_2p_256x32 u_output (
+  sqm_sram_2p_256x32 #(
+    .A_GATED (1'b0),
+    .B_GATED (1'b0)
+  ) u_output (
     .clk       (core_clk_root),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .a_men     (output_a_men_sel),
     .a_wen     (output_a_wen_sel),
     .a_ren     (output_a_ren_sel),
@@ -1129,9 +1151,13 @@ module sqm #(
     .b_dout    ()
   );
 
-  sqm_sram_2p_256x32 u_bin_power (
+  sqm_sram_2p_256x32 #(
+    .A_GATED (1'b1),
+    .B_GATED (1'b0)
+  ) u_bin_power (
     .clk       (core_clk_root),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .a_men     (bin_power_a_men_sel),
     .a_wen     (bin_power_a_wen_sel),
     .a_ren     (bin_power_a_ren_sel),
@@ -1146,9 +1172,12 @@ module sqm #(
     .b_dout    ()
   );
 
-  sqm_sram_1p_256x64 u_context (
+  sqm_sram_1p_256x64 #(
+    .GATED (1'b1)
+  ) u_context (
     .clk       (core_clk_root),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .men       (context_men_sel),
     .wen       (context_wen_sel),
     .ren       (context_ren_sel),
@@ -1157,9 +1186,12 @@ module sqm #(
     .dout      (context_dout)
   );
 
-  sqm_sram_1p_256x64 u_metric_store (
+  sqm_sram_1p_256x64 #(
+    .GATED (1'b1)
+  ) u_metric_store (
     .clk       (core_clk_root),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .men       (metric_store_men_sel),
     .wen       (metric_store_wen_sel),
     .ren       (metric_store_ren_sel),
@@ -1168,9 +1200,12 @@ module sqm #(
     .dout      (metric_store_dout)
   );
 
-  sqm_sram_1p_256x32 u_threshold (
+  sqm_sram_1p_256x32 #(
+    .GATED (1'b1)
+  ) u_threshold (
     .clk       (core_clk_root),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .men       (threshold_men_sel),
     .wen       (threshold_wen_sel),
     .ren       (threshold_ren_sel),

@@ -3,8 +3,10 @@
 // ============================================================================
 
 module sqm_async_fifo #(
-  parameter int WIDTH = 32,
-  parameter int DEPTH = 16
+  parameter int WIDTH       = 32,
+  parameter int DEPTH       = 16,
+  parameter bit WRITE_GATED = 1'b0,
+  parameter bit READ_GATED  = 1'b0
 ) (
   input  logic             scan_en,
 
@@ -104,15 +106,35 @@ module sqm_async_fifo #(
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
-      write_bin   <= '0;
-      write_gray  <= '0;
       full        <= 1'b0;
       almost_full <= 1'b0;
     end else begin
-      write_bin   <= write_bin_next;
-      write_gray  <= write_gray_next;
       full        <= full_next;
       almost_full <= (level_next >= PTR_BITS'(DEPTH - 2));
+    end
+  end
+
+  // Write pointer
+  logic write_pointer_clk;
+
+  if (WRITE_GATED) begin : g_write_gate
+    sqm_clock_gate u_write_pointer_gate (
+      .clk         (write_clk),
+      .enable      (write_enable),
+      .test_enable (scan_en),
+      .gated_clk   (write_pointer_clk)
+    );
+  end else begin : g_write_clock
+    assign write_pointer_clk = write_clk;
+  end
+
+  always_ff @(posedge write_pointer_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_bin  <= '0;
+      write_gray <= '0;
+    end else begin
+      write_bin  <= write_bin_next;
+      write_gray <= write_gray_next;
     end
   end
 
@@ -146,23 +168,44 @@ module sqm_async_fifo #(
   assign read_gray_next = (read_bin_next >> 1) ^ read_bin_next;
   assign empty_next     = (read_gray_next == write_gray_sync);
 
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      empty <= 1'b1;
+    end else if (read_flush) begin
+      empty <= 1'b1;
+    end else begin
+      empty <= empty_next;
+    end
+  end
+
+  // Read pointer
+  logic read_pointer_clk;
+
+  if (READ_GATED) begin : g_read_gate
+    sqm_clock_gate u_read_pointer_gate (
+      .clk         (read_clk),
+      .enable      (~empty | read_flush),
+      .test_enable (scan_en),
+      .gated_clk   (read_pointer_clk)
+    );
+  end else begin : g_read_clock
+    assign read_pointer_clk = read_clk;
+  end
+
   // A flush moves the read pointer onto the synchronized write pointer,
   // which can change several Gray bits at once. It is used only while the
   // write side is stopped, and the write side's full flag has settled again
   // before that side restarts.
-  always_ff @(posedge read_clk or negedge read_rst_n) begin
+  always_ff @(posedge read_pointer_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_bin  <= '0;
       read_gray <= '0;
-      empty     <= 1'b1;
     end else if (read_flush) begin
       read_bin  <= write_bin_sync;
       read_gray <= write_gray_sync;
-      empty     <= 1'b1;
     end else begin
       read_bin  <= read_bin_next;
       read_gray <= read_gray_next;
-      empty     <= empty_next;
     end
   end
 

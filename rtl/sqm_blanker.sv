@@ -123,16 +123,26 @@ module sqm_blanker (
                     ({12{stage[1]}} & magnitude_q) |
                     ({12{stage[2] | stage[3]}} & {4'd0, ratio});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Product and power clock
+  logic power_clk;
+
+  sqm_clock_gate u_power_gate (
+    .clk         (clk),
+    .enable      (|stage[3:0]),
+    .test_enable (scan_en),
+    .gated_clk   (power_clk)
+  );
+
+  always_ff @(posedge power_clk or negedge rst_n) begin
     if (!rst_n) begin
       product <= '0;
-    end else if (|stage[3:0]) begin
+    end else begin
       product <= factor_a * factor_b;
     end
   end
 
   // Power sum
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge power_clk or negedge rst_n) begin
     if (!rst_n) begin
       power <= '0;
     end else if (stage[1]) begin
@@ -146,7 +156,17 @@ module sqm_blanker (
   // its three dropped bits can never carry into the sum.
   assign scaled_average = {product[19:0], 9'd0} + {12'd0, scaled_low};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Threshold and decision clock
+  logic decision_clk;
+
+  sqm_clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (|stage[5:3]),
+    .test_enable (scan_en),
+    .gated_clk   (decision_clk)
+  );
+
+  always_ff @(posedge decision_clk or negedge rst_n) begin
     if (!rst_n) begin
       scaled_low <= '0;
       threshold  <= '0;
@@ -170,7 +190,7 @@ module sqm_blanker (
 
   assign pulse_next = (ratio != '0) & (power > threshold);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decision_clk or negedge rst_n) begin
     if (!rst_n) begin
       pulse <= 1'b0;
       step  <= '0;
@@ -293,8 +313,18 @@ module sqm_blanker (
     end
   end
 
+  // Write pointer and count clock
+  logic pointer_clk;
+
+  sqm_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (fill_b_men | frame_start),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
   // Write pointer
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_wp <= '0;
     end else if (fill_b_men) begin
@@ -304,7 +334,7 @@ module sqm_blanker (
 
   // The count rises only once the write has reached the bank. A frame
   // therefore never starts while a write to its oldest word is outstanding.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting <= '0;
     end else if (frame_start) begin

@@ -5,6 +5,7 @@
 module sqm_host_rx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        flush,
   input  logic        sweep_busy,
 
@@ -250,7 +251,21 @@ module sqm_host_rx (
   // Parser
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Idle in HEADER with the FIFO empty, the parser changes nothing but a
+  // pending malformed pulse, which the enable keeps open for one more edge.
+  logic parser_active;
+  logic parser_clk;
+
+  assign parser_active = (state != HEADER) || !fifo_empty || malformed || flush;
+
+  sqm_clock_gate u_parser_gate (
+    .clk         (clk),
+    .enable      (parser_active),
+    .test_enable (scan_en),
+    .gated_clk   (parser_clk)
+  );
+
+  always_ff @(posedge parser_clk or negedge rst_n) begin
     if (!rst_n) begin
       state        <= HEADER;
       target       <= TARGET_REGISTER;

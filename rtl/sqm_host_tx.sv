@@ -214,7 +214,21 @@ module sqm_host_tx #(
   // Builder
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // With no word held, no packet open and no source asking, the builder
+  // holds every register.
+  logic builder_active;
+  logic builder_clk;
+
+  assign builder_active = flush || out_valid || sending || resp_valid || dump_valid || flag_valid || status_pending;
+
+  sqm_clock_gate u_builder_gate (
+    .clk         (clk),
+    .enable      (builder_active),
+    .test_enable (scan_en),
+    .gated_clk   (builder_clk)
+  );
+
+  always_ff @(posedge builder_clk or negedge rst_n) begin
     if (!rst_n) begin
       sending    <= 1'b0;
       source     <= SOURCE_NONE;

@@ -86,9 +86,12 @@ module sqm_intake (
 
   // The sample FIFO has no use for its almost-full flag
   // verilator lint_off PINCONNECTEMPTY
+  // The write pointer moves on every second fe_clk edge and stays ungated
   sqm_async_fifo #(
-    .WIDTH (WORD_BITS),
-    .DEPTH (16)
+    .WIDTH       (WORD_BITS),
+    .DEPTH       (16),
+    .WRITE_GATED (1'b0),
+    .READ_GATED  (1'b1)
   ) u_sample_fifo (
     .scan_en      (scan_en),
     .write_clk    (fe_clk),
@@ -130,16 +133,30 @@ module sqm_intake (
   // comes straight from the fe-clocked FIFO storage
   logic        marker_valid;
   logic [23:0] marker_count;
+  logic        marker_clk;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       marker_valid <= 1'b0;
-      marker_count <= '0;
     end else begin
       marker_valid <= head_valid & head_marker;
-      if (head_valid & head_marker) begin
-        marker_count <= fifo_read_data[23:0];
-      end
+    end
+  end
+
+  // The head word's marker bit comes from fe-clocked storage, so the gate
+  // opens on any head word and the marker test stays on the D input.
+  sqm_clock_gate u_marker_gate (
+    .clk         (core_clk),
+    .enable      (head_valid),
+    .test_enable (scan_en),
+    .gated_clk   (marker_clk)
+  );
+
+  always_ff @(posedge marker_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      marker_count <= '0;
+    end else if (head_marker) begin
+      marker_count <= fifo_read_data[23:0];
     end
   end
 
