@@ -429,6 +429,7 @@ module sqm #(
   sqm_clear_sweep u_clear_sweep (
     .clk        (core_clk_root),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .sweep_busy (sweep_busy),
     .bank_sweep (bank_sweep),
     .sweep_addr (sweep_addr)

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module sqm_carrier_nco (
-  input  logic              clk,
+  input  logic              rate_clk,
+  input  logic              step_clk,
   input  logic              rst_n,
 
   // Context loads
@@ -25,7 +26,7 @@ module sqm_carrier_nco (
 
   logic [31:0] carrier_rate;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge rate_clk or negedge rst_n) begin
     if (!rst_n) begin
       carrier_rate <= '0;
     end else if (rate_load) begin
@@ -33,7 +34,7 @@ module sqm_carrier_nco (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       carrier_phase <= '0;
     end else if (phase_load) begin
@@ -119,7 +120,7 @@ module sqm_carrier_nco (
   end
 
   // Registered with the step, for the product stage
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       cos_value <= '0;
       sin_value <= '0;

@@ -5,6 +5,7 @@
 module sqm_clear_sweep (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   output logic       sweep_busy,
   output logic [7:0] bank_sweep,
   output logic [7:0] sweep_addr
@@ -14,12 +15,26 @@ module sqm_clear_sweep (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_busy <= 1'b1;
+    end else if (sweep_busy && sweep_addr == 8'hFF) begin
+      sweep_busy <= 1'b0;
+    end
+  end
+
+  // Sweep clock
+  logic sweep_clk;
+
+  sqm_clock_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      (sweep_busy),
+    .test_enable (scan_en),
+    .gated_clk   (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sweep_addr <= '0;
-    end else if (sweep_busy) begin
+    end else begin
       sweep_addr <= sweep_addr + 8'd1;
-      if (sweep_addr == 8'hFF) begin
-        sweep_busy <= 1'b0;
-      end
     end
   end
 
@@ -28,7 +43,7 @@ module sqm_clear_sweep (
   // along the strip
   for (genvar b = 0; b < 8; b++) begin : g_bank_sweep
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sweep_clk or negedge rst_n) begin
       if (!rst_n) begin
         bank_sweep[b] <= 1'b1;
       end else if (sweep_addr == 8'hFF) begin

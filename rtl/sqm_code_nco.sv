@@ -6,6 +6,8 @@ module sqm_code_nco #(
   parameter int TAPS = 7
 ) (
   input  logic            clk,
+  input  logic            rate_clk,
+  input  logic            step_clk,
   input  logic            rst_n,
 
   // Context loads
@@ -89,7 +91,7 @@ module sqm_code_nco #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge rate_clk or negedge rst_n) begin
     if (!rst_n) begin
       code_rate <= '0;
     end else if (rate_load) begin
@@ -97,7 +99,7 @@ module sqm_code_nco #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       code_frac <= '0;
     end else if (frac_load) begin
@@ -107,7 +109,7 @@ module sqm_code_nco #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       chip_index <= '0;
       prev_chip  <= 1'b0;
@@ -127,7 +129,7 @@ module sqm_code_nco #(
   end
 
   sqm_ca_code u_ca_code (
-    .clk          (clk),
+    .clk          (step_clk),
     .rst_n        (rst_n),
     .select_load  (select_load),
     .prn_index    (prn_index),
@@ -162,7 +164,9 @@ module sqm_code_nco #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Taken by the pipeline only in the cycle after a step, so they load with
+  // the step and hold between passes.
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_chips <= '0;
       epoch_end <= 1'b0;

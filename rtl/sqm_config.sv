@@ -100,19 +100,40 @@ module sqm_config #(
   logic [8:0]  notch_config;
   logic [6:0]  metric_config;
 
+  // ==========================================================================
+  // Parser event clock
+  // ==========================================================================
+
+  // The write word and the malformed count change only on a parser event
+  logic parser_enable;
+  logic parser_clk;
+
+  assign parser_enable = reg_write || malformed;
+
+  sqm_clock_gate u_parser_gate (
+    .clk         (clk),
+    .enable      (parser_enable),
+    .test_enable (scan_en),
+    .gated_clk   (parser_clk)
+  );
+
   // Writes are registered here, a cycle after the parser, so that the decode
   // and the clock gate enable start from flops beside the register bank.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
-      write_addr  <= '0;
-      write_data  <= '0;
     end else begin
       write_valid <= reg_write;
-      if (reg_write) begin
-        write_addr <= reg_addr;
-        write_data <= reg_wdata;
-      end
+    end
+  end
+
+  always_ff @(posedge parser_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_addr <= '0;
+      write_data <= '0;
+    end else if (reg_write) begin
+      write_addr <= reg_addr;
+      write_data <= reg_wdata;
     end
   end
 
@@ -224,7 +245,7 @@ module sqm_config #(
   // Malformed packet count
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge parser_clk or negedge rst_n) begin
     if (!rst_n) begin
       malformed_count <= '0;
     end else if (malformed) begin

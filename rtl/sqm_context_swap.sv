@@ -7,6 +7,7 @@ module sqm_context_swap #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic [11:0]         chan_enable,
 
@@ -18,6 +19,7 @@ module sqm_context_swap #(
   input  logic [3:0]          load_channel,
   output logic                samples_start,
   output logic                swap_done,
+  output logic                swap_busy,
 
   // Owned words of the stored channel
   input  logic [31:0]         carrier_phase,
@@ -141,6 +143,8 @@ module sqm_context_swap #(
   assign swap_done = (dump_check && !dump_go && !load_q)
                    || (dump_stored && !load_q)
                    || (phase == SWAP_LOAD_ACC && phase_last);
+
+  assign swap_busy = (phase != SWAP_IDLE);
 
   // Samples start three reads before the last, so that the last accumulator word lands just
   // before sample 0 accumulates
@@ -364,7 +368,16 @@ module sqm_context_swap #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic host_clk;
+
+  sqm_clock_gate u_host_gate (
+    .clk         (clk),
+    .enable      (host_req),
+    .test_enable (scan_en),
+    .gated_clk   (host_clk)
+  );
+
+  always_ff @(posedge host_clk) begin
     if (host_take) begin
       host_held_write <= host_write;
       host_held_addr  <= host_addr;
@@ -396,7 +409,21 @@ module sqm_context_swap #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Bank word clock. The address and write data are taken by the macro only
+  // with MEN, so they load only in the cycles that set it.
+  logic bank_enable;
+  logic bank_clk;
+
+  assign bank_enable = swap_access || reader_req || host_held;
+
+  sqm_clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (bank_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk) begin
     context_din <= swap_access ? swap_din : host_held_wdata;
     if (swap_access) begin
       context_addr <= swap_addr;

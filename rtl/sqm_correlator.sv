@@ -128,17 +128,13 @@ module sqm_correlator #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hop_busy       <= 1'b0;
-      hop_pending    <= 1'b0;
-      pending_half   <= 1'b0;
-      pending_cycles <= '0;
-      current_half   <= 1'b0;
-      hop_cycles     <= '0;
-      max_cycles     <= '0;
-      hop_done_q     <= 1'b0;
-      done_cycles_q  <= '0;
-      channel        <= '0;
-      final_swap     <= 1'b0;
+      hop_busy     <= 1'b0;
+      hop_pending  <= 1'b0;
+      current_half <= 1'b0;
+      hop_cycles   <= '0;
+      hop_done_q   <= 1'b0;
+      channel      <= '0;
+      final_swap   <= 1'b0;
     end else begin
       if (hop_busy) begin
         hop_cycles <= hop_cycles + 16'd1;
@@ -159,19 +155,48 @@ module sqm_correlator #(
         hop_busy <= 1'b0;
       end
 
-      // The largest count is taken a cycle after the hop ends, to keep the swap state out of the compare
-      hop_done_q    <= hop_done;
-      done_cycles_q <= done_cycles;
-      if (hop_done_q && done_cycles_q > max_cycles) begin
-        max_cycles <= done_cycles_q;
-      end
+      hop_done_q <= hop_done;
 
       // A hop that arrives while one is in progress waits, and a third is dropped
       if (start_pending) begin
         hop_pending <= 1'b0;
       end
       if (pending_take) begin
-        hop_pending    <= 1'b1;
+        hop_pending <= 1'b1;
+      end
+    end
+  end
+
+  // Hop counts clock. A hop ends either at its start or at the end of its
+  // final swap, and its count is compared a cycle later, so the enable covers
+  // the hop start, the final swap and that cycle.
+  logic count_enable;
+  logic count_clk;
+  logic swap_busy;
+
+  assign count_enable = hop_ready || hop_pending || (final_swap && swap_busy) || hop_done_q;
+
+  sqm_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_half   <= 1'b0;
+      pending_cycles <= '0;
+      max_cycles     <= '0;
+      done_cycles_q  <= '0;
+    end else begin
+      // The largest count is taken a cycle after the hop ends, to keep the swap state out of the compare
+      done_cycles_q <= done_cycles;
+      if (hop_done_q && done_cycles_q > max_cycles) begin
+        max_cycles <= done_cycles_q;
+      end
+
+      if (pending_take) begin
         pending_half   <= hop_half;
         pending_cycles <= 16'd1;
       end else if (hop_pending) begin
@@ -273,6 +298,29 @@ module sqm_correlator #(
 
   assign channel_prn = prn[5 * channel +: 5];
 
+  // Oscillator clocks. The rates change only at a rate load. The phases, the
+  // code generator and the table outputs change only at a step or a load, and
+  // the pipeline takes their outputs only in the cycle after a step.
+  logic rate_clk;
+  logic step_enable;
+  logic step_clk;
+
+  assign step_enable = sample_valid[2] || frac_load || state_load || select_load;
+
+  sqm_clock_gate u_rate_gate (
+    .clk         (clk),
+    .enable      (rate_load),
+    .test_enable (scan_en),
+    .gated_clk   (rate_clk)
+  );
+
+  sqm_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (step_enable),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
   // PRN of the pass, as the code generator took it, and of the pass being stored
   logic [4:0] pass_prn;
   logic [4:0] store_prn;
@@ -292,7 +340,8 @@ module sqm_correlator #(
   end
 
   sqm_carrier_nco u_carrier_nco (
-    .clk           (clk),
+    .rate_clk      (rate_clk),
+    .step_clk      (step_clk),
     .rst_n         (rst_n),
     .rate_load     (rate_load),
     .phase_load    (frac_load),
@@ -308,6 +357,8 @@ module sqm_correlator #(
     .TAPS (TAPS)
   ) u_code_nco (
     .clk         (clk),
+    .rate_clk    (rate_clk),
+    .step_clk    (step_clk),
     .rst_n       (rst_n),
     .rate_load   (rate_load),
     .select_load (select_load),
@@ -356,8 +407,23 @@ module sqm_correlator #(
   logic               epoch_5;
   logic               epoch_6;
 
+  // Pipeline clock. Stage k takes its inputs only in the cycle after stage k-1
+  // loaded a sample, so every stage loads in the sample window and holds
+  // outside it.
+  logic pipeline_enable;
+  logic pipeline_clk;
+
+  assign pipeline_enable = |sample_valid[5:2];
+
+  sqm_clock_gate u_pipeline_gate (
+    .clk         (clk),
+    .enable      (pipeline_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pipeline_clk)
+  );
+
   // Sample register, stage 2
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_i <= '0;
       sample_q <= '0;
@@ -374,7 +440,7 @@ module sqm_correlator #(
   assign cos_high = cos_value[7:4];
   assign sin_high = sin_value[7:4];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_ic_low  <= '0;
       partial_ic_high <= '0;
@@ -401,7 +467,7 @@ module sqm_correlator #(
   end
 
   // Products, stage 4
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_ic <= '0;
       product_qs <= '0;
@@ -424,7 +490,7 @@ module sqm_correlator #(
   assign wipe_sum_i = product_ic + product_qs;
   assign wipe_sum_q = product_qc - product_is;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       wipe_i  <= '0;
       wipe_q  <= '0;
@@ -601,6 +667,7 @@ module sqm_correlator #(
   ) u_context_swap (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .chan_enable      (chan_enable),
     .swap_start       (swap_start),
     .store_valid      (last_sample),
@@ -609,6 +676,7 @@ module sqm_correlator #(
     .load_channel     (last_sample ? next_channel : first_channel),
     .samples_start    (samples_start),
     .swap_done        (swap_done),
+    .swap_busy        (swap_busy),
     .carrier_phase    (carrier_phase),
     .code_frac        (code_frac),
     .code_state       (code_state),
@@ -653,7 +721,6 @@ module sqm_correlator #(
     if (!rst_n) begin
       epoch_pending <= 1'b0;
       dump_lost_q   <= 1'b0;
-      lost_dumps    <= '0;
     end else begin
       if (dump_check) begin
         epoch_pending <= 1'b0;
@@ -661,9 +728,6 @@ module sqm_correlator #(
         epoch_pending <= 1'b1;
       end
       dump_lost_q <= dump_lost;
-      if (dump_lost_q) begin
-        lost_dumps <= lost_dumps + 32'd1;
-      end
     end
   end
 
@@ -793,7 +857,6 @@ module sqm_correlator #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dump_full       <= '0;
       reader_active   <= 1'b0;
       reader_channel  <= '0;
       reader_tap      <= '0;
@@ -801,13 +864,9 @@ module sqm_correlator #(
       landing         <= '0;
       landing_last    <= '0;
       dump_valid      <= 1'b0;
-      dump_channel    <= '0;
-      dump_prn        <= '0;
-      dump_energy     <= '0;
       tx_released     <= 1'b0;
       metric_released <= 1'b0;
     end else begin
-      dump_full    <= (dump_full & ~slot_clear) | slot_set;
       landing      <= {landing[1:0], reader_grant};
       landing_last <= {landing_last[1:0], reader_last};
 
@@ -828,9 +887,6 @@ module sqm_correlator #(
       if (landing_last[2]) begin
         reader_active <= 1'b0;
         dump_valid    <= 1'b1;
-        dump_channel  <= reader_channel;
-        dump_prn      <= slot_prn[reader_channel];
-        dump_energy   <= slot_energy[reader_channel];
       end
 
       // Release
@@ -843,6 +899,41 @@ module sqm_correlator #(
           tx_released     <= tx_released || tx_done;
           metric_released <= metric_released || metric_done;
         end
+      end
+    end
+  end
+
+  // Dump slot clock. Slots fill only at the end of a dump store and empty at
+  // the reader's last read, the buffer words land while the reader is active,
+  // and a lost dump is counted in the cycle after its slot decision.
+  logic dump_enable;
+  logic dump_clk;
+
+  assign dump_enable = reader_active || dump_stored || dump_lost_q;
+
+  sqm_clock_gate u_dump_gate (
+    .clk         (clk),
+    .enable      (dump_enable),
+    .test_enable (scan_en),
+    .gated_clk   (dump_clk)
+  );
+
+  always_ff @(posedge dump_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_full    <= '0;
+      dump_channel <= '0;
+      dump_prn     <= '0;
+      dump_energy  <= '0;
+      lost_dumps   <= '0;
+    end else begin
+      dump_full <= (dump_full & ~slot_clear) | slot_set;
+      if (landing_last[2]) begin
+        dump_channel <= reader_channel;
+        dump_prn     <= slot_prn[reader_channel];
+        dump_energy  <= slot_energy[reader_channel];
+      end
+      if (dump_lost_q) begin
+        lost_dumps <= lost_dumps + 32'd1;
       end
     end
   end

@@ -106,6 +106,28 @@ module sqm_metric #(
   assign bank_busy        = (state >= TOTALS_READ);
 
   // ==========================================================================
+  // Evaluation clock
+  // ==========================================================================
+
+  // The evaluation registers, the divider and the bank port words run only
+  // while a dump is evaluated or a host request is waiting. The enable leads
+  // every load of those registers, the start of an evaluation included.
+  logic evaluation_enable;
+  logic evaluation_clk;
+
+  assign evaluation_enable = (state != IDLE)
+                           || (dump_valid && !dump_used && !flag_valid)
+                           || threshold_host_req
+                           || metric_host_req;
+
+  sqm_clock_gate u_evaluation_gate (
+    .clk         (clk),
+    .enable      (evaluation_enable),
+    .test_enable (scan_en),
+    .gated_clk   (evaluation_clk)
+  );
+
+  // ==========================================================================
   // Dump buffer release
   // ==========================================================================
 
@@ -143,15 +165,23 @@ module sqm_metric #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      select_index   <= '0;
       select_valid   <= 1'b0;
       absolute_valid <= 1'b0;
       order_valid    <= 1'b0;
-      stored_count   <= '0;
     end else begin
       select_valid   <= (state == MAGNITUDE) && (select_index < 4'(TAPS));
       absolute_valid <= select_valid;
       order_valid    <= absolute_valid;
+    end
+  end
+
+  // Both counts are cleared at the start of an evaluation, the one idle cycle
+  // in which the gate is open.
+  always_ff @(posedge evaluation_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_index <= '0;
+      stored_count <= '0;
+    end else begin
       if (state == IDLE) begin
         select_index <= '0;
         stored_count <= '0;
@@ -166,7 +196,7 @@ module sqm_metric #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge evaluation_clk) begin
     select_i     <= dump_data[64*select_index +: 32];
     select_q     <= dump_data[64*select_index + 32 +: 32];
     absolute_i   <= select_i[31] ? 32'(-select_i) : select_i;
@@ -208,7 +238,7 @@ module sqm_metric #(
   logic [15:0]        ratio     [K];
   logic signed [15:0] asymmetry [K];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge evaluation_clk) begin
     if (state == DIVIDE_LOAD) begin
       early <= magnitude[CENTER - 1 - int'(slot)];
       late  <= magnitude[CENTER + 1 + int'(slot)];
@@ -224,7 +254,7 @@ module sqm_metric #(
   assign divider_mode  = (state == RATIO_START);
 
   sqm_divider u_divider (
-    .clk        (clk),
+    .clk        (evaluation_clk),
     .rst_n      (rst_n),
     .start      (divider_start),
     .ratio_mode (divider_mode),
@@ -236,7 +266,7 @@ module sqm_metric #(
 
   // Results enter at the top and move down one place per tap. The tap in work
   // is then always at index 0, which keeps a select out of the adder paths.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge evaluation_clk) begin
     if ((state == RATIO_WAIT && divider_done) || state == TAP_WRITE) begin
       for (int k = 0; k < K - 1; k++) begin
         ratio[k] <= ratio[k + 1];
@@ -271,7 +301,7 @@ module sqm_metric #(
   assign ratio_target     = {ratio[0], 16'd0};
   assign asymmetry_target = {asymmetry[0], 16'd0};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge evaluation_clk) begin
     case (state)
       TOTALS_CAPTURE: begin
         count_q    <= metric_store_a_dout[31:0];
@@ -335,7 +365,7 @@ module sqm_metric #(
   // Sequencer
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge evaluation_clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= IDLE;
       prn_q         <= '0;
@@ -463,23 +493,33 @@ module sqm_metric #(
   // Flag packet and flag register
   // ==========================================================================
 
+  // The valid flag stays on the free clock, because the builder takes the
+  // packet in any cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flag_valid <= 1'b0;
-      flag_prn   <= '0;
-      flag_words <= '0;
-      flags      <= '0;
     end else begin
       if (flag_taken) begin
         flag_valid <= 1'b0;
       end
+      if (state == FINISH) begin
+        flag_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge evaluation_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flag_prn   <= '0;
+      flag_words <= '0;
+      flags      <= '0;
+    end else begin
       for (int pair = 0; pair < K; pair++) begin
         if (state == TAP_WRITE && slot == SLOT_BITS'(pair)) begin
           flag_words[32 + 32*pair +: 32] <= {asymmetry_out, ratio_out};
         end
       end
       if (state == FINISH) begin
-        flag_valid       <= 1'b1;
         flag_prn         <= prn_q;
         flag_words[31:0] <= {flag, test, efail_q, 13'd0, history_next[15:0]};
         flags[prn_q]     <= flag;
@@ -516,18 +556,15 @@ module sqm_metric #(
     end
   end
 
+  // Strobes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      threshold_a_men     <= 1'b0;
-      threshold_a_wen     <= 1'b0;
-      threshold_a_ren     <= 1'b0;
-      threshold_a_addr    <= '0;
-      threshold_a_din     <= '0;
-      metric_store_a_men  <= 1'b0;
-      metric_store_a_wen  <= 1'b0;
-      metric_store_a_ren  <= 1'b0;
-      metric_store_a_addr <= '0;
-      metric_store_a_din  <= '0;
+      threshold_a_men    <= 1'b0;
+      threshold_a_wen    <= 1'b0;
+      threshold_a_ren    <= 1'b0;
+      metric_store_a_men <= 1'b0;
+      metric_store_a_wen <= 1'b0;
+      metric_store_a_ren <= 1'b0;
     end else begin
       threshold_a_men    <= 1'b0;
       threshold_a_wen    <= 1'b0;
@@ -538,58 +575,89 @@ module sqm_metric #(
 
       // Host
       if (threshold_host_grant) begin
-        threshold_a_men  <= 1'b1;
-        threshold_a_wen  <= threshold_host_write;
-        threshold_a_ren  <= !threshold_host_write;
+        threshold_a_men <= 1'b1;
+        threshold_a_wen <= threshold_host_write;
+        threshold_a_ren <= !threshold_host_write;
+      end
+      if (metric_host_grant) begin
+        metric_store_a_men <= 1'b1;
+        metric_store_a_ren <= 1'b1;
+      end
+
+      // Evaluation
+      case (state)
+        TOTALS_READ,
+        TAP_READ: begin
+          metric_store_a_men <= 1'b1;
+          metric_store_a_ren <= 1'b1;
+          threshold_a_men    <= 1'b1;
+          threshold_a_ren    <= 1'b1;
+        end
+
+        TAP_READ_LIMIT: begin
+          threshold_a_men <= 1'b1;
+          threshold_a_ren <= 1'b1;
+        end
+
+        TAP_WRITE: begin
+          metric_store_a_men <= 1'b1;
+          metric_store_a_wen <= 1'b1;
+        end
+
+        FINISH: begin
+          metric_store_a_men <= 1'b1;
+          metric_store_a_wen <= 1'b1;
+          threshold_a_men    <= 1'b1;
+          threshold_a_wen    <= 1'b1;
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Addresses and write data
+  always_ff @(posedge evaluation_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold_a_addr    <= '0;
+      threshold_a_din     <= '0;
+      metric_store_a_addr <= '0;
+      metric_store_a_din  <= '0;
+    end else begin
+      // Host
+      if (threshold_host_grant) begin
         threshold_a_addr <= threshold_host_addr;
         threshold_a_din  <= threshold_host_wdata;
       end
       if (metric_host_grant) begin
-        metric_store_a_men  <= 1'b1;
-        metric_store_a_ren  <= 1'b1;
         metric_store_a_addr <= metric_host_addr;
       end
 
       // Evaluation
       case (state)
         TOTALS_READ: begin
-          metric_store_a_men  <= 1'b1;
-          metric_store_a_ren  <= 1'b1;
           metric_store_a_addr <= prn_base + 8'd4;
-          threshold_a_men     <= 1'b1;
-          threshold_a_ren     <= 1'b1;
           threshold_a_addr    <= prn_base + 8'd7;
         end
 
         TAP_READ: begin
-          metric_store_a_men  <= 1'b1;
-          metric_store_a_ren  <= 1'b1;
           metric_store_a_addr <= prn_base + 8'(slot);
-          threshold_a_men     <= 1'b1;
-          threshold_a_ren     <= 1'b1;
           threshold_a_addr    <= prn_base + 8'(slot);
         end
 
         TAP_READ_LIMIT: begin
-          threshold_a_men  <= 1'b1;
-          threshold_a_ren  <= 1'b1;
           threshold_a_addr <= prn_base + 8'd4 + 8'(slot >> 1);
         end
 
         TAP_WRITE: begin
-          metric_store_a_men  <= 1'b1;
-          metric_store_a_wen  <= 1'b1;
           metric_store_a_addr <= prn_base + 8'(slot);
           metric_store_a_din  <= {asymmetry_smooth, ratio_smooth};
         end
 
         FINISH: begin
-          metric_store_a_men  <= 1'b1;
-          metric_store_a_wen  <= 1'b1;
           metric_store_a_addr <= prn_base + 8'd4;
           metric_store_a_din  <= {32'd0, count_next};
-          threshold_a_men     <= 1'b1;
-          threshold_a_wen     <= 1'b1;
           threshold_a_addr    <= prn_base + 8'd7;
           threshold_a_din     <= history_next;
         end
