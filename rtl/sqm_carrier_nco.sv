@@ -8,7 +8,6 @@ module sqm_carrier_nco (
   input  logic              rst_n,
 
   // Context loads
-  input  logic              rate_load,
   input  logic              phase_load,
   input  logic              restart,
   input  logic [31:0]       load_word,
@@ -24,12 +23,13 @@ module sqm_carrier_nco (
   // Phase accumulator
   // --------------------------------------------------------------------------
 
+  // rate_clk runs only in a rate load
   logic [31:0] carrier_rate;
 
   always_ff @(posedge rate_clk or negedge rst_n) begin
     if (!rst_n) begin
       carrier_rate <= '0;
-    end else if (rate_load) begin
+    end else begin
       carrier_rate <= load_word[31:0];
     end
   end

@@ -11,7 +11,6 @@ module sqm_code_nco #(
   input  logic            rst_n,
 
   // Context loads
-  input  logic            rate_load,
   input  logic            select_load,
   input  logic            frac_load,
   input  logic            state_load,
@@ -91,10 +90,11 @@ module sqm_code_nco #(
     end
   end
 
+  // rate_clk runs only in a rate load
   always_ff @(posedge rate_clk or negedge rst_n) begin
     if (!rst_n) begin
       code_rate <= '0;
-    end else if (rate_load) begin
+    end else begin
       code_rate <= load_word[63:32];
     end
   end

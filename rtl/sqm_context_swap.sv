@@ -368,21 +368,19 @@ module sqm_context_swap #(
     end
   end
 
-  logic host_clk;
+  logic host_buffer_clk;
 
-  sqm_clock_gate u_host_gate (
+  sqm_clock_gate u_host_buffer_gate (
     .clk         (clk),
-    .enable      (host_req),
+    .enable      (host_take),
     .test_enable (scan_en),
-    .gated_clk   (host_clk)
+    .gated_clk   (host_buffer_clk)
   );
 
-  always_ff @(posedge host_clk) begin
-    if (host_take) begin
-      host_held_write <= host_write;
-      host_held_addr  <= host_addr;
-      host_held_wdata <= host_wdata;
-    end
+  always_ff @(posedge host_buffer_clk) begin
+    host_held_write <= host_write;
+    host_held_addr  <= host_addr;
+    host_held_wdata <= host_wdata;
   end
 
   // --------------------------------------------------------------------------
