@@ -3,11 +3,11 @@
 // ============================================================================
 
 module sqm_carrier_nco (
-  input  logic              clk,
+  input  logic              rate_clk,
+  input  logic              step_clk,
   input  logic              rst_n,
 
   // Context loads
-  input  logic              rate_load,
   input  logic              phase_load,
   input  logic              restart,
   input  logic [31:0]       load_word,
@@ -23,17 +23,18 @@ module sqm_carrier_nco (
   // Phase accumulator
   // --------------------------------------------------------------------------
 
+  // rate_clk runs only in a rate load
   logic [31:0] carrier_rate;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge rate_clk or negedge rst_n) begin
     if (!rst_n) begin
       carrier_rate <= '0;
-    end else if (rate_load) begin
+    end else begin
       carrier_rate <= load_word[31:0];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       carrier_phase <= '0;
     end else if (phase_load) begin
@@ -119,7 +120,7 @@ module sqm_carrier_nco (
   end
 
   // Registered with the step, for the product stage
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       cos_value <= '0;
       sin_value <= '0;
