@@ -641,6 +641,7 @@ module sqm #(
   sqm_fft_sequencer u_fft_sequencer (
     .clk                  (core_clk_root),
     .rst_n                (core_rst_sync_n),
+    .scan_en              (scan_en),
     .sweep_busy           (sweep_busy),
     .waiting_ge_128       (waiting_ge_128),
     .fill_wp              (fill_wp),

@@ -4,9 +4,12 @@
 
 module sqm_butterfly (
   input  logic        clk,
+  input  logic        product_clk,
+  input  logic        power_clk,
 
   // Operands, two cycles after the read
   input  logic [3:0]  window_mode,
+  input  logic [3:0]  square_mode,
   input  logic        forward,
   input  logic        top_in_bank1,
   input  logic [23:0] fill_top,
@@ -117,11 +120,12 @@ module sqm_butterfly (
   assign operand[2] = window_mode[2] ? {{4{fill_bottom[11]}}, fill_bottom[11:0]} : work1_word[15:0];
   assign operand[3] = window_mode[3] ? {{4{fill_bottom[23]}}, fill_bottom[23:12]} : work1_word[31:16];
 
-  // Pass 8 squares each component on the same multipliers
-  assign factor[0] = window_mode[0] ? {1'b0, weight_top} : work0_word[15:0];
-  assign factor[1] = window_mode[1] ? {1'b0, weight_top} : work0_word[31:16];
-  assign factor[2] = window_mode[2] ? {1'b0, weight_bottom} : work1_word[15:0];
-  assign factor[3] = window_mode[3] ? {1'b0, weight_bottom} : work1_word[31:16];
+  // Pass 8 squares each component on the same multipliers. Other passes
+  // take no product, so a zero factor keeps the arrays still.
+  assign factor[0] = window_mode[0] ? {1'b0, weight_top} : (square_mode[0] ? work0_word[15:0] : 16'd0);
+  assign factor[1] = window_mode[1] ? {1'b0, weight_top} : (square_mode[1] ? work0_word[31:16] : 16'd0);
+  assign factor[2] = window_mode[2] ? {1'b0, weight_bottom} : (square_mode[2] ? work1_word[15:0] : 16'd0);
+  assign factor[3] = window_mode[3] ? {1'b0, weight_bottom} : (square_mode[3] ? work1_word[31:16] : 16'd0);
 
   logic               s1_window;
   logic               s1_forward;
@@ -135,7 +139,13 @@ module sqm_butterfly (
     s1_forward <= forward;
     s1_swap    <= top_in_bank1;
     for (int n = 0; n < 4; n++) begin
-      s1_operand[n]            <= operand[n];
+      s1_operand[n] <= operand[n];
+    end
+  end
+
+  // Product rows load only in the window and square passes
+  always_ff @(posedge product_clk) begin
+    for (int n = 0; n < 4; n++) begin
       {s1_carry[n], s1_sum[n]} <= product_rows(operand[n], factor[n]);
     end
   end
@@ -161,10 +171,14 @@ module sqm_butterfly (
   assign power_bank0 = s1_sum[0] + s1_carry[0] + s1_sum[1] + s1_carry[1];
   assign power_bank1 = s1_sum[2] + s1_carry[2] + s1_sum[3] + s1_carry[3];
 
-  always_ff @(posedge clk) begin
-    s2_forward   <= s1_forward;
+  // Bin powers load only in the square pass
+  always_ff @(posedge power_clk) begin
     power_top    <= s1_swap ? power_bank1 : power_bank0;
     power_bottom <= s1_swap ? power_bank0 : power_bank1;
+  end
+
+  always_ff @(posedge clk) begin
+    s2_forward <= s1_forward;
     for (int n = 0; n < 4; n++) begin
       if (s1_window) begin
         s2_operand[n] <= windowed[n][15:0];

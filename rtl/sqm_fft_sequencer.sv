@@ -5,6 +5,7 @@
 module sqm_fft_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Frame control
   input  logic        sweep_busy,
@@ -127,6 +128,15 @@ module sqm_fft_sequencer (
     end
   endfunction
 
+  // Gated clocks
+  logic pipeline_clk;
+  logic control_clk;
+  logic config_clk;
+  logic status_clk;
+  logic product_clk;
+  logic notch_clk;
+  logic output_clk;
+
   // ==========================================================================
   // Frame start and butterfly counter
   // ==========================================================================
@@ -145,25 +155,12 @@ module sqm_fft_sequencer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_valid   <= 1'b0;
-      count_pass    <= 4'd0;
-      count_bfly    <= 7'd0;
       count_last    <= 1'b0;
       frame_parity  <= 1'b0;
-      frame_base    <= 8'd0;
       frame_started <= 1'b0;
-      hop_count     <= 32'd0;
     end else begin
       count_last    <= count_valid & (count_pass == 4'd15) & (count_bfly == 7'd126);
       frame_started <= frame_start;
-
-      if (frame_start) begin
-        frame_base <= fill_wp;
-      end
-
-      // HOP_COUNT follows the frame start by one cycle
-      if (frame_started) begin
-        hop_count <= hop_count + 32'd1;
-      end
 
       if (count_last) begin
         frame_parity <= ~frame_parity;
@@ -174,12 +171,34 @@ module sqm_fft_sequencer (
       end else if (count_last) begin
         count_valid <= 1'b0;
       end
+    end
+  end
 
-      if (count_valid) begin
-        count_bfly <= count_bfly + 7'd1;
-        if (count_bfly == 7'd127) begin
-          count_pass <= count_pass + 4'd1;
-        end
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_base <= 8'd0;
+    end else begin
+      frame_base <= fill_wp;
+    end
+  end
+
+  // HOP_COUNT follows the frame start by one cycle
+  always_ff @(posedge status_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hop_count <= 32'd0;
+    end else if (frame_started) begin
+      hop_count <= hop_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_pass <= 4'd0;
+      count_bfly <= 7'd0;
+    end else if (count_valid) begin
+      count_bfly <= count_bfly + 7'd1;
+      if (count_bfly == 7'd127) begin
+        count_pass <= count_pass + 4'd1;
       end
     end
   end
@@ -201,26 +220,121 @@ module sqm_fft_sequencer (
   assign read_pair     = pair_address(count_pass, count_bfly);
   assign read_top_bank = read_pair[14];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Pass, parity and valid change only at pass and frame edges. They are
+  // reset to the counter's reset state so that a closed gate always means
+  // every entry already equals its source.
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
+      for (int k = 0; k < STAGES; k++) begin
+        stage_pass[k]   <= 4'd0;
+        stage_parity[k] <= 1'b0;
+      end
     end else begin
-      stage_valid <= {stage_valid[STAGES-2:0], count_valid};
+      stage_valid     <= {stage_valid[STAGES-2:0], count_valid};
+      stage_pass[0]   <= count_pass;
+      stage_parity[0] <= frame_parity;
+      for (int k = 1; k < STAGES; k++) begin
+        stage_pass[k]   <= stage_pass[k-1];
+        stage_parity[k] <= stage_parity[k-1];
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    stage_pass[0]     <= count_pass;
+  always_ff @(posedge pipeline_clk) begin
     stage_bfly[0]     <= count_bfly;
-    stage_parity[0]   <= frame_parity;
     stage_top_bank[0] <= read_top_bank;
     for (int k = 1; k < STAGES; k++) begin
-      stage_pass[k]     <= stage_pass[k-1];
       stage_bfly[k]     <= stage_bfly[k-1];
-      stage_parity[k]   <= stage_parity[k-1];
       stage_top_bank[k] <= stage_top_bank[k-1];
     end
   end
+
+  // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  logic pipeline_open;
+  logic status_open;
+  logic product_open;
+  logic notch_open;
+  logic output_open;
+  logic control_shift;
+
+  // Each open flag is its window decoded one cycle ahead, so that the gate
+  // enable leaves a register. The pipeline window ends with the output
+  // write of the frame's last butterfly.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipeline_open <= 1'b0;
+      status_open   <= 1'b0;
+      product_open  <= 1'b0;
+      notch_open    <= 1'b0;
+      output_open   <= 1'b0;
+    end else begin
+      pipeline_open <= frame_start | count_valid | (|stage_valid[STAGES-3:0]);
+      status_open   <= frame_start | count_last;
+      product_open  <= (stage_valid[0] & (stage_pass[0] == 4'd0)) | (stage_valid[1] & (stage_pass[1][2:0] == 3'd0));
+      notch_open    <= (stage_valid[1] & (stage_pass[1] == 4'd8)) | (stage_valid[8] & (stage_pass[8] == 4'd8));
+      output_open   <= (stage_valid[7] & (stage_pass[7] == 4'd15)) | (stage_valid[9] & (stage_pass[9] == 4'd15));
+    end
+  end
+
+  // Every parity edge and every valid fall comes with a pass edge, and pass
+  // edges are 128 cycles apart, so the two ends of the line agree only when
+  // every entry does.
+  assign control_shift = (count_pass != stage_pass[STAGES-1])
+                       | (frame_parity != stage_parity[STAGES-1])
+                       | (count_valid != stage_valid[STAGES-1]);
+
+  sqm_clock_gate u_pipeline_gate (
+    .clk         (clk),
+    .enable      (pipeline_open),
+    .test_enable (scan_en),
+    .gated_clk   (pipeline_clk)
+  );
+
+  sqm_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_shift),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  sqm_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (frame_start),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  sqm_clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (status_open),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  sqm_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_open),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  sqm_clock_gate u_notch_gate (
+    .clk         (clk),
+    .enable      (notch_open),
+    .test_enable (scan_en),
+    .gated_clk   (notch_clk)
+  );
+
+  sqm_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_open),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
 
   // ==========================================================================
   // Operand reads
@@ -252,7 +366,7 @@ module sqm_fft_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     fill_a_addr  <= frame_base + {1'b0, count_bfly};
     fill_b_addr  <= frame_base + {1'b1, count_bfly};
     work0_a_addr <= {1'b0, read_top_bank ? read_pair[6:0] : read_pair[13:7]};
@@ -292,17 +406,25 @@ module sqm_fft_sequencer (
     .weight (weight_bottom)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     weight_top_q    <= weight_top;
     weight_bottom_q <= weight_bottom;
   end
 
-  // One window select per multiplier, each a flop of its own that synthesis
-  // keeps, because each fans out to a whole partial product array
+  // One window select and one square select per multiplier, each a flop of
+  // its own that synthesis keeps, because each fans out to a whole partial
+  // product array. Other passes hold the arrays at zero.
+  logic [3:0] square_mode;
+
   for (genvar n = 0; n < 4; n++) begin : g_window_mode
     (* keep *)
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipeline_clk) begin
       window_mode[n] <= stage_pass[1] == 4'd0;
+    end
+
+    (* keep *)
+    always_ff @(posedge pipeline_clk) begin
+      square_mode[n] <= stage_pass[1] == 4'd8;
     end
   end
 
@@ -312,7 +434,7 @@ module sqm_fft_sequencer (
   logic [15:0] twiddle_cos;
   logic [15:0] twiddle_sin;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     twiddle_exponent <= twiddle_index(stage_pass[3], stage_bfly[3]);
   end
 
@@ -323,7 +445,7 @@ module sqm_fft_sequencer (
   );
 
   // Inverse passes take the conjugate twiddle
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     twiddle_cos <= rom_cos;
     twiddle_sin <= stage_pass[4][3] ? 16'd0 - rom_sin : rom_sin;
   end
@@ -343,13 +465,16 @@ module sqm_fft_sequencer (
   logic [31:0] bin_write_word;
 
   // Pass 15 sends the tail (bottom) to bank frame parity
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     bottom_to_bank0 <= (stage_pass[6] == 4'd15) ? ~stage_parity[6] : stage_top_bank[6];
   end
 
   sqm_butterfly u_butterfly (
-    .clk             (clk),
+    .clk             (pipeline_clk),
+    .product_clk     (product_clk),
+    .power_clk       (notch_clk),
     .window_mode     (window_mode),
+    .square_mode     (square_mode),
     .forward         (~stage_pass[2][3]),
     .top_in_bank1    (stage_top_bank[2]),
     .fill_top        (fill_a_dout[23:0]),
@@ -374,9 +499,9 @@ module sqm_fft_sequencer (
   assign notch_stage = stage_valid[4] & (stage_pass[4] == 4'd8);
 
   sqm_notch u_notch (
-    .clk            (clk),
+    .clk            (notch_clk),
+    .config_clk     (config_clk),
     .rst_n          (rst_n),
-    .frame_start    (frame_start),
     .notch_alpha    (notch_alpha),
     .notch_hold     (notch_hold),
     .notch_enable   (notch_enable),
@@ -412,7 +537,7 @@ module sqm_fft_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     bin_power_a_addr <= {~stage_parity[2], stage_bfly[2]};
     bin_power_b_addr <= {stage_parity[6], stage_bfly[6]};
   end
@@ -453,7 +578,7 @@ module sqm_fft_sequencer (
 
   // A tail goes to word 128 + c of bank frame parity, and the previous
   // frame's tail is read from the same word of the other bank.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (stage_pass[7] == 4'd15) begin
       work0_b_addr <= {1'b1, stage_bfly[7]};
       work1_b_addr <= {1'b1, stage_bfly[7]};
@@ -477,7 +602,7 @@ module sqm_fft_sequencer (
   logic [1:0]  tail_from_work0;
   logic [31:0] tail;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     head_delay <= stage_parity[8] ? result0 : result1;
     head       <= head_delay;
   end
@@ -486,7 +611,7 @@ module sqm_fft_sequencer (
   // because the bank words arrive late from both macro rows
   for (genvar n = 0; n < 2; n++) begin : g_tail_select
     (* keep *)
-    always_ff @(posedge clk) begin
+    always_ff @(posedge output_clk) begin
       tail_from_work0[n] <= stage_parity[9];
     end
   end
@@ -502,10 +627,13 @@ module sqm_fft_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     output_b_addr <= {stage_parity[10], stage_bfly[10]};
-    output_b_din  <= {sat16(17'($signed(head[31:16])) + 17'($signed(tail[31:16]))),
-                      sat16(17'($signed(head[15:0])) + 17'($signed(tail[15:0])))};
+  end
+
+  always_ff @(posedge output_clk) begin
+    output_b_din <= {sat16(17'($signed(head[31:16])) + 17'($signed(tail[31:16]))),
+                     sat16(17'($signed(head[15:0])) + 17'($signed(tail[15:0])))};
   end
 
   assign output_b_men = output_b_wen;
@@ -544,23 +672,27 @@ module sqm_fft_sequencer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_open           <= 1'b0;
-      open_cycles          <= 12'd0;
+      frame_open <= 1'b0;
+    end else if (read_last) begin
+      frame_open <= 1'b0;
+    end else if (read_first) begin
+      frame_open <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_cycles <= 12'd0;
+    end else if (read_first | frame_open) begin
+      open_cycles <= frame_cycles;
+    end
+  end
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
+    if (!rst_n) begin
       max_transform_cycles <= 32'd0;
-    end else begin
-      if (read_first | frame_open) begin
-        open_cycles <= frame_cycles;
-      end
-
-      if (read_last) begin
-        frame_open <= 1'b0;
-      end else if (read_first) begin
-        frame_open <= 1'b1;
-      end
-
-      if (read_last & ({20'd0, frame_cycles} > max_transform_cycles)) begin
-        max_transform_cycles <= {20'd0, frame_cycles};
-      end
+    end else if (read_last & ({20'd0, frame_cycles} > max_transform_cycles)) begin
+      max_transform_cycles <= {20'd0, frame_cycles};
     end
   end
 

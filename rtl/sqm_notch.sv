@@ -4,10 +4,10 @@
 
 module sqm_notch (
   input  logic        clk,
+  input  logic        config_clk,
   input  logic        rst_n,
 
   // Configuration, taken at frame start
-  input  logic        frame_start,
   input  logic [2:0]  notch_alpha,
   input  logic [3:0]  notch_hold,
   input  logic        notch_enable,
@@ -47,7 +47,8 @@ module sqm_notch (
   logic [15:0] step_up;
   logic [15:0] step_down;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // config_clk runs only in frame start cycles
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       alpha     <= 3'd0;
       hold      <= 4'd0;
@@ -56,7 +57,7 @@ module sqm_notch (
       thresh    <= 16'd0;
       step_up   <= 16'd0;
       step_down <= 16'd0;
-    end else if (frame_start) begin
+    end else begin
       alpha     <= notch_alpha;
       hold      <= notch_hold;
       enable    <= notch_enable;
