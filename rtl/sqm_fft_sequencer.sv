@@ -395,14 +395,27 @@ module sqm_fft_sequencer (
   logic [14:0] weight_top_q;
   logic [14:0] weight_bottom_q;
   logic [3:0]  window_mode;
+  logic        window_lookup;
+  logic [6:0]  window_index;
+
+  // The window index is held at zero outside pass 0 to keep both tables still
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_lookup <= 1'b0;
+    end else begin
+      window_lookup <= fill_a_men;
+    end
+  end
+
+  assign window_index = window_lookup ? stage_bfly[1] : 7'd0;
 
   sqm_window_rom u_window_top (
-    .index  ({1'b0, stage_bfly[1]}),
+    .index  ({1'b0, window_index}),
     .weight (weight_top)
   );
 
   sqm_window_rom u_window_bottom (
-    .index  ({1'b1, stage_bfly[1]}),
+    .index  ({1'b1, window_index}),
     .weight (weight_bottom)
   );
 
