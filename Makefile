@@ -516,3 +516,45 @@ reset-assert:
 
 ci:
 	scripts/ci.sh
+
+# ============================================================================
+# Lockstep against the folded RTL
+# ============================================================================
+
+# Every bench run drives the RTL and the folded reference (tests/lockstep)
+# side by side and stops on the first output port that differs. The
+# workload run also writes the clock gate and register activity table.
+LOCKSTEP_BUILD := build/lockstep
+LOCKSTEP_FAULT := tests/lockstep/config_gate_fault.patch
+LOCKSTEP_JOBS  := 4
+
+.PHONY: lockstep lockstep-activity lockstep-fault lockstep-reference
+
+lockstep:
+	SQM_LOCKSTEP_BUILD=$(LOCKSTEP_BUILD) SQM_LOCKSTEP_JOBS=$(LOCKSTEP_JOBS) scripts/lockstep.sh
+
+lockstep-activity:
+	SQM_LOCKSTEP_BUILD=$(LOCKSTEP_BUILD)_activity SQM_LOCKSTEP_JOBS=$(LOCKSTEP_JOBS) \
+	  SQM_LOCKSTEP_TESTS=test=workload scripts/lockstep.sh
+	head -4 $(LOCKSTEP_BUILD)_activity/activity.tsv
+
+# The planted fault drops one load cycle of the register bank's clock gate,
+# and must stop the workload run on a port mismatch and on nothing else
+lockstep-fault:
+	rm -rf $(LOCKSTEP_BUILD)_fault
+	mkdir -p $(LOCKSTEP_BUILD)_fault
+	cp -r rtl $(LOCKSTEP_BUILD)_fault/rtl
+	patch -s -p1 -d $(LOCKSTEP_BUILD)_fault < $(LOCKSTEP_FAULT)
+	if SQM_LOCKSTEP_RTL=$(LOCKSTEP_BUILD)_fault/rtl SQM_LOCKSTEP_BUILD=$(LOCKSTEP_BUILD)_fault/run \
+	    SQM_LOCKSTEP_JOBS=$(LOCKSTEP_JOBS) SQM_LOCKSTEP_TESTS=test=workload scripts/lockstep.sh \
+	    > $(LOCKSTEP_BUILD)_fault/lockstep.log 2>&1; then \
+	  cat $(LOCKSTEP_BUILD)_fault/lockstep.log; echo "FAIL: the lockstep passed with $(LOCKSTEP_FAULT)"; exit 1; fi
+	if [ $$(grep -c "^FAIL" $(LOCKSTEP_BUILD)_fault/lockstep.log) -ne 1 ] \
+	    || ! grep -q "^FAIL  test=workload .*MISMATCH at" $(LOCKSTEP_BUILD)_fault/lockstep.log; then \
+	  cat $(LOCKSTEP_BUILD)_fault/lockstep.log; echo "FAIL: the lockstep failed for another reason"; exit 1; fi
+	grep "^FAIL" $(LOCKSTEP_BUILD)_fault/lockstep.log
+	grep -h "^LOCKSTEP MISMATCH" $(LOCKSTEP_BUILD)_fault/run/runs/*.log
+	echo "lockstep-fault: PASS (mismatch found with $(LOCKSTEP_FAULT))"
+
+lockstep-reference:
+	scripts/lockstep_reference.sh a3e61cf tests/lockstep/sqm_ref.sv
