@@ -149,6 +149,20 @@ path-causes:
 	python3 scripts/path_causes.py $(CAUSES_OUT) --margin $(CAUSES_MARGIN) | tee $(LOGS)/path_causes_$(CAUSES_GRADE).txt
 
 # ============================================================================
+# Power measurement
+# ============================================================================
+
+# Breakdown of one sign-off run's power, by default the run of this grade's
+# configuration on this build.
+RUN ?= build/signoff/$(basename $(notdir $(call signoff_config,$(GRADE))))
+
+.PHONY: power-breakdown
+power-breakdown:
+	mkdir -p $(BUILD)
+	python3 scripts/power_breakdown.py $(RUN) --out $(BUILD)/power_breakdown > /dev/null
+	head -12 $(BUILD)/power_breakdown.txt
+
+# ============================================================================
 # Scan shift simulation
 # ============================================================================
 
