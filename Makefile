@@ -162,6 +162,22 @@ power-breakdown:
 	python3 scripts/power_breakdown.py $(RUN) --out $(BUILD)/power_breakdown > /dev/null
 	head -12 $(BUILD)/power_breakdown.txt
 
+# Own estimate on the placed (STAGE=place) or clocked (STAGE=cts) database,
+# with a sign-off run's workload activity and, optionally, gate duties from
+# DUTY (one gate and its duty a line, tab-separated). ANNOTATE=all is only
+# for a database of the workload's own synthesis.
+STAGE    ?= place
+ACTIVITY ?= $(RUN)/activity/activity.tcl
+DUTY     ?=
+ANNOTATE ?= registers
+
+.PHONY: power-estimate
+power-estimate:
+	mkdir -p $(LOGS)
+	SQM_STAGE=$(STAGE) SQM_ACTIVITY=$(ACTIVITY) SQM_DUTY=$(DUTY) SQM_ANNOTATE=$(ANNOTATE) \
+	  $(OPENROAD) scripts/power_estimate.tcl 2>&1 | tee $(LOGS)/power_estimate_$(STAGE).log \
+	  | grep -E "^(FAIL|Error|stage|pins|gate|estimate)"
+
 # ============================================================================
 # Scan shift simulation
 # ============================================================================
