@@ -128,7 +128,7 @@ if {$annotate eq "all"} {
 }
 set annotated 0
 set unannotated 0
-set signal_pins 0
+set signal_pins [llength [all_inputs]]
 foreach pin [get_pins -hierarchical *] {
   if {![$pin is_pwr_gnd] && [$pin net] ne "NULL"} {
     incr signal_pins
