@@ -149,6 +149,36 @@ path-causes:
 	python3 scripts/path_causes.py $(CAUSES_OUT) --margin $(CAUSES_MARGIN) | tee $(LOGS)/path_causes_$(CAUSES_GRADE).txt
 
 # ============================================================================
+# Power measurement
+# ============================================================================
+
+# Breakdown of one sign-off run's power, by default the run of this grade's
+# configuration on this build.
+RUN ?= build/signoff/$(basename $(notdir $(call signoff_config,$(GRADE))))
+
+.PHONY: power-breakdown
+power-breakdown:
+	mkdir -p $(BUILD)
+	python3 scripts/power_breakdown.py $(RUN) --out $(BUILD)/power_breakdown > /dev/null
+	head -12 $(BUILD)/power_breakdown.txt
+
+# Own estimate on the placed (STAGE=place) or clocked (STAGE=cts) database,
+# with a sign-off run's workload activity and, optionally, gate duties from
+# DUTY (one gate and its duty a line, tab-separated). ANNOTATE=all is only
+# for a database of the workload's own synthesis.
+STAGE    ?= place
+ACTIVITY ?= $(RUN)/activity/activity.tcl
+DUTY     ?=
+ANNOTATE ?= registers
+
+.PHONY: power-estimate
+power-estimate:
+	mkdir -p $(LOGS)
+	SQM_STAGE=$(STAGE) SQM_ACTIVITY=$(ACTIVITY) SQM_DUTY=$(DUTY) SQM_ANNOTATE=$(ANNOTATE) \
+	  $(OPENROAD) scripts/power_estimate.tcl 2>&1 | tee $(LOGS)/power_estimate_$(STAGE).log \
+	  | grep -E "^(FAIL|Error|stage|pins|gate|estimate)"
+
+# ============================================================================
 # Scan shift simulation
 # ============================================================================
 
