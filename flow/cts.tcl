@@ -592,8 +592,8 @@ set register_pins $clock_pins(core_clk)
 # climbed onto the hub and split nets hung up to 1.3 mm of wire on them, and
 # the routed hub delay rose from 0.24 to 0.40 ns for every register behind
 # it.
-# Each gate is measured against the mean of its own clock's registers: in
-# R11 the host gates were measured against core_clk, delayed by 0.5 ns, and
+# Each gate is measured against its own clock's registers: in R11 the host
+# gates were measured against core_clk, delayed by 0.5 ns, and
 # broke the host port skew.
 set trunk_names {}
 foreach net $trunk_nets {
@@ -642,6 +642,28 @@ proc hang_on_feed {tap clock_pin} {
   lappend feeds_of($name) $feed
 }
 
+# Most registers now sit behind gates, so their mean is no anchor: each
+# gate is measured against the mean of its clock's registers that no gate
+# drives, and falls back to the mean of all where a clock has none
+set gated_sinks [dict create]
+foreach net $gated_nets {
+  foreach iterm [tree_sinks $net] {
+    dict set gated_sinks $iterm 1
+  }
+}
+foreach clock {core_clk host_clk fe_clk} {
+  set free_pins($clock) {}
+  foreach pin $clock_pins($clock) {
+    if {![dict exists $gated_sinks [sta::sta_to_db_pin $pin]]} {
+      lappend free_pins($clock) $pin
+    }
+  }
+  if {![llength $free_pins($clock)]} {
+    set free_pins($clock) $clock_pins($clock)
+  }
+  puts [format "%s registers behind no gate: %d of %d" $clock [llength $free_pins($clock)] [llength $clock_pins($clock)]]
+}
+
 set gate_delays 0
 set gate_way {}
 foreach net $gated_nets {
@@ -652,6 +674,7 @@ for {set round 1} {$round <= $gate_rounds} {incr round} {
   set ::parasitics_stale 0
   foreach clock {core_clk host_clk fe_clk} {
     set clock_mean($clock) [mean_arrival $clock_pins($clock)]
+    set free_mean($clock) [mean_arrival $free_pins($clock)]
   }
   set mean $clock_mean(core_clk)
   set late {}
@@ -661,7 +684,7 @@ for {set round 1} {$round <= $gate_rounds} {incr round} {
     foreach iterm [tree_sinks $net] {
       lappend pins [get_pins [pin_name $iterm]]
     }
-    set lateness [expr {[mean_arrival $pins] - $clock_mean($gate_clock([$net getName]))}]
+    set lateness [expr {[mean_arrival $pins] - $free_mean($gate_clock([$net getName]))}]
     set gate [[net_driver $net] getInst]
     set clock_pin [$gate findITerm CLK]
     set name [$gate getName]
@@ -754,8 +777,8 @@ for {set round 1} {$round <= $gate_rounds} {incr round} {
     set ::parasitics_stale 1
     incr moved
   }
-  puts [format "gate round %d: mean register arrival %.3f ns core_clk, %.3f host_clk, %.3f fe_clk, %d gates moved or delayed" \
-    $round $clock_mean(core_clk) $clock_mean(host_clk) $clock_mean(fe_clk) $moved]
+  puts [format "gate round %d: mean register arrival %.3f ns core_clk (%.3f behind no gate), %.3f host_clk, %.3f fe_clk, %d gates moved or delayed" \
+    $round $clock_mean(core_clk) $free_mean(core_clk) $clock_mean(host_clk) $clock_mean(fe_clk) $moved]
   if {!$moved} break
 }
 

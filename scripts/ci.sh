@@ -44,11 +44,15 @@ steps+=(flow_ci_place)
 step flow_ci_place make ci-place &
 flow_lane=$!
 
-# Four-state reset simulation and the reset runs with the RTL assertions
-steps+=(four_state reset_assert)
+# Four-state reset simulation, the reset runs with the RTL assertions, and
+# every bench run in lockstep with the folded RTL, then the lockstep run on
+# a copy with a gate that misses one load cycle
+steps+=(four_state reset_assert lockstep lockstep_fault)
 {
   step four_state make four-state
   step reset_assert make GRADES=150 reset-assert
+  step lockstep make lockstep
+  step lockstep_fault make lockstep-fault
 } &
 simulation_lane=$!
 
