@@ -811,3 +811,118 @@ follows.
 - Bit 0 of ``host_read`` is 1 for both ID and TAPS, so its ID term moves
   to the TAPS select and no spare tie net takes a foreign load. Covered by
   the bench's ID read and ``equiv``.
+
+Review of the power recovery plan (release 1.4)
+===============================================
+
+The plan for release 1.4, which rebuilds the layout with the function of
+release 1.3.1 in the RTL to take power out at both grades, was read by one
+reviewer against the requirements, the plan, the released RTL and flow,
+the kit's Liberty, the run records of releases 1.1 to 1.3.1 and the notes
+of the sign-off command on power before the work began. Each fix was made
+in the plan, and the Stitchwort-SQM specification (sections 1.4, 2.6 and
+9.5) carries the ones that the design keeps. A status stays open until the
+covering check or run has shown the fix on a build of release 1.4. The
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 19 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - W1
+     - The 150 MHz goal of 91.0 mW is reached with about 3 mW saved in the
+       idle cycles between hops and 7.2 mW saved in every cycle. A hop
+       takes 2,346 cycles at 150 MHz, 298 of them idle, and 2,190 at
+       140 MHz, 142 of them idle, so an idle-cycle saving keeps about 0.48
+       of its value at 140 MHz and an every-cycle saving 0.93. The 140 MHz
+       figure then drops by only 8.1 mW to 90.3 mW, above the 89.5 mW goal
+       that had assumed every saving to scale with the clock rate.
+     - major
+     - The saving of each lever is estimated before it is built and
+       measured after, at both periods, and split into its idle-cycle,
+       every-cycle and per-work parts. The 140 MHz goal becomes 90.5 mW,
+       8% below 98.40 mW, which holds while the idle-cycle share stays
+       under about 3 mW.
+     - The ``power_mw`` goals of ``sqm150`` (91.0 mW) and ``sqm``
+       (90.5 mW), and the split of every lever into idle-cycle,
+       every-cycle and per-work parts in the run record of release 1.4.
+     - @@STATUS@@
+   * - W2
+     - Every SRAM wrapper loads its capture flops in every cycle
+       (``a_dout <= a_dout_raw``), while the macro changes DOUT only after
+       a read. Both ports of ``u_fill``, port B of ``u_work0`` and
+       ``u_work1`` and port A of ``u_bin_power`` hold 160 flops that read
+       in at most 128 of 2,346 cycles, and ``u_context``,
+       ``u_metric_store`` and ``u_threshold`` hold 160 more that read
+       rarely, together about 1.7 mW at 150 MHz. The plan picked registers
+       by the duty of their load enable and left every-cycle loads
+       ungated, so it gated none of these.
+     - major
+     - Registers are picked by how often their value changes. Each port
+       that reads in less than about half of the cycles captures behind a
+       gate beside its macro, enabled by its read strobe delayed by one
+       register, so no logic stands between the macro and its flops.
+     - The SRAM capture gates ``u_fill.g_a_gated.u_a_capture_gate``,
+       ``u_fill.g_b_gated.u_b_capture_gate``,
+       ``u_work0.g_b_gated.u_b_capture_gate``,
+       ``u_work1.g_b_gated.u_b_capture_gate``,
+       ``u_bin_power.g_a_gated.u_a_capture_gate``,
+       ``u_context.g_gated.u_capture_gate``,
+       ``u_metric_store.g_gated.u_capture_gate`` and
+       ``u_threshold.g_gated.u_capture_gate``, with the gate table of the
+       specification (section 2.6.3). The SRAM offset rule in the own
+       clock report, and ``slack`` of both grades.
+     - @@STATUS@@
+   * - W3
+     - A sizing recovery held only by the +0.085 ns goal and by hold
+       leaves cones such as those that release 1.3.1 tapped (+0.78 to
+       +0.88 ns in R26) near +0.3 ns. That is under the 0.5 ns that a
+       change on the spares needs after the spare's delay and detour
+       (section 9), so the change of release 1.3.1 could
+       no longer be built on the spares of release 1.4.
+     - major
+     - Recovery keeps at least 0.8 ns of setup slack at 6.666 ns on every
+       path through a resized cell, and keeps the fast-corner hold of its
+       drivers. The floor is the 0.5 ns of a change on the spares with
+       the detour added. The slack histogram at 6.666 ns is printed
+       before and after.
+     - The slack histogram of the recovery round before and after, and
+       the 0.8 ns floor of the recovery stage.
+     - @@STATUS@@
+
+The minor findings were also fixed in the plan, and each is covered as
+follows.
+
+- Every memory enable is already an access strobe, and the macros draw no
+  energy in a cycle without a read or a write, so their share is fixed by
+  the schedule and the SRAM-enable lever was dropped. Covered by the duty
+  row of the power breakdown, which gives each SRAM port's enable duty
+  against the accesses that the schedule needs.
+- sg13g2_slgcp_1 reaches the 150 ps clock-pin slew at about 35 fF, so most
+  gates drive a buffer, which counts in the gate's cost and in the
+  insertion delay, with 0.25 ns left under 2.7 ns. A gate takes the place
+  of a buffer level. Covered by the own clock report, which measures the
+  insertion delay at the register pins behind every gate and its buffer.
+- The transform's gates stay open through the frame's last write-back at
+  cycle c+8 and its last output write at c+11, or a hop followed by a gap
+  in the samples never completes. Covered by the lockstep run of every
+  bench run and by the locked testbench.
+- The locked testbench compares packets, counters and reset behaviour, and
+  ``equiv`` and ``rtl`` compare release 1.4 only with its own RTL, so
+  cycle-exactness at every output port is decided against the folded RTL.
+  Covered by ``make lockstep``, which compares every output port before
+  every clock edge in every bench run, and ``make lockstep-fault``, in
+  which the workload run stops on ``host_out_data`` when the register
+  bank's gate misses the one NOTCH_THRESH load cycle.
+- The area target is sign-off's ``cell_area_um2`` (1,365,615 um2 in
+  release 1.3), not the standard-cell area of the project's own script.
+  Covered by the ``cell_area_um2`` goal of both configurations.
+- At 140 MHz the period is 7.1% longer and the clock rate 6.7% lower, and
+  the plan's estimate of about 42 mW that scales with the clock uses the
+  rate. No test covers this, and the plan's text was corrected.

@@ -42,6 +42,15 @@ depends on the period, both grades are given. Where a comparison with
 release 1.3 is useful, its figure from its release run R26 is given
 beside it.
 
+Release 1.4 has the function of release 1.3.1 and rebuilds the layout from
+synthesis to draw less power at both grades. Its pins, pin order, outline,
+supply pins and macro placement are those of release 1.3, and its LEF is
+held to release 1.3's. Its timing models are new, because the netlist and
+the layout are. Its clock gates lie inside the block and are open in shift
+mode, so the chip sees them only through the power figures and the timing
+models. The power of release 1.4 is given beside that of release 1.3.1 in
+section 2.4. Every other figure in this document is that of release 1.3.1.
+
 
 Outline and pins
 ================
@@ -117,11 +126,39 @@ Figure                            |run| (release 1.3.1)           R26 (release 1
 ================================  ==============================  ==============================
 Static drop, worst rail           1.35 mV (0.112%) at 150 MHz,    0.112% at 150 MHz,
                                   1.28 mV (0.106%) at 140 MHz     0.106% at 140 MHz
-Power on the workload, sign-off   101.2 mW at 150 MHz,            101.2 mW at 150 MHz,
-                                  98.4 mW at 140 MHz              98.4 mW at 140 MHz
 ================================  ==============================  ==============================
 
 The worst rail is VDD in both runs and at both grades.
+
+Power on the workload
+---------------------
+
+The power figures are those of sign-off's power table, in functional mode
+at the typical corner, with the activity of the testbench's sustained
+workload run (``+test=workload``, 17,920 samples in 140 hops). The
+workload and the table are those of release 1.3, so the figures of every
+release since then are taken on the same activity. Release 1.3 gave
+101.2 mW at 150 MHz and 98.4 mW at 140 MHz in R26, as release 1.3.1 does.
+The power at both grades and its split by class at 150 MHz are given in
+the following table.
+
+===================================  ======================  ======================
+Figure                               |run| (release 1.3.1)   Release 1.4
+===================================  ======================  ======================
+Total, 150 MHz (6.666 ns)            101.19 mW               @@FIG@@ mW
+Total, 140 MHz (7.142 ns)            98.40 mW                @@FIG@@ mW
+Clock, 150 MHz                       30.18 mW                @@FIG@@ mW
+Sequential, 150 MHz                  38.92 mW                @@FIG@@ mW
+Combinational, 150 MHz               17.42 mW                @@FIG@@ mW
+Macro, 150 MHz                       14.67 mW                @@FIG@@ mW
+===================================  ======================  ======================
+
+Release 1.4 takes the power out mostly with clock gates written in the RTL
+(Stitchwort-SQM specification, section 2.6), which close in the cycles in
+which their registers hold, among them the idle cycles between hops. The
+idle share of a hop is smaller at 140 MHz (142 of 2,190 cycles, against
+298 of 2,346 at 150 MHz), so a saving in those cycles counts for about half
+as much at the 140 MHz grade.
 
 
 Clocks
@@ -471,7 +508,8 @@ The known limits of the block and its views are the following.
 
 - The four flops that release 1.3.1 adds (the stored NOTCH_MEASURE bit,
   its copy taken at frame start in the notch and the notch's two bin count
-  registers) are on no scan chain and are not covered by scan test.
+  registers) are on no scan chain and are not covered by scan test. In
+  release 1.4 they are ordinary scan flops on the chains.
 - The setup slack at the slow corner is +0.177 ns at 150 MHz and
   +0.653 ns at 140 MHz, both on the path from ``u_host_tx.word_index[0]``
   to the write data of the host output FIFO, and the hold slack is
@@ -479,7 +517,7 @@ The known limits of the block and its views are the following.
   passed every sign-off check (``SIGNOFF PASS``) at both grades in |run|,
   and release 1.3 in R26 with the same three figures.
 - The spare cells not in use carry no function, but the spare flops are
-  clock sinks and every spare cell leaks, so the power of section 2.3
+  clock sinks and every spare cell leaks, so the power of section 2.4
   includes them.
 - The arcs of the reset pins are written as ``write_timing_model`` gives
   them, without padding. The reset pins are asynchronous, and the block

@@ -167,6 +167,45 @@ release 1.3, so its base layers, outline, pins, ports, packets, SRAMs,
 clocks and modes are those of release 1.3. The four new flops are spare
 flops, which are on no scan chain.
 
+Release 1.4
+-----------
+
+Release 1.4 has the function of release 1.3.1 and rebuilds the layout from
+synthesis to draw less power at both grades. Its RTL is that of release 1.3
+with the change of release 1.3.1 written in, so NOTCH_MEASURE's four flops
+(the stored bit in ``u_config``, the notch's frame-start copy ``measure``
+and the count registers ``detect_lo`` and ``detect_hi``) are ordinary RTL
+flops. They become scan flops of the normal scan insertion, and the 8 chains
+take them by location. ID stays 0x53514D02, because the functional revision
+does not change.
+
+The power is taken out by clock gates written in the RTL (section 2.6) and
+by holding logic whose result nothing takes. The butterfly's multiplier
+factors are held at zero outside passes 0 and 8, and the window table index
+at zero outside pass 0. Where a gate alone loads a register (the oscillator
+rates, the context host buffer, the notch's frame-start copies), its D-input
+mux is removed. The synthesized netlist of each RTL is compared in the
+following table (``make synth``).
+
+====================  ==============================  ===========
+Figure                Folded RTL of 1.3.1 (a3e61cf)   Release 1.4
+====================  ==============================  ===========
+Cells                 67,049                          66,623
+Flip-flops            9,537                           9,559
+Clock gates           89                              125
+====================  ==============================  ===========
+
+The function and every output port are cycle-exact against the folded RTL
+of release 1.3.1 (commit a3e61cf). The transform schedule, the butterfly's
+8-cycle read-to-write-back latency and the floor tracker's one-cycle update
+are those of section 3 and section 5.7. Because the locked testbench compares
+packet contents, counters and reset behaviour, and the equivalence checks
+compare the netlists only with release 1.4's own RTL, cycle-exactness is
+checked by the lockstep run of section 10.8. The ports, packets, SRAMs,
+clocks, modes, pins, pin order, outline, macro placement, power grid, spare
+grid and clock plan are those of release 1.3.1, and the LEF must stay
+byte-identical to release 1.3's.
+
 
 Clocks, resets and modes
 ========================
@@ -323,10 +362,9 @@ are held inactive and all SRAMs have their memory enable forced low. Leaving
 
 Scan is inserted by the flow with 8 chains (6 on ``core_clk``, 1 on
 ``host_clk``, 1 on ``fe_clk``), stitched by location. No chain ends on the
-first stage of a synchronizer. Clock gates (``sqm_clock_gate``, kit cell
-sg13g2_slgcp_1) serve register groups of 32 or more flops with one enable,
-such as the correlator accumulators, the dump buffer, the metric registers and
-the configuration registers. FLAG_LATCH is not gated (section 7.4).
+first stage of a synchronizer. Every clock gate is open in ``shift``
+(section 2.6), so the shift reaches every flop behind it. FLAG_LATCH is not
+gated (section 7.4).
 
 Clock domain crossings
 ----------------------
@@ -347,6 +385,548 @@ Bit 32 of each host FIFO word is the packet-start bit (``host_in_first`` and
 ``host_out_first``), 1 on a header word. A core reset alone can cut a packet
 on the host side of the input stream, and a flush can leave the host
 mid-packet, so the parser must find the next header without counting words.
+
+Clock gating
+------------
+
+Registers that hold their value in most cycles are clocked through a clock
+gate instead of being held by a D-input mux. The block has 125 gates, which
+clock 8,874 of the 9,559 flops of the synthesized netlist: 7,862 of the
+8,430 on ``core_clk``, 612 of the 650 on ``host_clk`` and 400 of the 479 on
+``fe_clk``. A group of 8 or more flops that share a load enable or a data
+source, and whose value changes in less than about half of the cycles on
+the workload, is gated wherever an enable that follows the rules below is
+available. The transform's pipeline gate and the correlator's
+pipeline and step gates are open more often than that, and are kept
+because their enables are exact and they close in every cycle without
+work. Every gate follows the rules below.
+
+- It is an instance of the wrapper ``sqm_clock_gate``, which holds the
+  kit's latch-based gate cell sg13g2_slgcp_1. No other logic gates a
+  clock.
+- Its test enable is ``scan_en``, so every gate is open in ``shift`` and
+  the scan shift reaches every flop behind it.
+- Its enable comes from a register or a short cone of registers on the
+  gate's own clock, because the gate's clock pin sits a subtree ahead of
+  its flops and the enable has that much less of the period. The two host
+  port gates also take the valid or ready port of their stream, which is
+  timed on ``host_clk``.
+- A register that must clear or load synchronously (a flush, a frame
+  start, a host write, a soft clear) has that event in its enable.
+- The asynchronous resets stay on the flops, so a flop behind a closed
+  gate still resets. A register without a reset has none behind its gate.
+- No enable comes from another clock domain, and no synchronizer flop is
+  gated.
+
+SRAM capture gates
+~~~~~~~~~~~~~~~~~~
+
+The kit's SRAM model changes DOUT only at a clock edge with MEN and REN
+both at 1, which includes a write with REN at 1 that shows the written
+word. A write with REN at 0, a cycle without access and scan shift, in
+which the wrapper forces MEN low, leave DOUT as it was. A port that reads
+in few cycles therefore loads its capture flops only on the edge after a
+read and holds DOUT's value in every other cycle. Its gate stands beside
+the macro and is enabled by the read strobe delayed by one register, as
+follows.
+
+::
+
+    read_issued <= men & ren & ~scan_mode        # on the wrapper's clock, no reset
+    gate enable  = read_issued                   # capture flops load DOUT on the next edge
+
+The gate acts on the clock, so the macro output still reaches its flops
+with no logic in between (section 4.1), and the SRAM clock pins stay on
+their ungated early branches. The strobe flop has no reset, like the
+macro's own output register, so a read in the cycle before a reset is
+still captured. Each wrapper has one parameter per port (``A_GATED`` and
+``B_GATED``, or ``GATED``), and a port is gated when it reads in less than
+about half of the cycles. The capture of every port is given in the
+following table, with its reads in the schedule and the share of the
+workload's cycles in which it reads.
+
+============================  =========  ================================================  ==========
+Port                          Capture    Reads                                             Read share
+============================  =========  ================================================  ==========
+``u_fill`` A and B            gated      Operands of pass 0, 128 a hop on each port        0.053
+``u_work0``, ``u_work1`` A    ungated    Butterfly operands of passes 1 to 15, 1,920 a     0.80
+                                         hop
+``u_work0``, ``u_work1`` B    gated      Previous tails in pass 15, 128 in every second    0.027
+                                         hop, as write-backs have REN at 0
+``u_output`` A                ungated    Correlator samples, 12 x 128 a hop                0.64
+``u_output`` B                none       Write only, so synthesis removes the capture      0
+``u_bin_power`` A             gated      Smoothed power and hold in pass 8, 128 a hop      0.053
+``u_bin_power`` B             none       Write only, so synthesis removes the capture      0
+``u_context``                 gated      Swap loads, dump slot reads and host reads        0.040
+``u_metric_store``            gated      Metric evaluations and host reads                 0.0008
+``u_threshold``               gated      Metric evaluations and host reads                 0.0007
+============================  =========  ================================================  ==========
+
+The ports of ``u_fill`` keep 24 of their 32 capture flops, because bits 31
+to 24 of a fill word are 0 and have no load.
+
+Idle cycles between hops
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A hop of 128 samples arrives every 15.64 us, which is 2,346 cycles at
+150 MHz and 2,190 at 140 MHz. The transform engine works for 2,048 of them,
+and its gates are closed in the rest. The pipeline, status, product, notch
+and output gates take an open flag that is decoded from the control line
+one cycle ahead and registered, so their enables leave a flop. The pipeline
+gate opens in the cycle after a frame start and stays open in every cycle
+in which a butterfly of the frame is in stages 0 to 10 of the line. The frame's last butterfly (c = 127 of pass 15)
+thus makes its last write-back at cycle c+8 and its last output write at
+c+11 (section 3.4) before the gate closes, so a hop followed by a gap in the
+samples still completes. The product, notch and output gates open only in
+the passes that load their registers (passes 0 and 8, pass 8 and pass 15),
+and the control gate only in the 12 cycles after each pass edge. No gate
+changes the transform schedule, the butterfly's latency or the floor
+tracker's one-cycle update.
+
+Each correlator gate is enabled by the events that load its registers. The
+last sample of a channel pass is read at cycle c. Its sample, partial
+product, product and wipe-off registers load at c+2 to c+5 behind the
+pipeline gate, and the accumulators at c+6 and c+7 behind the accumulator
+gate. The final swap of a hop stores the state and the accumulators while
+the count gate is open, and the dump reader reads each full slot while the
+dump and bank gates are open. The correlator's gates therefore close only
+in cycles in which no hop, sample, swap, dump read or host request is in
+progress, and the next hop opens them again.
+
+Gates by unit
+~~~~~~~~~~~~~
+
+Every gate of the block is given by unit in the following table. The flop
+counts are those of the synthesized netlist. The open share is the share of
+the cycles of the gate's own clock in which its enable was 1 during the
+testbench's sustained workload run (335,911 ``core_clk`` cycles, measured by
+``make lockstep``). Every gate is on ``core_clk`` except those marked
+host_clk or fe_clk. The release column gives 1.4 for the 36 gates that
+release 1.4 adds and 1.3.1 for those of release 1.3.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 26 6 24 7 5
+
+   * - Unit
+     - Instance
+     - Registers
+     - Flops
+     - Enable
+     - Open share
+     - Release
+   * - Intake
+     - ``u_intake.u_sample_fifo.g_word[k].u_word_gate``, k = 0 to 15 (fe_clk)
+     - Word k of the sample FIFO
+     - 16 x 25
+     - A write accepted into word k
+     - 0.0306 each
+     - 1.3.1
+   * -
+     - ``u_intake.u_sample_fifo.g_read_gate.u_read_pointer_gate``
+     - ``read_bin``, ``read_gray``
+     - 9
+     - FIFO not empty, or ``read_flush``
+     - 0.1432
+     - 1.4
+   * -
+     - ``u_intake.u_marker_gate``
+     - ``marker_count``
+     - 24
+     - ``head_valid`` (FIFO not empty and no flush)
+     - 0.1430
+     - 1.4
+   * -
+     - ``u_intake.u_overflow_gate``
+     - OVERFLOW_COUNT
+     - 32
+     - ``marker_valid``
+     - 0.0000
+     - 1.3.1
+   * -
+     - ``u_intake.u_samples_gate``
+     - SAMPLES_IN
+     - 32
+     - A sample taken by the blanker
+     - 0.0534
+     - 1.3.1
+   * - Blanker
+     - ``u_blanker.u_capture_gate``
+     - ``in_i``, ``in_q``, ``magnitude_i``, ``magnitude_q``, ``ratio``, ``shift``, ``guard``
+     - 62
+     - ``accept``
+     - 0.0534
+     - 1.3.1
+   * -
+     - ``u_blanker.u_power_gate``
+     - ``product``, ``power``
+     - 48
+     - Any bit of ``stage[3:0]``
+     - 0.2134
+     - 1.4
+   * -
+     - ``u_blanker.u_decision_gate``
+     - ``scaled_low``, ``threshold``, ``step``, ``pulse``
+     - 67
+     - Any bit of ``stage[5:3]``
+     - 0.1600
+     - 1.4
+   * -
+     - ``u_blanker.u_update_gate``
+     - ``average``, ``history``, ``delay_line``, fill bank write address and data
+     - 471
+     - ``stage[6]``
+     - 0.0533
+     - 1.3.1
+   * -
+     - ``u_blanker.u_count_gate``
+     - BLANKED_COUNT
+     - 32
+     - ``stage[6] & blank & primed[4]``
+     - 0.0003
+     - 1.3.1
+   * -
+     - ``u_blanker.u_pointer_gate``
+     - ``fill_wp``, ``waiting``
+     - 16
+     - ``fill_b_men`` or ``frame_start``
+     - 0.0538
+     - 1.4
+   * - Transform and notch
+     - ``u_fft_sequencer.u_pipeline_gate``
+     - ``count_bfly``, ``count_pass``, ``stage_bfly``, ``stage_top_bank``, bank addresses, twiddle factors, ``result0``, ``result1``, butterfly stages 1 to 5, window and square modes
+     - 777
+     - ``pipeline_open``: ``frame_start``, ``count_valid`` or any bit of ``stage_valid[9:0]``, registered
+     - 0.8581
+     - 1.4
+   * -
+     - ``u_fft_sequencer.u_control_gate``
+     - ``stage_pass``, ``stage_parity``, ``stage_valid``
+     - 72
+     - ``control_shift``: pass, parity or valid at the counter differs from the last entry of the line
+     - 0.0850
+     - 1.4
+   * -
+     - ``u_fft_sequencer.u_config_gate``
+     - ``frame_base``, the notch's frame-start copies of NOTCH_CONFIG, NOTCH_THRESH and FLOOR_STEP
+     - 65
+     - ``frame_start``
+     - 0.0004
+     - 1.4
+   * -
+     - ``u_fft_sequencer.u_status_gate``
+     - HOP_COUNT, MAX_TRANSFORM_CYCLES
+     - 44
+     - ``status_open``: ``frame_start`` or ``count_last``, registered
+     - 0.0008
+     - 1.4
+   * -
+     - ``u_fft_sequencer.u_product_gate``
+     - Product rows ``s1_sum`` and ``s1_carry``, window weights
+     - 258
+     - ``product_open``: stage 0 valid in pass 0, or stage 1 valid in pass 0 or 8, registered
+     - 0.1071
+     - 1.4
+   * -
+     - ``u_fft_sequencer.u_notch_gate``
+     - ``power_top``, ``power_bottom``, notch pipeline, floor, frame energy and bin sums, NOTCH_ENERGY, NOTCHED_BINS, bin-power write word
+     - 437
+     - ``notch_open``: stage 1 or stage 8 valid in pass 8, registered
+     - 0.0563
+     - 1.4
+   * -
+     - ``u_fft_sequencer.u_output_gate``
+     - ``head_delay``, ``head``, output bank write word, ``tail_from_work0``
+     - 98
+     - ``output_open``: stage 7 or stage 9 valid in pass 15, registered
+     - 0.0542
+     - 1.4
+   * - Correlator
+     - ``u_correlator.u_count_gate``
+     - ``pending_half``, ``pending_cycles``, ``done_cycles_q``, MAX_CORRELATOR_CYCLES
+     - 49
+     - ``hop_ready``, ``hop_pending``, the final swap of a hop, or ``hop_done_q``
+     - 0.0059
+     - 1.4
+   * -
+     - ``u_correlator.u_pending_energy_gate``
+     - ``pending_energy``
+     - 32
+     - ``pending_take``
+     - 0.0000
+     - 1.3.1
+   * -
+     - ``u_correlator.u_block_energy_gate``
+     - ``block_energy``
+     - 32
+     - ``hop_start``
+     - 0.0004
+     - 1.3.1
+   * -
+     - ``u_correlator.u_rate_gate``
+     - ``carrier_rate``, ``code_rate``
+     - 64
+     - ``rate_load``
+     - 0.0050
+     - 1.4
+   * -
+     - ``u_correlator.u_step_gate``
+     - ``carrier_phase``, ``cos_value``, ``sin_value``, ``code_frac``, ``chip_index``, the prev, cur and next chips, ``tap_chips``, ``epoch_end``, C/A code generator
+     - 129
+     - ``sample_valid[2]``, ``frac_load``, ``state_load`` or ``select_load``
+     - 0.6552
+     - 1.4
+   * -
+     - ``u_correlator.u_pipeline_gate``
+     - ``sample_i``, ``sample_q``, partial products, products, ``wipe_i``, ``wipe_q``, chips and epoch flags of stages 4 to 6
+     - 338
+     - Any bit of ``sample_valid[5:2]``
+     - 0.6552
+     - 1.4
+   * -
+     - ``u_correlator.u_acc_gate``
+     - ``accumulators``, ``carries``
+     - 340
+     - ``acc_load``, ``sample_valid[6]`` or ``sample_valid[7]``
+     - 0.6702
+     - 1.3.1
+   * -
+     - ``u_correlator.u_capture_low_gate``
+     - ``capture_low``
+     - 160
+     - ``epoch_step``
+     - 0.0001
+     - 1.3.1
+   * -
+     - ``u_correlator.u_capture_high_gate``
+     - ``capture_high``
+     - 160
+     - ``epoch_resolve``
+     - 0.0001
+     - 1.3.1
+   * -
+     - ``u_correlator.u_pass_energy_gate``
+     - ``pass_energy``
+     - 32
+     - ``samples_start`` or ``energy_compare``
+     - 0.0100
+     - 1.3.1
+   * -
+     - ``u_correlator.g_channel_energy[ch].u_max_gate``, ch = 0 to 11
+     - ``running``, the energy maximum M of channel ch
+     - 12 x 32
+     - ``dump_check`` for channel ch
+     - 0.0004 each
+     - 1.3.1
+   * -
+     - ``u_correlator.g_channel_energy[ch].u_slot_gate``, ch = 0 to 11
+     - ``kept``, ``kept_prn`` of channel ch
+     - 12 x 37
+     - ``dump_stored`` for channel ch
+     - 0.0000 each
+     - 1.3.1
+   * -
+     - ``u_correlator.u_dump_gate``
+     - ``dump_full``, ``dump_channel``, ``dump_prn``, ``dump_energy``, LOST_DUMPS
+     - 85
+     - ``reader_active``, ``dump_stored`` or ``dump_lost_q``
+     - 0.0010
+     - 1.4
+   * -
+     - ``u_correlator.u_buffer_gate``
+     - Dump buffer ``dump_data``
+     - 320
+     - ``landing[2]``
+     - 0.0004
+     - 1.3.1
+   * -
+     - ``u_correlator.u_context_swap.u_host_buffer_gate``
+     - ``host_held_write``, ``host_held_addr``, ``host_held_wdata``
+     - 73
+     - ``host_take``
+     - 0.0001
+     - 1.4
+   * -
+     - ``u_correlator.u_context_swap.u_bank_gate``
+     - Context bank address and write word
+     - 72
+     - ``swap_access``, ``reader_req`` or ``host_held``
+     - 0.0758
+     - 1.4
+   * - Metric
+     - ``u_metric.u_evaluation_gate``
+     - Evaluation sequence and datapath, smoothing, tests, FLAGS, flag words, threshold and metric bank addresses and write words, ``u_divider``
+     - 1,017
+     - ``state`` not IDLE, an evaluation start (``dump_valid`` with neither ``dump_used`` nor ``flag_valid``), or a host request to either bank
+     - 0.0085
+     - 1.4
+   * -
+     - ``u_metric.u_magnitude_gate``
+     - ``magnitude``
+     - 165
+     - ``order_valid``
+     - 0.0004
+     - 1.3.1
+   * - Host
+     - ``u_host_in_word_gate`` (host_clk)
+     - ``host_in_word``
+     - 33
+     - ``host_in_valid & host_in_accepting``
+     - 0.0009
+     - 1.3.1
+   * -
+     - ``u_host_in_fifo.g_word[k].u_word_gate``, k = 0 to 15 (host_clk)
+     - Word k of the host input FIFO
+     - 16 x 33
+     - A write accepted into word k
+     - 0.0001 each
+     - 1.3.1
+   * -
+     - ``u_host_in_fifo.g_write_gate.u_write_pointer_gate`` (host_clk)
+     - ``write_bin``, ``write_gray``
+     - 9
+     - ``write_enable``
+     - 0.0009
+     - 1.4
+   * -
+     - ``u_host_in_fifo.g_read_gate.u_read_pointer_gate``
+     - ``read_bin``, ``read_gray``
+     - 9
+     - FIFO not empty, or ``read_flush``
+     - 0.0019
+     - 1.4
+   * -
+     - ``u_host_rx.u_parser_gate``
+     - ``state``, ``target``, ``code``, ``length``, ``address``, ``last_address``, ``words_left``, ``reg_wdata``, ``staged_low``, ``resp_data``, ``resp_valid``, ``resp_last``, ``malformed``
+     - 162
+     - ``state`` not HEADER, FIFO not empty, ``malformed`` or ``flush``
+     - 0.0084
+     - 1.4
+   * -
+     - ``u_config.u_parser_gate``
+     - ``write_addr``, ``write_data``, MALFORMED_COUNT
+     - 70
+     - ``reg_write`` or ``malformed``
+     - 0.0001
+     - 1.4
+   * -
+     - ``u_config.u_config_gate``
+     - CHAN_ENABLE, PRN, BLANK_CONFIG, NOTCH_CONFIG, NOTCH_THRESH, FLOOR_STEP, METRIC_CONFIG, ENERGY_LIMIT
+     - 184
+     - ``write_valid``
+     - 0.0001
+     - 1.3.1
+   * -
+     - ``u_host_tx.u_builder_gate``
+     - Output FIFO write word, ``word_index``, ``source``, ``out_valid``, ``out_last``, ``sending``
+     - 44
+     - ``flush``, ``out_valid``, ``sending``, ``resp_valid``, ``dump_valid``, ``flag_valid`` or ``status_pending``
+     - 0.0077
+     - 1.4
+   * -
+     - ``u_host_tx.u_status_gate``
+     - ``status_overflow``, ``status_lost``, ``status_malformed``
+     - 96
+     - ``status_queue``
+     - 0.0000
+     - 1.3.1
+   * -
+     - ``u_host_out_fifo.g_word[k].u_word_gate``, k = 0 to 15
+     - Word k of the host output FIFO
+     - 16 x 33
+     - A write accepted into word k
+     - 0.0001 to 0.0002
+     - 1.3.1
+   * -
+     - ``u_host_out_fifo.g_write_gate.u_write_pointer_gate``
+     - ``write_bin``, ``write_gray``
+     - 9
+     - ``write_enable``
+     - 0.0024
+     - 1.4
+   * -
+     - ``u_host_out_fifo.g_read_gate.u_read_pointer_gate`` (host_clk)
+     - ``read_bin``, ``read_gray``
+     - 9
+     - FIFO not empty, or ``read_flush``
+     - 0.0037
+     - 1.4
+   * -
+     - ``u_host_out_data_gate`` (host_clk)
+     - ``host_out_data``, ``host_out_first``
+     - 33
+     - ``host_out_load``
+     - 0.0036
+     - 1.3.1
+   * - Sweep
+     - ``u_clear_sweep.u_sweep_gate``
+     - ``sweep_addr``, ``bank_sweep``
+     - 16
+     - ``sweep_busy``
+     - 0.0009
+     - 1.4
+   * - SRAM wrappers
+     - ``u_fill.g_a_gated.u_a_capture_gate``
+     - Port A capture, bits 23 to 0
+     - 24
+     - ``a_read_issued``
+     - 0.0533
+     - 1.4
+   * -
+     - ``u_fill.g_b_gated.u_b_capture_gate``
+     - Port B capture, bits 23 to 0
+     - 24
+     - ``b_read_issued``
+     - 0.0533
+     - 1.4
+   * -
+     - ``u_work0.g_b_gated.u_b_capture_gate``
+     - Port B capture
+     - 32
+     - ``b_read_issued``
+     - 0.0267
+     - 1.4
+   * -
+     - ``u_work1.g_b_gated.u_b_capture_gate``
+     - Port B capture
+     - 32
+     - ``b_read_issued``
+     - 0.0267
+     - 1.4
+   * -
+     - ``u_bin_power.g_a_gated.u_a_capture_gate``
+     - Port A capture
+     - 32
+     - ``a_read_issued``
+     - 0.0533
+     - 1.4
+   * -
+     - ``u_context.g_gated.u_capture_gate``
+     - Read capture
+     - 64
+     - ``read_issued``
+     - 0.0404
+     - 1.4
+   * -
+     - ``u_metric_store.g_gated.u_capture_gate``
+     - Read capture
+     - 64
+     - ``read_issued``
+     - 0.0008
+     - 1.4
+   * -
+     - ``u_threshold.g_gated.u_capture_gate``
+     - Read capture
+     - 32
+     - ``read_issued``
+     - 0.0007
+     - 1.4
+
+The 568 ``core_clk`` flops behind no gate are mainly the capture flops of
+port A of the working banks and the output bank, the registered read path
+of the configuration unit, FLAG_LATCH (section 7.4), the channel enables
+and fresh bits, the correlator's hop cycle count, the single control flops
+that drive the gate enables and the SRAM strobes, and the synchronizers.
 
 
 Transform schedule
@@ -445,7 +1025,8 @@ Macros
 The eight kit SRAMs are listed in the following table. All run on
 ``core_clk``. Each macro output is captured by a flip-flop at the macro with
 no logic in between. Read data is therefore usable two cycles after the
-address is presented. The wrappers tie the bit masks high, the DLY pins to 1 and the BIST
+address is presented. A port that reads in few cycles clocks its capture
+flops through a gate beside the macro (section 2.6). The wrappers tie the bit masks high, the DLY pins to 1 and the BIST
 pins low, and gate the memory enable with ``scan_mode``.
 
 ==================  ================================  ===========  ==================================
@@ -1164,10 +1745,25 @@ has the gate's clock, enable and test enable. The registers of a smaller
 quarter go to the nearest quarter that keeps a clone (or the gate), and the
 tree stage fails if the tree builder clones a clock gate by itself. Each gate stands in the middle
 of its registers and starts on a leaf level of its tap tree. A gate whose
-registers arrive more than 0.06 ns after the mean register of its own
+registers arrive more than 0.06 ns after the balance anchor of its own
 clock moves one level up its tree, and one whose registers arrive more than
-0.06 ns before it gets a buffer ahead of its clock pin; early gates on one
+0.06 ns before it gets a buffer ahead of its clock pin. Early gates on one
 net within 150 um of each other share that buffer.
+
+The balance anchor is the mean arrival of the clock's registers that no
+gate drives, or of all its registers where every one is behind a gate.
+With 7,862 of the 8,529 ``core_clk`` registers of release 1.4 behind gates,
+the mean of all registers followed the gated trees as the gates moved. In a
+trial on a placement of the gated RTL it drifted to 2.80 ns over ten rounds,
+while against the ungated registers the stage's mean arrival settled at
+2.50 ns in four rounds.
+
+After the tree builder, each leaf buffer sg13g2_buf_8 that drives only
+register clock pins, at most 8 of them within about 60 um, is set to
+sg13g2_buf_4 to save power. On R26's tree this left the worst clock-pin
+slew unchanged, delayed the mean register arrival by 0.023 ns and the
+latest by 0.041 ns, and took 1.5% off a slow-corner power estimate. A
+sg13g2_buf_2 raised the worst slew to 0.33 ns and is not used.
 
 The tree stage estimates clock wires with Metal3 resistance and capacitance
 once the tree is built. On R11's routed tree that estimate was within
@@ -1472,7 +2068,18 @@ SRAM clock offset              The rule of section 10.3       Every macro, slow 
 Utilization                    52% at the frozen outline      Placed scan netlist
 Spare grid                     The rules of section 9.6       Every grid point, placed and final database
 Hop cycles                     2,048 or less                  ``FIGURE hop_cycles`` of the workload run
+Cycle-exact outputs            Every output port equal to     Every run of the locked testbench, before
+                               the folded RTL of 1.3.1        every edge of every clock
 =============================  =============================  ===============================================
+
+The lockstep run (``make lockstep``) drives the RTL and the folded RTL of
+release 1.3.1 (commit a3e61cf) with the same stimulus in every run of the
+locked testbench, compares every output port before every edge of
+``core_clk``, ``host_clk``, ``fe_clk`` and ``scan_clk``, and stops on the
+first port that differs. It is seen to fail (``make lockstep-fault``) on a
+planted fault in which the register bank's gate misses the one load cycle
+of the workload's NOTCH_THRESH write, and the workload run then stops on
+``host_out_data``.
 
 All figures in this section are derived from the kit data and estimates. None
 of them is a measured result.
