@@ -21,6 +21,7 @@ set leaf_diameter      60
 # R11's placement)
 set buffer_distance    400
 set tree_buffers       {sg13g2_buf_4 sg13g2_buf_8}
+set tree_buffer        sg13g2_buf_8
 set sram_buffer        sg13g2_buf_8
 # Delay cells with their delay at the slow corner under a light load
 set sram_delay_cells   {
@@ -460,8 +461,12 @@ puts "leaf trees: [llength $tap_nets] taps, [llength $gated_nets] clock gates"
 # Each leaf tree's root buffer drives up to 0.28 pF across its quarter, and a
 # buf_16 there took 0.07 ns off the mean register arrival and 0.11 ns off the
 # latest (trial on R11's placement), for 130 more hold buffers.
+# Above the leaves the builder used the root buffer at every level, and
+# 1,505 buf_16 made 70,000 um2 of the tree on the gated RTL's placement,
+# which put the cell area over release 1.3's before routing. Its dummy
+# loads, 930 cells there and 1.7 mW in release 1.3.1, are left out too.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
-  -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
+  -buf_list $tree_buffers -root_buf sg13g2_buf_16 -tree_buf $tree_buffer -dont_use_dummy_load \
   -sink_clustering_enable -sink_clustering_size $leaf_cluster \
   -sink_clustering_max_diameter $leaf_diameter \
   -distance_between_buffers $buffer_distance \
