@@ -161,6 +161,27 @@ if {$eco_recover} {
     $iterm connect $net
     $inst setDoNotTouch $kept
   }
+  # Cells left with every signal pin open by a failed repair move
+  proc remove_floating {} {
+    set floating {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match spare_* [$inst getName]] || [[$inst getMaster] isFiller]} continue
+      set signal_pins 0
+      set connected 0
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        incr signal_pins
+        if {[$iterm getNet] ne "NULL"} {
+          incr connected
+        }
+      }
+      if {$signal_pins && !$connected} {
+        lappend floating [$inst getName]
+        odb::dbInst_destroy $inst
+      }
+    }
+    puts "setup repair: cells left with every signal pin open and removed: [llength $floating] [lrange $floating 0 9]"
+  }
   # GRT-0703 (a stored route that no longer reaches a pin) names no net. It
   # stopped R24's second round at its first buffer move, so the repair then
   # runs again without buffering, which leaves sizing and pin swaps.
@@ -177,29 +198,22 @@ if {$eco_recover} {
 
       # The failed move is not undone: its buffer stays with every signal pin
       # open (fanout9885 in R24), so such cells are removed
-      set floating {}
-      foreach inst [$block getInsts] {
-        if {[string match spare_* [$inst getName]] || [[$inst getMaster] isFiller]} continue
-        set signal_pins 0
-        set connected 0
-        foreach iterm [$inst getITerms] {
-          if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-          incr signal_pins
-          if {[$iterm getNet] ne "NULL"} {
-            incr connected
-          }
-        }
-        if {$signal_pins && !$connected} {
-          lappend floating [$inst getName]
-          odb::dbInst_destroy $inst
-        }
-      }
-      puts "setup repair: cells left with every signal pin open and removed: [llength $floating] [lrange $floating 0 9]"
+      remove_floating
       continue
     }
-    if {![regexp {RSZ-0074\] [^\n]* net '([^']+)'} $repair_log -> net_name] || $attempt > 5
-        || $net_name in $partial_route_nets} {
+    if {![regexp {RSZ-0074\] [^\n]* net '([^']+)'} $repair_log -> net_name]} {
       fail "setup repair: $message"
+    }
+    # A net whose new global route again reaches only part of its pins
+    # stopped R29's second round, so the repair then runs without buffering
+    if {$attempt > 5 || $net_name in $partial_route_nets} {
+      if {[llength $repair_options]} {
+        fail "setup repair: $message"
+      }
+      puts "setup repair: net $net_name again has a global route to only part of its pins (RSZ-0074), repair run again without buffering"
+      set repair_options -skip_buffering
+      remove_floating
+      continue
     }
     puts "setup repair: net $net_name has a global route to only part of its pins (RSZ-0074), routed again and repair run again"
     reroute_net [$block findNet $net_name]
