@@ -21,7 +21,6 @@ set leaf_diameter      60
 # R11's placement)
 set buffer_distance    400
 set tree_buffers       {sg13g2_buf_4 sg13g2_buf_8}
-set tree_buffer        sg13g2_buf_8
 set sram_buffer        sg13g2_buf_8
 # Delay cells with their delay at the slow corner under a light load
 set sram_delay_cells   {
@@ -461,12 +460,10 @@ puts "leaf trees: [llength $tap_nets] taps, [llength $gated_nets] clock gates"
 # Each leaf tree's root buffer drives up to 0.28 pF across its quarter, and a
 # buf_16 there took 0.07 ns off the mean register arrival and 0.11 ns off the
 # latest (trial on R11's placement), for 130 more hold buffers.
-# Above the leaves the builder used the root buffer at every level, and
-# 1,505 buf_16 made 70,000 um2 of the tree on the gated RTL's placement,
-# which put the cell area over release 1.3's before routing. Its dummy
-# loads, 930 cells there and 1.7 mW in release 1.3.1, are left out too.
+# The builder's dummy loads, 930 cells and 7,000 um2 on the gated RTL's
+# placement and 1.7 mW in release 1.3.1, are left out.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
-  -buf_list $tree_buffers -root_buf sg13g2_buf_16 -tree_buf $tree_buffer -dont_use_dummy_load \
+  -buf_list $tree_buffers -root_buf sg13g2_buf_16 -dont_use_dummy_load \
   -sink_clustering_enable -sink_clustering_size $leaf_cluster \
   -sink_clustering_max_diameter $leaf_diameter \
   -distance_between_buffers $buffer_distance \
@@ -535,16 +532,17 @@ puts "single-load tree buffers removed: $removed"
 # ============================================================================
 
 # A leaf buffer drives at most eight register clock pins within 60 um,
-# near 40 fF with the builder's dummy loads, and the builder gave most
-# leaves a buf_8. A buf_4 there left the worst clock-pin slew unchanged,
+# near 40 fF, and the builder gave the leaves a buf_8 or, under most gates,
+# a buf_16: 1,218 buf_16 leaves of three to seven registers on the gated
+# RTL's placement. A buf_4 there left the worst clock-pin slew unchanged,
 # moved the mean register arrival by 0.023 ns and the latest by 0.041 ns,
-# and took 1.5% off a slow-corner power estimate (trial on R26's tree
-# database). A buf_2 raised the worst slew to 0.33 ns.
+# and took 1.5% off a slow-corner power estimate (trial of the buf_8
+# leaves on R26's tree database). A buf_2 raised the worst slew to 0.33 ns.
 set leaf_buffer sg13g2_buf_4
 set leaf_master [[ord::get_db] findMaster $leaf_buffer]
 set leaf_swaps 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_buf_8" || ![regexp {^(clkbuf|clock_split)_} [$inst getName]]} continue
+  if {[[$inst getMaster] getName] ni {sg13g2_buf_8 sg13g2_buf_16} || ![regexp {^(clkbuf|clock_split)_} [$inst getName]]} continue
   set net [output_net $inst]
   if {$net eq "NULL"} continue
   set sinks [clock_sinks $net]

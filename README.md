@@ -9,26 +9,19 @@ satellite to the host processor. It is one flat block, `sqm`, in IHP SG13G2
 with eight kit SRAMs and about 66,000 cells, in two speed grades of its core
 clock on one layout: 150 MHz and 140 MHz.
 
-Release 1.3.1, the current release, adds the notch measure mode
-(NOTCH_MEASURE, bit 3 of NOTCH_CONFIG), in which the notch detects, holds
-and counts bins as when enabled but zeroes none, and moves the revision
-byte of ID to 0x02. It is a metal-only ECO on release 1.3's routed
-database: 4 spare flops and 10 spare gates of release 1.3's spare clusters
-are rewired on Metal1 to Metal5, and no cell is added, removed, resized or
-moved. It is signed off at both grades by the release run R28, built
-from an empty build at commit 326cffa (where it also rebuilt release 1.3
-to its checksum) and released at commit f554c00.
+Release 1.4 is a power recovery respin. It rebuilds the layout from
+synthesis with release 1.3.1's function folded into the RTL (NOTCH_MEASURE
+and its four flops are ordinary RTL and scan flops, ID stays 0x53514D02)
+and takes power out with clock gates written in the RTL, a clock tree
+built for power and a sizing recovery stage after routing. Every output
+port is cycle-exact against the folded RTL, and ports, pins, outline,
+macro placement, power grid, spare grid and clock plan are release
+1.3.1's, so the chip sees new power figures and new timing models and
+nothing else. @@STATUS_SENTENCE@@
 
-![Final layout of R28 with the used spares and rerouted nets marked](runs/r28_eco.png)
+![Final layout of @@RUN@@](runs/@@PNG@@)
 
-The picture is the final layout of R28: the 14 spare cells in use in red,
-the other spare cells in grey, and the 45 routed nets of the 51 that the
-ECO changed in blue (the others are tie nets that lost their loads and
-nets left with their driver alone). The long blue wires are release 1.3's
-write-data and write-enable nets of NOTCH_CONFIG, which gained a load and
-were routed again whole. The north macro row holds u_fill, u_work0,
-u_bin_power and u_context, the south row u_work1, u_output, u_threshold
-and u_metric_store.
+@@PICTURE_TEXT@@
 
 ## Targets and results
 
@@ -178,28 +171,29 @@ signoff/sqm150.toml and signoff/sqm.toml on one build, at 1.2 it
 rebuilds release 1.1 to its checksum, applies the ECO and runs that
 release's two ECO configurations, and at 1.3 it builds from synthesis
 with the spares and runs signoff/sqm150.toml and signoff/sqm.toml on one
-build. At 1.3.1 it rebuilds release 1.3 to its checksum, applies the
-metal-only ECO and runs signoff/sqm150_eco.toml and signoff/sqm_eco.toml
-on the ECO database, and `make signoff-base` signs off release 1.3 alone.
-At 1.3 the release runs were the clean `make signoff` itself, so its
-release commit is its build commit. Each release, its views, runs and
-weaknesses are described in the Stitchwort-SQM release history, sections 1
-(1.0), 2 (1.0.1), 3 (1.1) and 4 (1.2), release 1.3 in the run record R24
-to R26, and release 1.3.1 in the run record R27 and R28.
+build. At 1.3.1 (release commit f554c00) it rebuilds release 1.3 to its
+checksum, applies the metal-only ECO of eco/ and runs
+signoff/sqm150_eco.toml and signoff/sqm_eco.toml on the ECO database; the
+ECO stage, its patches, configurations and views left the main line with
+that release and stay at its release commit. At 1.4 it builds from
+synthesis and runs signoff/sqm150.toml and signoff/sqm.toml on one build,
+as at 1.3. Each release, its views, runs and weaknesses are described in
+the Stitchwort-SQM release history, sections 1 (1.0), 2 (1.0.1), 3 (1.1)
+and 4 (1.2), release 1.3 in the run record R24 to R26, release 1.3.1 in
+the run record R27 and R28, and release 1.4 in the run record R29 to R31.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off.
 Only `SIGNOFF PASS` counts as signed off, from `signoff run
-signoff/sqm150_eco.toml` (150 MHz grade) and `signoff run
-signoff/sqm_eco.toml` (140 MHz grade) on one ECO build for release 1.3.1,
-and from signoff/sqm150.toml and signoff/sqm.toml for release 1.3. It also needs Yosys (with `read_slang`),
-OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module,
-Python 3 with NumPy, GNU make, and the IHP SG13G2 PDK under `$PDK_ROOT`.
-GNU patch applies the patches of release 1.3.1, as it did for release 1.2. The block
-is one flat level, so no separate flat-timing script is needed, and
-scripts/liberty_check.tcl holds its hand-off models to the flat timing,
-read as a chip reads them.
+signoff/sqm150.toml` (150 MHz grade) and `signoff run signoff/sqm.toml`
+(140 MHz grade) on one build. It also needs Yosys (with `read_slang`),
+OpenROAD, Verilator with a C++ compiler, Icarus Verilog, KLayout with its
+Python module, Python 3 with NumPy, GNU make, git (the lockstep check
+rebuilds its reference from the folded RTL's commit) and the IHP SG13G2
+PDK under `$PDK_ROOT`. The block is one flat level, so no separate
+flat-timing script is needed, and scripts/liberty_check.tcl holds its
+hand-off models to the flat timing, read as a chip reads them.
 
 ## Use
 
@@ -207,32 +201,25 @@ The test command, which CI runs through `.ci/run`, is:
 
     scripts/ci.sh
 
-It first applies the patches of eco/ to a copy of the sources in
-build/eco_src. Side by side it then runs `make ci-place` of release 1.3's
-flow (the spare stage, the floorplan and spare checks with their planted
-faults, and `signoff run --early`), the four-state reset simulation and the
-reset runs with assertions on the patched copy, the checks of the model
-and the test cases of both source sets, the lock, design and bench groups
-of signoff/sqm150.toml, and the lock, design, bench, coverage and mutant
-groups of signoff/sqm150_eco.toml on the patched copy.
+Side by side it runs `make ci-place` (the flow through global placement
+and the spare stage, the floorplan and spare checks with their planted
+faults, and `signoff run --early`), the four-state reset simulation, the
+reset runs with assertions, `make lockstep` and `make lockstep-fault`, the
+checks of the model and the test cases, and the lock, design, bench,
+coverage and mutant groups of signoff/sqm150.toml.
 
-`make signoff` empties the build folders, builds release 1.3 from
-synthesis to its final database at `GRADE=150` in build/sqm, checks its
-final DEF against R26's checksum (eco/release_1_3_final_def.md5), builds
-the patched copy and its synthesis, applies the ECO stage in
-build/sqm_eco, writes the GDS, views and offset report of the ECO
-database, compares its final DEF with release 1.3's outside the changed
-nets, and runs `signoff run signoff/sqm_eco.toml` and `signoff run
-signoff/sqm150_eco.toml` beside the own checks at both periods on the ECO
-database. `make signoff-base` does the same for release 1.3 alone, with
-signoff/sqm.toml and signoff/sqm150.toml. The targets of the ECO build take
-`BUILD=build/sqm_eco`. Other targets are given in the following table.
+`make signoff` empties the build folder, builds the design from synthesis
+to its final database at `GRADE=150` in build/sqm, writes the GDS, views
+and offset report, and runs `signoff run signoff/sqm.toml` and `signoff
+run signoff/sqm150.toml` beside the own checks at both periods
+(`SIGNOFF_FLAGS` passes flags such as `--record` to both sign-off runs).
+Other targets are given in the following table.
 
 | Command | Result |
 |---|---|
 | `make synth`, `make spares`, `make place` | build/sqm/synth.v, 4_1_spares.odb (the spare clusters after global placement), 5_place.odb |
 | `make cts`, `make route` | build/sqm/6_cts.odb, 7_route.odb |
-| `make final` | final.odb, after the repair rounds on the routed database |
+| `make final` | final.odb, after the recovery stage (7_1_recover.odb) and the repair rounds on the routed database |
 | `make views` | final.gds and build/sqm/views/: netlist, LEF, SPEF and Liberty per corner, SDC, spare list |
 | `make release-views` | copies the built LEF, Liberty models and spare list to views/ |
 | `make ci-place` | the spare stage, the floorplan and spare checks, `make spare-faults` on the placed database, and `signoff run --early` |
@@ -245,11 +232,11 @@ signoff/sqm.toml and signoff/sqm150.toml. The targets of the ECO build take
 | `make picture`, `make density-picture`, `make clock-picture`, `make spare-picture` | build/sqm/place.png, density.png, clock.png, and spares.png (the final layout with every spare cell marked) |
 | `make path-causes` | worst setup by path group, the host read paths, and the endpoints within `CAUSES_MARGIN` (0.3 ns) by cause, at `CAUSES_GRADE` (default `GRADE`) on the sign-off run's slow extraction, without rebuilding a stage |
 | `make spare-trial`, `make spare-trial-signoff` | the metal-only trial on a copy of the final database in build/sqm/spare_trial/, and its `frozen`, `antenna` and `routing` checks (signoff/sqm_spare_trial.toml) |
-| `make eco-src` | the patched copy of rtl/, tb/, model/ and tests/cases/ in build/eco_src |
-| `make BUILD=build/sqm_eco views` | the ECO stage on build/sqm's final database (after `base-checksum`), its final database, GDS and views, with the spare list marking the used spares |
-| `make BUILD=build/sqm_eco eco-compare`, `eco-paths`, `eco-picture` | the final DEF against release 1.3's outside the changed nets; the worst setup and hold through each changed net on sign-off's extraction at each grade; build/sqm_eco/eco.png |
+| `make lockstep`, `make lockstep-fault` | every bench run with the RTL and the folded RTL (tests/lockstep/sqm_ref.sv, from commit a3e61cf) driven by the same stimulus and every output port compared at every clock edge; and the same run on a copy with one clock gate that misses a load cycle, which must fail |
+| `make lockstep-activity` | the workload run alone, with the open share of every clock gate and the change rate of each register group in build/lockstep_activity/activity.tsv |
+| `make power-breakdown RUN=... BUILD=...` | power by class, unit, clock gate, flop class, SRAM enable duty and switching net from a sign-off run's power and activity |
+| `make power-estimate STAGE=place\|cts RUN=...` | the own power estimate on a stage's database with a sign-off run's activity (and `DUTY=` gate duties) |
 | `make spare-faults` | the spare check failing on a removed cluster, an unlisted spare in use, a foreign load on a tie net and clusters shifted by one pitch |
-| `python3 scripts/frozen_table.py` | the frozen table of the ECO configurations from the ECO stage's changed nets |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
 
 A stage rebuilds when the content of its inputs changes, so editing a
@@ -274,11 +261,11 @@ period from `SQM_GRADE` per session and never rebuild for it.
 | tests/cases/ | Generated test cases |
 | tests/faults/ | Deliberate faults that the sign-off configuration plants |
 | tests/four_state/ | Bench of the four-state reset simulation |
-| eco/ | Patches of release 1.3.1 to the RTL, model, bench and cases, and release 1.3's final DEF checksum |
+| tests/lockstep/ | Cycle-exact check: the folded RTL as reference (generated), the wrapper, cell models, the planted fault |
 | constraints/ | SDC by mode, the `core_clk` period of each speed grade, the offset report |
 | flow/ | Yosys and OpenROAD scripts, settings by stage |
 | scripts/ | Floorplan check, CI steps, clock and hold-share reports, own simulations, pictures, generators |
 | signoff/ | Sign-off configurations of both speed grades, their shared parts and the specification's limits |
 | doc/ | Specification, interface, integration notes, design review, release history |
-| views/ | Released LEF, Liberty models and spare list of release 1.3, and under views/eco/ those of release 1.3.1 |
+| views/ | Released LEF, Liberty models and spare list of the current release |
 | runs/ | Runs table and run records |
