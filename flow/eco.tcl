@@ -205,10 +205,14 @@ if {$eco_recover} {
       fail "setup repair: $message"
     }
     # A net whose new global route again reaches only part of its pins
-    # stopped R29's second round, so the repair then runs without buffering
+    # stopped R29's second round, so the repair then runs without
+    # buffering. R29's net stopped that run too, and the round then keeps
+    # the repairs made so far and leaves the rest to the next round.
     if {$attempt > 5 || $net_name in $partial_route_nets} {
       if {[llength $repair_options]} {
-        fail "setup repair: $message"
+        puts "setup repair: net $net_name stops the repair without buffering too (RSZ-0074), round goes on with the repairs made"
+        remove_floating
+        break
       }
       puts "setup repair: net $net_name again has a global route to only part of its pins (RSZ-0074), repair run again without buffering"
       set repair_options -skip_buffering
