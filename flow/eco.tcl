@@ -194,7 +194,7 @@ if {$eco_recover} {
     if {!$failed} break
     if {[string match *GRT-0703* $message] && ![llength $repair_options]} {
       puts "setup repair: a stored global route misses a pin (GRT-0703), repair run again without buffering"
-      set repair_options -skip_buffering
+      set repair_options {-skip_buffering -skip_buffer_removal}
 
       # The failed move is not undone: its buffer stays with every signal pin
       # open (fanout9885 in R24), so such cells are removed
@@ -207,7 +207,9 @@ if {$eco_recover} {
     # A net whose new global route again reaches only part of its pins
     # stopped R29's second round, so the repair then runs without
     # buffering. R29's net stopped that run too, and the round then keeps
-    # the repairs made so far and leaves the rest to the next round.
+    # the repairs made so far and leaves the rest to the next round. Its
+    # third round crashed in the repair's buffer removal after such a net,
+    # so the repair without buffering removes no buffer either.
     if {$attempt > 5 || $net_name in $partial_route_nets} {
       if {[llength $repair_options]} {
         puts "setup repair: net $net_name stops the repair without buffering too (RSZ-0074), round goes on with the repairs made"
@@ -215,7 +217,7 @@ if {$eco_recover} {
         break
       }
       puts "setup repair: net $net_name again has a global route to only part of its pins (RSZ-0074), repair run again without buffering"
-      set repair_options -skip_buffering
+      set repair_options {-skip_buffering -skip_buffer_removal}
       remove_floating
       continue
     }
