@@ -359,8 +359,11 @@ $(BUILD)/eco2.inputs: $(BUILD)/8_eco.odb FORCE
 $(BUILD)/eco3.inputs: $(BUILD)/8_2_eco.odb FORCE
 	$(call stamp,$(BUILD)/8_2_eco.odb $(BUILD)/8_2_eco.spef flow/eco.tcl $(FLOW_COMMON))
 
-$(BUILD)/eco_shift.inputs: $(BUILD)/8_2b_eco.odb FORCE
-	$(call stamp,$(BUILD)/8_2b_eco.odb $(BUILD)/8_2b_eco.spef flow/eco_shift.tcl constraints/sqm_shift.sdc $(FLOW_COMMON))
+$(BUILD)/eco4.inputs: $(BUILD)/8_2b_eco.odb FORCE
+	$(call stamp,$(BUILD)/8_2b_eco.odb $(BUILD)/8_2b_eco.spef flow/eco_setup.tcl $(FLOW_COMMON))
+
+$(BUILD)/eco_shift.inputs: $(BUILD)/8_2c_eco.odb FORCE
+	$(call stamp,$(BUILD)/8_2c_eco.odb $(BUILD)/8_2c_eco.spef flow/eco_shift.tcl constraints/sqm_shift.sdc $(FLOW_COMMON))
 
 $(BUILD)/final.inputs: $(BUILD)/8_3_eco.odb FORCE
 	$(call stamp,$(BUILD)/8_3_eco.odb flow/final.tcl $(FLOW_COMMON))
@@ -377,7 +380,7 @@ $(BUILD)/8_eco.odb: $(BUILD)/eco.inputs
 
 # The shift-mode round adds delay cells only, on the extracted wiring
 $(BUILD)/8_3_eco.odb: $(BUILD)/eco_shift.inputs
-	$(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(LOGS)/8_3_eco.log \
+	SQM_ECO_INPUT=8_2c_eco $(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(LOGS)/8_3_eco.log \
 	  | { grep -E "$(ECO_LINES)|^round [0-9]+ [a-z]+_clk|^shift|^eco delay" || true; }
 
 # A second and a third round repair what the round before left once routed,
@@ -390,6 +393,12 @@ $(BUILD)/8_2_eco.odb: $(BUILD)/eco2.inputs
 $(BUILD)/8_2b_eco.odb: $(BUILD)/eco3.inputs
 	SQM_ECO_INPUT=8_2_eco SQM_ECO_OUTPUT=8_2b_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_2b_eco.log \
 	  | { grep -E "$(ECO_LINES)" || true; }
+
+# A fourth round repairs setup with the incremental router closed and
+# routes the changed nets after it
+$(BUILD)/8_2c_eco.odb: $(BUILD)/eco4.inputs
+	$(OPENROAD) flow/eco_setup.tcl 2>&1 | tee $(LOGS)/8_2c_eco.log \
+	  | { grep -E "$(ECO_LINES)|^setup repair" || true; }
 
 # The netlist, abstract and parasitics are written with the final database
 $(BUILD)/final.odb: $(BUILD)/final.inputs
