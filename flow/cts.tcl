@@ -538,7 +538,13 @@ puts "single-load tree buffers removed: $removed"
 # moved the mean register arrival by 0.023 ns and the latest by 0.041 ns,
 # and took 1.5% off a slow-corner power estimate (trial of the buf_8
 # leaves on R26's tree database). A buf_2 raised the worst slew to 0.33 ns.
+# A leaf whose registers lie further apart keeps the builder's size: under
+# small gates whose registers are spread over the strip, buf_4 leaves of
+# four registers across up to 0.5 mm reached 0.47 ns of clock slew and
+# came 0.5 ns late (R30: u_clear_sweep's gate, 28 pins over sign-off's
+# 150 ps).
 set leaf_buffer sg13g2_buf_4
+set leaf_span   [expr {2.0 * $leaf_diameter}]
 set leaf_master [[ord::get_db] findMaster $leaf_buffer]
 set leaf_swaps 0
 foreach inst [$block getInsts] {
@@ -547,6 +553,10 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL"} continue
   set sinks [clock_sinks $net]
   if {![llength $sinks] || [llength $sinks] > $leaf_cluster} continue
+  set xs [lmap iterm $sinks {iterm_x $iterm}]
+  set ys [lmap iterm $sinks {iterm_y $iterm}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > $leaf_span} continue
   set registers_only 1
   foreach iterm $sinks {
     set sink [$iterm getInst]
