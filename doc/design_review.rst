@@ -851,8 +851,10 @@ findings are listed in the following table.
        under about 3 mW.
      - The ``power_mw`` goals of ``sqm150`` (91.0 mW) and ``sqm``
        (90.5 mW), and the split of every lever into idle-cycle,
-       every-cycle and per-work parts in the run record of release 1.4.
-     - @@STATUS@@
+       every-cycle and per-work parts in run record R29 to R32.
+     - open; R30 met both power goals (56.02 mW at 6.666 ns, 56.28 mW at
+       7.142 ns) with the split in run record R29 to R32, and 1.4 is not
+       signed off
    * - W2
      - Every SRAM wrapper loads its capture flops in every cycle
        (``a_dout <= a_dout_raw``), while the macro changes DOUT only after
@@ -878,7 +880,9 @@ findings are listed in the following table.
        ``u_threshold.g_gated.u_capture_gate``, with the gate table of the
        specification (section 2.6.3). The SRAM offset rule in the own
        clock report, and ``slack`` of both grades.
-     - @@STATUS@@
+     - open; the eight gates are built and R30 met the offset rule at all
+       8 macros at both corners and periods, and its clock report and
+       150 MHz ``slack`` failed for other causes (run record R29 to R32)
    * - W3
      - A sizing recovery held only by the +0.085 ns goal and by hold
        leaves cones such as those that release 1.3.1 tapped (+0.78 to
@@ -894,7 +898,10 @@ findings are listed in the following table.
        before and after.
      - The slack histogram of the recovery round before and after, and
        the 0.8 ns floor of the recovery stage.
-     - @@STATUS@@
+     - open; R30's recovery round printed both histograms, and one endpoint
+       moved from over 0.8 ns to between 0.5 and 0.8 ns through a resized
+       cell's input net, which the floor does not check (run record R29 to
+       R32, section 3.3)
 
 The minor findings were also fixed in the plan, and each is covered as
 follows.

@@ -48,8 +48,10 @@ supply pins and macro placement are those of release 1.3, and its LEF is
 held to release 1.3's. Its timing models are new, because the netlist and
 the layout are. Its clock gates lie inside the block and are open in shift
 mode, so the chip sees them only through the power figures and the timing
-models. The power of release 1.4 is given beside that of release 1.3.1 in
-section 2.4. Every other figure in this document is that of release 1.3.1.
+models. Release 1.4 is not yet signed off, and its power is given beside
+that of release 1.3.1 in section 2.4 from its best full run so far, R31.
+Every other figure in this document is that of release 1.3.1, the current
+release.
 
 
 Outline and pins
@@ -143,14 +145,14 @@ The power at both grades and its split by class at 150 MHz are given in
 the following table.
 
 ===================================  ======================  ======================
-Figure                               |run| (release 1.3.1)   Release 1.4
+Figure                               |run| (release 1.3.1)   R31 (1.4, not released)
 ===================================  ======================  ======================
-Total, 150 MHz (6.666 ns)            101.19 mW               @@FIG@@ mW
-Total, 140 MHz (7.142 ns)            98.40 mW                @@FIG@@ mW
-Clock, 150 MHz                       30.18 mW                @@FIG@@ mW
-Sequential, 150 MHz                  38.92 mW                @@FIG@@ mW
-Combinational, 150 MHz               17.42 mW                @@FIG@@ mW
-Macro, 150 MHz                       14.67 mW                @@FIG@@ mW
+Total, 150 MHz (6.666 ns)            101.19 mW               56.03 mW
+Total, 140 MHz (7.142 ns)            98.40 mW                56.29 mW
+Clock, 150 MHz                       30.18 mW                11.15 mW
+Sequential, 150 MHz                  38.92 mW                18.34 mW
+Combinational, 150 MHz               17.42 mW                12.12 mW
+Macro, 150 MHz                       14.67 mW                14.42 mW
 ===================================  ======================  ======================
 
 Release 1.4 takes the power out mostly with clock gates written in the RTL

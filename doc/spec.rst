@@ -1758,12 +1758,23 @@ trial on a placement of the gated RTL it drifted to 2.80 ns over ten rounds,
 while against the ungated registers the stage's mean arrival settled at
 2.50 ns in four rounds.
 
-After the tree builder, each leaf buffer sg13g2_buf_8 that drives only
-register clock pins, at most 8 of them within about 60 um, is set to
-sg13g2_buf_4 to save power. On R26's tree this left the worst clock-pin
-slew unchanged, delayed the mean register arrival by 0.023 ns and the
-latest by 0.041 ns, and took 1.5% off a slow-corner power estimate. A
-sg13g2_buf_2 raised the worst slew to 0.33 ns and is not used.
+After the tree builder, each leaf buffer (sg13g2_buf_8, or sg13g2_buf_16
+under most gates) that drives only register clock pins, at most 8 of them
+lying within 120 um of each other, is set to sg13g2_buf_4 to save power
+and area. On R26's tree this left the worst clock-pin slew unchanged,
+delayed the mean register arrival by 0.023 ns and the latest by 0.041 ns,
+and took 1.5% off a slow-corner power estimate. A sg13g2_buf_2 raised the
+worst slew to 0.33 ns and is not used. Leaves whose registers lie further
+apart keep the builder's size, because buf_4 leaves across up to 0.5 mm
+broke the 150 ps clock-pin slew in R30. The builder adds no dummy loads.
+
+The repair rounds on the routed database are followed by a setup round
+that mends the worst paths without the resizer: it splits a wire whose
+driver's output slew is over 0.25 ns behind a sg13g2_buf_4 beside the
+driver and steps cells up in drive, keeping a change only where its
+endpoint gains and its drivers keep their hold. Ahead of the repair
+rounds, a recovery stage steps cells down in drive only where every path
+through them keeps 0.8 ns of setup slack at 6.666 ns.
 
 The tree stage estimates clock wires with Metal3 resistance and capacitance
 once the tree is built. On R11's routed tree that estimate was within

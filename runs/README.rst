@@ -42,3 +42,6 @@ placed database. A dash means the stage was not reached.
    "R26", "e3de35e (release 1.3)", "make signoff SIGNOFF_FLAGS=--release from an empty build in a clone of e3de35e: flow, GDS, views, sqm and sqm150 as release runs (SIGNOFF PASS twice, own checks pass at both periods); --record runs of both on its build; path causes at both grades; metal-only trial on its final database", "+0.177 at 6.666 ns, +0.653 at 7.142 ns (sign-off)", "0", "+0.058 (all modes and corners)", "0", "0", "88,454 placed (2,576 spares)", "1,365,615", "r26_release_1_3.rst"
    "R27", "f964ed6 to 326cffa (on a copy of R26's build)", "ECO stage of release 1.3.1 on R26's final database in several passes, GDS, views, offset report; sign-off groups of sqm_eco and sqm150_eco (all but bench in one pass, the bench groups in another), own checks on the ECO database (pass)", "+0.177 at 6.666 ns, +0.653 at 7.142 ns (sign-off)", "0", "+0.058 (all modes and corners)", "0", "0", "88,454 placed (2,576 spares, 14 in use)", "1,365,615", "r28_release_1_3_1.rst"
    "R28", "326cffa (release 1.3.1, released at f554c00)", "make signoff SIGNOFF_FLAGS=--release --record from an empty build in a clone of 326cffa: release 1.3 rebuilt to its checksum, ECO stage, GDS, views, own checks (pass at both periods); its sign-off runs stopped on the flags (SIGNOFF ERROR); sqm_eco and sqm150_eco run by hand with --record on its build (SIGNOFF PASS twice), then --release of both on its build from a clean checkout of f554c00 (SIGNOFF PASS twice, 33 passed each)", "+0.177 at 6.666 ns, +0.653 at 7.142 ns (sign-off)", "0", "+0.058 (all modes and corners)", "0", "0", "88,454 placed (2,576 spares, 14 in use)", "1,365,615", "r28_release_1_3_1.rst"
+   "R29", "a3e61cf (folded RTL) with the repair-round fallbacks of fad2b12", "baseline of 1.4 with no power change: flow to final (second repair round's database in place of the third, which crashed), GDS, views, sqm150 and sqm (SIGNOFF FAIL: slack at 6.666 ns, rebuilt, goals, record), breakdown and estimate calibration", "-0.199 at 6.666 ns, +0.277 at 7.142 ns (sign-off)", "-", "+0.048", "0", "0", "67,041 synthesized", "1,374,016 (sign-off)", "r32_power_respin.rst"
+   "R30", "92771e2 to a600bac (gated RTL)", "first full run of 1.4: flow, GDS, views, sqm150 and sqm (SIGNOFF FAIL: slack and goals at 6.666 ns, clocks, rebuilt, record), own checks (clock report fails at the slow corner); power 56.02 mW at 6.666 ns, 56.28 mW at 7.142 ns", "-0.033 at 6.666 ns, +0.443 at 7.142 ns (sign-off)", "-", "+0.050", "0", "0", "66,615 synthesized", "1,330,588 (sign-off)", "r32_power_respin.rst"
+   "R31", "ac97266 (R30's third round with the setup round)", "R30's build from its third repair round through the setup round (flow/eco_setup.tcl), shift round, final stage, GDS and views; sqm150 and sqm (SIGNOFF FAIL: clocks, rebuilt, record), own checks (clock report fails at the slow corner); power 56.03 mW at 6.666 ns, 56.29 mW at 7.142 ns", "+0.204 at 6.666 ns, +0.680 at 7.142 ns (sign-off)", "-", "+0.050", "0", "0", "66,615 synthesized", "1,330,772 (sign-off)", "r32_power_respin.rst"

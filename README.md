@@ -17,136 +17,143 @@ built for power and a sizing recovery stage after routing. Every output
 port is cycle-exact against the folded RTL, and ports, pins, outline,
 macro placement, power grid, spare grid and clock plan are release
 1.3.1's, so the chip sees new power figures and new timing models and
-nothing else. @@STATUS_SENTENCE@@
+nothing else. Release 1.4 is not yet signed off: its best full run so far,
+R31, meets the power goals with 56.03 mW at 6.666 ns and 56.29 mW at
+7.142 ns (release 1.3.1: 101.19 and 98.40 mW) and setup at both grades,
+and fails the clock-pin slew of sign-off and the own clock report's
+insertion delay and skew. Release 1.3.1 stays the signed-off release.
 
-![Final layout of @@RUN@@](runs/@@PNG@@)
+![Clock networks of R31's final layout, clock gates marked](runs/r31_clock.png)
 
-@@PICTURE_TEXT@@
+The picture is the clock network of R31's final layout: `core_clk` in
+blue with its trunk across the middle of the strip, `host_clk` in green
+at the north-east host pins and `fe_clk` in red at the south-west
+front-end pins, with buffers as dots and the 136 clock gates and clones
+as diamonds. Most registers now hang on gated trees that start at a gate
+beside a tap of the trunk. The north macro row holds u_fill, u_work0,
+u_bin_power and u_context, the south row u_work1, u_output, u_threshold
+and u_metric_store.
 
 ## Targets and results
 
-Release 1.3.1 is signed off when one `make signoff` from an empty build
-rebuilds release 1.3 to its checksum, applies the ECO, and gives `SIGNOFF
-PASS` for signoff/sqm150_eco.toml (6.666 ns) and signoff/sqm_eco.toml
-(7.142 ns) with every own check passing at both periods on the ECO
-database. The locked limits are the specification's, the same as those of
-sqm150 and sqm. The limits and the targets of 1.3.1, with the figures of
-its release run R28 (`make signoff` from an empty build at commit
-326cffa, its sign-off runs with `--record` on that build, and `--release`
-runs on the same build at the release commit f554c00) and release 1.3's
-(R26) beside them, are given in the following table.
+Release 1.4 is signed off when one `make signoff` from an empty build
+gives `SIGNOFF PASS` for signoff/sqm150.toml (6.666 ns) and
+signoff/sqm.toml (7.142 ns) with every own check passing at both periods,
+and the power goals of both configurations are met. The locked limits are
+the specification's. The targets of 1.4, the figures of its best full run
+so far and those of release 1.3.1 (R28) are given in the following
+table. R31 is R30's layout through the setup round: R30 (`make views` in a
+clone advanced from 92771e2 to a600bac as the flow was changed, GRADE=150,
+8 threads) with its third repair round's database taken through
+flow/eco_setup.tcl at ac97266, the shift round and the final stage, then
+`signoff run` of both configurations and `make own-checks` on that
+build.
 
-| Target | Limit | Release 1.3.1 | 150 MHz (sqm150_eco) | 140 MHz (sqm_eco) | Release 1.3 (R26), 150 MHz |
+| Target | Limit | Release 1.4 target | R31, 150 MHz (sqm150) | R31, 140 MHz (sqm) | Release 1.3.1 (R28), 150 / 140 MHz |
 |---|---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` | both ECO configurations on one ECO build, every own check passing at both periods | SIGNOFF PASS as `--release` (R28) | SIGNOFF PASS as `--release` (R28) | SIGNOFF PASS |
-| Metal-only | none | cells_added, cells_removed, cells_resized, cells_moved 0 (goals); TopMetal1 and TopMetal2 unchanged; only the listed nets rerouted | 0, 0, 0, 0; `frozen` passes with 51 nets excepted, none on TopMetal1 or TopMetal2 | the same | - |
-| Function | testbench on RTL and both netlists, equivalence | the patched bench and cases pass on RTL and the ECO netlists; `equiv` against the patched RTL's synthesis, `rtl` against the patched RTL | bench 18 items, gate-level 24, `equiv` and `rtl` pass | the same | release 1.2's function |
-| Setup, every mode, slow corner, 5% OCV, sign-off extraction | slack >= 0 | at 6.666 ns at least +0.085 ns (goal), R26's +0.177 ns the aim; 0 or more at 7.142 ns | +0.177 ns (goal and aim met) | +0.653 ns | +0.177 ns |
-| Hold, every mode and corner | slack >= 0 | 0 or more | +0.058 ns (shift, fast) | +0.058 ns | +0.058 ns |
-| Port skew, slow corner | func: core 0.5, host 0.5, fe 1.83 ns; shift: 1.2 ns | the limit | 0.358 ns (shift) | the same | the same |
-| Clock pin slew (typical); slew, capacitance, fanout | 150 ps; Liberty and SDC limits | the limits | 92.7 ps; 0 pins over | the same | 92.7 ps |
-| Static IR drop per rail | 3% or less | the limit | 0.112% | 0.106% | 0.112% |
-| Throughput (bench_hop_cycles) | 2,048 or less | the limit | 2,048 | 2,048 | 2,048 |
-| Coverage of lines, branches; mutants caught | 90%, 90%; 85%, control 70% | the limits, on the patched copy | 99.3%, 99.1%; 93.3%, control 95.0% | the same | the same |
-| core_clk insertion with offsets; unscheduled skew (own script) | 2.7 ns or less; 0.6 ns or less at every corner | the limits; tree unchanged (`clock_tree` kept), insertion and skew within 5 ps of R26's at every corner | 2.449 ns; 0.473 ns slow, 0.232 ns fast | the same | 2.449 ns; 0.473, 0.232 ns |
+| Sign-off | `SIGNOFF PASS` | both configurations on one build, every own check passing at both periods | SIGNOFF FAIL: `clocks`, `rebuilt`, `record`; 29 passed | the same | SIGNOFF PASS |
+| Power on the workload (goal `power_mw`) | none | at most 91.0 mW at 6.666 ns, 90.5 mW at 7.142 ns; 86.0 mW the aim | 56.03 mW (goal and aim met) | 56.29 mW (goal met) | 101.19 / 98.40 mW |
+| Function | testbench on RTL and both netlists, equivalence | locked bench and cases on RTL and netlists; `equiv`, `rtl`; every output cycle-exact against the folded RTL | bench 18 items, gate-level 24, `equiv` and `rtl` pass; `make lockstep` 12 of 12 runs in lockstep | the same | the same on 1.3.1's patched copy |
+| Setup, every mode, slow corner, 5% OCV | slack >= 0 | +0.085 ns or more at 6.666 ns (goal), +0.177 ns the aim; 0 or more at 7.142 ns | +0.204 ns (goal and aim met) | +0.680 ns | +0.177 / +0.653 ns |
+| Hold, every mode and corner | slack >= 0 | 0 or more | +0.050 ns | +0.050 ns | +0.058 ns |
+| Clock pin slew (typical); slew, capacitance, fanout | 150 ps; Liberty and SDC limits | the limits | 287 ps at `sweep_addr[6]`, 28 of 9,671 pins over (`clocks` fails); electrical passes | the same | 92.7 ps |
+| core_clk insertion with offsets; unscheduled skew (own script) | 2.7 ns or less; 0.6 ns or less at every corner | the limits | 2.749 ns; 0.838 ns slow (fail), 0.384 ns fast | the same | 2.449 ns; 0.473, 0.232 ns |
 | SRAM clock offset rule (own script) | hold, setup and read met, no hold cell on SRAM inputs | met at all 8 macros at both periods | met at 8 of 8 | met at 8 of 8 | met at 8 of 8 |
-| Hold-buffer share (own script) | 8% of cell area or less | the limit | 0.37% | the same database | 0.37% |
-| Timing models against the flat derated timing (own script) | at most 5 ps above, 50 ps below | the limit at both periods | pass, slow and fast | pass, slow and fast | pass |
-| LEF | none | byte-identical to release 1.3's | byte-identical (`rebuilt` of views/sqm.lef) | the same | - |
-| Scan shift (own script) | every chain | 8 chains shift; the ECO's spare flops on none, listed | 8 chains, 9,533 flops; the 4 spare flops of the ECO on no chain | the same | 8 chains, 9,533 flops |
-| Spares (own script) | none | the spare check accepts exactly the 14 listed spares in use | 14 of 14 listed in use; grid 112 of 112 points | the same | 112 clusters, none in use |
-| Frozen sources | none | every file of release 1.3 in rtl/, tb/, tests/cases/, flow/ and constraints/ byte-identical | `git diff e3de35e` shows only new files there | the same | - |
-| Four-state reset simulation; reset runs with assertions (own scripts) | no control output unknown; no clear between core_clk edges | on the patched copy, the reset runs at both periods | pass; reset runs pass at 6.666 ns | reset runs pass at 7.142 ns | pass |
-
-The figures of releases 1.0 to 1.3 are in the Stitchwort-SQM release
-history and the run record of release 1.3 (R24 to R26).
+| Hold-buffer share; static IR drop per rail | 8% or less; 3% or less | the limits | 0.77%; 0.109% | 0.77%; 0.102% | 0.37%; 0.112 / 0.106% |
+| Standard-cell area (goal `cell_area_um2`) | none | no more than 1,365,615 um2 | 1,330,772 um2 (goal met) | the same | 1,365,615 um2 |
+| Throughput (bench_hop_cycles) | 2,048 or less | the limit | 2,048 | 2,048 | 2,048 |
+| Coverage of lines, branches; mutants caught | 90%, 90%; 85%, control 70% | the limits | 99.3%, 99.0%; 86.7%, control 90.0% | the same | 99.3%, 99.1%; 93.3%, control 95.0% |
+| Pins, pin order, outline, macro placement, power grid; LEF | none | 1.3's; LEF byte-identical to 1.3's | floorplan check passes; LEF byte-identical (`rebuilt` of views/sqm.lef passes) | the same | the same |
+| Spares (own script) | none | 112 clusters on 1.3's grid, none in use | 112 of 112, none in use | the same | 14 in use (the ECO) |
+| Scan shift (own script) | every chain | 8 chains through every gate; every flop but the spares on a chain, NOTCH_MEASURE's four included | 8 chains, 9,559 flops | the same | 9,533 flops, the ECO's 4 on none |
+| Timing models against the flat derated timing; four-state and reset runs (own scripts) | at most 5 ps above, 50 ps below; no control output unknown, no clear between core_clk edges | the limits at both periods | pass | pass | pass |
 
 ## What is closed and what is open
 
-Release 1.3.1 is signed off at both grades. The release run R28, `make
-signoff SIGNOFF_FLAGS="--release --record"` from an empty build in a clean
-clone of commit 326cffa, rebuilt release 1.3, found its final DEF equal to
-R26's by checksum, applied the ECO, built the GDS, views and offset
-report, and passed every own check at both periods. Its two sign-off runs
-stopped at once with `SIGNOFF ERROR`, because the command takes
-`--release` and `--record` only in separate runs, so the make run itself
-ended `make signoff FAILED: signoff@140 signoff@150`. The sign-off runs of
-signoff/sqm150_eco.toml and signoff/sqm_eco.toml were then run by hand on
-the same build in the same clone with `--record` (`SIGNOFF PASS`, 32
-passed each), their rows of runs/signoff.csv committed as f554c00, and
-`signoff run --release` of both on the same build from a clean checkout
-of f554c00 gave `SIGNOFF PASS` for both as release runs (33 passed each,
-`record` compared) (run record R27 and R28, section 4).
+Release 1.4 is not signed off, and release 1.3.1 stays the signed-off
+release. Its work is closed up to the layout's timing and clock closure,
+and those items are open; they are listed in tb/pending with their best
+figures and causes.
 
-Closed for 1.3.1: the specification, interface and integration notes
-describe NOTCH_MEASURE, NOTCHED_BINS as detected bins and ID 0x53514D02.
-The RTL, model and bench changes are patches in eco/, applied by `make
-eco-src` to a copy in build/eco_src, and rtl/, tb/, tests/cases/, flow/
-and constraints/ hold release 1.3's files unchanged. The ECO stage
-(flow/eco_measure.tcl) rewires 14 spare cells of six clusters by register
-name, routes the 51 changed nets alone with every other wire held, and
-writes the wiring back into release 1.3's database, so the LEF is
-byte-identical to release 1.3's. The spare check accepts exactly the
-spares that the ECO lists as used, its grid comes from the planned
-figures, and `make spare-faults` shows it failing on an unlisted spare in
-use, on a foreign load on a tie net and on clusters shifted by one pitch.
-Findings M1 to M3 of the review of the ECO plan are fixed on R28
-(Stitchwort-SQM design review). `make signoff-base` signs off release 1.3
-alone.
+Closed for 1.4:
+- The RTL holds 1.3.1's function (NOTCH_MEASURE folded in, ID
+  0x53514D02), and the locked bench and cases pass on it (18 bench items,
+  bench_hop_cycles 2,048), as do gate-level simulation, `equiv` and `rtl`
+  on R30's netlists.
+- Every output port is cycle-exact against the folded RTL: `make
+  lockstep` runs all 12 bench runs on both RTLs and compares every output
+  at every clock edge, and `make lockstep-fault` shows it failing on a
+  clock gate that misses one load cycle. Both run in CI.
+- 125 clock gates written in the RTL, chosen by how often each register's
+  value changes, with the SRAM capture registers of the rarely read ports
+  gated beside their macros (finding W2), and the transform's and
+  correlator's gates closing between hops only after the frame's last
+  write-back and output write.
+- The breakdown of 1.3.1, of the folded baseline (R29) and of 1.4 (R30) by
+  class, unit, clock gate, flop class, SRAM duty and switching net, and
+  the own estimate's offset against sign-off (run record R29 to R32).
+- Power on the workload: 56.03 mW at 6.666 ns and 56.29 mW at 7.142 ns in R31, against
+  goals of 91.0 and 90.5 mW and the baseline's 101.90 and 99.05 mW (R29),
+  with setup met at both grades (+0.204 and +0.680 ns). The cell area is
+  1,330,588 um2 (goal 1,365,615 um2) in R30.
+- The recovery stage sizes cells down after routing only where 0.8 ns of
+  setup slack remains at 6.666 ns (finding W3), and prints its moves, the
+  slack histogram and its estimate before and after.
 
-Open: no item of 1.3.1 is open, and no pending row stands. R28's `make
-signoff` itself did not end in `make signoff PASSED`, because its
-sign-off runs were given `--release` and `--record` together, which the
-command refuses; its build and own checks are those of that make run, and
-its sign-off verdicts come from the runs by hand on the same build. The
-command takes `--release` and `--record` only in separate runs, so a
-release whose configurations have no row in runs/signoff.csv needs a
-`--record` run and a commit of the rows before its release runs.
+Open for 1.4:
+- `clocks`: 28 register clock pins over sign-off's 150 ps at the typical
+  corner (287 ps at `sweep_addr[6]`) in R30 and R31. The tree stage set
+  the leaves of gated trees to buf_4 where their registers lie up to 0.5
+  mm apart. R32 limits that rule to leaves whose registers lie within 120
+  um; it was running when this was written.
+- Own clock report at the slow corner: insertion delay 2.749 ns (limit
+  2.7) and unscheduled skew 0.838 ns (limit 0.6). The latest registers
+  hang under a few gates whose tree runs from a loaded gate feed through
+  three levels to a leaf far from its registers (u_blanker's capture gate,
+  u_clear_sweep's gate), and under the largest gates; the earliest are
+  ungated registers. The fast corner passes (0.384 ns).
+- `rebuilt` and `record`: the views, offset report and recorded figures
+  of 1.4 are committed only from the run that will be released.
+- Then one clean `make signoff` at one commit, `--record` of both
+  configurations, and `--release` of both on its build.
+
 
 ## Known weaknesses
 
-- The 4 flops of the ECO (the stored NOTCH_MEASURE bit, `measure`,
-  `detect_lo` and `detect_hi`) are spare flops on no scan chain, so they
-  and the logic that only they observe are not scan-tested.
-- The new checks of the measure mode run at the end of the bench's
-  `core_reset` run, because the command allows at most 12 runs and the
-  locked bench has 12. That run now does more than in release 1.3.
-- The command's mutant draws on the patched copy placed no mutant in the
-  new logic, so the new logic's fault detection rests on the bench
-  failing on release 1.3's RTL (every run on the ID, 85 errors in the
-  measure checks) and on coverage.
-- The ECO stage estimates the slack of its new paths from placement before
-  routing and stops under 0.5 ns of setup or 0.1 ns of hold; the routed
-  figures come from sign-off. The tightest new path, into `detect_hi`,
-  keeps +0.914 ns at 6.666 ns.
-- The ECO stage puts a new load on a leaf with a free slot and has no
-  split behind a spare buffer for a full leaf; every tapped leaf of this
-  change had a slot, and the stage stops if none has one.
-- The old gates of `pair_bins[0]` and of the bit-1 term of `host_read` are
-  left in place with their outputs unloaded, since no cell can be
-  removed.
-- The 150 MHz grade has little setup margin: +0.177 ns, as in release 1.3,
-  where 9 endpoints lie within 0.3 ns (run record R24 to R26, section
-  5.1). The flow timer reads about 0.12 ns below sign-off.
-- The spare grid check types the grid of the frozen outline and macro
-  rows; it would need new figures for another floorplan.
-- The mutant figures vary between runs of the command on the same sources
-  (27 to 28 of 30, and 19 to 20 of 20 in control logic). Four survivors
-  were traced through the RTL and no port-level test was found, which
-  rests on reading, not on a proof (release history, section 5).
-- From the ports the testbench cannot tell the specified
-  `flags | (latch & ~clear)` from `(flags | latch) & ~clear`, which differ
-  only when a flag falls in the cycle after its clear (release history,
-  section 4.4).
-- The model padding is exact at an ideal input transition and 20 fF of
-  output load only, and the reset-pin arcs are not padded (integration
-  notes, section 10). The typical model is padded like the others but not
-  checked.
-- The RTL's reset-phase assertion is active only under Verilator's
-  `--assert`, as scripts/reset_assert.sh runs it.
-- The kit's extra DRC rules are left out of the full run, as at a release
-  of over 10,000 cells. The IR feed points assume chip TopMetal2 straps
-  every 180 um per net (scripts/power_sources.py).
+- Release 1.4 is not released. views/ still holds release 1.3's LEF,
+  timing models and spare list, so `rebuilt` fails on every 1.4 build
+  until the views of a closing run are committed. Release 1.3.1's own
+  timing models stay at its release commit.
+- The clock tree balances each gate's mean arrival against the registers
+  behind no gate, but not the spread inside a gated tree. The large
+  gates' trees run four levels deep, and their registers are the latest.
+- The resizer's repair in the routed rounds stops on RSZ-0074 (a stored
+  global route that reaches only part of a net's pins) and, in R29's third
+  round, crashed in its buffer removal. The rounds fall back to repairs
+  without buffering and then go on without repair; the setup round mends
+  the worst paths without the resizer.
+- The recovery stage checks the slack at a resized cell's own output, so
+  a path through its input net can lose slack: in R30 one endpoint went
+  from over 0.8 ns to between 0.5 and 0.8 ns.
+- The parser gate's malformed term, the transform's control gate and the
+  gated SRAM capture registers rest on the schedule and on reasoning as
+  well as on the lockstep runs: the control gate's enable is exact only
+  for the schedule's pass and parity edges, and a gated capture register
+  holds its own start value until its port's first read.
+- Mutants that survive the locked bench on the 1.4 RTL include the
+  `~scan_mode` term of a gated capture port's read strobe
+  (u_context), which no functional run can see. The bench is locked, so
+  no test was added.
+- The correlator's pipeline and step gates are open in 0.655 of the
+  cycles, above the plan's rule of about half; they were kept because
+  their enables are exact.
+- The own power estimate reads the combinational power 30 to 39 mW high,
+  since the timer propagates activity through the logic, so only its
+  sequential and clock figures are used to judge a change.
+- The figures of releases 1.0 to 1.3.1 and their weaknesses stand in the
+  release history and run records; 1.3.1's 150 MHz setup margin was
+  +0.177 ns.
+
 
 ## Releases
 
@@ -219,7 +226,7 @@ Other targets are given in the following table.
 |---|---|
 | `make synth`, `make spares`, `make place` | build/sqm/synth.v, 4_1_spares.odb (the spare clusters after global placement), 5_place.odb |
 | `make cts`, `make route` | build/sqm/6_cts.odb, 7_route.odb |
-| `make final` | final.odb, after the recovery stage (7_1_recover.odb) and the repair rounds on the routed database |
+| `make final` | final.odb, after the recovery stage (7_1_recover.odb), the repair rounds and the setup round (8_2c_eco.odb) on the routed database |
 | `make views` | final.gds and build/sqm/views/: netlist, LEF, SPEF and Liberty per corner, SDC, spare list |
 | `make release-views` | copies the built LEF, Liberty models and spare list to views/ |
 | `make ci-place` | the spare stage, the floorplan and spare checks, `make spare-faults` on the placed database, and `signoff run --early` |
