@@ -92,10 +92,10 @@ Closed for 1.4:
 - The breakdown of 1.3.1, of the folded baseline (R29) and of 1.4 (R30) by
   class, unit, clock gate, flop class, SRAM duty and switching net, and
   the own estimate's offset against sign-off (run record R29 to R32).
-- Power on the workload: 56.03 mW at 6.666 ns and 56.29 mW at 7.142 ns in R31, against
-  goals of 91.0 and 90.5 mW and the baseline's 101.90 and 99.05 mW (R29),
+- Power on the workload: 56.03 mW at 6.666 ns and 56.29 mW at 7.142 ns
+  in R31, against goals of 91.0 and 90.5 mW and the baseline's 101.90 and 99.05 mW (R29),
   with setup met at both grades (+0.204 and +0.680 ns). The cell area is
-  1,330,588 um2 (goal 1,365,615 um2) in R30.
+  1,330,772 um2 (goal 1,365,615 um2) in R31.
 - The recovery stage sizes cells down after routing only where 0.8 ns of
   setup slack remains at 6.666 ns (finding W3), and prints its moves, the
   slack histogram and its estimate before and after.
@@ -171,6 +171,9 @@ The releases are given in the following table.
 | 1.2 | 47fc1eb | d24216d | 2026-12-25 | R23 | FLAG_LATCH (0x002B) as a functional ECO on release 1.1's routed database: 427 cells added, 163 removed, none moved; pins, outline and LEF unchanged |
 | 1.3 | e3de35e | e3de35e | 2026-12-25 | R26 | Layout rebuilt from synthesis with release 1.2's function in the RTL and spare-cell clusters on a grid; pins, outline and macro placement unchanged |
 | 1.3.1 | f554c00 | 326cffa | 2026-12-25 | R28 | NOTCH_MEASURE (NOTCH_CONFIG bit 3) and ID revision 0x02 as a metal-only ECO on release 1.3's spare cells: 14 spares rewired, 51 nets rerouted on Metal1 to Metal5, no cell added, removed, resized or moved; base layers, pins, outline and LEF unchanged |
+
+Release 1.4 has no row yet, because it is not signed off (section What is
+closed and what is open).
 
 A released version is built by a checkout of its release commit and `make
 signoff`. At 1.0 and 1.0.1 this runs signoff/sqm.toml, at 1.1
