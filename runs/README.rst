@@ -45,3 +45,4 @@ placed database. A dash means the stage was not reached.
    "R29", "a3e61cf (folded RTL) with the repair-round fallbacks of fad2b12", "baseline of 1.4 with no power change: flow to final (second repair round's database in place of the third, which crashed), GDS, views, sqm150 and sqm (SIGNOFF FAIL: slack at 6.666 ns, rebuilt, goals, record), breakdown and estimate calibration", "-0.199 at 6.666 ns, +0.277 at 7.142 ns (sign-off)", "-", "+0.048", "0", "0", "67,041 synthesized", "1,374,016 (sign-off)", "r32_power_respin.rst"
    "R30", "92771e2 to a600bac (gated RTL)", "first full run of 1.4: flow, GDS, views, sqm150 and sqm (SIGNOFF FAIL: slack and goals at 6.666 ns, clocks, rebuilt, record), own checks (clock report fails at the slow corner); power 56.02 mW at 6.666 ns, 56.28 mW at 7.142 ns", "-0.033 at 6.666 ns, +0.443 at 7.142 ns (sign-off)", "-", "+0.050", "0", "0", "66,615 synthesized", "1,330,588 (sign-off)", "r32_power_respin.rst"
    "R31", "ac97266 (R30's third round with the setup round)", "R30's build from its third repair round through the setup round (flow/eco_setup.tcl), shift round, final stage, GDS and views; sqm150 and sqm (SIGNOFF FAIL: clocks, rebuilt, record), own checks (clock report fails at the slow corner); power 56.03 mW at 6.666 ns, 56.29 mW at 7.142 ns", "+0.204 at 6.666 ns, +0.680 at 7.142 ns (sign-off)", "-", "+0.050", "0", "0", "66,615 synthesized", "1,330,772 (sign-off)", "r32_power_respin.rst"
+   "R32", "1c66bb2 (from R30's placement)", "tree stage with the leaf span rule, routing, recovery, repair and setup rounds, GDS, views; own clock report (fails at the slow corner: insertion 2.860 ns, skew 0.954 ns); sqm150 read while running (slack passed, electrical failed on one SRAM address pin)", "-0.019 (flow timer); slack passed at 6.666 ns (sign-off)", "-", "-", "0", "0", "66,615 synthesized", "-", "r32_power_respin.rst"

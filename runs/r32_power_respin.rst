@@ -42,7 +42,9 @@ routing, recovery and repair rounds at a600bac, final database at about
 a copy of R30's build folder at ac97266 and ran the setup round, the
 shift round and the final stage, then both sign-off runs and the own
 checks (until 04:32). R32 started at 03:40 from a copy of R30's placed
-database at 1c66bb2 and was routing when this record was written.
+database at 1c66bb2, reached its final database at 06:00, and its
+sign-off runs started at 06:07; section 6.1 gives what it had shown when
+this record was written.
 
 2. Baseline and breakdown
 =========================
@@ -496,6 +498,44 @@ timing models and spare list that are still release 1.3's.
 The pictures of R31's final database are runs/r31_layout.png,
 runs/r31_density.png and runs/r31_clock.png (clock gates as diamonds).
 
+6.1 R32
+-------
+
+R32 took R30's placement through the tree stage with the leaf span rule,
+routing, recovery (357 cells resized), the three repair rounds and the
+setup round (8 wires split, 23 cells stepped up), and the shift round::
+
+    leaf buffers set to sg13g2_buf_4: 1262
+    setup pass 2: 2 paths under 0.10 ns, 1 changes kept, worst 0.102 ns
+    wns max -0.019
+
+At the tree stage the span rule cut the register clock pins over 0.2 ns
+of slew at the slow corner from 97 (R30) to 32, and the worst from 0.52
+to 0.29 ns. The clock report of its final database still failed at the
+slow corner, and worse than R30's::
+
+    FAIL insertion_delay            2.860 ns at u_blanker.magnitude_q[2]$_DFF_PN0_/CLK, limit 2.70
+    FAIL unscheduled_skew           0.954 ns, 1.906 to 2.860 ns over 8530 registers, limit 0.60
+    PASS unscheduled_skew           0.406 ns, 0.901 to 1.307 ns over 8530 registers, limit 0.60 (fast)
+
+The latest registers are again those of u_blanker's capture gate. At the
+tree stage its clock ran through a gate feed loaded with 0.53 pF (0.34
+ns), the gate (0.30 ns), three tree levels and a buf_4 leaf that drives
+0.13 pF, which means a leaf placed away from its four registers: the span
+rule measures the registers' spread but not the leaf's own distance from
+them. The next changes are to count the leaf in the span, to split a gate
+feed over its fanout's load, and to balance the spread inside a gated
+tree, not only its mean.
+
+R32's sign-off at 6.666 ns, read at 06:27 UTC while it was still running,
+had passed ``slack`` (39 of 39 items) and failed ``electrical`` on one pin
+that R30 and R31 passed::
+
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_threshold.u_macro/A_ADDR[3] 0.6584 ns (at most 0.5952)
+
+Its ``clocks`` result, power and the run at 7.142 ns had not been
+reported by then and are not given here.
+
 7. What failed or went unchecked
 ================================
 
@@ -503,7 +543,9 @@ runs/r31_density.png and runs/r31_clock.png (clock gates as diamonds).
   ``goals`` at 6.666 ns, ``clocks`` (clock-pin slew) and the own clock
   report (insertion and skew at the slow corner) as given above, and
   ``rebuilt`` and ``record`` because no 1.4 views or figures are
-  committed. The open items stand in tb/pending.
+  committed. R32 failed the clock report again (2.860 ns, 0.954 ns) and
+  ``electrical`` on one SRAM address pin; its other results were not
+  read. The open items stand in tb/pending.
 - R29's flow is a3e61cf's with the RSZ-0074 fallbacks of fad2b12 in its
   repair rounds, and its third round was replaced by its second round's
   database after the crash, so its 150 MHz figures (setup -0.199 ns) are
