@@ -533,8 +533,13 @@ that R30 and R31 passed::
 
     fail slew/func/slow_1p08V_125C: 1 pins over; worst u_threshold.u_macro/A_ADDR[3] 0.6584 ns (at most 0.5952)
 
-Its ``clocks`` result, power and the run at 7.142 ns had not been
-reported by then and are not given here.
+Its ``clocks`` check, reported at 06:36, failed on 4 pins where R31's
+failed on 28, all behind u_blanker's capture gate::
+
+    fail slew/func/typ_1p20V_25C: 157.82 ps (at most 150), u_blanker.magnitude_q[2]$_DFF_PN0_/CLK; 4 of 9671 pins over
+
+Its power and the run at 7.142 ns had not been reported by then and are
+not given here.
 
 7. What failed or went unchecked
 ================================
@@ -543,9 +548,9 @@ reported by then and are not given here.
   ``goals`` at 6.666 ns, ``clocks`` (clock-pin slew) and the own clock
   report (insertion and skew at the slow corner) as given above, and
   ``rebuilt`` and ``record`` because no 1.4 views or figures are
-  committed. R32 failed the clock report again (2.860 ns, 0.954 ns) and
-  ``electrical`` on one SRAM address pin; its other results were not
-  read. The open items stand in tb/pending.
+  committed. R32 failed the clock report again (2.860 ns, 0.954 ns),
+  ``clocks`` on 4 pins (157.8 ps) and ``electrical`` on one SRAM address
+  pin; its other results were not read. The open items stand in tb/pending.
 - R29's flow is a3e61cf's with the RSZ-0074 fallbacks of fad2b12 in its
   repair rounds, and its third round was replaced by its second round's
   database after the crash, so its 150 MHz figures (setup -0.199 ns) are

@@ -105,10 +105,9 @@ Open for 1.4:
   corner (287 ps at `sweep_addr[6]`) in R30 and R31. The tree stage set
   the leaves of gated trees to buf_4 where their registers lie up to 0.5
   mm apart. R32 limits that rule to leaves whose registers lie within 120
-  um, which cut the pins over 0.2 ns at the tree stage from 97 to 32;
-  its sign-off result for `clocks` was not yet reported when this was
-  written, and it failed `electrical` on one SRAM address pin (0.658 ns
-  against 0.595 ns at u_threshold's A_ADDR[3]).
+  um, and its `clocks` check failed on 4 pins (157.8 ps, all behind
+  u_blanker's capture gate); it also failed `electrical` on one SRAM
+  address pin (0.658 ns against 0.595 ns at u_threshold's A_ADDR[3]).
 - Own clock report at the slow corner: insertion delay 2.749 ns (limit
   2.7) and unscheduled skew 0.838 ns (limit 0.6) in R31, 2.860 ns and
   0.954 ns in R32. The latest registers
