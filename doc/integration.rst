@@ -239,7 +239,9 @@ period (6.666 ns or 7.142 ns) and has no hold check.
 Shift mode
 ----------
 
-In ``shift`` mode ``scan_mode`` and ``scan_en`` must be 1. Every data port,
+In ``shift`` mode ``scan_mode`` and ``scan_en`` must be 1. The three reset
+pins must be held high throughout shift, because they clear the
+synchronizer flops on the chains. Every data port,
 the scan ports and the functional ports alike, is timed on ``scan_clk`` with
 an input and output delay of 0 ns min and 10.0 ns max. The reset pins are
 bounded to 40 ns.

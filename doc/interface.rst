@@ -74,7 +74,9 @@ Host streams
 ------------
 
 A word moves on a rising edge of ``host_clk`` where valid and ready are both
-1. Either side may assert its signal first. ``host_in_first`` and
+1. Either side may assert its signal first. The host may lower
+``host_in_valid`` or change its word before the word has moved.
+``host_in_first`` and
 ``host_out_first`` belong to the word and move with it. Once the block
 asserts ``host_out_valid`` it holds the signal, ``host_out_data`` and
 ``host_out_first`` until the word is taken, except at a core or host reset. ``host_in_ready`` can fall on any
@@ -201,7 +203,8 @@ slots, and FLAG packets in the order of evaluation. The DUMP packet of a dump
 therefore leaves before its FLAG packet.
 
 A STATUS packet is queued at a frame start when any of its three counters has
-changed since the last STATUS packet was queued. At most one is pending. Each
+changed since the last STATUS packet was queued. At most one is pending. A
+STATUS packet is pending until the host has taken its last word. Each
 payload word holds the value of its counter at some time between the frame start
 that queued the packet and the sending of that word.
 
@@ -268,7 +271,8 @@ Addresses        Bank                  Access                      Mapping
 Only word 21*ch (ch 0 to 11) of the context bank, which holds the rates of
 channel ch, is writable, in both halves. A write of a low half is staged and
 changes nothing in the bank. A write of a high half writes the whole word with
-the low half last staged. The host must write both halves in one packet, low
+the low half last staged. The staged low half is 0 after a core reset and is
+kept over a host reset. The host must write both halves in one packet, low
 half first, to avoid a load that sees half a rate word.
 
 Counters
@@ -285,7 +289,8 @@ Counter                    Incremented                                          
 =========================  ==========================================================================  ===========
 OVERFLOW_COUNT             By the count of each drop marker that the core side reads                   wraps
 LOST_DUMPS                 For each epoch end that finds the channel's dump slot full                  wraps
-MALFORMED_COUNT            For each malformed or cut packet and each headerless word (section 3.4)     wraps
+MALFORMED_COUNT            For each malformed packet, each packet cut by a header word and each        wraps
+                           headerless word (section 3.4)
 HOP_COUNT                  At each frame start                                                         wraps
 SAMPLES_IN                 For each sample taken from the sample FIFO                                  wraps
 BLANKED_COUNT              For each blanker output replaced by zeros                                   wraps
@@ -557,7 +562,8 @@ fe         Unaffected                                       Samples ignored. Sam
 
 At a host reset a READ_DATA packet not yet sent whole is lost, and a packet
 in flight in either direction is cut. Of a WRITE cut by the reset, the words
-processed before the reset stay written and the rest are lost. The host must
+processed before the reset stay written and the rest are lost. A packet cut
+by a reset is not counted in MALFORMED_COUNT. The host must
 send the whole packet again, starting with a header word. A DUMP, FLAG or
 STATUS packet cut by the reset is sent again whole after the flush, and
 dumps, flags and status not yet started wait and are sent then. The host

@@ -347,13 +347,16 @@ module sqm #(
 
   logic        host_out_fifo_full;
   logic        host_out_fifo_write;
-  logic [32:0] host_out_fifo_wdata;
+  logic [33:0] host_out_fifo_wdata;
   logic        host_out_fifo_empty;
-  logic [32:0] host_out_fifo_data;
+  logic [33:0] host_out_fifo_data;
   logic        host_out_flush;
   logic        host_out_load;
   logic        host_out_pending;
   logic        host_out_pending_next;
+  logic        host_out_last;
+
+  localparam int HOST_ENDS_BITS = 5;
 
   // The host side empties the FIFO once the core has stopped writing. The
   // reset net leads the gate so that the asynchronous set of the request
@@ -361,7 +364,7 @@ module sqm #(
   assign host_out_flush = host_rst_sync_n & host_flush_request & host_flush_ack;
 
   sqm_async_fifo #(
-    .WIDTH       (33),
+    .WIDTH       (34),
     .DEPTH       (16),
     .WRITE_GATED (1'b1),
     .READ_GATED  (1'b1)
@@ -414,11 +417,51 @@ module sqm #(
 
   always_ff @(posedge host_out_data_clk or negedge host_fifo_rst_n) begin
     if (!host_fifo_rst_n) begin
+      host_out_last  <= 1'b0;
       host_out_first <= 1'b0;
       host_out_data  <= '0;
     end else begin
+      host_out_last  <= host_out_fifo_data[33];
       host_out_first <= host_out_fifo_data[32];
       host_out_data  <= host_out_fifo_data[31:0];
+    end
+  end
+
+  // Packet ends taken at the port, in Gray code for the crossing into
+  // core_clk. The count sees the core reset only, so a host reset keeps it,
+  // and it moves only on a word that the host takes: host_out_valid falls at
+  // once on a host reset, and a flush never moves it. The packet builder
+  // releases a DUMP, FLAG or STATUS source by it.
+  logic [HOST_ENDS_BITS-1:0] host_ends_bin;
+  logic [HOST_ENDS_BITS-1:0] host_ends_bin_next;
+  logic [HOST_ENDS_BITS-1:0] host_ends_gray;
+  logic [HOST_ENDS_BITS-1:0] core_ends_gray;
+  logic [HOST_ENDS_BITS-1:0] core_ends_taken;
+
+  assign host_ends_bin_next = host_ends_bin + HOST_ENDS_BITS'(host_out_valid & host_out_ready & host_out_last);
+
+  always_ff @(posedge host_clk_root or negedge host_fifo_rst_n) begin
+    if (!host_fifo_rst_n) begin
+      host_ends_bin  <= '0;
+      host_ends_gray <= '0;
+    end else begin
+      host_ends_bin  <= host_ends_bin_next;
+      host_ends_gray <= (host_ends_bin_next >> 1) ^ host_ends_bin_next;
+    end
+  end
+
+  sqm_sync #(
+    .WIDTH (HOST_ENDS_BITS)
+  ) u_core_ends_sync (
+    .clk   (core_clk_root),
+    .rst_n (core_rst_sync_n),
+    .d     (host_ends_gray),
+    .q     (core_ends_gray)
+  );
+
+  always_comb begin
+    for (int k = 0; k < HOST_ENDS_BITS; k++) begin
+      core_ends_taken[k] = ^(core_ends_gray >> k);
     end
   end
 
@@ -925,7 +968,8 @@ module sqm #(
   );
 
   sqm_host_tx #(
-    .TAPS (TAPS)
+    .TAPS      (TAPS),
+    .ENDS_BITS (HOST_ENDS_BITS)
   ) u_host_tx (
     .clk             (core_clk_root),
     .rst_n           (core_rst_sync_n),
@@ -934,6 +978,7 @@ module sqm #(
     .fifo_full       (host_out_fifo_full),
     .fifo_wdata      (host_out_fifo_wdata),
     .fifo_write      (host_out_fifo_write),
+    .ends_taken      (core_ends_taken),
     .resp_valid      (resp_valid),
     .resp_last       (resp_last),
     .resp_data       (resp_data),

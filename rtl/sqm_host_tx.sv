@@ -3,17 +3,23 @@
 // ============================================================================
 
 module sqm_host_tx #(
-  parameter int TAPS = 7
+  parameter int TAPS      = 7,
+  parameter int ENDS_BITS = 5
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
   input  logic                     flush,
 
-  // Core-to-host FIFO write side, bit 32 marks a header
+  // Core-to-host FIFO write side, bit 33 marks a packet's last word and
+  // bit 32 a header
   input  logic                     fifo_full,
-  output logic [32:0]              fifo_wdata,
+  output logic [33:0]              fifo_wdata,
   output logic                     fifo_write,
+
+  // Packet ends taken at the host port, counted on host_clk and
+  // synchronized into clk, and kept over a host reset
+  input  logic [ENDS_BITS-1:0]     ends_taken,
 
   // Read response from the packet parser
   input  logic                     resp_valid,
@@ -62,7 +68,6 @@ module sqm_host_tx #(
   // ==========================================================================
 
   logic    out_valid;
-  logic    out_last;
   source_t out_source;
   logic    out_free;
 
@@ -123,24 +128,105 @@ module sqm_host_tx #(
   // Source release
   // ==========================================================================
 
-  // A source is released only when its last word enters the FIFO. A packet cut
-  // by a host flush is then sent again whole once the flush ends.
+  // A DUMP, FLAG or STATUS source is released only when the host has taken
+  // its packet's last word at the port. Its last word entering the FIFO
+  // marks it written, with the count of packet ends that the host must have
+  // taken by then, and the arbiter passes over a written source. The FIFO
+  // and the host output register hold up to 17 words, so fewer than 16
+  // packet ends are ever outstanding and the difference of the two counts
+  // tells reached from not yet reached.
+  //
+  // A host flush discards what the FIFO and the output register hold. The
+  // port takes no word from a host reset on, and the count of ends taken
+  // settles while the flush lasts; a source still not reached at the end of
+  // the flush is no longer written and is sent again whole. The count of
+  // ends written follows the count taken during the flush, since the
+  // discarded ends are never taken.
   // tx_done is a level that stays high until the correlator drops dump_valid.
-  logic dump_sent;
-  logic last_written;
+  logic                 last_written;
+  logic [ENDS_BITS-1:0] ends_written;
+  logic [ENDS_BITS-1:0] ends_written_next;
+  logic                 flush_q;
+  logic                 flush_end;
 
-  assign last_written = fifo_write && out_last;
-  assign status_sent  = last_written && (out_source == SOURCE_STATUS);
-  assign flag_taken   = last_written && (out_source == SOURCE_FLAG);
-  assign tx_done      = dump_valid && dump_sent;
+  logic                 dump_written;
+  logic                 dump_sent;
+  logic [ENDS_BITS-1:0] dump_end;
+  logic                 flag_written;
+  logic [ENDS_BITS-1:0] flag_end;
+  logic                 status_written;
+  logic [ENDS_BITS-1:0] status_end;
+  logic                 dump_reached;
+  logic                 flag_reached;
+  logic                 status_reached;
+
+  function automatic logic reached(input logic [ENDS_BITS-1:0] end_count,
+                                   input logic [ENDS_BITS-1:0] taken);
+    logic [ENDS_BITS-1:0] ahead;
+    ahead   = taken - end_count;
+    reached = !ahead[ENDS_BITS-1];
+  endfunction
+
+  assign last_written      = fifo_write && fifo_wdata[33];
+  assign ends_written_next = ends_written + ENDS_BITS'(1);
+  assign flush_end         = flush_q && !flush;
+
+  assign dump_reached   = dump_written   && reached(dump_end, ends_taken);
+  assign flag_reached   = flag_written   && reached(flag_end, ends_taken);
+  assign status_reached = status_written && reached(status_end, ends_taken);
+
+  assign status_sent = status_reached;
+  assign flag_taken  = flag_reached;
+  assign tx_done     = dump_valid && dump_sent;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dump_sent <= 1'b0;
-    end else if (!dump_valid) begin
-      dump_sent <= 1'b0;
-    end else if (last_written && out_source == SOURCE_DUMP) begin
-      dump_sent <= 1'b1;
+      flush_q        <= 1'b0;
+      ends_written   <= '0;
+      dump_written   <= 1'b0;
+      dump_sent      <= 1'b0;
+      dump_end       <= '0;
+      flag_written   <= 1'b0;
+      flag_end       <= '0;
+      status_written <= 1'b0;
+      status_end     <= '0;
+    end else begin
+      flush_q <= flush;
+
+      if (flush) begin
+        ends_written <= ends_taken;
+      end else if (last_written) begin
+        ends_written <= ends_written_next;
+      end
+
+      // Dump
+      if (!dump_valid) begin
+        dump_written <= 1'b0;
+        dump_sent    <= 1'b0;
+      end else if (last_written && out_source == SOURCE_DUMP) begin
+        dump_written <= 1'b1;
+        dump_end     <= ends_written_next;
+      end else if (dump_reached) begin
+        dump_sent    <= 1'b1;
+      end else if (flush_end && !dump_sent) begin
+        dump_written <= 1'b0;
+      end
+
+      // Flag: flag_valid falls in the cycle after flag_taken
+      if (last_written && out_source == SOURCE_FLAG) begin
+        flag_written <= 1'b1;
+        flag_end     <= ends_written_next;
+      end else if (flag_reached || (flush_end && flag_written)) begin
+        flag_written <= 1'b0;
+      end
+
+      // Status: status_pending falls in the cycle after status_sent
+      if (last_written && out_source == SOURCE_STATUS) begin
+        status_written <= 1'b1;
+        status_end     <= ends_written_next;
+      end else if (status_reached || (flush_end && status_written)) begin
+        status_written <= 1'b0;
+      end
     end
   end
 
@@ -158,11 +244,11 @@ module sqm_host_tx #(
   always_comb begin
     if (resp_valid) begin
       winner = SOURCE_READ_DATA;
-    end else if (dump_valid && !dump_sent) begin
+    end else if (dump_valid && !dump_written) begin
       winner = SOURCE_DUMP;
-    end else if (flag_valid) begin
+    end else if (flag_valid && !flag_written) begin
       winner = SOURCE_FLAG;
-    end else if (status_pending) begin
+    end else if (status_pending && !status_written) begin
       winner = SOURCE_STATUS;
     end else begin
       winner = SOURCE_NONE;
@@ -234,7 +320,6 @@ module sqm_host_tx #(
       source     <= SOURCE_NONE;
       word_index <= '0;
       out_valid  <= 1'b0;
-      out_last   <= 1'b0;
       out_source <= SOURCE_NONE;
       fifo_wdata <= '0;
     end else if (flush) begin
@@ -242,7 +327,6 @@ module sqm_host_tx #(
       source     <= SOURCE_NONE;
       word_index <= '0;
       out_valid  <= 1'b0;
-      out_last   <= 1'b0;
       out_source <= SOURCE_NONE;
     end else begin
       if (fifo_write) begin
@@ -255,38 +339,33 @@ module sqm_host_tx #(
         source     <= winner;
         word_index <= '0;
         out_valid  <= 1'b1;
-        out_last   <= 1'b0;
         out_source <= winner;
-        fifo_wdata <= {1'b1, (winner == SOURCE_READ_DATA) ? resp_data : header_word};
+        fifo_wdata <= {1'b0, 1'b1, (winner == SOURCE_READ_DATA) ? resp_data : header_word};
       end else if (sending && out_free) begin
         // Payload
         case (source)
           SOURCE_READ_DATA: begin
             if (resp_valid) begin
               out_valid  <= 1'b1;
-              out_last   <= resp_last;
-              fifo_wdata <= {1'b0, resp_data};
+              fifo_wdata <= {resp_last, 1'b0, resp_data};
               sending    <= !resp_last;
             end
           end
           SOURCE_DUMP: begin
             out_valid  <= 1'b1;
-            out_last   <= source_last;
-            fifo_wdata <= {1'b0, dump_word};
+            fifo_wdata <= {source_last, 1'b0, dump_word};
             word_index <= word_index + 5'd1;
             sending    <= !source_last;
           end
           SOURCE_FLAG: begin
             out_valid  <= 1'b1;
-            out_last   <= source_last;
-            fifo_wdata <= {1'b0, flag_word};
+            fifo_wdata <= {source_last, 1'b0, flag_word};
             word_index <= word_index + 5'd1;
             sending    <= !source_last;
           end
           default: begin
             out_valid  <= 1'b1;
-            out_last   <= source_last;
-            fifo_wdata <= {1'b0, status_word};
+            fifo_wdata <= {source_last, 1'b0, status_word};
             word_index <= word_index + 5'd1;
             sending    <= !source_last;
           end

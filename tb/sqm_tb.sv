@@ -2000,11 +2000,13 @@ module sqm_tb;
     finish_host_reset_run();
   endtask
 
-  // Host reset while a 16-word READ_DATA is leaving
+  // Host resets while a 16-word READ_DATA is leaving, while a DUMP is leaving, and with
+  // packets waiting whole behind a held output
   task automatic run_host_reset_out();
     logic [31:0] words [$];
     int          base;
     int          ticket;
+    int          dumps_before;
     load_case("below");
     start_up();
     dump_check = CHECK_ORDERED;
@@ -2031,20 +2033,34 @@ module sqm_tb;
     read_check(base, 16);
     read_check(REG_ID, 16);
 
+    // DUMP cut after its header and two payload words
+    wait (packet_fill >= 3 && packet[0][31:24] == CODE_DUMP);
+    host_reset_pulse(35.0, REG_ID, 1, ticket);
+    wait_reply(ticket);
+    check_reply(REG_ID, 1);
+
+    // Output held after a DUMP, so that the packets behind it wait whole
+    dumps_before = dumps_received;
+    wait (dumps_received > dumps_before);
+    out_ready_mode = READY_HELD;
+    #(2000.0);
+    host_reset_pulse(35.0, REG_ID, 1, ticket);
+    out_ready_mode = READY_ALWAYS;
+    wait_reply(ticket);
+    check_reply(REG_ID, 1);
+
     finish_host_reset_run();
   endtask
 
-  // A host reset loses at most the packets held between the builder and the port
+  // A host reset loses no DUMP or FLAG packet: a cut one is sent again whole
   task automatic finish_host_reset_run();
-    int missing;
     wait (!feed_busy);
     wait_hops(expected_hops);
     wait_packets(expected_dumps, expected_flags, LOSS_TIMEOUT);
     check_case_counters();
     expect_equal("LOST_DUMPS", counters[C_LOST], 0);
-    missing = expected_dumps - dumps_received + expected_flags - flags_received;
-    if (missing < 0 || missing > 3)
-      error($sformatf("%0d DUMP and FLAG packets missing after one host reset", missing));
+    expect_equal("DUMP packets after host resets", dumps_received, expected_dumps);
+    expect_equal("FLAG packets after host resets", flags_received, expected_flags);
     check_configuration();
     finish_run($sformatf("%s cut=%0d", case_summary(), packets_cut));
   endtask
