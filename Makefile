@@ -604,4 +604,4 @@ lockstep-fault:
 	echo "lockstep-fault: PASS (mismatch found with $(LOCKSTEP_FAULT))"
 
 lockstep-reference:
-	scripts/lockstep_reference.sh a3e61cf tests/lockstep/sqm_ref.sv
+	scripts/lockstep_reference.sh a3e61cf tests/lockstep/sqm_ref.sv tests/lockstep/ref_packet_release.patch

@@ -170,9 +170,10 @@ flops, which are on no scan chain.
 Release 1.4
 -----------
 
-Release 1.4 has the function of release 1.3.1 and rebuilds the layout from
-synthesis to draw less power at both grades. Its RTL is that of release 1.3
-with the change of release 1.3.1 written in, so NOTCH_MEASURE's four flops
+Release 1.4 has the function of release 1.3.1, apart from the packet
+release given below, and rebuilds the layout from synthesis to draw less
+power at both grades. Its RTL is that of release 1.3 with the change of
+release 1.3.1 written in, so NOTCH_MEASURE's four flops
 (the stored bit in ``u_config``, the notch's frame-start copy ``measure``
 and the count registers ``detect_lo`` and ``detect_hi``) are ordinary RTL
 flops. They become scan flops of the normal scan insertion, and the 8 chains
@@ -195,16 +196,20 @@ Flip-flops            9,537                           9,559
 Clock gates           89                              125
 ====================  ==============================  ===========
 
-The function and every output port are cycle-exact against the folded RTL
-of release 1.3.1 (commit a3e61cf). The transform schedule, the butterfly's
-8-cycle read-to-write-back latency and the floor tracker's one-cycle update
-are those of section 3 and section 5.7. Because the locked testbench compares
-packet contents, counters and reset behaviour, and the equivalence checks
-compare the netlists only with release 1.4's own RTL, cycle-exactness is
-checked by the lockstep run of section 10.8. The ports, packets, SRAMs,
-clocks, modes, pins, pin order, outline, macro placement, power grid, spare
-grid and clock plan are those of release 1.3.1, and the LEF must stay
-byte-identical to release 1.3's.
+Release 1.4 releases a DUMP, FLAG or STATUS source once the host has taken
+the packet's last word at the port, where release 1.3.1 released it when
+that word entered the host output FIFO. A packet cut or discarded by a host
+reset is thus sent again whole (Stitchwort-SQM interface, section "Resets").
+Every output port is cycle-exact against the folded RTL of release 1.3.1
+(commit a3e61cf) with this packet-release change applied. The transform
+schedule, the butterfly's 8-cycle read-to-write-back latency and the floor
+tracker's one-cycle update are those of section 3 and section 5.7. Because
+the locked testbench compares packet contents, counters and reset
+behaviour, and the equivalence checks compare the netlists only with
+release 1.4's own RTL, cycle-exactness is checked by the lockstep run of
+section 10.8. The ports, packets, SRAMs, clocks, modes, pins, pin order,
+outline, macro placement, power grid, spare grid and clock plan are those of
+release 1.3.1, and the LEF must stay byte-identical to release 1.3's.
 
 
 Clocks, resets and modes
@@ -2079,15 +2084,18 @@ SRAM clock offset              The rule of section 10.3       Every macro, slow 
 Utilization                    52% at the frozen outline      Placed scan netlist
 Spare grid                     The rules of section 9.6       Every grid point, placed and final database
 Hop cycles                     2,048 or less                  ``FIGURE hop_cycles`` of the workload run
-Cycle-exact outputs            Every output port equal to     Every run of the locked testbench, before
-                               the folded RTL of 1.3.1        every edge of every clock
+Cycle-exact outputs            Every output port equal to     All 12 runs of the locked testbench, before
+                               the folded RTL of 1.3.1 with   every edge of every clock
+                               the packet release of 1.4
 =============================  =============================  ===============================================
 
-The lockstep run (``make lockstep``) drives the RTL and the folded RTL of
-release 1.3.1 (commit a3e61cf) with the same stimulus in every run of the
-locked testbench, compares every output port before every edge of
-``core_clk``, ``host_clk``, ``fe_clk`` and ``scan_clk``, and stops on the
-first port that differs. It is seen to fail (``make lockstep-fault``) on a
+The lockstep run (``make lockstep``) drives the RTL and a reference with
+the same stimulus. The reference is the folded RTL of release 1.3.1 (commit
+a3e61cf) with the packet-release change of release 1.4 applied as a patch.
+All 12 runs of the locked testbench are compared, with none left out. Every
+output port is compared before every edge of ``core_clk``, ``host_clk``,
+``fe_clk`` and ``scan_clk``, and a run stops on the first port that
+differs. It is seen to fail (``make lockstep-fault``) on a
 planted fault in which the register bank's gate misses the one load cycle
 of the workload's NOTCH_THRESH write, and the workload run then stops on
 ``host_out_data``.

@@ -12,6 +12,7 @@ jobs=${SQM_LOCKSTEP_JOBS:-4}
 run_limit=${SQM_LOCKSTEP_RUN_SECONDS:-300}
 reference=tests/lockstep/sqm_ref.sv
 reference_commit=a3e61cf
+reference_change=tests/lockstep/ref_packet_release.patch
 failed=0
 started=$SECONDS
 
@@ -47,7 +48,7 @@ own=(
 bench=tb/sqm_tb.sv
 
 missing=()
-for file in "$bench" "${own[@]}" "${kit[@]}" "$registers" "$rtl_dir/sqm.sv" design150.json; do
+for file in "$bench" "${own[@]}" "$reference_change" "${kit[@]}" "$registers" "$rtl_dir/sqm.sv" design150.json; do
   [ -f "$file" ] || missing+=("$file")
 done
 for tool in verilator python3 timeout make; do
@@ -85,12 +86,16 @@ rm -rf "$work"
 mkdir -p "$work/design" "$work/runs"
 
 # The committed reference must be exactly what its script writes
-if ! scripts/lockstep_reference.sh "$reference_commit" "$work/sqm_ref.sv" > "$work/reference.log" 2>&1 \
-     || ! cmp -s "$work/sqm_ref.sv" "$reference"; then
+if ! scripts/lockstep_reference.sh "$reference_commit" "$work/sqm_ref.sv" "$reference_change" \
+       > "$work/reference.log" 2>&1; then
+  result FAIL "reference" "$(tail -1 "$work/reference.log")"
+  finish FAIL
+fi
+if ! cmp -s "$work/sqm_ref.sv" "$reference"; then
   result FAIL "reference" "$reference differs from scripts/lockstep_reference.sh $reference_commit"
   finish FAIL
 fi
-result PASS "reference" "$reference is the folded RTL of $reference_commit"
+result PASS "reference" "$reference is the folded RTL of $reference_commit with $(basename "$reference_change")"
 
 # The design's top becomes sqm_dut, so that the wrapper can take the name sqm
 cp "$rtl_dir"/*.sv "$work/design/"

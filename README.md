@@ -53,7 +53,7 @@ build.
 |---|---|---|---|---|---|
 | Sign-off | `SIGNOFF PASS` | both configurations on one build, every own check passing at both periods | SIGNOFF FAIL: `clocks`, `rebuilt`, `record`; 29 passed | the same | SIGNOFF PASS |
 | Power on the workload (goal `power_mw`) | none | at most 91.0 mW at 6.666 ns, 90.5 mW at 7.142 ns; 86.0 mW the aim | 56.03 mW (goal and aim met) | 56.29 mW (goal met) | 101.19 / 98.40 mW |
-| Function | testbench on RTL and both netlists, equivalence | locked bench and cases on RTL and netlists; `equiv`, `rtl`; every output cycle-exact against the folded RTL | bench 18 items, gate-level 24, `equiv` and `rtl` pass; `make lockstep` 12 of 12 runs in lockstep | the same | the same on 1.3.1's patched copy |
+| Function | testbench on RTL and both netlists, equivalence | locked bench and cases on RTL and netlists; `equiv`, `rtl`; every output cycle-exact against the folded RTL with the packet release of 1.4 | bench 18 items, gate-level 24, `equiv` and `rtl` pass; `make lockstep` 12 of 12 runs in lockstep | the same | the same on 1.3.1's patched copy |
 | Setup, every mode, slow corner, 5% OCV | slack >= 0 | +0.085 ns or more at 6.666 ns (goal), +0.177 ns the aim; 0 or more at 7.142 ns | +0.204 ns (goal and aim met) | +0.680 ns | +0.177 / +0.653 ns |
 | Hold, every mode and corner | slack >= 0 | 0 or more | +0.050 ns | +0.050 ns | +0.058 ns |
 | Clock pin slew (typical); slew, capacitance, fanout | 150 ps; Liberty and SDC limits | the limits | 287 ps at `sweep_addr[6]`, 28 of 9,671 pins over (`clocks` fails); electrical passes | the same | 92.7 ps |
@@ -80,10 +80,11 @@ Closed for 1.4:
   0x53514D02), and the locked bench and cases pass on it (18 bench items,
   bench_hop_cycles 2,048), as do gate-level simulation, `equiv` and `rtl`
   on R30's netlists.
-- Every output port is cycle-exact against the folded RTL: `make
-  lockstep` runs all 12 bench runs on both RTLs and compares every output
-  at every clock edge, and `make lockstep-fault` shows it failing on a
-  clock gate that misses one load cycle. Both run in CI.
+- Every output port is cycle-exact against the folded RTL with the
+  packet release of 1.4 applied: `make lockstep` runs all 12 bench runs
+  on both RTLs and compares every output at every clock edge, and `make
+  lockstep-fault` shows it failing on a clock gate that misses one load
+  cycle. Both run in CI.
 - 125 clock gates written in the RTL, chosen by how often each register's
   value changes, with the SRAM capture registers of the rarely read ports
   gated beside their macros (finding W2), and the transform's and
@@ -203,10 +204,10 @@ signoff/sqm150.toml` (150 MHz grade) and `signoff run signoff/sqm.toml`
 (140 MHz grade) on one build. It also needs Yosys (with `read_slang`),
 OpenROAD, Verilator with a C++ compiler, Icarus Verilog, KLayout with its
 Python module, Python 3 with NumPy, GNU make, git (the lockstep check
-rebuilds its reference from the folded RTL's commit) and the IHP SG13G2
-PDK under `$PDK_ROOT`. The block is one flat level, so no separate
-flat-timing script is needed, and scripts/liberty_check.tcl holds its
-hand-off models to the flat timing, read as a chip reads them.
+rebuilds its reference from the folded RTL's commit and a patch) and the
+IHP SG13G2 PDK under `$PDK_ROOT`. The block is one flat level, so no
+separate flat-timing script is needed, and scripts/liberty_check.tcl holds
+its hand-off models to the flat timing, read as a chip reads them.
 
 ## Use
 
@@ -245,7 +246,7 @@ Other targets are given in the following table.
 | `make picture`, `make density-picture`, `make clock-picture`, `make spare-picture` | build/sqm/place.png, density.png, clock.png, and spares.png (the final layout with every spare cell marked) |
 | `make path-causes` | worst setup by path group, the host read paths, and the endpoints within `CAUSES_MARGIN` (0.3 ns) by cause, at `CAUSES_GRADE` (default `GRADE`) on the sign-off run's slow extraction, without rebuilding a stage |
 | `make spare-trial`, `make spare-trial-signoff` | the metal-only trial on a copy of the final database in build/sqm/spare_trial/, and its `frozen`, `antenna` and `routing` checks (signoff/sqm_spare_trial.toml) |
-| `make lockstep`, `make lockstep-fault` | every bench run with the RTL and the folded RTL (tests/lockstep/sqm_ref.sv, from commit a3e61cf) driven by the same stimulus and every output port compared at every clock edge; and the same run on a copy with one clock gate that misses a load cycle, which must fail |
+| `make lockstep`, `make lockstep-fault` | every bench run with the RTL and the folded RTL with the packet release of 1.4 (tests/lockstep/sqm_ref.sv, from commit a3e61cf and tests/lockstep/ref_packet_release.patch) driven by the same stimulus and every output port compared at every clock edge; and the same run on a copy with one clock gate that misses a load cycle, which must fail |
 | `make lockstep-activity` | the workload run alone, with the open share of every clock gate and the change rate of each register group in build/lockstep_activity/activity.tsv |
 | `make power-breakdown RUN=... BUILD=...` | power by class, unit, clock gate, flop class, SRAM enable duty and switching net from a sign-off run's power and activity |
 | `make power-estimate STAGE=place\|cts RUN=...` | the own power estimate on a stage's database with a sign-off run's activity (and `DUTY=` gate duties) |
