@@ -199,7 +199,7 @@ Clock gates           89                              125
 Release 1.4 releases a DUMP, FLAG or STATUS source once the host has taken
 the packet's last word at the port, where release 1.3.1 released it when
 that word entered the host output FIFO. A packet cut or discarded by a host
-reset is thus sent again whole (Stitchwort-SQM interface, section "Resets").
+reset is thus sent again whole (Stitchwort-SQM interface, section 6.1, and section 2.2 here).
 Every output port is cycle-exact against the folded RTL of release 1.3.1
 (commit a3e61cf) with this packet-release change applied. The transform
 schedule, the butterfly's 8-cycle read-to-write-back latency and the floor
@@ -313,7 +313,36 @@ Instance                     Source                                             
 ``u_core_host_flush_sync``   ``host_flush_request``                               core_clk    ``core_rst_sync_n``   ``core_host_flush``, parser and builder
 ``u_host_flush_ack_sync``    ``core_host_flush_ack``                              host_clk    ``host_rst_sync_n``   ``host_flush_ack``, clears the request
 ``u_host_open_sync``         ``host_rst_sync_n``, ``host_flush_request``, ack     host_clk    ``host_fifo_rst_n``   ``host_open``, ready, valid and writes
+``u_core_ends_sync``         ``host_ends_gray``, 5 bits                           core_clk    ``core_rst_sync_n``   ``core_ends_taken``, builder release
 ===========================  ===================================================  ==========  ====================  ========================================
+
+Packet release
+~~~~~~~~~~~~~~
+
+The packet builder releases a DUMP, FLAG or STATUS source (``tx_done`` to
+the dump reader, ``flag_taken`` to the metric unit, ``status_sent`` to the
+status queue) only when the host has taken the packet's last word at the
+port. Bit 33 of each host output FIFO word marks a packet's last word, and
+the host side counts the packet ends taken at the port, on each
+``host_clk`` edge where ``host_out_valid``, ``host_out_ready`` and the
+output register's last-word bit are 1, in a 5-bit Gray count
+(``host_ends_gray``) that only a core reset clears. The count moves by at
+most one a cycle and crosses into ``core_clk`` through ``u_core_ends_sync``.
+
+When a source's last word enters the FIFO the builder marks the source
+written, with the count of ends that the host must have taken by then, and
+the arbiter passes over a written source. The FIFO and the output register
+hold at most 17 words, so fewer than 16 packet ends are outstanding and the
+5-bit difference of the two counts tells whether a source's end has been
+taken. During a host flush the builder's count of ends written follows the
+synchronized count taken, because the discarded ends are never taken, and a
+source whose end has not been taken when the flush ends is no longer
+written and is sent again whole. The port takes no word from the reset on
+and the flush lasts longer than the synchronizer, so the count has settled
+before the flush ends, and a packet whose last word the host took just
+before the reset is released and not sent again. A STATUS packet therefore
+stays pending until its last word is taken, and at most one is in the
+output path.
 
 Every core_clk reset or clear net of the parser, the builder and the core
 side of the intake (``core_rst_sync_n``, ``core_fe_flush``,
@@ -383,11 +412,13 @@ FIFO                   Direction      Size       Pointers
 =====================  =============  =========  ==============================================
 Sample FIFO            fe to core     16 x 25    5-bit Gray, two-flop synchronizers
 Host input FIFO        host to core   16 x 33    5-bit Gray, two-flop synchronizers
-Host output FIFO       core to host   16 x 33    5-bit Gray, two-flop synchronizers
+Host output FIFO       core to host   16 x 34    5-bit Gray, two-flop synchronizers
 =====================  =============  =========  ==============================================
 
 Bit 32 of each host FIFO word is the packet-start bit (``host_in_first`` and
-``host_out_first``), 1 on a header word. A core reset alone can cut a packet
+``host_out_first``), 1 on a header word. Bit 33 of each host output FIFO
+word is 1 on a packet's last word and is not sent (section 2.2, packet
+release). A core reset alone can cut a packet
 on the host side of the input stream, and a flush can leave the host
 mid-packet, so the parser must find the next header without counting words.
 
@@ -823,7 +854,7 @@ release 1.4 adds and 1.3.1 for those of release 1.3.1.
      - 1.3.1
    * -
      - ``u_host_tx.u_builder_gate``
-     - Output FIFO write word, ``word_index``, ``source``, ``out_valid``, ``out_last``, ``sending``
+     - Output FIFO write word with its last-word bit, ``word_index``, ``source``, ``out_valid``, ``sending``
      - 44
      - ``flush``, ``out_valid``, ``sending``, ``resp_valid``, ``dump_valid``, ``flag_valid`` or ``status_pending``
      - 0.0077
@@ -838,7 +869,7 @@ release 1.4 adds and 1.3.1 for those of release 1.3.1.
    * -
      - ``u_host_out_fifo.g_word[k].u_word_gate``, k = 0 to 15
      - Word k of the host output FIFO
-     - 16 x 33
+     - 16 x 34
      - A write accepted into word k
      - 0.0001 to 0.0002
      - 1.3.1

@@ -46,6 +46,18 @@ set gate_cluster       150
 # A quarter of the strip with this many of a gate's registers gets a clone
 set gate_clone_min     24
 set gate_delay_buffer  sg13g2_buf_4
+# Register arrival window of the leaf trim, on this stage's slow-corner
+# estimate. R32's final database read 0.08 to 0.10 ns earlier than its tree
+# stage at both ends (2.860 against 2.956 ns, 1.906 against 1.982 ns), so
+# this window leaves the clock report's 2.7 ns and 0.6 ns some margin.
+set trim_high          2.70
+set trim_low           2.20
+set trim_rounds        8
+# Levels above a late leaf that may be stepped up: in R33 the
+# latest leaves under u_blanker's update gate were buf_16 under a buf_16,
+# behind a fanout split buffer (buf_8, 0.24 ns of slew) two levels higher
+set trim_levels        4
+set trim_delay_buffer  sg13g2_buf_4
 
 load_stage $build_dir/5_place.odb
 set_dont_use $synth_dont_use
@@ -553,8 +565,12 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL"} continue
   set sinks [clock_sinks $net]
   if {![llength $sinks] || [llength $sinks] > $leaf_cluster} continue
-  set xs [lmap iterm $sinks {iterm_x $iterm}]
-  set ys [lmap iterm $sinks {iterm_y $iterm}]
+  # The leaf's own output counts: a leaf beside a compact group but away
+  # from it drives the wire between them (R32: a buf_4 under u_blanker's
+  # capture gate drove 0.13 pF to four registers and set the latest arrival)
+  set driver_pin [net_driver $net]
+  set xs [concat [lmap iterm $sinks {iterm_x $iterm}] [list [iterm_x $driver_pin]]]
+  set ys [concat [lmap iterm $sinks {iterm_y $iterm}] [list [iterm_y $driver_pin]]]
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   if {$span > $leaf_span} continue
   set registers_only 1
@@ -807,6 +823,153 @@ foreach inst [$block getInsts] {
   incr idle
 }
 puts "clock buffers left without a load removed: $idle"
+
+# ============================================================================
+# Gate feeds by direction
+# ============================================================================
+
+# Gates join a tap's feeds in the order in which they turn late, so one feed
+# could carry gates on both sides of its tap: in R32 core_clk_gate_feed_3
+# drove eight gates across 1.7 mm (0.53 pF, 0.39 ns at the slow corner) and
+# set the latest registers, those of u_blanker's capture gate. The loads of
+# each tap's feeds are shared out again by their direction from the tap, in
+# as many groups as the tap has feeds, so that each feed drives one sector.
+set regrouped 0
+foreach name [array names feeds_of] {
+  set feeds $feeds_of($name)
+  if {[llength $feeds] < 2} continue
+  lassign [[$block findInst $name] getLocation] tap_x tap_y
+  set loads {}
+  foreach feed $feeds {
+    foreach iterm [clock_sinks [output_net $feed]] {
+      set angle [expr {atan2([iterm_y $iterm] - [um $tap_y], [iterm_x $iterm] - [um $tap_x])}]
+      lappend loads [list $angle $iterm]
+    }
+  }
+  set loads [lsort -real -index 0 $loads]
+  # The sectors start at the widest gap between neighbouring loads
+  set count [llength $loads]
+  set start 0
+  set widest -1.0
+  for {set i 0} {$i < $count} {incr i} {
+    set a [lindex $loads $i 0]
+    set b [lindex $loads [expr {($i + 1) % $count}] 0]
+    set gap [expr {$b - $a}]
+    if {$gap < 0} {
+      set gap [expr {$gap + 2 * acos(-1)}]
+    }
+    if {$gap > $widest} {
+      set widest $gap
+      set start [expr {($i + 1) % $count}]
+    }
+  }
+  set loads [concat [lrange $loads $start end] [lrange $loads 0 [expr {$start - 1}]]]
+  set size [expr {int(ceil($count / double([llength $feeds])))}]
+  for {set i 0} {$i < $count} {incr i} {
+    set iterm [lindex $loads $i 1]
+    set feed_net [output_net [lindex $feeds [expr {$i / $size}]]]
+    if {[$iterm getNet] eq $feed_net} continue
+    set pin [get_pins [pin_name $iterm]]
+    disconnect_pin [[$iterm getNet] getName] $pin
+    connect_pin [$feed_net getName] $pin
+    incr regrouped
+  }
+}
+set ::parasitics_stale 1
+puts "gate feed loads moved to the feed of their sector: $regrouped"
+
+# ============================================================================
+# Leaf trim
+# ============================================================================
+
+# After the gate balance the registers still spread over 1.98 to 2.96 ns on
+# this stage's estimate in R33 (the placement of f6fa475): the gates of 400 registers or
+# more run three buffer levels under a weak gate, mostly buf_4 leaves, and
+# come 0.2 to 0.45 ns after the registers that no gate drives, some of
+# which (spare flops, synchronizers) hang on short tap branches. Each round,
+# a leaf net with a register after trim_high has its driver stepped up in
+# drive, or the nearest buffer above it that is not yet the largest; a
+# leaf net whose registers all come before trim_low, with room below
+# trim_high, gets a delay buffer ahead of its driver.
+set step_up {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+proc trim_can_step {inst} {
+  global step_up
+  return [expr {[dict exists $step_up [[$inst getMaster] getName]] \
+    && [regexp {^(clkbuf|clock_split|clock_gate_delay|clock_trim)_} [$inst getName]]}]
+}
+proc trim_step_up {inst} {
+  global step_up
+  $inst swapMaster [[ord::get_db] findMaster [dict get $step_up [[$inst getMaster] getName]]]
+}
+set trim_delays 0
+set trim_steps 0
+for {set round 1} {$round <= $trim_rounds} {incr round} {
+  estimate_parasitics -placement
+  set ::parasitics_stale 0
+  set leaf_min [dict create]
+  set leaf_max [dict create]
+  foreach pin $clock_pins(core_clk) {
+    set arrival [get_property $pin arrival_max_rise]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set key [$net getName]
+    if {![dict exists $leaf_min $key] || $arrival < [dict get $leaf_min $key]} {
+      dict set leaf_min $key $arrival
+    }
+    if {![dict exists $leaf_max $key] || $arrival > [dict get $leaf_max $key]} {
+      dict set leaf_max $key $arrival
+    }
+  }
+  set late_nets 0
+  set early_nets 0
+  set changed 0
+  set stepped [dict create]
+  set step_list {}
+  dict for {key latest} $leaf_max {
+    set net [$block findNet $key]
+    set driver [[net_driver $net] getInst]
+    set earliest [dict get $leaf_min $key]
+    if {$latest > $trim_high} {
+      incr late_nets
+      # The leaf's driver, or the one above it if the leaf is the largest
+      set inst $driver
+      for {set level 0} {$level < $trim_levels} {incr level} {
+        if {[dict exists $stepped [$inst getName]]} break
+        if {[trim_can_step $inst]} {
+          dict set stepped [$inst getName] 1
+          lappend step_list $inst
+          break
+        }
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+        set input [input_iterm $inst]
+        if {$input eq "" || [$input getNet] eq "NULL"} break
+        set upper [net_driver [$input getNet]]
+        if {$upper eq "NULL"} break
+        set inst [$upper getInst]
+      }
+    } elseif {$earliest < $trim_low && $latest < $trim_high - 0.12} {
+      incr early_nets
+      if {![string match sg13g2_buf_* [[$driver getMaster] getName]] || [string match core_clk_* [$driver getName]]} continue
+      set input [input_iterm $driver]
+      add_clock_buffer clock_trim_$trim_delays $trim_delay_buffer [$input getNet] [list $input] \
+        [iterm_x $input] [iterm_y $input]
+      incr trim_delays
+      incr changed
+    }
+  }
+  # Sizes change after the delay buffers are in, since insert_buffer needs
+  # the parasitics that the round started with
+  foreach inst $step_list {
+    trim_step_up $inst
+    incr trim_steps
+    incr changed
+  }
+  set ::parasitics_stale 1
+  puts [format "trim round %d: registers %.3f to %.3f ns, %d late and %d early leaf nets, %d changes" \
+    $round [tcl::mathfunc::min {*}[dict values $leaf_min]] [tcl::mathfunc::max {*}[dict values $leaf_max]] \
+    $late_nets $early_nets $changed]
+  if {!$changed} break
+}
+puts "leaf trim: $trim_steps buffers stepped up, $trim_delays delay buffers"
 
 # ============================================================================
 # SRAM branches
