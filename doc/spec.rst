@@ -191,8 +191,8 @@ following table (``make synth``).
 ====================  ==============================  ===========
 Figure                Folded RTL of 1.3.1 (a3e61cf)   Release 1.4
 ====================  ==============================  ===========
-Cells                 67,049                          66,623
-Flip-flops            9,537                           9,559
+Cells                 67,049                          66,548
+Flip-flops            9,537                           9,618
 Clock gates           89                              125
 ====================  ==============================  ===========
 
@@ -426,10 +426,12 @@ Clock gating
 ------------
 
 Registers that hold their value in most cycles are clocked through a clock
-gate instead of being held by a D-input mux. The block has 125 gates, which
-clock 8,874 of the 9,559 flops of the synthesized netlist: 7,862 of the
-8,430 on ``core_clk``, 612 of the 650 on ``host_clk`` and 400 of the 479 on
-``fe_clk``. A group of 8 or more flops that share a load enable or a data
+gate instead of being held by a D-input mux. The block has 125 gates. In
+the synthesized netlist of R30 they clocked 8,874 of its 9,559 flops: 7,862
+of the 8,430 on ``core_clk``, 612 of the 650 on ``host_clk`` and 400 of the
+479 on ``fe_clk``. The packet release (section 2.2) brings the netlist to
+9,618 flops, and of the flops that it adds only the last-word bits of the
+host output FIFO's 16 words and of the output register are gated. A group of 8 or more flops that share a load enable or a data
 source, and whose value changes in less than about half of the cycles on
 the workload, is gated wherever an enable that follows the rules below is
 available. The transform's pipeline gate and the correlator's
@@ -2131,8 +2133,9 @@ planted fault in which the register bank's gate misses the one load cycle
 of the workload's NOTCH_THRESH write, and the workload run then stops on
 ``host_out_data``.
 
-All figures in this section are derived from the kit data and estimates. None
-of them is a measured result.
+The figures of sections 10.1 to 10.7 are derived from the kit data and
+estimates, and none of them is a measured result. Section 10.8 gives the
+limits of what the project measures.
 
 
 Hand-off views
