@@ -878,6 +878,42 @@ foreach name [array names feeds_of] {
 set ::parasitics_stale 1
 puts "gate feed loads moved to the feed of their sector: $regrouped"
 
+# Each tap adds a feed when its feeds are full, whatever its hub already
+# drives. In R34 the west hub drove both taps and seven feeds, one over the
+# kit's fanout limit of 8 (the own clock report's clock_tree item). While a
+# hub is over the limit, its feed with the fewest loads takes its input from
+# the hub's own input, the split net, and stands beside the hub: its gates
+# then skip the hub stage, and the leaf trim below sets their leaves again.
+set relieved 0
+foreach side {west east} {
+  set hub_net [output_net $hub($side)]
+  set split_net [[input_iterm $hub($side)] getNet]
+  while {[llength [clock_sinks $hub_net]] > $leaf_cluster} {
+    set fewest ""
+    foreach iterm [clock_sinks $hub_net] {
+      set inst [$iterm getInst]
+      if {![string match core_clk_gate_feed_* [$inst getName]]} continue
+      set loads [llength [clock_sinks [output_net $inst]]]
+      if {$fewest eq "" || $loads < [lindex $fewest 1]} {
+        set fewest [list $inst $loads]
+      }
+    }
+    if {$fewest eq "" || [llength [clock_sinks $split_net]] >= $leaf_cluster} {
+      fail "[$hub_net getName] drives [llength [clock_sinks $hub_net]] loads and no feed can move to [$split_net getName]"
+    }
+    set feed [lindex $fewest 0]
+    set pin [get_pins [pin_name [input_iterm $feed]]]
+    disconnect_pin [$hub_net getName] $pin
+    connect_pin [$split_net getName] $pin
+    lassign [$hub($side) getLocation] x y
+    $feed setLocation $x [expr {$y - round(10.0 * ($relieved + 1) * $dbu)}]
+    set ::parasitics_stale 1
+    puts [format "%s moved from %s to %s beside the hub (%d loads)" [$feed getName] [$hub_net getName] \
+      [$split_net getName] [lindex $fewest 1]]
+    incr relieved
+  }
+}
+
 # ============================================================================
 # Leaf trim
 # ============================================================================
