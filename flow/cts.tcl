@@ -47,11 +47,15 @@ set gate_cluster       150
 set gate_clone_min     24
 set gate_delay_buffer  sg13g2_buf_4
 # Register arrival window of the leaf trim, on this stage's slow-corner
-# estimate. R32's final database read 0.08 to 0.10 ns earlier than its tree
-# stage at both ends (2.860 against 2.956 ns, 1.906 against 1.982 ns), so
-# this window leaves the clock report's 2.7 ns and 0.6 ns some margin.
+# estimate. Routing moves the early end more than the late one: R34's
+# registers lay between 2.208 and 2.721 ns at this stage (trim window 2.20
+# to 2.70 ns) and between 2.030 and 2.588 ns once routed and extracted
+# (0.558 ns of skew), the early end 0.178 ns earlier and the late end
+# 0.133 ns. With the low end at 2.26 ns the routed spread is expected near
+# 0.51 ns, against the clock report's 0.6 ns, and the latest near 2.59 ns,
+# against its 2.7 ns.
 set trim_high          2.70
-set trim_low           2.20
+set trim_low           2.26
 set trim_rounds        8
 # Levels above a late leaf that may be stepped up: in R33 the
 # latest leaves under u_blanker's update gate were buf_16 under a buf_16,
