@@ -1,0 +1,189 @@
+=======================================================================
+R33 to R36: packet release at a host reset and clock closure toward 1.4
+=======================================================================
+
+1. What was run
+===============
+
+This round mends the loss of DUMP, FLAG and STATUS packets at a host reset
+in the RTL, and takes the layout of release 1.4 from synthesis again with
+that RTL and with a tree stage that closes the own clock report. The runs
+are given in the following table. Every flow run used 8 threads.
+
+======  ==========================  ===========================================================
+Run     Commits                     What it did
+======  ==========================  ===========================================================
+R33     f6fa475 (RTL before the     Synthesis to the tree stage on this machine, for the
+        mend), trial at e3b497e     register arrivals of the gated trees; a trial of the gate
+        with two trim levels        feed regroup and the leaf trim on its placement
+R34     23b6328 (synthesis and      The mended RTL from synthesis through the tree stage with
+        placement), e3b497e (tree   the regroup and the trim, routing; stopped in its recovery
+        stage on)                   stage once its routed clock report had been read
+R35     ea103ea, from R34's         Tree stage with the hub relief, routing, recovery, repair
+        placement                   rounds, setup and shift rounds, final stage, GDS, views,
+                                    offset report; both sign-off configurations, own checks
+R36     e66091e, from R34's         As R35 with the leaf trim's low end at 2.26 ns
+        placement
+======  ==========================  ===========================================================
+
+R34 to R36 share one synthesis and placement: R34's synthesis and
+placement ran at 23b6328, and the placed database was copied into the
+build folders of R35 and R36, whose stamps then reran the flow from the
+tree stage. The flow's inputs up to placement (RTL, synthesis, floorplan
+and placement scripts) are the same at 23b6328, e3b497e, ea103ea and
+e66091e.
+
+
+2. Packets lost at a host reset
+===============================
+
+2.1 Cause
+---------
+
+The packet builder released a source (``tx_done`` to the dump reader,
+``flag_taken`` to the metric unit, ``status_sent`` to the status queue)
+when the packet's last word entered the host output FIFO. A whole DUMP
+packet (11 words at TAPS = 5) or FLAG packet fits in that FIFO, and the
+host output register holds one more word. The host flush discards both,
+so a packet that had entered the FIFO but had not been taken at the port
+was lost after its source was released.
+
+The locked testbench's run ``test=host_reset_out`` now cuts a DUMP after
+its header and two payload words and resets the host with packets held
+whole behind a held output, and requires every DUMP and FLAG packet. On
+the RTL before the mend (f6fa475's rtl/ with the locked bench, sign-off's
+``bench`` group at 6.666 ns)::
+
+    fail run/test=host_reset_out: BENCH FAIL, after: [740111.575 ns] ERROR DUMP packets after host resets is 14 (0x0000000e), expected 16 (0x00000010)
+
+2.2 Mend
+--------
+
+The host output FIFO carries a last-word bit (34 bits). The host side
+counts the packet ends taken at the port (``host_out_valid``,
+``host_out_ready`` and the output register's last-word bit on a
+``host_clk`` edge) in a 5-bit Gray count that only a core reset clears,
+and the count crosses into ``core_clk`` through a two-flop synchronizer
+(``u_core_ends_sync``). The builder marks a source written when its last
+word enters the FIFO, with the count of ends that the host must have taken
+by then, passes over a written source, and releases it once the count is
+reached. During a flush the builder's count of ends written follows the
+count taken, and a source not reached when the flush ends is sent again
+whole. The port takes nothing from the reset on, and the flush lasts
+longer than the synchronizer, so the count has settled by the end of the
+flush and a packet whose last word was taken just before the reset is not
+sent twice. The specification gives the rule in section 2.2 (packet
+release).
+
+2.3 Runs on the mended RTL
+--------------------------
+
+Sign-off's ``bench`` group at both periods (``signoff run --only bench``
+of signoff/sqm150.toml and signoff/sqm.toml at 536e5b4)::
+
+    PASS  bench        18 of 18 items passed, 77 s
+    figures: bench_hop_cycles=2048
+    SUMMARY test=host_reset_out hops=40 samples=5200 dumps=16/16 flags=16/16 status=0 max_transform=2048 max_correlator=593 cut=2 errors=0
+
+The lockstep run against the folded RTL of release 1.3.1 (a3e61cf), before
+the same mend was applied to it, showed that the dump and flag traffic of
+the other runs is unchanged to the cycle: workload, all12 and dump25,
+among others, were cycle-exact on every output port, and only the runs in
+which the output stalls or a host reset meets a packet differed::
+
+    PASS  test=workload          BENCH PASS, 1304924 clock edges compared, 18 s
+    PASS  test=dump25            BENCH PASS, 205694 clock edges compared, 3 s
+    PASS  test=all12             BENCH PASS, 211443 clock edges compared, 3 s
+    FAIL  test=backpressure      MISMATCH at 480725.256 ns on core_clk fall: host_out_data is 0x84030000, reference 0x820a0213
+    FAIL  test=host_reset_out    MISMATCH at 161067.225 ns on core_clk rise: host_out_data is 0x820a010b, reference 0x0008b348
+    FAIL  test=held_dump         MISMATCH at 577125.615 ns on core_clk rise: host_out_data is 0xde5125cc, reference 0x820a010c
+
+Under a stalled output the builder now keeps a written DUMP until the
+host has taken it, so at a packet boundary a pending STATUS packet can go
+ahead of the next DUMP, where release 1.3.1 had already queued that DUMP
+in the FIFO; both orders follow the arbiter's rule of the interface,
+section 3.5. The lockstep reference is now the folded RTL of a3e61cf
+with the same mend (tests/lockstep/ref_packet_release.patch, applied by
+scripts/lockstep_reference.sh), and all 12 runs are in lockstep::
+
+    lockstep: PASS (12 of 12 runs in lockstep) in 94 s
+
+``make lockstep-fault`` still fails the workload run on its planted gate
+fault, ``make GRADES=150 reset-assert`` and ``make four-state`` pass, and
+sign-off's ``coverage`` and ``mutants`` groups pass at 0f01573's RTL (6
+survivors listed, among them the ``~scan_mode`` term of u_context's read
+strobe, as before). CI passed with an empty HOME at e3b497e (8 passed, 8
+minutes).
+
+
+3. Clock closure
+================
+
+3.1 Where the spread came from (R33)
+------------------------------------
+
+``scripts/clock_arrivals.tcl`` on R33's tree-stage database, summarized by
+``scripts/clock_arrival_summary.py`` (slow corner, the stage's estimate)::
+
+    registers 8530: 1.982 to 2.956 ns, mean 2.496 ns, spread 0.974 ns
+    u_blanker.u_capture_gate.u_cell          62 registers,  62 late, 2.956 / 2.807 / 2.738 ns, gate output 2.093 ns, driven by core_clk_gate_feed_3
+    u_blanker.u_update_gate.u_cell          413 registers, 394 late, 2.816 / 2.745 / 2.595 ns, gate output 1.922 ns, driven by core_clk_gate_feed_7
+    u_fft_sequencer.u_notch_gate.u_cell     437 registers, 287 late, 2.728 / 2.701 / 2.516 ns, gate output 1.970 ns, driven by core_clk_gate_feed_2
+    u_fft_sequencer.u_pipeline_gate.u_cell  401 registers,  29 late, 2.706 / 2.655 / 2.482 ns, gate output 1.884 ns, driven by core_clk_tap_1
+    -                                       668 registers, 127 early, 2.407 / 2.287 / 1.982 ns, behind no gate, on the taps' trees
+
+Three causes:
+
+- Gate feeds filled in the order in which gates turned late, so one feed
+  could serve gates on both sides of its tap: ``core_clk_gate_feed_3``
+  drove eight gates across 1.7 mm (0.39 ns from the hub, 0.225 ns of
+  slew) and set the latest registers, those of u_blanker's capture gate.
+- The gates of 400 registers or more run three buffer levels under the
+  weak gate, mostly buf_4 leaves, 0.8 ns from the gate's output to the
+  registers; the gate balance moves a gate only as a whole, and these
+  gates already hung on a feed or a tap.
+- Registers behind no gate (spare flops, synchronizers, a few control
+  registers) hang on short tap branches, 0.2 ns ahead of the gated trees.
+
+3.2 Fixes in the tree stage
+---------------------------
+
+- The loads of each tap's feeds are shared out again by direction from
+  the tap, one sector a feed (e3b497e).
+- A leaf trim after the gate balance: a leaf net with a register after
+  2.70 ns steps up its driver or the nearest buffer above it, up to four
+  levels; a leaf net whose registers all come before the low end, with
+  room below 2.70 ns, gets a buf_4 ahead of its driver (e3b497e). The low
+  end was 2.20 ns in R34 and R35 and is 2.26 ns from R36 on (e66091e).
+- The buf_4 leaf rule counts the leaf's own output in the span, so a leaf
+  away from its registers keeps the builder's size (e3b497e).
+- A hub over the fanout limit hands its least-loaded feed to the split
+  net (ea103ea). In R34 the west hub drove its two taps and seven feeds,
+  nine loads, and the own clock report's ``clock_tree`` item failed.
+
+The trial on R33's placement (two trim levels, low end 2.17 ns) brought
+the registers at the end of the tree stage to 2.179 to 2.770 ns; the
+latest were u_blanker's update gate's buf_16 leaves behind a buf_8 fanout
+split two levels up, which four levels reach.
+
+3.3 R34's tree and routed clock
+-------------------------------
+
+R34's tree stage::
+
+    gate feed loads moved to the feed of their sector: 63
+    trim round 1: registers 1.991 to 2.810 ns, 38 late and 32 early leaf nets, 66 changes
+    trim round 3: registers 2.201 to 2.711 ns, 1 late and 0 early leaf nets, 0 changes
+    register arrival (slow): min 2.208, mean 2.478, max 2.721 ns over 8579 registers
+
+Its routed database (7_route.odb, before recovery and repair), read by
+the own clock report at the slow corner::
+
+    FAIL clock_tree                 nets over fanout 8: {core_clk_hub_west_net (9)}
+    PASS insertion_delay            2.588 ns at u_fft_sequencer.result1[29]$_DFF_P_/CLK, limit 2.70
+    PASS unscheduled_skew           0.558 ns, 2.030 to 2.588 ns over 8579 registers, limit 0.60
+
+Routing moved the early end by 0.178 ns and the late end by 0.133 ns; the
+earliest registers after routing were small gates on feeds (u_correlator's
+count and rate gates, u_threshold's capture gate, u_blanker's pointer
+gate) at 2.03 to 2.10 ns. R34 was stopped in its recovery stage.

@@ -248,6 +248,7 @@ Other targets are given in the following table.
 | `make spare-trial`, `make spare-trial-signoff` | the metal-only trial on a copy of the final database in build/sqm/spare_trial/, and its `frozen`, `antenna` and `routing` checks (signoff/sqm_spare_trial.toml) |
 | `make lockstep`, `make lockstep-fault` | every bench run with the RTL and the folded RTL with the packet release of 1.4 (tests/lockstep/sqm_ref.sv, from commit a3e61cf and tests/lockstep/ref_packet_release.patch) driven by the same stimulus and every output port compared at every clock edge; and the same run on a copy with one clock gate that misses a load cycle, which must fail |
 | `make lockstep-activity` | the workload run alone, with the open share of every clock gate and the change rate of each register group in build/lockstep_activity/activity.tsv |
+| `SQM_ODB=... SQM_OUT=... openroad -no_init -exit scripts/clock_arrivals.tcl`, then `python3 scripts/clock_arrival_summary.py FILE` | every `core_clk` register's clock arrival at the slow corner with its leaf, gate and feed (a placed database on the tree stage's estimate, a routed one on the parasitics in `SQM_SPEF`), and their spread by gate |
 | `make power-breakdown RUN=... BUILD=...` | power by class, unit, clock gate, flop class, SRAM enable duty and switching net from a sign-off run's power and activity |
 | `make power-estimate STAGE=place\|cts RUN=...` | the own power estimate on a stage's database with a sign-off run's activity (and `DUTY=` gate duties) |
 | `make spare-faults` | the spare check failing on a removed cluster, an unlisted spare in use, a foreign load on a tie net and clusters shifted by one pitch |
