@@ -348,7 +348,7 @@ views: $(BUILD)/final.gds $(addprefix $(BUILD)/views/sqm_,slow.lib typ.lib fast.
        $(BUILD)/views/sqm_spares.txt
 
 $(BUILD)/recover.inputs: $(BUILD)/7_route.odb FORCE
-	$(call stamp,$(BUILD)/7_route.odb $(BUILD)/7_route.spef flow/eco.tcl flow/recover.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/7_route.odb $(BUILD)/7_route.spef flow/eco.tcl flow/recover.tcl flow/clock_trim.tcl $(FLOW_COMMON))
 
 $(BUILD)/eco.inputs: $(BUILD)/7_1_recover.odb FORCE
 	$(call stamp,$(BUILD)/7_1_recover.odb $(BUILD)/7_1_recover.spef flow/eco.tcl $(FLOW_COMMON))
@@ -373,7 +373,7 @@ ECO_LINES := FAIL|ERROR|^eco cells|^router violations|^(before|after) the ECO|^[
 # Power recovery on the routed wires, ahead of the repair rounds
 $(BUILD)/7_1_recover.odb: $(BUILD)/recover.inputs
 	SQM_ECO_INPUT=7_route SQM_ECO_OUTPUT=7_1_recover SQM_ECO_RECOVER=1 $(OPENROAD) flow/eco.tcl 2>&1 \
-	  | tee $(LOGS)/7_1_recover.log | { grep -E "$(ECO_LINES)|^recovery|^slack histogram|^endpoints|^power estimate" || true; }
+	  | tee $(LOGS)/7_1_recover.log | { grep -E "$(ECO_LINES)|^recovery|^slack histogram|^endpoints|^power estimate|^clock trim" || true; }
 
 $(BUILD)/8_eco.odb: $(BUILD)/eco.inputs
 	SQM_ECO_INPUT=7_1_recover $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log | { grep -E "$(ECO_LINES)" || true; }

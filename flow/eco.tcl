@@ -102,6 +102,12 @@ foreach net [$block getNets] {
 }
 puts "wide-rule nets routed again: $wide_nets"
 
+# The recovery round first trims the earliest clock leaves on the routed
+# wires (clock_trim.tcl), before the clock network is kept as built
+if {[info exists ::env(SQM_ECO_RECOVER)] && $::env(SQM_ECO_RECOVER)} {
+  source flow/clock_trim.tcl
+}
+
 # The clock network is kept as built, wires included, so that the repairs
 # change no clock arrival. R07's ECO resized trunk buffers and routed their
 # wide-rule nets again, which left five of them open. The scan_clk delay
