@@ -12,8 +12,11 @@
 # behind no gate on two leaves of tap 0 whose loads lie 320 and 580 um
 # apart, which the estimate had put late. Here the extracted wires decide:
 # a leaf net whose registers all come more than clock_trim_spread before
-# the latest register gets a delay cell ahead of its driver, chosen from
-# clock_trim_cells by the delay still missing.
+# the latest register gets a delay cell ahead of its driver, the largest of
+# clock_trim_cells that overshoots the missing delay by 0.10 ns at most and
+# leaves the leaf 0.05 ns ahead of the latest register. With an overshoot
+# of 0.05 ns at most, R37's first pass set buf_1 cells on two leaves only,
+# and nine leaves 0.02 to 0.05 ns early kept the skew at 0.553 ns.
 
 set clock_trim_spread  0.50
 # Delay cells with their delay at the slow corner under a light load
@@ -91,7 +94,7 @@ for {set round 1} {$round <= $clock_trim_rounds + 1} {incr round} {
     if {![string match sg13g2_buf_* $master] || [string match core_clk_* [$driver getName]]} continue
     set cell ""
     foreach {candidate delay} $clock_trim_cells {
-      if {$delay <= $needed + 0.05 && [dict get $leaf_max $key] + $delay < $latest - 0.05} {
+      if {$delay <= $needed + 0.10 && [dict get $leaf_max $key] + $delay < $latest - 0.05} {
         set cell $candidate
         break
       }
