@@ -386,13 +386,25 @@ $(BUILD)/8_3_eco.odb: $(BUILD)/eco_shift.inputs
 # A second and a third round repair what the round before left once routed,
 # on its extracted parasitics. In R25 the second round's repair reached
 # +0.102 ns on its estimate, and its routed buffers read -0.124 ns.
+#
+# A round that crashes in the resizer (signal 11) hands its input on
+# unchanged, and the rounds after it repair what it would have: R29's third
+# round and R37's second crashed in the setup repair's buffer removal after
+# a net whose stored global route reached only part of its pins (RSZ-0074).
+# Any other failure stops the flow.
+define eco_round
+	SQM_ECO_INPUT=$(1) SQM_ECO_OUTPUT=$(2) $(OPENROAD) flow/eco.tcl > $(LOGS)/$(2).log 2>&1 \
+	  || { grep -q "^Signal 11 received" $(LOGS)/$(2).log && cp $(BUILD)/$(1).odb $(BUILD)/$(2).odb \
+	       && cp $(BUILD)/$(1).spef $(BUILD)/$(2).spef \
+	       && echo "round $(2) crashed (signal 11), $(1) stands for it" >> $(LOGS)/$(2).log; }
+	grep -E "$(ECO_LINES)|^round [0-9a-z_]+ crashed" $(LOGS)/$(2).log || true
+endef
+
 $(BUILD)/8_2_eco.odb: $(BUILD)/eco2.inputs
-	SQM_ECO_INPUT=8_eco SQM_ECO_OUTPUT=8_2_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_2_eco.log \
-	  | { grep -E "$(ECO_LINES)" || true; }
+	$(call eco_round,8_eco,8_2_eco)
 
 $(BUILD)/8_2b_eco.odb: $(BUILD)/eco3.inputs
-	SQM_ECO_INPUT=8_2_eco SQM_ECO_OUTPUT=8_2b_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_2b_eco.log \
-	  | { grep -E "$(ECO_LINES)" || true; }
+	$(call eco_round,8_2_eco,8_2b_eco)
 
 # A fourth round repairs setup with the incremental router closed and
 # routes the changed nets after it

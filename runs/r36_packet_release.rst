@@ -187,3 +187,38 @@ Routing moved the early end by 0.178 ns and the late end by 0.133 ns; the
 earliest registers after routing were small gates on feeds (u_correlator's
 count and rate gates, u_threshold's capture gate, u_blanker's pointer
 gate) at 2.03 to 2.10 ns. R34 was stopped in its recovery stage.
+
+3.4 R35 to R37
+--------------
+
+R35 added the hub relief: ``core_clk_gate_feed_5`` (5 loads: u_blanker's
+update and pointer gates, u_fill's two capture gates and a gate delay
+buffer) moved to the west split net, and every clock net kept within the
+fanout limit. Its routed clock report at the slow corner::
+
+    PASS clock_tree                 every clock net within fanout 8
+    PASS insertion_delay            2.595 ns at u_fft_sequencer.result1[29]$_DFF_P_/CLK, limit 2.70
+    PASS unscheduled_skew           0.586 ns, 2.008 to 2.595 ns over 8579 registers, limit 0.60
+
+R36 raised the trim's low end to 2.26 ns (156 delay buffers, 2.262 to
+2.730 ns at the tree stage), and routing still moved the early end by
+0.219 ns::
+
+    PASS insertion_delay            2.616 ns at notch_energy[28]$_DFFE_PN0P_/CLK, limit 2.70
+    PASS unscheduled_skew           0.573 ns, 2.043 to 2.616 ns over 8579 registers, limit 0.60
+
+The earliest routed registers were behind no gate, on the seven leaves of
+tap 0's tree (buf_8 leaves whose loads lie 320 to 700 um apart: spare
+flops, the intake's synchronizers, the core reset synchronizer), which the
+tree stage's estimate had put 0.2 ns later. R37 takes R36's routed
+database through a recovery round that first trims the clock on the
+extracted wires (flow/clock_trim.tcl): a leaf whose registers all come
+more than 0.50 ns before the latest register gets a delay cell ahead of
+its driver. Its first attempt allowed a cell to overshoot by 0.05 ns and
+trimmed two leaves; it was stopped and started again with 0.10 ns::
+
+    clock trim round 1: registers 2.043 to 2.616 ns, skew 0.573 ns, low end 2.116 ns
+    clock trim: clock_trim_route_1 (sg13g2_buf_1) ahead of clkbuf_3_0_0_core_clk_tap_0_net_regs, leaf 2.043 to 2.045 ns
+    ...
+    clock trim round 2: registers 2.108 to 2.616 ns, skew 0.508 ns, low end 2.116 ns
+    clock trim: 8 delay cells
