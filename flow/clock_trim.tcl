@@ -124,4 +124,8 @@ for {set round 1} {$round <= $clock_trim_rounds + 1} {incr round} {
   estimate_parasitics -placement
   read_corner_spefs $build_dir/$eco_input.spef
 }
+# The supply pins are tied now, because eco.tcl keeps the clock network's
+# cells next and global_connect passes over kept cells: in R37 the eight
+# delay cells were left with VDD and VSS on no net (sign-off's grid check)
+global_connect
 puts "clock trim: $clock_trim_count delay cells"

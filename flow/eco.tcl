@@ -227,11 +227,16 @@ if {$eco_recover} {
       remove_floating
       continue
     }
-    puts "setup repair: net $net_name has a global route to only part of its pins (RSZ-0074), routed again and repair run again"
+    # The repair run again with its buffering after such a net crashed in
+    # its buffer removal in R37's second and third rounds (signal 11), so it
+    # runs again without buffering.
+    puts "setup repair: net $net_name has a global route to only part of its pins (RSZ-0074), routed again and repair run again without buffering"
     reroute_net [$block findNet $net_name]
     lappend partial_route_nets $net_name
     global_route -end_incremental
     global_route -start_incremental
+    set repair_options {-skip_buffering -skip_buffer_removal}
+    remove_floating
   }
   puts "nets routed again for the setup repair: [llength $partial_route_nets]"
 
