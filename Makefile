@@ -381,7 +381,7 @@ $(BUILD)/8_eco.odb: $(BUILD)/eco.inputs
 # The shift-mode round adds delay cells only, on the extracted wiring
 $(BUILD)/8_3_eco.odb: $(BUILD)/eco_shift.inputs
 	SQM_ECO_INPUT=8_2c_eco $(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(LOGS)/8_3_eco.log \
-	  | { grep -E "$(ECO_LINES)|^round [0-9]+ [a-z]+_clk|^shift|^eco delay" || true; }
+	  | { grep -E "$(ECO_LINES)|^round [0-9]+ [a-z]+_clk|^shift|^eco delay|^macro input slew" || true; }
 
 # A second and a third round repair what the round before left once routed,
 # on its extracted parasitics. In R25 the second round's repair reached

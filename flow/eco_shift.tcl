@@ -271,6 +271,89 @@ for {set round 1} {$round <= $shift_rounds} {incr round} {
 }
 puts "eco delay cells: $port_delays"
 
+# ============================================================================
+# Slew at the macro inputs
+# ============================================================================
+
+# Sign-off holds each SRAM input to 0.595 ns of slew at the slow corner, and
+# the repair rounds' repair_design leaves some just over it: in R32 and R37
+# u_threshold's A_ADDR[3], driven by an o21ai_1 46 um away, read 0.645 to
+# 0.658 ns after the setup round (electrical fails). Each macro input over
+# macro_slew_limit on the extracted wires has its driver stepped up in drive,
+# one size a pass, or gets a buffer beside the pin where the driver has no
+# larger size, and the cells move with the others below.
+set macro_slew_limit 0.55
+set macro_slew_passes 3
+set macro_slew_buffer sg13g2_buf_4
+set drive_sizes [dict create]
+foreach lib [get_libs *] {
+  foreach cell [get_lib_cells -quiet [get_name $lib]/sg13g2_*] {
+    if {[regexp {^(sg13g2_.+)_([0-9]+)$} [get_name $cell] -> family drive]} {
+      dict set drive_sizes $family $drive 1
+    }
+  }
+}
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![string match *CLK [[$iterm getMTerm] getName]]} {
+      lappend macro_pins $iterm
+    }
+  }
+}
+set slew_steps 0
+for {set pass 1} {$pass <= $macro_slew_passes} {incr pass} {
+  set over {}
+  foreach iterm $macro_pins {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew > $macro_slew_limit} {
+      lappend over [list $iterm $slew]
+    }
+  }
+  puts "macro input slew pass $pass: [llength $over] pins over $macro_slew_limit ns"
+  set stepped 0
+  foreach entry $over {
+    lassign $entry iterm slew
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || ![regexp {^(sg13g2_.+)_([0-9]+)$} $master -> family drive]} continue
+    set larger {}
+    if {[dict exists $drive_sizes $family]} {
+      set larger [lsort -integer [lmap size [dict keys [dict get $drive_sizes $family]] {
+        expr {$size > $drive ? $size : [continue]}
+      }]]
+    }
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[llength $larger]} {
+      replace_cell [$inst getName] ${family}_[lindex $larger 0]
+      puts [format "macro input slew: %s %.3f ns, %s %s -> %s_%d" $pin_name $slew [$inst getName] \
+        $master $family [lindex $larger 0]]
+    } elseif {![string match macro_slew_buffer_* [$inst getName]]} {
+      # A cell with no larger size (the kit has o21ai only as _1) gets a
+      # buffer beside the macro pin, which then drives the pin alone
+      lassign [$iterm getAvgXY] ok x y
+      set name macro_slew_buffer_$slew_steps
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $macro_slew_buffer -net [[$iterm getNet] getName] \
+        -load_pins [list [get_pins $pin_name]] -location [list [um $x] [um [expr {$y + 5 * $dbu}]]] \
+        -buffer_name $name -net_name ${name}_net]]
+      $buffer rename $name
+      $buffer setSourceType NETLIST
+      puts [format "macro input slew: %s %.3f ns, %s %s has no larger size, %s ahead of the pin" $pin_name $slew \
+        [$inst getName] $master $macro_slew_buffer]
+    } else {
+      continue
+    }
+    incr stepped
+    incr slew_steps
+  }
+  if {!$stepped} break
+}
+puts "macro input slew: $slew_steps drivers stepped up or buffered"
+
 set locked {}
 dict for {name master} $names_before {
   set inst [$block findInst $name]
