@@ -48,10 +48,13 @@ supply pins and macro placement are those of release 1.3, and its LEF is
 held to release 1.3's. Its timing models are new, because the netlist and
 the layout are. Its clock gates lie inside the block and are open in shift
 mode, so the chip sees them only through the power figures and the timing
-models. Release 1.4 is not yet signed off, and its power is given beside
-that of release 1.3.1 in section 2.4 from its best full run so far, R31.
-Every other figure in this document is that of release 1.3.1, the current
-release.
+models. Its packet builder keeps each DUMP, FLAG and STATUS packet until
+the host has taken its last word, so a host reset no longer loses one
+(Stitchwort-SQM interface, section 6.1); release 1.3.1 can lose such a
+packet at a host reset. Release 1.4 is not yet signed off, and its power
+is given beside that of release 1.3.1 in section 2.4 from its latest full
+run, R37. Every other figure in this document is that of release 1.3.1,
+the current release.
 
 
 Outline and pins
@@ -145,13 +148,13 @@ The power at both grades and its split by class at 150 MHz are given in
 the following table.
 
 ===================================  ======================  ======================
-Figure                               |run| (release 1.3.1)   R31 (1.4, not released)
+Figure                               |run| (release 1.3.1)   R37 (1.4, not released)
 ===================================  ======================  ======================
-Total, 150 MHz (6.666 ns)            101.19 mW               56.03 mW
-Total, 140 MHz (7.142 ns)            98.40 mW                56.29 mW
-Clock, 150 MHz                       30.18 mW                11.15 mW
-Sequential, 150 MHz                  38.92 mW                18.34 mW
-Combinational, 150 MHz               17.42 mW                12.12 mW
+Total, 150 MHz (6.666 ns)            101.19 mW               57.93 mW
+Total, 140 MHz (7.142 ns)            98.40 mW                58.09 mW
+Clock, 150 MHz                       30.18 mW                13.17 mW
+Sequential, 150 MHz                  38.92 mW                18.66 mW
+Combinational, 150 MHz               17.42 mW                11.68 mW
 Macro, 150 MHz                       14.67 mW                14.42 mW
 ===================================  ======================  ======================
 

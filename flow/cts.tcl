@@ -45,6 +45,14 @@ set gate_reach         200
 set gate_cluster       150
 # A quarter of the strip with this many of a gate's registers gets a clone
 set gate_clone_min     24
+# A gate of fewer than gate_clone_min registers that spread wider than this
+# gets a clone in every quarter that holds two or more of them (a trial
+# that cloned every gate so spread, 11 more gates, left the latest leaves
+# at 2.775 ns after the trim against 2.720 ns): u_clear_sweep's gate clocks 16
+# registers beside the eight macros, and its single tree left buf_16 leaves
+# of four registers across 1.8 mm, 225 ps of clock slew at the typical
+# corner against sign-off's 150 ps (R37)
+set gate_clone_spread  900.0
 set gate_delay_buffer  sg13g2_buf_4
 # Register arrival window of the leaf trim, on this stage's slow-corner
 # estimate. Routing moves the early end more than the late one: R34's
@@ -280,9 +288,12 @@ foreach net [lrange $gated_nets 0 end] {
       set largest $k
     }
   }
+  set xs [lmap iterm [clock_sinks $net] {iterm_x $iterm}]
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set kept {}
   dict for {k members} $groups {
-    if {$k eq $largest || [llength $members] >= $gate_clone_min} {
+    if {$k eq $largest || [llength $members] >= $gate_clone_min
+        || ($spread > $gate_clone_spread && [llength [clock_sinks $net]] < $gate_clone_min && [llength $members] >= 2)} {
       lappend kept $k
     }
   }

@@ -46,3 +46,8 @@ placed database. A dash means the stage was not reached.
    "R30", "92771e2 to a600bac (gated RTL)", "first full run of 1.4: flow, GDS, views, sqm150 and sqm (SIGNOFF FAIL: slack and goals at 6.666 ns, clocks, rebuilt, record), own checks (clock report fails at the slow corner); power 56.02 mW at 6.666 ns, 56.28 mW at 7.142 ns", "-0.033 at 6.666 ns, +0.443 at 7.142 ns (sign-off)", "-", "+0.050", "0", "0", "66,615 synthesized", "1,330,588 (sign-off)", "r32_power_respin.rst"
    "R31", "ac97266 (R30's third round with the setup round)", "R30's build from its third repair round through the setup round (flow/eco_setup.tcl), shift round, final stage, GDS and views; sqm150 and sqm (SIGNOFF FAIL: clocks, rebuilt, record), own checks (clock report fails at the slow corner); power 56.03 mW at 6.666 ns, 56.29 mW at 7.142 ns", "+0.204 at 6.666 ns, +0.680 at 7.142 ns (sign-off)", "-", "+0.050", "0", "0", "66,615 synthesized", "1,330,772 (sign-off)", "r32_power_respin.rst"
    "R32", "1c66bb2 (from R30's placement)", "tree stage with the leaf span rule, routing, recovery, repair and setup rounds, GDS, views; own clock report (fails at the slow corner: insertion 2.860 ns, skew 0.954 ns); sqm150 read while running (slack passed, electrical failed on one SRAM address pin)", "-0.019 (flow timer); slack passed at 6.666 ns (sign-off)", "-", "-", "0", "0", "66,615 synthesized", "-", "r32_power_respin.rst"
+   "R33", "f6fa475 (RTL before the packet release), trial at e3b497e", "synthesis to the tree stage on this machine; register arrivals by gate; a trial of the feed regroup and leaf trim on its placement", "-0.260 (tree stage)", "-", "+0.033 (tree stage)", "-", "-", "66,623 synthesized", "-", "r38_packet_release.rst"
+   "R34", "23b6328 (synthesis, placement), e3b497e (tree stage on)", "the mended RTL through the tree stage and routing; routed clock report (insertion 2.588 ns, skew 0.558 ns, a hub over fanout 8); stopped in its recovery round", "-0.107 (routing)", "-0.107", "-", "0", "0", "66,548 synthesized", "-", "r38_packet_release.rst"
+   "R35", "ea103ea (from R34's placement)", "tree stage with the hub relief and routing (skew 0.586 ns routed); stopped in its first repair round", "-0.153 (routing)", "-0.194", "-", "0", "0", "66,548 synthesized", "-", "r38_packet_release.rst"
+   "R36", "e66091e (from R34's placement)", "tree stage with the trim's low end at 2.26 ns and routing (skew 0.573 ns routed); stopped in its second repair round", "-0.173 (routing)", "-0.179", "-0.026 (fast, routing)", "0", "0", "66,548 synthesized", "-", "r38_packet_release.rst"
+   "R37", "14d8a7d, bd6eeba (from R36's routing)", "recovery round with the routed clock trim, repair rounds (second and third crashed and handed their input on), setup and shift rounds, GDS, views; sqm150 and sqm (SIGNOFF FAIL: clocks, electrical, grid, ir, crossings, rebuilt, record), own checks pass at both periods (insertion 2.548 ns, skew 0.505 ns); power 57.93 / 58.09 mW", "+0.226 at 6.666 ns, +0.702 at 7.142 ns (sign-off)", "-", "+0.054", "0", "0", "66,540 synthesized", "1,360,500 (sign-off)", "r38_packet_release.rst"

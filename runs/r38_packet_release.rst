@@ -1,5 +1,5 @@
 =======================================================================
-R33 to R36: packet release at a host reset and clock closure toward 1.4
+R33 to R38: packet release at a host reset and clock closure toward 1.4
 =======================================================================
 
 1. What was run
@@ -19,11 +19,19 @@ R33     f6fa475 (RTL before the     Synthesis to the tree stage on this machine,
 R34     23b6328 (synthesis and      The mended RTL from synthesis through the tree stage with
         placement), e3b497e (tree   the regroup and the trim, routing; stopped in its recovery
         stage on)                   stage once its routed clock report had been read
-R35     ea103ea, from R34's         Tree stage with the hub relief, routing, recovery, repair
-        placement                   rounds, setup and shift rounds, final stage, GDS, views,
-                                    offset report; both sign-off configurations, own checks
-R36     e66091e, from R34's         As R35 with the leaf trim's low end at 2.26 ns
-        placement
+R35     ea103ea, from R34's         Tree stage with the hub relief and routing; stopped in its
+        placement                   first repair round once its routed clock report had been
+                                    read
+R36     e66091e, from R34's         As R35 with the leaf trim's low end at 2.26 ns; stopped in
+        placement                   its second repair round once R37 had started from its
+                                    routed database
+R37     14d8a7d (recovery), bd6eeba R36's routed database through the recovery round with the
+        (repair rounds on)          routed clock trim, the repair, setup and shift rounds, final
+                                    stage, GDS, views and offset report; both sign-off
+                                    configurations and the own checks at both periods
+R38     cfe374b, fa980f0 (shift     R36's routed database through the flow of cfe374b (trim
+        round), from R36's routing  cells' supply pins, repair after RSZ-0074 without buffering)
+                                    and the shift round's macro-input slew pass of fa980f0
 ======  ==========================  ===========================================================
 
 R34 to R36 share one synthesis and placement: R34's synthesis and
@@ -222,3 +230,100 @@ trimmed two leaves; it was stopped and started again with 0.10 ns::
     ...
     clock trim round 2: registers 2.108 to 2.616 ns, skew 0.508 ns, low end 2.116 ns
     clock trim: 8 delay cells
+
+4. R37
+======
+
+4.1 Flow
+--------
+
+R37's recovery round trimmed eight leaves (2.108 to 2.616 ns after the
+trim, on the extracted wires and the new cells' estimate). Its second
+repair round stopped on RSZ-0074 (``net11505``, a stored global route to
+1 of 4 pins), routed the net again, and the repair after it crashed with
+signal 11 in the buffer removal's slew estimate; the run was resumed with
+the Makefile's crash fallback (bd6eeba), under which the third round,
+given the same input, crashed the same way, and both rounds handed their
+input on::
+
+    round 8_2_eco crashed (signal 11), 8_eco stands for it
+    round 8_2b_eco crashed (signal 11), 8_2_eco stands for it
+    core_clk       slow   setup     -0.090       -0.135         2     (first round, extracted)
+    core_clk       slow   setup      0.049        0.000         0     (setup round, flow timer)
+
+4.2 Sign-off
+------------
+
+Both configurations on R37's build (``signoff run`` with -j 5 each, beside
+``make own-checks``)::
+
+    SIGNOFF FAIL sqm150 (not signed off): 25 passed; failed: crossings, grid, ir, clocks, electrical, rebuilt, record; not applicable: frozen, levels
+    figures: ... cell_area_um2=1.3605e+06 ... power_mw=57.925 period_ns=6.666 setup_slack_ns=0.22566 hold_slack_ns=0.054314 ...
+    SIGNOFF FAIL sqm (not signed off): 25 passed; failed: crossings, grid, ir, clocks, electrical, rebuilt, record; not applicable: frozen, levels
+    figures: ... power_mw=58.09 period_ns=7.142 setup_slack_ns=0.70166 hold_slack_ns=0.054314 ...
+
+The failures and their causes:
+
+- ``clocks``: ``slew/func/typ_1p20V_25C: 225.44 ps (at most 150),
+  u_work0.a_wen$_DFFE_PN1P_/CLK; 7 of 9730 pins over``. All seven are
+  behind u_clear_sweep's gate: its 16 registers stand beside the eight
+  macros, fewer than the 24 a quarter needs for a clone, so one tree
+  spans the strip with buf_16 leaves of four registers across 1.8 mm.
+- ``electrical``: ``u_threshold.u_macro/A_ADDR[3] 0.6446 ns (at most
+  0.5952)``, driven by ``_076527_`` (sg13g2_o21ai_1, 46 um away, one size
+  in the kit). The flow's own report showed it only after the setup round.
+- ``grid`` and ``ir``: the eight ``clock_trim_route_*`` cells had VDD and
+  VSS on no net. eco.tcl keeps the clock network's cells after the trim,
+  and global_connect passes over kept cells.
+- ``crossings``: ``host_ends_gray`` into ``u_core_ends_sync`` had no
+  ``[[crossing]]`` entry.
+- ``rebuilt`` and ``record``: no 1.4 views or figures are committed.
+
+The own checks passed at both periods (``own checks PASSED``)::
+
+    PASS insertion_delay            2.548 ns at notch_energy[28]$_DFFE_PN0P_/CLK, limit 2.70
+    PASS unscheduled_skew           0.505 ns, 2.044 to 2.548 ns over 8579 registers, limit 0.60
+    PASS unscheduled_skew           0.272 ns, 0.935 to 1.208 ns over 8579 registers, limit 0.60   (fast)
+    PASS hold_share           0.87%, 725 hold buffers of 11839 um2 in 1357719 um2 of standard cells, limit 8.0%
+    PASS scan shift: 8 chains, 9618 flops, 1478 scan_clk cycles
+
+Power by class at 150 MHz (``make power-breakdown``), mW::
+
+    class          internal  switching  leakage   total  sign-off
+    clock             6.994      6.182    0.002  13.178    13.167
+    sequential       16.826      1.825    0.007  18.657    18.657
+    combinational     3.993      7.668    0.009  11.670    11.681
+    macro            14.394      0.025    0.001  14.420    14.420
+    total            42.206     15.699    0.019  57.925    57.925
+
+The clock closure cost 2.0 mW of clock power against R31 (11.16 mW): the
+leaf trim stepped up leaves and buffers above them and added delay
+buffers, and the routed trim eight delay cells. Setup improved from
++0.204 ns (R31) to +0.226 ns at 6.666 ns.
+
+4.3 Mends after R37
+-------------------
+
+- flow/clock_trim.tcl runs global_connect after its insertions (cfe374b).
+- After RSZ-0074 a repair round reroutes the net and repairs without
+  buffering and buffer removal at once (cfe374b), and a round that still
+  crashes hands its input on (bd6eeba).
+- signoff/sqm_common.toml lists ``host_ends_gray`` as a synchronizer
+  crossing (cfe374b). ``signoff run --only crossings`` of sqm150 on R37's
+  build with that entry::
+
+      PASS  crossings    11 of 11 items passed, 28 s
+
+- The shift round steps up the driver of a macro input over 0.55 ns, or
+  puts a buf_4 beside the pin where the driver has no larger size
+  (fa980f0). Run alone on R37's setup-round database::
+
+      macro input slew pass 1: 1 pins over 0.55 ns
+      macro input slew: u_threshold.u_macro/A_ADDR[3] 0.647 ns, _076527_ sg13g2_o21ai_1 has no larger size, sg13g2_buf_4 ahead of the pin
+      macro input slew pass 2: 0 pins over 0.55 ns
+
+- The tree stage clones a gate of fewer than 24 registers spread over
+  more than 900 um into each quarter that holds two or more of them. A
+  first form that cloned every gate so spread (22 clones against 11) left
+  the latest leaves at 2.775 ns after the trim on R34's placement, against
+  2.720 ns, and was narrowed to the small gates before it was committed.

@@ -9,28 +9,36 @@ satellite to the host processor. It is one flat block, `sqm`, in IHP SG13G2
 with eight kit SRAMs and about 66,000 cells, in two speed grades of its core
 clock on one layout: 150 MHz and 140 MHz.
 
-Release 1.4 is a power recovery respin. It rebuilds the layout from
-synthesis with release 1.3.1's function folded into the RTL (NOTCH_MEASURE
-and its four flops are ordinary RTL and scan flops, ID stays 0x53514D02)
-and takes power out with clock gates written in the RTL, a clock tree
-built for power and a sizing recovery stage after routing. Every output
-port is cycle-exact against the folded RTL, and ports, pins, outline,
-macro placement, power grid, spare grid and clock plan are release
-1.3.1's, so the chip sees new power figures and new timing models and
-nothing else. Release 1.4 is not yet signed off: its best full run so far,
-R31, meets the power goals with 56.03 mW at 6.666 ns and 56.29 mW at
-7.142 ns (release 1.3.1: 101.19 and 98.40 mW) and setup at both grades,
-and fails the clock-pin slew of sign-off and the own clock report's
-insertion delay and skew. Release 1.3.1 stays the signed-off release.
+Release 1.4 is a power recovery respin that also mends a fault of every
+earlier release. It rebuilds the layout from synthesis with release
+1.3.1's function folded into the RTL (NOTCH_MEASURE and its four flops are
+ordinary RTL and scan flops, ID stays 0x53514D02) and takes power out with
+clock gates written in the RTL, a clock tree built for power and a sizing
+recovery stage after routing. Its packet builder keeps each DUMP, FLAG and
+STATUS packet until the host has taken the packet's last word, so a host
+reset no longer loses a packet that was waiting in the output FIFO or cut
+at the port; releases 1.0 to 1.3.1 let a packet go when its last word
+entered the FIFO. Every output port is cycle-exact against the folded RTL
+with that same change, and ports, pins, outline, macro placement, power
+grid, spare grid and clock plan are release 1.3.1's. Release 1.4 is not
+yet signed off: its latest full run, R37, meets power (57.93 mW at
+6.666 ns and 58.09 mW at 7.142 ns, against 101.19 and 98.40 mW in
+1.3.1), setup and hold at both grades and the own clock report, and fails
+sign-off on the clock-pin slew of one gate's registers, one SRAM address
+pin's slew, the supply pins of eight clock cells (grid and IR) and an
+unlisted crossing; each is mended in the flow or the configuration, and
+only the crossing's entry has been checked on R37's build. Release 1.3.1 stays the
+signed-off release.
 
-![Clock networks of R31's final layout, clock gates marked](runs/r31_clock.png)
+![Clock networks of R37's final layout, clock gates marked](runs/r37_clock.png)
 
-The picture is the clock network of R31's final layout: `core_clk` in
+The picture is the clock network of R37's final layout: `core_clk` in
 blue with its trunk across the middle of the strip, `host_clk` in green
 at the north-east host pins and `fe_clk` in red at the south-west
-front-end pins, with buffers as dots and the 136 clock gates and clones
-as diamonds. Most registers now hang on gated trees that start at a gate
-beside a tap of the trunk. The north macro row holds u_fill, u_work0,
+front-end pins, with buffers as dots and the 137 clock gates and clones
+(101 on `core_clk`, 20 on `host_clk`, 16 on `fe_clk`) as diamonds. Most
+registers hang on gated trees that start at a gate beside a tap of the
+trunk or on a gate feed. The north macro row holds u_fill, u_work0,
 u_bin_power and u_context, the south row u_work1, u_output, u_threshold
 and u_metric_store.
 
@@ -40,51 +48,62 @@ Release 1.4 is signed off when one `make signoff` from an empty build
 gives `SIGNOFF PASS` for signoff/sqm150.toml (6.666 ns) and
 signoff/sqm.toml (7.142 ns) with every own check passing at both periods,
 and the power goals of both configurations are met. The locked limits are
-the specification's. The targets of 1.4, the figures of its best full run
-so far and those of release 1.3.1 (R28) are given in the following
-table. R31 is R30's layout through the setup round: R30 (`make views` in a
-clone advanced from 92771e2 to a600bac as the flow was changed, GRADE=150,
-8 threads) with its third repair round's database taken through
-flow/eco_setup.tcl at ac97266, the shift round and the final stage, then
-`signoff run` of both configurations and `make own-checks` on that
-build.
+the specification's. The targets of 1.4, the figures of its latest full
+run and those of release 1.3.1 (R28) are given in the following table.
+R37 is the mended RTL's layout: synthesis and placement at 23b6328, the
+tree stage and routing at e66091e (R36's), the recovery round with the
+routed clock trim at 14d8a7d, and the repair, setup and shift rounds,
+final stage, GDS and views at bd6eeba (GRADE=150, 8 threads), then
+`signoff run` of both configurations and `make own-checks` on that build
+(run record R33 to R38).
 
-| Target | Limit | Release 1.4 target | R31, 150 MHz (sqm150) | R31, 140 MHz (sqm) | Release 1.3.1 (R28), 150 / 140 MHz |
+| Target | Limit | Release 1.4 target | R37, 150 MHz (sqm150) | R37, 140 MHz (sqm) | Release 1.3.1 (R28), 150 / 140 MHz |
 |---|---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` | both configurations on one build, every own check passing at both periods | SIGNOFF FAIL: `clocks`, `rebuilt`, `record`; 29 passed | the same | SIGNOFF PASS |
-| Power on the workload (goal `power_mw`) | none | at most 91.0 mW at 6.666 ns, 90.5 mW at 7.142 ns; 86.0 mW the aim | 56.03 mW (goal and aim met) | 56.29 mW (goal met) | 101.19 / 98.40 mW |
-| Function | testbench on RTL and both netlists, equivalence | locked bench and cases on RTL and netlists; `equiv`, `rtl`; every output cycle-exact against the folded RTL with the packet release of 1.4 | bench 18 items, gate-level 24, `equiv` and `rtl` pass; `make lockstep` 12 of 12 runs in lockstep | the same | the same on 1.3.1's patched copy |
-| Setup, every mode, slow corner, 5% OCV | slack >= 0 | +0.085 ns or more at 6.666 ns (goal), +0.177 ns the aim; 0 or more at 7.142 ns | +0.204 ns (goal and aim met) | +0.680 ns | +0.177 / +0.653 ns |
-| Hold, every mode and corner | slack >= 0 | 0 or more | +0.050 ns | +0.050 ns | +0.058 ns |
-| Clock pin slew (typical); slew, capacitance, fanout | 150 ps; Liberty and SDC limits | the limits | 287 ps at `sweep_addr[6]`, 28 of 9,671 pins over (`clocks` fails); electrical passes | the same | 92.7 ps |
-| core_clk insertion with offsets; unscheduled skew (own script) | 2.7 ns or less; 0.6 ns or less at every corner | the limits | 2.749 ns; 0.838 ns slow (fail), 0.384 ns fast | the same | 2.449 ns; 0.473, 0.232 ns |
+| Sign-off | `SIGNOFF PASS` | both configurations on one build, every own check passing at both periods | SIGNOFF FAIL: `clocks`, `electrical`, `grid`, `ir` (error), `crossings`, `rebuilt`, `record`; 25 passed | the same | SIGNOFF PASS |
+| Power on the workload (goal `power_mw`) | none | at most 91.0 mW at 6.666 ns, 90.5 mW at 7.142 ns; 86.0 mW the aim | 57.93 mW (goal and aim met) | 58.09 mW (goal met) | 101.19 / 98.40 mW |
+| Function | testbench on RTL and both netlists, equivalence | locked bench and cases on RTL and netlists; `equiv`, `rtl`; every output cycle-exact against the folded RTL with the packet release of 1.4 | bench 18 items (every DUMP and FLAG packet after host resets), gate-level 24, `equiv` and `rtl` pass; `make lockstep` 12 of 12 runs in lockstep | the same | the same on 1.3.1's patched copy; a host reset could lose a DUMP, FLAG or STATUS packet |
+| Setup, every mode, slow corner, 5% OCV | slack >= 0 | +0.085 ns or more at 6.666 ns (goal), +0.177 ns the aim; 0 or more at 7.142 ns | +0.226 ns (goal and aim met) | +0.702 ns | +0.177 / +0.653 ns |
+| Hold, every mode and corner | slack >= 0 | 0 or more | +0.054 ns | +0.054 ns | +0.058 ns |
+| Clock pin slew (typical); slew, capacitance, fanout | 150 ps; Liberty and SDC limits | the limits | 225 ps at `u_work0.a_wen`, 7 of 9,730 pins over, all behind u_clear_sweep's gate (`clocks` fails); slew 0.645 ns at u_threshold's A_ADDR[3] against 0.595 ns (`electrical` fails) | the same | 92.7 ps |
+| core_clk insertion with offsets; unscheduled skew (own script) | 2.7 ns or less; 0.6 ns or less at every corner | the limits | 2.548 ns; 0.505 ns slow, 0.272 ns fast | the same | 2.449 ns; 0.473, 0.232 ns |
 | SRAM clock offset rule (own script) | hold, setup and read met, no hold cell on SRAM inputs | met at all 8 macros at both periods | met at 8 of 8 | met at 8 of 8 | met at 8 of 8 |
-| Hold-buffer share; static IR drop per rail | 8% or less; 3% or less | the limits | 0.77%; 0.109% | 0.77%; 0.102% | 0.37%; 0.112 / 0.106% |
-| Standard-cell area (goal `cell_area_um2`) | none | no more than 1,365,615 um2 | 1,330,772 um2 (goal met) | the same | 1,365,615 um2 |
+| Hold-buffer share; static IR drop per rail | 8% or less; 3% or less | the limits | 0.87%; not measured (`ir` stopped on eight cells with open supply pins) | the same | 0.37%; 0.112 / 0.106% |
+| Standard-cell area (goal `cell_area_um2`) | none | no more than 1,365,615 um2 | 1,360,500 um2 (goal met) | the same | 1,365,615 um2 |
 | Throughput (bench_hop_cycles) | 2,048 or less | the limit | 2,048 | 2,048 | 2,048 |
 | Coverage of lines, branches; mutants caught | 90%, 90%; 85%, control 70% | the limits | 99.3%, 99.0%; 86.7%, control 90.0% | the same | 99.3%, 99.1%; 93.3%, control 95.0% |
 | Pins, pin order, outline, macro placement, power grid; LEF | none | 1.3's; LEF byte-identical to 1.3's | floorplan check passes; LEF byte-identical (`rebuilt` of views/sqm.lef passes) | the same | the same |
 | Spares (own script) | none | 112 clusters on 1.3's grid, none in use | 112 of 112, none in use | the same | 14 in use (the ECO) |
-| Scan shift (own script) | every chain | 8 chains through every gate; every flop but the spares on a chain, NOTCH_MEASURE's four included | 8 chains, 9,559 flops | the same | 9,533 flops, the ECO's 4 on none |
+| Scan shift (own script) | every chain | 8 chains through every gate; every flop but the spares on a chain, NOTCH_MEASURE's four included | 8 chains, 9,618 flops | the same | 9,533 flops, the ECO's 4 on none |
 | Timing models against the flat derated timing; four-state and reset runs (own scripts) | at most 5 ps above, 50 ps below; no control output unknown, no clear between core_clk edges | the limits at both periods | pass | pass | pass |
 
 ## What is closed and what is open
 
 Release 1.4 is not signed off, and release 1.3.1 stays the signed-off
-release. Its work is closed up to the layout's timing and clock closure,
-and those items are open; they are listed in tb/pending with their best
-figures and causes.
+release. Its function, power and the own clock report are closed; four
+sign-off checks of the layout are open, each with a mend in the flow that
+no full run has yet been through. The open
+items are listed in tb/pending with their figures and causes.
 
 Closed for 1.4:
+- The packet builder keeps each DUMP, FLAG and STATUS packet until the
+  host has taken its last word (specification, section 2.2), so a packet
+  cut at the port or waiting in the output FIFO at a host reset is sent
+  again whole, once, and a STATUS packet is pending until taken. The
+  locked bench's host reset runs require every DUMP and FLAG packet and
+  pass at 6.666 and 7.142 ns on the RTL (the RTL before the mend: 14 of 16
+  DUMP packets) and in R37's gate-level runs; the reset runs with the
+  RTL's assertions pass.
 - The RTL holds 1.3.1's function (NOTCH_MEASURE folded in, ID
-  0x53514D02), and the locked bench and cases pass on it (18 bench items,
-  bench_hop_cycles 2,048), as do gate-level simulation, `equiv` and `rtl`
-  on R30's netlists.
-- Every output port is cycle-exact against the folded RTL with the
-  packet release of 1.4 applied: `make lockstep` runs all 12 bench runs
+  0x53514D02) with the packet release, and the locked bench and cases
+  pass on it (18 bench items, bench_hop_cycles 2,048), as do gate-level
+  simulation, `equiv` and `rtl` on R37's netlists.
+- Every output port is cycle-exact against the folded RTL of 1.3.1 with
+  the same packet release applied: `make lockstep` runs all 12 bench runs
   on both RTLs and compares every output at every clock edge, and `make
   lockstep-fault` shows it failing on a clock gate that misses one load
-  cycle. Both run in CI.
+  cycle. Both run in CI. Before the reference had the change, workload,
+  all12 and dump25 were already cycle-exact, so their dump and flag
+  traffic is unchanged.
 - 125 clock gates written in the RTL, chosen by how often each register's
   value changes, with the SRAM capture registers of the rarely read ports
   gated beside their macros (finding W2), and the transform's and
@@ -93,29 +112,41 @@ Closed for 1.4:
 - The breakdown of 1.3.1, of the folded baseline (R29) and of 1.4 (R30) by
   class, unit, clock gate, flop class, SRAM duty and switching net, and
   the own estimate's offset against sign-off (run record R29 to R32).
-- Power on the workload: 56.03 mW at 6.666 ns and 56.29 mW at 7.142 ns
-  in R31, against goals of 91.0 and 90.5 mW and the baseline's 101.90 and 99.05 mW (R29),
-  with setup met at both grades (+0.204 and +0.680 ns). The cell area is
-  1,330,772 um2 (goal 1,365,615 um2) in R31.
+- Power on the workload: 57.93 mW at 6.666 ns and 58.09 mW at 7.142 ns in
+  R37, against goals of 91.0 and 90.5 mW and the baseline's 101.90 and
+  99.05 mW (R29), with setup met at both grades (+0.226 and +0.702 ns)
+  and hold at +0.054 ns. The cell area is 1,360,500 um2 (goal 1,365,615
+  um2).
+- Own clock report at both periods in R37: insertion 2.548 ns, skew 0.505
+  ns at the slow corner and 0.272 ns at the fast one, every clock net
+  within fanout 8, the SRAM offset rule met at all 8 macros. The tree
+  stage regroups gate feeds by direction, relieves a hub over the fanout
+  limit and trims late and early leaves, and the recovery round trims the
+  earliest leaves again on the routed wires (flow/clock_trim.tcl).
 - The recovery stage sizes cells down after routing only where 0.8 ns of
   setup slack remains at 6.666 ns (finding W3), and prints its moves, the
   slack histogram and its estimate before and after.
+- `crossings`: the count of packet ends taken at the host port
+  (`host_ends_gray`), which R37's sign-off found unlisted, is listed in
+  signoff/sqm_common.toml as a synchronizer, and `signoff run --only
+  crossings` of sqm150 on R37's build then passed (11 of 11 items).
 
 Open for 1.4:
-- `clocks`: 28 register clock pins over sign-off's 150 ps at the typical
-  corner (287 ps at `sweep_addr[6]`) in R30 and R31. The tree stage set
-  the leaves of gated trees to buf_4 where their registers lie up to 0.5
-  mm apart. R32 limits that rule to leaves whose registers lie within 120
-  um, and its `clocks` check failed on 4 pins (157.8 ps, all behind
-  u_blanker's capture gate); it also failed `electrical` on one SRAM
-  address pin (0.658 ns against 0.595 ns at u_threshold's A_ADDR[3]).
-- Own clock report at the slow corner: insertion delay 2.749 ns (limit
-  2.7) and unscheduled skew 0.838 ns (limit 0.6) in R31, 2.860 ns and
-  0.954 ns in R32. The latest registers
-  hang under a few gates whose tree runs from a loaded gate feed through
-  three levels to a leaf far from its registers (u_blanker's capture gate,
-  u_clear_sweep's gate), and under the largest gates; the earliest are
-  ungated registers. The fast corner passes (0.384 ns).
+- `clocks`: 7 register clock pins over sign-off's 150 ps at the typical
+  corner in R37 (225 ps at `u_work0.a_wen`), all behind u_clear_sweep's
+  gate, whose 16 registers stand beside the eight macros and whose leaves
+  drove four registers across 1.8 mm. The tree stage now clones a gate of
+  fewer than 24 registers spread over more than 900 um into each quarter
+  that holds two or more of them; this has not been through a full run.
+- `electrical`: u_threshold's A_ADDR[3] at 0.645 ns against 0.595 ns in
+  R37, driven by an o21ai_1, which the kit has in one size. The shift
+  round now puts a buffer ahead of such a pin; on R37's setup-round
+  database that left no macro input over 0.55 ns, but no full run has
+  been through it.
+- `grid` and `ir` (error): the eight delay cells of R37's routed clock
+  trim had their supply pins on no net, because the clock network's cells
+  are kept before the repairs and global_connect passes over kept cells.
+  The trim now ties them itself (cfe374b); not yet through a full run.
 - `rebuilt` and `record`: the views, offset report and recorded figures
   of 1.4 are committed only from the run that will be released.
 - Then one clean `make signoff` at one commit, `--record` of both
@@ -127,15 +158,20 @@ Open for 1.4:
 - Release 1.4 is not released. views/ still holds release 1.3's LEF,
   timing models and spare list, so `rebuilt` fails on every 1.4 build
   until the views of a closing run are committed. Release 1.3.1's own
-  timing models stay at its release commit.
-- The clock tree balances each gate's mean arrival against the registers
-  behind no gate, but not the spread inside a gated tree. The large
-  gates' trees run four levels deep, and their registers are the latest.
+  timing models stay at its release commit, and release 1.3.1 can lose a
+  DUMP, FLAG or STATUS packet at a host reset.
+- The leaf trim of the tree stage works on the placement estimate, and
+  routing moves the early registers 0.05 to 0.10 ns more than the late ones
+  (R34 to R36); the trim's window and the routed trim's 0.50 ns spread
+  were set from those runs, so R37's skew margin (0.095 ns at the slow
+  corner) rests on them.
 - The resizer's repair in the routed rounds stops on RSZ-0074 (a stored
-  global route that reaches only part of a net's pins) and, in R29's third
-  round, crashed in its buffer removal. The rounds fall back to repairs
-  without buffering and then go on without repair; the setup round mends
-  the worst paths without the resizer.
+  global route that reaches only part of a net's pins) and crashed in its
+  buffer removal after such a net in R29's third round and in R37's second
+  and third rounds. A round that crashes now hands its input on unchanged
+  (the Makefile's eco_round), and after RSZ-0074 the repair goes on
+  without buffering; R37's setup round alone mended what its second and
+  third rounds would have.
 - The recovery stage checks the slack at a resized cell's own output, so
   a path through its input net can lose slack: in R30 one endpoint went
   from over 0.8 ns to between 0.5 and 0.8 ns.
@@ -144,6 +180,10 @@ Open for 1.4:
   well as on the lockstep runs: the control gate's enable is exact only
   for the schedule's pass and parity edges, and a gated capture register
   holds its own start value until its port's first read.
+- The packet release rests on the flush lasting longer than the
+  synchronizer of the count of packet ends, so that the count has settled
+  when the flush ends; the host reset runs and the lockstep runs cover it
+  in simulation, and no formal proof was run.
 - Mutants that survive the locked bench on the 1.4 RTL include the
   `~scan_mode` term of a gated capture port's read strobe
   (u_context), which no functional run can see. The bench is locked, so
@@ -194,7 +234,7 @@ synthesis and runs signoff/sqm150.toml and signoff/sqm.toml on one build,
 as at 1.3. Each release, its views, runs and weaknesses are described in
 the Stitchwort-SQM release history, sections 1 (1.0), 2 (1.0.1), 3 (1.1)
 and 4 (1.2), release 1.3 in the run record R24 to R26, release 1.3.1 in
-the run record R27 and R28, and release 1.4 in the run record R29 to R31.
+the run record R27 and R28, and release 1.4 in the run records R29 to R32 and R33 to R38.
 
 ## Tools
 
