@@ -1781,7 +1781,11 @@ A clock gate whose registers lie in more than one quarter of the strip is
 cloned, one clone per quarter with at least 24 of its registers; each clone
 has the gate's clock, enable and test enable. The registers of a smaller
 quarter go to the nearest quarter that keeps a clone (or the gate), and the
-tree stage fails if the tree builder clones a clock gate by itself. Each gate stands in the middle
+tree stage fails if the tree builder clones a clock gate by itself. A gate
+of fewer than 24 registers spread over more than 900 um gets a clone in
+every quarter that holds two or more of them, so that no leaf of its tree
+spans the strip (``u_clear_sweep``'s gate, whose registers stand beside
+the eight macros). Each gate stands in the middle
 of its registers and starts on a leaf level of its tap tree. A gate whose
 registers arrive more than 0.06 ns after the balance anchor of its own
 clock moves one level up its tree, and one whose registers arrive more than
@@ -1803,14 +1807,33 @@ and area. On R26's tree this left the worst clock-pin slew unchanged,
 delayed the mean register arrival by 0.023 ns and the latest by 0.041 ns,
 and took 1.5% off a slow-corner power estimate. A sg13g2_buf_2 raised the
 worst slew to 0.33 ns and is not used. Leaves whose registers lie further
-apart keep the builder's size, because buf_4 leaves across up to 0.5 mm
-broke the 150 ps clock-pin slew in R30. The builder adds no dummy loads.
+apart, or away from the leaf, keep the builder's size, because buf_4
+leaves across up to 0.5 mm broke the 150 ps clock-pin slew in R30. The
+builder adds no dummy loads.
+
+Once the gates are balanced, the loads of each tap's gate feeds are shared
+out again by their direction from the tap, one sector to a feed, and a hub
+whose taps and feeds exceed the fanout limit of 8 hands its least-loaded
+feed to the split net ahead of it. A leaf trim then narrows the spread
+inside the trees on the stage's estimate: a leaf net with a register after
+2.70 ns steps up its driver, or the nearest buffer above it that is not
+yet a buf_16, and a leaf net whose registers all come before 2.26 ns gets
+a buf_4 ahead of its driver. Routing moves the early end of the arrivals
+0.05 to 0.10 ns more than the late one (R34 to R36), so the recovery round
+reads the extracted arrivals and puts a delay cell (buf_1 or dlygate4sd1)
+ahead of each leaf whose registers all come more than 0.50 ns before the
+latest register (flow/clock_trim.tcl). In R37 this gave 2.044 to 2.548 ns
+at the slow corner on the final database.
 
 The repair rounds on the routed database are followed by a setup round
 that mends the worst paths without the resizer: it splits a wire whose
 driver's output slew is over 0.25 ns behind a sg13g2_buf_4 beside the
 driver and steps cells up in drive, keeping a change only where its
-endpoint gains and its drivers keep their hold. Ahead of the repair
+endpoint gains and its drivers keep their hold. The shift round after it
+steps up the driver of any SRAM input whose slew is over 0.55 ns at the
+slow corner, or puts a sg13g2_buf_4 beside the pin where the driver has no
+larger size. A repair round that crashes in the resizer hands its input on
+unchanged. Ahead of the repair
 rounds, a recovery stage steps cells down in drive only where every path
 through them keeps 0.8 ns of setup slack at 6.666 ns.
 
