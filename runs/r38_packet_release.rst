@@ -327,3 +327,11 @@ buffers, and the routed trim eight delay cells. Setup improved from
   first form that cloned every gate so spread (22 clones against 11) left
   the latest leaves at 2.775 ns after the trim on R34's placement, against
   2.720 ns, and was narrowed to the small gates before it was committed.
+  With the narrowed rule (493f888) the tree stage on R34's placement made
+  14 clones, ended its trim at 2.260 to 2.713 ns, and split u_clear_sweep's
+  gate into three; its leaves then spanned at most 892 um, against 1,847
+  um in R36 and R37. Read at the typical corner on the stage's estimate,
+  none of the gate's registers was among the twelve worst clock pins
+  (0.225 to 0.244 ns, behind u_blanker's and the transform's gates, which
+  read 0.121 ns and less once routed in R37); on R37's routed database
+  they were the worst (0.226 ns). This trial was not routed.
