@@ -51,3 +51,4 @@ placed database. A dash means the stage was not reached.
    "R35", "ea103ea (from R34's placement)", "tree stage with the hub relief and routing (skew 0.586 ns routed); stopped in its first repair round", "-0.153 (routing)", "-0.194", "-", "0", "0", "66,548 synthesized", "-", "r38_packet_release.rst"
    "R36", "e66091e (from R34's placement)", "tree stage with the trim's low end at 2.26 ns and routing (skew 0.573 ns routed); stopped in its second repair round", "-0.173 (routing)", "-0.179", "-0.026 (fast, routing)", "0", "0", "66,548 synthesized", "-", "r38_packet_release.rst"
    "R37", "14d8a7d, bd6eeba (from R36's routing)", "recovery round with the routed clock trim, repair rounds (second and third crashed and handed their input on), setup and shift rounds, GDS, views; sqm150 and sqm (SIGNOFF FAIL: clocks, electrical, grid, ir, crossings, rebuilt, record), own checks pass at both periods (insertion 2.548 ns, skew 0.505 ns); power 57.93 / 58.09 mW", "+0.226 at 6.666 ns, +0.702 at 7.142 ns (sign-off)", "-", "+0.054", "0", "0", "66,540 synthesized", "1,360,500 (sign-off)", "r38_packet_release.rst"
+   "R38", "cfe374b, fa980f0 (from R36's routing)", "recovery, repair (no crash after RSZ-0074), setup and shift rounds with the SRAM-input slew pass, GDS, views, offset report; sqm150 with --only grid,ir,electrical,clocks,crossings,slack,goals (electrical, grid, ir, crossings, slack pass; clocks fails as in R37; goals not judged)", "+0.189 at 6.666 ns (sign-off)", "-", "+0.054", "0", "0", "66,540 synthesized", "-", "r38_packet_release.rst"

@@ -335,3 +335,72 @@ buffers, and the routed trim eight delay cells. Setup improved from
   (0.225 to 0.244 ns, behind u_blanker's and the transform's gates, which
   read 0.121 ns and less once routed in R37); on R37's routed database
   they were the worst (0.226 ns). This trial was not routed.
+
+5. R38
+======
+
+R38 takes R36's routed database through the flow of cfe374b and fa980f0:
+the routed clock trim ties its cells' supply pins, the repair after
+RSZ-0074 runs without buffering, and the shift round mends the slew at
+the SRAM inputs. Its second and third repair rounds no longer crashed::
+
+    setup repair: net net11505 has a global route to only part of its pins (RSZ-0074), routed again and repair run again without buffering
+    core_clk       slow   setup     -0.079       -0.079         1     (second round, extracted)
+
+Its tree stage is R36's, so it does not have the small-gate clones of
+493f888, and its ``clocks`` check cannot pass.
+
+Its final database passed the own clock report at the slow corner as
+R37's did (insertion 2.548 ns, skew 0.505 ns; the clock network is R37's),
+and the shift round buffered the one SRAM input over 0.55 ns::
+
+    macro input slew: u_threshold.u_macro/A_ADDR[3] 0.647 ns, _076527_ sg13g2_o21ai_1 has no larger size, sg13g2_buf_4 ahead of the pin
+    macro input slew pass 2: 0 pins over 0.55 ns
+
+Sign-off of sqm150 on its build, run with ``--only
+grid,ir,electrical,clocks,crossings,slack,goals`` (sqm at 7.142 ns and
+the other groups were not run)::
+
+    PASS  crossings    11 of 11 items passed, 25 s
+    PASS  electrical   19 of 19 items passed, 94 s
+    PASS  slack        39 of 39 items passed, 94 s
+    PASS  grid         7 of 7 items passed, 114 s
+    FAIL  clocks       14 of 16 items passed, 187 s
+            fail slew/func/typ_1p20V_25C: 225.35 ps (at most 150), u_work0.a_wen$_DFFE_PN1P_/CLK; 7 of 9730 pins over
+    PASS  ir           2 of 2 items passed, 507 s
+            drop/VDD 0.08875 % (at most 3), drop/VSS 0.091333 % (at most 3)
+    ERROR goals        1 of 5 items passed, 0 s
+
+``goals`` could not judge four of its figures, because the groups that
+measure them were left out of the run. Setup was +0.189 ns at 6.666 ns
+(R37: +0.226 ns): with the second and third repair rounds running without
+buffering after RSZ-0074 instead of crashing, the setup round started from
+a different database. Hold was +0.054 ns. R38 thus shows the mends of
+``grid``, ``ir`` and ``electrical`` passing at 6.666 ns; ``clocks`` waits
+for the clone rule, which R38's tree does not have.
+
+6. What failed or went unchecked
+================================
+
+- Release 1.4 is not signed off. R37 failed ``clocks``, ``electrical``,
+  ``grid``, ``ir``, ``crossings``, ``rebuilt`` and ``record`` at both
+  periods. The mends of ``grid``, ``ir`` and ``electrical`` passed in
+  R38's partial sign-off of sqm150 only (section 5), not at 7.142 ns; the
+  crossing's entry passed on R37's and R38's builds; the clone rule for
+  ``clocks`` was tried only at the tree stage of an unrouted trial. No run
+  has been through the whole flow of 493f888.
+- R34 to R38 share R34's synthesis and placement at 23b6328; R36 to R38
+  share R36's tree stage and routing; R37 and R38 reran from the recovery
+  round in copies of earlier build folders. No run of this round started
+  from an empty build.
+- R37's first recovery attempt (two trimmed leaves) was stopped and run
+  again with the wider overshoot; R35 and R36 were stopped in their repair
+  rounds, and R34 in its recovery round.
+- The trim windows (2.26 to 2.70 ns at the tree stage, 0.50 ns routed)
+  are set from R34 to R36 and rest on how routing moves the arrivals.
+- The packet release's settling argument (the count of packet ends is
+  stable before a flush ends) is covered by simulation (the locked host
+  reset runs, the reset runs with assertions and the lockstep runs), not
+  by a formal proof.
+- The clock power rose by 2.0 mW against R31 with the trims; no lever
+  was tried to take it back.

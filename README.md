@@ -26,8 +26,9 @@ yet signed off: its latest full run, R37, meets power (57.93 mW at
 1.3.1), setup and hold at both grades and the own clock report, and fails
 sign-off on the clock-pin slew of one gate's registers, one SRAM address
 pin's slew, the supply pins of eight clock cells (grid and IR) and an
-unlisted crossing; each is mended in the flow or the configuration, and
-only the crossing's entry has been checked on R37's build. Release 1.3.1 stays the
+unlisted crossing. All but the clock-pin slew pass on R38's build (R37's
+routing through the mended flow); the clock-pin slew's mend in the tree
+stage has not yet been through a full run. Release 1.3.1 stays the
 signed-off release.
 
 ![Clock networks of R37's final layout, clock gates marked](runs/r37_clock.png)
@@ -79,10 +80,11 @@ final stage, GDS and views at bd6eeba (GRADE=150, 8 threads), then
 ## What is closed and what is open
 
 Release 1.4 is not signed off, and release 1.3.1 stays the signed-off
-release. Its function, power and the own clock report are closed; four
-sign-off checks of the layout are open, each with a mend in the flow that
-no full run has yet been through. The open
-items are listed in tb/pending with their figures and causes.
+release. Its function, power and the own clock report are closed, and of
+the sign-off checks that R37 failed, all but `clocks` pass on a later
+run's build. `clocks` has a mend in the tree stage that no full run has
+yet been through. The open items are listed in tb/pending with their
+figures and causes.
 
 Closed for 1.4:
 - The packet builder keeps each DUMP, FLAG and STATUS packet until the
@@ -130,6 +132,14 @@ Closed for 1.4:
   (`host_ends_gray`), which R37's sign-off found unlisted, is listed in
   signoff/sqm_common.toml as a synchronizer, and `signoff run --only
   crossings` of sqm150 on R37's build then passed (11 of 11 items).
+- `electrical`, `grid` and `ir`, which R37 failed (u_threshold's
+  A_ADDR[3] at 0.645 ns against 0.595 ns; the routed clock trim's eight
+  cells with open supply pins), pass in R38, R37's routing taken through
+  the flow of fa980f0: the shift round puts a buffer ahead of an SRAM
+  input whose driver has no larger size, the trim ties its cells, and the
+  repair after RSZ-0074 runs without buffering. R38's sign-off was of
+  sqm150 alone, with `--only grid,ir,electrical,clocks,crossings,slack,goals`
+  (setup +0.189 ns, IR drop 0.09%).
 
 Open for 1.4:
 - `clocks`: 7 register clock pins over sign-off's 150 ps at the typical
@@ -138,15 +148,6 @@ Open for 1.4:
   drove four registers across 1.8 mm. The tree stage now clones a gate of
   fewer than 24 registers spread over more than 900 um into each quarter
   that holds two or more of them; this has not been through a full run.
-- `electrical`: u_threshold's A_ADDR[3] at 0.645 ns against 0.595 ns in
-  R37, driven by an o21ai_1, which the kit has in one size. The shift
-  round now puts a buffer ahead of such a pin; on R37's setup-round
-  database that left no macro input over 0.55 ns, but no full run has
-  been through it.
-- `grid` and `ir` (error): the eight delay cells of R37's routed clock
-  trim had their supply pins on no net, because the clock network's cells
-  are kept before the repairs and global_connect passes over kept cells.
-  The trim now ties them itself (cfe374b); not yet through a full run.
 - `rebuilt` and `record`: the views, offset report and recorded figures
   of 1.4 are committed only from the run that will be released.
 - Then one clean `make signoff` at one commit, `--record` of both
