@@ -25,8 +25,8 @@ R35     ea103ea, from R34's         Tree stage with the hub relief and routing; 
 R36     e66091e, from R34's         As R35 with the leaf trim's low end at 2.26 ns; stopped in
         placement                   its second repair round once R37 had started from its
                                     routed database
-R37     14d8a7d (recovery), bd6eeba R36's routed database through the recovery round with the
-        (repair rounds on)          routed clock trim, the repair, setup and shift rounds, final
+R37     14d8a7d (recovery),         R36's routed database through the recovery round with the
+        bd6eeba (repair rounds on)  routed clock trim, the repair, setup and shift rounds, final
                                     stage, GDS, views and offset report; both sign-off
                                     configurations and the own checks at both periods
 R38     cfe374b, fa980f0 (shift     R36's routed database through the flow of cfe374b (trim
