@@ -177,8 +177,9 @@ release 1.3.1 written in, so NOTCH_MEASURE's four flops
 (the stored bit in ``u_config``, the notch's frame-start copy ``measure``
 and the count registers ``detect_lo`` and ``detect_hi``) are ordinary RTL
 flops. They become scan flops of the normal scan insertion, and the 8 chains
-take them by location. ID stays 0x53514D02, because the functional revision
-does not change.
+take them by location. ID stays 0x53514D02: no register or field changes,
+and the packet release below brings the block to the behaviour that the
+Stitchwort-SQM interface, section 6.1, has always given.
 
 The power is taken out by clock gates written in the RTL (section 2.6) and
 by holding logic whose result nothing takes. The butterfly's multiplier
