@@ -16,7 +16,7 @@
 # The setup slack below is for the 150 MHz grade, with core_clk at 6.666 ns.
 # The offsets and the hold slack do not depend on the period.
 #
-# Register insertion delay at the slow corner: 2.449 ns, limit 2.70 ns (met).
+# Register insertion delay at the slow corner: 2.584 ns, limit 2.70 ns (met).
 #
 # For each path group of a macro the worst path of each corner is listed
 # with its slack at both corners, in ns. Check is the library hold or setup
@@ -26,101 +26,104 @@
 # ----------------------------------------------------------------------------
 # u_bin_power
 # ----------------------------------------------------------------------------
-#   offset      slow 1.163/1.164 ns, fast 0.517/0.518 ns
+#   offset      slow 1.091/1.091 ns, fast 0.468/0.468 ns
 #   reason      input hold of up to 0.97 ns (slow) and 0.37 ns (fast), to be met
 #               without hold buffers; the read path gains the offset
 #   rule        met slow, met fast; 0 hold cells on 304 inputs
 #   path           slow     fast   check  start -> end
-#   hold in      +0.275   +0.130   0.935  bin_power_b_din[0]$_DFF_P_/Q -> u_bin_power.u_macro/B_DIN[0]
-#   hold in      +0.281   +0.106   0.358  bin_power_b_din[28]$_DFF_P_/Q -> u_bin_power.u_macro/B_DIN[28]
-#   setup in     +3.291   +5.114  -0.350  bin_power_a_addr[6]$_DFF_P_/Q -> u_bin_power.u_macro/A_ADDR[6]
-#   read         +1.497   +4.704   0.324  u_bin_power.u_macro/A_DOUT[3] -> bin_power_a_dout[3]$_DFF_P_/D
-#   read         +1.517   +4.696   0.130  u_bin_power.u_macro/A_DOUT[28] -> bin_power_a_dout[28]$_DFF_P_/D
+#   hold in      +0.092   +0.020   0.937  bin_power_b_din[6]$_DFF_P_/Q -> u_bin_power.u_macro/B_DIN[6]
+#   setup in     +2.921   +5.083  -0.392  sweep_addr[0]$_DFF_PN0_/Q -> u_bin_power.u_macro/A_ADDR[0]
+#   setup in     +3.057   +5.054  -0.089  sweep_addr[7]$_DFF_PN0_/Q -> u_bin_power.u_macro/A_ADDR[7]
+#   read         +1.261   +4.583   0.318  u_bin_power.u_macro/A_DOUT[2] -> bin_power_a_dout[2]$_DFF_P_/D
+#   read         +1.262   +4.581   0.128  u_bin_power.u_macro/A_DOUT[16] -> bin_power_a_dout[16]$_DFF_P_/D
 #
 # ----------------------------------------------------------------------------
 # u_context
 # ----------------------------------------------------------------------------
-#   offset      slow 1.144 ns, fast 0.494 ns
-#   reason      input hold of up to 1.01 ns (slow) and 0.39 ns (fast), to be met
-#               without hold buffers; the read path gains the offset
-#   rule        met slow, met fast; 0 hold cells on 280 inputs
-#   path           slow     fast   check  start -> end
-#   hold in      +0.290   +0.089   0.970  context_din[29]$_DFF_P_/Q -> u_context.u_macro/A_DIN[29]
-#   setup in     +2.620   +4.908   0.595  bank_sweep[5]$_DFFE_PN1P_/Q -> u_context.u_macro/A_MEN
-#   read         +1.518   +4.679   0.326  u_context.u_macro/A_DOUT[61] -> context_dout[61]$_DFF_P_/D
-#
-# ----------------------------------------------------------------------------
-# u_fill
-# ----------------------------------------------------------------------------
-#   offset      slow 1.131/1.131 ns, fast 0.492/0.492 ns
-#   reason      input hold of up to 0.92 ns (slow) and 0.36 ns (fast), to be met
-#               without hold buffers; the read path gains the offset
-#   rule        met slow, met fast; 0 hold cells on 304 inputs
-#   path           slow     fast   check  start -> end
-#   hold in      +0.501   +0.197   0.918  blank_fill_b_din[13]$_DFF_PN0_/Q -> u_fill.u_macro/B_DIN[13]
-#   hold in      +0.530   +0.180   0.308  seq_fill_b_addr[5]$_DFF_P_/Q -> u_fill.u_macro/B_ADDR[5]
-#   setup in     +1.688   +4.615   0.708  fill_a_men$_DFF_PN0_/Q -> u_fill.u_macro/A_MEN
-#   read         +1.368   +4.639   0.325  u_fill.u_macro/B_DOUT[14] -> u_fft_sequencer.u_butterfly.fill_bottom[14]$_DFF_P_/D
-#
-# ----------------------------------------------------------------------------
-# u_metric_store
-# ----------------------------------------------------------------------------
-#   offset      slow 1.085 ns, fast 0.445 ns
+#   offset      slow 1.066 ns, fast 0.436 ns
 #   reason      input hold of up to 1.00 ns (slow) and 0.39 ns (fast), to be met
 #               without hold buffers; the read path gains the offset
 #   rule        met slow, met fast; 0 hold cells on 280 inputs
 #   path           slow     fast   check  start -> end
-#   hold in      +0.214   +0.051   0.991  metric_store_din[39]$_DFFE_PN0P_/Q -> u_metric_store.u_macro/A_DIN[39]
-#   setup in     +1.281   +4.481   0.453  bank_sweep[6]$_DFFE_PN1P_/Q -> u_metric_store.u_macro/A_MEN
-#   read         +1.449   +4.632   0.325  u_metric_store.u_macro/A_DOUT[44] -> metric_host_rdata[44]$_DFF_P_/D
-#   read         +1.452   +4.632   0.130  u_metric_store.u_macro/A_DOUT[47] -> metric_host_rdata[47]$_DFF_P_/D
+#   hold in      +0.218   +0.046   0.987  context_din[33]$_DFF_P_/Q -> u_context.u_macro/A_DIN[33]
+#   setup in     +2.553   +4.945   0.703  bank_sweep[5]$_DFFE_PN1P_/Q -> u_context.u_macro/A_MEN
+#   read         +1.471   +4.635   0.323  u_context.u_macro/A_DOUT[51] -> context_dout[51]$_DFF_P_/D
+#   read         +1.472   +4.634   0.129  u_context.u_macro/A_DOUT[36] -> context_dout[36]$_DFF_P_/D
+#
+# ----------------------------------------------------------------------------
+# u_fill
+# ----------------------------------------------------------------------------
+#   offset      slow 1.011/1.011 ns, fast 0.414/0.414 ns
+#   reason      input hold of up to 0.92 ns (slow) and 0.35 ns (fast), to be met
+#               without hold buffers; the read path gains the offset
+#   rule        met slow, met fast; 0 hold cells on 304 inputs
+#   path           slow     fast   check  start -> end
+#   hold in      +0.366   +0.112   0.920  blank_fill_b_din[15]$_DFF_PN0_/Q -> u_fill.u_macro/B_DIN[15]
+#   setup in     +1.707   +4.730   0.640  blank_fill_b_men$_DFF_PN0_/Q -> u_fill.u_macro/B_WEN
+#   setup in     +1.807   +4.720   0.290  blank_fill_b_men$_DFF_PN0_/Q -> u_fill.u_macro/B_MEN
+#   read         +1.195   +4.530   0.318  u_fill.u_macro/B_DOUT[10] -> u_fft_sequencer.u_butterfly.fill_bottom[10]$_DFF_P_/D
+#
+# ----------------------------------------------------------------------------
+# u_metric_store
+# ----------------------------------------------------------------------------
+#   offset      slow 0.967 ns, fast 0.363 ns
+#   reason      input hold of up to 1.00 ns (slow) and 0.39 ns (fast), to be met
+#               without hold buffers; the read path gains the offset
+#   rule        met slow, met fast; 0 hold cells on 280 inputs
+#   path           slow     fast   check  start -> end
+#   hold in      +0.345   +0.061   0.989  metric_store_din[55]$_DFFE_PN0P_/Q -> u_metric_store.u_macro/A_DIN[55]
+#   setup in     +1.771   +4.701   0.572  bank_sweep[6]$_DFFE_PN1P_/Q -> u_metric_store.u_macro/A_MEN
+#   read         +1.344   +4.544   0.323  u_metric_store.u_macro/A_DOUT[17] -> metric_host_rdata[17]$_DFF_P_/D
+#   read         +1.347   +4.544   0.130  u_metric_store.u_macro/A_DOUT[25] -> metric_host_rdata[25]$_DFF_P_/D
 #
 # ----------------------------------------------------------------------------
 # u_output
 # ----------------------------------------------------------------------------
-#   offset      slow 1.145/1.145 ns, fast 0.496/0.496 ns
-#   reason      input hold of up to 0.94 ns (slow) and 0.36 ns (fast), to be met
+#   offset      slow 1.061/1.061 ns, fast 0.434/0.434 ns
+#   reason      input hold of up to 0.96 ns (slow) and 0.37 ns (fast), to be met
 #               without hold buffers; the read path gains the offset
 #   rule        met slow, met fast; 0 hold cells on 304 inputs
 #   path           slow     fast   check  start -> end
-#   hold in      +0.278   +0.111   0.933  output_b_din[2]$_SDFF_PN1_/Q -> u_output.u_macro/B_DIN[2]
-#   setup in     +3.236   +5.168   0.493  output_a_men$_DFF_PN0_/Q -> u_output.u_macro/A_MEN
-#   read         +1.485   +4.678   0.324  u_output.u_macro/A_DOUT[20] -> output_a_dout[20]$_DFF_P_/D
+#   hold in      +0.383   +0.111   0.957  output_b_din[4]$_SDFF_PN1_/Q -> u_output.u_macro/B_DIN[4]
+#   setup in     +3.533   +5.266   0.579  output_a_men$_DFF_PN0_/Q -> u_output.u_macro/A_MEN
+#   read         +1.269   +4.573   0.318  u_output.u_macro/A_DOUT[1] -> output_a_dout[1]$_DFF_P_/D
 #
 # ----------------------------------------------------------------------------
 # u_threshold
 # ----------------------------------------------------------------------------
-#   offset      slow 1.105 ns, fast 0.461 ns
+#   offset      slow 1.002 ns, fast 0.389 ns
 #   reason      input hold of up to 0.85 ns (slow) and 0.34 ns (fast), to be met
 #               without hold buffers; the read path gains the offset
 #   rule        met slow, met fast; 0 hold cells on 152 inputs
 #   path           slow     fast   check  start -> end
-#   hold in      +0.405   +0.135   0.850  threshold_din[25]$_DFFE_PN0P_/Q -> u_threshold.u_macro/A_DIN[25]
-#   setup in     +3.170   +5.089  -0.375  sweep_addr[2]$_DFFE_PN0P_/Q -> u_threshold.u_macro/A_ADDR[2]
-#   setup in     +3.261   +5.033  -0.068  sweep_addr[6]$_DFFE_PN0P_/Q -> u_threshold.u_macro/A_ADDR[6]
-#   read         +1.516   +4.669   0.325  u_threshold.u_macro/A_DOUT[31] -> threshold_dout[31]$_DFF_P_/D
+#   hold in      +0.421   +0.086   0.834  threshold_din[19]$_DFFE_PN0P_/Q -> u_threshold.u_macro/A_DIN[19]
+#   setup in     +3.092   +5.065  -0.371  sweep_addr[7]$_DFF_PN0_/Q -> u_threshold.u_macro/A_ADDR[7]
+#   setup in     +3.139   +5.037  -0.070  sweep_addr[0]$_DFF_PN0_/Q -> u_threshold.u_macro/A_ADDR[0]
+#   read         +1.407   +4.585   0.323  u_threshold.u_macro/A_DOUT[19] -> threshold_dout[19]$_DFF_P_/D
 #
 # ----------------------------------------------------------------------------
 # u_work0
 # ----------------------------------------------------------------------------
-#   offset      slow 1.205/1.205 ns, fast 0.537/0.537 ns
-#   reason      input hold of up to 0.90 ns (slow) and 0.35 ns (fast), to be met
+#   offset      slow 1.039/1.040 ns, fast 0.465/0.465 ns
+#   reason      input hold of up to 0.78 ns (slow) and 0.31 ns (fast), to be met
 #               without hold buffers; the read path gains the offset
 #   rule        met slow, met fast; 0 hold cells on 304 inputs
 #   path           slow     fast   check  start -> end
-#   hold in      +0.639   +0.248   0.766  u_fft_sequencer.work0_b_addr[3]$_DFF_P_/Q -> u_work0.u_macro/B_ADDR[3]
-#   setup in     +2.014   +4.757   0.680  u_fft_sequencer.work0_a_men$_DFF_PN0_/Q -> u_work0.u_macro/A_MEN
-#   read         +1.471   +4.701   0.326  u_work0.u_macro/A_DOUT[9] -> u_fft_sequencer.u_butterfly.work0_word[9]$_DFF_P_/D
+#   hold in      +0.628   +0.245   0.761  u_fft_sequencer.work0_a_addr[4]$_DFF_P_/Q -> u_work0.u_macro/A_ADDR[4]
+#   setup in     +2.368   +4.879   0.605  u_fft_sequencer.work0_a_men$_DFF_PN0_/Q -> u_work0.u_macro/A_MEN
+#   read         +1.197   +4.597   0.326  u_work0.u_macro/A_DOUT[23] -> u_fft_sequencer.u_butterfly.work0_word[23]$_DFF_P_/D
+#   read         +1.221   +4.575   0.128  u_work0.u_macro/A_DOUT[0] -> u_fft_sequencer.u_butterfly.work0_word[0]$_DFF_P_/D
 #
 # ----------------------------------------------------------------------------
 # u_work1
 # ----------------------------------------------------------------------------
-#   offset      slow 1.218/1.218 ns, fast 0.547/0.547 ns
-#   reason      input hold of up to 0.95 ns (slow) and 0.37 ns (fast), to be met
+#   offset      slow 1.038/1.038 ns, fast 0.469/0.469 ns
+#   reason      input hold of up to 0.94 ns (slow) and 0.36 ns (fast), to be met
 #               without hold buffers; the read path gains the offset
 #   rule        met slow, met fast; 0 hold cells on 304 inputs
 #   path           slow     fast   check  start -> end
-#   hold in      +0.441   +0.189   0.940  u_fft_sequencer.result1[7]$_DFF_P_/Q -> u_work1.u_macro/B_DIN[7]
-#   setup in     +1.893   +4.706   0.599  u_fft_sequencer.work0_a_men$_DFF_PN0_/Q -> u_work1.u_macro/A_MEN
-#   read         +1.552   +4.726   0.324  u_work1.u_macro/B_DOUT[16] -> u_fft_sequencer.work1_b_dout[16]$_DFF_P_/D
-#   read         +1.552   +4.725   0.130  u_work1.u_macro/B_DOUT[21] -> u_fft_sequencer.work1_b_dout[21]$_DFF_P_/D
+#   hold in      +0.462   +0.201   0.851  u_fft_sequencer.result1[2]$_DFF_P_/Q -> u_work1.u_macro/B_DIN[2]
+#   hold in      +0.522   +0.195   0.293  u_fft_sequencer.work1_b_addr[3]$_DFF_P_/Q -> u_work1.u_macro/B_ADDR[3]
+#   setup in     +2.414   +4.903   0.598  u_fft_sequencer.work0_a_men$_DFF_PN0_/Q -> u_work1.u_macro/A_MEN
+#   read         +1.196   +4.595   0.326  u_work1.u_macro/A_DOUT[21] -> u_fft_sequencer.u_butterfly.work1_word[21]$_DFF_P_/D
+#   read         +1.198   +4.593   0.130  u_work1.u_macro/A_DOUT[22] -> u_fft_sequencer.u_butterfly.work1_word[22]$_DFF_P_/D
