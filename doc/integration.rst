@@ -5,56 +5,43 @@ Stitchwort-SQM integration notes
 .. sectnum::
    :suffix: .
 
-.. |run| replace:: R28
+.. |run| replace:: R40
 
 Stitchwort-SQM is a flat hard block of 3,751.2 x 956.34 um in IHP SG13G2. It
-contains eight SRAMs and about 67,000 cells, runs ``core_clk`` at 150 MHz
-(the 150 MHz grade) or 140 MHz (the 140 MHz grade), and takes its samples on ``fe_clk`` at the south edge and its host streams on
-``host_clk`` at the north edge. Signals route on Metal1 to Metal5, the supply
-pins are TopMetal1 straps, and TopMetal2 is left to the chip. The behaviour
-at the ports is given in the Stitchwort-SQM interface, and the clock tree
-and timing budgets in the Stitchwort-SQM specification, sections 9.5 and
-10.
+contains eight SRAMs and about 66,500 cells, runs ``core_clk`` at 150 MHz
+(the 150 MHz grade) or 140 MHz (the 140 MHz grade), and takes its samples on
+``fe_clk`` at the south edge and its host streams on ``host_clk`` at the
+north edge. Signals route on Metal1 to Metal5, the supply pins are
+TopMetal1 straps, and TopMetal2 is left to the chip. The behaviour at the
+ports is given in the Stitchwort-SQM interface, and the clock tree and
+timing budgets in the Stitchwort-SQM specification, sections 9.5 and 10.
 
-This edition describes release 1.3.1. It adds the notch measure mode,
-set by NOTCH_MEASURE (bit 3 of NOTCH_CONFIG), and its ID reads 0x53514D02
-(Stitchwort-SQM interface, section 4.5). The change is made on the signal
-metals alone from the spare cells of release 1.3, so the base layers,
-outline, pins, supply pins, macro placement and LEF are those of release
-1.3. What host software must know of the change is given in section 9.
+This edition describes release 1.4. It has the function of release 1.3.1,
+including the notch measure mode set by NOTCH_MEASURE (bit 3 of
+NOTCH_CONFIG), and its ID reads 0x53514D02 (Stitchwort-SQM interface,
+section 4.5). The layout is rebuilt from synthesis to draw less power, with
+clock gates written in the RTL and a new clock tree. The packet builder
+keeps each DUMP, FLAG and STATUS packet until the host has taken its last
+word, so a host reset no longer loses such a packet (Stitchwort-SQM
+interface, section 6.1). Releases 1.0 to 1.3.1 could lose one. What host
+software must know of the change is given in section 9.
 
-Release 1.3 has the function of release 1.2, which added the register
-FLAG_LATCH at 0x002B (Stitchwort-SQM interface, section 4.4). Host software
-written for release 1.1 sees the same block unless it reaches 0x002B. On
-release 1.1 that address reads 0, and a WRITE to it is malformed and
-counted in MALFORMED_COUNT. Release 1.3 rebuilds the layout from synthesis
-with spare cells placed in it (section 8). Its outline, pins, supply pins
-and macro placement are those of releases 1.1 and 1.2, and its LEF is held
-to release 1.2's. One netlist, one layout and one GDS serve both grades,
-built and repaired for the 150 MHz grade.
-
-The measured figures in this document are those of the ECO database of
-release 1.3.1 and are marked with their run, |run| (``make signoff`` from
-an empty build, which rebuilds release 1.3, checks it against the released
-layout by checksum, applies the ECO and runs the sign-off of both grades
-and the own checks at both periods on the ECO database). Where a figure
-depends on the period, both grades are given. Where a comparison with
-release 1.3 is useful, its figure from its release run R26 is given
-beside it.
-
-Release 1.4 has the function of release 1.3.1 and rebuilds the layout from
-synthesis to draw less power at both grades. Its pins, pin order, outline,
-supply pins and macro placement are those of release 1.3, and its LEF is
-held to release 1.3's. Its timing models are new, because the netlist and
-the layout are. Its clock gates lie inside the block and are open in shift
+The outline, pins, pin order, supply pins and macro placement are those of
+release 1.3, which release 1.3.1 kept, and the LEF is byte-identical to
+release 1.3's. The timing models are new, because the netlist and the
+layout are. The clock gates lie inside the block and are open in shift
 mode, so the chip sees them only through the power figures and the timing
-models. Its packet builder keeps each DUMP, FLAG and STATUS packet until
-the host has taken its last word, so a host reset no longer loses one
-(Stitchwort-SQM interface, section 6.1); release 1.3.1 can lose such a
-packet at a host reset. Release 1.4 is not yet signed off, and its power
-is given beside that of release 1.3.1 in section 2.4 from its latest full
-run, R37. Every other figure in this document is that of release 1.3.1,
-the current release.
+models. The spare cells stand on the grid of release 1.3, and none of them
+is in use (section 8). One netlist, one layout and one GDS serve both
+grades, built and repaired for the 150 MHz grade.
+
+The measured figures in this document come from |run|, the run from which
+release 1.4 is released, and are marked with it. That run is ``make
+signoff`` from an empty build at the 150 MHz grade, which builds the layout
+from synthesis and runs the sign-off of both grades and the own checks at
+both periods. Where a figure depends on the period, both grades are given.
+Where a comparison with release 1.3.1 is useful, its figure from its
+release run R28 is given beside it.
 
 
 Outline and pins
@@ -124,13 +111,13 @@ The specification limits the static drop to 3% of the supply on each rail,
 block takes these 3% of the chip's budget, measured from the feed points
 above, and the chip grid up to the feed points must fit in the rest. The
 block's figures are given in the following table, beside those of
-release 1.3.
+release 1.3.1.
 
 ================================  ==============================  ==============================
-Figure                            |run| (release 1.3.1)           R26 (release 1.3)
+Figure                            |run| (release 1.4)             R28 (release 1.3.1)
 ================================  ==============================  ==============================
-Static drop, worst rail           1.35 mV (0.112%) at 150 MHz,    0.112% at 150 MHz,
-                                  1.28 mV (0.106%) at 140 MHz     0.106% at 140 MHz
+Static drop, worst rail           1.07 mV (0.089%) at 150 MHz,    1.35 mV (0.112%) at 150 MHz,
+                                  1.01 mV (0.084%) at 140 MHz     1.28 mV (0.106%) at 140 MHz
 ================================  ==============================  ==============================
 
 The worst rail is VDD in both runs and at both grades.
@@ -141,29 +128,29 @@ Power on the workload
 The power figures are those of sign-off's power table, in functional mode
 at the typical corner, with the activity of the testbench's sustained
 workload run (``+test=workload``, 17,920 samples in 140 hops). The
-workload and the table are those of release 1.3, so the figures of every
-release since then are taken on the same activity. Release 1.3 gave
-101.2 mW at 150 MHz and 98.4 mW at 140 MHz in R26, as release 1.3.1 does.
-The power at both grades and its split by class at 150 MHz are given in
-the following table.
+workload and the table are those of releases 1.3 and 1.3.1, so the figures
+of release 1.3.1 compare directly. The power of release 1.4 at both grades
+and its split by class are given in the following table, with those of
+release 1.3.1 at 150 MHz.
 
-===================================  ======================  ======================
-Figure                               |run| (release 1.3.1)   R37 (1.4, not released)
-===================================  ======================  ======================
-Total, 150 MHz (6.666 ns)            101.19 mW               57.93 mW
-Total, 140 MHz (7.142 ns)            98.40 mW                58.09 mW
-Clock, 150 MHz                       30.18 mW                13.17 mW
-Sequential, 150 MHz                  38.92 mW                18.66 mW
-Combinational, 150 MHz               17.42 mW                11.68 mW
-Macro, 150 MHz                       14.67 mW                14.42 mW
-===================================  ======================  ======================
+==================  ======================  ======================  ======================
+Class               |run|, 150 MHz          |run|, 140 MHz          R28, 150 MHz
+                    (6.666 ns)              (7.142 ns)
+==================  ======================  ======================  ======================
+Clock               13.19 mW                12.75 mW                30.18 mW
+Sequential          18.67 mW                18.33 mW                38.92 mW
+Combinational       11.56 mW                11.55 mW                17.42 mW
+Macro               14.42 mW                15.37 mW                14.67 mW
+Total               57.84 mW                58.00 mW                101.19 mW
+==================  ======================  ======================  ======================
 
-Release 1.4 takes the power out mostly with clock gates written in the RTL
-(Stitchwort-SQM specification, section 2.6), which close in the cycles in
-which their registers hold, among them the idle cycles between hops. The
-idle share of a hop is smaller at 140 MHz (142 of 2,190 cycles, against
-298 of 2,346 at 150 MHz), so a saving in those cycles counts for about half
-as much at the 140 MHz grade.
+Release 1.4 draws 43% less than release 1.3.1 at 150 MHz, and 41% less at
+140 MHz, where release 1.3.1 drew 98.40 mW (R28). The power is taken out
+mostly by clock gates written in the RTL (Stitchwort-SQM specification,
+section 2.6), which close in the cycles in which their registers hold,
+among them the idle cycles between hops. The idle share of a hop is smaller
+at 140 MHz (142 of 2,190 cycles, against 298 of 2,346 at 150 MHz), so a
+saving in those cycles counts for about half as much at the 140 MHz grade.
 
 
 Clocks
@@ -172,34 +159,38 @@ Clocks
 The four clocks are asynchronous to each other and enter at the west edge.
 Each functional clock passes a clock mux that selects ``scan_clk`` in shift
 mode. The sources and the mean clock arrival at the registers of each clock
-from its pin, as sign-off measured it, are given in the following table. Port budgets count from the
-clock pin, so the chip sees these delays inside the port timing of
-section 4.
+from its pin, as sign-off measured it, are given in the following table.
+Port budgets count from the clock pin, so the chip sees these delays inside
+the port timing of section 4.
 
 ============  ==============  ====================================  =========================
 Clock         Period          Source                                Mean arrival, slow / typ /
                                                                     fast (|run|)
 ============  ==============  ====================================  =========================
-core_clk      6.666 ns        Chip clock pin                        2.107 / 1.389 / 0.971 ns
+core_clk      6.666 ns        Chip clock pin                        2.179 / 1.435 / 1.003 ns
               (150 MHz),
               7.142 ns
               (140 MHz)
-host_clk      10.0 ns         Processor subsystem                   1.964 / 1.293 / 0.906 ns
-fe_clk        61.09 ns        Front end                             1.337 / 0.840 / 0.551 ns
-scan_clk      40.0 ns         Tester, shift mode only               2.317 / 1.507 / 1.045 ns
+host_clk      10.0 ns         Processor subsystem                   1.946 / 1.300 / 0.916 ns
+fe_clk        61.09 ns        Front end                             1.403 / 0.880 / 0.575 ns
+scan_clk      40.0 ns         Tester, shift mode only               2.521 / 1.626 / 1.115 ns
 ============  ==============  ====================================  =========================
 
-In the project's clock report the ``core_clk`` tree spans 1.976 to 2.449 ns
-over its registers at the slow corner and 0.924 to 1.156 ns at the fast
-corner (|run|), as in release 1.3 (R26), because the ECO left the clock
-tree unchanged. The SRAM clock pins
-are taken early by a scheduled offset of 1.085 to 1.218 ns at the slow corner
-and 0.445 to 0.547 ns at the fast corner (|run|), with no hold cell on any
-macro input. The arrivals and offsets are the same at both grades. The offsets need nothing
-from the chip. They are listed with their paths and slack in the SDC
-(``sqm_offsets_eco.sdc`` for release 1.3.1, section 7). Its setup slack
-holds for the ``core_clk`` period that the file names, while the offsets
-and the hold slack do not depend on the period.
+Most registers are clocked through clock gates inside the block, whose test
+enable is ``scan_en``, so every gate is open in shift mode. In the
+project's clock report the ``core_clk`` tree reaches its 8,579 registers
+between 2.100 and 2.584 ns at the slow corner and between 0.972 and 1.215
+ns at the fast corner (|run|). The insertion delay is thus 2.584 ns, and
+the unscheduled skew 0.484 ns at the slow corner and 0.243 ns at the fast
+corner. The worst register clock pin slew is 130 ps at the typical corner,
+against sign-off's limit of 150 ps (|run|). The SRAM clock pins are taken
+early by a scheduled offset of 0.967 to 1.091 ns at the slow corner and
+0.363 to 0.469 ns at the fast corner (|run|), with no hold cell on any
+macro input. The arrivals and offsets are the same at both grades. The
+offsets need nothing from the chip. They are listed with their paths and
+slack in the SDC (``sqm_offsets.sdc``, section 7). Its setup slack holds
+for the ``core_clk`` period that the file names (6.666 ns), while the
+offsets and the hold slack do not depend on the period.
 
 
 Port timing
@@ -268,7 +259,9 @@ Reset      Host ports                                Sample port and processing
 core       Ready and valid low, packet in flight     Samples ignored, sample FIFO emptied, registers
            cut, both FIFOs emptied                   reset, the clear sweep runs and frames restart
 host       Ready and valid low, packet in flight     Unaffected
-           cut, both FIFOs flushed
+           cut, both FIFOs flushed, a cut or
+           waiting DUMP, FLAG or STATUS packet
+           sent again whole after the flush
 fe         Unaffected                                Samples ignored and the sample FIFO flushed,
                                                      processing runs on
 =========  ========================================  =====================================================
@@ -285,26 +278,28 @@ Scan
 
 The block has 8 scan chains, stitched by location. ``scan_mode`` and
 ``scan_en`` at 1 put it in shift mode: the clock muxes select ``scan_clk``,
-the synchronized resets are held inactive and every SRAM has its memory
-enable forced low. The block has no capture mode, and leaving shift mode
-requires a core reset. The chains are given in the following table.
+the clock gates open, the synchronized resets are held inactive and every
+SRAM has its memory enable forced low. The block has no capture mode, and
+leaving shift mode requires a core reset. The chains are given in the
+following table.
 
 =======  ==============  ================================  ====================
 Chain    Clock domain    Ports                             Length (|run|)
 =======  ==============  ================================  ====================
-0 to 5   core_clk        ``scan_in[5:0]``,                 1,400 to 1,401 flops
+0 to 5   core_clk        ``scan_in[5:0]``,                 1,413 to 1,414 flops
                          ``scan_out[5:0]``
-6        host_clk        ``scan_in[6]``, ``scan_out[6]``   650 flops
+6        host_clk        ``scan_in[6]``, ``scan_out[6]``   660 flops
 7        fe_clk          ``scan_in[7]``, ``scan_out[7]``   479 flops
 =======  ==============  ================================  ====================
 
-A full load takes 1,401 ``scan_clk`` cycles, the length of the longest
-chain, and the shift simulation of |run| passed through every chain
-(9,533 flops, 1,465 ``scan_clk`` cycles with the flush pattern). In
-release 1.3 the 33 flops of FLAG_LATCH and its read select are stitched by
-location with the rest, and the spare flops are on no chain. Release 1.3.1
-keeps the chains of release 1.3, which had the same lengths in R26. Its
-four new flops are spare flops taken into use, which are on no chain.
+A full load takes 1,414 ``scan_clk`` cycles, the length of the longest
+chain, and the shift simulation of |run| passed through every chain (9,618
+flops, 1,478 ``scan_clk`` cycles with the flush pattern). Every flop but
+the 112 spare flops is on a chain, the four flops of NOTCH_MEASURE included
+(the stored bit, the notch's copy taken at frame start and its two bin
+count registers). The chains are longer than those of release 1.3.1, which
+had 1,400 to 1,401, 650 and 479 flops and left the four NOTCH_MEASURE flops
+off the chains (R28).
 
 
 Views
@@ -334,14 +329,10 @@ Constraints                    ``views/sqm_grade_150.sdc``,              ``const
                                ``sqm_offsets.sdc``
 =============================  ========================================  =======================
 
-The views of release 1.3.1 are committed beside those of release 1.3. Its
-timing models and spare list, in which the 14 spares in use are marked
-``[used]``, are under ``views/eco/``, and its offset report is
-``constraints/sqm_offsets_eco.sdc``, while ``views/`` and
-``constraints/sqm_offsets.sdc`` keep those of release 1.3. The LEF of
-release 1.3.1 is byte-identical to release 1.3's, and the sign-off of the
-ECO database holds both ``views/sqm.lef`` and ``views/eco/sqm.lef`` to the
-abstract that it rebuilds.
+The views of release 1.4 are committed under ``views/``, with its offset
+report as ``constraints/sqm_offsets.sdc``. Its LEF is byte-identical to
+that of releases 1.3 and 1.3.1. The timing models, spare list and offset
+report of release 1.3.1 stay at its release commit, f554c00.
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
 (1.32 V, -40 C, with the SRAMs' -55 C views). The kit's extraction rules are
@@ -386,28 +377,27 @@ specification, section 11. The chip therefore needs no added margin for
 the derates or for output hold. The arcs of the models, at an output load of
 20 fF, are given in the following table (|run|).
 
-.. Generated by scripts/model_arcs.py at 20 fF from the models of R28
+.. Generated by scripts/model_arcs.py at 20 fF from the models of R40
 
 ============  =========  =======================  =======================  =======================
 Ports         Arc        slow                     typical                  fast
 ============  =========  =======================  =======================  =======================
-fe inputs     setup      3.691 ns                 2.245 ns                 1.457 ns
-fe inputs     hold       -2.363 ns                -1.446 ns                -0.972 ns
-host inputs   setup      4.573 ns                 2.719 ns                 1.693 ns
-host inputs   hold       -1.797 ns                -0.999 ns                -0.592 ns
-host outputs  late       3.093 ns                 1.974 ns                 1.339 ns
-host outputs  early      2.178 ns                 1.404 ns                 0.959 ns
-scan inputs   setup      2.828 ns                 1.707 ns                 1.112 ns
-scan inputs   hold       -1.025 ns                -0.536 ns                -0.306 ns
-scan outputs  late       3.701 ns                 2.373 ns                 1.620 ns
-scan outputs  early      1.810 ns                 1.110 ns                 0.725 ns
+fe inputs     setup      3.595 ns                 2.190 ns                 1.425 ns
+fe inputs     hold       -2.164 ns                -1.340 ns                -0.921 ns
+host inputs   setup      4.907 ns                 2.908 ns                 1.798 ns
+host inputs   hold       -1.840 ns                -1.027 ns                -0.615 ns
+host outputs  late       2.945 ns                 1.886 ns                 1.273 ns
+host outputs  early      2.291 ns                 1.494 ns                 1.021 ns
+scan inputs   setup      2.683 ns                 1.603 ns                 1.035 ns
+scan inputs   hold       -1.058 ns                -0.552 ns                -0.316 ns
+scan outputs  late       3.793 ns                 2.454 ns                 1.683 ns
+scan outputs  early      1.906 ns                 1.169 ns                 0.763 ns
 ============  =========  =======================  =======================  =======================
 
 The setup and hold figures are the largest arc of the group, the late
 clock-to-output the largest and the early clock-to-output the smallest, all
 before the chip's derates. The table is printed by
-``scripts/model_arcs.py`` from the three models under ``views/eco/``. The
-models of release 1.3 under ``views/`` give the same table.
+``scripts/model_arcs.py`` from the three models under ``views/``.
 
 ``make check-liberty`` reads each model in a session of its own on a shell
 that holds only the model, with the functional SDC without the port driver
@@ -465,47 +455,50 @@ The gates, diodes and tie cells are dont_touch in the released database,
 and so are the cluster's tie nets, so that repair never sizes, removes or
 rebuffers them. A pin of a dont_touch instance cannot be moved to another
 net, so a change must clear dont_touch on the spares that it uses, and on
-the tie nets that it changes, before it reconnects them. The diodes are there because a
-metal-only change can add no cell. An antenna on a rerouted net is fixed
-by connecting a spare diode of a nearby cluster to it.
+the tie nets that it changes, before it reconnects them. The diodes are
+there because a metal-only change can add no cell. An antenna on a rerouted
+net is fixed by connecting a spare diode of a nearby cluster to it.
 
-Release 1.3.1 uses 14 spares of six clusters, given in the following
-table. Their inputs and outputs carry the new function, each used flop's
-reset is on a leaf of the synchronized core reset, and their dont_touch is
-cleared. Every other spare is as described above. The spare list of
-release 1.3.1 (views/eco/sqm_spares.txt) marks the used spares with
-``[used]``.
-
-============================================  ==================================================
-Spares                                        Function
-============================================  ==================================================
-``spare_10_3_flop_0``, ``inv_0``              NOTCH_MEASURE, the stored bit of NOTCH_CONFIG
-``spare_10_3_nand_0``, ``and_0``              NOTCH_MEASURE read back in ``transform_read[3]``
-``spare_10_4_flop_0``, ``or_0``               ``measure``, and detection on ``enable | measure``
-``spare_9_4_buf_0``, ``spare_8_4_nand_0``     ``smooth_valid & enable`` at the zero gates
-``spare_8_3_nor_0``, ``nor_1``, ``flop_0``,   ``detect_lo`` and ``detect_hi``
-``spare_8_2_flop_0``
-``spare_8_2_xor_0``                           ``pair_bins[0]`` from the detect registers
-``spare_16_2_aoi_0``                          Bit 1 of ``host_read`` for ID 0x53514D02
-============================================  ==================================================
+No spare is in use in release 1.4, and its spare list shows every spare
+as described above. The 112 clusters hold 2,576 cells of 31,092 um2, which
+is 2.28% of the standard-cell area (|run|).
 
 
 Host software
 =============
 
-Software can tell the releases apart by the low byte of ID, the functional
-revision. It is 0x01 in releases 1.0 to 1.3 and 0x02 from release 1.3.1 on.
+Release 1.4 has the ports, packets, registers and ID of release 1.3.1, so
+software written for release 1.3.1 runs on it unchanged and cannot tell the
+two apart by a register. The one difference at the ports is at a host
+reset. Release 1.4 keeps each DUMP, FLAG and STATUS packet until the host
+has taken its last word. A packet that a host reset cuts at the port, or
+that is still waiting in the output FIFO, is sent again whole after the
+flush, and a STATUS packet stays pending until it is taken (Stitchwort-SQM
+interface, sections 3.5 and 6.1). Releases 1.0 to 1.3.1 let such a packet
+go when its last word entered the output FIFO, so a host reset could lose a
+dump, a flag or a status report. A READ_DATA packet not yet sent whole is
+still lost at a host reset, and the READ must be sent again. As in every
+release, software drops the head of a cut packet when ``host_out_first``
+marks the next header. In the testbench's run with three host resets during
+output traffic, all 16 DUMP and all 16 FLAG packets reached the host at
+both grades (|run|).
+
+Software can tell release 1.3.1 and later from releases 1.0 to 1.3 by the
+low byte of ID, the functional revision, which is 0x01 in releases 1.0 to
+1.3 and 0x02 from release 1.3.1 on. Releases 1.0 and 1.1 lack FLAG_LATCH
+(0x002B). That address reads 0 there, and a WRITE to it is malformed and
+counted in MALFORMED_COUNT.
 
 Releases 1.0 to 1.3 ignore a write to bit 3 of NOTCH_CONFIG and read the
 bit as 0. From release 1.3.1 on the bit is stored and read back, and a 1
 there puts the notch in measure mode from the next frame on. A host that
 wrote bit 3 as 1 to an earlier release, for example by writing a whole
-word of set bits, enters measure mode on release 1.3.1. With NOTCH_ENABLE
-at 1 this changes nothing. With NOTCH_ENABLE at 0 the notch then detects
-and counts bins without zeroing them, so NOTCH_ENERGY and NOTCHED_BINS are
-no longer 0, and the energy test of the metric unit can fail on
-ENERGY_LIMIT and raise flags that earlier releases would not raise. Such
-software must write bit 3 as 0 unless it wants the mode.
+word of set bits, enters measure mode on releases 1.3.1 and 1.4. With
+NOTCH_ENABLE at 1 this changes nothing. With NOTCH_ENABLE at 0 the notch
+then detects and counts bins without zeroing them, so NOTCH_ENERGY and
+NOTCHED_BINS are no longer 0, and the energy test of the metric unit can
+fail on ENERGY_LIMIT and raise flags that earlier releases would not raise.
+Such software must write bit 3 as 0 unless it wants the mode.
 
 
 Known limits
@@ -513,19 +506,17 @@ Known limits
 
 The known limits of the block and its views are the following.
 
-- The four flops that release 1.3.1 adds (the stored NOTCH_MEASURE bit,
-  its copy taken at frame start in the notch and the notch's two bin count
-  registers) are on no scan chain and are not covered by scan test. In
-  release 1.4 they are ordinary scan flops on the chains.
-- The setup slack at the slow corner is +0.177 ns at 150 MHz and
-  +0.653 ns at 140 MHz, both on the path from ``u_host_tx.word_index[0]``
+- The setup slack at the slow corner is +0.195 ns at 150 MHz and
+  +0.671 ns at 140 MHz, both on the path from ``u_host_tx.word_index[0]``
   to the write data of the host output FIFO, and the hold slack is
-  +0.058 ns, in shift mode at the fast corner (|run|). Release 1.3.1
-  passed every sign-off check (``SIGNOFF PASS``) at both grades in |run|,
-  and release 1.3 in R26 with the same three figures.
-- The spare cells not in use carry no function, but the spare flops are
-  clock sinks and every spare cell leaks, so the power of section 2.4
-  includes them.
+  +0.047 ns, in functional mode at the fast corner on the write data of
+  ``u_bin_power`` (|run|). Release 1.3.1 had +0.177 ns, +0.653 ns and
+  +0.058 ns (R28).
+- The power figures leave out glitch power, because sign-off takes the
+  activity from a simulation without cell delays.
+- The spare cells carry no function, but the spare flops are clock sinks
+  and every spare cell leaks, so the power of section 2.4 includes them
+  (0.67 mW at 150 MHz and 0.63 mW at 140 MHz in |run|).
 - The arcs of the reset pins are written as ``write_timing_model`` gives
   them, without padding. The reset pins are asynchronous, and the block
   bounds their wiring by a maximum delay, so the chip should treat them as

@@ -13,8 +13,7 @@ input is registered by the first flop after the port, and each output comes
 straight from a flop. The processing behind the ports is specified in the
 Stitchwort-SQM specification, which this document cites by section.
 
-This edition describes release 1.4, which is not yet signed off, and
-release 1.3.1. Their ports and packets are those of releases 1.1 to 1.3.
+This edition describes release 1.4 and release 1.3.1. Their ports and packets are those of releases 1.1 to 1.3.
 Release 1.3.1 adds the field NOTCH_MEASURE, bit 3 of NOTCH_CONFIG (section
 4.5), and its ID reads 0x53514D02. Releases 1.2 and 1.3 differ from it only
 in these two points, and release 1.1 also lacks the register FLAG_LATCH

@@ -1823,8 +1823,9 @@ a buf_4 ahead of its driver. Routing moves the early end of the arrivals
 0.05 to 0.10 ns more than the late one (R34 to R36), so the recovery round
 reads the extracted arrivals and puts a delay cell (buf_1 or dlygate4sd1)
 ahead of each leaf whose registers all come more than 0.50 ns before the
-latest register (flow/clock_trim.tcl). In R37 this gave 2.044 to 2.548 ns
-at the slow corner on the final database.
+latest register (flow/clock_trim.tcl). In R40, the release run of 1.4,
+this gave 2.100 to 2.584 ns at the slow corner on the final database, and
+the worst register clock pin slew was 130 ps at the typical corner.
 
 The repair rounds on the routed database are followed by a setup round
 that mends the worst paths without the resizer: it splits a wire whose

@@ -52,3 +52,5 @@ placed database. A dash means the stage was not reached.
    "R36", "e66091e (from R34's placement)", "tree stage with the trim's low end at 2.26 ns and routing (skew 0.573 ns routed); stopped in its second repair round", "-0.173 (routing)", "-0.179", "-0.026 (fast, routing)", "0", "0", "66,548 synthesized", "-", "r38_packet_release.rst"
    "R37", "14d8a7d, bd6eeba (from R36's routing)", "recovery round with the routed clock trim, repair rounds (second and third crashed and handed their input on), setup and shift rounds, GDS, views; sqm150 and sqm (SIGNOFF FAIL: clocks, electrical, grid, ir, crossings, rebuilt, record), own checks pass at both periods (insertion 2.548 ns, skew 0.505 ns); power 57.93 / 58.09 mW", "+0.226 at 6.666 ns, +0.702 at 7.142 ns (sign-off)", "-", "+0.054", "0", "0", "66,540 synthesized", "1,360,500 (sign-off)", "r38_packet_release.rst"
    "R38", "cfe374b, fa980f0 (from R36's routing)", "recovery, repair (no crash after RSZ-0074), setup and shift rounds with the SRAM-input slew pass, GDS, views, offset report; sqm150 with --only grid,ir,electrical,clocks,crossings,slack,goals (electrical, grid, ir, crossings, slack pass; clocks fails as in R37; goals not judged)", "+0.189 at 6.666 ns (sign-off)", "-", "+0.054", "0", "0", "66,540 synthesized", "-", "r38_packet_release.rst"
+   "R39", "6a89c10 (views and offset report committed at 1b5218b)", "make signoff from an empty build: flow with the small-gate clones (second and third repair rounds crashed and handed their input on), GDS, views, offset report; sqm150 and sqm (SIGNOFF FAIL: clocks on its stale pending row alone, rebuilt and record open; 29 passed), own checks pass at both periods (insertion 2.584 ns, skew 0.484 ns); power 57.84 / 58.00 mW", "+0.195 at 6.666 ns, +0.671 at 7.142 ns (sign-off)", "0", "+0.047 (all modes and corners)", "0", "0", "66,540 synthesized", "1,361,400 (sign-off)", "r40_release_1_4.rst"
+   "R40", "1b5218b (release 1.4, released at 427a3b9)", "make signoff SIGNOFF_FLAGS=--record from an empty build in a clean clone of 1b5218b: flow, GDS, views and offset report byte-identical to R39's, sqm150 and sqm (SIGNOFF PASS, 31 passed each), own checks pass at both periods; signoff run --release of both on its build from a clean checkout of 427a3b9 (SIGNOFF PASS, 32 passed each)", "+0.195 at 6.666 ns, +0.671 at 7.142 ns (sign-off)", "0", "+0.047 (all modes and corners)", "0", "0", "66,540 synthesized", "1,361,400 (sign-off)", "r40_release_1_4.rst"

@@ -9,35 +9,30 @@ satellite to the host processor. It is one flat block, `sqm`, in IHP SG13G2
 with eight kit SRAMs and about 66,000 cells, in two speed grades of its core
 clock on one layout: 150 MHz and 140 MHz.
 
-Release 1.4 is a power recovery respin that also mends a fault of every
-earlier release. It rebuilds the layout from synthesis with release
-1.3.1's function folded into the RTL (NOTCH_MEASURE and its four flops are
-ordinary RTL and scan flops, ID stays 0x53514D02) and takes power out with
-clock gates written in the RTL, a clock tree built for power and a sizing
-recovery stage after routing. Its packet builder keeps each DUMP, FLAG and
-STATUS packet until the host has taken the packet's last word, so a host
-reset no longer loses a packet that was waiting in the output FIFO or cut
-at the port; releases 1.0 to 1.3.1 let a packet go when its last word
-entered the FIFO. Every output port is cycle-exact against the folded RTL
-with that same change, and ports, pins, outline, macro placement, power
-grid, spare grid and clock plan are release 1.3.1's. Release 1.4 is not
-yet signed off: its latest full run, R37, meets power (57.93 mW at
-6.666 ns and 58.09 mW at 7.142 ns, against 101.19 and 98.40 mW in
-1.3.1), setup and hold at both grades and the own clock report, and fails
-sign-off on the clock-pin slew of one gate's registers, one SRAM address
-pin's slew, the supply pins of eight clock cells (grid and IR) and an
-unlisted crossing. All but the clock-pin slew pass on R38's build (R37's
-routing through the mended flow); the clock-pin slew's mend in the tree
-stage has not yet been through a full run. Release 1.3.1 stays the
-signed-off release.
+Release 1.4 is the current release. It is a power recovery respin that
+also mends a fault of every earlier release. It rebuilds the layout from
+synthesis with release 1.3.1's function folded into the RTL
+(NOTCH_MEASURE and its four flops are ordinary RTL and scan flops, ID
+stays 0x53514D02) and takes power out with clock gates written in the RTL,
+a clock tree built for power and a sizing recovery stage after routing.
+Its packet builder keeps each DUMP, FLAG and STATUS packet until the host
+has taken the packet's last word, so a host reset no longer loses a packet
+that was waiting in the output FIFO or cut at the port. Releases 1.0 to
+1.3.1 let a packet go when its last word entered the FIFO. Every output
+port is cycle-exact against the folded RTL with that same change, and
+ports, pins, outline, macro placement, power grid, spare grid and clock
+plan are release 1.3.1's. Release 1.4 was signed off by R40, one `make
+signoff` from an empty build: 57.84 mW at 6.666 ns and 58.00 mW at
+7.142 ns, against 101.19 and 98.40 mW in release 1.3.1, with setup
++0.195 ns at 150 MHz.
 
-![Clock networks of R37's final layout, clock gates marked](runs/r37_clock.png)
+![Clock networks of R40's final layout, clock gates marked](runs/r40_clock.png)
 
-The picture is the clock network of R37's final layout: `core_clk` in
+The picture is the clock network of R40's final layout: `core_clk` in
 blue with its trunk across the middle of the strip, `host_clk` in green
 at the north-east host pins and `fe_clk` in red at the south-west
-front-end pins, with buffers as dots and the 137 clock gates and clones
-(101 on `core_clk`, 20 on `host_clk`, 16 on `fe_clk`) as diamonds. Most
+front-end pins, with buffers as dots and the 139 clock gates and clones
+(103 on `core_clk`, 20 on `host_clk`, 16 on `fe_clk`) as diamonds. Most
 registers hang on gated trees that start at a gate beside a tap of the
 trunk or on a gate feed. The north macro row holds u_fill, u_work0,
 u_bin_power and u_context, the south row u_work1, u_output, u_threshold
@@ -49,42 +44,36 @@ Release 1.4 is signed off when one `make signoff` from an empty build
 gives `SIGNOFF PASS` for signoff/sqm150.toml (6.666 ns) and
 signoff/sqm.toml (7.142 ns) with every own check passing at both periods,
 and the power goals of both configurations are met. The locked limits are
-the specification's. The targets of 1.4, the figures of its latest full
-run and those of release 1.3.1 (R28) are given in the following table.
-R37 is the mended RTL's layout: synthesis and placement at 23b6328, the
-tree stage and routing at e66091e (R36's), the recovery round with the
-routed clock trim at 14d8a7d, and the repair, setup and shift rounds,
-final stage, GDS and views at bd6eeba (GRADE=150, 8 threads), then
-`signoff run` of both configurations and `make own-checks` on that build
-(run record R33 to R38).
+the specification's. The targets of 1.4, the figures of its release run
+R40 and those of release 1.3.1 (R28) are given in the following table.
+R40 is `make signoff SIGNOFF_FLAGS=--record` from an empty build in a
+clean clone of 1b5218b (GRADE=150, 8 threads), followed by `signoff run
+--release` of both configurations on its build from a clean checkout of
+the release commit (run record R39 and R40).
 
-| Target | Limit | Release 1.4 target | R37, 150 MHz (sqm150) | R37, 140 MHz (sqm) | Release 1.3.1 (R28), 150 / 140 MHz |
+| Target | Limit | Release 1.4 target | R40, 150 MHz (sqm150) | R40, 140 MHz (sqm) | Release 1.3.1 (R28), 150 / 140 MHz |
 |---|---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` | both configurations on one build, every own check passing at both periods | SIGNOFF FAIL: `clocks`, `electrical`, `grid`, `ir` (error), `crossings`, `rebuilt`, `record`; 25 passed | the same | SIGNOFF PASS |
-| Power on the workload (goal `power_mw`) | none | at most 91.0 mW at 6.666 ns, 90.5 mW at 7.142 ns; 86.0 mW the aim | 57.93 mW (goal and aim met) | 58.09 mW (goal met) | 101.19 / 98.40 mW |
-| Function | testbench on RTL and both netlists, equivalence | locked bench and cases on RTL and netlists; `equiv`, `rtl`; every output cycle-exact against the folded RTL with the packet release of 1.4 | bench 18 items (every DUMP and FLAG packet after host resets), gate-level 24, `equiv` and `rtl` pass; `make lockstep` 12 of 12 runs in lockstep | the same | the same on 1.3.1's patched copy; a host reset could lose a DUMP, FLAG or STATUS packet |
-| Setup, every mode, slow corner, 5% OCV | slack >= 0 | +0.085 ns or more at 6.666 ns (goal), +0.177 ns the aim; 0 or more at 7.142 ns | +0.226 ns (goal and aim met) | +0.702 ns | +0.177 / +0.653 ns |
-| Hold, every mode and corner | slack >= 0 | 0 or more | +0.054 ns | +0.054 ns | +0.058 ns |
-| Clock pin slew (typical); slew, capacitance, fanout | 150 ps; Liberty and SDC limits | the limits | 225 ps at `u_work0.a_wen`, 7 of 9,730 pins over, all behind u_clear_sweep's gate (`clocks` fails); slew 0.645 ns at u_threshold's A_ADDR[3] against 0.595 ns (`electrical` fails) | the same | 92.7 ps |
-| core_clk insertion with offsets; unscheduled skew (own script) | 2.7 ns or less; 0.6 ns or less at every corner | the limits | 2.548 ns; 0.505 ns slow, 0.272 ns fast | the same | 2.449 ns; 0.473, 0.232 ns |
+| Sign-off | `SIGNOFF PASS` | both configurations on one build, every own check passing at both periods | SIGNOFF PASS (31 passed; `--release` 32 passed) | SIGNOFF PASS (31 passed; `--release` 32 passed) | SIGNOFF PASS |
+| Power on the workload (goal `power_mw`) | none | at most 91.0 mW at 6.666 ns, 90.5 mW at 7.142 ns; 86.0 mW the aim | 57.84 mW (goal and aim met) | 58.00 mW (goal met) | 101.19 / 98.40 mW |
+| Function | testbench on RTL and both netlists, equivalence | locked bench and cases on RTL and netlists; `equiv`, `rtl`; every output cycle-exact against the folded RTL with the packet release of 1.4 | bench 18 items (every DUMP and FLAG packet after host resets), gate-level, `equiv` and `rtl` pass; `make lockstep` 12 of 12 runs in lockstep | the same | the same on 1.3.1's patched copy; a host reset could lose a DUMP, FLAG or STATUS packet |
+| Setup, every mode, slow corner, 5% OCV | slack >= 0 | +0.085 ns or more at 6.666 ns (goal), +0.177 ns the aim; 0 or more at 7.142 ns | +0.195 ns (goal and aim met) | +0.671 ns | +0.177 / +0.653 ns |
+| Hold, every mode and corner | slack >= 0 | 0 or more | +0.047 ns | +0.047 ns | +0.058 ns |
+| Clock pin slew (typical); slew, capacitance, fanout | 150 ps; Liberty and SDC limits | the limits | 130.1 ps at `u_blanker.magnitude_i[6]`; every electrical limit met | the same | 92.7 ps |
+| core_clk insertion with offsets; unscheduled skew (own script) | 2.7 ns or less; 0.6 ns or less at every corner | the limits | 2.584 ns; 0.484 ns slow, 0.243 ns fast | the same | 2.449 ns; 0.473, 0.232 ns |
 | SRAM clock offset rule (own script) | hold, setup and read met, no hold cell on SRAM inputs | met at all 8 macros at both periods | met at 8 of 8 | met at 8 of 8 | met at 8 of 8 |
-| Hold-buffer share; static IR drop per rail | 8% or less; 3% or less | the limits | 0.87%; not measured (`ir` stopped on eight cells with open supply pins) | the same | 0.37%; 0.112 / 0.106% |
-| Standard-cell area (goal `cell_area_um2`) | none | no more than 1,365,615 um2 | 1,360,500 um2 (goal met) | the same | 1,365,615 um2 |
+| Hold-buffer share; static IR drop per rail | 8% or less; 3% or less | the limits | 0.83%; 0.089 / 0.089% | 0.83%; 0.084 / 0.084% | 0.37%; 0.112 / 0.106% |
+| Standard-cell area (goal `cell_area_um2`) | none | no more than 1,365,615 um2 | 1,361,400 um2 (goal met) | the same | 1,365,615 um2 |
 | Throughput (bench_hop_cycles) | 2,048 or less | the limit | 2,048 | 2,048 | 2,048 |
 | Coverage of lines, branches; mutants caught | 90%, 90%; 85%, control 70% | the limits | 99.3%, 99.0%; 86.7%, control 90.0% | the same | 99.3%, 99.1%; 93.3%, control 95.0% |
-| Pins, pin order, outline, macro placement, power grid; LEF | none | 1.3's; LEF byte-identical to 1.3's | floorplan check passes; LEF byte-identical (`rebuilt` of views/sqm.lef passes) | the same | the same |
+| Pins, pin order, outline, macro placement, power grid; LEF | none | 1.3's; LEF byte-identical to 1.3's | floorplan check passes; LEF byte-identical (`rebuilt` passes) | the same | the same |
 | Spares (own script) | none | 112 clusters on 1.3's grid, none in use | 112 of 112, none in use | the same | 14 in use (the ECO) |
 | Scan shift (own script) | every chain | 8 chains through every gate; every flop but the spares on a chain, NOTCH_MEASURE's four included | 8 chains, 9,618 flops | the same | 9,533 flops, the ECO's 4 on none |
 | Timing models against the flat derated timing; four-state and reset runs (own scripts) | at most 5 ps above, 50 ps below; no control output unknown, no clear between core_clk edges | the limits at both periods | pass | pass | pass |
 
 ## What is closed and what is open
 
-Release 1.4 is not signed off, and release 1.3.1 stays the signed-off
-release. Its function, power and the own clock report are closed, and of
-the sign-off checks that R37 failed, all but `clocks` pass on a later
-run's build. `clocks` has a mend in the tree stage that no full run has
-yet been through. The open items are listed in tb/pending with their
-figures and causes.
+Release 1.4 is signed off, and nothing of it is open: tb/pending holds
+only its lock row. Its known weaknesses are listed in the next section.
 
 Closed for 1.4:
 - The packet builder keeps each DUMP, FLAG and STATUS packet until the
@@ -93,12 +82,12 @@ Closed for 1.4:
   again whole, once, and a STATUS packet is pending until taken. The
   locked bench's host reset runs require every DUMP and FLAG packet and
   pass at 6.666 and 7.142 ns on the RTL (the RTL before the mend: 14 of 16
-  DUMP packets) and in R37's gate-level runs; the reset runs with the
+  DUMP packets) and in R40's gate-level runs; the reset runs with the
   RTL's assertions pass.
 - The RTL holds 1.3.1's function (NOTCH_MEASURE folded in, ID
   0x53514D02) with the packet release, and the locked bench and cases
   pass on it (18 bench items, bench_hop_cycles 2,048), as do gate-level
-  simulation, `equiv` and `rtl` on R37's netlists.
+  simulation, `equiv` and `rtl` on R40's netlists.
 - Every output port is cycle-exact against the folded RTL of 1.3.1 with
   the same packet release applied: `make lockstep` runs all 12 bench runs
   on both RTLs and compares every output at every clock edge, and `make
@@ -114,65 +103,49 @@ Closed for 1.4:
 - The breakdown of 1.3.1, of the folded baseline (R29) and of 1.4 (R30) by
   class, unit, clock gate, flop class, SRAM duty and switching net, and
   the own estimate's offset against sign-off (run record R29 to R32).
-- Power on the workload: 57.93 mW at 6.666 ns and 58.09 mW at 7.142 ns in
-  R37, against goals of 91.0 and 90.5 mW and the baseline's 101.90 and
-  99.05 mW (R29), with setup met at both grades (+0.226 and +0.702 ns)
-  and hold at +0.054 ns. The cell area is 1,360,500 um2 (goal 1,365,615
+- Power on the workload: 57.84 mW at 6.666 ns and 58.00 mW at 7.142 ns in
+  R40, against goals of 91.0 and 90.5 mW and the baseline's 101.90 and
+  99.05 mW (R29), with setup met at both grades (+0.195 and +0.671 ns)
+  and hold at +0.047 ns. The cell area is 1,361,400 um2 (goal 1,365,615
   um2).
-- Own clock report at both periods in R37: insertion 2.548 ns, skew 0.505
-  ns at the slow corner and 0.272 ns at the fast one, every clock net
+- Clock-pin slew: the tree stage clones a gate of fewer than 24 registers
+  spread over more than 900 um into each quarter that holds two or more
+  of them. u_clear_sweep's gate, whose leaves drove four registers across
+  1.8 mm and broke the 150 ps limit at 225 ps in R37, is split into three,
+  and R40's worst register clock pin is 130 ps at the typical corner.
+- Own clock report at both periods in R40: insertion 2.584 ns, skew 0.484
+  ns at the slow corner and 0.243 ns at the fast one, every clock net
   within fanout 8, the SRAM offset rule met at all 8 macros. The tree
   stage regroups gate feeds by direction, relieves a hub over the fanout
   limit and trims late and early leaves, and the recovery round trims the
-  earliest leaves again on the routed wires (flow/clock_trim.tcl).
+  earliest leaves again on the routed wires (flow/clock_trim.tcl), whose
+  cells are tied to the supplies.
+- The shift round puts a buffer ahead of an SRAM input whose slew is over
+  0.55 ns and whose driver has no larger size (R37's u_threshold
+  A_ADDR[3]), and R40's worst SRAM input slew is 0.357 ns at the typical
+  corner against 0.476 ns.
+- `crossings`: the count of packet ends taken at the host port
+  (`host_ends_gray`) is listed in signoff/sqm_common.toml as a
+  synchronizer.
 - The recovery stage sizes cells down after routing only where 0.8 ns of
   setup slack remains at 6.666 ns (finding W3), and prints its moves, the
   slack histogram and its estimate before and after.
-- `crossings`: the count of packet ends taken at the host port
-  (`host_ends_gray`), which R37's sign-off found unlisted, is listed in
-  signoff/sqm_common.toml as a synchronizer, and `signoff run --only
-  crossings` of sqm150 on R37's build then passed (11 of 11 items).
-- `electrical`, `grid` and `ir`, which R37 failed (u_threshold's
-  A_ADDR[3] at 0.645 ns against 0.595 ns; the routed clock trim's eight
-  cells with open supply pins), pass in R38, R37's routing taken through
-  the flow of fa980f0: the shift round puts a buffer ahead of an SRAM
-  input whose driver has no larger size, the trim ties its cells, and the
-  repair after RSZ-0074 runs without buffering. R38's sign-off was of
-  sqm150 alone, with `--only grid,ir,electrical,clocks,crossings,slack,goals`
-  (setup +0.189 ns, IR drop 0.09%).
 
-Open for 1.4:
-- `clocks`: 7 register clock pins over sign-off's 150 ps at the typical
-  corner in R37 (225 ps at `u_work0.a_wen`), all behind u_clear_sweep's
-  gate, whose 16 registers stand beside the eight macros and whose leaves
-  drove four registers across 1.8 mm. The tree stage now clones a gate of
-  fewer than 24 registers spread over more than 900 um into each quarter
-  that holds two or more of them; this has not been through a full run.
-- `rebuilt` and `record`: the views, offset report and recorded figures
-  of 1.4 are committed only from the run that will be released.
-- Then one clean `make signoff` at one commit, `--record` of both
-  configurations, and `--release` of both on its build.
-
+Open for 1.4: nothing.
 
 ## Known weaknesses
 
-- Release 1.4 is not released. views/ still holds release 1.3's LEF,
-  timing models and spare list, so `rebuilt` fails on every 1.4 build
-  until the views of a closing run are committed. Release 1.3.1's own
-  timing models stay at its release commit, and release 1.3.1 can lose a
-  DUMP, FLAG or STATUS packet at a host reset.
+- The second and third repair rounds crashed in R39 and R40 (signal 11
+  in the resizer's buffer removal after RSZ-0075, makeBufferedNet failed)
+  and handed their input on through the Makefile's eco_round fallback, as
+  in R29 and R37. The first round and the setup round closed setup alone
+  (+0.077 ns on the flow's timer, +0.195 ns at sign-off). A flow change
+  that moves the routed database can make the rounds behave otherwise.
 - The leaf trim of the tree stage works on the placement estimate, and
   routing moves the early registers 0.05 to 0.10 ns more than the late ones
   (R34 to R36); the trim's window and the routed trim's 0.50 ns spread
-  were set from those runs, so R37's skew margin (0.095 ns at the slow
+  were set from those runs, so R40's skew margin (0.116 ns at the slow
   corner) rests on them.
-- The resizer's repair in the routed rounds stops on RSZ-0074 (a stored
-  global route that reaches only part of a net's pins) and crashed in its
-  buffer removal after such a net in R29's third round and in R37's second
-  and third rounds. A round that crashes now hands its input on unchanged
-  (the Makefile's eco_round), and after RSZ-0074 the repair goes on
-  without buffering; R37's setup round alone mended what its second and
-  third rounds would have.
 - The recovery stage checks the slack at a resized cell's own output, so
   a path through its input net can lose slack: in R30 one endpoint went
   from over 0.8 ns to between 0.5 and 0.8 ns.
@@ -195,9 +168,10 @@ Open for 1.4:
 - The own power estimate reads the combinational power 30 to 39 mW high,
   since the timer propagates activity through the logic, so only its
   sequential and clock figures are used to judge a change.
-- The figures of releases 1.0 to 1.3.1 and their weaknesses stand in the
-  release history and run records; 1.3.1's 150 MHz setup margin was
-  +0.177 ns.
+- Release 1.3.1 and earlier releases can lose a DUMP, FLAG or STATUS
+  packet at a host reset. Their figures and weaknesses stand in the
+  release history and run records; 1.3.1's own timing models stay at its
+  release commit.
 
 
 ## Releases
@@ -216,9 +190,7 @@ The releases are given in the following table.
 | 1.2 | 47fc1eb | d24216d | 2026-12-25 | R23 | FLAG_LATCH (0x002B) as a functional ECO on release 1.1's routed database: 427 cells added, 163 removed, none moved; pins, outline and LEF unchanged |
 | 1.3 | e3de35e | e3de35e | 2026-12-25 | R26 | Layout rebuilt from synthesis with release 1.2's function in the RTL and spare-cell clusters on a grid; pins, outline and macro placement unchanged |
 | 1.3.1 | f554c00 | 326cffa | 2026-12-25 | R28 | NOTCH_MEASURE (NOTCH_CONFIG bit 3) and ID revision 0x02 as a metal-only ECO on release 1.3's spare cells: 14 spares rewired, 51 nets rerouted on Metal1 to Metal5, no cell added, removed, resized or moved; base layers, pins, outline and LEF unchanged |
-
-Release 1.4 has no row yet, because it is not signed off (section What is
-closed and what is open).
+| 1.4 | 427a3b9 | 1b5218b | 2026-12-26 | R40 | Layout rebuilt from synthesis for power (57.84 / 58.00 mW against 101.19 / 98.40 mW) with release 1.3.1's function in the RTL, clock gates written in the RTL and a new clock tree; DUMP, FLAG and STATUS packets kept until the host has taken their last word, so a host reset loses none; pins, outline, macro placement and LEF unchanged |
 
 A released version is built by a checkout of its release commit and `make
 signoff`. At 1.0 and 1.0.1 this runs signoff/sqm.toml, at 1.1
@@ -228,14 +200,16 @@ release's two ECO configurations, and at 1.3 it builds from synthesis
 with the spares and runs signoff/sqm150.toml and signoff/sqm.toml on one
 build. At 1.3.1 (release commit f554c00) it rebuilds release 1.3 to its
 checksum, applies the metal-only ECO of eco/ and runs
-signoff/sqm150_eco.toml and signoff/sqm_eco.toml on the ECO database; the
-ECO stage, its patches, configurations and views left the main line with
-that release and stay at its release commit. At 1.4 it builds from
+signoff/sqm150_eco.toml and signoff/sqm_eco.toml on the ECO database. The
+scripts, patches and sign-off configurations of the ECOs of 1.2 and 1.3.1
+are kept in archive/, outside the build and CI, and run only at those
+releases' commits (47fc1eb and f554c00), where their Makefile targets and
+ECO views stand. At 1.4 it builds from
 synthesis and runs signoff/sqm150.toml and signoff/sqm.toml on one build,
 as at 1.3. Each release, its views, runs and weaknesses are described in
 the Stitchwort-SQM release history, sections 1 (1.0), 2 (1.0.1), 3 (1.1)
 and 4 (1.2), release 1.3 in the run record R24 to R26, release 1.3.1 in
-the run record R27 and R28, and release 1.4 in the run records R29 to R32 and R33 to R38.
+the run record R27 and R28, and release 1.4 in the run records R29 to R32, R33 to R38, and R39 and R40.
 
 ## Tools
 
@@ -323,5 +297,6 @@ period from `SQM_GRADE` per session and never rebuild for it.
 | scripts/ | Floorplan check, CI steps, clock and hold-share reports, own simulations, pictures, generators |
 | signoff/ | Sign-off configurations of both speed grades, their shared parts and the specification's limits |
 | doc/ | Specification, interface, integration notes, design review, release history |
-| views/ | Released LEF, Liberty models and spare list of the current release |
+| views/ | Released LEF, Liberty models and spare list of the current release (1.4) |
 | runs/ | Runs table and run records |
+| archive/ | Scripts, patches and sign-off configurations of the ECOs of releases 1.2 and 1.3.1, which run at their release commits; read by no build or CI step |
