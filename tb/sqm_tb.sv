@@ -795,6 +795,8 @@ module sqm_tb;
   int          replies_received = 0;
   int          dump_next  [0:15];
   int          flag_next  [0:PRNS-1];
+  int          dumps_of_prn [0:PRNS-1];
+  int          flags_of_prn [0:PRNS-1];
 
   bit          status_overflow_zero = 1'b1;
   bit          status_lost_zero     = 1'b1;
@@ -816,8 +818,11 @@ module sqm_tb;
     status_received  = 0;
     for (int n = 0; n < 16; n++)
       dump_next[n] = 0;
-    for (int p = 0; p < PRNS; p++)
-      flag_next[p] = 0;
+    for (int p = 0; p < PRNS; p++) begin
+      flag_next[p]    = 0;
+      dumps_of_prn[p] = 0;
+      flags_of_prn[p] = 0;
+    end
     for (int n = 0; n < 3; n++)
       status_last[n] = 32'h0;
     flags_seen = 32'h0;
@@ -1014,9 +1019,14 @@ module sqm_tb;
       CODE_DUMP: begin
         check_stream_packet(1'b1, dumps_received);
         log_packet(1'b1, dumps_received);
+        dumps_of_prn[packet[0][4:0]]++;
         dumps_received++;
       end
       CODE_FLAG: begin
+        // The DUMP packet of a dump leaves before its FLAG packet
+        flags_of_prn[packet[0][4:0]]++;
+        if (flags_of_prn[packet[0][4:0]] > dumps_of_prn[packet[0][4:0]])
+          error($sformatf("FLAG 0x%08h left before the DUMP packet of its dump", packet[0]));
         check_stream_packet(1'b0, flags_received);
         log_packet(1'b0, flags_received);
         flags_seen[packet[0][4:0]] |= packet[1][31];
@@ -2000,8 +2010,8 @@ module sqm_tb;
     finish_host_reset_run();
   endtask
 
-  // Host resets while a 16-word READ_DATA is leaving, while a DUMP is leaving, and with
-  // packets waiting whole behind a held output
+  // Host resets while a 16-word READ_DATA is leaving, while DUMP packets are leaving, one of them
+  // for as long as its FLAG packet takes, and with packets waiting whole behind a held output
   task automatic run_host_reset_out();
     logic [31:0] words [$];
     int          base;
@@ -2036,6 +2046,15 @@ module sqm_tb;
     // DUMP cut after its header and two payload words
     wait (packet_fill >= 3 && packet[0][31:24] == CODE_DUMP);
     host_reset_pulse(35.0, REG_ID, 1, ticket);
+    wait_reply(ticket);
+    check_reply(REG_ID, 1);
+
+    // The next DUMP cut after its header and two payload words by a host reset of 1 us, in which
+    // the evaluation of its dump ends and its FLAG packet becomes pending
+    dumps_before = dumps_received;
+    wait (dumps_received > dumps_before);
+    wait (packet_fill >= 3 && packet[0][31:24] == CODE_DUMP);
+    host_reset_pulse(1000.0, REG_ID, 1, ticket);
     wait_reply(ticket);
     check_reply(REG_ID, 1);
 
