@@ -20,12 +20,30 @@ GRADE_SDC := constraints/sqm_grade_$(GRADE).sdc
 GRADES   ?= $(if $(filter 150,$(GRADE)),140 150,140)
 
 signoff_config = signoff/$(if $(filter 140,$(1)),sqm,sqm$(1)).toml
+eco_config     = signoff/$(if $(filter 140,$(1)),sqm,sqm$(1))_eco.toml
 SIGNOFF  := signoff run $(call signoff_config,$(GRADE))
 
+# Release 1.4.1 is a metal-only ECO on release 1.4's final database. Its
+# build folder reads the patched sources and replaces the flow's repair
+# rounds with the ECO stage (section Release 1.4.1 below).
+BASE_BUILD ?= build/sqm
+ECO_BUILD  ?= build/sqm_eco
+ECO_SRC    ?= build/eco_src
+ECO_MODE   := $(filter $(ECO_BUILD),$(BUILD))
+
+# Each mode names its own sources, so that a base build started from an
+# ECO build never inherits the patched copy
+ifeq ($(ECO_MODE),)
 SQM_RTL              := $(sort $(wildcard rtl/*.sv))
 SQM_BENCH            := tb/sqm_tb.sv
 SQM_ASSERT_BUILD     := build/reset_assert
 SQM_FOUR_STATE_BUILD := build/four_state
+else
+SQM_RTL              := $(addprefix $(ECO_SRC)/rtl/,$(notdir $(sort $(wildcard rtl/*.sv))))
+SQM_BENCH            := $(ECO_SRC)/tb/sqm_tb.sv
+SQM_ASSERT_BUILD     := $(BUILD)/reset_assert
+SQM_FOUR_STATE_BUILD := $(BUILD)/four_state
+endif
 export SQM_RTL SQM_BENCH SQM_ASSERT_BUILD SQM_FOUR_STATE_BUILD
 # The ID register's value, which the four-state bench's copy of the RTL reads
 export SQM_ID_VALUE := 32'h53514D02
@@ -55,7 +73,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(BUILD)/synth.inputs: FORCE
+$(BUILD)/synth.inputs: $(if $(ECO_MODE),$(ECO_SRC)/applied) FORCE
 	$(call stamp,$(SQM_RTL) flow/synth.tcl flow/settings.tcl $(GRADE_SDC))
 
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v FORCE
@@ -379,9 +397,11 @@ $(BUILD)/8_eco.odb: $(BUILD)/eco.inputs
 	SQM_ECO_INPUT=7_1_recover $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log | { grep -E "$(ECO_LINES)" || true; }
 
 # The shift-mode round adds delay cells only, on the extracted wiring
+ifeq ($(ECO_MODE),)
 $(BUILD)/8_3_eco.odb: $(BUILD)/eco_shift.inputs
 	SQM_ECO_INPUT=8_2c_eco $(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(LOGS)/8_3_eco.log \
 	  | { grep -E "$(ECO_LINES)|^round [0-9]+ [a-z]+_clk|^shift|^eco delay|^macro input slew" || true; }
+endif
 
 # A second and a third round repair what the round before left once routed,
 # on its extracted parasitics. In R25 the second round's repair reached
@@ -431,8 +451,10 @@ $(BUILD)/views/sqm_%.lib: $(BUILD)/final.odb $(BUILD)/views/sqm.spef flow/views.
 	python3 flow/liberty_pad.py $(BUILD)/views/raw/sqm_$*.lib $(BUILD)/views/raw/flat_$*.txt \
 	  $(BUILD)/views/raw/model_$*.txt $@ 2>&1 | tee $(LOGS)/11_pad_$*.log | grep -E "^(FAIL|liberty)"
 
+ifeq ($(ECO_MODE),)
 $(BUILD)/views/sqm_spares.txt: $(BUILD)/final.odb flow/spare_list.tcl
 	SQM_ODB=$< $(OPENROAD) flow/spare_list.tcl 2>&1 | tee $(LOGS)/11_spares.log | grep -E "^(FAIL|spare list)"
+endif
 
 $(BUILD)/views/sdc.stamp: $(wildcard constraints/*.sdc)
 	mkdir -p $(@D)
@@ -443,7 +465,7 @@ $(BUILD)/views/sdc.stamp: $(wildcard constraints/*.sdc)
 # them to the ones rebuilt ([[rebuilt]] in signoff/sqm.toml). Each carries
 # the banner of the script that wrote it.
 RELEASED_VIEWS := sqm.lef sqm_slow.lib sqm_typ.lib sqm_fast.lib sqm_spares.txt
-VIEWS_DIR      := views
+VIEWS_DIR      := $(if $(ECO_MODE),views/eco,views)
 
 .PHONY: release-views
 release-views: $(addprefix $(BUILD)/views/,$(RELEASED_VIEWS))
@@ -457,7 +479,7 @@ release-views: $(addprefix $(BUILD)/views/,$(RELEASED_VIEWS))
 # The offset report is a generated, committed file, written from the clock
 # reports of one grade (GRADE), whose period its slack is for. The build
 # writes its own before sign-off, which holds the committed one to it.
-OFFSET_TABLE := constraints/sqm_offsets.sdc
+OFFSET_TABLE := constraints/sqm_offsets$(if $(ECO_MODE),_eco).sdc
 OFFSET_BUILT := $(BUILD)/offsets/sqm_offsets.sdc
 OFFSET_RUN   ?= the flow at GRADE=$(GRADE)
 
@@ -513,12 +535,13 @@ spare-trial-signoff:
 # Sign-off from a clean build
 # ============================================================================
 
-.PHONY: signoff own-checks
+.PHONY: signoff signoff-base own-checks
 
 # Every step runs, and the summary lists each one that failed. The parts
 # that read the period run at every grade in GRADES, the others once. The
 # spare grid is checked where it was placed and again on the final database.
-FLOORPLAN_ODB := $(BUILD)/4_1_spares.odb
+FLOORPLAN_ODB := $(if $(ECO_MODE),$(BASE_BUILD),$(BUILD))/4_1_spares.odb
+SPARES_USED   := $(if $(ECO_MODE),SQM_SPARES_USED=$(BUILD)/eco_spares_used.txt)
 
 own-checks:
 	mkdir -p $(LOGS)
@@ -530,7 +553,7 @@ own-checks:
 	$(MAKE) check-hold-share  || failed="$$failed hold-share"; \
 	SQM_ODB=$(FLOORPLAN_ODB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(LOGS)/check_floorplan.log | grep -E "^(PASS|FAIL)" || failed="$$failed floorplan"; \
-	SQM_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/check_spares.tcl 2>&1 \
+	$(SPARES_USED) SQM_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/check_spares.tcl 2>&1 \
 	  | tee $(LOGS)/check_spares.log | grep -E "^(PASS|FAIL)" || failed="$$failed spares"; \
 	python3 scripts/scan_shift.py $(BUILD) --netlist $(BUILD)/views/sqm.v 2>&1 | tee $(LOGS)/scan_shift.log \
 	  || failed="$$failed scan-shift"; \
@@ -544,10 +567,12 @@ own-checks:
 	echo "own checks PASSED"
 
 # Both grades' sign-off runs and the own checks judge the one build side by
-# side, each run into its own folder (build/signoff/sqm, build/signoff/sqm150)
+# side, each run into its own folder (build/signoff/sqm, build/signoff/sqm150).
+# This is release 1.4's sign-off, kept to rebuild the base; make signoff
+# signs off the ECO (section Release 1.4.1 below).
 SIGNOFF_JOBS ?= 7
 
-signoff:
+signoff-base:
 	rm -rf $(BUILD)
 	$(MAKE) views
 	$(MAKE) offset-report
@@ -580,7 +605,7 @@ ci:
 # Lockstep against the folded RTL
 # ============================================================================
 
-# Every bench run drives the RTL and the folded reference (tests/lockstep)
+# Every bench run drives the ECO's patched RTL and the folded reference (tests/lockstep)
 # side by side and stops on the first output port that differs. The
 # workload run also writes the clock gate and register activity table.
 LOCKSTEP_BUILD := build/lockstep
@@ -589,20 +614,20 @@ LOCKSTEP_JOBS  := 4
 
 .PHONY: lockstep lockstep-activity lockstep-fault lockstep-reference
 
-lockstep:
-	SQM_LOCKSTEP_BUILD=$(LOCKSTEP_BUILD) SQM_LOCKSTEP_JOBS=$(LOCKSTEP_JOBS) scripts/lockstep.sh
+lockstep: $(ECO_SRC)/applied
+	SQM_LOCKSTEP_RTL=$(ECO_SRC)/rtl SQM_LOCKSTEP_BUILD=$(LOCKSTEP_BUILD) SQM_LOCKSTEP_JOBS=$(LOCKSTEP_JOBS) scripts/lockstep.sh
 
-lockstep-activity:
-	SQM_LOCKSTEP_BUILD=$(LOCKSTEP_BUILD)_activity SQM_LOCKSTEP_JOBS=$(LOCKSTEP_JOBS) \
+lockstep-activity: $(ECO_SRC)/applied
+	SQM_LOCKSTEP_RTL=$(ECO_SRC)/rtl SQM_LOCKSTEP_BUILD=$(LOCKSTEP_BUILD)_activity SQM_LOCKSTEP_JOBS=$(LOCKSTEP_JOBS) \
 	  SQM_LOCKSTEP_TESTS=test=workload scripts/lockstep.sh
 	head -4 $(LOCKSTEP_BUILD)_activity/activity.tsv
 
 # The planted fault drops one load cycle of the register bank's clock gate,
 # and must stop the workload run on a port mismatch and on nothing else
-lockstep-fault:
+lockstep-fault: $(ECO_SRC)/applied
 	rm -rf $(LOCKSTEP_BUILD)_fault
 	mkdir -p $(LOCKSTEP_BUILD)_fault
-	cp -r rtl $(LOCKSTEP_BUILD)_fault/rtl
+	cp -r $(ECO_SRC)/rtl $(LOCKSTEP_BUILD)_fault/rtl
 	patch -s -p1 -d $(LOCKSTEP_BUILD)_fault < $(LOCKSTEP_FAULT)
 	if SQM_LOCKSTEP_RTL=$(LOCKSTEP_BUILD)_fault/rtl SQM_LOCKSTEP_BUILD=$(LOCKSTEP_BUILD)_fault/run \
 	    SQM_LOCKSTEP_JOBS=$(LOCKSTEP_JOBS) SQM_LOCKSTEP_TESTS=test=workload scripts/lockstep.sh \
@@ -617,3 +642,103 @@ lockstep-fault:
 
 lockstep-reference:
 	scripts/lockstep_reference.sh a3e61cf tests/lockstep/sqm_ref.sv tests/lockstep/ref_packet_release.patch
+
+# ============================================================================
+# Release 1.4.1: packet start held at the end of a flush, metal-only ECO
+# ============================================================================
+
+# The released RTL, bench, model and cases stay as they are. The ECO's
+# changes are patches under eco/, applied in order to a copy that the ECO
+# synthesis and the ECO configurations read.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-src base-checksum eco-picture
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py) $(shell find tests/cases -type f)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch >> $(ECO_SRC)/patch.log 2>&1 \
+	    || { cat $(ECO_SRC)/patch.log; echo "FAIL: $$patch does not apply"; exit 1; }; \
+	done
+	md5sum $(ECO_PATCHES) > $@
+
+# The ECO starts only from release 1.4's own final DEF (R39 and R40). The
+# check never builds the base, which make signoff does ahead of it.
+base-checksum:
+	@test -f $(BASE_BUILD)/final.def || { echo "FAIL: no $(BASE_BUILD)/final.def"; exit 1; }
+	@read -r expected name < eco/release_1_4_final_def.md5; \
+	actual=$$(md5sum < $(BASE_BUILD)/final.def | cut -d' ' -f1); \
+	if [ "$$actual" != "$$expected" ]; then \
+	  echo "FAIL: $(BASE_BUILD)/final.def is $$actual, release 1.4's is $$expected"; exit 1; \
+	fi; \
+	echo "release 1.4 final DEF checksum $$actual matches"
+
+# Edit on the base database, a held-net route of the changed nets alone,
+# their wiring spliced back, and the final stage's input written. The final
+# DEF is then compared with the start: only the changed nets may differ.
+ECO_DIR   := $(BUILD)/eco_packet_start
+ECO_STEPS := FAIL|ERROR|^eco |^router violations|^held|^spliced|^changed nets|^wns|^tns
+
+ifneq ($(ECO_MODE),)
+$(BUILD)/eco_packet_start.inputs: $(BUILD)/synth.v FORCE
+	$(MAKE) BUILD=$(BASE_BUILD) base-checksum
+	$(call stamp,$(BUILD)/synth.v $(addprefix $(BASE_BUILD)/,final.odb final.def final.spef scan_chains.txt) \
+	  flow/eco_packet_start.tcl flow/def_splice.py flow/eco_wires.py $(FLOW_COMMON))
+
+$(BUILD)/8_3_eco.odb: $(BUILD)/eco_packet_start.inputs
+	cp $(BASE_BUILD)/scan_chains.txt $(BUILD)/scan_chains.txt
+	SQM_BASE_BUILD=$(BASE_BUILD) $(OPENROAD) flow/eco_packet_start.tcl 2>&1 | tee $(LOGS)/8_1_eco_edit.log \
+	  | { grep -E "$(ECO_STEPS)" || true; }
+	python3 flow/def_splice.py hold $(ECO_DIR)/patched.def $(ECO_DIR)/changed_nets.txt $(ECO_DIR)/scratch.def \
+	  | tee $(LOGS)/8_2_eco_hold.log
+	SQM_ECO_STEP=route $(OPENROAD) flow/eco_packet_start.tcl 2>&1 | tee $(LOGS)/8_2_eco_route.log \
+	  | { grep -E "$(ECO_STEPS)" || true; }
+	python3 flow/def_splice.py splice $(ECO_DIR)/patched.def $(ECO_DIR)/routed.def $(ECO_DIR)/changed_nets.txt \
+	  $(ECO_DIR)/spliced.def | tee $(LOGS)/8_2_eco_splice.log
+	python3 flow/eco_wires.py $(ECO_DIR)/spliced.def $(BASE_BUILD)/final.def $(ECO_DIR)/changed_nets.txt \
+	  $(ECO_DIR)/wires.def | tee -a $(LOGS)/8_2_eco_splice.log
+	SQM_BASE_BUILD=$(BASE_BUILD) SQM_ECO_STEP=final $(OPENROAD) flow/eco_packet_start.tcl 2>&1 | tee $(LOGS)/8_3_eco.log \
+	  | { grep -E "$(ECO_STEPS)" || true; }
+
+# Only the changed nets may differ from release 1.4's final DEF
+.PHONY: eco-compare
+eco-compare: $(BUILD)/final.odb
+	python3 flow/def_splice.py compare $(BASE_BUILD)/final.def $(BUILD)/final.def $(ECO_DIR)/changed_nets.txt \
+	  $(ECO_DIR)/frozen_except.toml | tee $(LOGS)/eco_compare.log
+
+# The used spares are marked in the released spare list
+$(BUILD)/views/sqm_spares.txt: $(BUILD)/final.odb flow/spare_list.tcl $(BUILD)/eco_spares_used.txt
+	SQM_ODB=$< $(OPENROAD) flow/spare_list.tcl 2>&1 | tee $(LOGS)/11_spares.log | grep -E "^(FAIL|spare list)"
+	python3 flow/eco_spares_mark.py $@ $(BUILD)/eco_spares_used.txt | tee -a $(LOGS)/11_spares.log
+endif
+
+# Release 1.4 is rebuilt and its checksum checked, the ECO is applied, and
+# both ECO configurations and the own checks judge the ECO database side by
+# side, each run into its own folder (build/signoff/sqm_eco, sqm150_eco)
+signoff:
+	rm -rf $(BASE_BUILD) $(ECO_BUILD) $(ECO_SRC) build/reset_assert build/four_state
+	$(MAKE) BUILD=$(BASE_BUILD) final
+	$(MAKE) BUILD=$(BASE_BUILD) base-checksum
+	$(MAKE) BUILD=$(ECO_BUILD) views
+	$(MAKE) BUILD=$(ECO_BUILD) eco-compare
+	$(MAKE) BUILD=$(ECO_BUILD) offset-report
+	failed=""; \
+	$(foreach grade,$(GRADES),signoff run $(call eco_config,$(grade)) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  > $(ECO_BUILD)/logs/signoff_$(grade).log 2>&1 & pid_$(grade)=$$!; ) \
+	$(MAKE) BUILD=$(ECO_BUILD) own-checks > $(ECO_BUILD)/logs/own_checks.log 2>&1 \
+	  || failed="$$failed own-checks($$(xargs < $(ECO_BUILD)/logs/own_checks.failed 2>/dev/null))"; \
+	$(foreach grade,$(GRADES),wait $$pid_$(grade) || failed="$$failed signoff@$(grade)"; ) \
+	$(foreach grade,$(GRADES),tail -n 3 $(ECO_BUILD)/logs/signoff_$(grade).log; ) \
+	grep -E "^(PASS|FAIL)|own checks" $(ECO_BUILD)/logs/own_checks.log; \
+	if [ -n "$$failed" ]; then echo "make signoff FAILED:$$failed"; exit 1; fi; \
+	echo "make signoff PASSED"
+
+# The used spares and the rerouted nets on the final layout
+eco-picture: $(BUILD)/final.def scripts/eco_png.py scripts/def_picture.py
+	python3 scripts/eco_png.py $< $(BUILD)/eco.png --used $(BUILD)/eco_spares_used.txt \
+	  --nets $(ECO_DIR)/changed_nets.txt > $(LOGS)/eco_picture.log 2>&1 || { tail -5 $(LOGS)/eco_picture.log; exit 1; }
+	cat $(LOGS)/eco_picture.log

@@ -338,7 +338,11 @@ hold at most 17 words, so fewer than 16 packet ends are outstanding and the
 taken. During a host flush the builder's count of ends written follows the
 synchronized count taken, because the discarded ends are never taken, and a
 source whose end has not been taken when the flush ends is no longer
-written and is sent again whole. The port takes no word from the reset on
+written and is sent again whole. A source is marked unwritten only at the
+end of the core_clk cycle in which the flush ends, so no packet starts in
+that cycle. The first packet after a flush is therefore chosen in priority
+order over every source that the flush returned, and the DUMP packet of a
+dump leaves ahead of its FLAG packet. The port takes no word from the reset on
 and the flush lasts longer than the synchronizer, so the count has settled
 before the flush ends, and a packet whose last word the host took just
 before the reset is released and not sent again. A STATUS packet therefore

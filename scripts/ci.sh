@@ -35,35 +35,44 @@ signoff_step() {
 }
 
 # ============================================================================
+# Patched copy
+# ============================================================================
+
+steps+=(eco_source)
+step eco_source make eco-src
+
+# ============================================================================
 # Lanes
 # ============================================================================
 
-# Flow through global placement and the spare step, floorplan and spare
-# checks with their planted faults, and early sign-off
+# Flow of the base through global placement and the spare step, floorplan
+# and spare checks with their planted faults, and early sign-off
 steps+=(flow_ci_place)
 step flow_ci_place make ci-place &
 flow_lane=$!
 
 # Four-state reset simulation, the reset runs with the RTL assertions, and
 # every bench run in lockstep with the folded RTL, then the lockstep run on
-# a copy with a gate that misses one load cycle
-steps+=(four_state reset_assert lockstep lockstep_fault)
+# a copy with a gate that misses one load cycle, all on the patched copy.
+# The base RTL is frozen, so its runs would repeat release 1.4.
+steps+=(four_state_eco reset_assert_eco lockstep lockstep_fault)
 {
-  step four_state make four-state
-  step reset_assert make GRADES=150 reset-assert
+  step four_state_eco make BUILD=build/sqm_eco four-state
+  step reset_assert_eco make BUILD=build/sqm_eco GRADES=150 reset-assert
   step lockstep make lockstep
   step lockstep_fault make lockstep-fault
 } &
 simulation_lane=$!
 
-# Reference model, then function, coverage and mutants
+# Reference model, which the ECO leaves as it is, then function, coverage
+# and mutants on the patched copy
 steps+=(model_selftest cases_reproduce)
 step model_selftest python3 model/sqm_model.py --selftest
 step cases_reproduce python3 model/gen_cases.py --check
 
-steps+=(signoff_bench)
-step signoff_bench signoff_step "$logs/signoff_bench.run" signoff/sqm150.toml \
-  --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff-ci
+steps+=(signoff_eco)
+step signoff_eco signoff_step "$logs/signoff_eco.run" signoff/sqm150_eco.toml \
+  --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff-ci-eco
 
 wait "$flow_lane" "$simulation_lane"
 

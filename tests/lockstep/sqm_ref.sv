@@ -5523,7 +5523,9 @@ module sqm_ref_host_tx #(
   source_t winner;
   logic    boundary;
 
-  assign boundary = !sending && !out_valid && !flush;
+  // No packet starts in the cycle in which a flush ends, because the sources
+  // that the flush returns are marked unwritten only at the end of it.
+  assign boundary = !sending && !out_valid && !flush && !flush_end;
 
   always_comb begin
     if (resp_valid) begin
