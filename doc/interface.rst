@@ -13,14 +13,19 @@ input is registered by the first flop after the port, and each output comes
 straight from a flop. The processing behind the ports is specified in the
 Stitchwort-SQM specification, which this document cites by section.
 
-This edition describes release 1.4 and release 1.3.1. Their ports and packets are those of releases 1.1 to 1.3.
-Release 1.3.1 adds the field NOTCH_MEASURE, bit 3 of NOTCH_CONFIG (section
-4.5), and its ID reads 0x53514D02. Releases 1.2 and 1.3 differ from it only
-in these two points, and release 1.1 also lacks the register FLAG_LATCH
-(section 4.4). Release 1.4 keeps a DUMP, FLAG or STATUS packet until the
-host has taken its last word, as sections 3.5 and 6.1 give; releases 1.0
-to 1.3.1 let it go when its last word entered the output FIFO, so a host
-reset could lose such a packet that the host had not yet taken.
+This edition describes releases 1.4.1, 1.4 and 1.3.1. Their ports and
+packets are those of releases 1.1 to 1.3. Release 1.3.1 adds the field
+NOTCH_MEASURE, bit 3 of NOTCH_CONFIG (section 4.5), and its ID reads
+0x53514D02. Releases 1.2 and 1.3 differ from it only in these two points,
+and release 1.1 also lacks the register FLAG_LATCH (section 4.4). Release
+1.4 keeps a DUMP, FLAG or STATUS packet until the host has taken its last
+word, as sections 3.5 and 6.1 give; releases 1.0 to 1.3.1 let it go when its
+last word entered the output FIFO, so a host reset could lose such a packet
+that the host had not yet taken. In release 1.4 a FLAG packet could leave
+ahead of the DUMP packet of its dump after a host reset, when the dump's
+evaluation ended during the flush while its DUMP packet had not been taken
+whole. Release 1.4.1 keeps the order of section 3.5 after a host reset as
+well.
 
 
 Ports

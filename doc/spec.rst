@@ -212,6 +212,31 @@ section 10.8. The ports, packets, SRAMs, clocks, modes, pins, pin order,
 outline, macro placement, power grid, spare grid and clock plan are those of
 release 1.3.1, and the LEF must stay byte-identical to release 1.3's.
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 starts no packet in the core_clk cycle in which a host flush
+ends (section 2.2). In release 1.4 the arbiter chose in that cycle on the
+written flags as they stood before the flush's end cleared them, so a FLAG
+packet could leave ahead of the DUMP packet of its dump, and a STATUS
+packet ahead of a DUMP or FLAG packet that the flush returned. The change
+by instance is given in the following table.
+
+===============  ==============================================================  =========
+Instance         Change                                                          New flops
+===============  ==============================================================  =========
+``u_host_tx``    ``boundary`` also low in the cycle in which the flush ends, and  0
+                 the builder's clock enable also high in that cycle
+===============  ==============================================================  =========
+
+The change is made as a metal-only ECO on the final database of release 1.4
+with one spare OR2, which widens the ``sending`` input of the boundary's
+gate with ``flush_q``. The builder's clock enable shares that gate, so the
+RTL enables the builder's clock in the cycle in which a flush ends, where
+every builder register holds. The flush input of the gate stays as it is,
+because it is the critical one. Base layers, outline, pins, ports, packets,
+SRAMs, clocks, modes and the LEF are those of release 1.4.
+
 
 Clocks, resets and modes
 ========================
@@ -2148,12 +2173,13 @@ Spare grid                     The rules of section 9.6       Every grid point, 
 Hop cycles                     2,048 or less                  ``FIGURE hop_cycles`` of the workload run
 Cycle-exact outputs            Every output port equal to     All 12 runs of the locked testbench, before
                                the folded RTL of 1.3.1 with   every edge of every clock
-                               the packet release of 1.4
+                               the packet release of 1.4.1
 =============================  =============================  ===============================================
 
 The lockstep run (``make lockstep``) drives the RTL and a reference with
 the same stimulus. The reference is the folded RTL of release 1.3.1 (commit
-a3e61cf) with the packet-release change of release 1.4 applied as a patch.
+a3e61cf) with the packet release of releases 1.4 and 1.4.1 applied as a
+patch.
 All 12 runs of the locked testbench are compared, with none left out. Every
 output port is compared before every edge of ``core_clk``, ``host_clk``,
 ``fe_clk`` and ``scan_clk``, and a run stops on the first port that
