@@ -28,30 +28,30 @@ sqm150,synth_cells,66540
 sqm150,timed_endpoints,44633
 sqm150,wire_length_um,4.56706e+06
 sqm150_eco,bench_hop_cycles,2048
-sqm150_eco,cell_area_um2,1.36562e+06
+sqm150_eco,cell_area_um2,1.36144e+06
 sqm150_eco,core_area_um2,3.48083e+06
 sqm150_eco,die_area_um2,3.58742e+06
-sqm150_eco,excepted_endpoints,642
+sqm150_eco,excepted_endpoints,654
 sqm150_eco,exceptions,16
-sqm150_eco,hold_slack_ns,0.058124
+sqm150_eco,hold_slack_ns,0.047045
 sqm150_eco,max_delays_ns,46.666
 sqm150_eco,period_ns,6.666
-sqm150_eco,power_mw,101.187
-sqm150_eco,setup_slack_ns,0.17726
-sqm150_eco,synth_cells,67041
-sqm150_eco,timed_endpoints,44118
-sqm150_eco,wire_length_um,4.50476e+06
+sqm150_eco,power_mw,57.8353
+sqm150_eco,setup_slack_ns,0.195315
+sqm150_eco,synth_cells,66644
+sqm150_eco,timed_endpoints,44633
+sqm150_eco,wire_length_um,4.56715e+06
 sqm_eco,bench_hop_cycles,2048
-sqm_eco,cell_area_um2,1.36562e+06
+sqm_eco,cell_area_um2,1.36144e+06
 sqm_eco,core_area_um2,3.48083e+06
 sqm_eco,die_area_um2,3.58742e+06
-sqm_eco,excepted_endpoints,642
+sqm_eco,excepted_endpoints,654
 sqm_eco,exceptions,16
-sqm_eco,hold_slack_ns,0.058124
+sqm_eco,hold_slack_ns,0.047045
 sqm_eco,max_delays_ns,47.142
 sqm_eco,period_ns,7.142
-sqm_eco,power_mw,98.4002
-sqm_eco,setup_slack_ns,0.65326
-sqm_eco,synth_cells,67041
-sqm_eco,timed_endpoints,44118
-sqm_eco,wire_length_um,4.50476e+06
+sqm_eco,power_mw,57.9993
+sqm_eco,setup_slack_ns,0.671315
+sqm_eco,synth_cells,66644
+sqm_eco,timed_endpoints,44633
+sqm_eco,wire_length_um,4.56715e+06
