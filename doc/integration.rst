@@ -16,7 +16,15 @@ TopMetal1 straps, and TopMetal2 is left to the chip. The behaviour at the
 ports is given in the Stitchwort-SQM interface, and the clock tree and
 timing budgets in the Stitchwort-SQM specification, sections 9.5 and 10.
 
-This edition describes release 1.4. It has the function of release 1.3.1,
+This edition describes release 1.4.1, a metal-only ECO on the final
+database of release 1.4. It starts no packet in the cycle in which a host
+flush ends, so that after a host reset the DUMP packet of a dump still
+leaves ahead of its FLAG packet (Stitchwort-SQM interface, section 3.5).
+One spare cell is taken into use and four nets are rerouted. Cells,
+placement, clock tree, pins, outline and LEF are release 1.4's, and so are
+its figures, which R43 repeats.
+
+Release 1.4 has the function of release 1.3.1,
 including the notch measure mode set by NOTCH_MEASURE (bit 3 of
 NOTCH_CONFIG), and its ID reads 0x53514D02 (Stitchwort-SQM interface,
 section 4.5). The layout is rebuilt from synthesis to draw less power, with
@@ -31,9 +39,9 @@ release 1.3, which release 1.3.1 kept, and the LEF is byte-identical to
 release 1.3's. The timing models are new, because the netlist and the
 layout are. The clock gates lie inside the block and are open in shift
 mode, so the chip sees them only through the power figures and the timing
-models. The spare cells stand on the grid of release 1.3, and none of them
-is in use (section 8). One netlist, one layout and one GDS serve both
-grades, built and repaired for the 150 MHz grade.
+models. The spare cells stand on the grid of release 1.3. Release 1.4 uses
+none of them and release 1.4.1 one (section 8). One netlist, one layout
+and one GDS serve both grades, built and repaired for the 150 MHz grade.
 
 The measured figures in this document come from |run|, the run from which
 release 1.4 is released, and are marked with it. That run is ``make
@@ -42,6 +50,23 @@ from synthesis and runs the sign-off of both grades and the own checks at
 both periods. Where a figure depends on the period, both grades are given.
 Where a comparison with release 1.3.1 is useful, its figure from its
 release run R28 is given beside it.
+
+The release run of 1.4.1 is R43. It rebuilt release 1.4 to its final DEF
+checksum, applied the ECO and ran the sign-off of both grades and the own
+checks at both periods on the ECO database. Its figures agree with |run|'s
+to the precision given in this document. Those that moved are given with
+more digits in the following table.
+
+==================================  ==================  ==================
+Figure                              |run| (1.4)         R43 (1.4.1)
+==================================  ==================  ==================
+Setup slack, 150 MHz, slow corner   +0.195116 ns        +0.195315 ns
+Setup slack, 140 MHz, slow corner   +0.671116 ns        +0.671315 ns
+Power on the workload, 150 MHz      57.8356 mW          57.8353 mW
+Power on the workload, 140 MHz      57.9996 mW          57.9993 mW
+Wire length                         4,567,062 um        4,567,153 um
+Spares in use                       0                   1
+==================================  ==================  ==================
 
 
 Outline and pins
@@ -329,9 +354,13 @@ Constraints                    ``views/sqm_grade_150.sdc``,              ``const
                                ``sqm_offsets.sdc``
 =============================  ========================================  =======================
 
-The views of release 1.4 are committed under ``views/``, with its offset
-report as ``constraints/sqm_offsets.sdc``. Its LEF is byte-identical to
-that of releases 1.3 and 1.3.1. The timing models, spare list and offset
+The views of release 1.4.1 are committed under ``views/eco/``, with its
+offset report as ``constraints/sqm_offsets_eco.sdc``, and are built in
+``build/sqm_eco`` (``make BUILD=build/sqm_eco views``). Those of release
+1.4 stay under ``views/``, with ``constraints/sqm_offsets.sdc``. The LEF of
+both is byte-identical to that of releases 1.3 and 1.3.1, and the timing
+models of 1.4.1 differ from those of 1.4 by at most 0.01 ps in a table
+entry (R41). The timing models, spare list and offset
 report of release 1.3.1 stay at its release commit, f554c00.
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
@@ -340,13 +369,15 @@ nominal, so the slow and fast SPEF take every capacitance 12% higher and
 lower, as sign-off does. Each model is written in a session of its corner
 alone, in functional mode, without the port driver.
 
-The views are rebuilt and released as follows.
+The views of release 1.4.1 are rebuilt and released as follows, after
+``make final`` has built release 1.4's final database in ``build/sqm``.
+Without ``BUILD=build/sqm_eco`` the same targets serve release 1.4.
 
 ::
 
-    make views                     # final.gds and the build's views/ folder
-    make check-liberty             # models against the flat timing, slow and fast, each grade
-    make release-views             # copies the LEF, models and spare list to views/
+    make BUILD=build/sqm_eco views           # the ECO, final.gds and the build's views/ folder
+    make BUILD=build/sqm_eco check-liberty   # models against the flat timing, slow and fast, each grade
+    make BUILD=build/sqm_eco release-views   # copies the LEF, models and spare list to views/eco/
 
 Timing models
 -------------
@@ -461,7 +492,11 @@ net is fixed by connecting a spare diode of a nearby cluster to it.
 
 No spare is in use in release 1.4, and its spare list shows every spare
 as described above. The 112 clusters hold 2,576 cells of 31,092 um2, which
-is 2.28% of the standard-cell area (|run|).
+is 2.28% of the standard-cell area (|run|). Release 1.4.1 uses one spare,
+``spare_20_3_or_0`` (sg13g2_or2_2), as the OR of ``u_host_tx.sending`` and
+``core_host_flush_ack`` into the builder's boundary gate. Its spare list
+marks that cell ``[used]`` and gives its new nets, and every other spare
+stands as in release 1.4.
 
 
 Host software
@@ -482,6 +517,13 @@ release, software drops the head of a cut packet when ``host_out_first``
 marks the next header. In the testbench's run with three host resets during
 output traffic, all 16 DUMP and all 16 FLAG packets reached the host at
 both grades (|run|).
+
+Release 1.4.1 also keeps the order of section 3.5 of the Stitchwort-SQM
+interface over a host reset. In release 1.4, when the evaluation of a dump
+ended during the flush while its DUMP packet had not been taken whole, the
+FLAG packet of that dump could leave first and its DUMP packet after it.
+Software that pairs each FLAG packet with the DUMP packet before it needs
+release 1.4.1 for that pairing to hold after a host reset.
 
 Software can tell release 1.3.1 and later from releases 1.0 to 1.3 by the
 low byte of ID, the functional revision, which is 0x01 in releases 1.0 to

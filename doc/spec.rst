@@ -225,8 +225,8 @@ by instance is given in the following table.
 ===============  ==============================================================  =========
 Instance         Change                                                          New flops
 ===============  ==============================================================  =========
-``u_host_tx``    ``boundary`` also low in the cycle in which the flush ends, and  0
-                 the builder's clock enable also high in that cycle
+``u_host_tx``    ``boundary`` low in the cycle in which a flush ends, and the     0
+                 builder's clock enabled in that cycle
 ===============  ==============================================================  =========
 
 The change is made as a metal-only ECO on the final database of release 1.4

@@ -54,3 +54,6 @@ placed database. A dash means the stage was not reached.
    "R38", "cfe374b, fa980f0 (from R36's routing)", "recovery, repair (no crash after RSZ-0074), setup and shift rounds with the SRAM-input slew pass, GDS, views, offset report; sqm150 with --only grid,ir,electrical,clocks,crossings,slack,goals (electrical, grid, ir, crossings, slack pass; clocks fails as in R37; goals not judged)", "+0.189 at 6.666 ns (sign-off)", "-", "+0.054", "0", "0", "66,540 synthesized", "-", "r38_packet_release.rst"
    "R39", "6a89c10 (views and offset report committed at 1b5218b)", "make signoff from an empty build: flow with the small-gate clones (second and third repair rounds crashed and handed their input on), GDS, views, offset report; sqm150 and sqm (SIGNOFF FAIL: clocks on its stale pending row alone, rebuilt and record open; 29 passed), own checks pass at both periods (insertion 2.584 ns, skew 0.484 ns); power 57.84 / 58.00 mW", "+0.195 at 6.666 ns, +0.671 at 7.142 ns (sign-off)", "0", "+0.047 (all modes and corners)", "0", "0", "66,540 synthesized", "1,361,400 (sign-off)", "r40_release_1_4.rst"
    "R40", "1b5218b (release 1.4, released at 427a3b9)", "make signoff SIGNOFF_FLAGS=--record from an empty build in a clean clone of 1b5218b: flow, GDS, views and offset report byte-identical to R39's, sqm150 and sqm (SIGNOFF PASS, 31 passed each), own checks pass at both periods; signoff run --release of both on its build from a clean checkout of 427a3b9 (SIGNOFF PASS, 32 passed each)", "+0.195 at 6.666 ns, +0.671 at 7.142 ns (sign-off)", "0", "+0.047 (all modes and corners)", "0", "0", "66,540 synthesized", "1,361,400 (sign-off)", "r40_release_1_4.rst"
+   "R41", "02dd9ae (ECO stage), 0ab2dfe (its views)", "packet start ECO on R40's final database: edit (a first AND2 edit stopped by its own setup floor, -0.219 ns estimated), held-net route of 4 nets (0 router violations), splice, final stage, GDS, views, offset report, DEF comparison; sqm150_eco and sqm_eco (SIGNOFF FAIL on record alone, 32 passed each), own checks pass at both periods", "+0.195 at 6.666 ns, +0.671 at 7.142 ns (sign-off)", "0", "+0.047 (all modes and corners)", "0", "0", "88,499 placed (1 spare in use)", "1,361,437 (sign-off)", "r43_release_1_4_1.rst"
+   "R42", "0ab2dfe", "make signoff SIGNOFF_FLAGS=--record from an empty build beside CI and two bench runs; the base's detailed placement mirrored 3 cells otherwise than R40, so the base left release 1.4's layout; stopped in the third repair round", "-0.643 (routing)", "-", "-", "0", "-", "66,540 synthesized", "-", "r43_release_1_4_1.rst"
+   "R43", "0ab2dfe (release 1.4.1, released at cb4dfdf)", "make signoff SIGNOFF_FLAGS=--record from an empty build in a clean clone of 0ab2dfe with nothing else running: release 1.4 rebuilt with every stage database equal to R40's and its final DEF checksum matched, the ECO (final DEF equal to R41's), GDS, views and offset report equal to the committed ones, sqm150_eco and sqm_eco (SIGNOFF PASS, 32 passed each), own checks pass at both periods; signoff run --release of both on its build from a clean checkout of cb4dfdf (SIGNOFF PASS, 33 passed each)", "+0.195 at 6.666 ns, +0.671 at 7.142 ns (sign-off)", "0", "+0.047 (all modes and corners)", "0", "0", "88,499 placed (1 spare in use)", "1,361,437 (sign-off)", "r43_release_1_4_1.rst"
